@@ -1,0 +1,539 @@
+Dunkeld-SSE specification
+=========================
+
+Dunkeld-SSE is the swath overlap stitching engine for one sensor seam. It registers the incoming
+swath against the overlap band of the previous swath, resamples the incoming swath by the measured
+subpixel offset, matches the gain and offset of each overlap column to the previous swath, and
+feathers the two swaths together. It is one flat hard block, ``dunkeld_sse``, on sky130hd
+(sky130_fd_sc_hd) with eight SRAM macros from sky130_sram_macros, built for 75 MHz at the slow
+corner. The requirements are the document "Dunkeld-SSE requirements". The ports and registers
+are specified in the interface document, and the review of this plan in the design review
+document.
+
+All arithmetic below is fixed to the bit. The reference model in ``model/`` follows it exactly,
+and the testbench compares the design with the model pixel for pixel.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - drives
+   * - ``clk``
+     - 13.333 ns
+     - 40 ns
+     - every stream, unit and macro
+   * - ``ring_clk``
+     - 40 ns
+     - 40 ns
+     - the register ring slice
+
+The two clocks are asynchronous. Each has its own active-low reset, ``rst_n`` for ``clk`` and
+``ring_rst_n`` for ``ring_clk``, asserted asynchronously and released through a two-flop reset
+synchronizer (``dss_reset_sync``) in its own domain, so the logic leaves reset on the second rising
+clock edge after the port rises. With ``test_mode`` high the synchronizers are bypassed and scan
+controls the resets directly.
+
+The sign-off modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (``scan_en`` = 1,
+``test_mode`` = 1, both clocks at 25 MHz). Uncertainty is 0.4 ns for setup and 0.05 ns for hold in
+both modes.
+
+
+Stream geometry
+---------------
+
+Swath lines are 1,024 pixels (columns 0 to 1023) and band lines 64 pixels. Frames are a whole
+number of 16-line patches high, at least 32 lines, and follow each other without blanking. The
+band covers swath columns 4 to 67 at zero offset, so band column ``c`` lies over swath column
+``c + 4``. Columns 4 to 67 are the overlap columns, and ``c`` (0 to 63) is the overlap column
+number.
+
+Line indices
+~~~~~~~~~~~~
+
+After a core reset both streams are aligned on a common frame (see Alignment). From then on every
+accepted swath line has a global index ``S``, counted from 0 at the aligned frame marker, and every
+accepted band line a global index ``k`` counted the same way, so that swath line ``S`` and band line
+``k = S`` belong to the same line of the same frame. All rules below use global indices. The block
+counts columns itself: a line is always 1,024 (swath) or 64 (band) accepted pixels. ``*_eol`` is
+checked only (see Errors) and ``*_sof`` is taken only on the first pixel of a line.
+
+Offsets
+~~~~~~~
+
+An offset ``(DX, DY)`` is held in 1/16 pixel, each from -64 to +64 (plus or minus 4 pixels). It
+states that band pixel ``(c, k)`` lies over swath position ``(c + 4 + DX/16, k + DY/16)``. Each
+axis is split into a whole part and a phase::
+
+   ix = DX >> 4        (arithmetic shift, -4 to 4)
+   fx = DX & 15        (0 to 15)
+   iy = DY >> 4
+   fy = DY & 15
+
+The stitched pixel at output column ``X`` of output line ``G`` is the swath resampled at column
+``X + ix + fx/16`` and line ``G + fy/16``. The whole-line part ``iy`` moves no pixels. It moves
+the output frame marker and chooses the band line that each output line is paired with:
+output line ``G`` is paired with band line ``G - iy``.
+
+Output lines
+~~~~~~~~~~~~
+
+Output line ``G`` is computed while swath line ``G + 2`` is accepted, because the vertical filter
+reads lines ``G - 1`` to ``G + 2``. Every swath line ``S >= 2`` therefore yields output line
+``S - 2`` (the last six columns of an output line leave while the first pixels of the next swath
+line are accepted). The output frame marker for the frame whose marker the swath carried on line
+``F`` is placed on output line ``M = F + 4 + iy_F``, where ``iy_F`` is the row part latched for that
+frame (see Offset timing). Output lines before the first marker after a core reset are computed
+and discarded, and every output line from that marker on is emitted. ``stitch_sof`` is high on
+column 0 of each marker line and ``stitch_eol`` on column 1023 of every line.
+
+The row offset in force for output line ``G`` is that of the frame with the latest marker line
+``M <= G``. Output lines before the first marker use the first frame's row offset.
+
+Alignment and frame numbers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both input streams carry a two-bit frame number (``swath_frame``, ``band_frame``), valid with
+``*_sof``. After a core reset each stream is accepted and discarded up to its first pixel with
+``*_sof`` high, which is then held (not accepted) until the other stream also holds a marker. The
+frame numbers are then compared. If they are equal, both markers are accepted as line 0. If
+``(swath_frame - band_frame) mod 4`` is 1 or 2 the band is behind: the band frame is accepted and
+discarded up to its next marker, and the comparison is repeated. If it is 3 the swath is behind
+and its frame is discarded the same way. This keeps a core reset near a frame boundary from
+pairing the swath with the wrong band frame. After alignment the frame numbers are not compared
+again.
+
+Patches and banks
+~~~~~~~~~~~~~~~~~
+
+A patch is 16 consecutive band lines of one frame, starting at each frame marker and every 16 lines
+after it. Patches are numbered from 0 after alignment, ``P``, and patch ``P`` goes to reference
+bank ``P mod 2``. The last band line of a patch is ``B``. A frame whose height is not a multiple of
+16 ends in a partial patch, which is not searched (its bank is released by the same rule as any
+other patch) and sets the frame-height error flag.
+
+
+Flow control
+------------
+
+Every beat follows the valid/ready handshake, and every ready is registered. With both inputs
+always valid and the output always ready, the block accepts one swath pixel and emits one stitched
+pixel each cycle. The rules below decide when a stream waits. They are stated on line boundaries
+and never depend on cycle counts, so the stitched output is a function of the input pixels alone.
+
+1. Swath line ``S`` is not started (its pixel 0 is not accepted) until band line ``S - 2 - iy`` is
+   complete in the reference RAM, where ``iy`` is the row offset in force for output line
+   ``S - 2``. This applies only where output line ``S - 2`` is emitted.
+2. Band line ``k`` is accepted only while ``k <= S - 1 - iy``, where ``S`` is the swath line being
+   accepted (the next line, at a line boundary) and ``iy`` is the row offset in force for output
+   line ``S - 1``. A band line therefore arrives during the swath line before the one that needs
+   it.
+3. Band line ``k`` of patch ``P`` is accepted only when bank ``P mod 2`` is free: the patch that
+   held it before (``P - 2``) has finished its search, or its search was skipped, and output line
+   ``B(P - 2) + 4`` is complete. Until that line the blend may still read the old patch for any row
+   offset that a later frame can latch.
+4. Swath line ``B + 28`` of a searched patch ``P`` is not started until the search result of
+   ``P`` is known, so that the offset applied at that line (see Offset timing) never depends on
+   how fast the search ran. The budgets below keep this stall from happening at the planned
+   sizes.
+5. The output skid buffer holds two beats. Stalls of the output stall every unit that feeds it.
+
+These rules cannot deadlock. Rule 1 waits for a band line that rule 2 has allowed one line
+earlier. Rule 3 waits for a search that needs swath lines up to ``B + 4`` only, and for output
+line ``B + 4``, both of which need band lines no later than ``B + 8``, which lie in patch
+``P - 1``. Rule 4 waits for a search that needs no swath line beyond ``B + 4``.
+
+Errors
+~~~~~~
+
+Each error sets a sticky flag that only a core reset clears, and the block carries on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - flag
+     - set when
+   * - 0
+     - flat reference
+     - a searched patch has a zero reference variance term, so it is not registered
+   * - 1
+     - no peak
+     - the peak score of a searched patch is not positive, so it is not registered
+   * - 2
+     - swath line length
+     - ``swath_eol`` is high on a pixel other than column 1023, or low on column 1023
+   * - 3
+     - band line length
+     - ``band_eol`` is high on a pixel other than column 63, or low on column 63
+   * - 4
+     - frame height
+     - a marker arrives on a swath line that does not start a patch, or a marker is missing
+       where the frame height is not a multiple of 16 (``swath_sof`` on a pixel that is not
+       column 0 also sets it, and is ignored)
+   * - 5
+     - frame skipped
+     - alignment discarded a frame of either stream
+
+
+Offset timing
+-------------
+
+The offset in force comes from the automatic registration when control bit ``auto`` is set, and
+from the manual offset register otherwise. The manual offset is clamped to -64..64 on each axis
+when it is applied.
+
+Registered offsets. The search of patch ``P`` gives a result (see Peak unit). If the patch is
+registered, its offset is in force from output line ``B + 28`` on, where ``B`` is the patch's last
+band line, until the next registered offset takes over. Before the first registered offset after
+a core reset the offset is zero.
+
+Column part. ``ix`` and ``fx`` for output line ``G`` are those of the offset in force for output
+line ``G``. With manual registration, the manual offset and every control bit are sampled when
+pixel 0 of swath line ``G + 2`` is accepted and apply to output line ``G``.
+
+Row part. ``iy`` and ``fy`` are latched once for each frame, when the swath marker of line ``F`` is
+accepted, from the offset in force for output line ``F`` (the manual offset as sampled then, under
+manual registration). They apply to output lines from that frame's marker line ``M = F + 4 + iy``
+until the next frame's marker line. Rule 4 of Flow control makes the registered offset for output
+line ``F`` known by then.
+
+
+Correlation
+-----------
+
+Search
+~~~~~~
+
+The search of patch ``P`` compares the reference pixels ``R(x, y)``, band pixel ``(x, B - 15 + y)``
+for ``x`` 0..63 and ``y`` 0..15, with the swath at each of 81 offsets
+``o = 9 (dy + 4) + (dx + 4)``, ``dx`` and ``dy`` from -4 to 4. For offset ``o`` the search pixel is
+``I(x, y) = swath (x + 4 + dx, B - 15 + y + dy)``. Each offset yields three sums over the 1,024
+reference pixels::
+
+   SIR = sum I * R      26 bits, unsigned
+   SI  = sum I          18 bits
+   SII = sum I * I      26 bits
+
+The reference capture forms, for each patch as its band pixels are written::
+
+   SR  = sum R          18 bits
+   SRR = sum R * R      26 bits
+
+The search of patch ``P`` is skipped, and leaves the offset unchanged, when ``P`` is the first
+patch after alignment (its margin lines above were never accepted), when ``P`` is a partial patch,
+or when control bit ``enable`` was clear in the settings sampled at pixel 0 of swath line
+``B + 1``. A search never starts before that pixel is accepted.
+
+Passes
+~~~~~~
+
+``LANES`` (6 to 12) lanes work in parallel. Pass ``n`` gives lane ``j`` offset
+``o = n * LANES + j``, and lanes with ``o > 80`` are idle. A search takes ``ceil(81 / LANES)``
+passes. A pass reads the 1,024 reference pixels in raster order, one per cycle, and broadcasts each
+to every lane. The offsets of one pass span at most three values of ``dy``, and the sequencer keeps
+a sliding window of nine swath pixels (columns ``x`` to ``x + 8``) for each of those rows, with a
+second window per row filled ahead for the next reference line. Each lane selects its pixel from
+the windows with a select that is fixed for the pass.
+
+The search of patch ``P`` starts when band line ``B`` is in the reference RAM, pixel 0 of swath line
+``B + 1`` has been accepted, the peak unit has finished patch ``P - 1``, and the swath lines of its first pass are in the band RAMs. Passes run in
+order, and a pass starts when the swath lines it reads, up to ``B + dy`` of its last offset, are
+in. A pass is 1,024 cycles of lane work plus the shift of the lane sums to the partial-sum RAM
+(``3 * LANES`` cycles) and at most 32 cycles of window start-up.
+
+The partial-sum RAM holds, for offset ``o``, ``SIR`` at word ``3 o``, ``SI`` at ``3 o + 1`` and
+``SII`` at ``3 o + 2``. Once the peak unit has scored offset ``o`` it writes the score over word
+``3 o``.
+
+
+Peak unit
+---------
+
+The peak unit reads the sums of each pass while the next pass runs, so that after the last pass
+only that pass's offsets, the peak pick and the two parabolas remain. It has one multiplier, an
+unsigned 24 by 24 bit product in three pipeline stages, and one serial restoring divider.
+
+For each patch it first forms the reference variance term, exactly::
+
+   VR = 1024 * SRR - SR * SR
+
+For each offset::
+
+   N  = 1024 * SIR - SI * SR          signed, 38 bits
+   V  = 1024 * SII - SI * SI          unsigned, 37 bits
+   Nh = N >>> 12                      arithmetic shift, signed 26 bits
+   Vh = V >> 20                       unsigned 17 bits
+   A  = |Nh|                          at most 2^24 - 1 (larger values saturate to it)
+   Q  = floor(A * A / Vh)             saturated to 2^31 - 1
+   score = -2^31                      if Vh = 0
+         = +Q, -Q or 0                by the sign of Nh, otherwise
+
+The score is a 32-bit signed number. The peak is the offset with the greatest score, and ties go
+to the lower offset number. Let the peak be at ``(dxp, dyp)``.
+
+The patch is registered unless ``VR = 0`` (flag: flat reference) or the peak score is not greater
+than 0 (flag: no peak). A patch that is not registered leaves the offset in force unchanged.
+
+Parabolic refinement on the x axis uses ``s0``, the peak score, and ``sl`` and ``sr``, the scores at
+``(dxp - 1, dyp)`` and ``(dxp + 1, dyp)``. With 35-bit signed arithmetic::
+
+   d  = sl - 2 * s0 + sr
+   fx = 0                                   if dxp = -4 or dxp = 4 or d >= 0
+      = sign(sr - sl) * floor(8 * |sr - sl| / (-d))   otherwise, then limited to -8..8
+
+The y axis is the same with the scores at ``(dxp, dyp - 1)`` and ``(dxp, dyp + 1)``. The
+registered offset is::
+
+   DX = 16 * dxp + fx
+   DY = 16 * dyp + fy
+
+which always lies within -64..64. The status registers take the registered offset, the peak score
+and the count of searched patches when the result is known.
+
+The peak unit's tail after the last pass is at most 12 offsets, the pick and two parabolas, within
+1,600 cycles.
+
+
+Resampler
+---------
+
+The resampler applies the separable Catmull-Rom kernel (a = -0.5) at 16 phases. Its coefficients
+``C[p][i]`` for phase ``p`` and tap ``i`` are fixed integers summing to 128:
+
+.. list-table::
+   :header-rows: 1
+
+   * - p
+     - C0
+     - C1
+     - C2
+     - C3
+   * - 0
+     - 0
+     - 128
+     - 0
+     - 0
+   * - 1
+     - -4
+     - 127
+     - 5
+     - 0
+   * - 2
+     - -6
+     - 123
+     - 12
+     - -1
+   * - 3
+     - -8
+     - 118
+     - 20
+     - -2
+   * - 4
+     - -9
+     - 111
+     - 29
+     - -3
+   * - 5
+     - -9
+     - 102
+     - 39
+     - -4
+   * - 6
+     - -9
+     - 93
+     - 50
+     - -6
+   * - 7
+     - -9
+     - 83
+     - 61
+     - -7
+   * - 8
+     - -8
+     - 72
+     - 72
+     - -8
+   * - 9
+     - -7
+     - 61
+     - 83
+     - -9
+   * - 10
+     - -6
+     - 50
+     - 93
+     - -9
+   * - 11
+     - -4
+     - 39
+     - 102
+     - -9
+   * - 12
+     - -3
+     - 29
+     - 111
+     - -9
+   * - 13
+     - -2
+     - 20
+     - 118
+     - -8
+   * - 14
+     - -1
+     - 12
+     - 123
+     - -6
+   * - 15
+     - 0
+     - 5
+     - 127
+     - -4
+
+Phases 0 to 8 are ``round(128 w_i(p/16))`` of the kernel weights (halves away from zero) with
+``C1`` set to make the sum 128, and phase ``p`` above 8 is phase ``16 - p`` reversed.
+
+For output line ``G`` with row phase ``fy`` the column sample at swath column ``u`` is::
+
+   V(u) = (sum over i of C[fy][i] * pix(G - 1 + i, u) + 64) >>> 7       signed, 10 bits
+
+where ``pix(S, u)`` is the swath pixel of line ``S`` at column ``u`` clamped to 0..1023, and line -1
+(above the first accepted line after alignment) reads line 0. The resampled pixel at output column
+``X`` is::
+
+   H(X) = clamp((sum over i of C[fx][i] * V(X + ix - 1 + i) + 64) >>> 7, 0, 255)
+
+Output column ``X`` therefore needs swath columns up to ``X + 6`` of line ``G + 2``.
+
+Three 1024x8 line RAMs hold swath lines ``S - 3``, ``S - 2`` and ``S - 1`` while line ``S`` is
+accepted. Each cycle in which a pixel is accepted, the three RAMs are read at its column on port 1,
+and the pixel of the previous column, held one cycle, is written to the RAM of line ``S - 3`` on
+port 0, because the macro does not define a read and a write of one word in the same cycle.
+
+
+Column fit
+----------
+
+For each overlap column ``c`` the column fit keeps five sums over the emitted output lines, with
+``x`` the resampled pixel ``H(c + 4)`` and ``y`` the band pixel of the paired band line. After each
+emitted output line every sum is updated as::
+
+   S = S - (S >> 4) + (v << 4)
+
+with ``v`` equal to 1, ``x``, ``y``, ``x * x`` and ``x * y`` for ``Sn``, ``Sx``, ``Sy``, ``Sxx`` and
+``Sxy``. ``Sn`` settles at 256, ``Sx`` and ``Sy`` stay below 2^16 and ``Sxx`` and ``Sxy`` below 2^24.
+
+Emitted output lines are numbered ``L`` from 0 at the first emitted line after a core reset. A
+column is solved from its sums just after they are updated for line ``L``, where
+``L mod 16 = 12 + (c >> 4)``, so that all 64 columns are solved from lines ``16 m + 12`` to
+``16 m + 15``. The solution is::
+
+   sx  = Sx >> 4        sy  = Sy >> 4
+   sxx = Sxx >> 8       sxy = Sxy >> 8
+   den  = Sn * sxx - sx * sx            signed
+   gnum = Sn * sxy - sx * sy            signed
+   gain = 256                           if den <= 0
+        = 0                             if gnum <= 0 < den
+        = min(floor(gnum * 256 / den), 1023)   otherwise
+   inv  = floor(2^20 / Sn)
+   mx   = (Sx * inv) >> 16              mean of x, in 1/16 level
+   my   = (Sy * inv) >> 16
+   off  = clamp(my - ((gain * mx) >> 8), -8192, 8191)    in 1/16 level
+
+``gain`` is unsigned with 8 fractional bits and ``off`` signed with 4 fractional bits. Solutions
+for lines ``16 m + 12`` to ``16 m + 15`` are held in a pending set and all 64 take effect together
+from emitted line ``16 m + 16``. Until the first set takes effect every column has gain 256 and
+offset 0. After a core reset the column fit writes zero sums and the unit gain and zero offset to
+all its words before the first output line.
+
+
+Correction and blend
+--------------------
+
+For output column ``X`` from 0 to 67, with resampled pixel ``x``, the correction uses the gain and
+offset of overlap column ``c = max(X - 4, 0)`` and the band weight ``w``, which is ``64 - c`` for
+``X >= 4`` and 64 for ``X < 4``::
+
+   z  = ((gain * x) >> 4) + off                            in 1/16 level
+   x1 = 16 x + ((w * (z - 16 x) + 32) >>> 6)              corrected, in 1/16 level
+
+For the overlap columns, with band pixel ``b`` of the paired band line at column ``c``::
+
+   out = clamp((16 w b + (64 - w) x1 + 512) >>> 10, 0, 255)
+
+For columns 0 to 3 ``out = clamp((x1 + 8) >>> 4, 0, 255)``, and columns 68 to 1023 pass ``x``
+unchanged. The correction fades out across the overlap with the band weight, so the stitched line
+has no step at column 68, and columns 0 to 3 take the full correction of overlap column 0, so it
+has none at column 4 either. With control bit ``correct`` clear, ``x1 = 16 x``. With control bit
+``feather`` clear, the overlap columns use the same rule as columns 0 to 3.
+
+
+Resets
+------
+
+A core reset (``rst_n``) alone clears every ``clk`` register: the streams, line and patch counters,
+the offset in force, the column fit, the status counts and the sticky flags. ``swath_ready``,
+``band_ready`` and ``stitch_valid`` are low from the assertion until the reset has ended, so a beat
+offered during reset is not taken, and a stitched beat that was waiting for ``stitch_ready`` is
+lost. The core control copy returns to its defaults, and the core accepts no stream pixel until the
+ring side has sent its control set again, which it does as soon as it sees the core leave reset.
+The core therefore always starts with the settings that ring reads show. Streams then realign on
+their next frame markers (see Alignment). Packets on the ring are not affected, and a ring read of
+a status register returns the ring side's copy, which is refreshed by the next status update.
+
+A ring reset (``ring_rst_n``) alone clears the ring side: its control copy returns to the defaults,
+``ring_out_valid`` is low, and a packet in flight is lost. After the reset the ring side sends its
+control set (now the defaults) to the core, where it takes effect under the sampling rules of
+Offset timing, and the core sends its status again. The pixel streams are not stopped. A packet is
+framed only from a rising edge of ``ring_in_valid`` seen after the ring side's reset has ended, so
+a packet that is already under way, or that starts in the first cycle after the reset ends, passes
+unserved.
+
+A handshake across the domains that is cut by either reset is completed or dropped without a
+spurious transfer. The control set that the ring side sends after either reset makes the two
+copies agree again.
+
+
+Testbench cases
+---------------
+
+Each test case is a folder ``tests/cases/NAME`` written by the reference model. Every file is read
+with ``$readmemh`` and holds one hexadecimal word per line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - word
+   * - ``swath.hex``
+     - one swath beat: bits 11:10 frame number, 9 eol, 8 sof, 7:0 pixel
+   * - ``band.hex``
+     - one band beat, the same fields
+   * - ``expect.hex``
+     - one stitched beat in order: bit 9 eol, 8 sof, 7:0 pixel
+   * - ``map.hex``
+     - for each emitted output line, two words: the index in ``swath.hex`` of the swath pixel at
+       column 0 of the same line, and the index in ``band.hex`` of the paired band line's column 0
+       (all ones where the line has no band line)
+   * - ``case.hex``
+     - the parameters below, one per line
+
+``case.hex`` holds, in order: the count of swath beats, of band beats, of stitched beats expected
+before the reset (or in all, without one), of stitched beats expected after it; the reset kind
+(0 none, 1 core, 2 ring); the swath beat and band beat indices at which the sources stop for the
+reset; and then the count of control writes followed by three words for each: the swath line index
+in ``swath.hex`` (counted from 0 at the first line of the file) before whose first pixel the write
+is made, the register address and the 32-bit value. Control writes before line 0 are made before
+the streams start. The last four words are the values that the OFFSET, SCORE, COUNTS and FLAGS
+registers must read at the end of the case.
+
+Before a reset the bench stops each source after the stated beat has been accepted, waits until
+both have stopped, and pulses the reset. Stitched beats before the reset must match a prefix of the
+first expected segment (some are still in flight when the reset comes), and every beat after it
+must match the second segment exactly. A control write is made with the swath source stopped at
+the start of the stated line, and the bench waits 64 ``ring_clk`` cycles before it resumes.

@@ -1,0 +1,145 @@
+# writes the flow set-up from the installed kit: tclsh flow/setup.tcl OUTDIR
+# every item here only removes cells or tightens a figure against the stock platform
+
+set out_dir [lindex $argv 0]
+file mkdir $out_dir $out_dir/sram
+
+set kit $::env(PDK_ROOT)/sky130A
+set cell_lib $kit/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_dir $kit/libs.ref/sky130_sram_macros
+set rules_file $kit/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+proc read_file {path} {
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc write_file {path text} {
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+# cells in the slow library
+set lib_cells [lsort -unique [regexp -all -inline -- {sky130_fd_sc_hd__[a-z0-9_]+} \
+    [join [regexp -all -inline -- {cell\s*\(\s*"?sky130_fd_sc_hd__[a-z0-9_]+} [read_file $cell_lib]]]]]
+
+# excluded cells
+# the kit's own exclusion list (cells with layout problems, power-domain and probe cells)
+set dont_use [split [string trim [read_file $kit/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells]] "\n"]
+
+# enable flops: their scan twins (sedfxtp) cost about 0.4 ns on every path at ss
+lappend dont_use {*}[lsearch -all -inline -regexp $lib_cells {__s?edfx[tb]p_}]
+
+# plain clock gates: gating goes through the wrapper's sdlclkp only
+lappend dont_use {*}[lsearch -all -inline -regexp $lib_cells {__dlclkp_}]
+
+# weakest drive of every function: too slow at ss on any real load
+lappend dont_use {*}[lsearch -all -inline -regexp $lib_cells {__[a-z0-9]+_0$}]
+
+set dont_use [lsort -unique [lmap cell $dont_use {expr {$cell in $lib_cells ? $cell : [continue]}}]]
+write_file $out_dir/dont_use.txt "[join $dont_use \n]\n"
+
+# clock-tree cells
+# clock buffers and inverters of drive 2 and more; the _1 sizes cannot hold the 150 ps clock slew
+set cts_buffers {}
+set cts_inverters {}
+foreach cell $lib_cells {
+    if {$cell in $dont_use} {
+        continue
+    }
+    if {[regexp {__clkbuf_(\d+)$} $cell -> drive] && $drive >= 2} {
+        lappend cts_buffers $cell
+    }
+    if {[regexp {__clkinv_(\d+)$} $cell -> drive] && $drive >= 2} {
+        lappend cts_inverters $cell
+    }
+}
+write_file $out_dir/cts_cells.txt "[join [concat $cts_buffers $cts_inverters] \n]\n"
+
+# per-layer unit r and c from the slow-corner extraction rules
+# the rules number li1 as metal 1, so met1 is metal 2
+set rules [split [read_file $rules_file] "\n"]
+
+# one row of a rules table: spacing, coupling, fringe and resistance at the given spacing
+proc rule_row {rules title spacing} {
+    set start [lsearch -exact $rules $title]
+    if {$start < 0} {
+        error "no table '$title' in the extraction rules"
+    }
+    set best {}
+    for {set index [expr {$start + 2}]} {![string match "END*" [lindex $rules $index]]} {incr index} {
+        set row [lindex $rules $index]
+        if {$best eq {} || abs([lindex $row 0] - $spacing) < abs([lindex $best 0] - $spacing)} {
+            set best $row
+        }
+    }
+    return $best
+}
+
+set tech_lef [read_file $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef]
+set layer_rc {}
+foreach layer {met1 met2 met3 met4 met5} rules_index {2 3 4 5 6} {
+    regexp "LAYER $layer\\s.*?PITCH (\[0-9.\]+).*?WIDTH (\[0-9.\]+)" $tech_lef -> pitch width
+
+    # a wire between its neighbours on both sides with every other track used,
+    # over the layer below and under the layer above
+    set spacing [expr {2 * $pitch - $width}]
+    if {$rules_index == 6} {
+        set title "Metal 6 OVER 5"
+    } else {
+        set title "Metal $rules_index OVER [expr {$rules_index - 1}] UNDER [expr {$rules_index + 1}]"
+    }
+    lassign [rule_row $rules $title $spacing] found coupling fringe resistance
+
+    # rules give pF/um and ohm/nm; the flow takes pF/um and kohm/um
+    set capacitance [expr {$coupling + $fringe}]
+    set resistance [expr {$resistance * 1000.0 / 1000.0}]
+    dict set layer_rc $layer [list $resistance $capacitance]
+}
+
+set text ""
+foreach {layer rc} $layer_rc {
+    append text [format "set_layer_rc -layer %s -resistance %.4e -capacitance %.4e\n" $layer {*}$rc]
+}
+
+# placement and routing estimates: signals on the met2/met3 pair, clocks on met3/met4
+proc mean_rc {layer_rc layers} {
+    set resistance 0.0
+    set capacitance 0.0
+    foreach layer $layers {
+        lassign [dict get $layer_rc $layer] r c
+        set resistance [expr {$resistance + $r / [llength $layers]}]
+        set capacitance [expr {$capacitance + $c / [llength $layers]}]
+    }
+    return [list $resistance $capacitance]
+}
+append text [format "set_wire_rc -signal -resistance %.4e -capacitance %.4e\n" {*}[mean_rc $layer_rc {met2 met3}]]
+append text [format "set_wire_rc -clock -resistance %.4e -capacitance %.4e\n" {*}[mean_rc $layer_rc {met3 met4}]]
+write_file $out_dir/layer_rc.tcl $text
+
+# setup margin per stage, in ns
+# each covers the slack that the later stages have still to lose at the start of the
+# stage; the correlation run checks them against the 100 worst endpoints
+write_file $out_dir/margins.tcl [join {
+    "set setup_margin(floorplan) 1.0"
+    "set setup_margin(place) 0.6"
+    "set setup_margin(cts) 0.35"
+    "set setup_margin(grt) 0.2"
+    "set setup_margin(route) 0.1"
+} "\n"]\n
+
+# sram views for the flow
+# liberty without the 0.04 ns pin slew limit, which no cell meets at ss; the sdc sets a max transition instead
+foreach lib [glob $sram_dir/lib/sky130_sram_*_TT_1p8V_25C.lib] {
+    set text [regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*\n} [read_file $lib] ""]
+    write_file $out_dir/sram/[file tail $lib] $text
+}
+
+# lef with a gate area on every input, so that antenna repair protects the macro pins
+foreach lef [glob $sram_dir/lef/sky130_sram_*.lef] {
+    set text [regsub -all -line {^(\s*)DIRECTION INPUT ;$} [read_file $lef] "&\n\\1ANTENNAGATEAREA 0.06 ;"]
+    write_file $out_dir/sram/[file tail $lef] $text
+}
