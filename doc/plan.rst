@@ -101,7 +101,8 @@ Alignment and frame numbers
 Both input streams carry a two-bit frame number (``swath_frame``, ``band_frame``), valid with
 ``*_sof``. After a core reset each stream is accepted and discarded up to its first pixel with
 ``*_sof`` high, which is then held (not accepted) until the other stream also holds a marker. The
-frame numbers are then compared. If they are equal, both markers are accepted as line 0. If
+frame numbers are then compared. If they are equal, both markers start line 0 of their streams
+(band line 0 is then taken under the flow-control rules). If
 ``(swath_frame - band_frame) mod 4`` is 1 or 2 the band is behind: the band frame is accepted and
 discarded up to its next marker, and the comparison is repeated. If it is 3 the swath is behind
 and its frame is discarded the same way. This keeps a core reset near a frame boundary from
@@ -173,9 +174,9 @@ Each error sets a sticky flag that only a core reset clears, and the block carri
      - ``band_eol`` is high on a pixel other than column 63, or low on column 63
    * - 4
      - frame height
-     - a marker arrives on a swath line that does not start a patch, or a marker is missing
-       where the frame height is not a multiple of 16 (``swath_sof`` on a pixel that is not
-       column 0 also sets it, and is ignored)
+     - a swath marker arrives a number of lines after the previous one that is not a multiple
+       of 16, or ``swath_sof`` or ``band_sof`` is high on a pixel other than column 0 (such a
+       marker is ignored)
    * - 5
      - frame skipped
      - alignment discarded a frame of either stream
@@ -228,7 +229,8 @@ The reference capture forms, for each patch as its band pixels are written::
 The search of patch ``P`` is skipped, and leaves the offset unchanged, when ``P`` is the first
 patch after alignment (its margin lines above were never accepted), when ``P`` is a partial patch,
 or when control bit ``enable`` was clear in the settings sampled at pixel 0 of swath line
-``B + 1``. A search never starts before that pixel is accepted.
+``B - 3``. A search never starts before that pixel is accepted, which is also the earliest start
+that its first pass allows at ``dy = -4``.
 
 Passes
 ~~~~~~
@@ -242,7 +244,7 @@ second window per row filled ahead for the next reference line. Each lane select
 the windows with a select that is fixed for the pass.
 
 The search of patch ``P`` starts when band line ``B`` is in the reference RAM, pixel 0 of swath line
-``B + 1`` has been accepted, the peak unit has finished patch ``P - 1``, and the swath lines of its first pass are in the band RAMs. Passes run in
+``B - 3`` has been accepted, the peak unit has finished patch ``P - 1``, and the swath lines of its first pass are in the band RAMs. Passes run in
 order, and a pass starts when the swath lines it reads, up to ``B + dy`` of its last offset, are
 in. A pass is 1,024 cycles of lane work plus the shift of the lane sums to the partial-sum RAM
 (``3 * LANES`` cycles) and at most 32 cycles of window start-up.
@@ -278,7 +280,9 @@ The score is a 32-bit signed number. The peak is the offset with the greatest sc
 to the lower offset number. Let the peak be at ``(dxp, dyp)``.
 
 The patch is registered unless ``VR = 0`` (flag: flat reference) or the peak score is not greater
-than 0 (flag: no peak). A patch that is not registered leaves the offset in force unchanged.
+than 0 (flag: no peak). The two conditions are checked separately, so a flat reference, whose
+scores are all 0 or lowest, sets both flags. A patch that is not registered leaves the offset in
+force unchanged.
 
 Parabolic refinement on the x axis uses ``s0``, the peak score, and ``sl`` and ``sr``, the scores at
 ``(dxp - 1, dyp)`` and ``(dxp + 1, dyp)``. With 35-bit signed arithmetic::
@@ -293,8 +297,8 @@ registered offset is::
    DX = 16 * dxp + fx
    DY = 16 * dyp + fy
 
-which always lies within -64..64. The status registers take the registered offset, the peak score
-and the count of searched patches when the result is known.
+which always lies within -64..64. When the result of a search is known, the status takes its
+peak score and counts the patch, and a registered patch also sets the last registered offset.
 
 The peak unit's tail after the last pass is at most 12 offsets, the pick and two parabolas, within
 1,600 cycles.

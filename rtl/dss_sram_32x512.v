@@ -62,7 +62,7 @@ module dss_sram_32x512 (
 
     // port 0 writes and port 1 reads never meet on one word
     always @(posedge clk) begin
-        if (rst_n && p0_en_q && p0_we_q && p1_en_q)
+        if (p0_en_q && p0_we_q && p1_en_q)
             assert (p0_addr_q != p1_addr_q);
     end
 

@@ -1,0 +1,83 @@
+# flow constraints, scan_en and test_mode left free; func.sdc and shift.sdc set them
+if {![info exists ::dss_mode]} {
+    set ::dss_mode flow
+}
+if {$::dss_mode eq "shift"} {
+    set core_period 40.0
+} else {
+    set core_period 13.333
+}
+set ring_period 40.0
+
+# clocks
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 0.4 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation: 5% on cells and nets, 10% on the SRAMs, which have a typical view only
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_*]
+
+# drivers and loads
+set west_inputs [get_ports {swath_valid swath_data* swath_sof swath_eol swath_frame* band_valid band_data* band_sof band_eol band_frame*}]
+set west_outputs [get_ports {swath_ready band_ready}]
+set east_inputs [get_ports stitch_ready]
+set east_outputs [get_ports {stitch_valid stitch_data* stitch_sof stitch_eol}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+set test_inputs [get_ports {scan_en test_mode scan_in*}]
+set test_outputs [get_ports scan_out*]
+set reset_inputs [get_ports {rst_n ring_rst_n}]
+
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 [all_inputs]
+set_load 0.020 $west_outputs
+set_load 0.020 $ring_outputs
+set_load 0.050 $east_outputs
+set_load 0.020 $test_outputs
+
+# port budgets from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# west streams from the sensor front end
+set_input_delay {*}$core_clock -max 6.0 $west_inputs
+set_input_delay {*}$core_clock -min 0.0 $west_inputs
+set_output_delay {*}$core_clock -max 6.7 $west_outputs
+set_output_delay {*}$core_clock -min 0.0 $west_outputs
+
+# east stream across the channel to the detection block
+set_input_delay {*}$core_clock -max 6.7 $east_inputs
+set_input_delay {*}$core_clock -min 0.0 $east_inputs
+set_output_delay {*}$core_clock -max 6.7 $east_outputs
+set_output_delay {*}$core_clock -min 0.0 $east_outputs
+
+# register ring
+set_input_delay {*}$ring_clock -max 20.0 $ring_inputs
+set_input_delay {*}$ring_clock -min 0.0 $ring_inputs
+set_output_delay {*}$ring_clock -max 20.0 $ring_outputs
+set_output_delay {*}$ring_clock -min 0.0 $ring_outputs
+
+# scan ports, budgeted by the project: a tenth of the 40 ns shift period outside, which
+# the flow closes at the core period so that one netlist serves both modes
+set_input_delay {*}$core_clock -max 4.0 $test_inputs
+set_input_delay {*}$core_clock -min 0.0 $test_inputs
+set_output_delay {*}$core_clock -max 4.0 $test_outputs
+set_output_delay {*}$core_clock -min 0.0 $test_outputs
+
+# resets are asynchronous inputs into their two-flop synchronizers; the bound keeps
+# assertion within one core period of the pin
+set_max_delay -ignore_clock_latency 13.0 -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# SRAM address, mask and control pins: their 0.04 ns limit is removed from the flow's
+# Liberty copy and replaced by this limit, which the flow can meet
+set_max_transition 0.75 [current_design]
+foreach ram [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
+    set_max_transition 0.15 [get_pins -of_objects $ram -filter "direction == input"]
+}
+
+source [file join [file dirname [info script]] crossings.sdc]

@@ -1,0 +1,143 @@
+Test plan
+=========
+
+The top-level testbench, ``tb/dunkeld_sse_tb.sv`` (module ``dunkeld_sse_tb``), drives
+``dunkeld_sse`` at its ports only and compares every stitched beat with the output of the
+reference model. It is written from the specification and the interface document, not from the
+RTL. Verilator builds it with ``--binary --timing``, and ``signoff`` runs it once for each entry
+of the bench's plusargs in ``design.json``, on RTL and on netlists.
+
+Stimulus and checks
+-------------------
+
+Each run reads one case folder, ``tests/cases/NAME``, written by ``model/make_cases.py`` in the
+format of the specification (Testbench cases). ``clk`` has the period given by ``+period_ns``
+(13.333 ns by default) and ``ring_clk`` a period of 40 ns, started 7.391 ns into the run so that
+its edges drift against ``clk``. Both resets are asserted at the start and released one after the
+other.
+
+The swath and band sources follow the AXI4-Stream rule: valid never waits for ready, and a beat
+stays unchanged until it is taken. The sink on ``stitch_*`` drives ``stitch_ready`` from a pattern
+chosen by the run. The ring master sends six-byte packets with one idle cycle between them and
+makes the case's control writes with the swath source stopped at the start of the stated line,
+waiting 64 ``ring_clk`` cycles before the source resumes.
+
+The checks below are made in every run. A failed check prints the beat index or ring byte, the
+expected and received values, and ``BENCH FAIL``. A run that passes ends with ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - rule
+   * - stitched beats
+     - Data, ``stitch_sof`` and ``stitch_eol`` of each beat equal ``expect.hex`` in order, and no
+       beat follows the last one. Across a core reset the beats before it match a prefix of the
+       first segment and those after it match the second segment in full. A ring reset stops
+       nothing in the core, so its two segments are checked as one sequence.
+   * - stitched handshake
+     - A beat offered while ``stitch_ready`` is low stays offered and unchanged until it is taken.
+   * - ports in core reset
+     - ``swath_ready``, ``band_ready`` and ``stitch_valid`` are low on every ``clk`` edge while
+       ``rst_n`` is low, and no beat moves on the first three edges after ``rst_n`` rises (two
+       synchronizer edges and a registered ready).
+   * - ring forwarding
+     - Every byte and ``ring_out_valid`` leave two ``ring_clk`` edges after they were sampled.
+       A packet with hop count 0 and served clear leaves with served set, and a read leaves with
+       the register's value. Bytes sampled before the slice leaves reset are not judged.
+   * - ring in reset
+     - ``ring_out_valid`` is low on every ``ring_clk`` edge while ``ring_rst_n`` is low.
+   * - status
+     - After the last stitched beat the bench reads COUNTS until it matches ``case.hex`` (or 80,000
+       cycles pass), waits 4,000 cycles, and then OFFSET, SCORE, COUNTS and FLAGS must equal the
+       last four words of ``case.hex``. CONTROL and MANUAL_OFFSET must read back the last values
+       written, in their defined bits.
+   * - progress
+     - A watchdog fails the run after 60,000 ``clk`` cycles without a transfer on any stream, and
+       at a cycle limit set from the size of the case.
+
+Runs
+----
+
+The twelve runs below are the bench's plusargs. The cycles are those of the full-size cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 44 28
+
+   * - run
+     - case
+     - what it covers
+     - rule checked
+   * - ``+test=workload``
+     - ``workload``
+     - Five frames with the sources always valid and ``stitch_ready`` always high. Prints
+       ``FIGURE latency_cycles``, ``FIGURE throughput_ppc`` and ``FIGURE cycles``.
+     - Flow control (one pixel per cycle, latency), the arithmetic of every unit, Column fit
+   * - ``+test=stalls +seed=1``
+     - ``workload``
+     - Random gaps in both sources and in ``stitch_ready``, one swath stall and one output stall of
+       10,500 cycles, and a band stall of 2,000 cycles.
+     - Flow control rules 1 to 5, stitched output independent of stalls
+   * - ``+test=band_timing``
+     - ``workload``
+     - The band alternates every four output lines between always valid (early) and late, where
+       the band line of output line ``G`` is offered only after swath pixel 928 of line ``G + 1``
+       has been taken, 96 cycles before the line that needs it starts.
+     - Flow control rules 1 and 2
+   * - ``+test=flat``
+     - ``flat``
+     - A flat reference patch and a partly flat search window.
+     - Peak unit (flat reference, zero variance term), Errors bit 0
+   * - ``+test=extremes``
+     - ``extremes``
+     - Manual offsets at +64 and -64 on both axes and a value beyond the range, written mid-stream.
+     - Offset timing (manual clamp, column part per line, row part per frame)
+   * - ``+test=rowstep``
+     - ``rowstep``
+     - A registered row offset near -1/16 that crosses a whole line between frames.
+     - Offset timing (row part latched at the frame marker)
+   * - ``+test=reset_core``
+     - ``reset_core``
+     - A core reset in mid-traffic. While ``rst_n`` is low the ring master writes other values
+       to CONTROL and MANUAL_OFFSET and then the values in force again, and the band offers a
+       beat. The swath offers a beat and the ring master writes CONTROL in the first cycle after
+       ``rst_n`` rises.
+     - Resets (core reset alone, control set sent again, no transfer in reset), Alignment
+   * - ``+test=reset_ring``
+     - ``reset_ring``
+     - A ring reset that cuts a packet, with a packet whose first byte comes in the first cycle
+       after ``ring_rst_n`` rises. At the end a second ring reset with a packet starting in the
+       first cycle after the slice leaves reset, then a status read.
+     - Resets (ring reset alone, packets framed only from a rising edge seen after reset, status
+       sent again), Offset timing (defaults sampled at the next line)
+   * - ``+test=misalign``
+     - ``misalign``
+     - A core reset that leaves the band one frame behind the swath.
+     - Alignment and frame numbers, Errors bit 5
+   * - ``+test=iydrop``
+     - ``iydrop``
+     - Manual row offsets of +3 and -3 lines between frames, so that output lines are paired with
+       band lines three lines apart and the marker moves.
+     - Output lines, Offset timing, Flow control rules 1 to 3
+   * - ``+test=oddframe``
+     - ``oddframe``
+     - Frames of 40 lines, each ending in a partial patch that is not searched.
+     - Patches and banks, Errors bit 4
+   * - ``+test=ringregs``
+     - ``ringregs``
+     - Status reads after reset, back-to-back writes, reads of every register, packets with hop
+       counts 1, 2 and 127 for slices further down, and served packets, which pass unchanged and
+       do not write. Each control write of the case is preceded back-to-back by a write of its
+       inverse.
+     - Ring slice (forwarding, hop count, served flag, last write wins)
+
+What is not covered
+-------------------
+
+The bench uses the LANES value of the RTL, since a bench may not override parameters. The scan
+chains, ``test_mode`` and the clock gates in ``scan_en`` are held inactive. A write that meets a
+control request in flight is reached only through the resend after a core reset, because
+back-to-back packets arrive seven ``ring_clk`` cycles apart. Register bits outside the defined
+fields of CONTROL and MANUAL_OFFSET are not checked.

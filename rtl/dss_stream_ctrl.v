@@ -1,0 +1,627 @@
+module dss_stream_ctrl #(
+    parameter FIFO_DEPTH = 64,
+    parameter LEVEL_BITS = 7,
+    parameter PIPE_WINDOW = 48
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        sw_valid,
+    output wire        sw_pop,
+    input  wire [7:0]  sw_data,
+    input  wire        sw_sof,
+    input  wire        sw_eol,
+    input  wire [1:0]  sw_frame,
+
+    input  wire        bd_valid,
+    output wire        bd_pop,
+    input  wire [7:0]  bd_data,
+    input  wire        bd_sof,
+    input  wire        bd_eol,
+    input  wire [1:0]  bd_frame,
+
+    input  wire        ctrl_enable,
+    input  wire        ctrl_auto,
+    input  wire        ctrl_correct,
+    input  wire        ctrl_feather,
+    input  wire [7:0]  ctrl_manual_dx,
+    input  wire [7:0]  ctrl_manual_dy,
+    input  wire        ctrl_update,
+
+    output reg         pix_valid,
+    output reg  [7:0]  pix_data,
+    output reg  [9:0]  pix_col,
+    output reg  [15:0] pix_line,
+    output reg         pix_line_start,
+    output reg         set_out_valid,
+    output reg         set_top_clamp,
+    output reg  [3:0]  set_ix,
+    output reg  [3:0]  set_fx,
+    output reg  [3:0]  set_fy,
+    output reg  [12:0] set_tag,
+    output reg         pf_start,
+    output reg  [8:0]  pf_band_base,
+
+    output reg         bnd_valid,
+    output reg  [7:0]  bnd_data,
+    output reg  [5:0]  bnd_col,
+    output reg  [3:0]  bnd_line_in_patch,
+    output reg         bnd_bank,
+    output reg         bnd_patch_start,
+    output reg         bnd_patch_end,
+    input  wire        cap_ready,
+    input  wire        cap_line_done,
+    input  wire        cap_patch_done,
+    input  wire        cap_patch_bank,
+    input  wire [17:0] cap_sr,
+    input  wire [25:0] cap_srr,
+
+    output reg         search_req,
+    output reg         search_bank,
+    output reg  [15:0] search_last,
+    output reg         search_skip,
+    output reg  [17:0] search_sr,
+    output reg  [25:0] search_srr,
+    input  wire        search_busy,
+    input  wire        search_done,
+    input  wire        search_done_bank,
+
+    input  wire        result_valid,
+    input  wire        result_registered,
+    input  wire [7:0]  result_dx,
+    input  wire [7:0]  result_dy,
+    input  wire [31:0] result_score,
+    input  wire        result_flat,
+    input  wire        result_nopeak,
+    input  wire [15:0] result_last,
+
+    input  wire        fit_ready,
+    input  wire        fit_line_done,
+
+    input  wire [LEVEL_BITS-1:0] fifo_level,
+
+    output reg  [7:0]  status_dx,
+    output reg  [7:0]  status_dy,
+    output reg  [31:0] status_score,
+    output reg  [15:0] status_patches,
+    output reg  [15:0] status_frames,
+    output reg  [7:0]  status_flags,
+    output reg         status_update
+);
+
+    // distance b - a as a signed 16-bit value
+    function [15:0] ahead;
+        input [15:0] b;
+        input [15:0] a;
+        begin
+            ahead = b - a;
+        end
+    endfunction
+
+    // manual offsets are clamped to plus or minus four pixels
+    function [7:0] clamp64;
+        input [7:0] value;
+        begin
+            if ($signed(value) > 8'sd64)
+                clamp64 = 8'd64;
+            else if ($signed(value) < -8'sd64)
+                clamp64 = 8'hc0;
+            else
+                clamp64 = value;
+        end
+    endfunction
+
+    localparam APPLY_LINES = 16'd28;
+    localparam RELEASE_LINES = 16'd7;
+
+    // control and alignment state
+    reg        ctrl_valid;
+    reg        run;
+
+    // swath position
+    reg [9:0]  sw_col;
+    reg [15:0] sw_line;
+    reg [15:0] sw_cur_line;
+    reg [1:0]  lines_started;
+    reg [3:0]  frame_lines;
+    reg        frame_seen;
+
+    // row offsets by frame
+    reg [3:0]  fa_iy;
+    reg [3:0]  fa_fy;
+    reg        fb_valid;
+    reg [3:0]  fb_iy;
+    reg [3:0]  fb_fy;
+    reg [15:0] fb_marker;
+    reg        emit_on;
+
+    // registered offset in force and its queue
+    reg [7:0]  cur_dx;
+    reg [7:0]  cur_dy;
+    reg        q0_valid;
+    reg [7:0]  q0_dx;
+    reg [7:0]  q0_dy;
+    reg [15:0] q0_apply;
+    reg        q1_valid;
+    reg [7:0]  q1_dx;
+    reg [7:0]  q1_dy;
+    reg [15:0] q1_apply;
+
+    // searches waiting for their result
+    reg        a0_valid;
+    reg [15:0] a0_last;
+    reg        a1_valid;
+    reg [15:0] a1_last;
+
+    // column fit lines owed
+    reg [1:0]  fit_owed;
+
+    // band position
+    reg [5:0]  bd_col;
+    reg [15:0] bd_line;
+    reg [3:0]  bd_lip;
+    reg        bd_bank;
+    reg        bd_next_bank;
+    reg        bd_first_pending;
+    reg [15:0] band_done;
+
+    // reference banks
+    reg [1:0]  bk_busy;
+    reg [1:0]  bk_partial;
+    reg [1:0]  bk_full;
+    reg [1:0]  bk_first_patch;
+    reg [1:0]  bk_req_done;
+    reg [1:0]  bk_search_done;
+    reg [1:0]  bk_en_sampled;
+    reg [1:0]  bk_enable;
+    reg [1:0]  bk_sums_valid;
+    reg [15:0] bk_first_line [0:1];
+    reg [15:0] bk_last_line [0:1];
+    reg [17:0] bk_sr [0:1];
+    reg [25:0] bk_srr [0:1];
+
+    // credit for the output fifo
+    reg [PIPE_WINDOW-1:0] accept_history;
+    reg [LEVEL_BITS-1:0]  inflight;
+
+    // output line computed by this swath line
+    wire [15:0] out_line = sw_line - 16'd2;
+    wire        out_valid_line = lines_started == 2'd2 || lines_started == 2'd3;
+    wire [15:0] fb_gap = ahead(out_line, fb_marker);
+    wire        fb_due = out_valid_line & fb_valid & ~fb_gap[15];
+    wire [3:0]  iy_out = fb_due ? fb_iy : fa_iy;
+    wire [3:0]  fy_out = fb_due ? fb_fy : fa_fy;
+    wire        emit_out = out_valid_line & (emit_on | fb_due);
+    wire [15:0] band_line_out = out_line - {{12{iy_out[3]}}, iy_out};
+
+    // registered offsets due at this output line and at this swath line
+    wire [15:0] q0_gap_out = ahead(out_line, q0_apply);
+    wire [15:0] q1_gap_out = ahead(out_line, q1_apply);
+    wire [15:0] q0_gap_line = ahead(sw_line, q0_apply);
+    wire [15:0] q1_gap_line = ahead(sw_line, q1_apply);
+    wire        q0_due_out = out_valid_line & q0_valid & ~q0_gap_out[15];
+    wire        q1_due_out = out_valid_line & q1_valid & ~q1_gap_out[15];
+    wire        q0_due_line = q0_valid & ~q0_gap_line[15];
+    wire        q1_due_line = q1_valid & ~q1_gap_line[15];
+    wire [7:0]  new_dx = q1_due_out ? q1_dx : (q0_due_out ? q0_dx : cur_dx);
+    wire [7:0]  new_dy = q1_due_out ? q1_dy : (q0_due_out ? q0_dy : cur_dy);
+    wire [7:0]  frame_auto_dy = q1_due_line ? q1_dy : (q0_due_line ? q0_dy : new_dy);
+    wire [7:0]  manual_dx = clamp64(ctrl_manual_dx);
+    wire [7:0]  manual_dy = clamp64(ctrl_manual_dy);
+    wire [7:0]  column_dx = ctrl_auto ? new_dx : manual_dx;
+    wire [7:0]  frame_dy = ctrl_auto ? frame_auto_dy : manual_dy;
+    wire [15:0] frame_marker = sw_line + 16'd4 + {{12{frame_dy[7]}}, frame_dy[7:4]};
+
+    // bank that holds the paired band line
+    wire [15:0] b0_offset = ahead(band_line_out, bk_first_line[0]);
+    wire [15:0] b0_room = ahead(bk_last_line[0], band_line_out);
+    wire        pair_bank = ~(bk_busy[0] & ~b0_offset[15] & ~b0_room[15]);
+    wire [15:0] pair_offset = ahead(band_line_out, bk_first_line[pair_bank]);
+    wire [8:0]  band_base = {pair_bank, pair_offset[3:0], 4'd0};
+
+    // rule 1: the paired band line is complete
+    wire [15:0] band_short = ahead(band_done, band_line_out + 16'd1);
+    wire        band_line_ok = ~emit_out | ~band_short[15];
+
+    // rule 4: a search result due at this line is known
+    wire [15:0] a0_gap = ahead(sw_line, a0_last);
+    wire [15:0] a1_gap = ahead(sw_line, a1_last);
+    wire        a0_block = a0_valid & ~a0_gap[15] & (a0_gap >= APPLY_LINES);
+    wire        a1_block = a1_valid & ~a1_gap[15] & (a1_gap >= APPLY_LINES);
+
+    // rule 6: the column fit has finished the previous output lines
+    wire        fit_ok = ~emit_out | (fit_owed == 2'd0 && fit_ready);
+
+    wire        line_start_ok = band_line_ok & ~a0_block & ~a1_block & fit_ok;
+    wire [LEVEL_BITS:0] credit_used = {1'b0, fifo_level} + {1'b0, inflight};
+    wire        credit_ok = credit_used < FIFO_DEPTH - 1;
+
+    // alignment
+    wire        both_marked = sw_valid & sw_sof & bd_valid & bd_sof;
+    wire [1:0]  frame_gap = sw_frame - bd_frame;
+    wire        align_now = ~run & ctrl_valid & both_marked & (frame_gap == 2'd0);
+    wire        align_drop_band = ~run & ctrl_valid & both_marked & (frame_gap == 2'd1 || frame_gap == 2'd2);
+    wire        align_drop_swath = ~run & ctrl_valid & both_marked & (frame_gap == 2'd3);
+    wire        seek_swath = ~run & ctrl_valid & sw_valid & ~sw_sof;
+    wire        seek_band = ~run & ctrl_valid & bd_valid & ~bd_sof;
+
+    // swath acceptance
+    wire        sw_at_start = sw_col == 10'd0;
+    wire        sw_accept = run & sw_valid & credit_ok & (~sw_at_start | line_start_ok);
+    wire        sw_new_line = sw_accept & sw_at_start;
+    wire        sw_frame_start = sw_new_line & sw_sof;
+    wire        sw_last = sw_col == 10'd1023;
+
+    // band acceptance rules 2 and 3
+    wire [15:0] s1_line = sw_line - 16'd1;
+    wire [15:0] fb_gap_s1 = ahead(s1_line, fb_marker);
+    wire [3:0]  iy_s1 = (fb_valid & ~fb_gap_s1[15]) ? fb_iy : fa_iy;
+    wire [15:0] band_limit = s1_line - {{12{iy_s1[3]}}, iy_s1};
+    wire [15:0] band_room = ahead(band_limit, bd_line);
+    wire        band_paced = frame_seen & ~band_room[15];
+    wire        bd_at_start = bd_col == 6'd0;
+    wire        bd_patch_begin = bd_at_start & (bd_lip == 4'd0 | bd_sof);
+    wire        bd_cut = bd_at_start & bd_sof & (bd_lip != 4'd0);
+    wire        bd_begin_bank = bd_next_bank;
+    wire        bank_ready = ~bd_patch_begin | ~bk_busy[bd_begin_bank];
+    wire        bd_accept = run & bd_valid & cap_ready & band_paced & bank_ready;
+    wire        bd_last = bd_col == 6'd63;
+    wire        bd_bank_now = bd_patch_begin ? bd_begin_bank : bd_bank;
+
+    assign sw_pop = sw_accept | seek_swath | align_drop_swath;
+    assign bd_pop = bd_accept | seek_band | align_drop_band;
+
+    // search requests
+    wire [15:0] b0_written = ahead(band_done, bk_last_line[0] + 16'd1);
+    wire [15:0] b1_written = ahead(band_done, bk_last_line[1] + 16'd1);
+    wire [1:0]  bank_written = {~b1_written[15], ~b0_written[15]};
+    wire [1:0]  search_ready = bk_busy & ~bk_partial & bk_full & ~bk_req_done & bk_en_sampled & bk_sums_valid & bank_written;
+    wire        issue = (search_ready != 2'b00) & ~search_busy & ~search_req;
+    wire        issue_bank = ~search_ready[0];
+    wire        issue_skip = bk_first_patch[issue_bank] | ~bk_enable[issue_bank];
+
+    // bank release
+    wire [15:0] b0_passed = ahead(sw_cur_line, bk_last_line[0]);
+    wire [15:0] b1_passed = ahead(sw_cur_line, bk_last_line[1]);
+    wire        b0_release = bk_busy[0] & bk_search_done[0] & frame_seen & ~b0_passed[15] & (b0_passed >= RELEASE_LINES);
+    wire        b1_release = bk_busy[1] & bk_search_done[1] & frame_seen & ~b1_passed[15] & (b1_passed >= RELEASE_LINES);
+
+    // enable sampled at swath line B - 3, the earliest start of a search
+    wire [15:0] b0_after = ahead(sw_line, bk_last_line[0] - 16'd3);
+    wire [15:0] b1_after = ahead(sw_line, bk_last_line[1] - 16'd3);
+    wire        b0_sample = sw_new_line & bk_busy[0] & ~bk_en_sampled[0] & ~bk_partial[0] & ~b0_after[15];
+    wire        b1_sample = sw_new_line & bk_busy[1] & ~bk_en_sampled[1] & ~bk_partial[1] & ~b1_after[15];
+
+    // error events
+    wire        sw_eol_error = sw_accept & (sw_eol != sw_last);
+    wire        sw_sof_error = sw_accept & sw_sof & ~sw_at_start;
+    wire        frame_height_error = sw_frame_start & frame_seen & (frame_lines != 4'd0);
+    wire        bd_eol_error = bd_accept & (bd_eol != bd_last);
+    wire        bd_sof_error = bd_accept & bd_sof & ~bd_at_start;
+    wire        skip_error = align_drop_band | align_drop_swath;
+    wire [7:0]  new_flags = status_flags
+                          | {2'b00, skip_error, frame_height_error | sw_sof_error | bd_sof_error, bd_eol_error, sw_eol_error, 2'b00}
+                          | {6'd0, result_valid & result_nopeak, result_valid & result_flat};
+
+    // control copy present
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            ctrl_valid <= 1'b0;
+        else if (ctrl_update)
+            ctrl_valid <= 1'b1;
+    end
+
+    // swath side and line settings
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            run <= 1'b0;
+            sw_col <= 10'd0;
+            sw_line <= 16'd0;
+            sw_cur_line <= 16'd0;
+            lines_started <= 2'd0;
+            frame_lines <= 4'd0;
+            frame_seen <= 1'b0;
+            fa_iy <= 4'd0;
+            fa_fy <= 4'd0;
+            fb_valid <= 1'b0;
+            fb_iy <= 4'd0;
+            fb_fy <= 4'd0;
+            fb_marker <= 16'd0;
+            emit_on <= 1'b0;
+            cur_dx <= 8'd0;
+            cur_dy <= 8'd0;
+            q0_valid <= 1'b0;
+            q1_valid <= 1'b0;
+            pix_valid <= 1'b0;
+            pix_line_start <= 1'b0;
+            pf_start <= 1'b0;
+        end else begin
+            pix_valid <= sw_accept;
+            pix_line_start <= sw_new_line;
+            pf_start <= sw_new_line & emit_out;
+
+            if (align_now)
+                run <= 1'b1;
+
+            if (sw_accept) begin
+                sw_col <= sw_last ? 10'd0 : sw_col + 10'd1;
+                if (sw_last)
+                    sw_line <= sw_line + 16'd1;
+            end
+
+            if (sw_new_line) begin
+                sw_cur_line <= sw_line;
+                frame_seen <= 1'b1;
+                if (lines_started != 2'd3)
+                    lines_started <= lines_started + 2'd1;
+                frame_lines <= sw_sof ? 4'd1 : frame_lines + 4'd1;
+                cur_dx <= new_dx;
+                cur_dy <= new_dy;
+                if (fb_due) begin
+                    fa_iy <= fb_iy;
+                    fa_fy <= fb_fy;
+                    emit_on <= 1'b1;
+                end
+                if (sw_sof) begin
+                    fb_valid <= 1'b1;
+                    fb_iy <= frame_dy[7:4];
+                    fb_fy <= frame_dy[3:0];
+                    fb_marker <= frame_marker;
+                    if (!frame_seen) begin
+                        fa_iy <= frame_dy[7:4];
+                        fa_fy <= frame_dy[3:0];
+                    end
+                end else if (fb_due) begin
+                    fb_valid <= 1'b0;
+                end
+            end
+
+            // offset queue: pops at line starts, pushes on registered results
+            if (sw_new_line && q1_due_out) begin
+                q0_valid <= 1'b0;
+                q1_valid <= 1'b0;
+            end else if (sw_new_line && q0_due_out) begin
+                q0_valid <= q1_valid;
+                q0_dx <= q1_dx;
+                q0_dy <= q1_dy;
+                q0_apply <= q1_apply;
+                q1_valid <= 1'b0;
+            end
+            if (result_valid && result_registered) begin
+                if ((!q0_valid) || (sw_new_line && (q0_due_out || q1_due_out) && !q1_valid) || (sw_new_line && q1_due_out)) begin
+                    q0_valid <= 1'b1;
+                    q0_dx <= result_dx;
+                    q0_dy <= result_dy;
+                    q0_apply <= result_last + APPLY_LINES;
+                end else begin
+                    q1_valid <= 1'b1;
+                    q1_dx <= result_dx;
+                    q1_dy <= result_dy;
+                    q1_apply <= result_last + APPLY_LINES;
+                end
+            end
+        end
+    end
+
+    // two results are never pending beyond the queue
+    always @(posedge clk) begin
+        if (result_valid && result_registered)
+            assert (!(q0_valid && q1_valid && !(sw_new_line && (q0_due_out || q1_due_out))));
+    end
+
+    // pixel stream to the resampler and the correlation
+    always @(posedge clk) begin
+        if (sw_accept) begin
+            pix_data <= sw_data;
+            pix_col <= sw_col;
+            pix_line <= sw_line;
+        end
+        if (sw_new_line) begin
+            set_out_valid <= out_valid_line;
+            set_top_clamp <= lines_started == 2'd2;
+            set_ix <= column_dx[7:4];
+            set_fx <= column_dx[3:0];
+            set_fy <= fy_out;
+            set_tag <= {ctrl_feather, ctrl_correct, band_base, fb_due, emit_out};
+            pf_band_base <= band_base;
+        end
+    end
+
+    // searches awaiting results and the column fit
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a0_valid <= 1'b0;
+            a1_valid <= 1'b0;
+            a0_last <= 16'd0;
+            a1_last <= 16'd0;
+            fit_owed <= 2'd0;
+        end else begin
+            if (result_valid) begin
+                a0_valid <= a1_valid;
+                a0_last <= a1_last;
+                a1_valid <= 1'b0;
+            end
+            if (issue && !issue_skip) begin
+                if (result_valid ? !a1_valid : !a0_valid) begin
+                    a0_valid <= 1'b1;
+                    a0_last <= bk_last_line[issue_bank];
+                end else begin
+                    a1_valid <= 1'b1;
+                    a1_last <= bk_last_line[issue_bank];
+                end
+            end
+            fit_owed <= fit_owed + {1'b0, sw_new_line & emit_out} - {1'b0, fit_line_done};
+        end
+    end
+
+    // band side
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bd_col <= 6'd0;
+            bd_line <= 16'd0;
+            bd_lip <= 4'd0;
+            bd_bank <= 1'b0;
+            bd_next_bank <= 1'b0;
+            bd_first_pending <= 1'b1;
+            band_done <= 16'd0;
+            bnd_valid <= 1'b0;
+            bnd_patch_start <= 1'b0;
+            bnd_patch_end <= 1'b0;
+        end else begin
+            bnd_valid <= bd_accept;
+            bnd_patch_start <= bd_accept & bd_patch_begin;
+            bnd_patch_end <= bd_accept & bd_last & (bd_lip == 4'd15) & ~bd_cut;
+            if (cap_line_done)
+                band_done <= band_done + 16'd1;
+            if (bd_accept) begin
+                bd_col <= bd_last ? 6'd0 : bd_col + 6'd1;
+                if (bd_patch_begin) begin
+                    bd_bank <= bd_begin_bank;
+                    bd_next_bank <= ~bd_begin_bank;
+                    bd_first_pending <= 1'b0;
+                end
+                if (bd_last) begin
+                    bd_line <= bd_line + 16'd1;
+                    bd_lip <= (bd_patch_begin ? 4'd0 : bd_lip) + 4'd1;
+                end else if (bd_patch_begin) begin
+                    bd_lip <= 4'd0;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (bd_accept) begin
+            bnd_data <= bd_data;
+            bnd_col <= bd_col;
+            bnd_line_in_patch <= bd_patch_begin ? 4'd0 : bd_lip;
+            bnd_bank <= bd_bank_now;
+        end
+    end
+
+    // bank states
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bk_busy <= 2'b00;
+            bk_partial <= 2'b00;
+            bk_full <= 2'b00;
+            bk_first_patch <= 2'b00;
+            bk_req_done <= 2'b00;
+            bk_search_done <= 2'b00;
+            bk_en_sampled <= 2'b00;
+            bk_enable <= 2'b00;
+            bk_sums_valid <= 2'b00;
+            bk_first_line[0] <= 16'd0;
+            bk_first_line[1] <= 16'd0;
+            bk_last_line[0] <= 16'd0;
+            bk_last_line[1] <= 16'd0;
+        end else begin
+            if (b0_release)
+                bk_busy[0] <= 1'b0;
+            if (b1_release)
+                bk_busy[1] <= 1'b0;
+            if (b0_sample) begin
+                bk_en_sampled[0] <= 1'b1;
+                bk_enable[0] <= ctrl_enable;
+            end
+            if (b1_sample) begin
+                bk_en_sampled[1] <= 1'b1;
+                bk_enable[1] <= ctrl_enable;
+            end
+            if (cap_patch_done)
+                bk_sums_valid[cap_patch_bank] <= 1'b1;
+            if (search_done)
+                bk_search_done[search_done_bank] <= 1'b1;
+            if (issue)
+                bk_req_done[issue_bank] <= 1'b1;
+            if (bd_accept && bd_cut) begin
+                bk_partial[bd_bank] <= 1'b1;
+                bk_search_done[bd_bank] <= 1'b1;
+                bk_last_line[bd_bank] <= bd_line - 16'd1;
+            end
+            if (bd_accept && bd_last && bd_lip == 4'd15 && !bd_patch_begin)
+                bk_full[bd_bank] <= 1'b1;
+            if (bd_accept && bd_patch_begin) begin
+                bk_busy[bd_begin_bank] <= 1'b1;
+                bk_partial[bd_begin_bank] <= 1'b0;
+                bk_full[bd_begin_bank] <= 1'b0;
+                bk_first_patch[bd_begin_bank] <= bd_first_pending;
+                bk_req_done[bd_begin_bank] <= 1'b0;
+                bk_search_done[bd_begin_bank] <= 1'b0;
+                bk_en_sampled[bd_begin_bank] <= 1'b0;
+                bk_sums_valid[bd_begin_bank] <= 1'b0;
+                bk_first_line[bd_begin_bank] <= bd_line;
+                bk_last_line[bd_begin_bank] <= bd_line + 16'd15;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (cap_patch_done) begin
+            bk_sr[cap_patch_bank] <= cap_sr;
+            bk_srr[cap_patch_bank] <= cap_srr;
+        end
+    end
+
+    // search request
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            search_req <= 1'b0;
+            search_bank <= 1'b0;
+            search_skip <= 1'b0;
+            search_last <= 16'd0;
+        end else begin
+            search_req <= issue;
+            if (issue) begin
+                search_bank <= issue_bank;
+                search_skip <= issue_skip;
+                search_last <= bk_last_line[issue_bank];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (issue) begin
+            search_sr <= bk_sr[issue_bank];
+            search_srr <= bk_srr[issue_bank];
+        end
+    end
+
+    // credit window: accepted pixels whose stitched beat may still be on its way
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            accept_history <= {PIPE_WINDOW{1'b0}};
+            inflight <= {LEVEL_BITS{1'b0}};
+        end else begin
+            accept_history <= {accept_history[PIPE_WINDOW-2:0], sw_accept};
+            inflight <= inflight + {{(LEVEL_BITS-1){1'b0}}, sw_accept} - {{(LEVEL_BITS-1){1'b0}}, accept_history[PIPE_WINDOW-1]};
+        end
+    end
+
+    // status
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status_dx <= 8'd0;
+            status_dy <= 8'd0;
+            status_score <= 32'd0;
+            status_patches <= 16'd0;
+            status_frames <= 16'd0;
+            status_flags <= 8'd0;
+            status_update <= 1'b0;
+        end else begin
+            status_update <= result_valid | sw_frame_start | (new_flags != status_flags);
+            status_flags <= new_flags;
+            if (sw_frame_start)
+                status_frames <= status_frames + 16'd1;
+            if (result_valid) begin
+                status_patches <= status_patches + 16'd1;
+                status_score <= result_score;
+            end
+            if (result_valid && result_registered) begin
+                status_dx <= result_dx;
+                status_dy <= result_dy;
+            end
+        end
+    end
+
+endmodule
