@@ -1,6 +1,25 @@
-# clock-domain crossings between clk and ring_clk: each is a two-flop synchronizer or
-# data held stable under a synchronized request, so the bound is one core period
-set_max_delay -ignore_clock_latency 13.0 -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay -ignore_clock_latency 13.0 -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# register ring crossings: request, acknowledge and alive flags into two-flop
+# synchronizers, and data held stable under a request; each keeps a bound of one
+# core period and no hold check
+set ring_to_core [get_cells -hierarchical {
+    *u_control_receive*u_request_sync*first_q*
+    *u_control_receive*u_alive_sync*first_q*
+    *u_status_send*u_acknowledge_sync*first_q*
+    *u_status_send*u_loaded_sync*first_q*
+    *u_control_receive*data_q*
+}]
+set core_to_ring [get_cells -hierarchical {
+    *u_status_receive*u_request_sync*first_q*
+    *u_status_receive*u_alive_sync*first_q*
+    *u_control_send*u_acknowledge_sync*first_q*
+    *u_control_send*u_loaded_sync*first_q*
+    *u_status_receive*data_q*
+}]
+
+# ring side to core side
+set_max_delay -ignore_clock_latency 13.0 -from [get_clocks ring_clk] -to $ring_to_core
+set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core
+
+# core side to ring side
+set_max_delay -ignore_clock_latency 13.0 -from [get_clocks clk] -to $core_to_ring
+set_false_path -hold -from [get_clocks clk] -to $core_to_ring

@@ -204,6 +204,264 @@ behind when ``swath_frame - band_frame`` is 1 or 2 modulo 4, swath behind when i
 frame and the comparison is made again at its next marker. A discarded frame sets the frame-skipped
 flag.
 
+Register ring
+-------------
+
+Dunkeld-SSE holds one slice of the daisy-chained register ring of the chip. The
+slice sits on the north edge and runs on ``ring_clk`` (25 MHz), which is
+asynchronous to the core clock ``clk``. It forwards every ring cycle to the
+next slice with a fixed latency of two ``ring_clk`` cycles. A packet whose hop
+count has reached zero is served by this slice, which then reads or writes one
+of the block's registers. Control registers are passed to the core, and the
+core's status is passed back, through request and acknowledge handshakes
+between the two clocks.
+
+The ring ports are listed under Ports. Every ring port is sampled or driven on
+the rising edge of ``ring_clk``. Both outputs are driven from registers and are
+low while the ring side is in reset.
+
+Packets
+~~~~~~~
+
+A packet is six bytes on consecutive ``ring_clk`` cycles with
+``ring_in_valid`` high. The ring leaves at least one idle cycle between
+packets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - byte
+     - bits
+     - content
+   * - 0
+     - 7
+     - Served. Set by the slice that performed the access.
+   * - 0
+     - 6:0
+     - Hop count. The number of slices still to pass before the target.
+   * - 1
+     - 7
+     - Write (1) or read (0).
+   * - 1
+     - 6:0
+     - Register address.
+   * - 2
+     - 7:0
+     - Data bits 31:24.
+   * - 3
+     - 7:0
+     - Data bits 23:16.
+   * - 4
+     - 7:0
+     - Data bits 15:8.
+   * - 5
+     - 7:0
+     - Data bits 7:0.
+
+Forwarding
+^^^^^^^^^^
+
+Every input cycle, idle or not, appears on ``ring_out_valid`` and
+``ring_out_data`` exactly two ``ring_clk`` cycles later. The slice changes a
+byte only in the cases below. It does not add, drop or delay a cycle.
+
+The slice acts on byte 0 of each framed packet as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 40 34
+
+   * - served
+     - hop count
+     - action
+     - byte 0 forwarded
+   * - 0
+     - 0
+     - The slice serves the packet.
+     - 0x80 (served set, hop count 0)
+   * - 0
+     - 1 to 127
+     - Passed on.
+     - Hop count minus one, served clear
+   * - 1
+     - any
+     - Passed on.
+     - Unchanged
+
+In a served read, data bytes 2 to 5 are replaced by the register value, most
+significant byte first. The whole 32-bit value is taken in the cycle in which
+the command byte is taken, so a status transfer that lands during the data
+bytes cannot split it. A read of an unmapped address returns 0.
+
+In a served write, every byte is forwarded unchanged. The register is written
+when byte 5 has been taken. A write to a read-only or unmapped address is
+ignored.
+
+The command byte is always forwarded unchanged, and bytes of packets that the
+slice does not serve pass unchanged apart from the hop count.
+
+Framing
+^^^^^^^
+
+A packet starts in a cycle with ``ring_in_valid`` high whose previous cycle had
+``ring_in_valid`` low, where both cycles are taken after the slice's ring reset
+has ended. The bytes are counted 0 to 5 while ``ring_in_valid`` stays high.
+
+- A byte in the first cycle after the ring reset does not start a packet. Neither does a packet that is already under way
+  when the reset ends. Such bytes pass unchanged and are not served, and the
+  slice frames again from the next rise of ``ring_in_valid``.
+- Bytes beyond byte 5 while ``ring_in_valid`` stays high pass unchanged.
+- A packet cut short, with ``ring_in_valid`` low before byte 5, performs no
+  write. A read already under way simply ends.
+
+Registers
+~~~~~~~~~
+
+All registers are 32 bits wide. Bits not listed read as 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 14 50
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - CONTROL
+     - rw
+     - 0x0000000F
+     - Bit 0 search enable, bit 1 automatic registration, bit 2 correction
+       enable, bit 3 feather enable.
+   * - 0x01
+     - MANUAL_OFFSET
+     - rw
+     - 0x00000000
+     - Bits 7:0 dx and bits 15:8 dy of the manual offset, signed, in 1/16
+       pixel. The value is stored as written. The core clamps each axis to
+       -64 to 64 when it applies the offset.
+   * - 0x10
+     - OFFSET
+     - ro
+     - 0x00000000
+     - Bits 7:0 dx and bits 15:8 dy of the last registered offset, signed, in
+       1/16 pixel.
+   * - 0x11
+     - SCORE
+     - ro
+     - 0x00000000
+     - Bits 31:0 peak score of the last searched patch, registered or not.
+   * - 0x12
+     - COUNTS
+     - ro
+     - 0x00000000
+     - Bits 15:0 patches searched, bits 31:16 frames accepted.
+   * - 0x13
+     - FLAGS
+     - ro
+     - 0x00000000
+     - Bits 7:0 sticky error flags. The core sets them, and only a core reset
+       clears them.
+
+Reads of CONTROL and MANUAL_OFFSET return the ring copy, which holds the last
+value written since the ring reset. Reads of OFFSET, SCORE, COUNTS and FLAGS
+return the ring copy of the core's status, which the core sends as a whole.
+The status reset values above hold from a ring reset until the core's first
+status transfer after it.
+
+Transfers between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The control set is CONTROL bits 3:0 with MANUAL_OFFSET bits 15:0. After a write
+to either register the ring side sends the whole set to the core. The core
+applies the set in one ``clk`` cycle and acknowledges it. If a write arrives
+while a transfer is in flight, the ring copy is updated at once and the set is
+sent again when the handshake completes, with the ring copy as it stands then.
+The last write therefore always reaches the core, and a write that is followed
+by another before its turn may never reach it.
+
+The core sends its status (OFFSET, SCORE, COUNTS and FLAGS together) on each
+status update, by the same scheme in the other direction. Each transfer is a
+snapshot of all four registers, so one read cannot mix values of two updates.
+Two reads of different status registers can still return values of two
+different updates.
+
+With no transfer in flight, a control set reaches the core within four
+``ring_clk`` cycles after the edge that takes byte 5 of the write, and a status
+update is visible to a read whose command byte is taken four or more
+``ring_clk`` cycles after the update. With a transfer in flight, both bounds
+are 16 ``ring_clk`` cycles.
+
+Resets
+~~~~~~
+
+``ring_rst_n`` and the core reset ``rst_n`` are independent, and no port
+accepts a transfer while the logic behind it is in reset. The ring side leaves
+reset at the second rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
+The first cycle after the ring reset is the one taken at the third edge.
+
+A ring reset alone returns CONTROL and MANUAL_OFFSET to their reset values and
+clears the ring copy of status. Once it has ended, the ring side sends its
+control set to the core, so the core also returns to the control reset values,
+and the core sends its status again. Ring reads of status return 0 until that
+status transfer lands, and they stay 0 for as long as the core remains in
+reset.
+
+A core reset alone returns the control set in force in the core to the reset
+values for as long as the reset lasts. It does not change the ring copies, and
+the ring side keeps framing, forwarding and serving packets throughout. Once
+the core reset has ended, the ring side sends its control set again, so the
+core returns to the values last written, and the core sends its status once,
+so that the ring copy shows the status after the reset (FLAGS clear).
+
+A handshake that a reset of either side interrupts is either completed with
+the set that it carried or abandoned. After a reset of either side, each
+direction sends its current copy again. The receiving side takes a set whole
+or not at all. Both copies agree again within 16 ``ring_clk`` cycles after the
+later of the two resets ends, when no further write, update or reset
+intervenes.
+
+Meeting requests
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - Ring write against a status update
+     - Independent. A status transfer does not change CONTROL or
+       MANUAL_OFFSET, and a ring write to a status address is ignored. Both
+       complete in either order, also in the same cycle.
+   * - Ring read against a status update
+     - The read returns the whole register either before or after the update,
+       as the ring copy stood when the command byte was taken.
+   * - Back-to-back writes (one idle cycle apart)
+     - Each write updates the ring copy, and a read right after it returns the
+       new value. At the nominal clocks a control handshake takes about six
+       ``ring_clk`` cycles, less than the seven-cycle packet period, so each
+       set normally reaches the core in order. Only the last set is certain
+       to reach it.
+   * - Write during a core reset
+     - The ring copy is updated and reads return it. The core keeps the reset
+       values until its reset ends. It may then receive the set from before
+       the write, followed by the current set.
+   * - Packet in the first cycle after the ring reset
+     - Not framed. It passes unchanged and is not served.
+   * - Packet in the first ring cycle after a core reset
+     - Served normally. A write is sent to the core after, or merged into,
+       the resend that follows the reset. A status read returns the ring copy
+       from before the reset until the core's status transfer lands.
+   * - Write or read during a ring reset
+     - Ignored. The outputs stay low.
+   * - Status update during a ring reset
+     - Sent once the ring side is out of reset. After several updates during
+       the reset, the ring copy ends with the last.
+
+
 Shared resources
 ----------------
 

@@ -487,8 +487,8 @@ offered during reset is not taken, and a stitched beat that was waiting for ``st
 lost. The core control copy returns to its defaults, and the core accepts no stream pixel until the
 ring side has sent its control set again, which it does as soon as it sees the core leave reset.
 The core therefore always starts with the settings that ring reads show. Streams then realign on
-their next frame markers (see Alignment). Packets on the ring are not affected, and a ring read of
-a status register returns the ring side's copy, which is refreshed by the next status update.
+their next frame markers (see Alignment). Packets on the ring are not affected. The core sends its
+status once its reset has ended, so ring reads of status show the cleared counts and flags.
 
 A ring reset (``ring_rst_n``) alone clears the ring side: its control copy returns to the defaults,
 ``ring_out_valid`` is low, and a packet in flight is lost. After the reset the ring side sends its

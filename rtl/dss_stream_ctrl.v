@@ -113,6 +113,7 @@ module dss_stream_ctrl #(
 
     localparam APPLY_LINES = 16'd28;
     localparam RELEASE_LINES = 16'd7;
+    localparam [LEVEL_BITS:0] CREDIT_LIMIT = FIFO_DEPTH - 1;
 
     // control and alignment state
     reg        ctrl_valid;
@@ -234,7 +235,7 @@ module dss_stream_ctrl #(
 
     wire        line_start_ok = band_line_ok & ~a0_block & ~a1_block & fit_ok;
     wire [LEVEL_BITS:0] credit_used = {1'b0, fifo_level} + {1'b0, inflight};
-    wire        credit_ok = credit_used < FIFO_DEPTH - 1;
+    wire        credit_ok = credit_used < CREDIT_LIMIT;
 
     // alignment
     wire        both_marked = sw_valid & sw_sof & bd_valid & bd_sof;

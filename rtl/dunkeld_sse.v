@@ -37,7 +37,7 @@ module dunkeld_sse #(
 );
 
     localparam FIFO_BITS = 6;
-    localparam PIPE_WINDOW = 48;
+    localparam PIPE_WINDOW = 28;
 
     // scan chains are stitched by the flow
     assign scan_out = 8'd0;
@@ -400,19 +400,374 @@ module dunkeld_sse #(
         .p1_rdata (psum_unused)
     );
 
-    // CORRELATION
+    wire [15:0] lines_in;
+    wire [5:0]  lines_position;
+    wire        lines_valid;
+    wire        band_read0_en;
+    wire [8:0]  band_read0_addr;
+    wire [31:0] band_read0_data;
+    wire        band_read1_en;
+    wire [8:0]  band_read1_addr;
+    wire [31:0] band_read1_data;
+    wire [15:0] begin_last;
+    wire [17:0] begin_sr;
+    wire [25:0] begin_srr;
+    wire        begin_skip;
+    wire [8*(LANES+8)-1:0] window;
+    wire [7:0]  ref_pixel;
+    wire [6:0]  pass_offset;
+    wire [3:0]  pass_column;
+    wire        lanes_on;
+    wire        si_enable;
+    wire        si_first;
+    wire        sum_enable;
+    wire        sum_first;
+    wire        lane_shift;
+    wire [25:0] lane_sir;
+    wire [17:0] lane_si;
+    wire [25:0] lane_sii;
 
-    // PEAK
+    dss_band_capture u_band_capture (
+        .clk             (clk),
+        .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
+        .pix_valid       (pix_valid),
+        .pix_data        (pix_data),
+        .pix_col         (pix_col),
+        .pix_line        (pix_line),
+        .pix_line_start  (pix_line_start),
+        .lines_in        (lines_in),
+        .lines_position  (lines_position),
+        .lines_valid     (lines_valid),
+        .band_read0_en   (band_read0_en),
+        .band_read0_addr (band_read0_addr),
+        .band_read0_data (band_read0_data),
+        .band_read1_en   (band_read1_en),
+        .band_read1_addr (band_read1_addr),
+        .band_read1_data (band_read1_data),
+        .band0_p0_en     (band0_p0_en),
+        .band0_p0_we     (band0_p0_we),
+        .band0_p0_addr   (band0_p0_addr),
+        .band0_p0_wdata  (band0_p0_wdata),
+        .band0_p0_rdata  (band0_p0_rdata),
+        .band1_p0_en     (band1_p0_en),
+        .band1_p0_we     (band1_p0_we),
+        .band1_p0_addr   (band1_p0_addr),
+        .band1_p0_wdata  (band1_p0_wdata),
+        .band1_p0_rdata  (band1_p0_rdata)
+    );
 
-    // RESAMPLER
+    dss_corr_seq #(.LANES(LANES)) u_corr_seq (
+        .clk             (clk),
+        .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
+        .search_req      (search_req),
+        .search_bank     (search_bank),
+        .search_last     (search_last),
+        .search_skip     (search_skip),
+        .search_sr       (search_sr),
+        .search_srr      (search_srr),
+        .search_busy     (search_busy),
+        .search_done     (search_done),
+        .done_bank       (search_done_bank),
+        .search_begin    (search_begin),
+        .begin_last      (begin_last),
+        .begin_sr        (begin_sr),
+        .begin_srr       (begin_srr),
+        .begin_skip      (begin_skip),
+        .pass_done       (pass_done),
+        .pass_first      (pass_first),
+        .pass_count      (pass_count),
+        .search_end      (search_end),
+        .peak_idle       (peak_idle),
+        .psum_req        (psum_req),
+        .psum_we         (psum_we),
+        .psum_addr       (psum_addr),
+        .psum_wdata      (psum_wdata),
+        .psum_gnt        (psum_gnt),
+        .psum_rvalid     (psum_rvalid),
+        .psum_rdata      (psum_rdata),
+        .psum_p0_en      (psum_p0_en),
+        .psum_p0_we      (psum_p0_we),
+        .psum_p0_addr    (psum_p0_addr),
+        .psum_p0_wdata   (psum_p0_wdata),
+        .psum_p0_rdata   (psum_p0_rdata),
+        .cref_req        (cref_req),
+        .cref_addr       (cref_addr),
+        .cref_gnt        (cref_gnt),
+        .cref_rvalid     (cref_rvalid),
+        .cref_rdata      (cref_rdata),
+        .lines_in        (lines_in),
+        .lines_position  (lines_position),
+        .lines_valid     (lines_valid),
+        .band_read0_en   (band_read0_en),
+        .band_read0_addr (band_read0_addr),
+        .band_read0_data (band_read0_data),
+        .band_read1_en   (band_read1_en),
+        .band_read1_addr (band_read1_addr),
+        .band_read1_data (band_read1_data),
+        .window          (window),
+        .ref_pixel       (ref_pixel),
+        .pass_offset     (pass_offset),
+        .pass_column     (pass_column),
+        .lanes_on        (lanes_on),
+        .si_enable       (si_enable),
+        .si_first        (si_first),
+        .sum_enable      (sum_enable),
+        .sum_first       (sum_first),
+        .lane_shift      (lane_shift),
+        .lane_sir        (lane_sir),
+        .lane_si         (lane_si),
+        .lane_sii        (lane_sii)
+    );
 
-    // BLEND AND FIT
+    dss_corr_array #(.LANES(LANES)) u_corr_array (
+        .clk         (clk),
+        .scan_en     (scan_en),
+        .window      (window),
+        .ref_pixel   (ref_pixel),
+        .pass_offset (pass_offset),
+        .pass_column (pass_column),
+        .lanes_on    (lanes_on),
+        .si_enable   (si_enable),
+        .si_first    (si_first),
+        .sum_enable  (sum_enable),
+        .sum_first   (sum_first),
+        .lane_shift  (lane_shift),
+        .lane_sir    (lane_sir),
+        .lane_si     (lane_si),
+        .lane_sii    (lane_sii)
+    );
+
+    dss_peak u_peak (
+        .clk               (clk),
+        .rst_n             (core_rst_n),
+        .scan_en           (scan_en),
+        .search_begin      (search_begin),
+        .search_last       (begin_last),
+        .search_sr         (begin_sr),
+        .search_srr        (begin_srr),
+        .search_skip       (begin_skip),
+        .pass_done         (pass_done),
+        .pass_first        (pass_first),
+        .pass_count        (pass_count),
+        .search_end        (search_end),
+        .peak_idle         (peak_idle),
+        .psum_req          (psum_req),
+        .psum_we           (psum_we),
+        .psum_addr         (psum_addr),
+        .psum_wdata        (psum_wdata),
+        .psum_gnt          (psum_gnt),
+        .psum_rvalid       (psum_rvalid),
+        .psum_rdata        (psum_rdata),
+        .result_valid      (result_valid),
+        .result_registered (result_registered),
+        .result_dx         (result_dx),
+        .result_dy         (result_dy),
+        .result_score      (result_score),
+        .result_flat       (result_flat),
+        .result_nopeak     (result_nopeak),
+        .result_last       (result_last)
+    );
+
+    // resampler and its line RAMs
+    wire        res_valid;
+    wire [7:0]  res_pixel;
+    wire [9:0]  res_col;
+    wire [12:0] res_tag;
+    wire        lr0_p0_en;
+    wire        lr0_p0_we;
+    wire [9:0]  lr0_p0_addr;
+    wire [7:0]  lr0_p0_wdata;
+    wire [7:0]  lr0_p0_unused;
+    wire        lr0_p1_en;
+    wire [9:0]  lr0_p1_addr;
+    wire [7:0]  lr0_p1_rdata;
+    wire        lr1_p0_en;
+    wire        lr1_p0_we;
+    wire [9:0]  lr1_p0_addr;
+    wire [7:0]  lr1_p0_wdata;
+    wire [7:0]  lr1_p0_unused;
+    wire        lr1_p1_en;
+    wire [9:0]  lr1_p1_addr;
+    wire [7:0]  lr1_p1_rdata;
+    wire        lr2_p0_en;
+    wire        lr2_p0_we;
+    wire [9:0]  lr2_p0_addr;
+    wire [7:0]  lr2_p0_wdata;
+    wire [7:0]  lr2_p0_unused;
+    wire        lr2_p1_en;
+    wire [9:0]  lr2_p1_addr;
+    wire [7:0]  lr2_p1_rdata;
+
+    dss_resampler #(.TAGW(13)) u_resampler (
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
+        .pix_valid      (pix_valid),
+        .pix_data       (pix_data),
+        .pix_col        (pix_col),
+        .pix_line       (pix_line),
+        .pix_line_start (pix_line_start),
+        .set_out_valid  (set_out_valid),
+        .set_top_clamp  (set_top_clamp),
+        .set_ix         (set_ix),
+        .set_fx         (set_fx),
+        .set_fy         (set_fy),
+        .set_tag        (set_tag),
+        .lr0_p0_en      (lr0_p0_en),
+        .lr0_p0_we      (lr0_p0_we),
+        .lr0_p0_addr    (lr0_p0_addr),
+        .lr0_p0_wdata   (lr0_p0_wdata),
+        .lr0_p1_en      (lr0_p1_en),
+        .lr0_p1_addr    (lr0_p1_addr),
+        .lr0_p1_rdata   (lr0_p1_rdata),
+        .lr1_p0_en      (lr1_p0_en),
+        .lr1_p0_we      (lr1_p0_we),
+        .lr1_p0_addr    (lr1_p0_addr),
+        .lr1_p0_wdata   (lr1_p0_wdata),
+        .lr1_p1_en      (lr1_p1_en),
+        .lr1_p1_addr    (lr1_p1_addr),
+        .lr1_p1_rdata   (lr1_p1_rdata),
+        .lr2_p0_en      (lr2_p0_en),
+        .lr2_p0_we      (lr2_p0_we),
+        .lr2_p0_addr    (lr2_p0_addr),
+        .lr2_p0_wdata   (lr2_p0_wdata),
+        .lr2_p1_en      (lr2_p1_en),
+        .lr2_p1_addr    (lr2_p1_addr),
+        .lr2_p1_rdata   (lr2_p1_rdata),
+        .res_valid      (res_valid),
+        .res_pixel      (res_pixel),
+        .res_col        (res_col),
+        .res_tag        (res_tag)
+    );
+
+    dss_sram_8x1024 u_line_ram0 (
+        .clk      (clk),
+        .rst_n    (core_rst_n),
+        .scan_en  (scan_en),
+        .p0_en    (lr0_p0_en),
+        .p0_we    (lr0_p0_we),
+        .p0_addr  (lr0_p0_addr),
+        .p0_wdata (lr0_p0_wdata),
+        .p0_rdata (lr0_p0_unused),
+        .p1_en    (lr0_p1_en),
+        .p1_addr  (lr0_p1_addr),
+        .p1_rdata (lr0_p1_rdata)
+    );
+
+    dss_sram_8x1024 u_line_ram1 (
+        .clk      (clk),
+        .rst_n    (core_rst_n),
+        .scan_en  (scan_en),
+        .p0_en    (lr1_p0_en),
+        .p0_we    (lr1_p0_we),
+        .p0_addr  (lr1_p0_addr),
+        .p0_wdata (lr1_p0_wdata),
+        .p0_rdata (lr1_p0_unused),
+        .p1_en    (lr1_p1_en),
+        .p1_addr  (lr1_p1_addr),
+        .p1_rdata (lr1_p1_rdata)
+    );
+
+    dss_sram_8x1024 u_line_ram2 (
+        .clk      (clk),
+        .rst_n    (core_rst_n),
+        .scan_en  (scan_en),
+        .p0_en    (lr2_p0_en),
+        .p0_we    (lr2_p0_we),
+        .p0_addr  (lr2_p0_addr),
+        .p0_wdata (lr2_p0_wdata),
+        .p0_rdata (lr2_p0_unused),
+        .p1_en    (lr2_p1_en),
+        .p1_addr  (lr2_p1_addr),
+        .p1_rdata (lr2_p1_rdata)
+    );
+
+    // correction, blend and column fit
+    wire        gain_bank;
+    wire        fit_p1_en;
+    wire [8:0]  fit_p1_addr;
+    wire [31:0] fit_p1_rdata;
+    wire        fit_p0_en;
+    wire        fit_p0_we;
+    wire [8:0]  fit_p0_addr;
+    wire [31:0] fit_p0_wdata;
+    wire [31:0] fit_p0_rdata;
+    wire        pair_valid;
+    wire [5:0]  pair_col;
+    wire [7:0]  pair_x;
+    wire [7:0]  pair_y;
+    wire        pair_line_end;
+    wire        out_valid;
+    wire [7:0]  out_data;
+    wire        out_sof;
+    wire        out_eol;
+
+    dss_blend #(.TAGW(13)) u_blend (
+        .clk           (clk),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
+        .res_valid     (res_valid),
+        .res_pixel     (res_pixel),
+        .res_col       (res_col),
+        .res_tag       (res_tag),
+        .pf_start      (pf_start),
+        .pf_band_base  (pf_band_base),
+        .bref_req      (bref_req),
+        .bref_addr     (bref_addr),
+        .bref_gnt      (bref_gnt),
+        .bref_rvalid   (bref_rvalid),
+        .bref_rdata    (bref_rdata),
+        .gain_bank     (gain_bank),
+        .p1_en         (fit_p1_en),
+        .p1_addr       (fit_p1_addr),
+        .p1_rdata      (fit_p1_rdata),
+        .pair_valid    (pair_valid),
+        .pair_col      (pair_col),
+        .pair_x        (pair_x),
+        .pair_y        (pair_y),
+        .pair_line_end (pair_line_end),
+        .out_valid     (out_valid),
+        .out_data      (out_data),
+        .out_sof       (out_sof),
+        .out_eol       (out_eol)
+    );
+
+    dss_column_fit u_column_fit (
+        .clk           (clk),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
+        .pair_valid    (pair_valid),
+        .pair_col      (pair_col),
+        .pair_x        (pair_x),
+        .pair_y        (pair_y),
+        .pair_line_end (pair_line_end),
+        .p0_en         (fit_p0_en),
+        .p0_we         (fit_p0_we),
+        .p0_addr       (fit_p0_addr),
+        .p0_wdata      (fit_p0_wdata),
+        .p0_rdata      (fit_p0_rdata),
+        .gain_bank     (gain_bank),
+        .fit_ready     (fit_ready),
+        .fit_line_done (fit_line_done)
+    );
+
+    dss_sram_32x512 u_fit_ram (
+        .clk      (clk),
+        .rst_n    (core_rst_n),
+        .scan_en  (scan_en),
+        .p0_en    (fit_p0_en),
+        .p0_we    (fit_p0_we),
+        .p0_addr  (fit_p0_addr),
+        .p0_wdata (fit_p0_wdata),
+        .p0_rdata (fit_p0_rdata),
+        .p1_en    (fit_p1_en),
+        .p1_addr  (fit_p1_addr),
+        .p1_rdata (fit_p1_rdata)
+    );
 
     // output fifo and stitched port
-    wire       out_valid;
-    wire [7:0] out_data;
-    wire       out_sof;
-    wire       out_eol;
 
     dss_out_fifo #(
         .WIDTH     (10),
