@@ -286,7 +286,7 @@ module dss_peak (
         end
     end
 
-    // multiplier issue
+    // multiplier operands
     reg [23:0] operand_a;
     reg [23:0] operand_b;
     reg [1:0]  start_tag;

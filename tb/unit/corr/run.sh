@@ -28,7 +28,7 @@ verilator --binary --timing --assert -j 4 --timescale 1ns/1ps \
     rtl/dss_band_capture.v rtl/dss_corr_seq.v rtl/dss_corr_fetch.v rtl/dss_corr_reference.v \
     rtl/dss_corr_row.v rtl/dss_corr_array.v rtl/dss_corr_lane.v \
     rtl/dss_sram_32x512.v rtl/dss_sram_32x256.v rtl/dss_clock_gate.v \
-    tb/unit/corr/sky130_fd_sc_hd__sdlclkp_1.v \
+    tb/models/sky130_fd_sc_hd__sdlclkp_1.v \
     "$models/sky130_sram_2kbyte_1rw1r_32x512_8.v" "$models/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
     > "$build.log" 2>&1 || { cat "$build.log"; exit 1; }
 

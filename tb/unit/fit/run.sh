@@ -20,7 +20,7 @@ verilator --binary --timing --assert -j 4 -Wno-fatal --timescale 1ns/1ps \
     "$root/rtl/dss_blend.v" "$root/rtl/dss_column_fit.v" "$root/rtl/dss_fit_solver.v" \
     "$root/rtl/dss_fit_divider.v" "$root/rtl/dss_fit_multiplier.v" \
     "$root/rtl/dss_sram_32x512.v" "$build/sky130_sram_2kbyte_1rw1r_32x512_8.v" "$root/rtl/dss_clock_gate.v" \
-    "$root/tb/unit/fit/sky130_fd_sc_hd__sdlclkp_1.v" \
+    "$root/tb/models/sky130_fd_sc_hd__sdlclkp_1.v" \
     > "$build/verilator.log" 2>&1 || { cat "$build/verilator.log"; exit 1; }
 
 for name in main burst; do

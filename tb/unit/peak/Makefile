@@ -3,7 +3,7 @@
 BUILD := build/peak
 RTL := rtl/dss_peak.v rtl/dss_peak_multiplier.v rtl/dss_peak_divider.v
 GATE := rtl/dss_clock_gate.v
-CELL := tb/unit/peak/sky130_fd_sc_hd__sdlclkp_1.v
+CELL := tb/models/sky130_fd_sc_hd__sdlclkp_1.v
 BENCH := tb/unit/peak/tb_peak.v tb/unit/peak/tb_peak_psum.v
 SEED := 1
 

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Peak unit arithmetic from the specification, and the unit bench cases it checks."""
-
 import math
 import random
 import sys

@@ -57,6 +57,9 @@ module tb_peak;
     integer write_cycle [0:80];
     integer pass_done_cycle [0:15];
     integer gated_idle_ticks;
+    integer unit_idle_ticks;
+    integer multiplier_idle_ticks;
+    integer divider_idle_ticks;
     integer tail_max;
     integer tail_worst_case;
     integer lag_max;
@@ -160,22 +163,27 @@ module tb_peak;
         end
     end
 
+    // gated clocks while idle (the unit clock also ticks on the cycle that starts a search)
     always @(posedge u_peak.unit_clk) begin
         if (peak_idle && !search_begin) begin
-            gated_idle_ticks <= gated_idle_ticks + 1;
+            unit_idle_ticks <= unit_idle_ticks + 1;
         end
     end
 
     always @(posedge u_peak.multiplier_clk) begin
         if (peak_idle) begin
-            gated_idle_ticks <= gated_idle_ticks + 1;
+            multiplier_idle_ticks <= multiplier_idle_ticks + 1;
         end
     end
 
     always @(posedge u_peak.divider_clk) begin
         if (peak_idle) begin
-            gated_idle_ticks <= gated_idle_ticks + 1;
+            divider_idle_ticks <= divider_idle_ticks + 1;
         end
+    end
+
+    always @(*) begin
+        gated_idle_ticks = unit_idle_ticks + multiplier_idle_ticks + divider_idle_ticks;
     end
 
     task check_field;
@@ -418,7 +426,9 @@ module tb_peak;
         result_cycle = 0;
         end_cycle = 0;
         writes = 0;
-        gated_idle_ticks = 0;
+        unit_idle_ticks = 0;
+        multiplier_idle_ticks = 0;
+        divider_idle_ticks = 0;
         tail_max = 0;
         tail_worst_case = 0;
         lag_max = 0;

@@ -1,5 +1,4 @@
-// partial-sum RAM behind the sequencer's port: the sequencer's own writes first, read data
-// three cycles after the grant
+// the sequencer's own writes go first, and read data follows three cycles after the grant
 module tb_peak_psum (
     input  wire        clk,
     input  wire        rst_n,

@@ -12,7 +12,7 @@ LINES ?= 150
 DESIGN := $(RTL)/dss_resampler.v $(RTL)/dss_resampler_coefficients.v $(RTL)/dss_resampler_vertical.v \
     $(RTL)/dss_resampler_window.v $(RTL)/dss_resampler_horizontal.v
 GATE := $(RTL)/dss_clock_gate.v
-CELL := $(BENCH_DIR)/sky130_fd_sc_hd__sdlclkp_1.v
+CELL := tb/models/sky130_fd_sc_hd__sdlclkp_1.v
 BENCH := $(BENCH_DIR)/dss_resampler_tb.sv $(RTL)/dss_sram_8x1024.v $(BUILD)/sky130_sram_1kbyte_1rw1r_8x1024_8.v
 
 .PHONY: all run lint synth clean

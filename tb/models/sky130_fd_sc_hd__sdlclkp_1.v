@@ -1,4 +1,4 @@
-// behavioural model of the kit's clock gate cell for the unit bench
+// behavioural model of the kit's clock gate cell for the benches
 /* verilator lint_off LATCH */
 /* verilator lint_off COMBDLY */
 module sky130_fd_sc_hd__sdlclkp_1 (

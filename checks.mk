@@ -1,0 +1,21 @@
+# checks and generated inputs outside the implementation flow
+
+.PHONY: ci cases lanes model-check bench
+
+ci:
+	bash scripts/ci.sh
+
+# regenerates tests/cases from the reference model
+cases:
+	cd model && python3 make_cases.py
+
+model-check:
+	python3 model/check_model.py
+
+# the bench at the two ends of the lane range, against the model's cases
+lanes:
+	bash scripts/lanes.sh 6 workload flat
+	bash scripts/lanes.sh 12 workload flat
+
+bench:
+	signoff run signoff/dunkeld_sse.toml -j 8 --only lock,design,bench --out build/signoff/bench
