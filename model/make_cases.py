@@ -17,13 +17,13 @@ def manual_word(dx, dy):
 
 class Scene:
     # plane waves in swath coordinates (column u, line v)
-    def __init__(self, seed, waves=12):
+    def __init__(self, seed, waves=12, contrast=1.0):
         rng = random.Random(seed)
         self.waves = []
         for index in range(waves):
             wavelength = rng.uniform(8.0, 24.0)
             angle = math.pi * (index + rng.uniform(0.0, 1.0)) / waves
-            amplitude = 96.0 / waves * rng.uniform(0.8, 1.2)
+            amplitude = contrast * 96.0 / waves * rng.uniform(0.8, 1.2)
             phase = rng.uniform(0.0, 2.0 * math.pi)
             kx = 2.0 * math.pi * math.cos(angle) / wavelength
             ky = 2.0 * math.pi * math.sin(angle) / wavelength
@@ -53,7 +53,7 @@ def frame_layout(frames, height):
 
 def make_streams(spec):
     rng = random.Random(spec["seed"] * 7919 + 17)
-    scene = Scene(spec["seed"])
+    scene = Scene(spec["seed"], contrast=spec.get("contrast", 1.0))
     starts, lines = frame_layout(spec["frames"], spec.get("height", 32))
     tx, ty = spec["true_offset"]
     gain = spec["gain"]
@@ -173,7 +173,7 @@ DEFAULT = ENABLE | AUTO | CORRECT | FEATHER
 
 WORKLOAD = {
     "seed": 11,
-    "frames": 5,
+    "frames": 4,
     "true_offset": (1.3, -0.4),
     "gain": 1.15,
     "gain_ramp": 0.03,
@@ -184,7 +184,7 @@ CASES = {
     "workload": dict(WORKLOAD),
     "flat": {
         "seed": 23,
-        "frames": 4,
+        "frames": 3,
         "true_offset": (-0.7, 0.6),
         "gain": 1.05,
         "level": -4.0,
@@ -192,15 +192,16 @@ CASES = {
     },
     "extremes": {
         "seed": 31,
-        "frames": 6,
-        "true_offset": (3.9, -3.9),
+        "frames": 5,
+        "true_offset": (3.9, 3.9),
+        "contrast": 1.8,
         "gain": 0.9,
         "level": 10.0,
         "writes": [
-            (96, CONTROL, DEFAULT & ~AUTO),
-            (96, MANUAL_OFFSET, manual_word(64, 64)),
-            (128, MANUAL_OFFSET, manual_word(-64, -64)),
-            (160, MANUAL_OFFSET, manual_word(100, -100)),
+            (64, CONTROL, DEFAULT & ~AUTO),
+            (64, MANUAL_OFFSET, manual_word(64, 64)),
+            (96, MANUAL_OFFSET, manual_word(-64, -64)),
+            (128, MANUAL_OFFSET, manual_word(100, -100)),
         ],
     },
     "rowstep": {
@@ -238,7 +239,7 @@ CASES = {
     },
     "iydrop": {
         "seed": 83,
-        "frames": 4,
+        "frames": 3,
         "true_offset": (0.3, 0.2),
         "gain": 1.0,
         "level": 4.0,
@@ -250,7 +251,7 @@ CASES = {
     },
     "oddframe": {
         "seed": 97,
-        "frames": 4,
+        "frames": 3,
         "height": 40,
         "true_offset": (1.0, -0.6),
         "gain": 1.1,
