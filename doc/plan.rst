@@ -537,7 +537,70 @@ the streams start. The last four words are the values that the OFFSET, SCORE, CO
 registers must read at the end of the case.
 
 Before a reset the bench stops each source after the stated beat has been accepted, waits until
-both have stopped, and pulses the reset. Stitched beats before the reset must match a prefix of the
-first expected segment (some are still in flight when the reset comes), and every beat after it
-must match the second segment exactly. A control write is made with the swath source stopped at
+both have stopped, and pulses the reset. Across a core reset the stitched beats before the reset
+must match a prefix of the first expected segment (some are still in flight when the reset comes),
+and every beat after it must match the second segment exactly. A ring reset loses no stitched beat,
+so the two segments are checked as one sequence. A control write is made with the swath source stopped at
 the start of the stated line, and the bench waits 64 ``ring_clk`` cycles before it resumes.
+
+
+Sizes and margins
+-----------------
+
+Search time. A pass is 1,024 cycles of lane work plus at most 32 cycles of window start-up and
+``3 * LANES`` cycles of shift-out. At the smallest size, six lanes, a search is 14 passes, at most
+14 x (1,024 + 32 + 18) = 15,036 cycles, and the peak unit's tail is at most 12 offsets at about 40
+cycles each plus two parabolas, well within the 1,600 cycles left of the 16,384-cycle patch period.
+The correlation unit bench measured 1,033 to 1,042 cycles a pass at six lanes and 1,052 at nine,
+and the peak unit bench a tail of 388 to 499 cycles.
+
+Search window. The earliest start of the search of a patch is swath line ``B - 3`` (at ``iy = -4``
+the band line ``B`` arrives then, and the first pass needs line ``B - 4``), and the latest is swath
+line ``B + 6`` (at ``iy = 4`` band line ``B`` arrives during swath line ``B + 5``). Sixteen lines
+later the search has ended in every case, at swath line ``B + 22`` at the latest. The offset
+therefore applies from output line ``B + 28``, which is computed during swath line ``B + 30``, and
+rule 4 of Flow control never stalls at the planned sizes.
+
+Band RAMs. A search reads swath lines ``B - 19`` to ``B + 4``. The band RAMs hold 56 lines, so line
+``B - 19`` is overwritten by line ``B + 37``, which rule 4 keeps out until the search of ``B`` has
+ended.
+
+Reference banks. A bank is released once its search has ended and output line ``B + 4`` is
+complete. The next patch for the bank starts at band line ``B + 17``, which rule 2 admits from
+swath line ``B + 18 + iy``. At six lanes the search of ``B`` ends by about swath line ``B + 12`` at
+``iy = -4`` and ``B + 21`` at ``iy = 4``, so the band does not wait for the bank, with about one
+line of margin in the second case.
+
+Column fit. The update of one output line takes 640 accesses to port 0 plus 32 pair stores, and
+the solve of its 16 due columns runs beside the updates, 663 cycles in all (unit bench). At one
+pixel a cycle the next overlap column 0 comes 960 cycles after the last overlap column, so rule 6
+does not stall at full rate.
+
+Latency. A swath pixel at column ``X`` of line ``S`` leaves as the stitched pixel of the same
+position after the two lines that the vertical filter needs (2,048 cycles), the six columns that
+the horizontal filter looks ahead, and the pipeline: two cycles in the input buffer and the
+controller, 13 in the resampler, 11 in the blend and two in the output buffer. The workload run
+measures 2,082 cycles against the bound of 2,100.
+
+Output buffer. The stitched beats pass a 64-beat buffer. A swath pixel is accepted only while the
+buffer's fill plus the pixels accepted in the last 28 cycles (the 26-cycle latency from acceptance
+to the buffer, with margin) stays below 63, so the buffer never overflows when ``stitch_ready``
+falls and full rate needs no more than 30 entries.
+
+Stage timing. At ss, 1.60 V, 100 C the 13.333 ns period leaves about 11.5 ns of logic after 0.4 ns
+of uncertainty, 5% derate, clock skew and setup. A full adder or a 4:1 mux costs about 1.2 ns
+there, so no stage has more than eight adder or mux levels: each 8 x 8 product takes two stages,
+every accumulator and wide adder has a stage of its own, and the peak unit's 24 x 24 multiplier
+is three stages. Paths to and from the macros rest on their typical-only timing with a 10% derate
+and are estimates.
+
+
+Test
+----
+
+Full scan with eight chains selected by ``scan_en``: chains 0 to 6 on ``clk`` and chain 7 on
+``ring_clk``, so that no chain crosses clocks. The scan ports stand in the RTL with ``scan_out``
+tied low, and the flow replaces the flops and stitches the chains by location after global
+placement. No chain ends on the first stage of a synchronizer. Every clock gate is a
+sky130_fd_sc_hd__sdlclkp whose SCE pin is ``scan_en``, so all gated registers shift. The SRAM chip
+selects are held off while ``scan_en`` is high.

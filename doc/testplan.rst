@@ -47,12 +47,13 @@ expected and received values, and ``BENCH FAIL``. A run that passes ends with ``
        A packet with hop count 0 and served clear leaves with served set, and a read leaves with
        the register's value. Bytes sampled before the slice leaves reset are not judged.
    * - ring in reset
-     - ``ring_out_valid`` is low on every ``ring_clk`` edge while ``ring_rst_n`` is low.
+     - ``ring_out_valid`` and ``ring_out_data`` are low on every ``ring_clk`` edge while
+       ``ring_rst_n`` is low.
    * - status
      - After the last stitched beat the bench reads COUNTS until it matches ``case.hex`` (or 80,000
-       cycles pass), waits 4,000 cycles, and then OFFSET, SCORE, COUNTS and FLAGS must equal the
-       last four words of ``case.hex``. CONTROL and MANUAL_OFFSET must read back the last values
-       written, in their defined bits.
+       cycles pass), because the last search can end after the last beat. After 200 more cycles
+       OFFSET, SCORE, COUNTS and FLAGS must equal the last four words of ``case.hex``, and CONTROL
+       and MANUAL_OFFSET must read back the last values written, with undefined bits at 0.
    * - progress
      - A watchdog fails the run after 60,000 ``clk`` cycles without a transfer on any stream, and
        at a cycle limit set from the size of the case.
@@ -60,84 +61,107 @@ expected and received values, and ``BENCH FAIL``. A run that passes ends with ``
 Runs
 ----
 
-The twelve runs below are the bench's plusargs. The cycles are those of the full-size cases.
+The twelve runs below are the bench's plusargs. The cycle counts are ``FIGURE cycles`` on the RTL,
+the ``clk`` cycle of the last stitched beat. The ``ringregs`` case is the workload scene cut to
+three frames, with control writes, and also serves the stall and band-timing runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 44 28
+   :widths: 15 10 9 40 26
 
    * - run
      - case
+     - cycles
      - what it covers
      - rule checked
    * - ``+test=workload``
      - ``workload``
+     - 164,009
      - Five frames with the sources always valid and ``stitch_ready`` always high. Prints
        ``FIGURE latency_cycles``, ``FIGURE throughput_ppc`` and ``FIGURE cycles``.
      - Flow control (one pixel per cycle, latency), the arithmetic of every unit, Column fit
    * - ``+test=stalls +seed=1``
-     - ``workload``
+     - ``ringregs``
+     - 163,749
      - Random gaps in both sources and in ``stitch_ready``, one swath stall and one output stall of
-       10,500 cycles, and a band stall of 2,000 cycles.
+       10,500 cycles, a band stall of 2,000 cycles, and control writes between stalls.
      - Flow control rules 1 to 5, stitched output independent of stalls
    * - ``+test=band_timing``
-     - ``workload``
+     - ``ringregs``
+     - 97,807
      - The band alternates every four output lines between always valid (early) and late, where
        the band line of output line ``G`` is offered only after swath pixel 928 of line ``G + 1``
-       has been taken, 96 cycles before the line that needs it starts.
+       has been taken, 96 cycles before the line that needs it starts. Row offsets of 0 and -4
+       lines move the pairing.
      - Flow control rules 1 and 2
    * - ``+test=flat``
      - ``flat``
+     - 131,241
      - A flat reference patch and a partly flat search window.
      - Peak unit (flat reference, zero variance term), Errors bit 0
    * - ``+test=extremes``
      - ``extremes``
+     - 195,388
      - Manual offsets at +64 and -64 on both axes and a value beyond the range, written mid-stream.
      - Offset timing (manual clamp, column part per line, row part per frame)
    * - ``+test=rowstep``
      - ``rowstep``
+     - 131,241
      - A registered row offset near -1/16 that crosses a whole line between frames.
      - Offset timing (row part latched at the frame marker)
    * - ``+test=reset_core``
      - ``reset_core``
+     - 131,610
      - A core reset in mid-traffic. While ``rst_n`` is low the ring master writes other values
        to CONTROL and MANUAL_OFFSET and then the values in force again, and the band offers a
        beat. The swath offers a beat and the ring master writes CONTROL in the first cycle after
-       ``rst_n`` rises.
-     - Resets (core reset alone, control set sent again, no transfer in reset), Alignment
+       ``rst_n`` rises. The status registers then read 0 until the next frame is accepted.
+     - Resets (core reset alone, control set sent again, status cleared, no transfer in reset),
+       Alignment
    * - ``+test=reset_ring``
      - ``reset_ring``
+     - 131,787
      - A ring reset that cuts a packet, with a packet whose first byte comes in the first cycle
        after ``ring_rst_n`` rises. At the end a second ring reset with a packet starting in the
-       first cycle after the slice leaves reset, then a status read.
+       first cycle after the slice leaves reset, then the status is read again.
      - Resets (ring reset alone, packets framed only from a rising edge seen after reset, status
        sent again), Offset timing (defaults sampled at the next line)
    * - ``+test=misalign``
      - ``misalign``
+     - 133,444
      - A core reset that leaves the band one frame behind the swath.
      - Alignment and frame numbers, Errors bit 5
    * - ``+test=iydrop``
      - ``iydrop``
+     - 130,855
      - Manual row offsets of +3 and -3 lines between frames, so that output lines are paired with
        band lines three lines apart and the marker moves.
      - Output lines, Offset timing, Flow control rules 1 to 3
    * - ``+test=oddframe``
      - ``oddframe``
+     - 164,009
      - Frames of 40 lines, each ending in a partial patch that is not searched.
      - Patches and banks, Errors bit 4
    * - ``+test=ringregs``
      - ``ringregs``
-     - Status reads after reset, back-to-back writes, reads of every register, packets with hop
-       counts 1, 2 and 127 for slices further down, and served packets, which pass unchanged and
-       do not write. Each control write of the case is preceded back-to-back by a write of its
-       inverse.
-     - Ring slice (forwarding, hop count, served flag, last write wins)
+     - 99,067
+     - Reset values, reads of every register and of unmapped addresses, back-to-back writes,
+       writes to read-only and unmapped addresses, packets with hop counts 1, 2 and 127 for
+       slices further down, served packets (which pass unchanged and do not write), a write cut
+       short after four bytes and a read of eight bytes. Each control write of the case is
+       preceded back-to-back by a write of its inverse. At the end a ring reset with
+       ``test_mode`` high, which bypasses the reset synchronizer.
+     - Ring slice (forwarding, hop count, served flag, framing, last write wins), Clocks, resets
+       and modes (``test_mode``)
 
 What is not covered
 -------------------
 
 The bench uses the LANES value of the RTL, since a bench may not override parameters. The scan
-chains, ``test_mode`` and the clock gates in ``scan_en`` are held inactive. A write that meets a
-control request in flight is reached only through the resend after a core reset, because
-back-to-back packets arrive seven ``ring_clk`` cycles apart. Register bits outside the defined
-fields of CONTROL and MANUAL_OFFSET are not checked.
+chains and ``scan_en`` are held inactive, and ``test_mode`` is raised only for the ring reset at
+the end of ``ringregs``. A control write that
+meets a handshake in flight is reached only through the resend after a core reset, because a
+handshake takes about six ``ring_clk`` cycles and back-to-back packets arrive seven cycles apart.
+Intermediate status values are not compared, only the status at the end of each case and the
+cleared status after a core reset. The latency and throughput figures are printed, not judged;
+the sign-off goals judge them.

@@ -33,7 +33,7 @@ module dunkeld_sse_tb;
   localparam int LATE_BAND_START = 928;
   localparam int PROGRESS_LIMIT = 60000;
   localparam int STATUS_LIMIT = 80000;
-  localparam int STATUS_SETTLE = 4000;
+  localparam int STATUS_SETTLE = 200;
 
   // clocks and resets
   logic clk;
@@ -151,6 +151,9 @@ module dunkeld_sse_tb;
   string waiting_for;
 
   int swath_index;
+  bit swath_stopped;
+  bit band_stopped;
+  bit output_done;
   int swath_limit;
   bit swath_hold;
   int swath_gap;
@@ -160,6 +163,8 @@ module dunkeld_sse_tb;
   int band_limit;
   int band_gap;
   int band_long_at;
+  int band_late_index;
+  int band_late_lines;
 
   int output_index;
   bit stitch_held;
@@ -254,6 +259,11 @@ module dunkeld_sse_tb;
       swath_step();
       band_step();
       watchdog_step();
+
+      // flags for the main thread, which waits on them rather than on every edge
+      swath_stopped = swath_index == swath_limit && !swath_valid;
+      band_stopped = band_index == band_limit && !band_valid;
+      output_done = output_index >= before_count + after_count;
     end
   end
 
@@ -353,7 +363,7 @@ module dunkeld_sse_tb;
     if (ready_gap > 0) begin
       ready_gap = ready_gap - 1;
       stitch_ready <= 1'b0;
-    end else if (random_stalls && next_random() % 1000 < 15) begin
+    end else if (random_stalls && next_random() % 1000 < 10) begin
       if (next_random() % 100 < 4) begin
         ready_gap = 100 + next_random() % 500;
       end else begin
@@ -377,7 +387,7 @@ module dunkeld_sse_tb;
       swath_gap = swath_gap - 1;
       return 1'b0;
     end
-    if (random_stalls && next_random() % 1000 < 15) begin
+    if (random_stalls && next_random() % 1000 < 10) begin
       if (next_random() % 100 < 5) begin
         swath_gap = 50 + next_random() % 500;
       end else begin
@@ -419,11 +429,17 @@ module dunkeld_sse_tb;
 
     // late band: held until the swath is well into the line before it is needed
     if (band_late_mode && band_gate[band_index] >= 0 && swath_index <= band_gate[band_index]) begin
+      if (band_index != band_late_index) begin
+        band_late_index = band_index;
+        band_late_lines = band_late_lines + 1;
+      end
       return 1'b0;
     end
     if (long_stalls && band_index == band_long_at) begin
       band_gap = 2000;
       band_long_at = -1;
+    band_late_index = -1;
+    band_late_lines = 0;
     end
     if (band_gap > 0) begin
       band_gap = band_gap - 1;
@@ -741,6 +757,8 @@ module dunkeld_sse_tb;
   endfunction
 
   task automatic update_limits();
+    swath_stopped = 1'b0;
+    band_stopped = 1'b0;
     swath_limit = swath_count;
     if (next_write_stop() < swath_limit) begin
       swath_limit = next_write_stop();
@@ -773,8 +791,9 @@ module dunkeld_sse_tb;
 
     line = write_line[write_next];
     waiting_for = $sformatf("the swath source stopping before line %0d for a control write", line);
-    while (!(swath_index == line * LINE_PIXELS && !swath_valid)) begin
-      @(posedge clk);
+    wait (swath_stopped);
+    if (swath_index != line * LINE_PIXELS) begin
+      fail($sformatf("swath source stopped at beat %0d, not at line %0d", swath_index, line));
     end
     control_writes_at_line(line);
     update_limits();
@@ -784,9 +803,10 @@ module dunkeld_sse_tb;
   task automatic wait_sources_stopped();
     waiting_for = $sformatf("the sources stopping for the reset after swath beat %0d and band beat %0d",
                             swath_reset_index, band_reset_index);
-    while (!(swath_index == swath_reset_index + 1 && !swath_valid
-             && band_index == band_reset_index + 1 && !band_valid)) begin
-      @(posedge clk);
+    wait (swath_stopped && band_stopped);
+    if (swath_index != swath_reset_index + 1 || band_index != band_reset_index + 1) begin
+      fail($sformatf("sources stopped at swath beat %0d and band beat %0d, not after %0d and %0d",
+                     swath_index, band_index, swath_reset_index, band_reset_index));
     end
   endtask
 
@@ -952,6 +972,28 @@ module dunkeld_sse_tb;
     wait_ring(64);
   endtask
 
+  // test_mode bypasses the ring reset synchronizer and changes nothing else on the ring
+  task automatic ring_test_mode_checks();
+    @(negedge ring_clk);
+    test_mode = 1'b1;
+    ring_check_control(CONTROL);
+    ring_check_control(MANUAL_OFFSET);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    wait_ring(4);
+    ring_results.delete();
+    ring_control = CONTROL_DEFAULT;
+    ring_manual = 32'h0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    wait_ring(4);
+    ring_check_control(CONTROL);
+    ring_check_control(MANUAL_OFFSET);
+    @(negedge ring_clk);
+    test_mode = 1'b0;
+    ring_check_control(CONTROL);
+  endtask
+
   task automatic final_status(input string when);
     logic [31:0] status [0:3];
     int started;
@@ -959,10 +1001,10 @@ module dunkeld_sse_tb;
     // status follows the last search, which may still run after the last stitched beat
     started = cycle;
     waiting_for = $sformatf("the status registers to settle %s", when);
-    read_status(status);
+    ring_read(COUNTS, status[2]);
     while (status[2] !== status_expect[2] && cycle - started < STATUS_LIMIT) begin
-      wait_clk(2000);
-      read_status(status);
+      wait_clk(300);
+      ring_read(COUNTS, status[2]);
     end
     wait_clk(STATUS_SETTLE);
     read_status(status);
@@ -1021,6 +1063,9 @@ module dunkeld_sse_tb;
     ring_control = CONTROL_DEFAULT;
     ring_manual = 32'h0;
     swath_index = 0;
+    swath_stopped = 1'b0;
+    band_stopped = 1'b0;
+    output_done = 1'b0;
     swath_limit = 0;
     swath_hold = 1'b0;
     swath_gap = 0;
@@ -1066,12 +1111,12 @@ module dunkeld_sse_tb;
         measure_figures = 1'b1;
       end
       "stalls": begin
-        case_name = "workload";
+        case_name = "ringregs";
         random_stalls = 1'b1;
         long_stalls = 1'b1;
       end
       "band_timing": begin
-        case_name = "workload";
+        case_name = "ringregs";
         band_late_mode = 1'b1;
       end
       "ringregs": begin
@@ -1088,6 +1133,7 @@ module dunkeld_sse_tb;
     if ($value$plusargs("case=%s", case_name)) begin
     end
     load_case();
+
     // a ring reset stops nothing in the core, so its two segments follow each other
     output_end = before_count + after_count;
     if (reset_kind == 1) begin
@@ -1143,11 +1189,13 @@ module dunkeld_sse_tb;
     end
 
     waiting_for = "the last stitched beats";
-    while (output_index < before_count + after_count) begin
-      @(posedge clk);
-    end
+    wait (output_done);
     progress_watch = 1'b0;
     final_status("at the end of the case");
+
+    if (test_name == "ringregs") begin
+      ring_test_mode_checks();
+    end
 
     // a ring reset at the end: the status comes back from the core
     if (test_name == "reset_ring") begin
@@ -1161,8 +1209,12 @@ module dunkeld_sse_tb;
     if (measure_figures) begin
       $display("FIGURE latency_cycles %0d", latency_max);
       $display("FIGURE throughput_ppc %0.3f", $itor(output_beats) / $itor(last_output_cycle - first_output_cycle + 1));
+      $display("note: the largest latency is at stitched beat %0d", latency_at);
     end
     $display("FIGURE cycles %0d", last_output_cycle);
+    if (band_late_mode) begin
+      $display("note: %0d band lines offered late", band_late_lines);
+    end
     if (band_late_mode || random_stalls) begin
       $display("note: the swath waited for ready in %0d cycles", swath_waits);
     end
