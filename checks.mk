@@ -1,6 +1,6 @@
 # checks and generated inputs outside the implementation flow
 
-.PHONY: ci cases lanes model-check bench
+.PHONY: ci cases lanes model-check bench fourstate
 
 ci:
 	bash scripts/ci.sh
@@ -19,3 +19,7 @@ lanes:
 
 bench:
 	signoff run signoff/dunkeld_sse.toml -j 8 --only lock,design,bench --out build/signoff/bench
+
+# four-state simulation: no control output unknown after reset
+fourstate:
+	bash scripts/fourstate.sh

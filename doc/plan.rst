@@ -582,10 +582,10 @@ the horizontal filter looks ahead, and the pipeline: two cycles in the input buf
 controller, 13 in the resampler, 11 in the blend and two in the output buffer. The workload run
 measures 2,082 cycles against the bound of 2,100.
 
-Output buffer. The stitched beats pass a 64-beat buffer. A swath pixel is accepted only while the
+Output buffer. The stitched beats pass a 32-beat buffer. A swath pixel is accepted only while the
 buffer's fill plus the pixels accepted in the last 28 cycles (the 26-cycle latency from acceptance
-to the buffer, with margin) stays below 63, so the buffer never overflows when ``stitch_ready``
-falls and full rate needs no more than 30 entries.
+to the buffer, with margin) stays below 31, so the buffer never overflows when ``stitch_ready``
+falls. At full rate the sum is 30, two beats in the buffer and 28 on their way.
 
 Stage timing. At ss, 1.60 V, 100 C the 13.333 ns period leaves about 11.5 ns of logic after 0.4 ns
 of uncertainty, 5% derate, clock skew and setup. A full adder or a 4:1 mux costs about 1.2 ns

@@ -336,10 +336,16 @@ module dss_stream_ctrl #(
             pix_valid <= 1'b0;
             pix_line_start <= 1'b0;
             pf_start <= 1'b0;
+            set_out_valid <= 1'b0;
+            set_top_clamp <= 1'b0;
         end else begin
             pix_valid <= sw_accept;
             pix_line_start <= sw_new_line;
             pf_start <= sw_new_line & emit_out;
+            if (sw_new_line) begin
+                set_out_valid <= out_valid_line;
+                set_top_clamp <= lines_started == 2'd2;
+            end
 
             if (align_now)
                 run <= 1'b1;
@@ -418,8 +424,6 @@ module dss_stream_ctrl #(
             pix_line <= sw_line;
         end
         if (sw_new_line) begin
-            set_out_valid <= out_valid_line;
-            set_top_clamp <= lines_started == 2'd2;
             set_ix <= column_dx[7:4];
             set_fx <= column_dx[3:0];
             set_fy <= fy_out;

@@ -1,5 +1,5 @@
 module dunkeld_sse #(
-    parameter LANES = 9
+    parameter LANES = 6
 ) (
     input  wire       clk,
     input  wire       rst_n,
@@ -36,7 +36,7 @@ module dunkeld_sse #(
     output wire [7:0] ring_out_data
 );
 
-    localparam FIFO_BITS = 6;
+    localparam FIFO_BITS = 5;
     localparam PIPE_WINDOW = 28;
 
     // scan chains are stitched by the flow

@@ -28,3 +28,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by location after placement"
+
+[[timing.macro_pin]]
+name = ["u_*_ram*/u_macro/addr0*", "u_*_ram*/u_macro/addr1*", "u_*_ram*/u_macro/wmask0*"]
+reason = "the SRAM views set a 0.04 ns limit that no sky130_fd_sc_hd driver meets at ss; the flow reads a copy without it and the SDC holds these pins to 0.15 ns, with each address register placed at its channel mouth"
