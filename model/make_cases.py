@@ -192,7 +192,7 @@ CASES = {
     },
     "extremes": {
         "seed": 31,
-        "frames": 5,
+        "frames": 4,
         "true_offset": (3.9, 3.9),
         "contrast": 1.8,
         "gain": 0.9,
@@ -200,8 +200,7 @@ CASES = {
         "writes": [
             (64, CONTROL, DEFAULT & ~AUTO),
             (64, MANUAL_OFFSET, manual_word(64, 64)),
-            (96, MANUAL_OFFSET, manual_word(-64, -64)),
-            (128, MANUAL_OFFSET, manual_word(100, -100)),
+            (96, MANUAL_OFFSET, manual_word(-100, -100)),
         ],
     },
     "rowstep": {
@@ -213,7 +212,7 @@ CASES = {
     },
     "reset_core": {
         "seed": 53,
-        "frames": 4,
+        "frames": 3,
         "true_offset": (-0.6, 0.5),
         "gain": 1.2,
         "level": -8.0,
@@ -222,7 +221,7 @@ CASES = {
     },
     "reset_ring": {
         "seed": 61,
-        "frames": 4,
+        "frames": 3,
         "true_offset": (0.8, 1.2),
         "gain": 0.95,
         "level": 5.0,

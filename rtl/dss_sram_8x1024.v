@@ -1,42 +1,41 @@
-module dss_sram_8x1024 (
+module dss_sram_8x1024 #(
+    parameter READ0 = 1,
+    parameter READ1 = 1
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        p0_en,
     input  wire        p0_we,
     input  wire [9:0]  p0_addr,
-    input  wire [7:0] p0_wdata,
-    output reg  [7:0] p0_rdata,
+    input  wire [7:0]  p0_wdata,
+    output wire [7:0]  p0_rdata,
     input  wire        p1_en,
     input  wire [9:0]  p1_addr,
-    output reg  [7:0] p1_rdata
+    output wire [7:0]  p1_rdata
 );
 
     reg        p0_en_q;
     reg        p0_we_q;
     reg [9:0]  p0_addr_q;
-    reg [7:0] p0_wdata_q;
-    reg        p1_en_q;
-    reg [9:0]  p1_addr_q;
-    wire [7:0] p0_dout;
-    wire [7:0] p1_dout;
+    reg [7:0]  p0_wdata_q;
+    wire       p1_en_q;
+    wire [9:0]  p1_addr_q;
+    wire [7:0]  p0_dout;
+    wire [7:0]  p1_dout;
 
     // request registers at the pins
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             p0_en_q <= 1'b0;
-            p1_en_q <= 1'b0;
-        end else begin
+        else
             p0_en_q <= p0_en;
-            p1_en_q <= p1_en;
-        end
     end
 
     always @(posedge clk) begin
         p0_we_q <= p0_we;
         p0_addr_q <= p0_addr;
         p0_wdata_q <= p0_wdata;
-        p1_addr_q <= p1_addr;
     end
 
     // chip selects are held off during scan shift
@@ -54,11 +53,47 @@ module dss_sram_8x1024 (
         .dout1  (p1_dout)
     );
 
-    // read data registers, straight from the pins
-    always @(posedge clk) begin
-        p0_rdata <= p0_dout;
-        p1_rdata <= p1_dout;
-    end
+    // read data registers, straight from the pins, only on ports that are read
+    generate
+        if (READ0) begin : g_read0
+            reg [7:0]  rdata_q;
+
+            always @(posedge clk) begin
+                rdata_q <= p0_dout;
+            end
+
+            assign p0_rdata = rdata_q;
+        end else begin : g_no_read0
+            assign p0_rdata = {8{1'b0}};
+        end
+
+        if (READ1) begin : g_read1
+            reg        en_q;
+            reg [9:0]  addr_q;
+            reg [7:0]  rdata_q;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    en_q <= 1'b0;
+                else
+                    en_q <= p1_en;
+            end
+
+            always @(posedge clk) begin
+                addr_q <= p1_addr;
+                rdata_q <= p1_dout;
+            end
+
+            assign p1_en_q = en_q;
+            assign p1_addr_q = addr_q;
+            assign p1_rdata = rdata_q;
+        end else begin : g_no_read1
+            // port 1 unused: its pins are tied inactive
+            assign p1_en_q = 1'b0;
+            assign p1_addr_q = {10{1'b0}};
+            assign p1_rdata = {8{1'b0}};
+        end
+    endgenerate
 
     // port 0 writes and port 1 reads never meet on one word
     always @(posedge clk) begin

@@ -113,7 +113,8 @@ module dss_stream_ctrl #(
 
     localparam APPLY_LINES = 16'd28;
     localparam RELEASE_LINES = 16'd7;
-    localparam [LEVEL_BITS:0] CREDIT_LIMIT = FIFO_DEPTH - 1;
+    localparam [31:0] LIMIT_WIDE = FIFO_DEPTH - 1;
+    localparam [LEVEL_BITS:0] CREDIT_LIMIT = LIMIT_WIDE[LEVEL_BITS:0];
 
     // control and alignment state
     reg        ctrl_valid;

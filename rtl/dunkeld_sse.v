@@ -311,7 +311,7 @@ module dunkeld_sse #(
         .ram_rdata         (ref_rdata)
     );
 
-    dss_sram_32x512 u_ref_ram (
+    dss_sram_32x512 #(.READ1(0)) u_ref_ram (
         .clk      (clk),
         .rst_n    (core_rst_n),
         .scan_en  (scan_en),
@@ -358,7 +358,7 @@ module dunkeld_sse #(
     wire        search_end;
     wire        peak_idle;
 
-    dss_sram_32x512 u_band_ram0 (
+    dss_sram_32x512 #(.READ1(0)) u_band_ram0 (
         .clk      (clk),
         .rst_n    (core_rst_n),
         .scan_en  (scan_en),
@@ -372,7 +372,7 @@ module dunkeld_sse #(
         .p1_rdata (band0_unused)
     );
 
-    dss_sram_32x512 u_band_ram1 (
+    dss_sram_32x512 #(.READ1(0)) u_band_ram1 (
         .clk      (clk),
         .rst_n    (core_rst_n),
         .scan_en  (scan_en),
@@ -386,7 +386,7 @@ module dunkeld_sse #(
         .p1_rdata (band1_unused)
     );
 
-    dss_sram_32x256 u_psum_ram (
+    dss_sram_32x256 #(.READ1(0)) u_psum_ram (
         .clk      (clk),
         .rst_n    (core_rst_n),
         .scan_en  (scan_en),
@@ -642,7 +642,7 @@ module dunkeld_sse #(
         .res_tag        (res_tag)
     );
 
-    dss_sram_8x1024 u_line_ram0 (
+    dss_sram_8x1024 #(.READ0(0)) u_line_ram0 (
         .clk      (clk),
         .rst_n    (core_rst_n),
         .scan_en  (scan_en),
@@ -656,7 +656,7 @@ module dunkeld_sse #(
         .p1_rdata (lr0_p1_rdata)
     );
 
-    dss_sram_8x1024 u_line_ram1 (
+    dss_sram_8x1024 #(.READ0(0)) u_line_ram1 (
         .clk      (clk),
         .rst_n    (core_rst_n),
         .scan_en  (scan_en),
@@ -670,7 +670,7 @@ module dunkeld_sse #(
         .p1_rdata (lr1_p1_rdata)
     );
 
-    dss_sram_8x1024 u_line_ram2 (
+    dss_sram_8x1024 #(.READ0(0)) u_line_ram2 (
         .clk      (clk),
         .rst_n    (core_rst_n),
         .scan_en  (scan_en),

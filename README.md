@@ -35,7 +35,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's self-check, `signoff run signoff/dunkeld_sse.toml --only
-lock,design,bench,mutants`, the flow through global placement with its checks (unconstrained
+lock,design,bench,coverage,mutants`, the flow through global placement with its checks (unconstrained
 endpoints, constraints that match nothing, illegal macros, unconnected supplies and the floorplan
 targets), and `signoff run --early` on the placed database. It ends with a line
 `N passed, M failed`.
