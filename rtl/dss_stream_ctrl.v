@@ -186,8 +186,13 @@ module dss_stream_ctrl #(
     reg [PIPE_WINDOW-1:0] accept_history;
     reg [LEVEL_BITS-1:0]  inflight;
 
-    // output line computed by this swath line
-    wire [15:0] out_line = sw_line - 16'd2;
+    // plan of the next swath line to start, registered a cycle ahead: every input below
+    // either changes only at line starts or moves the plan towards a later start
+    wire        sw_at_start = sw_col == 10'd0;
+    wire [15:0] plan_line = sw_at_start ? sw_line : sw_line + 16'd1;
+
+    // output line computed by that swath line
+    wire [15:0] out_line = plan_line - 16'd2;
     wire        out_valid_line = lines_started == 2'd2 || lines_started == 2'd3;
     wire [15:0] fb_gap = ahead(out_line, fb_marker);
     wire        fb_due = out_valid_line & fb_valid & ~fb_gap[15];
@@ -196,11 +201,11 @@ module dss_stream_ctrl #(
     wire        emit_out = out_valid_line & (emit_on | fb_due);
     wire [15:0] band_line_out = out_line - {{12{iy_out[3]}}, iy_out};
 
-    // registered offsets due at this output line and at this swath line
+    // registered offsets due at that output line and at that swath line
     wire [15:0] q0_gap_out = ahead(out_line, q0_apply);
     wire [15:0] q1_gap_out = ahead(out_line, q1_apply);
-    wire [15:0] q0_gap_line = ahead(sw_line, q0_apply);
-    wire [15:0] q1_gap_line = ahead(sw_line, q1_apply);
+    wire [15:0] q0_gap_line = ahead(plan_line, q0_apply);
+    wire [15:0] q1_gap_line = ahead(plan_line, q1_apply);
     wire        q0_due_out = out_valid_line & q0_valid & ~q0_gap_out[15];
     wire        q1_due_out = out_valid_line & q1_valid & ~q1_gap_out[15];
     wire        q0_due_line = q0_valid & ~q0_gap_line[15];
@@ -212,7 +217,7 @@ module dss_stream_ctrl #(
     wire [7:0]  manual_dy = clamp64(ctrl_manual_dy);
     wire [7:0]  column_dx = ctrl_auto ? new_dx : manual_dx;
     wire [7:0]  frame_dy = ctrl_auto ? frame_auto_dy : manual_dy;
-    wire [15:0] frame_marker = sw_line + 16'd4 + {{12{frame_dy[7]}}, frame_dy[7:4]};
+    wire [15:0] frame_marker = plan_line + 16'd4 + {{12{frame_dy[7]}}, frame_dy[7:4]};
 
     // bank that holds the paired band line
     wire [15:0] b0_offset = ahead(band_line_out, bk_first_line[0]);
@@ -225,16 +230,61 @@ module dss_stream_ctrl #(
     wire [15:0] band_short = ahead(band_done, band_line_out + 16'd1);
     wire        band_line_ok = ~emit_out | ~band_short[15];
 
-    // rule 4: a search result due at this line is known
-    wire [15:0] a0_gap = ahead(sw_line, a0_last);
-    wire [15:0] a1_gap = ahead(sw_line, a1_last);
+    // rule 4: a search result due at that line is known
+    wire [15:0] a0_gap = ahead(plan_line, a0_last);
+    wire [15:0] a1_gap = ahead(plan_line, a1_last);
     wire        a0_block = a0_valid & ~a0_gap[15] & (a0_gap >= APPLY_LINES);
     wire        a1_block = a1_valid & ~a1_gap[15] & (a1_gap >= APPLY_LINES);
 
     // rule 6: the column fit has finished the previous output lines
     wire        fit_ok = ~emit_out | (fit_owed == 2'd0 && fit_ready);
 
-    wire        line_start_ok = band_line_ok & ~a0_block & ~a1_block & fit_ok;
+    // the plan, a cycle old when the line starts
+    reg         plan_ok;
+    reg         plan_out_valid;
+    reg         plan_top_clamp;
+    reg         plan_fb_due;
+    reg [3:0]   plan_fy;
+    reg         plan_emit;
+    reg         plan_q0_due;
+    reg         plan_q1_due;
+    reg [7:0]   plan_dx;
+    reg [7:0]   plan_dy;
+    reg [7:0]   plan_column_dx;
+    reg [7:0]   plan_frame_dy;
+    reg [15:0]  plan_frame_marker;
+    reg [8:0]   plan_band_base;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            plan_ok <= 1'b0;
+            plan_out_valid <= 1'b0;
+            plan_top_clamp <= 1'b0;
+            plan_fb_due <= 1'b0;
+            plan_emit <= 1'b0;
+            plan_q0_due <= 1'b0;
+            plan_q1_due <= 1'b0;
+        end else begin
+            plan_ok <= band_line_ok & ~a0_block & ~a1_block & fit_ok;
+            plan_out_valid <= out_valid_line;
+            plan_top_clamp <= lines_started == 2'd2;
+            plan_fb_due <= fb_due;
+            plan_emit <= emit_out;
+            plan_q0_due <= q0_due_out;
+            plan_q1_due <= q1_due_out;
+        end
+    end
+
+    always @(posedge clk) begin
+        plan_fy <= fy_out;
+        plan_dx <= new_dx;
+        plan_dy <= new_dy;
+        plan_column_dx <= column_dx;
+        plan_frame_dy <= frame_dy;
+        plan_frame_marker <= frame_marker;
+        plan_band_base <= band_base;
+    end
+
     wire [LEVEL_BITS:0] credit_used = {1'b0, fifo_level} + {1'b0, inflight};
     wire        credit_ok = credit_used < CREDIT_LIMIT;
 
@@ -248,8 +298,7 @@ module dss_stream_ctrl #(
     wire        seek_band = ~run & ctrl_valid & bd_valid & ~bd_sof;
 
     // swath acceptance
-    wire        sw_at_start = sw_col == 10'd0;
-    wire        sw_accept = run & sw_valid & credit_ok & (~sw_at_start | line_start_ok);
+    wire        sw_accept = run & sw_valid & credit_ok & (~sw_at_start | plan_ok);
     wire        sw_new_line = sw_accept & sw_at_start;
     wire        sw_frame_start = sw_new_line & sw_sof;
     wire        sw_last = sw_col == 10'd1023;
@@ -260,7 +309,16 @@ module dss_stream_ctrl #(
     wire [3:0]  iy_s1 = (fb_valid & ~fb_gap_s1[15]) ? fb_iy : fa_iy;
     wire [15:0] band_limit = s1_line - {{12{iy_s1[3]}}, iy_s1};
     wire [15:0] band_room = ahead(band_limit, bd_line);
-    wire        band_paced = frame_seen & ~band_room[15];
+    reg         band_paced;
+
+    // a cycle old: the limit only rises but for a row offset that grows at a marker, where a
+    // band line a cycle early changes no pixel
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            band_paced <= 1'b0;
+        else
+            band_paced <= frame_seen & ~band_room[15] & ~(bd_accept & bd_last & (band_room == 16'd0));
+    end
     wire        bd_at_start = bd_col == 6'd0;
     wire        bd_patch_begin = bd_at_start & (bd_lip == 4'd0 | bd_sof);
     wire        bd_cut = bd_at_start & bd_sof & (bd_lip != 4'd0);
@@ -342,10 +400,10 @@ module dss_stream_ctrl #(
         end else begin
             pix_valid <= sw_accept;
             pix_line_start <= sw_new_line;
-            pf_start <= sw_new_line & emit_out;
+            pf_start <= sw_new_line & plan_emit;
             if (sw_new_line) begin
-                set_out_valid <= out_valid_line;
-                set_top_clamp <= lines_started == 2'd2;
+                set_out_valid <= plan_out_valid;
+                set_top_clamp <= plan_top_clamp;
             end
 
             if (align_now)
@@ -363,32 +421,32 @@ module dss_stream_ctrl #(
                 if (lines_started != 2'd3)
                     lines_started <= lines_started + 2'd1;
                 frame_lines <= sw_sof ? 4'd1 : frame_lines + 4'd1;
-                cur_dx <= new_dx;
-                cur_dy <= new_dy;
-                if (fb_due) begin
+                cur_dx <= plan_dx;
+                cur_dy <= plan_dy;
+                if (plan_fb_due) begin
                     fa_iy <= fb_iy;
                     fa_fy <= fb_fy;
                     emit_on <= 1'b1;
                 end
                 if (sw_sof) begin
                     fb_valid <= 1'b1;
-                    fb_iy <= frame_dy[7:4];
-                    fb_fy <= frame_dy[3:0];
-                    fb_marker <= frame_marker;
+                    fb_iy <= plan_frame_dy[7:4];
+                    fb_fy <= plan_frame_dy[3:0];
+                    fb_marker <= plan_frame_marker;
                     if (!frame_seen) begin
-                        fa_iy <= frame_dy[7:4];
-                        fa_fy <= frame_dy[3:0];
+                        fa_iy <= plan_frame_dy[7:4];
+                        fa_fy <= plan_frame_dy[3:0];
                     end
-                end else if (fb_due) begin
+                end else if (plan_fb_due) begin
                     fb_valid <= 1'b0;
                 end
             end
 
             // offset queue: pops at line starts, pushes on registered results
-            if (sw_new_line && q1_due_out) begin
+            if (sw_new_line && plan_q1_due) begin
                 q0_valid <= 1'b0;
                 q1_valid <= 1'b0;
-            end else if (sw_new_line && q0_due_out) begin
+            end else if (sw_new_line && plan_q0_due) begin
                 q0_valid <= q1_valid;
                 q0_dx <= q1_dx;
                 q0_dy <= q1_dy;
@@ -396,7 +454,7 @@ module dss_stream_ctrl #(
                 q1_valid <= 1'b0;
             end
             if (result_valid && result_registered) begin
-                if ((!q0_valid) || (sw_new_line && (q0_due_out || q1_due_out) && !q1_valid) || (sw_new_line && q1_due_out)) begin
+                if ((!q0_valid) || (sw_new_line && (plan_q0_due || plan_q1_due) && !q1_valid) || (sw_new_line && plan_q1_due)) begin
                     q0_valid <= 1'b1;
                     q0_dx <= result_dx;
                     q0_dy <= result_dy;
@@ -414,7 +472,7 @@ module dss_stream_ctrl #(
     // two results are never pending beyond the queue
     always @(posedge clk) begin
         if (result_valid && result_registered)
-            assert (!(q0_valid && q1_valid && !(sw_new_line && (q0_due_out || q1_due_out))));
+            assert (!(q0_valid && q1_valid && !(sw_new_line && (plan_q0_due || plan_q1_due))));
     end
 
     // pixel stream to the resampler and the correlation
@@ -425,11 +483,11 @@ module dss_stream_ctrl #(
             pix_line <= sw_line;
         end
         if (sw_new_line) begin
-            set_ix <= column_dx[7:4];
-            set_fx <= column_dx[3:0];
-            set_fy <= fy_out;
-            set_tag <= {ctrl_feather, ctrl_correct, band_base, fb_due, emit_out};
-            pf_band_base <= band_base;
+            set_ix <= plan_column_dx[7:4];
+            set_fx <= plan_column_dx[3:0];
+            set_fy <= plan_fy;
+            set_tag <= {ctrl_feather, ctrl_correct, plan_band_base, plan_fb_due, plan_emit};
+            pf_band_base <= plan_band_base;
         end
     end
 
@@ -456,7 +514,7 @@ module dss_stream_ctrl #(
                     a1_last <= bk_last_line[issue_bank];
                 end
             end
-            fit_owed <= fit_owed + {1'b0, sw_new_line & emit_out} - {1'b0, fit_line_done};
+            fit_owed <= fit_owed + {1'b0, sw_new_line & plan_emit} - {1'b0, fit_line_done};
         end
     end
 

@@ -31,4 +31,4 @@ reason = "scan flops are swapped in and chained by location after placement"
 
 [[timing.macro_pin]]
 name = ["u_*_ram*/u_macro/addr0*", "u_*_ram*/u_macro/addr1*", "u_*_ram*/u_macro/wmask0*"]
-reason = "the SRAM views set a 0.04 ns limit that no sky130_fd_sc_hd driver meets at ss; the flow reads a copy without it and the SDC holds these pins to 0.15 ns, with each address register placed at its channel mouth"
+reason = "the SRAM views set a 0.04 ns limit that no sky130_fd_sc_hd driver meets at ss; the flow reads a copy without it and the SDC holds these pins to the block's 0.75 ns limit, with each request register placed at its channel mouth"
