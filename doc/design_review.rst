@@ -4,8 +4,9 @@ Design review
 The plan was worked through case by case against the requirements before the RTL was written.
 Each row gives the failing case, its severity, the fix that the specification now carries (or the
 reason for none), and the test or run that covers it. Test runs are those of the testbench
-(``+test=NAME``, listed in the test plan). A row whose cover is "not yet run" has no passing run
-behind it.
+(``+test=NAME``, listed in the test plan), each of which passed on the RTL at 6 lanes (commit
+c072ca7, ``signoff run --only lock,design,bench``). A row whose cover is "not yet run" has no
+passing run behind it.
 
 Plan review
 -----------
@@ -48,7 +49,8 @@ Plan review
      - high at 6 lanes
      - A second window per row is filled ahead; a pass is 1,024 cycles plus at most 32 cycles of
        start-up and ``3 * LANES`` of shift-out.
-     - unit bench of the correlation at 6, 9 and 12 lanes; ``workload`` at the chosen size
+     - unit bench of the correlation at 6 to 12 lanes (tb/unit/corr, 1,033 to 1,060 cycles a
+       pass); ``workload`` at 6 lanes; ``make lanes`` (workload and flat at 6 and 12 lanes)
    * - R5
      - A flat reference gave every offset a zero numerator and the tie rule picked offset 0, a jump
        of four pixels. A flat search window gave 0/0.
@@ -62,7 +64,8 @@ Plan review
      - high
      - The column fit writes all its words after reset. The line above the first line reads the
        first line, and no RAM word is read before it is written.
-     - gate simulation from random starts (not yet run); ``reset_core``
+     - ``reset_core``; four-state simulation (``make fourstate``) on RTL and on a synthesized
+       netlist; gate simulation from random starts (not yet run)
    * - R7
      - After one domain's reset the two control copies disagreed, a write could meet a request in
        flight, and a packet in the first cycle after reset lost its header.
@@ -90,8 +93,9 @@ Plan review
    * - R10
      - The macros' 0.04 ns pin slew limit is met by no cell at ss, and repair stops on it.
      - medium
-     - The flow reads a run-time copy of the macro Liberty without it, the SDC sets a 0.15 ns limit
-       on those pins, and the pins are listed as macro pins with that reason.
+     - The flow reads a run-time copy of the macro Liberty without it, the pins are held to the
+       block's 0.75 ns transition limit of the SDC (OpenSTA takes no limit on a pin), and they are
+       listed as macro pins with that reason.
      - sign-off electrical check (not yet run)
    * - R11
      - The readies were budgeted at 6.0 ns, although the only output figure is 6.7 ns.
@@ -118,7 +122,7 @@ Plan review
        target.
      - medium
      - LANES is set from the placed cell count of trial runs; the cells limit is a ceiling.
-     - trial synthesis and placement counts (not yet run)
+     - trial synthesis counts in runs/trial-synthesis.rst; placement counts (not yet run)
 
 Second review
 -------------
