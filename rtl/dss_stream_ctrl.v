@@ -186,12 +186,13 @@ module dss_stream_ctrl #(
     reg [PIPE_WINDOW-1:0] accept_history;
     reg [LEVEL_BITS-1:0]  inflight;
 
-    // plan of the next swath line to start, registered a cycle ahead: every input below
-    // either changes only at line starts or moves the plan towards a later start
+    // plan of the next swath line to start, in two registered steps: every input below either
+    // changes only at line starts or moves the plan towards a later start, so a plan two
+    // cycles old is still the plan of the line that starts
     wire        sw_at_start = sw_col == 10'd0;
     wire [15:0] plan_line = sw_at_start ? sw_line : sw_line + 16'd1;
 
-    // output line computed by that swath line
+    // step 1: the output line computed by that swath line and its row offset
     wire [15:0] out_line = plan_line - 16'd2;
     wire        out_valid_line = lines_started == 2'd2 || lines_started == 2'd3;
     wire [15:0] fb_gap = ahead(out_line, fb_marker);
@@ -199,47 +200,82 @@ module dss_stream_ctrl #(
     wire [3:0]  iy_out = fb_due ? fb_iy : fa_iy;
     wire [3:0]  fy_out = fb_due ? fb_fy : fa_fy;
     wire        emit_out = out_valid_line & (emit_on | fb_due);
-    wire [15:0] band_line_out = out_line - {{12{iy_out[3]}}, iy_out};
-
-    // registered offsets due at that output line and at that swath line
     wire [15:0] q0_gap_out = ahead(out_line, q0_apply);
     wire [15:0] q1_gap_out = ahead(out_line, q1_apply);
     wire [15:0] q0_gap_line = ahead(plan_line, q0_apply);
     wire [15:0] q1_gap_line = ahead(plan_line, q1_apply);
-    wire        q0_due_out = out_valid_line & q0_valid & ~q0_gap_out[15];
-    wire        q1_due_out = out_valid_line & q1_valid & ~q1_gap_out[15];
-    wire        q0_due_line = q0_valid & ~q0_gap_line[15];
-    wire        q1_due_line = q1_valid & ~q1_gap_line[15];
-    wire [7:0]  new_dx = q1_due_out ? q1_dx : (q0_due_out ? q0_dx : cur_dx);
-    wire [7:0]  new_dy = q1_due_out ? q1_dy : (q0_due_out ? q0_dy : cur_dy);
-    wire [7:0]  frame_auto_dy = q1_due_line ? q1_dy : (q0_due_line ? q0_dy : new_dy);
-    wire [7:0]  manual_dx = clamp64(ctrl_manual_dx);
-    wire [7:0]  manual_dy = clamp64(ctrl_manual_dy);
-    wire [7:0]  column_dx = ctrl_auto ? new_dx : manual_dx;
-    wire [7:0]  frame_dy = ctrl_auto ? frame_auto_dy : manual_dy;
-    wire [15:0] frame_marker = plan_line + 16'd4 + {{12{frame_dy[7]}}, frame_dy[7:4]};
-
-    // bank that holds the paired band line
-    wire [15:0] b0_offset = ahead(band_line_out, bk_first_line[0]);
-    wire [15:0] b0_room = ahead(bk_last_line[0], band_line_out);
-    wire        pair_bank = ~(bk_busy[0] & ~b0_offset[15] & ~b0_room[15]);
-    wire [15:0] pair_offset = ahead(band_line_out, bk_first_line[pair_bank]);
-    wire [8:0]  band_base = {pair_bank, pair_offset[3:0], 4'd0};
-
-    // rule 1: the paired band line is complete
-    wire [15:0] band_short = ahead(band_done, band_line_out + 16'd1);
-    wire        band_line_ok = ~emit_out | ~band_short[15];
-
-    // rule 4: a search result due at that line is known
     wire [15:0] a0_gap = ahead(plan_line, a0_last);
     wire [15:0] a1_gap = ahead(plan_line, a1_last);
     wire        a0_block = a0_valid & ~a0_gap[15] & (a0_gap >= APPLY_LINES);
     wire        a1_block = a1_valid & ~a1_gap[15] & (a1_gap >= APPLY_LINES);
 
-    // rule 6: the column fit has finished the previous output lines
-    wire        fit_ok = ~emit_out | (fit_owed == 2'd0 && fit_ready);
+    reg         step_out_valid;
+    reg         step_top_clamp;
+    reg         step_fb_due;
+    reg         step_emit;
+    reg         step_q0_due_out;
+    reg         step_q1_due_out;
+    reg         step_q0_due_line;
+    reg         step_q1_due_line;
+    reg         step_blocked;
+    reg [3:0]   step_fy;
+    reg [15:0]  step_line;
+    reg [15:0]  step_band_line;
 
-    // the plan, a cycle old when the line starts
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step_out_valid <= 1'b0;
+            step_top_clamp <= 1'b0;
+            step_fb_due <= 1'b0;
+            step_emit <= 1'b0;
+            step_q0_due_out <= 1'b0;
+            step_q1_due_out <= 1'b0;
+            step_q0_due_line <= 1'b0;
+            step_q1_due_line <= 1'b0;
+            step_blocked <= 1'b1;
+        end else begin
+            step_out_valid <= out_valid_line;
+            step_top_clamp <= lines_started == 2'd2;
+            step_fb_due <= fb_due;
+            step_emit <= emit_out;
+            step_q0_due_out <= out_valid_line & q0_valid & ~q0_gap_out[15];
+            step_q1_due_out <= out_valid_line & q1_valid & ~q1_gap_out[15];
+            step_q0_due_line <= q0_valid & ~q0_gap_line[15];
+            step_q1_due_line <= q1_valid & ~q1_gap_line[15];
+            // rule 4: a search result due at that line is known; rule 6: the column fit has
+            // finished the previous output lines
+            step_blocked <= a0_block | a1_block | (emit_out & (fit_owed != 2'd0 || !fit_ready));
+        end
+    end
+
+    always @(posedge clk) begin
+        step_fy <= fy_out;
+        step_line <= plan_line;
+        step_band_line <= out_line - {{12{iy_out[3]}}, iy_out};
+    end
+
+    // step 2: offsets, the paired band line and the line-start condition
+    wire [7:0]  new_dx = step_q1_due_out ? q1_dx : (step_q0_due_out ? q0_dx : cur_dx);
+    wire [7:0]  new_dy = step_q1_due_out ? q1_dy : (step_q0_due_out ? q0_dy : cur_dy);
+    wire [7:0]  frame_auto_dy = step_q1_due_line ? q1_dy : (step_q0_due_line ? q0_dy : new_dy);
+    wire [7:0]  manual_dx = clamp64(ctrl_manual_dx);
+    wire [7:0]  manual_dy = clamp64(ctrl_manual_dy);
+    wire [7:0]  column_dx = ctrl_auto ? new_dx : manual_dx;
+    wire [7:0]  frame_dy = ctrl_auto ? frame_auto_dy : manual_dy;
+    wire [15:0] frame_marker = step_line + 16'd4 + {{12{frame_dy[7]}}, frame_dy[7:4]};
+
+    // bank that holds the paired band line
+    wire [15:0] b0_offset = ahead(step_band_line, bk_first_line[0]);
+    wire [15:0] b0_room = ahead(bk_last_line[0], step_band_line);
+    wire        pair_bank = ~(bk_busy[0] & ~b0_offset[15] & ~b0_room[15]);
+    wire [15:0] pair_offset = ahead(step_band_line, bk_first_line[pair_bank]);
+    wire [8:0]  band_base = {pair_bank, pair_offset[3:0], 4'd0};
+
+    // rule 1: the paired band line is complete
+    wire [15:0] band_short = ahead(band_done, step_band_line + 16'd1);
+    wire        band_line_ok = ~step_emit | ~band_short[15];
+
+    // the plan as the line starts
     reg         plan_ok;
     reg         plan_out_valid;
     reg         plan_top_clamp;
@@ -265,18 +301,18 @@ module dss_stream_ctrl #(
             plan_q0_due <= 1'b0;
             plan_q1_due <= 1'b0;
         end else begin
-            plan_ok <= band_line_ok & ~a0_block & ~a1_block & fit_ok;
-            plan_out_valid <= out_valid_line;
-            plan_top_clamp <= lines_started == 2'd2;
-            plan_fb_due <= fb_due;
-            plan_emit <= emit_out;
-            plan_q0_due <= q0_due_out;
-            plan_q1_due <= q1_due_out;
+            plan_ok <= band_line_ok & ~step_blocked;
+            plan_out_valid <= step_out_valid;
+            plan_top_clamp <= step_top_clamp;
+            plan_fb_due <= step_fb_due;
+            plan_emit <= step_emit;
+            plan_q0_due <= step_q0_due_out;
+            plan_q1_due <= step_q1_due_out;
         end
     end
 
     always @(posedge clk) begin
-        plan_fy <= fy_out;
+        plan_fy <= step_fy;
         plan_dx <= new_dx;
         plan_dy <= new_dy;
         plan_column_dx <= column_dx;
@@ -308,17 +344,23 @@ module dss_stream_ctrl #(
     wire [15:0] fb_gap_s1 = ahead(s1_line, fb_marker);
     wire [3:0]  iy_s1 = (fb_valid & ~fb_gap_s1[15]) ? fb_iy : fa_iy;
     wire [15:0] band_limit = s1_line - {{12{iy_s1[3]}}, iy_s1};
-    wire [15:0] band_room = ahead(band_limit, bd_line);
+    reg  [15:0] band_limit_q;
+    wire [15:0] band_room = ahead(band_limit_q, bd_line);
     reg         band_paced;
 
-    // a cycle old: the limit only rises but for a row offset that grows at a marker, where a
-    // band line a cycle early changes no pixel
+    // two cycles old: the limit only rises but for a row offset that grows at a marker, where
+    // a band line taken a little early changes no pixel
+    always @(posedge clk) begin
+        band_limit_q <= band_limit;
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             band_paced <= 1'b0;
         else
             band_paced <= frame_seen & ~band_room[15] & ~(bd_accept & bd_last & (band_room == 16'd0));
     end
+
     wire        bd_at_start = bd_col == 6'd0;
     wire        bd_patch_begin = bd_at_start & (bd_lip == 4'd0 | bd_sof);
     wire        bd_cut = bd_at_start & bd_sof & (bd_lip != 4'd0);
