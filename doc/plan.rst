@@ -604,3 +604,49 @@ tied low, and the flow replaces the flops and stitches the chains by location af
 placement. No chain ends on the first stage of a synchronizer. Every clock gate is a
 sky130_fd_sc_hd__sdlclkp whose SCE pin is ``scan_en``, so all gated registers shift. The SRAM chip
 selects are held off while ``scan_en`` is high.
+
+
+Floorplan and clocking
+----------------------
+
+The core is a rectangle twice as wide as it is high, with the pixel flow from west to east. Its
+starting utilization is the standard-cell area at the start of placement (scan flops and taps
+included) over the core area less the macro footprints, at 45%. Until RTL freeze the floorplan
+stage computes the outline from the synthesized netlist on every run and prints it. At the
+6-lane netlist of commit 177540c it gave 426,453 um2 of cells, 48,499 um2 more for the scan
+twins of 7,746 flops, 1,938,686 um2 of macros and a core of 2,464.2 by 1,232.2 um (die 2,484.5 by
+1,253.9 um), 44.8% at the start of placement with 13,575 taps. The outline is fixed at RTL
+freeze.
+
+The macros stand in two rows flush with the north and south core edges, and the logic lies in the
+central band between the rows (290 to 420 um high) and in the channels between macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - west to east
+     - orientation
+   * - north
+     - ``u_band_ram0``, ``u_psum_ram``, ``u_line_ram0``, ``u_fit_ram``
+     - R0
+   * - south
+     - ``u_band_ram1``, ``u_ref_ram``, ``u_line_ram1``, ``u_line_ram2``
+     - MX, so that port 0 data pins face the central band
+
+The rows are 2,431 um (north) and 2,407 um (south) of macros, gaps and channels against a core
+width of 2,464 um, so no macro needs turning at this outline. Macros whose port 1 is read (the
+line RAMs and the fit RAM) keep a 20.9 um gap to the core edge, room for the routes and the read
+registers of their port 1 pins on the north and east edges. The channels between macros carry soft blockages except beside the pin edges, so they
+hold only the registers and drivers of their macros' pins. The west stream pins lie on the
+central band, the stitched stream on the east edge, the ring on the north edge at a channel mouth,
+and ``clk``, ``rst_n`` and the test ports on the south edge at the mouth of the channel between
+``u_ref_ram`` and ``u_line_ram1``.
+
+The power grid has met1 rails under the cell rows, met4 vertical straps and met5 horizontal
+straps, with met5 straps over the macros joined to their met4 supply pins. Signals use met1 to
+met4.
+
+The core clock tree drives every ``clk`` register, clock gate and macro clock pin; the macros'
+clock pins join the register tree, not a tree of their own. The ring clock has its own small tree
+from the north edge.
