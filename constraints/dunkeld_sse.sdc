@@ -28,8 +28,10 @@ set east_inputs [get_ports stitch_ready]
 set east_outputs [get_ports {stitch_valid stitch_data* stitch_sof stitch_eol}]
 set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
-set test_outputs [get_ports scan_out*]
+set test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set ring_test_inputs [get_ports {scan_in[7]}]
+set ring_test_outputs [get_ports {scan_out[7]}]
 set reset_inputs [get_ports {rst_n ring_rst_n}]
 
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 [all_inputs]
@@ -37,6 +39,7 @@ set_load 0.020 $west_outputs
 set_load 0.020 $ring_outputs
 set_load 0.050 $east_outputs
 set_load 0.020 $test_outputs
+set_load 0.020 $ring_test_outputs
 
 # port budgets from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
@@ -67,6 +70,12 @@ set_input_delay {*}$core_clock -max 4.0 $test_inputs
 set_input_delay {*}$core_clock -min 0.0 $test_inputs
 set_output_delay {*}$core_clock -max 4.0 $test_outputs
 set_output_delay {*}$core_clock -min 0.0 $test_outputs
+
+# chain 7 shifts on ring_clk
+set_input_delay {*}$ring_clock -max 4.0 $ring_test_inputs
+set_input_delay {*}$ring_clock -min 0.0 $ring_test_inputs
+set_output_delay {*}$ring_clock -max 4.0 $ring_test_outputs
+set_output_delay {*}$ring_clock -min 0.0 $ring_test_outputs
 
 # flow only: scan_en and test_mode are timed against clk above; in func they are held by case
 # analysis and in shift both clocks run at one period, so their paths into the ring_clk

@@ -32,3 +32,62 @@ reason = "scan flops are swapped in and chained by location after placement"
 [[timing.macro_pin]]
 name = ["u_*_ram*/u_macro/addr0*", "u_*_ram*/u_macro/addr1*", "u_*_ram*/u_macro/wmask0*"]
 reason = "the SRAM views set a 0.04 ns limit that no sky130_fd_sc_hd driver meets at ss; the flow reads a copy without it and the SDC holds these pins to the block's 0.75 ns limit, with each request register placed at its channel mouth"
+
+# scan ports, budgeted by the project in both modes; chain 7 against ring_clk
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 4.0]
+driver = "sky130_fd_sc_hd__buf_2"
+
+# clocks and resets are driven like every other input
+[[timing.port]]
+name = "*clk"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "*rst_n"
+driver = "sky130_fd_sc_hd__buf_2"
+
+# in shift the functional ports keep their func budgets
+[[timing.port]]
+name = "swath_*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.7]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "band_*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.7]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "stitch_*"
+modes = ["shift"]
+input_ns = [0.0, 6.7]
+output_ns = [0.0, 6.7]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 50
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+load_ff = 20
