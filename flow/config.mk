@@ -15,3 +15,7 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+
+# abc maps with the typical library, about twice as fast as the slow corner,
+# so it aims at half the core period; the flow sdc computes its period, which make cannot read
+export ABC_CLOCK_PERIOD_IN_PS = 6667

@@ -1,5 +1,3 @@
-# scan chains stitched by location: chains 0 to 6 on clk, chain 7 on ring_clk
-
 set block [ord::get_db_block]
 set scan_ins [lmap index {0 1 2 3 4 5 6 7} {$block findBTerm "scan_in\[$index\]"}]
 set scan_outs [lmap index {0 1 2 3 4 5 6 7} {$block findBTerm "scan_out\[$index\]"}]

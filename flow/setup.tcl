@@ -1,6 +1,3 @@
-# writes the flow set-up from the installed kit: tclsh flow/setup.tcl OUTDIR
-# every item here only removes cells or tightens a figure against the stock platform
-
 set out_dir [lindex $argv 0]
 file mkdir $out_dir $out_dir/sram
 
@@ -42,6 +39,11 @@ lappend dont_use {*}[lsearch -all -inline -regexp $lib_cells {__[a-z0-9]+_0$}]
 set dont_use [lsort -unique [lmap cell $dont_use {expr {$cell in $lib_cells ? $cell : [continue]}}]]
 write_file $out_dir/dont_use.txt "[join $dont_use \n]\n"
 
+# delay cells, held back until hold repair: the resizer otherwise takes them as fanout buffers
+set hold_cells [lsearch -all -inline -regexp $lib_cells {__(clkdlybuf4s|dlygate4sd|dlymetal6s)\d+_\d+$}]
+set hold_cells [lmap cell $hold_cells {expr {$cell in $dont_use ? [continue] : $cell}}]
+write_file $out_dir/hold_cells.txt "[join $hold_cells \n]\n"
+
 # clock-tree cells
 # clock buffers and inverters of drive 2 and more; the _1 sizes cannot hold the 150 ps clock slew
 set cts_buffers {}
@@ -63,40 +65,51 @@ write_file $out_dir/cts_cells.txt "[join [concat $cts_buffers $cts_inverters] \n
 # the rules number li1 as metal 1, so met1 is metal 2
 set rules [split [read_file $rules_file] "\n"]
 
-# one row of a rules table: spacing, coupling, fringe and resistance at the given spacing
-proc rule_row {rules title spacing} {
+# coupling and fringe of a rules table at a spacing, interpolated between its rows
+proc rule_capacitance {rules title spacing} {
     set start [lsearch -exact $rules $title]
     if {$start < 0} {
         error "no table '$title' in the extraction rules"
     }
-    set best {}
+    set rows {}
     for {set index [expr {$start + 2}]} {![string match "END*" [lindex $rules $index]]} {incr index} {
-        set row [lindex $rules $index]
-        if {$best eq {} || abs([lindex $row 0] - $spacing) < abs([lindex $best 0] - $spacing)} {
-            set best $row
+        lappend rows [lindex $rules $index]
+    }
+    foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
+        lassign $lower s0 coupling0 fringe0
+        lassign $upper s1 coupling1 fringe1
+        if {$spacing <= $s1} {
+            set share [expr {max(0.0, ($spacing - $s0) / ($s1 - $s0))}]
+            return [list [expr {$coupling0 + $share * ($coupling1 - $coupling0)}] \
+                [expr {$fringe0 + $share * ($fringe1 - $fringe0)}]]
         }
     }
-    return $best
+    error "spacing $spacing beyond table '$title'"
 }
 
+# openrcx counts both sides of a row: a wire between two neighbours at the row's spacing
+# extracts 2 x (coupling + fringe) pF/um, and its resistance is the first value of the
+# layer's RESOVER table in kohm/um (checked on a test layout of straight wires)
 set tech_lef [read_file $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef]
 set layer_rc {}
 foreach layer {met1 met2 met3 met4 met5} rules_index {2 3 4 5 6} {
-    regexp "LAYER $layer\\s.*?PITCH (\[0-9.\]+).*?WIDTH (\[0-9.\]+)" $tech_lef -> pitch width
+    set first [string first "LAYER $layer\n" $tech_lef]
+    set section [string range $tech_lef $first [string first "END $layer" $tech_lef $first]]
+    regexp {\n\s*PITCH ([0-9.]+)} $section -> pitch
+    regexp {\n\s*WIDTH ([0-9.]+) ;} $section -> width
 
-    # a wire between its neighbours on both sides with every other track used,
-    # over the layer below and under the layer above
+    # neighbours on both sides with every other track used, over the layer below and under the layer above
     set spacing [expr {2 * $pitch - $width}]
     if {$rules_index == 6} {
         set title "Metal 6 OVER 5"
     } else {
         set title "Metal $rules_index OVER [expr {$rules_index - 1}] UNDER [expr {$rules_index + 1}]"
     }
-    lassign [rule_row $rules $title $spacing] found coupling fringe resistance
+    lassign [rule_capacitance $rules $title $spacing] coupling fringe
+    set capacitance [expr {2.0 * ($coupling + $fringe)}]
 
-    # rules give pF/um and ohm/nm; the flow takes pF/um and kohm/um
-    set capacitance [expr {$coupling + $fringe}]
-    set resistance [expr {$resistance * 1000.0 / 1000.0}]
+    set start [lsearch -exact $rules "Metal $rules_index RESOVER 0"]
+    set resistance [lindex [lindex $rules [expr {$start + 2}]] 3]
     dict set layer_rc $layer [list $resistance $capacitance]
 }
 
