@@ -86,3 +86,4 @@ clean-flow:
 
 # targets of the other areas
 -include checks.mk
+-include route.mk

@@ -84,8 +84,13 @@ if {$::dss_mode eq "flow"} {
     set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
 }
 
-# resets are asynchronous inputs into their two-flop synchronizers; the bound keeps
-# assertion within one core period of the pin
+# resets are asynchronous inputs into their two-flop synchronizers; each is referred to its
+# own clock with no outside delay, and the bound keeps assertion within one core period of
+# the pin
+set_input_delay {*}$core_clock -max 0.0 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
+set_input_delay {*}$ring_clock -max 0.0 [get_ports ring_rst_n]
+set_input_delay {*}$ring_clock -min 0.0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 13.0 -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 

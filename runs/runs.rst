@@ -39,3 +39,11 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - not run
      - not run
      - 2,394,981
+   * - ci-flow with the committed flow SDC, RTL of commit 177540c (flow-first-placement, Open)
+     - global placement
+     - +1.87
+     - 0
+     - not reported
+     - not run
+     - not run
+     - not recorded

@@ -53,6 +53,7 @@ driver = "sky130_fd_sc_hd__buf_2"
 
 [[timing.port]]
 name = "*rst_n"
+input_ns = [0.0, 0.0]
 driver = "sky130_fd_sc_hd__buf_2"
 
 # in shift the functional ports keep their func budgets

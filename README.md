@@ -13,15 +13,41 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/design_review.rst](doc/design_review.rst) and the test plan in
 [doc/testplan.rst](doc/testplan.rst).
 
-LAYOUT
+![Placed layout: two SRAM rows with the logic in the central band](runs/dunkeld_sse_placed.png)
+
+The picture is the detailed placement of commit 177540c (north up, pixel flow west to east).
 
 ## Targets and results
 
-RESULTS
+Figures come from the runs named in the last column (records in [runs/](runs/runs.rst)). Nothing
+here is signed off: the block has not yet been taken through clock tree, routing and the full
+`signoff` run.
+
+| target | requirement | measured | run |
+|---|---|---|---|
+| function | stitched output equals the reference model | all 12 bench runs match, lock, design, coverage and mutants pass | `signoff --only lock,design,bench,coverage,mutants`, commit 13b0137 |
+| throughput | 1 pixel per cycle | 1.000 | bench `workload`, commit 13b0137 |
+| latency | at most 2,100 cycles | 2,082 | bench `workload`, commit 13b0137 |
+| core clock | 13.333 ns at ss, 0.4 ns uncertainty, 5% derate | global placement WNS +1.87 ns, TNS 0 (flow SDC, ideal clocks); detailed placement WNS +0.76 ns, TNS 0 (provisional SDC) | `make ci-flow` at commit of this README; runs/flow-first-placement.rst (commit 177540c) |
+| hold | 0.05 ns uncertainty at ff | +0.07 ns at placement | runs/flow-first-placement.rst |
+| outline | 2:1, 45% starting utilization | core 2,464.2 x 1,232.2 um, 44.8% | runs/flow-first-placement.rst |
+| size | about 37,000 placed cells, LANES 6 to 12 | LANES 6 (smallest count); 64,510 synthesized cells | runs/trial-synthesis.rst |
+| constraints | port budgets, derates, exceptions | `signoff --early` passes lock, exceptions, constrained, sdc and taps | `signoff --early` on the global placement of `make ci-flow` |
+| static IR drop | 3% per rail | not measured | |
+| routing, DRC, LVS, antennas | clean | not run | |
 
 ## Status
 
-STATUS
+Closed: the trial netlist. The specification, interface, review table and test plan are in
+doc/, the reference model and its cases in model/ and tests/cases/, the RTL at full size in rtl/
+(LANES = 6), the self-checking bench in tb/, the constraints by mode in constraints/, and the
+flow from synthesis through detailed placement in flow/ with its CI checks.
+
+Open: clock tree, routing, fill and GDS; the full sign-off run in both modes at every corner;
+gate-level simulation; the scan shift simulation and the flow-correlation record; RTL freeze.
+The detailed-placement slack above was measured with a provisional copy of the constraints (the
+flow SDC could not be read by OpenROAD until commit c072ca7); global placement and the early
+sign-off use the committed constraints. The RTL is not frozen.
 
 ## Building and testing
 
