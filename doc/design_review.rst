@@ -89,7 +89,8 @@ Plan review
      - Row budget in the floorplan section; trial floorplan and global route at the trial outline
        decide the arrangement; clock and test ports at the mouth of the channel between the
        reference RAM and line RAM 1.
-     - trial floorplan run (not yet run); floorplan check in CI
+     - trial floorplan runs (runs/flow-turned-macros.rst, runs/flow-first-placement.rst); the
+       floorplan check in CI; global route not yet clean (overflow at SRAM pin edges)
    * - R10
      - The macros' 0.04 ns pin slew limit is met by no cell at ss, and repair stops on it.
      - medium
@@ -122,7 +123,8 @@ Plan review
        target.
      - medium
      - LANES is set from the placed cell count of trial runs; the cells limit is a ceiling.
-     - trial synthesis counts in runs/trial-synthesis.rst; placement counts (not yet run)
+     - trial synthesis counts in runs/trial-synthesis.rst and placed figures in
+       runs/flow-first-placement.rst
 
 Second review
 -------------
