@@ -47,3 +47,11 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - not run
      - not run
      - not recorded
+   * - committed flow SDC, RTL of commit 177540c, constraints of commit b8d65ed
+     - detailed placement
+     - +1.87
+     - 0
+     - +0.07
+     - not run
+     - not run
+     - 2,460,950

@@ -28,8 +28,8 @@ here is signed off: the block has not yet been taken through clock tree, routing
 | function | stitched output equals the reference model | all 12 bench runs match, lock, design, coverage and mutants pass | `signoff --only lock,design,bench,coverage,mutants`, commit 13b0137 |
 | throughput | 1 pixel per cycle | 1.000 | bench `workload`, commit 13b0137 |
 | latency | at most 2,100 cycles | 2,082 | bench `workload`, commit 13b0137 |
-| core clock | 13.333 ns at ss, 0.4 ns uncertainty, 5% derate | global placement WNS +1.87 ns, TNS 0 (flow SDC, ideal clocks); detailed placement WNS +0.76 ns, TNS 0 (provisional SDC) | `make ci-flow` at commit of this README; runs/flow-first-placement.rst (commit 177540c) |
-| hold | 0.05 ns uncertainty at ff | +0.07 ns at placement | runs/flow-first-placement.rst |
+| core clock | 13.333 ns at ss, 0.4 ns uncertainty, 5% derate | detailed placement WNS +1.87 ns, TNS 0 (committed flow SDC, ideal clocks, placement parasitics) | `make place`, RTL of commit 177540c, constraints of commit b8d65ed |
+| hold | 0.05 ns uncertainty at ff | +0.07 ns at detailed placement | `make place`, as above |
 | outline | 2:1, 45% starting utilization | core 2,464.2 x 1,232.2 um, 44.8% | runs/flow-first-placement.rst |
 | size | about 37,000 placed cells, LANES 6 to 12 | LANES 6 (smallest count); 64,510 synthesized cells | runs/trial-synthesis.rst |
 | constraints | port budgets, derates, exceptions | `signoff --early` passes lock, exceptions, constrained, sdc and taps | `signoff --early` on the global placement of `make ci-flow` |
@@ -45,9 +45,9 @@ flow from synthesis through detailed placement in flow/ with its CI checks.
 
 Open: clock tree, routing, fill and GDS; the full sign-off run in both modes at every corner;
 gate-level simulation; the scan shift simulation and the flow-correlation record; RTL freeze.
-The detailed-placement slack above was measured with a provisional copy of the constraints (the
-flow SDC could not be read by OpenROAD until commit c072ca7); global placement and the early
-sign-off use the committed constraints. The RTL is not frozen.
+Slack at placement uses ideal clocks; the trial global route in runs/flow-first-placement.rst
+lost 1.23 ns to routing estimates and left overflow at SRAM pin edges, which is work for the
+routing stage. The RTL is not frozen.
 
 ## Building and testing
 
