@@ -142,12 +142,15 @@ and never depend on cycle counts, so the stitched output is a function of the in
    ``P`` is known, so that the offset applied at that line (see Offset timing) never depends on
    how fast the search ran. The budgets below keep this stall from happening at the planned
    sizes.
-5. The output skid buffer holds two beats. Stalls of the output stall every unit that feeds it.
+5. A swath pixel is accepted only while the output buffer has room for every stitched beat still
+   on its way (see Sizes and margins), so a stall of the output stalls the swath.
+6. Swath line ``S`` is not started until the column fit has finished output line ``S - 3``.
 
 These rules cannot deadlock. Rule 1 waits for a band line that rule 2 has allowed one line
 earlier. Rule 3 waits for a search that needs swath lines up to ``B + 4`` only, and for output
 line ``B + 4``, both of which need band lines no later than ``B + 8``, which lie in patch
-``P - 1``. Rule 4 waits for a search that needs no swath line beyond ``B + 4``.
+``P - 1``. Rule 4 waits for a search that needs no swath line beyond ``B + 4``. Rule 6 waits for
+work that needs no further input.
 
 Errors
 ~~~~~~
