@@ -1,0 +1,33 @@
+Own checks seen to fail
+=======================
+
+Each check that the project writes was run once on a bad input and failed as it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - what it printed
+   * - ``model/check_model.py``
+     - a scratch copy with phase 5 of the coefficient table changed to (-9, 103, 38, -4) and one
+       bit of ``workload/expect.hex`` flipped
+     - ``coefficient table differs from the kernel``, ``workload: expect.hex differs from the
+       model``, ``2 checks failed``, exit 1
+   * - ``scripts/fourstate.sh``
+     - a scratch copy of the RTL whose ``stitch_valid`` register in ``dss_out_fifo`` has no reset
+     - ``check stitch_valid: FAIL, unknown on 12758 clk edges, first at 20.001 ns``, then
+       ``FOURSTATE FAIL``, exit 1
+   * - ``scripts/check_floorplan.tcl``
+     - a copy of the placed database with ``u_line_ram1`` flipped to R0
+     - see floorplan-check-flipped-macro.rst, exit 1
+   * - ``flow/ci_checks.tcl`` (in ``make ci-flow``)
+     - the committed constraints of commit 13b0137, where ``rst_n`` and ``ring_rst_n`` had a bound
+       but no input delay
+     - ``There are 2 input ports missing set_input_delay``, ``check_setup found unconstrained or
+       unclocked timing``, make stopped
+   * - ``scripts/lanes.sh``
+     - none yet: its first version read only the last line of the log, where Verilator prints its
+       own summary, and reported a failure on passing runs; it now looks for the bench's
+       ``BENCH PASS`` line and no ``BENCH FAIL``
+     - not yet seen to fail on a real fault
