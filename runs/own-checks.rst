@@ -27,7 +27,7 @@ Each check that the project writes was run once on a bad input and failed as it 
      - ``There are 2 input ports missing set_input_delay``, ``check_setup found unconstrained or
        unclocked timing``, make stopped
    * - ``scripts/lanes.sh``
-     - none yet: its first version read only the last line of the log, where Verilator prints its
-       own summary, and reported a failure on passing runs; it now looks for the bench's
-       ``BENCH PASS`` line and no ``BENCH FAIL``
-     - not yet seen to fail on a real fault
+     - a scratch copy of the RTL under build/ whose blend rounds with 511 in place of 512
+       (``dss_blend.v``, the feather sum), run as ``scripts/lanes.sh 6 workload``
+     - ``lanes 6 workload: FAILED``, exit 1; the bench log ends in ``BENCH FAIL`` at the first
+       stitched beat that differs from the model
