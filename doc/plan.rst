@@ -238,7 +238,9 @@ that its first pass allows at ``dy = -4``.
 Passes
 ~~~~~~
 
-``LANES`` (6 to 12) lanes work in parallel. Pass ``n`` gives lane ``j`` offset
+``LANES`` lanes work in parallel. The RTL is correct for every value from 6 to 12, and the block
+is built with 6, the size whose synthesized cell count lies nearest the planned 37,000 placed
+cells (the trial synthesis record in runs/). Pass ``n`` gives lane ``j`` offset
 ``o = n * LANES + j``, and lanes with ``o > 80`` are idle. A search takes ``ceil(81 / LANES)``
 passes. A pass reads the 1,024 reference pixels in raster order, one per cycle, and broadcasts each
 to every lane. The offsets of one pass span at most three values of ``dy``, and the sequencer keeps

@@ -2,7 +2,7 @@ include = "signoff/dunkeld_sse.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth/dunkeld_sse.v"
+synth = "build/flow/1_synth.v"
 odb = "build/flow/route/final.odb"
 gds = "build/flow/route/final.gds"
 
