@@ -1,6 +1,6 @@
 # checks and generated inputs outside the implementation flow
 
-.PHONY: ci cases lanes model-check bench fourstate
+.PHONY: ci cases lanes model-check bench fourstate clocks
 
 ci:
 	bash scripts/ci.sh
@@ -23,3 +23,8 @@ bench:
 # four-state simulation: no control output unknown after reset
 fourstate:
 	bash scripts/fourstate.sh
+
+# clock arrival and skew at the port registers and macros of the clock-tree database, before
+# routing; the sign-off clocks check judges the final layout
+clocks:
+	CLOCK_ODB=build/flow/5_cts.odb openroad -exit -no_init -threads 4 scripts/clock_report.tcl
