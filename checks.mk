@@ -1,6 +1,6 @@
 # checks and generated inputs outside the implementation flow
 
-.PHONY: ci cases lanes model-check bench fourstate clocks
+.PHONY: ci cases lanes model-check bench fourstate clocks scan-shift
 
 ci:
 	bash scripts/ci.sh
@@ -28,3 +28,7 @@ fourstate:
 # routing; the sign-off clocks check judges the final layout
 clocks:
 	CLOCK_ODB=build/flow/5_cts.odb openroad -exit -no_init -threads 4 scripts/clock_report.tcl
+
+# scan shift through every chain of the placed netlist
+scan-shift:
+	bash scripts/scan_shift.sh

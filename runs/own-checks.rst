@@ -31,3 +31,12 @@ Each check that the project writes was run once on a bad input and failed as it 
        (``dss_blend.v``, the feather sum), run as ``scripts/lanes.sh 6 workload``
      - ``lanes 6 workload: FAILED``, exit 1; the bench log ends in ``BENCH FAIL`` at the first
        stitched beat that differs from the model
+   * - ``scripts/scan_shift.sh``
+     - a copy of the placed netlist with the SCD pin of one flop of chain 3 moved so that the
+       flop before it is skipped
+     - ``chain 3: 1078 flops, FAIL, 584 of 1142 bits differ``, ``scan_out follows scan_in 1077
+       cycles late``, ``SCAN FAIL``, exit 1
+   * - ``scripts/clock_report.tcl``
+     - a copy of the clock-tree database with two delay cells before the clock pins of four port
+       registers
+     - ``FAIL ss clk port register skew: 1.646 ns``, ``CLOCKS FAIL``, exit 1 (runs/clock-tree.rst)
