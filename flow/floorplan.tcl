@@ -421,6 +421,72 @@ foreach row [list $north_row $south_row] {
     }
 }
 
+# soft blockages over the gaps between the macros' outer edges and the core edge, except
+# beside the pins on those edges: logic placed there reaches the central band only around
+# the macro, and those detours overflowed global routing over the fit RAM and band RAM 0
+proc facing_pin_spans_x {inst y_face} {
+    set spans {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        if {abs([microns [$box yMin]] - $y_face) < 1.0 || abs([microns [$box yMax]] - $y_face) < 1.0} {
+            lappend spans [list [microns [$box xMin]] [microns [$box xMax]]]
+        }
+    }
+    return $spans
+}
+
+# blockages along one gap, from low to high, open over the merged pin spans
+proc block_gap {name x0 y0 x1 y1 along spans} {
+    global pin_reach row_height block
+    if {min($x1 - $x0, $y1 - $y0) < $row_height} {
+        return
+    }
+    set open [merge_spans $spans $pin_reach]
+    set low [expr {$along eq "x" ? $x0 : $y0}]
+    set end [expr {$along eq "x" ? $x1 : $y1}]
+    foreach span [concat $open [list [list $end $end]]] {
+        lassign $span open_low open_high
+        set high [expr {min($open_low, $end)}]
+        if {$high - $low > $row_height} {
+            if {$along eq "x"} {
+                set blockage [odb::dbBlockage_create $block [dbu $low] [dbu $y0] [dbu $high] [dbu $y1]]
+            } else {
+                set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $low] [dbu $x1] [dbu $high]]
+            }
+            $blockage setSoft
+            puts [format "gap %s: soft blockage %.2f to %.2f um" $name $low $high]
+        }
+        set low [expr {max($low, $open_high)}]
+    }
+}
+
+# above and below the rows the open spans reach two rows into the gap, room for the read
+# registers at their pins; the rows farther out are blocked whole
+set pin_rows [expr {$halo_y + 2 * $row_height}]
+foreach name $north_row {
+    lassign [macro_box $name] x0 y0 x1 y1
+    set inner [expr {min($core_ury, $y1 + $pin_rows)}]
+    block_gap "$name north" $x0 $y1 $x1 $inner x [facing_pin_spans_x [find_macro $name] $y1]
+    block_gap "$name north" $x0 $inner $x1 $core_ury x {}
+}
+foreach name $south_row {
+    lassign [macro_box $name] x0 y0 x1 y1
+    set inner [expr {max($core_lly, $y0 - $pin_rows)}]
+    block_gap "$name south" $x0 $inner $x1 $y0 x [facing_pin_spans_x [find_macro $name] $y0]
+    block_gap "$name south" $x0 $core_lly $x1 $inner x {}
+}
+foreach row [list $north_row $south_row] {
+    set name [lindex $row 0]
+    lassign [macro_box $name] x0 y0 x1 y1
+    block_gap "$name west" $core_llx $y0 $x0 $y1 y [facing_pin_spans [find_macro $name] $x0]
+    set name [lindex $row end]
+    lassign [macro_box $name] x0 y0 x1 y1
+    block_gap "$name east" $x1 $y0 $core_urx $y1 y [facing_pin_spans [find_macro $name] $x1]
+}
+
 # figures at the floorplan
 set tap_area 0.0
 set tap_count 0

@@ -55,3 +55,35 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - not run
      - not run
      - 2,460,950
+   * - clock tree with the tree builder's gate balance (flow-clock-tree-and-route)
+     - clock tree
+     - +1.04
+     - 0
+     - +0.02
+     - not run
+     - not run
+     - 2,503,653
+   * - gates balanced by hand (flow-clock-tree-and-route)
+     - global route, stopped
+     - +1.61 (clock tree)
+     - 0
+     - +0.04
+     - 1,271 (5 extra iterations)
+     - not run
+     - not recorded
+   * - outer macro gaps blocked beside the pins only (flow-clock-tree-and-route)
+     - global route, stopped
+     - +0.86 (clock tree)
+     - 0
+     - -0.00
+     - 1,608 (5 extra iterations)
+     - not run
+     - 2,499,588
+   * - outer rows blocked whole beyond two rows (flow-clock-tree-and-route)
+     - global route
+     - +0.29
+     - 0
+     - -0.07
+     - 0
+     - detailed route running
+     - 2,506,059

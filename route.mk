@@ -1,0 +1,31 @@
+# stages after detailed placement: clock tree, global and detailed route, fill, gds
+
+.PHONY: cts global-route detail-route fill gds route
+
+cts: detail-place
+	$(call openroad_stage,5_cts,cts,$(FLOW_BUILD)/4_2_detail_place.hash)
+	grep -E "^(cts:|worst slack|tns)" $(FLOW_BUILD)/5_cts.log
+
+global-route: cts
+	$(call openroad_stage,6_grt,global_route,$(FLOW_BUILD)/5_cts.hash)
+	grep -E "^(grt:|worst slack|tns)|^Total " $(FLOW_BUILD)/6_grt.log
+
+detail-route: global-route
+	$(call openroad_stage,7_drt,detail_route,$(FLOW_BUILD)/6_grt.hash)
+	grep -E "^(drt:|worst slack|tns)|Number of violations|antenna" $(FLOW_BUILD)/7_drt.log | tail -12
+
+fill: detail-route
+	$(call openroad_stage,8_fill,fill,$(FLOW_BUILD)/7_drt.hash)
+
+# the layout streamed from the filled database with the cells' and macros' own GDS; sign-off
+# reads the database and the GDS under route/
+gds: fill
+	$(STAGE) $(FLOW_BUILD)/9_gds.hash flow/gds.py $(FLOW_BUILD)/8_fill.hash $(SETUP_DIR)/setup.hash -- \
+	    sh -c 'klayout -zz -r flow/gds.py -rd setup=$(SETUP_DIR) -rd design=dunkeld_sse \
+	        -rd def_file=$(FLOW_BUILD)/8_fill.def -rd tech_copy=$(FLOW_BUILD)/9_gds.lyt \
+	        -rd gds_file=$(FLOW_BUILD)/9_gds.gds > $(FLOW_BUILD)/9_gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/9_gds.log; exit 1; }; \
+	        mkdir -p $(FLOW_BUILD)/route && cp $(FLOW_BUILD)/8_fill.odb $(FLOW_BUILD)/route/final.odb && \
+	        cp $(FLOW_BUILD)/9_gds.gds $(FLOW_BUILD)/route/final.gds'
+	grep "^gds:" $(FLOW_BUILD)/9_gds.log
+
+route: gds

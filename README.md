@@ -20,8 +20,8 @@ The picture is the detailed placement of commit 177540c (north up, pixel flow we
 ## Targets and results
 
 Figures come from the runs named in the last column (records in [runs/](runs/runs.rst)). Nothing
-here is signed off: the block has not yet been taken through clock tree, routing and the full
-`signoff` run.
+here is signed off: the block has been taken through clock tree and global route, but not yet
+through detailed routing and the full `signoff` run.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -29,12 +29,14 @@ here is signed off: the block has not yet been taken through clock tree, routing
 | throughput | 1 pixel per cycle | 1.000 | bench `workload`, commit 13b0137 |
 | latency | at most 2,100 cycles | 2,082 | bench `workload`, commit 13b0137 |
 | core clock | 13.333 ns at ss, 0.4 ns uncertainty, 5% derate | detailed placement WNS +1.87 ns, TNS 0 (committed flow SDC, ideal clocks, placement parasitics) | `make place`, RTL of commit 177540c, constraints of commit b8d65ed |
-| hold | 0.05 ns uncertainty at ff | +0.07 ns at detailed placement | `make place`, as above |
+| hold | 0.05 ns uncertainty at ff | +0.07 ns at detailed placement; -0.07 ns (TNS -0.28 ns) after global route | `make place`, as above; runs/flow-clock-tree-and-route.rst |
+| clock tree | port registers within 2% of the period or 300 ps of the mean | within 0.27 ns; SRAM clock pins within 0.418 ns (limit 0.5) | runs/flow-clock-tree-and-route.rst, runs/clock-tree.rst |
+| global route | no overflow | 0 overflow; WNS +0.29 ns, TNS 0 with routing parasitics | runs/flow-clock-tree-and-route.rst |
 | outline | 2:1, 45% starting utilization | core 2,464.2 x 1,232.2 um, 44.8% | runs/flow-first-placement.rst |
 | size | about 37,000 placed cells, LANES 6 to 12 | LANES 6 (smallest count); 64,510 synthesized cells | runs/trial-synthesis.rst |
 | constraints | port budgets, derates, exceptions | `signoff --early` passes lock, exceptions, constrained, sdc and taps | `signoff --early` on the global placement of `make ci-flow` |
 | static IR drop | 3% per rail | not measured | |
-| routing, DRC, LVS, antennas | clean | not run | |
+| detailed route, DRC, LVS, antennas | clean | detailed route started, not finished in this session; DRC and LVS not run | |
 
 ## Status
 
@@ -43,11 +45,14 @@ doc/, the reference model and its cases in model/ and tests/cases/, the RTL at f
 (LANES = 6), the self-checking bench in tb/, the constraints by mode in constraints/, and the
 flow from synthesis through detailed placement in flow/ with its CI checks.
 
-Open: clock tree, routing, fill and GDS; the full sign-off run in both modes at every corner;
-gate-level simulation; the scan shift simulation and the flow-correlation record; RTL freeze.
-Slack at placement uses ideal clocks; the trial global route in runs/flow-first-placement.rst
-lost 1.23 ns to routing estimates and left overflow at SRAM pin edges, which is work for the
-routing stage. The RTL is not frozen.
+Open: detailed routing, fill and GDS (the stages are written, `make route`, and were first run
+after global route reached no overflow); the full sign-off run in both modes at every corner;
+gate-level simulation; the flow-correlation record; RTL freeze. After global route 542 pins
+exceed the 0.75 ns slew limit and a few hold endpoints miss by up to 0.07 ns
+(runs/flow-clock-tree-and-route.rst). The own checks that are written and seen to fail on a bad
+input are listed in runs/own-checks.rst: the model check, the four-state simulation, the floorplan
+check, the CI flow checks, the lane-count bench, the scan shift simulation and the clock report.
+The RTL is not frozen.
 
 ## Building and testing
 
@@ -66,6 +71,9 @@ endpoints, constraints that match nothing, illegal macros, unconnected supplies 
 targets), and `signoff run --early` on the placed database. It ends with a line
 `N passed, M failed`.
 
-Other targets: `make synth`, `make floorplan`, `make place` (the flow stages, each rerun only when
-the content of its inputs changes; `build/` holds every result), `make cases` (regenerates
-`tests/cases` from the model) and `make lanes` (the bench at 6 and 12 lanes).
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`,
+`make route` (the flow stages, each rerun only when the content of its inputs changes; `build/`
+holds every result), `make cases` (regenerates `tests/cases` from the model), `make lanes` (the
+bench at 6 and 12 lanes), `make fourstate` (four-state reset simulation), `make scan-shift`
+(scan shift through every chain of the placed netlist) and `make clocks` (clock arrival and skew
+on the clock-tree database).
