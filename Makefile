@@ -87,3 +87,4 @@ clean-flow:
 # targets of the other areas
 -include checks.mk
 -include route.mk
+-include correlation.mk

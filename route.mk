@@ -29,3 +29,9 @@ gds: fill
 	grep "^gds:" $(FLOW_BUILD)/9_gds.log
 
 route: gds
+
+# everything from a clean checkout to gds, the sign-off command and the project's own checks;
+# it takes hours, so it runs outside ci
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

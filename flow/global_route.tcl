@@ -7,11 +7,16 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # capacity left to the global router per layer: met1 keeps room for cell pins and their
 # access, met2 for the met1-to-met3 stacks; the stock 0.2 everywhere packs met1 and met2
-# tighter than the detailed router can finish in reasonable time
+# tighter than the detailed router can finish in reasonable time; 0.6 on met1 and 0.4 on
+# met2 left overflow after 19 extra iterations
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
+
+proc slew_violation_count {} {
+    return [sta::max_slew_violation_count]
+}
 
 proc route_figures {label} {
     puts "grt: $label"
@@ -49,6 +54,25 @@ global_route -end_incremental
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas
+
+# the hold cells and diodes load the nets again and their incremental routes can take a
+# longer way: a second wire repair, routed incrementally, then hold once more and antennas
+estimate_parasitics -global_routing
+puts "grt: [slew_violation_count] pins over their slew limit after the antenna repair"
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
+check_placement -verbose
+check_antennas
+estimate_parasitics -global_routing
+puts "grt: [slew_violation_count] pins over their slew limit after the second repair"
 
 estimate_parasitics -global_routing
 route_figures "repaired"

@@ -175,7 +175,23 @@ foreach order $chains scan_in $scan_ins scan_out $scan_outs index {0 1 2 3 4 5 6
         }
     }
     if {$port_driver eq ""} {
+        # the port's old net would keep the port's name in the netlist beside the new one: it
+        # is renamed while it still feeds other ports or port buffers, else it goes with its tie
+        set old_net [$scan_out getNet]
         $scan_out disconnect
+        set loads [lsearch -all -inline -not [lmap iterm [$old_net getITerms] {$iterm isOutputSignal}] 1]
+        if {[llength $loads] > 0 || [llength [$old_net getBTerms]] > 0} {
+            $old_net rename scan_tie_$index
+        } else {
+            foreach iterm [$old_net getITerms] {
+                set source [$iterm getInst]
+                $iterm disconnect
+                if {[$source getMaster] eq $tie && ![drives_signal $source]} {
+                    odb::dbInst_destroy $source
+                }
+            }
+            odb::dbNet_destroy $old_net
+        }
         set port_net [odb::dbNet_create $block scan_out_port_$index]
         $scan_out connect $port_net
         set port_driver [buffer_at $scan_out scan_out_buffer_$index]

@@ -1,6 +1,9 @@
 include = "signoff/dunkeld_sse.limits.toml"
 design = "design.json"
 
+# a flat block of about 70,000 cells and 86,000 fill cells: three times the tools' time-outs
+patience = 3
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/route/final.odb"
@@ -92,3 +95,30 @@ name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 20.0]
 load_ff = 20
+
+# clock-domain crossings of the register ring, all inside the ring slice; clk and ring_clk
+# are unrelated
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_control_receive.acknowledge_q", "u_ring.u_control_receive.loaded_q", "u_ring.u_control_send.alive_q", "u_ring.u_control_send.request_q", "u_ring.u_status_receive.acknowledge_q", "u_ring.u_status_receive.loaded_q", "u_ring.u_status_send.alive_q", "u_ring.u_status_send.request_q"]
+reason = "four-phase request and acknowledge of the control and status transfers, with the alive and loaded flags that each side's reset clears; each is one flop of its domain into a two-stage dss_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_control_send.hold_q", "u_ring.u_status_send.hold_q"]
+to = ["u_ring.u_control_receive.data_q", "u_ring.u_status_receive.data_q"]
+reason = "held words: hold_q is loaded with the request and stays still until the acknowledge returns; the capture's clock gate opens on the synchronised request and alive flags"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_q", "u_core_reset.second_q"]
+modes = ["func"]
+reason = "core reset: asserted asynchronously, released after two clk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring.u_reset_sync.first_q", "u_ring.u_reset_sync.second_q"]
+modes = ["func"]
+reason = "ring reset: asserted asynchronously, released after two ring_clk edges"
