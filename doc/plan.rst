@@ -616,12 +616,34 @@ Floorplan and clocking
 
 The core is a rectangle twice as wide as it is high, with the pixel flow from west to east. Its
 starting utilization is the standard-cell area at the start of placement (scan flops and taps
-included) over the core area less the macro footprints, at 45%. Until RTL freeze the floorplan
-stage computes the outline from the synthesized netlist on every run and prints it. At the
-6-lane netlist of commit 177540c it gave 426,453 um2 of cells, 48,499 um2 more for the scan
-twins of 7,746 flops, 1,938,686 um2 of macros and a core of 2,464.2 by 1,232.2 um (die 2,484.5 by
-1,253.9 um), 44.8% at the start of placement with 13,575 taps. The outline is fixed at RTL
-freeze.
+included) over the core area less the macro footprints, at 45%. The floorplan stage computes
+the outline from the synthesized netlist on every run and prints it beside the frozen one. The
+6-lane netlist at RTL freeze (commit 025be67) gave 426,453 um2 of cells, 48,499 um2 more for the
+scan twins of 7,746 flops and 1,938,686 um2 of macros, so a core of 2,463.4 by 1,231.7 um at
+45%. The outline was frozen at that core height and snapped to 453 rows and whole sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 2,484.46
+     - 1,253.92
+     - 3,115,314
+   * - core
+     - 2,464.22
+     - 1,232.16
+     - 3,036,313
+   * - core less macro footprints
+     -
+     -
+     - 1,097,627
+
+The standard-cell area at the start of placement is 491,937 um2 with 13,575 taps, 44.8% of the
+core less the macro footprints (check_floorplan.tcl on the globally placed database).
 
 The macros stand in two rows flush with the north and south core edges, and the logic lies in the
 central band between the rows (290 to 420 um high) and in the channels between macros.

@@ -60,17 +60,16 @@ set core_area [expr {$free_area + $macro_area}]
 set core_height [expr {sqrt($core_area / 2.0)}]
 set core_width [expr {2.0 * $core_height}]
 
-# at RTL freeze the outline is fixed here as the core height in um; until then it follows the netlist
-set frozen_core_height {}
-if {$frozen_core_height ne {}} {
-    set core_height $frozen_core_height
-    set core_width [expr {2.0 * $core_height}]
-}
-
 puts [format "outline: cells %.0f um2, scan twins +%.0f um2 (%d flops), taps %.1f%% of free area" \
     $cell_area $scan_extra $flop_count [expr {100.0 * $tap_share}]]
 puts [format "outline: macros %.0f um2, free %.0f um2, core %.0f um2 = %.1f x %.1f um at %.0f%%" \
     $macro_area $free_area $core_area $core_width $core_height [expr {100 * $utilization}]]
+
+# fixed at RTL freeze from the netlist of commit 025be67, which gave the line above
+set frozen_core_height 1231.7
+set core_height $frozen_core_height
+set core_width [expr {2.0 * $core_height}]
+puts [format "outline: frozen core height %.1f um" $frozen_core_height]
 
 # macro rows, west to east
 set north_row {u_band_ram0 u_psum_ram u_line_ram0 u_fit_ram}
