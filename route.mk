@@ -35,3 +35,7 @@ route: gds
 .PHONY: signoff
 signoff:
 	bash scripts/signoff.sh
+
+# picture of the routed design for the run records
+image-routed: fill
+	klayout -zz -r flow/layout_image.py -rd layout=$(FLOW_BUILD)/8_fill.def -rd image=runs/dunkeld_sse_routed.png -rd content=routed

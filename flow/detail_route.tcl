@@ -29,6 +29,9 @@ if {[catch {
 } message]} {
     puts "drt: no extraction, $message"
 } else {
+    # the timer takes the extracted wires only through a written and reread spef
+    write_spef $flow_build/7_drt.ss.spef
+    read_spef $flow_build/7_drt.ss.spef
     puts "drt: extracted"
     report_worst_slack -max
     report_worst_slack -min

@@ -21,13 +21,21 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# cell outlines, macro pins and channel blockages only, so that the placement density shows
-shown = {"OUTLINE": 0x303030, "PLACEMENT_BLK": 0xe08000, "met4.PIN": 0x2060d0, "met3.PIN": 0x2060d0}
+# placed: cell outlines, macro pins and channel blockages only, so that the placement density
+# shows; routed: the signal layers over the macro outlines
+if globals().get("content", "placed") == "routed":
+    shown = {"met1": 0x30a030, "met2": 0xd04040, "met3": 0x4060e0, "met4": 0xc0a020}
+    lefdef.produce_cell_outlines = False
+    lefdef.produce_special_routing = False
+else:
+    shown = {"OUTLINE": 0x303030, "PLACEMENT_BLK": 0xe08000, "met4.PIN": 0x2060d0, "met3.PIN": 0x2060d0}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
     name = properties.source_name if properties.source_name else properties.name
-    key = next((key for key in shown if name.startswith(key)), None)
+    key = name if name in shown else next((key for key in shown if name.startswith(key + ".")), None)
+    if globals().get("content", "placed") == "routed":
+        key = name if name in shown else None
     properties.visible = key is not None
     if key is not None:
         properties.fill_color = shown[key]
