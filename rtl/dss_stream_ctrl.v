@@ -354,13 +354,6 @@ module dss_stream_ctrl #(
         band_limit_q <= band_limit;
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            band_paced <= 1'b0;
-        else
-            band_paced <= frame_seen & ~band_room[15] & ~(bd_accept & bd_last & (band_room == 16'd0));
-    end
-
     wire        bd_at_start = bd_col == 6'd0;
     wire        bd_patch_begin = bd_at_start & (bd_lip == 4'd0 | bd_sof);
     wire        bd_cut = bd_at_start & bd_sof & (bd_lip != 4'd0);
@@ -369,6 +362,13 @@ module dss_stream_ctrl #(
     wire        bd_accept = run & bd_valid & cap_ready & band_paced & bank_ready;
     wire        bd_last = bd_col == 6'd63;
     wire        bd_bank_now = bd_patch_begin ? bd_begin_bank : bd_bank;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            band_paced <= 1'b0;
+        else
+            band_paced <= frame_seen & ~band_room[15] & ~(bd_accept & bd_last & (band_room == 16'd0));
+    end
 
     assign sw_pop = sw_accept | seek_swath | align_drop_swath;
     assign bd_pop = bd_accept | seek_band | align_drop_band;

@@ -87,3 +87,19 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 0
      - detailed route running
      - 2,506,059
+   * - met1 0.6 and met2 0.4 at global route (flow-global-route-repair)
+     - global route, stopped
+     - not reached
+     - not reached
+     - not reached
+     - overflow left after 19 extra iterations
+     - not run
+     - not recorded
+   * - second wire repair after antennas, commit 025be67 (flow-global-route-repair)
+     - global route
+     - -1.06 (``scan_en`` to a gate, flow SDC only)
+     - -1.06
+     - +0.05
+     - 0
+     - not run
+     - 2,507,629

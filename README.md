@@ -13,46 +13,67 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/design_review.rst](doc/design_review.rst) and the test plan in
 [doc/testplan.rst](doc/testplan.rst).
 
-![Placed layout: two SRAM rows with the logic in the central band](runs/dunkeld_sse_placed.png)
+![Routed layout: two SRAM rows with the logic and its wiring in the central band](runs/dunkeld_sse_routed.png)
 
-The picture is the detailed placement of commit 177540c (north up, pixel flow west to east).
+The picture is the routed block of commit a3b5de8, signal layers met1 to met4 (north up, pixel
+flow west to east).
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in [runs/](runs/runs.rst)). Nothing
-here is signed off: the block has been taken through clock tree and global route, but not yet
-through detailed routing and the full `signoff` run.
+Figures come from the first full sign-off run, `make signoff` on a clean checkout of commit
+a3b5de8 (runs/signoff-first-full.rst), unless the last column names another run. The block is
+not signed off: that run ends SIGNOFF FAIL with four checks failed, each listed in
+signoff/pending.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| function | stitched output equals the reference model | all 12 bench runs match, lock, design, coverage and mutants pass | `signoff --only lock,design,bench,coverage,mutants`, commit 13b0137 |
-| throughput | 1 pixel per cycle | 1.000 | bench `workload`, commit 13b0137 |
-| latency | at most 2,100 cycles | 2,082 | bench `workload`, commit 13b0137 |
-| core clock | 13.333 ns at ss, 0.4 ns uncertainty, 5% derate | detailed placement WNS +1.87 ns, TNS 0 (committed flow SDC, ideal clocks, placement parasitics) | `make place`, RTL of commit 177540c, constraints of commit b8d65ed |
-| hold | 0.05 ns uncertainty at ff | +0.07 ns at detailed placement; -0.07 ns (TNS -0.28 ns) after global route | `make place`, as above; runs/flow-clock-tree-and-route.rst |
-| clock tree | port registers within 2% of the period or 300 ps of the mean | within 0.27 ns; SRAM clock pins within 0.418 ns (limit 0.5) | runs/flow-clock-tree-and-route.rst, runs/clock-tree.rst |
-| global route | no overflow | 0 overflow; WNS +0.29 ns, TNS 0 with routing parasitics | runs/flow-clock-tree-and-route.rst |
-| outline | 2:1, 45% starting utilization | core 2,464.2 x 1,232.2 um, 44.8% | runs/flow-first-placement.rst |
-| size | about 37,000 placed cells, LANES 6 to 12 | LANES 6 (smallest count); 64,510 synthesized cells | runs/trial-synthesis.rst |
-| constraints | port budgets, derates, exceptions | `signoff --early` passes lock, exceptions, constrained, sdc and taps | `signoff --early` on the global placement of `make ci-flow` |
-| static IR drop | 3% per rail | not measured | |
-| detailed route, DRC, LVS, antennas | clean | detailed route started, not finished in this session; DRC and LVS not run | |
+| function | stitched output equals the reference model | all bench runs match on the RTL, the synthesized and the routed netlist; equivalence and RTL match proved | signoff bench, gatesim, equiv, rtl |
+| coverage and mutants | 90% of lines and branches; mutants caught | 98.6% lines, 97.0% branches; 90% of mutants, 75% in control logic | signoff coverage, mutants |
+| throughput | 1 pixel per cycle | 1.000 | bench `workload` |
+| latency | at most 2,100 cycles | 2,082 | bench `workload` |
+| core clock | 13.333 ns, 0.4 ns setup uncertainty, extracted parasitics | setup slack +1.542 ns at ss, +3.972 tt, +4.859 ff (func); +3.512 ns at ss (shift) | signoff slack |
+| hold | 0.05 ns uncertainty | +0.034 ns at ff, +0.103 tt, +0.245 ss | signoff slack |
+| clock tree | port registers near their mean; clock slew 150 ps | port registers within 0.339 ns of the mean (limit 0.5); clock slew 186.8 ps at tt on 10 pins (miss) | signoff clocks |
+| slew and capacitance | 0.75 ns; Liberty limits | 30 pins over 0.75 ns at ss (worst 1.396 ns), 2 SRAM outputs over 27.56 fF (misses) | signoff electrical |
+| routing | met1 to met4, DRC and LVS clean | 0 router violations; DRC 0 markers; LVS clean; 2 antenna nets (miss) | signoff routing, drc, lvs, antenna |
+| outline | 2:1, 45% starting utilization | die 2,484.46 x 1,253.92 um (3,115,314 um2), core 2,464.22 x 1,232.16 um (3,036,313 um2), 44.82% | frozen outline; floorplan check |
+| size | about 37,000 placed cells, LANES 6 to 12 | LANES 6 (smallest count); 64,502 synthesized and 73,205 placed cells | signoff size, placement |
+| static IR drop | 3% per rail | 0.046% with every top strap as a feed point (estimate, see below) | signoff ir |
+| power | at the workload | 113.6 mW, of it 68.1 in the macros (5 mW each assumed by the specification) | signoff power |
+| flow correlation | unit R and C within 5% of the extraction; stage margins cover the slack loss | resistance within 5%; capacitance 12 to 21% high on met1 to met4; floorplan, placement and clock-tree margins exceeded (miss) | `make correlation` on the routed block of commit a3b5de8's flow, runs/flow-correlation.rst |
+
+Timing of the SRAM paths rests on the macros' typical views at every corner and is an estimate.
 
 ## Status
 
-Closed: the trial netlist. The specification, interface, review table and test plan are in
-doc/, the reference model and its cases in model/ and tests/cases/, the RTL at full size in rtl/
-(LANES = 6), the self-checking bench in tb/, the constraints by mode in constraints/, and the
-flow from synthesis through detailed placement in flow/ with its CI checks.
+RTL freeze is declared at commit a3b5de8, with the outline above. An RTL change from here on
+needs a reason from a report, a review or a failing test; the one since then moved a register in
+`dss_stream_ctrl` below the declarations it reads, since Icarus rejected the order (the
+four-state check failed); the synthesized netlist is unchanged by it but for source-line
+attributes.
 
-Open: detailed routing, fill and GDS (the stages are written, `make route`, and were first run
-after global route reached no overflow); the full sign-off run in both modes at every corner;
-gate-level simulation; the flow-correlation record; RTL freeze. After global route 542 pins
-exceed the 0.75 ns slew limit and a few hold endpoints miss by up to 0.07 ns
-(runs/flow-clock-tree-and-route.rst). The own checks that are written and seen to fail on a bad
-input are listed in runs/own-checks.rst: the model check, the four-state simulation, the floorplan
-check, the CI flow checks, the lane-count bench, the scan shift simulation and the clock report.
-The RTL is not frozen.
+Closed: the trial netlist, and the first full pass to GDS. Scan is stitched by location into
+eight chains after global placement; the clock trees, global route, antenna repair, detailed route
+on met1 to met4, fill and GDS are scripted stages that each save their database; `make signoff`
+rebuilds all of it from a clean checkout (2 h 32 min to GDS at 8 threads, 43 min for the sign-off
+run) and runs the project's own checks; coverage is in CI.
+
+Open, listed in signoff/pending with their figures:
+- antenna: the tied macro pins of the band RAMs hang on one tie cell across the core
+  (`flow/eco.tcl` gives each tied macro pin a tie cell beside the macro and is being brought up);
+- electrical and clocks: long clock-gate branch and SRAM output nets, and one leaf of the tree;
+- the flow-correlation record: the set-up's unit capacitance is 12 to 21% above the extraction,
+  and the floorplan, placement and clock-tree stage margins are smaller than the slack those
+  stages lose to sign-off;
+- record: no runs/signoff.csv yet.
+
+Not measured yet: the static drop with the real feed points (the command was given none, so it
+fed every top strap); the hand-off views (LEF, Liberty timing model, SPEF).
+
+The own checks that are written and seen to fail on a bad input are listed in
+runs/own-checks.rst: the model check, the four-state simulation, the floorplan check, the CI flow
+checks, the lane-count bench, the scan shift simulation, the clock report and the
+flow-correlation record.
 
 ## Building and testing
 
@@ -70,6 +91,13 @@ lock,design,bench,coverage,mutants`, the flow through global placement with its 
 endpoints, constraints that match nothing, illegal macros, unconnected supplies and the floorplan
 targets), and `signoff run --early` on the placed database. It ends with a line
 `N passed, M failed`.
+
+`make signoff` rebuilds everything from a clean checkout to GDS, runs `signoff run
+signoff/dunkeld_sse.toml` in full and then the project's own checks (floorplan, clock report,
+four-state simulation, scan shift on the routed database, flow correlation), and writes each
+step's time to build/signoff/make_signoff.txt. It takes about three and a half hours at 8 threads
+and runs outside CI. `make correlation` runs the flow-correlation record alone on the routed
+database.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`,
 `make route` (the flow stages, each rerun only when the content of its inputs changes; `build/`
