@@ -40,3 +40,9 @@ Each check that the project writes was run once on a bad input and failed as it 
      - a copy of the clock-tree database with two delay cells before the clock pins of four port
        registers
      - ``FAIL ss clk port register skew: 1.646 ns``, ``CLOCKS FAIL``, exit 1 (runs/clock-tree.rst)
+   * - ``scripts/correlation.tcl`` (``make correlation``)
+     - the report step on the routed block's extraction with a layer file whose met2 capacitance
+       is 10% above the fitted value (the other layers at their fitted values)
+     - ``FAIL rc met2: the set-up is more than 5% off the extraction (capacitance +10.0%)``,
+       while met1, met3 and met4 passed, then ``CORRELATION FAIL``, exit 1
+       (runs/flow-correlation.rst)

@@ -103,3 +103,12 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 0
      - not run
      - 2,507,629
+   * - first full sign-off run, ``make signoff`` on a clean checkout of commit a3b5de8
+       (signoff-first-full)
+     - GDS and sign-off
+     - +1.542 (extracted, func, ss)
+     - 0
+     - +0.034 (ff)
+     - 0
+     - 0 (KLayout deck); 0 router violations
+     - 2,491,527

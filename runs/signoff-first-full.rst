@@ -28,9 +28,16 @@ detailed route.
    * - four-state simulation
      - failed: Icarus rejected the RTL (below)
      - 0 s
-   * - scan shift (routed database), flow-correlation record
-     - see the closing lines of this record
-     -
+   * - scan shift (routed database)
+     - passed: eight chains (6 x 1,078, 1,073 and 205 flops) shift through, none inverted
+     - 297 s
+   * - flow-correlation record
+     - failed: commit a3b5de8 had no ``correlation`` target yet (``No rule to make target``);
+       run afterwards on the same databases, runs/flow-correlation.rst
+     - 0 s
+   * - whole ``make signoff``
+     - 4 steps passed, 3 failed (signoff, fourstate, correlation)
+     - 12,124 s (3 h 22 min)
 
 Sign-off checks
 ---------------

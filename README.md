@@ -55,8 +55,8 @@ attributes.
 Closed: the trial netlist, and the first full pass to GDS. Scan is stitched by location into
 eight chains after global placement; the clock trees, global route, antenna repair, detailed route
 on met1 to met4, fill and GDS are scripted stages that each save their database; `make signoff`
-rebuilds all of it from a clean checkout (2 h 32 min to GDS at 8 threads, 43 min for the sign-off
-run) and runs the project's own checks; coverage is in CI.
+rebuilds all of it from a clean checkout and runs the project's own checks (3 h 22 min at 8
+threads: 2 h 32 min to GDS, 43 min for the sign-off run); coverage is in CI.
 
 Open, listed in signoff/pending with their figures:
 - antenna: the tied macro pins of the band RAMs hang on one tie cell across the core
@@ -95,8 +95,8 @@ targets), and `signoff run --early` on the placed database. It ends with a line
 `make signoff` rebuilds everything from a clean checkout to GDS, runs `signoff run
 signoff/dunkeld_sse.toml` in full and then the project's own checks (floorplan, clock report,
 four-state simulation, scan shift on the routed database, flow correlation), and writes each
-step's time to build/signoff/make_signoff.txt. It takes about three and a half hours at 8 threads
-and runs outside CI. `make correlation` runs the flow-correlation record alone on the routed
+step's time to build/signoff/make_signoff.txt. Its first run took 3 h 22 min at 8 threads; it runs
+outside CI. `make correlation` runs the flow-correlation record alone on the routed
 database.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`,
