@@ -1,6 +1,6 @@
 # stages after detailed placement: clock tree, global and detailed route, fill, gds
 
-.PHONY: cts global-route detail-route fill gds route
+.PHONY: cts global-route detail-route eco fill gds route
 
 cts: detail-place
 	$(call openroad_stage,5_cts,cts,$(FLOW_BUILD)/4_2_detail_place.hash)
@@ -13,6 +13,12 @@ global-route: cts
 detail-route: global-route
 	$(call openroad_stage,7_drt,detail_route,$(FLOW_BUILD)/6_grt.hash)
 	grep -E "^(drt:|worst slack|tns)|Number of violations|antenna" $(FLOW_BUILD)/7_drt.log | tail -12
+
+# repair on the routed block with extracted parasitics: tie cells beside the tied macro pins,
+# wire, hold and setup repair, then the changed nets routed again; not yet part of make route
+eco: detail-route
+	$(call openroad_stage,7_eco,eco,flow/extract.tcl $(FLOW_BUILD)/7_drt.hash)
+	grep -E "^eco:|^(worst slack|tns)" $(FLOW_BUILD)/7_eco.log
 
 fill: detail-route
 	$(call openroad_stage,8_fill,fill,$(FLOW_BUILD)/7_drt.hash)

@@ -112,3 +112,11 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 0
      - 0 (KLayout deck); 0 router violations
      - 2,491,527
+   * - first ECO on the routed block (eco-first-attempt)
+     - ECO detailed route, stopped
+     - -0.26 (flow SDC, extracted, before repair)
+     - -0.26
+     - +0.01
+     - not run
+     - DRT-1231 three times
+     - not recorded

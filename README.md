@@ -97,7 +97,8 @@ signoff/dunkeld_sse.toml` in full and then the project's own checks (floorplan, 
 four-state simulation, scan shift on the routed database, flow correlation), and writes each
 step's time to build/signoff/make_signoff.txt. Its first run took 3 h 22 min at 8 threads; it runs
 outside CI. `make correlation` runs the flow-correlation record alone on the routed
-database.
+database. `make eco` runs the repair stage on the routed database (`flow/eco.tcl`), which is
+not yet part of `make route`.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`,
 `make route` (the flow stages, each rerun only when the content of its inputs changes; `build/`
