@@ -42,9 +42,10 @@ detailed route.
 Sign-off checks
 ---------------
 
-Passed: design, size, bench, structure, grid, crossings, equiv, coverage (98.6% of lines, 97.0%
+Passed: design, size, bench, structure, grid, crossings, equiv, rtl (18 of 23,521 compare points,
+in the column-fit divider, rest on 20,000 random cycles, not a proof), coverage (98.6% of lines, 97.0%
 of branches), placement, parasitics, slack, corners, routing, exceptions, constrained, sdc, macros,
-power, gatesim, ir, rtl, mutants (90% and 75% in control logic), lvs, drc and goals. Not
+power, gatesim, ir, mutants (90% and 75% in control logic), lvs, drc and goals. Not
 applicable: lock (the clone had no locked limits beside it, so nothing was compared; ``make ci``
 compares them), frozen, rebuilt, levels and faults.
 

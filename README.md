@@ -27,7 +27,7 @@ signoff/pending.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| function | stitched output equals the reference model | all bench runs match on the RTL, the synthesized and the routed netlist; equivalence and RTL match proved | signoff bench, gatesim, equiv, rtl |
+| function | stitched output equals the reference model | all bench runs match on the RTL, the synthesized and the routed netlist; routed netlist proved equal to the synthesized one; RTL match proved but for 18 of 23,521 points (divider), which held over 20,000 random cycles | signoff bench, gatesim, equiv, rtl |
 | coverage and mutants | 90% of lines and branches; mutants caught | 98.6% lines, 97.0% branches; 90% of mutants, 75% in control logic | signoff coverage, mutants |
 | throughput | 1 pixel per cycle | 1.000 | bench `workload` |
 | latency | at most 2,100 cycles | 2,082 | bench `workload` |
@@ -38,9 +38,9 @@ signoff/pending.
 | routing | met1 to met4, DRC and LVS clean | 0 router violations; DRC 0 markers; LVS clean; 2 antenna nets (miss) | signoff routing, drc, lvs, antenna |
 | outline | 2:1, 45% starting utilization | die 2,484.46 x 1,253.92 um (3,115,314 um2), core 2,464.22 x 1,232.16 um (3,036,313 um2), 44.82% | frozen outline; floorplan check |
 | size | about 37,000 placed cells, LANES 6 to 12 | LANES 6 (smallest count); 64,502 synthesized and 73,205 placed cells | signoff size, placement |
-| static IR drop | 3% per rail | 0.046% with every top strap as a feed point (estimate, see below) | signoff ir |
+| static IR drop | 3% per rail | 0.046% with every top strap as a feed point (estimate, see Status) | signoff ir |
 | power | at the workload | 113.6 mW, of it 68.1 in the macros (5 mW each assumed by the specification) | signoff power |
-| flow correlation | unit R and C within 5% of the extraction; stage margins cover the slack loss | resistance within 5%; capacitance 12 to 21% high on met1 to met4; floorplan, placement and clock-tree margins exceeded (miss) | `make correlation` on the routed block of commit a3b5de8's flow, runs/flow-correlation.rst |
+| flow correlation | unit R and C within 5% of the extraction; stage margins cover the slack loss | resistance within 5%; capacitance 12 to 21% high on met1 to met4; floorplan, placement and clock-tree margins exceeded (miss) | `make correlation` on the databases of the clean run, runs/flow-correlation.rst |
 
 Timing of the SRAM paths rests on the macros' typical views at every corner and is an estimate.
 
@@ -60,7 +60,8 @@ threads: 2 h 32 min to GDS, 43 min for the sign-off run); coverage is in CI.
 
 Open, listed in signoff/pending with their figures:
 - antenna: the tied macro pins of the band RAMs hang on one tie cell across the core
-  (`flow/eco.tcl` gives each tied macro pin a tie cell beside the macro and is being brought up);
+  (`flow/eco.tcl` gives each tied macro pin a tie cell beside the macro; its first run stopped in
+  the incremental detailed route on reset pins without access points, runs/eco-first-attempt.rst);
 - electrical and clocks: long clock-gate branch and SRAM output nets, and one leaf of the tree;
 - the flow-correlation record: the set-up's unit capacitance is 12 to 21% above the extraction,
   and the floorplan, placement and clock-tree stage margins are smaller than the slack those
