@@ -39,6 +39,9 @@ detailed route.
      - 4 steps passed, 3 failed (signoff, fourstate, correlation)
      - 12,124 s (3 h 22 min)
 
+The routed layout is runs/dunkeld_sse_routed.png (``make image-routed``, signal layers met1 to
+met4). A 6-thread detailed route of the same commit's flow gave a byte-identical filled DEF.
+
 Sign-off checks
 ---------------
 
