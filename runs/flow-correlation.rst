@@ -111,4 +111,5 @@ above the fit, only met2 failed::
 Known weaknesses of this first version: the fit has no intercept and equal weights; via
 resistance is taken as the cut resistance over the number of cuts; recovery and clock-gating
 checks are not among the 100 endpoints; a layer under 5% of the routed length would be reported
-but not judged (none is, here).
+but not judged (none is, here). The flow's set-up gives no via resistance, so its own estimates
+leave vias out; the fit takes the kit's via values off each net before fitting the wires.
