@@ -83,3 +83,8 @@ max = 2100
 [[goal]]
 figure = "bench_throughput_ppc"
 min = 1.0
+
+# outline fixed at RTL freeze: 45% starting utilization, 2:1, die 2,484.46 x 1,253.92 um
+[[goal]]
+figure = "die_area_um2"
+max = 3115400
