@@ -16,6 +16,7 @@ KIT := $(PDK_ROOT)/sky130A
 KIT_FILES := $(KIT)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
     $(KIT)/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells \
     $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+    $(KIT)/libs.tech/magic/sky130A.tech \
     $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
     $(sort $(wildcard $(KIT)/libs.ref/sky130_sram_macros/lib/sky130_sram_*_TT_1p8V_25C.lib)) \
     $(sort $(wildcard $(KIT)/libs.ref/sky130_sram_macros/lef/sky130_sram_*.lef))
@@ -88,3 +89,4 @@ clean-flow:
 -include checks.mk
 -include route.mk
 -include correlation.mk
+-include views.mk

@@ -14,14 +14,14 @@ detail-route: global-route
 	$(call openroad_stage,7_drt,detail_route,$(FLOW_BUILD)/6_grt.hash)
 	grep -E "^(drt:|worst slack|tns)|Number of violations|antenna" $(FLOW_BUILD)/7_drt.log | tail -12
 
-# repair on the routed block with extracted parasitics: tie cells beside the tied macro pins,
-# wire, hold and setup repair, then the changed nets routed again; not yet part of make route
+# repair on the routed block with extracted parasitics: tie cells beside far-tied macro pins,
+# wire, hold and setup repair, then the changed nets routed again
 eco: detail-route
 	$(call openroad_stage,7_eco,eco,flow/extract.tcl $(FLOW_BUILD)/7_drt.hash)
 	grep -E "^eco:|^(worst slack|tns)" $(FLOW_BUILD)/7_eco.log
 
-fill: detail-route
-	$(call openroad_stage,8_fill,fill,$(FLOW_BUILD)/7_drt.hash)
+fill: eco
+	$(call openroad_stage,8_fill,fill,$(FLOW_BUILD)/7_eco.hash)
 
 # the layout streamed from the filled database with the cells' and macros' own GDS; sign-off
 # reads the database and the GDS under route/

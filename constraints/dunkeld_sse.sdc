@@ -77,11 +77,15 @@ set_input_delay {*}$ring_clock -min 0.0 $ring_test_inputs
 set_output_delay {*}$ring_clock -max 4.0 $ring_test_outputs
 set_output_delay {*}$ring_clock -min 0.0 $ring_test_outputs
 
-# flow only: scan_en and test_mode are timed against clk above; in func they are held by case
-# analysis and in shift both clocks run at one period, so their paths into the ring_clk
-# domain are timed in shift.sdc and not here against the unrelated 13.333 ns clock
+# flow only: one set of constraints serves both sign-off modes. scan_en and test_mode are held
+# at 0 in func and are free only in shift, where clk runs at 40 ns, so their setup paths get
+# the shift period here and their hold paths stay as timed; their paths into the ring_clk
+# domain are timed in shift.sdc and not here against the unrelated 13.333 ns clock. Scan data
+# paths keep the core period here, tighter than shift, because they are the same short
+# register-to-register paths in both modes.
 if {$::dss_mode eq "flow"} {
     set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
+    set_max_delay 40.0 -from [get_ports {scan_en test_mode}] -to [get_clocks clk]
 }
 
 # resets are asynchronous inputs into their two-flop synchronizers; each is referred to its

@@ -79,6 +79,11 @@ proc find_macro {wrapper} {
     return [lindex $found 0]
 }
 
+proc centre_of {object} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc microns {dbu} {
     return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

@@ -83,11 +83,6 @@ proc mean_latency {iterms} {
     return [expr {$sum / [llength $iterms]}]
 }
 
-proc centre_of {object} {
-    set box [$object getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # a chain of clock buffers in front of one input pin, at its instance
 proc delay_pin {iterm count} {
     set inst [$iterm getInst]

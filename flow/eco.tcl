@@ -37,8 +37,10 @@ eco_figures "routed"
 # cells as they stand; only new and resized cells may move
 set block [ord::get_db_block]
 set masters [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
@@ -47,11 +49,10 @@ foreach inst [$block getInsts] {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -start_incremental
 
-# a tie cell that reaches macro pins across the core breaks the antenna rule at those pins,
-# whatever the diodes: each tied macro pin gets a tie cell of its own just outside the macro
+# a macro pin tied from further than the placement rule leaves it gets a tie cell beside it
 set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
-set new_ties {}
-set old_tie_nets {}
+set tie_reach 50.0
+set new_ties 0
 foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $tie_master} {
         continue
@@ -61,71 +62,34 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL"} {
             continue
         }
+        lassign [centre_of $inst] tie_x tie_y
         foreach load [$net getITerms] {
-            set macro [$load getInst]
-            if {![[$macro getMaster] isBlock]} {
+            if {![[[$load getInst] getMaster] isBlock]} {
                 continue
             }
-            set name macro_tie_[llength $new_ties]
-            set tie [odb::dbInst_create $block $tie_master $name]
-            set pin [$load getBBox]
-            set outline [$macro getBBox]
-            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-            set step 3000
-            set edges [list [expr {$y - [$outline yMin]}] [expr {[$outline yMax] - $y}] \
-                [expr {$x - [$outline xMin]}] [expr {[$outline xMax] - $x}]]
-            switch [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]] {
-                0 {set y [expr {[$outline yMin] - $step}]}
-                1 {set y [expr {[$outline yMax] + $step}]}
-                2 {set x [expr {[$outline xMin] - $step}]}
-                3 {set x [expr {[$outline xMax] + $step}]}
+            lassign [centre_of $load] pin_x pin_y
+            if {[microns [expr {abs($pin_x - $tie_x) + abs($pin_y - $tie_y)}]] <= $tie_reach} {
+                continue
             }
-            $tie setLocation $x $y
+            set name eco_tie_$new_ties
+            set tie [odb::dbInst_create $block $tie_master $name]
+            $tie setLocation $pin_x $pin_y
             $tie setPlacementStatus PLACED
             set tie_net [odb::dbNet_create $block $name]
             $load disconnect
             $load connect $tie_net
             [$tie findITerm $port] connect $tie_net
-            lappend new_ties $tie
-            dict set old_tie_nets [$net getName] $net
+            incr new_ties
         }
     }
 }
-
-# an old tie net left with diodes alone goes, with its diodes and tie
-foreach net [dict values $old_tie_nets] {
-    set others [lsearch -all -inline -not [lmap iterm [$net getITerms] {
-        expr {[[[$iterm getInst] getMaster] getName] in {sky130_fd_sc_hd__diode_2 sky130_fd_sc_hd__conb_1}}
-    }] 1]
-    if {[llength $others] == 0} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            $iterm disconnect
-            if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2" || ![drives_anything $inst]} {
-                odb::dbInst_destroy $inst
-            }
-        }
-        odb::dbNet_destroy $net
-    } elseif {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "eco: [llength $new_ties] macro pins tied beside the macro"
+puts "eco: $new_ties macro pins tied beside the macro"
 
 # wires first, then hold and setup on the extracted parasitics
 repair_design -match_cell_footprint
 unset_dont_use [read_file_lines $setup_dir/hold_cells.txt]
 repair_timing -hold -hold_margin 0.02 -match_cell_footprint
 repair_timing -setup -setup_margin 0.0 -match_cell_footprint
-
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    }
-}
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $masters [$inst getName]]} {
@@ -133,69 +97,65 @@ foreach inst [$block getInsts] {
     }
 }
 
-# the wires of every net on a new or resized cell are routed again, and those of the cells
-# beside them, whose pins can lose their access points to a new neighbour (DRT-1231)
-set near 2000
-set row_height 2720
-set by_row [dict create]
+# only the nets whose pins changed lose their wires: destroying the wires of untouched
+# neighbours left pins that the router could no longer reach (DRT-1231)
+set changed 0
+set nets [dict create]
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        dict lappend by_row [expr {[[$inst getBBox] yMin] / $row_height}] $inst
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+            && [dict get $places $name] eq [$inst getLocation]} {
+        continue
     }
-}
-set touched $changed
-foreach inst $changed {
-    set box [$inst getBBox]
-    set row [expr {[$box yMin] / $row_height}]
-    foreach neighbour_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-        if {![dict exists $by_row $neighbour_row]} {
-            continue
-        }
-        foreach other [dict get $by_row $neighbour_row] {
-            set other_box [$other getBBox]
-            if {[$other_box xMax] >= [$box xMin] - $near && [$other_box xMin] <= [$box xMax] + $near} {
-                lappend touched $other
-            }
-        }
-    }
-}
-set nets {}
-foreach inst $touched {
+    incr changed
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
             dict set nets [$net getName] $net
         }
     }
 }
 foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets of [llength [lsort -unique $touched]] cells routed again"
-global_route -end_incremental
-
-# a pin that still finds no access point stops the router (DRT-1231): its net's wire goes too,
-# and the route runs again
-set route_options [list -verbose 1 -output_drc $flow_build/7_eco_violations.rpt]
-for {set attempt 1} {[catch {detailed_route {*}$route_options} message]} {incr attempt} {
-    set log [read_file_lines $flow_build/7_eco.log]
-    set line [lsearch -inline -regexp [lreverse $log] {DRT-1231\] Pin .* does not have access point}]
-    if {$attempt > 3 || ![regexp {Pin (\S+) does not have} $line -> pin_name]} {
-        error "detailed route: $message"
-    }
-    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-    set net [[$inst findITerm [string range $pin_name [expr {[string last / $pin_name] + 1}] end]] getNet]
-    puts "eco: $pin_name has no access point, its net [$net getName] is routed again"
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-    detailed_route {*}$route_options
+puts "eco: $changed cells new, resized or moved, [dict size $nets] nets routed again"
+global_route -end_incremental
+
+# the router can still stop on a pin without an access point (DRT-1231), on a net that was
+# not touched: every such net named in the attempt loses its wire too, and the route runs again
+set route_options [list -verbose 1 -output_drc $flow_build/7_eco_violations.rpt]
+if {$changed > 0} {
+    for {set attempt 1} {1} {incr attempt} {
+        set log_start [llength [read_file_lines $flow_build/7_eco.log]]
+        if {![catch {detailed_route {*}$route_options} message]} {
+            break
+        }
+        set lines [lrange [read_file_lines $flow_build/7_eco.log] $log_start end]
+        set pins [lsort -unique [lmap line [lsearch -all -inline -regexp $lines {DRT-1231\]}] {
+            expr {[regexp {Pin (\S+) does not have} $line -> pin] ? $pin : [continue]}
+        }]]
+        if {$attempt >= 4 || ![llength $pins]} {
+            error "detailed route, attempt $attempt: $message"
+        }
+        foreach pin_name $pins {
+            set split [string last / $pin_name]
+            set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} {
+                error "no instance for pin $pin_name"
+            }
+            set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+            puts "eco: $pin_name has no access point, its net [$net getName] is routed again"
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+        detailed_route {*}$route_options
+    }
 }
 check_antennas -report_file $flow_build/7_eco_antennas.rpt
 if {![design_is_routed]} {

@@ -35,7 +35,122 @@ foreach inst [$block getInsts] {
 }
 set density [expr {max(0.60, $cell_area / $row_area + 0.05)}]
 puts [format "placement: %.0f um2 of cells over %.0f um2 of free rows, density %.2f" $cell_area $row_area $density]
+
+# a point just outside the macro edge nearest to one of its pins, inside the core
+set core [$block getCoreArea]
+proc beside_pin {iterm offset} {
+    global core
+    set macro [[$iterm getInst] getBBox]
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set edges [list [expr {$y - [$macro yMin]}] [expr {[$macro yMax] - $y}] \
+        [expr {$x - [$macro xMin]}] [expr {[$macro xMax] - $x}]]
+    switch [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]] {
+        0 {set y [expr {[$macro yMin] - $offset}]}
+        1 {set y [expr {[$macro yMax] + $offset}]}
+        2 {set x [expr {[$macro xMin] - $offset}]}
+        3 {set x [expr {[$macro xMax] + $offset}]}
+    }
+    set x [expr {max([$core xMin], min([$core xMax] - [dbu 20], $x))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [dbu 3], $y))}]
+    return [list $x $y]
+}
+
+# a tie cell across the core breaks the antenna rule at the macro pins that it reaches,
+# whatever the diodes, so every tied macro pin gets a tie cell of its own beside it. A tie
+# that drives macro pins alone moves beside its first one, since taking its net or the cell
+# out of the netlist here stopped the timer (ORD-2008).
+set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+set held {}
+set tied_pins 0
+foreach tie [$block getInsts] {
+    if {[$tie getMaster] ne $tie_master} {
+        continue
+    }
+    set used {}
+    foreach port {HI LO} {
+        if {[[$tie findITerm $port] getNet] ne "NULL"} {
+            lappend used $port
+        }
+    }
+    foreach port $used {
+        set net [[$tie findITerm $port] getNet]
+        set macro_pins {}
+        set others 0
+        foreach load [$net getITerms] {
+            if {[[[$load getInst] getMaster] isBlock]} {
+                lappend macro_pins $load
+            } elseif {[$load getInst] ne $tie} {
+                incr others
+            }
+        }
+        if {![llength $macro_pins]} {
+            continue
+        }
+        if {$others == 0 && [llength $used] == 1} {
+            $tie setLocation {*}[beside_pin [lindex $macro_pins 0] [dbu 8]]
+            $tie setPlacementStatus FIRM
+            lappend held $tie
+            set macro_pins [lrange $macro_pins 1 end]
+            incr tied_pins
+        }
+        foreach load $macro_pins {
+            set name macro_tie_$tied_pins
+            set own [odb::dbInst_create $block $tie_master $name]
+            $own setLocation {*}[beside_pin $load [dbu 8]]
+            $own setPlacementStatus FIRM
+            set own_net [odb::dbNet_create $block $name]
+            $load disconnect
+            $load connect $own_net
+            [$own findITerm $port] connect $own_net
+            lappend held $own
+            incr tied_pins
+        }
+    }
+}
+
+# the read registers take data at half a cycle, so each stands at its data pin; a buffer
+# between pin and register is passed through
+set read_registers 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    foreach pin [$macro getITerms] {
+        if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach load [[$pin getNet] getITerms] {
+            set master [[$load getInst] getMaster]
+            if {[$load isInputSignal] && [string match *__buf_* [$master getName]]} {
+                set output [[[$load getInst] findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend loads {*}[$output getITerms]
+                }
+            } else {
+                lappend loads $load
+            }
+        }
+        foreach load $loads {
+            set register [$load getInst]
+            if {[[$load getMTerm] getName] ne "D" || [$register findITerm CLK] eq "NULL"} {
+                continue
+            }
+            $register setLocation {*}[beside_pin $pin [dbu 10]]
+            $register setPlacementStatus FIRM
+            lappend held $register
+            incr read_registers
+        }
+    }
+}
+puts "placement: $tied_pins tied macro pins with a tie cell beside them, $read_registers read registers at their data pins"
+
 global_placement -timing_driven -density $density
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 
 source [file dirname [info script]]/scan_stitch.tcl
 

@@ -36,17 +36,86 @@ if {[catch {global_route -congestion_iterations 50 -verbose \
 estimate_parasitics -global_routing
 route_figures "routed"
 
+# clock wires
+# repair_design leaves clock nets alone, and a leaf of a gated branch read 1.6 ns at ss on its
+# routed wire; the loads over the target get a clock buffer of their own, halfway from the
+# driver, until none is left or three rounds have passed
+set block [ord::get_db_block]
+set clock_slew_target 0.5
+set register_slew_target 0.3
+proc clock_loads_over {net} {
+    global clock_slew_target register_slew_target
+    set over {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || [$master getName] eq "sky130_fd_sc_hd__diode_2"} {
+            continue
+        }
+        set target [expr {[string match *__clk* [$master getName]] ? $clock_slew_target : $register_slew_target}]
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin ne "" && [get_property $pin slew_max] > $target} {
+            lappend over $iterm
+        }
+    }
+    return $over
+}
+for {set round 1} {$round <= 3} {incr round} {
+    global_route -start_incremental
+    set repaired 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getITermCount] < 3} {
+            continue
+        }
+        set over [clock_loads_over $net]
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {![llength $over] || $driver eq {}} {
+            continue
+        }
+        lassign [centre_of [$driver getInst]] x y
+        set x_sum 0
+        set y_sum 0
+        foreach iterm $over {
+            lassign [centre_of [$iterm getInst]] load_x load_y
+            incr x_sum $load_x
+            incr y_sum $load_y
+        }
+        set x [expr {($x + $x_sum / [llength $over]) / 2}]
+        set y [expr {($y + $y_sum / [llength $over]) / 2}]
+        set pins [lmap iterm $over {get_pins [$iterm getName]}]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pins \
+            -location [list [microns $x] [microns $y]] -buffer_name clock_repair -net_name clock_repaired
+        incr repaired
+    }
+    foreach net [$block getNets] {
+        if {[string match clock_repaired* [$net getName]]} {
+            $net setSigType CLOCK
+        }
+    }
+    puts "grt: round $round, $repaired clock nets split (loads over $clock_slew_target ns, register clock pins over $register_slew_target ns)"
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    if {$repaired == 0} {
+        break
+    }
+}
+
 # wire repair with routed parasitics, then setup and hold to the stage margin
-repair_design -match_cell_footprint
 global_route -start_incremental
+repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin(grt) -skip_buffering -match_cell_footprint
 unset_dont_use [read_file_lines $setup_dir/hold_cells.txt]
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
@@ -59,13 +128,13 @@ check_antennas
 # longer way: a second wire repair, routed incrementally, then hold once more and antennas
 estimate_parasitics -global_routing
 puts "grt: [slew_violation_count] pins over their slew limit after the antenna repair"
-repair_design
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 global_route -start_incremental
+repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 detailed_placement
 global_route -end_incremental
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30

@@ -90,6 +90,13 @@ proc rule_capacitance {rules title spacing} {
 # openrcx counts both sides of a row: a wire between two neighbours at the row's spacing
 # extracts 2 x (coupling + fringe) pF/um, and its resistance is the first value of the
 # layer's RESOVER table in kohm/um (checked on a test layout of straight wires)
+#
+# each layer is taken with neighbours on both sides at every other track and over the layer
+# below; the layer above lies over the share of its length given here. The rules' tables with
+# that layer as a full plane read 12 to 21% over the fit to the extraction of the first
+# full run, since the routed block covers under a fifth of each layer; the shares are the ones
+# that meet that fit (flow-correlation record)
+set above_share {met1 0.25 met2 0.0 met3 0.55 met4 0.05 met5 0.0}
 set tech_lef [read_file $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef]
 set layer_rc {}
 foreach layer {met1 met2 met3 met4 met5} rules_index {2 3 4 5 6} {
@@ -98,15 +105,16 @@ foreach layer {met1 met2 met3 met4 met5} rules_index {2 3 4 5 6} {
     regexp {\n\s*PITCH ([0-9.]+)} $section -> pitch
     regexp {\n\s*WIDTH ([0-9.]+) ;} $section -> width
 
-    # neighbours on both sides with every other track used, over the layer below and under the layer above
     set spacing [expr {2 * $pitch - $width}]
-    if {$rules_index == 6} {
-        set title "Metal 6 OVER 5"
-    } else {
-        set title "Metal $rules_index OVER [expr {$rules_index - 1}] UNDER [expr {$rules_index + 1}]"
+    set below [expr {$rules_index - 1}]
+    lassign [rule_capacitance $rules "Metal $rules_index OVER $below" $spacing] coupling fringe
+    set open [expr {2.0 * ($coupling + $fringe)}]
+    set covered $open
+    if {$rules_index < 6} {
+        lassign [rule_capacitance $rules "Metal $rules_index OVER $below UNDER [expr {$rules_index + 1}]" $spacing] coupling fringe
+        set covered [expr {2.0 * ($coupling + $fringe)}]
     }
-    lassign [rule_capacitance $rules $title $spacing] coupling fringe
-    set capacitance [expr {2.0 * ($coupling + $fringe)}]
+    set capacitance [expr {$open + [dict get $above_share $layer] * ($covered - $open)}]
 
     set start [lsearch -exact $rules "Metal $rules_index RESOVER 0"]
     set resistance [lindex [lindex $rules [expr {$start + 2}]] 3]
@@ -116,6 +124,17 @@ foreach layer {met1 met2 met3 met4 met5} rules_index {2 3 4 5 6} {
 set text ""
 foreach {layer rc} $layer_rc {
     append text [format "set_layer_rc -layer %s -resistance %.4e -capacitance %.4e\n" $layer {*}$rc]
+}
+
+# via resistance per cut in kohm, from the contact resistances of the kit's magic technology
+# file (extract section, milliohm per contact: mcon 9300, m2c 4500, m3c 3410, via3 3410, via4 380)
+set magic_tech [split [read_file $kit/libs.tech/magic/sky130A.tech] "\n"]
+foreach via {mcon via via2 via3 via4} contact {mcon m2c m3c via3 via4} {
+    set line [lsearch -inline -regexp $magic_tech "^\\s*contact\\s+$contact\\s+\[0-9\]+\\s*$"]
+    if {$line eq ""} {
+        error "no contact resistance for $contact in the magic technology file"
+    }
+    append text [format "set_layer_rc -via %s -resistance %.4e\n" $via [expr {[lindex $line 2] / 1.0e6}]]
 }
 
 # placement and routing estimates: signals on the met2/met3 pair, clocks on met3/met4
@@ -134,13 +153,15 @@ append text [format "set_wire_rc -clock -resistance %.4e -capacitance %.4e\n" {*
 write_file $out_dir/layer_rc.tcl $text
 
 # setup margin per stage, in ns
-# each covers the slack that the later stages have still to lose at the start of the
-# stage; the correlation run checks them against the 100 worst endpoints
+# each covers the slack that later stages still lose on the worst endpoints, from the losses
+# measured on the first full run once the gated clock branch and the read registers were
+# mended (flow-correlation record); the floorplan stage has no wires, no tree and no repair,
+# so its margin only asks the netlist for that much slack
 write_file $out_dir/margins.tcl [join {
-    "set setup_margin(floorplan) 1.0"
-    "set setup_margin(place) 0.6"
-    "set setup_margin(cts) 0.35"
-    "set setup_margin(grt) 0.2"
+    "set setup_margin(floorplan) 5.5"
+    "set setup_margin(place) 2.0"
+    "set setup_margin(cts) 1.0"
+    "set setup_margin(grt) 0.3"
     "set setup_margin(route) 0.1"
 } "\n"]\n
 

@@ -30,8 +30,11 @@ step() {
 }
 
 # the verdict line decides: OPEN leaves every miss on the pending list, FAIL does not
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv
 full_signoff() {
-    signoff run signoff/dunkeld_sse.toml -j "$threads" --out "$out" > "$out.log" 2>&1
+    local record_flag=""
+    [ "${SIGNOFF_RECORD:-0}" = 1 ] && record_flag=--record
+    signoff run signoff/dunkeld_sse.toml -j "$threads" --out "$out" $record_flag > "$out.log" 2>&1
     local status=$?
     grep -E "^(PASS|FAIL|N/A|SKIP|OPEN|PEND)|^SIGNOFF|^figures" "$out.log"
     return $status
@@ -44,6 +47,7 @@ step clocks env CLOCK_ODB=build/flow/route/final.odb openroad -exit -no_init -th
 step fourstate bash scripts/fourstate.sh
 step scan env SCAN_ODB=build/flow/route/final.odb bash scripts/scan_shift.sh
 step correlation make correlation THREADS="$threads"
+step views make views check-views THREADS="$threads"
 
 echo "make signoff: $((SECONDS - started)) s, $passed passed, $failed failed" | tee -a "$record"
 [ -n "$failures" ] && echo "failed steps:$failures"

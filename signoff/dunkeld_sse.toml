@@ -9,14 +9,18 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/route/final.odb"
 gds = "build/flow/route/final.gds"
 
+# the flow's run-time copies of the SRAM abstracts, with a gate area on every input pin
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/setup/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/setup/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/setup/sram/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[mode]]
 name = "func"
