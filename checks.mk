@@ -32,3 +32,10 @@ clocks:
 # scan shift through every chain of the placed netlist
 scan-shift:
 	bash scripts/scan_shift.sh
+
+# worst read of each SRAM at ss on the routed block, with the sign-off run's extraction
+READ_SPEF ?= build/signoff/dunkeld_sse/parasitics/ss_100C_1v60.spef
+.PHONY: read-paths
+read-paths:
+	READ_ODB=$(FLOW_BUILD)/route/final.odb READ_SPEF=$(READ_SPEF) $(OPENROAD) scripts/read_paths.tcl > $(FLOW_BUILD)/read_paths.log 2>&1; \
+	    status=$$?; grep -v -E "^(\[INFO|\[WARNING|OpenROAD |Features |This program |Components )" $(FLOW_BUILD)/read_paths.log; exit $$status

@@ -22,6 +22,17 @@ set tree_buffers [lsort -dictionary [lsearch -all -inline [read_file_lines $setu
 clock_tree_synthesis -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
+# the latest gated branch sets the delay of every free branch below, and a gate of the
+# weakest drive was the slowest stage of its branch
+set gates 0
+foreach inst [$block getInsts] {
+    if {[regexp {__sdlclkp_[12]$} [[$inst getMaster] getName]]} {
+        replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__sdlclkp_4
+        incr gates
+    }
+}
+puts "cts: $gates clock gates at drive 4"
+
 # a strong buffer at each clock pin: the tree builder places its roots at the middle of their
 # sinks, a millimetre of wire away, and the port's own driver cannot drive that within the slew
 # limit. The tree builder skips a net that a buffer already drives, so this comes after it.

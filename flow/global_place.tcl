@@ -110,8 +110,16 @@ foreach tie [$block getInsts] {
     }
 }
 
-# the read registers take data at half a cycle, so each stands at its data pin; a buffer
-# between pin and register is passed through
+puts "placement: $tied_pins tied macro pins with a tie cell beside them"
+
+global_placement -timing_driven -density $density
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# the read registers take data at half a cycle, so each moves to its data pin once the rest is
+# placed; held there through global placement, they left global routing with overflow at the
+# macro edges. A buffer between pin and register is passed through.
 set read_registers 0
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
@@ -139,18 +147,12 @@ foreach macro [$block getInsts] {
                 continue
             }
             $register setLocation {*}[beside_pin $pin [dbu 10]]
-            $register setPlacementStatus FIRM
-            lappend held $register
             incr read_registers
         }
     }
 }
-puts "placement: $tied_pins tied macro pins with a tie cell beside them, $read_registers read registers at their data pins"
+puts "placement: $read_registers read registers moved to their data pins"
 
-global_placement -timing_driven -density $density
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
 
 source [file dirname [info script]]/scan_stitch.tcl
 
