@@ -8,6 +8,7 @@ ci:
 # regenerates tests/cases from the reference model
 cases:
 	cd model && python3 make_cases.py
+	python3 tb/make_bench_cases.py
 
 model-check:
 	python3 model/check_model.py

@@ -10,11 +10,14 @@ of the bench's plusargs in ``design.json``, on RTL and on netlists.
 Stimulus and checks
 -------------------
 
-Each run reads one case folder, ``tests/cases/NAME``, written by ``model/make_cases.py`` in the
-format of the specification (Testbench cases). ``clk`` has the period given by ``+period_ns``
-(13.333 ns by default) and ``ring_clk`` a period of 40 ns, started 7.391 ns into the run so that
-its edges drift against ``clk``. Both resets are asserted at the start and released one after the
-other.
+Each run reads a case folder, ``tests/cases/NAME``, in the format of the specification (Testbench
+cases). ``model/make_cases.py`` writes every case but ``contrast``, which ``tb/make_bench_cases.py``
+writes with the same scene generator and model. That script also writes ``patches.hex``, the
+status after each search. Its first word is the number of checks, and each check has four words:
+the swath line index before which the status is read, the number of patches searched by then,
+and the OFFSET and SCORE values. ``clk`` has the period given by ``+period_ns`` (13.333 ns by
+default) and ``ring_clk`` a period of 40 ns, started 7.391 ns into the run so that its edges
+drift against ``clk``. Both resets are asserted at the start and released one after the other.
 
 The swath and band sources follow the AXI4-Stream rule: valid never waits for ready, and a beat
 stays unchanged until it is taken. The sink on ``stitch_*`` drives ``stitch_ready`` from a pattern
@@ -49,6 +52,12 @@ expected and received values, and ``BENCH FAIL``. A run that passes ends with ``
    * - ring in reset
      - ``ring_out_valid`` and ``ring_out_data`` are low on every ``ring_clk`` edge while
        ``ring_rst_n`` is low.
+   * - status after each search
+     - In the ``contrast`` case the bench stops the swath source at the start of line ``B + 20``
+       after each searched patch listed in ``patches.hex``, reads COUNTS until it counts that
+       search, and then OFFSET and SCORE must equal the model's values. The search of the patch
+       reads no swath line after ``B + 4``, and the next search reads line ``B + 20``, so no later
+       result can be in the status yet.
    * - status
      - After the last stitched beat the bench reads COUNTS until it matches ``case.hex`` (or 80,000
        cycles pass), because the last search can end after the last beat. After 200 more cycles
@@ -62,8 +71,9 @@ Runs
 ----
 
 The twelve runs below are the bench's plusargs. The cycle counts are ``FIGURE cycles`` on the RTL,
-the ``clk`` cycle of the last stitched beat. The ``ringregs`` case is the workload scene cut to
-three frames, with control writes, and also serves the stall and band-timing runs.
+the ``clk`` cycle of the last stitched beat, from the bench check of
+``signoff run --only design,bench,mutants`` on this bench. The ``ringregs`` case is the workload
+scene cut to three frames, with control writes, and also serves the stall and band-timing runs.
 
 .. list-table::
    :header-rows: 1
@@ -76,32 +86,39 @@ three frames, with control writes, and also serves the stall and band-timing run
      - rule checked
    * - ``+test=workload``
      - ``workload``
-     - 164,009
-     - Five frames with the sources always valid and ``stitch_ready`` always high. Prints
+     - 131,241
+     - Four frames with the sources always valid and ``stitch_ready`` always high. Prints
        ``FIGURE latency_cycles``, ``FIGURE throughput_ppc`` and ``FIGURE cycles``.
      - Flow control (one pixel per cycle, latency), the arithmetic of every unit, Column fit
    * - ``+test=stalls +seed=1``
      - ``ringregs``
-     - 163,749
+     - 172,648
      - Random gaps in both sources and in ``stitch_ready``, one swath stall and one output stall of
        10,500 cycles, a band stall of 2,000 cycles, and control writes between stalls.
      - Flow control rules 1 to 5, stitched output independent of stalls
    * - ``+test=band_timing``
      - ``ringregs``
-     - 97,807
-     - The band alternates every four output lines between always valid (early) and late, where
+     - 99,282
+     - The band alternates every four band lines between always valid (early) and late, where
        the band line of output line ``G`` is offered only after swath pixel 928 of line ``G + 1``
-       has been taken, 96 cycles before the line that needs it starts. Row offsets of 0 and -4
-       lines move the pairing.
-     - Flow control rules 1 and 2
+       has been taken, 96 cycles before the line that needs it starts. The last line of each
+       patch is offered only once the swath has taken line ``G + 1`` and waits for it. That line
+       then follows the previous band line without a gap and completes its patch with the
+       sequencer idle, so the search starts at once. Row offsets of 0 and -4 lines move the
+       pairing.
+     - Flow control rules 1 and 2, Correlation (a search uses the reference sums of its own
+       patch)
    * - ``+test=flat``
-     - ``flat``
-     - 131,241
-     - A flat reference patch and a partly flat search window.
-     - Peak unit (flat reference, zero variance term), Errors bit 0
+     - ``flat``, ``contrast``
+     - 164,632
+     - A flat reference patch and a partly flat search window. Then, after a core reset with both
+       sources idle, two frames of near full-scale contrast with the peak at offset (-1, 0), so
+       that the peak unit squares numerators above 2^20 and the peak is scored by lane 3, with
+       the status checked after each search.
+     - Peak unit (flat reference, zero variance term, largest products), Errors bit 0
    * - ``+test=extremes``
      - ``extremes``
-     - 195,388
+     - 132,311
      - Manual offsets at +64 and -64 on both axes and a value beyond the range, written mid-stream.
      - Offset timing (manual clamp, column part per line, row part per frame)
    * - ``+test=rowstep``
@@ -111,7 +128,7 @@ three frames, with control writes, and also serves the stall and band-timing run
      - Offset timing (row part latched at the frame marker)
    * - ``+test=reset_core``
      - ``reset_core``
-     - 131,610
+     - 98,842
      - A core reset in mid-traffic. While ``rst_n`` is low the ring master writes other values
        to CONTROL and MANUAL_OFFSET and then the values in force again, and the band offers a
        beat. The swath offers a beat and the ring master writes CONTROL in the first cycle after
@@ -120,7 +137,7 @@ three frames, with control writes, and also serves the stall and band-timing run
        Alignment
    * - ``+test=reset_ring``
      - ``reset_ring``
-     - 131,787
+     - 99,019
      - A ring reset that cuts a packet, with a packet whose first byte comes in the first cycle
        after ``ring_rst_n`` rises. At the end a second ring reset with a packet starting in the
        first cycle after the slice leaves reset, then the status is read again.
@@ -133,18 +150,18 @@ three frames, with control writes, and also serves the stall and band-timing run
      - Alignment and frame numbers, Errors bit 5
    * - ``+test=iydrop``
      - ``iydrop``
-     - 130,855
+     - 99,587
      - Manual row offsets of +3 and -3 lines between frames, so that output lines are paired with
        band lines three lines apart and the marker moves.
      - Output lines, Offset timing, Flow control rules 1 to 3
    * - ``+test=oddframe``
      - ``oddframe``
-     - 164,009
+     - 132,064
      - Frames of 40 lines, each ending in a partial patch that is not searched.
      - Patches and banks, Errors bit 4
    * - ``+test=ringregs``
      - ``ringregs``
-     - 99,067
+     - 99,203
      - Reset values, reads of every register and of unmapped addresses, back-to-back writes,
        writes to read-only and unmapped addresses, packets with hop counts 1, 2 and 127 for
        slices further down, served packets (which pass unchanged and do not write), a write cut
@@ -162,6 +179,34 @@ chains and ``scan_en`` are held inactive, and ``test_mode`` is raised only for t
 the end of ``ringregs``. A control write that
 meets a handshake in flight is reached only through the resend after a core reset, because a
 handshake takes about six ``ring_clk`` cycles and back-to-back packets arrive seven cycles apart.
-Intermediate status values are not compared, only the status at the end of each case and the
-cleared status after a core reset. The latency and throughput figures are printed, not judged;
-the sign-off goals judge them.
+Intermediate status values are compared only in the ``contrast`` case, and elsewhere only the
+status at the end of each case and the cleared status after a core reset. The latency and
+throughput figures are printed, not judged; the sign-off goals judge them. The cycle on which a
+search result becomes known is not judged either, nor is a stall that changes no stitched beat,
+so a result one cycle later, or a swath held at a line start before rule 4 of Flow control
+requires it, passes every run.
+
+Equivalent mutants
+------------------
+
+The mutants below, drawn by the sign-off mutant check, change no port for any input sequence at
+the built size of six lanes, so no run can catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - place
+     - change
+     - reason
+   * - ``dss_corr_fetch``, routing of a returning band RAM read to the next-line words of a row
+     - The row match is held true for row 0, so row 0 takes every next-line word that returns.
+     - At six lanes a pass has at most two rows. They hold consecutive lines, which lie in
+       different band RAMs, and their next-line words are requested together and return in the
+       same cycle, so row 0 is written only when its own word returns.
+   * - ``dss_corr_fetch``, the last band line of the search taken at ``start``
+     - The line is loaded in every idle cycle without ``start`` instead of at ``start``.
+     - The pass sequencer sets the line when it takes the search request and raises ``start`` at
+       least one cycle later, and the line does not change until the search ends. The value
+       loaded in the cycle before ``start`` is therefore the same, and the line is read only after
+       ``start``.

@@ -132,6 +132,16 @@ module dunkeld_sse_tb;
   logic [31:0] write_value [0:255];
   logic [31:0] status_expect [0:3];
   int map_lines;
+  string next_case;
+
+  // status after each search
+  logic [31:0] search_memory [0:255];
+  int search_count;
+  int search_next;
+  int search_line [0:63];
+  logic [15:0] search_number [0:63];
+  logic [31:0] search_offset [0:63];
+  logic [31:0] search_score [0:63];
 
   // run features
   bit random_stalls;
@@ -726,11 +736,29 @@ module dunkeld_sse_tb;
     if (map_lines > 0) begin
       $readmemh({case_path, "map.hex"}, map_memory, 0, 2 * map_lines - 1);
     end
+
+    // cases written by tb/make_bench_cases.py also give the status after each search
+    search_count = 0;
+    search_next = 0;
+    if (case_name == "contrast") begin
+      $readmemh({case_path, "patches.hex"}, search_memory);
+      search_count = search_memory[0];
+      if (search_count > 64 || reset_kind != 0) begin
+        fail($sformatf("case %s: %0d search checks with reset kind %0d", case_name, search_count, reset_kind));
+      end
+      for (int search = 0; search < search_count; search++) begin
+        search_line[search] = search_memory[1 + 4 * search];
+        search_number[search] = search_memory[2 + 4 * search][15:0];
+        search_offset[search] = search_memory[3 + 4 * search];
+        search_score[search] = search_memory[4 + 4 * search];
+      end
+    end
   endtask
 
   // late band gates from the map: band line of output line G waits for pixel LATE_BAND_START of swath line G + 1
   task automatic build_band_gates();
     int band_at;
+    int band_line;
     int gate;
 
     for (int index = 0; index < BAND_WORDS; index++) begin
@@ -738,10 +766,16 @@ module dunkeld_sse_tb;
     end
     for (int line = 0; line < map_lines; line++) begin
       band_at = map_memory[2 * line + 1];
+      band_line = band_at / BAND_PIXELS;
       gate = map_memory[2 * line] + LINE_PIXELS + LATE_BAND_START;
 
-      // lines alternate in groups of four between early and late
-      if (band_at < band_count && (line / 4) % 2 == 1) begin
+      // the last line of a patch waits until the swath has stopped for it at the start of line G + 2
+      if (band_line % 16 == 15) begin
+        gate = map_memory[2 * line] + 2 * LINE_PIXELS - 1;
+      end
+
+      // band lines alternate in groups of four between early and late
+      if (band_at < band_count && (band_line / 4) % 2 == 1) begin
         if (band_gate[band_at] < 0 || gate < band_gate[band_at]) begin
           band_gate[band_at] = gate;
         end
@@ -762,6 +796,9 @@ module dunkeld_sse_tb;
     swath_limit = swath_count;
     if (next_write_stop() < swath_limit) begin
       swath_limit = next_write_stop();
+    end
+    if (search_next < search_count && search_line[search_next] * LINE_PIXELS < swath_limit) begin
+      swath_limit = search_line[search_next] * LINE_PIXELS;
     end
     band_limit = band_count;
     if (reset_pending) begin
@@ -797,6 +834,44 @@ module dunkeld_sse_tb;
     end
     control_writes_at_line(line);
     update_limits();
+    waiting_for = "stream traffic";
+  endtask
+
+  // status after a search, read with the swath stopped at the start of line B + 20: that search
+  // needs no swath line after B + 4, and the next one cannot end before line B + 20 is taken
+  task automatic check_search_status();
+    logic [31:0] counts;
+    logic [31:0] offset;
+    logic [31:0] score;
+    int line;
+    int started;
+
+    line = search_line[search_next];
+    waiting_for = $sformatf("the swath source stopping before line %0d for a status check", line);
+    wait (swath_stopped);
+    if (swath_index != line * LINE_PIXELS) begin
+      fail($sformatf("swath source stopped at beat %0d, not at line %0d", swath_index, line));
+    end
+    progress_watch = 1'b0;
+    waiting_for = $sformatf("search %0d to end before swath line %0d", search_number[search_next], line);
+    started = cycle;
+    ring_read(COUNTS, counts);
+    while (counts[15:0] !== search_number[search_next] && cycle - started < STATUS_LIMIT) begin
+      wait_clk(100);
+      ring_read(COUNTS, counts);
+    end
+    ring_read(OFFSET, offset);
+    ring_read(SCORE, score);
+    if (counts[15:0] !== search_number[search_next] || offset !== search_offset[search_next]
+        || score !== search_score[search_next]) begin
+      fail($sformatf("status before swath line %0d: searched %0d OFFSET 0x%08h SCORE 0x%08h, expected %0d 0x%08h 0x%08h",
+                     line, counts[15:0], offset, score,
+                     search_number[search_next], search_offset[search_next], search_score[search_next]));
+    end
+    search_next = search_next + 1;
+    update_limits();
+    last_event = cycle;
+    progress_watch = 1'b1;
     waiting_for = "stream traffic";
   endtask
 
@@ -994,6 +1069,58 @@ module dunkeld_sse_tb;
     ring_check_control(CONTROL);
   endtask
 
+  task automatic play_case();
+    reset_pending = reset_kind != 0;
+    update_limits();
+    last_event = cycle;
+    progress_watch = 1'b1;
+    waiting_for = "stream traffic";
+    while (write_next < write_count || reset_pending || search_next < search_count) begin
+      if (reset_pending && (write_next >= write_count || next_write_stop() > swath_reset_index)) begin
+        if (reset_kind == 1) begin
+          core_reset_pulse();
+        end else begin
+          ring_reset_for_case();
+        end
+      end else if (search_next < search_count && search_line[search_next] * LINE_PIXELS <= next_write_stop()) begin
+        check_search_status();
+      end else begin
+        stop_for_writes();
+      end
+    end
+
+    waiting_for = "the last stitched beats";
+    wait (output_done);
+    progress_watch = 1'b0;
+  endtask
+
+  // a core reset with both sources idle, then the next case from the first beat of its files
+  task automatic start_next_case();
+    waiting_for = "the core reset before the next case";
+    @(negedge clk);
+    rst_n = 1'b0;
+    swath_limit = 0;
+    band_limit = 0;
+    wait_clk(8);
+    case_name = next_case;
+    next_case = "";
+    load_case();
+    swath_index = 0;
+    band_index = 0;
+    output_index = 0;
+    output_end = before_count + after_count;
+    write_next = 0;
+    cycle_limit = cycle + 4 * swath_count + 8 * (before_count + after_count) + 400000;
+    $display("next case %s: %0d swath beats, %0d band beats, %0d stitched beats", case_name, swath_count, band_count,
+             before_count + after_count);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_ring(40);
+    if (write_count > 0 && write_line[0] == 0) begin
+      control_writes_at_line(0);
+    end
+  endtask
+
   task automatic final_status(input string when);
     logic [31:0] status [0:3];
     int started;
@@ -1087,6 +1214,9 @@ module dunkeld_sse_tb;
     latency_max = 0;
     latency_at = 0;
     write_next = 0;
+    next_case = "";
+    search_count = 0;
+    search_next = 0;
     random_stalls = 1'b0;
     long_stalls = 1'b0;
     band_late_mode = 1'b0;
@@ -1123,7 +1253,11 @@ module dunkeld_sse_tb;
         case_name = "ringregs";
         double_writes = 1'b1;
       end
-      "flat", "extremes", "rowstep", "reset_core", "reset_ring", "misalign", "iydrop", "oddframe": begin
+      "flat": begin
+        case_name = "flat";
+        next_case = "contrast";
+      end
+      "extremes", "rowstep", "reset_core", "reset_ring", "misalign", "iydrop", "oddframe": begin
         case_name = test_name;
       end
       default: begin
@@ -1170,28 +1304,13 @@ module dunkeld_sse_tb;
       control_writes_at_line(0);
     end
 
-    // streams
-    reset_pending = reset_kind != 0;
-    update_limits();
-    last_event = cycle;
-    progress_watch = 1'b1;
-    waiting_for = "stream traffic";
-    while (write_next < write_count || reset_pending) begin
-      if (reset_pending && (write_next >= write_count || next_write_stop() > swath_reset_index)) begin
-        if (reset_kind == 1) begin
-          core_reset_pulse();
-        end else begin
-          ring_reset_for_case();
-        end
-      end else begin
-        stop_for_writes();
-      end
-    end
-
-    waiting_for = "the last stitched beats";
-    wait (output_done);
-    progress_watch = 1'b0;
+    play_case();
     final_status("at the end of the case");
+    while (next_case != "") begin
+      start_next_case();
+      play_case();
+      final_status($sformatf("at the end of case %s", case_name));
+    end
 
     if (test_name == "ringregs") begin
       ring_test_mode_checks();
