@@ -59,6 +59,8 @@ proc clock_loads_over {net} {
     }
     return $over
 }
+# insert_buffer legalizes each new buffer with the detailed placer, which must be set up first
+detailed_placement
 for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
     set repaired 0
