@@ -126,6 +126,8 @@ global_route -end_incremental
 # the router can still stop on a pin without an access point (DRT-1231), on a net that was
 # not touched: every such net named in the attempt loses its wire too, and the route runs again
 set route_options [list -verbose 1 -output_drc $flow_build/7_eco_violations.rpt]
+file delete -force $flow_build/7_eco_violations.rpt
+set outcome routed
 if {$changed > 0} {
     for {set attempt 1} {1} {incr attempt} {
         set log_start [llength [read_file_lines $flow_build/7_eco.log]]
@@ -137,7 +139,8 @@ if {$changed > 0} {
             expr {[regexp {Pin (\S+) does not have} $line -> pin] ? $pin : [continue]}
         }]]
         if {$attempt >= 4 || ![llength $pins]} {
-            error "detailed route, attempt $attempt: $message"
+            set outcome "stopped after $attempt attempts: $message"
+            break
         }
         foreach pin_name $pins {
             set split [string last / $pin_name]
@@ -152,15 +155,27 @@ if {$changed > 0} {
             }
         }
     }
-    for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    for {set round 1} {$outcome eq "routed" && $round <= 3 && [check_antennas] > 0} {incr round} {
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
         detailed_route {*}$route_options
     }
 }
-check_antennas -report_file $flow_build/7_eco_antennas.rpt
-if {![design_is_routed]} {
-    error "nets left unrouted"
+
+# an incremental route that stops or leaves violations is not kept: the routed database before
+# the ECO goes on to fill, and the stage says so
+set violations 0
+if {[file exists $flow_build/7_eco_violations.rpt]} {
+    set violations [llength [lsearch -all [read_file_lines $flow_build/7_eco_violations.rpt] "violation type:*"]]
 }
+if {$outcome eq "routed" && $violations > 0} {
+    set outcome "$violations routing violations left"
+}
+if {$outcome ne "routed" || ![design_is_routed]} {
+    puts "eco: NOT KEPT, $outcome; the routed database before the ECO stands"
+    file copy -force $flow_build/7_drt.odb $flow_build/7_eco.odb
+    exit 0
+}
+check_antennas -report_file $flow_build/7_eco_antennas.rpt
 check_placement -verbose
 report_design_area
 

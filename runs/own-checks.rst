@@ -46,3 +46,10 @@ Each check that the project writes was run once on a bad input and failed as it 
      - ``FAIL rc met2: the set-up is more than 5% off the extraction (capacitance +10.0%)``,
        while met1, met3 and met4 passed, then ``CORRELATION FAIL``, exit 1
        (runs/flow-correlation.rst)
+   * - ``scripts/read_paths.tcl`` (``make read-paths``)
+     - the routed database of commit a3b5de8 with a parasitics file name that does not exist
+     - ``cannot read file build/signoff/dunkeld_sse/parasitics/missing.spef``, exit 1
+   * - ``scripts/check_views.tcl`` (``make check-views``)
+     - the views of the a3b5de8 routed database with the ss timing model copied over the tt model
+     - 21 FAIL lines, the first ``FAIL tt_025C_1v80 setup west stream inputs at clk: 26 of 26
+       ports off, band_data[0] -1.515 against -1.072``, then ``VIEWS FAIL``, make exit 2
