@@ -130,12 +130,17 @@ check_antennas
 # longer way: a second wire repair, routed incrementally, then hold once more and antennas
 estimate_parasitics -global_routing
 puts "grt: [slew_violation_count] pins over their slew limit after the antenna repair"
+# the delay cells stay out of this wire repair: taken as buffers, they put 0.7 ns into the
+# reset tree and left 1.5 ns of recovery slack missing; setup is repaired again after it
 global_route -start_incremental
+hold_back_delay_cells
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin(grt) -skip_buffering -match_cell_footprint
+unset_dont_use [read_file_lines $setup_dir/hold_cells.txt]
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 detailed_placement
 global_route -end_incremental
