@@ -123,37 +123,15 @@ foreach net [dict values $nets] {
 puts "eco: $changed cells new, resized or moved, [dict size $nets] nets routed again"
 global_route -end_incremental
 
-# the router can still stop on a pin without an access point (DRT-1231), on a net that was
-# not touched: every such net named in the attempt loses its wire too, and the route runs again
+# on a routed database read back, the incremental route stopped on reset pins that no change
+# had touched (DRT-1231); routing those nets again as well reached the end, but with 61 and 43
+# violations left (runs/eco-first-attempt.rst), so one attempt is made
 set route_options [list -verbose 1 -output_drc $flow_build/7_eco_violations.rpt]
 file delete -force $flow_build/7_eco_violations.rpt
 set outcome routed
 if {$changed > 0} {
-    for {set attempt 1} {1} {incr attempt} {
-        set log_start [llength [read_file_lines $flow_build/7_eco.log]]
-        if {![catch {detailed_route {*}$route_options} message]} {
-            break
-        }
-        set lines [lrange [read_file_lines $flow_build/7_eco.log] $log_start end]
-        set pins [lsort -unique [lmap line [lsearch -all -inline -regexp $lines {DRT-1231\]}] {
-            expr {[regexp {Pin (\S+) does not have} $line -> pin] ? $pin : [continue]}
-        }]]
-        if {$attempt >= 4 || ![llength $pins]} {
-            set outcome "stopped after $attempt attempts: $message"
-            break
-        }
-        foreach pin_name $pins {
-            set split [string last / $pin_name]
-            set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-            if {$inst eq "NULL"} {
-                error "no instance for pin $pin_name"
-            }
-            set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-            puts "eco: $pin_name has no access point, its net [$net getName] is routed again"
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
+    if {[catch {detailed_route {*}$route_options} message]} {
+        set outcome "the detailed route stopped: $message"
     }
     for {set round 1} {$outcome eq "routed" && $round <= 3 && [check_antennas] > 0} {incr round} {
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30

@@ -35,3 +35,49 @@ The script routes the net of such a pin again and retries, but each retry found 
 the run was stopped before its fourth route. All three pins are on the reset distribution; why
 their access points were lost is not traced yet. The antenna, slew and capacitance misses stay
 open in signoff/pending.
+
+Second attempt
+--------------
+
+``flow/eco.tcl`` of commit afc16d7 was run by hand at 4 threads on the same detailed-route
+database (started 03:15, saved 04:32). Two things had changed: only the nets on new, resized or
+moved cells lose their wires (no longer their neighbours' nets), and after each stop every pin
+that the attempt named without an access point has its net's wire destroyed before the next
+attempt. The session read the same starting figures (``worst slack max 1.54``, ``min 0.01``,
+30 pins over their slew limit), tied 51 macro pins beside their macros, and routed 68 nets again
+for 58 new, resized or moved cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - result
+   * - 1
+     - ``DRT-1231`` at ``u_corr_seq/u_fetch/ahead_position\[11\]$_DFFE_PN0P_/RESET_B`` (net
+       ``net10898``, a reset-tree net that the ECO did not touch)
+   * - 2
+     - ``DRT-1231`` at ``words_left\[10\]`` and ``u_column_fit/step\[0\]`` (``net10899``,
+       ``net10872``, reset-tree nets again)
+   * - 3
+     - ran to the end of the router's iterations; 61 violations from the third iteration on
+       (41 shorts, 20 metal spacing), 12 of them on the new tie nets and 10 on old tie nets at
+       macro pins
+
+The repaired database then read ``worst slack max 1.54``, ``min 0.03`` and 20 pins over their
+slew limit. Two conclusions went into the flow. The tied macro pins get their own tie cells at
+placement, so the ECO has no ties to add near crowded macro pins. An ECO whose incremental route
+stops or leaves violations is not kept: the stage copies the routed database forward and prints
+``eco: NOT KEPT`` with the reason, and sign-off reads the block as routed.
+
+Third attempt
+-------------
+
+To see whether the stop came from the ties, the same script was run on the same database with
+the tie rule switched off (a scratch copy with an unbounded tie reach, 4 threads). Repair changed
+7 cells and routed 17 nets again. The route stopped on exactly the same three reset pins, in the
+same order, over two attempts; the third attempt ran on and stayed at 43 violations from its
+fourth iteration to past its sixtieth, when it was stopped. So the stop does not depend on what
+the ECO changed: on this routed database read back, the router cannot reach those reset pins
+again, and routing their nets anew leaves violations. The ECO stage now makes one attempt and
+keeps the routed database when it stops; the other way through (routing the changed nets in a
+scratch session with every other net held as special wiring) is not written.

@@ -113,3 +113,97 @@ resistance is taken as the cut resistance over the number of cuts; recovery and 
 checks are not among the 100 endpoints; a layer under 5% of the routed length would be reported
 but not judged (none is, here). The flow's set-up gives no via resistance, so its own estimates
 leave vias out; the fit takes the kit's via values off each net before fitting the wires.
+
+Set-up after the first record
+-----------------------------
+
+Capacitance. Each layer's unit capacitance is still read from the kit's slow-corner OpenRCX
+rules (``rules.openrcx.sky130A.max.calibre``), at one stated condition: neighbours on both sides
+at every other track, over the layer below, and under the layer above over a share of the wire's
+length. The rules give two tables for that spacing, ``Metal N OVER N-1`` (nothing above) and
+``Metal N OVER N-1 UNDER N+1`` (a full plane above). The set-up takes the first plus the share
+times their difference. The first set-up took the full plane above, which the routed block does
+not reach (its signal wires cover about 10% of met1 and met2 and 18% of met3 in the first run),
+and so it read 12 to 21% high. The shares were set from this record's fit, so they are a
+calibration to the first full run's extraction, not an independent derivation; the final run's
+extraction was not used to set them.
+
+.. list-table:: capacitance at every other track, pF/um
+   :header-rows: 1
+
+   * - layer
+     - nothing above
+     - full plane above
+     - share above
+     - set-up
+     - first-run fit
+   * - met1
+     - 1.698e-4
+     - 2.192e-4
+     - 0.25
+     - 1.822e-4
+     - 1.816e-4
+   * - met2
+     - 1.690e-4
+     - 1.922e-4
+     - 0
+     - 1.690e-4
+     - 1.650e-4
+   * - met3
+     - 1.930e-4
+     - 2.543e-4
+     - 0.55
+     - 2.268e-4
+     - 2.269e-4
+   * - met4
+     - 1.847e-4
+     - 2.213e-4
+     - 0.05
+     - 1.865e-4
+     - 1.860e-4
+
+Via resistance. The set-up now gives each cut layer a resistance per cut, from the contact
+resistances in the extract section of the kit's Magic technology file (``sky130A.tech``, milliohm
+per contact): mcon 9.3 ohm, via 4.5, via2 3.41, via3 3.41 and via4 0.38. Resistance per layer is
+unchanged (first row of each RESOVER table).
+
+Stage losses, traced. On the first run's 100 worst endpoints the large single losses fall into
+four classes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - endpoints
+     - loss (ns)
+     - class and cause
+   * - floorplan, placement, clock tree
+     - ``u_blend/part_gx1_5[11]``, ``[13]``
+     - 4.97, 3.42, 2.88
+     - clock gate: the registers sit on the ``u_blend/corr_gclk`` branch, whose leaf drivers read
+       1.4 ns of slew at sign-off (1.6 ns at global route) on a routed wire that the placement
+       estimate does not see; the loss vanishes at global route
+   * - placement
+     - ``u_band_skid/out_data[1..6]``
+     - 1.58 to 1.61
+     - port path before the tree: the loss vanishes once the tree is built. Before the tree
+       every register has the same ideal clock and the input budget counts from it, so an early
+       capturing branch cannot show (inferred from the stages, the path itself not traced)
+   * - clock tree
+     - ``u_fit_ram/g_read1.rdata_q[5]``, ``u_line_ram0/g_read1.rdata_q[7]``
+     - 0.98, 0.54
+     - macro pin: an SRAM output drives a long wire to a read register placed away from the
+       macro (as ``u_fit_ram`` ``dout1[4]`` did, 67.5 fF at sign-off), which the estimate prices
+       only once the wire is routed
+   * - floorplan
+     - ``u_stream/step_blocked``, ``step_band_line[*]``
+     - 4.16 to 4.56
+     - no wire estimate: the floorplan stage times the netlist without wires, tree or repair
+
+The flow now removes the first and third causes (the clock-wire repair after global route and
+the read registers moved to their data pins), so the placement and clock-tree estimates need not
+see them. The second stays: the placement margin covers it. The floorplan stage keeps no wire
+estimate, because it repairs nothing and only shows how much slack the netlist brings; its
+margin is the first run's largest loss with 0.5 ns on top. The margins are now 5.5 (floorplan),
+2.0 (placement), 1.0 (clock tree), 0.3 (global route) and 0.1 ns (detailed route), each above the
+largest loss that remains from the first run once the mended causes are taken out.
