@@ -11,7 +11,8 @@ symmetry, so the block is placed in R0 with its edges facing as above.
 The ports and registers are specified in the interface document, and the function, the clocks and
 the resets in the specification. This document gives what the chip team needs to place, connect
 and time the block. Figures marked "first full sign-off run" come from ``make signoff`` on a clean
-checkout of commit a3b5de8 (the record "First full sign-off run"). Figures marked "views run" come
+checkout of commit a3b5de8 (the record "First full sign-off run"), and those marked "closure run"
+from the run of the record "Closure pass to sign-off". Figures marked "views run" come
 from ``make views`` and ``make check-views`` on that run's routed database. Both will be
 refreshed from the final run, and the places where only the final run can give a figure are
 marked "final run".
@@ -675,11 +676,16 @@ registers (the registers behind the ports).
      - 1.130
      - 0.758
      - first full sign-off run
-   * - ``clk``, ``ring_clk``
-     - final run
-     - final run
-     - final run
-     - final run
+   * - ``clk``
+     - 4.889
+     - 2.725
+     - 1.787
+     - closure run
+   * - ``ring_clk``
+     - 2.056
+     - 1.140
+     - 0.758
+     - closure run
 
 These arrivals include the sky130_fd_sc_hd__buf_2 that the constraints put on every input as its
 driver, the clock pins included. The views run measured the same means from its own SPEF.

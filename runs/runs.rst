@@ -120,3 +120,35 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - not run
      - DRT-1231 three times
      - not recorded
+   * - ECO on the first full run's routed block, second and third attempts (eco-first-attempt)
+     - ECO detailed route, 61 and 43 violations left
+     - +1.54 (flow SDC, extracted, before repair)
+     - 0
+     - +0.01
+     - not run
+     - 61 (with ties), 43 (7-cell repair, stopped)
+     - not recorded
+   * - closure run, first global route at commit afc16d7 (signoff-closure)
+     - global route, overflow
+     - not reached
+     - not reached
+     - not reached
+     - 570
+     - not run
+     - not recorded
+   * - closure run, global route at commit 5b8bcd9 (signoff-closure)
+     - global route
+     - -1.48 (reset path, shift)
+     - -109.36
+     - +0.03
+     - 0
+     - not run
+     - not recorded
+   * - closure run, ``make signoff`` built up to commit 82416bd (signoff-closure)
+     - GDS and sign-off (SIGNOFF OPEN)
+     - +0.969 (extracted, func, ss); +0.610 (shift, ss)
+     - 0
+     - -0.0008 (ff)
+     - 0
+     - 0 (KLayout deck); 0 router violations
+     - 2,513,509
