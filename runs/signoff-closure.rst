@@ -289,11 +289,12 @@ Sign-off of the closure run (commit 82416bd)::
      - written by this run (``--record``), so not compared
 
 The sign-off step took 1,740 s in the first sign-off of the run and 1,840 s in the second.
-Of the project's own checks on the second, the floorplan check and the four-state simulation
-passed, and the clock report failed (``u_psum_ram`` ``clk1`` 0.638 ns from the port registers'
+Of the project's own checks on the second, the floorplan check, the four-state simulation and
+the scan shift through all eight chains of the routed netlist (``SCAN PASS``, 198 s) passed, and
+the clock report failed (``u_psum_ram`` ``clk1`` 0.638 ns from the port registers'
 mean at ss, limit 0.5; port registers 0.681 ns from the mean of all registers, limit 0.3; both
-after the clock-wire repair). The scan shift, the flow-correlation record and the views were
-still running when this record was written and are not reported here.
+after the clock-wire repair). The flow-correlation record and the views were still running when
+this record was written and are not reported here.
 
 Next flow changes, from this run: re-balance the tree after the clock-wire repair (or give the
 gated branch's far sinks their own leaves at the tree stage) instead of chaining repair buffers;

@@ -87,8 +87,9 @@ Open, listed in signoff/pending with their figures (runs/signoff-closure.rst has
 - The project's clock report on the closure run's routed database (wires estimated from
   placement) fails: the `u_psum_ram` clock pin 0.638 ns from the port registers' mean at ss
   (limit 0.5) and the port registers 0.681 ns from the mean of all registers (limit 0.3). The
-  floorplan check and the four-state simulation pass on that run; the scan shift, the
-  flow-correlation record and the views had not finished when this was written.
+  floorplan check, the four-state simulation and the scan shift through all eight chains
+  (`SCAN PASS`) pass on that run; the flow-correlation record and the views had not finished
+  when this was written.
 - Capture mode (`test_mode` high, `scan_en` low) is not a sign-off mode.
 
 Static IR drop: sign-off feeds the block over its supply pins on their highest layer, the met5
