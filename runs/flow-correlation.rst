@@ -207,3 +207,31 @@ estimate, because it repairs nothing and only shows how much slack the netlist b
 margin is the first run's largest loss with 0.5 ns on top. The margins are now 5.5 (floorplan),
 2.0 (placement), 1.0 (clock tree), 0.3 (global route) and 0.1 ns (detailed route), each above the
 largest loss that remains from the first run once the mended causes are taken out.
+
+Closure run
+-----------
+
+``make correlation`` ran as a step of the closure run's ``make signoff`` (4 threads), on that
+run's databases (runs/signoff-closure.rst), with the set-up above::
+
+   met1    0.356  1.8447e-04  1.8216e-04   -1.2%  1.7183e-03  1.6647e-03   -3.1%  yes
+   met2    0.301  1.6819e-04  1.6901e-04   +0.5%  1.7001e-03  1.6647e-03   -2.1%  yes
+   met3    0.285  2.2530e-04  2.2675e-04   +0.6%  2.4045e-04  2.3224e-04   -3.4%  yes
+   met4    0.057  1.8835e-04  1.8650e-04   -1.0%  2.2830e-04  2.3224e-04   +1.7%  yes
+
+   stage       margin  largest     mean      p90
+   floorplan    5.500    7.025    3.995    6.235
+   place        2.000    3.536    1.463    2.820
+   cts          1.000    3.359    1.026    2.534
+   grt          0.300    0.037   -0.343   -0.119
+   route        0.100    0.000   -0.003    0.000
+   CORRELATION FAIL
+
+Resistance and capacitance now pass on every layer; vias are 54.8% of the extracted resistance.
+The global-route and detailed-route margins hold. The floorplan, placement and clock-tree margins
+do not: the worst sign-off slack fell to +0.969 ns, so the 100 worst endpoints are a different
+set, and their losses are larger. The largest are ``u_resampler/u_vertical/product1_low[*]``
+(3.54 ns at placement, 3.18 at the clock tree), not traced yet, and
+``u_fit_ram/g_read1.rdata_q[12]`` (3.36 ns at the clock tree), whose SRAM data net took a detour
+and ten antenna diodes at global route although its register stands at the pin. The record stays
+in signoff/pending.

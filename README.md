@@ -42,7 +42,7 @@ figure and cause in signoff/pending. runs/signoff.csv holds that run's figures.
 | static IR drop | 3% per rail | 0.046% on VGND (0.821 mV), 0.045% on VPWR, fed over the met5 supply pins (see Status) | signoff ir |
 | power | at the workload | 113.2 mW, of it 68.0 in the macros (5 mW each assumed by the specification) | signoff power |
 | SRAM reads | half a cycle at ss | worst +2.059 ns (`u_fit_ram`), every macro positive (estimate, typical SRAM views) | `make read-paths`, runs/signoff-closure.rst |
-| flow correlation | unit R and C within 5% of the extraction; stage margins cover the slack loss | not run on the closure run's databases before this record was written; the first full run's record failed (capacitance 12 to 21% high, three margins exceeded), and the set-up and margins have changed since |  `make correlation`, runs/flow-correlation.rst |
+| flow correlation | unit R and C within 5% of the extraction; stage margins cover the slack loss | capacitance within 1.2% and resistance within 3.4% on met1 to met4 (pass); global-route and detailed-route margins hold, floorplan, placement and clock-tree margins exceeded (7.03, 3.54 and 3.36 ns against 5.5, 2.0 and 1.0; miss) | `make correlation` in the closure run, runs/flow-correlation.rst |
 | hand-off views | LEF, Liberty at three corners, netlists, SPEF, SDC | built and checked on the first full run's routed database (`VIEWS PASS`, models within 44 ps of flat timing at ss); not yet on the closure run |  `make views`, `make check-views` |
 
 Timing of the SRAM paths rests on the macros' typical views at every corner and is an estimate.
@@ -88,8 +88,8 @@ Open, listed in signoff/pending with their figures (runs/signoff-closure.rst has
   placement) fails: the `u_psum_ram` clock pin 0.638 ns from the port registers' mean at ss
   (limit 0.5) and the port registers 0.681 ns from the mean of all registers (limit 0.3). The
   floorplan check, the four-state simulation and the scan shift through all eight chains
-  (`SCAN PASS`) pass on that run; the flow-correlation record and the views had not finished
-  when this was written.
+  (`SCAN PASS`) pass on that run. Its flow-correlation record fails on three margins (see the
+  table); the views had not finished when this was written.
 - Capture mode (`test_mode` high, `scan_en` low) is not a sign-off mode.
 
 Static IR drop: sign-off feeds the block over its supply pins on their highest layer, the met5
