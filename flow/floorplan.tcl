@@ -21,6 +21,7 @@ set halo_y 6.9
 set central_band_min 40.0
 set top_edge_pitch 6.9
 set top_edge_offset 0.8
+set south_top_edge_offset 0.3
 
 foreach lib [$db getLibs] {
     if {[$lib findSite unithd] ne "NULL"} {
@@ -223,15 +224,31 @@ proc place_macro_outline {name x y} {
         $name $orient($name) $x $y $width $height [edge_gap $name]]
 }
 
-# top edges lie top_edge_offset above a multiple of top_edge_pitch; other offsets overflowed routing
-proc top_edge_below {y} {
+# top edges lie an offset above a multiple of top_edge_pitch, the global router's gcell
+# height (15 met2 tracks, grid origin at the die's corner).
+# North row, pins on the bottom edge: top_edge_offset; other offsets overflowed routing.
+# South row, mirrored, pins on the top edge: the SRAMs' met1 to met4 obstructions reach to
+# 0.62 um below that edge, and where they cross into the gcell row that holds the pins, the
+# global router blocks every vertical edge out of that row but the one track that it adds at
+# each pin. In the release run that row (top edges 0.8 um above the grid) was a trap: read and
+# input nets ran along it to the macro's ends, up to 1,000 um for pins 20 um from their
+# cells, and the first route needed 41 extra iterations. The south row's top edges lie
+# south_top_edge_offset above the grid, less than the obstructions' depth, so the obstructions
+# end in the gcell row below and the row above the pins is open.
+proc top_edge_below {y {offset {}}} {
     global top_edge_pitch top_edge_offset
-    return [expr {floor(($y - $top_edge_offset) / $top_edge_pitch) * $top_edge_pitch + $top_edge_offset}]
+    if {$offset eq {}} {
+        set offset $top_edge_offset
+    }
+    return [expr {floor(($y - $offset) / $top_edge_pitch) * $top_edge_pitch + $offset}]
 }
 
-proc top_edge_above {y} {
+proc top_edge_above {y {offset {}}} {
     global top_edge_pitch top_edge_offset
-    return [expr {ceil(($y - $top_edge_offset) / $top_edge_pitch) * $top_edge_pitch + $top_edge_offset}]
+    if {$offset eq {}} {
+        set offset $top_edge_offset
+    }
+    return [expr {ceil(($y - $offset) / $top_edge_pitch) * $top_edge_pitch + $offset}]
 }
 
 # a turned macro's ring has its met4 sides horizontal, so the grid's met5 straps must lie
@@ -251,7 +268,7 @@ proc align_turned {name} {
 
 foreach name $south_row x [row_positions $south_row] {
     lassign [macro_size $name] width height
-    set top [top_edge_above [expr {$core_lly + [edge_gap $name] + $height}]]
+    set top [top_edge_above [expr {$core_lly + [edge_gap $name] + $height}] $south_top_edge_offset]
     place_macro_outline $name $x [expr {$top - $height}]
     if {[string match "*R90" $orient($name)]} {
         set shift [align_turned $name]

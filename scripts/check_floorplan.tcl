@@ -9,6 +9,9 @@ set halo_x 4.6
 set halo_y 6.9
 set top_edge_pitch 6.9
 set top_edge_offset 0.8
+# the south row's pins are on its top edge: that edge lies less than the SRAMs' obstruction
+# depth (0.62 um) above the global router's gcell grid
+set south_top_edge_offset 0.3
 set north_row {u_band_ram0 u_psum_ram u_line_ram0 u_fit_ram}
 set south_row {u_band_ram1 u_ref_ram u_line_ram1 u_line_ram2}
 
@@ -93,7 +96,8 @@ foreach row [list $north_row $south_row] side {north south} {
         }
         set edge_distance [expr {$side eq "north" ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]
         set top [um [$box yMax]]
-        set grid_error [expr {fmod($top - $top_edge_offset + 1000 * $top_edge_pitch, $top_edge_pitch)}]
+        set offset [expr {$side eq "south" ? $south_top_edge_offset : $top_edge_offset}]
+        set grid_error [expr {fmod($top - $offset + 1000 * $top_edge_pitch, $top_edge_pitch)}]
         set on_grid [expr {$grid_error < 0.003 || $top_edge_pitch - $grid_error < 0.003}]
         result [expr {$ok && $on_grid && [um $edge_distance] < 40.0 && [$inst getPlacementStatus] in {FIRM LOCKED}}] \
             "macro $name" [format "%s row, %s, %.2f um from the core edge, top edge %.2f um" \
