@@ -132,6 +132,36 @@ foreach macro [$block getInsts] {
 }
 puts "placement: $read_registers read registers moved to their data pins"
 
+# the buffer of each functional output port stands beside its pin. The hand-off timing model
+# carries the port net's wire as the output pin's capacitance, lumped, and the ring outputs,
+# whose buffers the placer had left 36 to 119 fF of wire away from their pins at the north
+# mouth of a macro channel, read up to 107 ps later in the model than in flat timing at ss
+# (release run). Beside the pin the port net is a few microns long, and the wire lies inside
+# the block, ahead of the buffer, where the model's tables hold it. The scan outputs are left
+# to the chain stitching that follows.
+set port_buffers 0
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL" || [string match scan_out* [$bterm getName]]} {
+        continue
+    }
+    set driver {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq {} || ![string match *__buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [centre_of $bterm] x y
+    set x [expr {min(max($x, [$core xMin] + [dbu 3]), [$core xMax] - [dbu 10])}]
+    set y [expr {min(max($y, [$core yMin] + [dbu 3]), [$core yMax] - [dbu 6])}]
+    [$driver getInst] setLocation $x $y
+    incr port_buffers
+}
+puts "placement: $port_buffers output port buffers moved beside their pins"
+
 
 source [file dirname [info script]]/scan_stitch.tcl
 
