@@ -44,9 +44,14 @@ route_figures "routed"
 # a net whose loads lay on both sides of it, which delayed those branches and left the wire as
 # long as before. Loads spread over more than clock_group_span are split in two along their
 # longer side, each half with its own buffer.
+# Sign-off limits clock slew to 150 ps at tt, and the flow sees ss only: with register clock
+# pins repaired above 0.3 ns at ss, the release run's worst leaf (nine band-capture registers
+# spread over 275 um, the leaf driver at one end, 598 um of wire) read 160.86 ps at tt. The
+# kit's clkbuf_16 gives 0.180 ns at ss and 0.118 ns at tt into 100 fF (ratio 1.53), so the
+# target at the register pins is 0.22 ns at ss (144 ps at tt at that ratio).
 set block [ord::get_db_block]
 set clock_slew_target 0.5
-set register_slew_target 0.3
+set register_slew_target 0.22
 set clock_group_span [dbu 300]
 proc clock_loads_over {net} {
     global clock_slew_target register_slew_target
