@@ -50,11 +50,32 @@ proc result {ok item detail} {
     }
 }
 
-# register and macro clock pins
+# register and macro clock pins. The clock pin of an SRAM port whose chip select is tied off
+# (csbN driven by a tie cell) starts and ends no path, and is left out, by name
 set macro_pins [dict create]
 set register_pins [dict create]
+set disabled_ports {}
+proc tied_off {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+            return 1
+        }
+    }
+    return 0
+}
 foreach pin [all_registers -clock_pins] {
-    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set select [$inst findITerm [regsub {^clk} [[$iterm getMTerm] getName] csb]]
+        if {$select ne "NULL" && [tied_off $select]} {
+            lappend disabled_ports [get_full_name $pin]
+            continue
+        }
         dict set macro_pins $pin 1
     } else {
         dict set register_pins $pin 1
@@ -63,6 +84,7 @@ foreach pin [all_registers -clock_pins] {
 if {![dict size $macro_pins]} {
     give_up "no macro clock pin found"
 }
+puts "clock_report: [llength $disabled_ports] macro clock pins of ports with a tied chip select left out: [join [lsort $disabled_ports] {, }]"
 
 # a tree exists: clock cells in the design, and no register or macro clock pin on a clock port's net
 set tree_cells [read_file_lines $setup_dir/cts_cells.txt]
