@@ -44,14 +44,16 @@ route_figures "routed"
 # a net whose loads lay on both sides of it, which delayed those branches and left the wire as
 # long as before. Loads spread over more than clock_group_span are split in two along their
 # longer side, each half with its own buffer.
-# Sign-off limits clock slew to 150 ps at tt, and the flow sees ss only: with register clock
-# pins repaired above 0.3 ns at ss, the release run's worst leaf (nine band-capture registers
-# spread over 275 um, the leaf driver at one end, 598 um of wire) read 160.86 ps at tt. The
-# kit's clkbuf_16 gives 0.180 ns at ss and 0.118 ns at tt into 100 fF (ratio 1.53), so the
-# target at the register pins is 0.22 ns at ss (144 ps at tt at that ratio).
+# Register clock pins are repaired above 0.3 ns at ss. Sign-off limits clock slew to 150 ps
+# at tt: the release run read 160.86 ps at 8 pins with this target, and its port-register
+# items passed. The run of commit 7c54a8f, with a target of 0.22 ns (from the ratio 1.53 of
+# clkbuf_16's slews at ss and tt), split 30, 7 and 2 nets in place of 18, 3 and 1, still read
+# 158.63 ps at 7 pins, and its port-skew miss (1.46 ns at ss, the read registers below
+# u_line_ram1) lies behind two repair buffers in a row (runs/signoff-pin-edge.rst). The lower
+# target closed nothing, so it was taken back; 0.3 ns with the new floorplan is not yet run.
 set block [ord::get_db_block]
 set clock_slew_target 0.5
-set register_slew_target 0.22
+set register_slew_target 0.3
 set clock_group_span [dbu 300]
 proc clock_loads_over {net} {
     global clock_slew_target register_slew_target
