@@ -830,6 +830,14 @@ guards against a model of the wrong corner, constraints or drivers. The models' 
 27 ps at tt and 20 ps at ff, on the ring outputs and within the limit, because a model takes the
 internal wire to the pin as a lumped load where the flat timing sees its resistance.
 
+In the release run the check failed four items on the ring outputs (the model up to 107 ps late
+at ss, 66 ps at tt, 49 ps at ff): their buffers stood up to 490 um from their pins, and the model
+carries that wire as the output pin's capacitance (0.036 to 0.119 pF). The flow now puts the
+buffer of each functional output beside its pin. On the run of commit 7c54a8f (the README's
+latest run) every check passed (89 lines); ``ring_out_data[2]`` read 3.674 ns in the model
+against 3.659 ns flat at ss. The other figures of this document marked "release run" are not
+refreshed from that run.
+
 Resets
 ------
 

@@ -21,6 +21,13 @@ Each check that the project writes was run once on a bad input and failed as it 
    * - ``scripts/check_floorplan.tcl``
      - a copy of the placed database with ``u_line_ram1`` flipped to R0
      - see floorplan-check-flipped-macro.rst, exit 1
+   * - ``scripts/check_floorplan.tcl``, south-row top edges (commit cdda153)
+     - the release run's global-placement database, whose south-row top edges lie 0.8 um above
+       the 6.9 um grid
+     - ``FAIL macro u_band_ram1: south row, MX, 1.18 um from the core edge, top edge 428.60 um``
+       and the same for ``u_ref_ram``, ``u_line_ram1`` and ``u_line_ram2``; the placement of
+       the changed floorplan passes them (top edges 428.10 and 483.30 um); ``floorplan check: 4
+       failed``, exit 1
    * - ``flow/ci_checks.tcl`` (in ``make ci-flow``)
      - the committed constraints of commit 13b0137, where ``rst_n`` and ``ring_rst_n`` had a bound
        but no input delay

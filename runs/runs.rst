@@ -225,3 +225,19 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 0 (41 extra iterations in the first route)
      - 0 router violations; sign-off DRC passes
      - 2,510,700 (detailed route)
+   * - south-row top edges 0.3 um above the gcell grid, first global route only (signoff-pin-edge)
+     - global route (first route)
+     - not reported
+     - not reported
+     - not reported
+     - 0 after 33 extra iterations
+     - not run
+     - not recorded
+   * - run of commit 7c54a8f (signoff-pin-edge)
+     - sign-off (SIGNOFF FAIL on antenna and the stale slack row; clocks, electrical open)
+     - +1.409 (sign-off, ss)
+     - 0
+     - +0.012 (sign-off, ff)
+     - 0 (34 extra iterations in the first route)
+     - 0 router violations; sign-off DRC passes
+     - 2,510,393 (detailed route)

@@ -15,8 +15,53 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ![Routed layout: two SRAM rows with the logic and its wiring in the central band](runs/dunkeld_sse_routed.png)
 
-The picture is the routed block of the release run, signal layers met1 to met4 (north up, pixel
-flow west to east).
+The picture is the routed block of the run of commit 7c54a8f, signal layers met1 to met4 (north
+up, pixel flow west to east).
+
+## Latest run: commit 7c54a8f
+
+`SIGNOFF_RECORD=1 make signoff` at 8 threads in a clean clone of commit 7c54a8f that stands beside
+the locked limits, on 2026-12-21 and 22 (runs/signoff-pin-edge.rst). Synthesis and the set-up
+were reused by content hash from the release run's build; every stage from the floorplan on was
+built in the clone. The flow step took 10,817 s, the sign-off step 1,685 s, `make signoff` in all
+13,161 s. This run's figures are in the table below and in runs/signoff.csv.
+
+**The block is not signed off.** The run ends `SIGNOFF FAIL dunkeld_sse (not signed off): 25
+passed; failed: antenna, slack; open: clocks, electrical`. The slack failure is the release
+run's pending row only: every setup and hold item passed (setup +1.409 ns at ss in `func`, hold
++0.012 ns at ff), and sign-off reported "nothing fails under the pending row dunkeld_sse:slack:
+remove the row"; the row is removed since. The misses, each in signoff/pending with its figure
+and cause:
+
+- antenna: one net, `u_band_ram0` `addr1[0]` (the unused port 1, on the macro's north edge,
+  flush with the core's edge): its tie and input buffer stand beside the macro's south edge, and
+  the buffer drives 662 um of met4 round the macro (ratio 11,126.80 against 9,050.84 with 33
+  diodes). The release run had none.
+- electrical: 30 pins over 0.75 ns at ss, 29 of them on clock nets: `u_ref_ram` `clk1` 3.356 ns
+  (the clock pin of that macro's unused port, whose clock-wire repair buffer the global route put
+  at the macro's centre, legalised above its far edge) and its 11 diodes; clock nets down the
+  channels to the read registers below `u_line_ram1` and `u_line_ram2` (up to 1.172 ns). No pin
+  is over its capacitance limit.
+- clocks: port skew 1.463 ns at ss (at most 0.5) at the read registers below `u_line_ram1`,
+  clocked through two clock-wire repair buffers in a row; clock slew 158.63 ps at tt (at most
+  150) at 7 pins.
+
+With the slack row removed and the rows above in signoff/pending, `signoff run
+signoff/dunkeld_sse.toml --only antenna,electrical,slack,clocks` on this run's build gives slack
+PASS (45 of 45 items) and antenna, electrical and clocks OPEN (`SIGNOFF PARTIAL`, not signed
+off). `signoff run --release` was not run, since not every check passed. Own checks in the same `make
+signoff`: floorplan check, four-state simulation, scan shift (`SCAN PASS`) and the check of the
+views (`VIEWS PASS`, 89 of 89) pass; the clock report and the flow-correlation record fail (see
+Status).
+
+This run took out the release run's detours of signal nets along the south-row pin edge: the south-row SRAMs' top edges now lie 0.3 um
+above the global router's gcell grid (0.8 before), so the macros' obstructions no longer reach
+into the gcell row of their pins, which had no vertical exit but one track a pin; setup at ss
+went from -1.105 to +1.409 ns and the capacitance misses are gone. The ring outputs' buffers now
+stand at their pins, which closed the check of the views. The lower clock-wire repair target of
+this commit (0.22 ns at ss) closed nothing, and the port-skew miss lies behind two of its repair
+buffers in a row; the target is back at 0.3 ns in commit 946504c, after the run. The flow at
+that commit has not been run.
 
 ## Release 1.0
 
@@ -45,39 +90,41 @@ since. Each open item is listed in signoff/pending with its figure and cause:
 With the antenna row removed, `signoff run signoff/dunkeld_sse.toml --only
 antenna,electrical,slack,clocks` on the release run's build gives antenna PASS and the other three
 OPEN (`SIGNOFF PARTIAL`, not signed off). `signoff run --release` was not run, since not every
-check passed. runs/signoff.csv holds the
-release run's figures.
+check passed. The release run's figures are in runs/signoff-release.rst; runs/signoff.csv now
+holds those of the latest run above.
 
 ## Targets and results
 
-Figures come from the release run unless the last column names another run.
+Figures come from the run of commit 7c54a8f (the latest run above) unless the last column names
+another run.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | function | stitched output equals the reference model | bench, gate-level simulation, equivalence and RTL checks pass (16, 24, 6 and 7 items) | signoff bench, gatesim, equiv, rtl |
-| coverage and mutants | 90% of lines and branches; mutants caught | both checks pass; four survivors listed (one of the whole draw, three in control logic), the same as in the closure run | signoff coverage, mutants |
+| coverage and mutants | 90% of lines and branches; mutants caught | both checks pass; four survivors listed (one of the whole draw, three in control logic), as in the closure and release runs | signoff coverage, mutants |
 | throughput | 1 pixel per cycle | 1.000 | bench `workload` |
 | latency | at most 2,100 cycles | 2,082 | bench `workload` |
-| core clock | 13.333 ns, 0.4 ns setup uncertainty, extracted parasitics | setup slack -1.105 ns at ss (func, one endpoint, miss), +1.862 tt, +3.105 ff; +0.764 ns at ss in shift | signoff slack |
-| hold | 0.05 ns uncertainty | +0.011 ns at ff, +0.071 tt, +0.219 ss (func and shift) | signoff slack |
-| clock tree | port registers near their mean; clock slew 150 ps | port-register items pass; clock slew 160.86 ps at tt at 8 pins (miss). Project clock report (placement wire estimate): `clk` port registers within 0.227 ns of their mean and 0.264 ns of the mean of all registers at ss; `u_psum_ram` `clk1` 0.622 ns from the port registers' mean (limit 0.5, miss) | signoff clocks; `make signoff` clocks step |
-| slew and capacitance | 0.75 ns; Liberty limits | 29 pins over 0.75 ns at ss (worst 3.476 ns), 4 pins over their capacitance limit at ss, 1 SRAM output over at ff (miss) | signoff electrical |
-| routing | met1 to met4, DRC and LVS clean | routing, DRC (KLayout deck) and LVS checks pass; no antenna violation (the antenna check fails only on the stale pending row) | signoff routing, drc, lvs, antenna |
+| core clock | 13.333 ns, 0.4 ns setup uncertainty, extracted parasitics | setup slack +1.409 ns at ss, +3.929 tt, +4.818 ff in func; +0.839 ns at ss in shift (pass; release run -1.105 ns) | signoff slack |
+| hold | 0.05 ns uncertainty | +0.012 ns at ff, +0.055 tt, +0.123 ss (func and shift; pass) | signoff slack |
+| clock tree | port registers near their mean; clock slew 150 ps | port skew 1.463 ns at ss at the read registers below `u_line_ram1` (at most 0.5, miss); clock slew 158.63 ps at tt at 7 pins (miss). Project clock report (placement wire estimate): `clk` port registers 0.610 ns from their mean at ss (miss), `u_line_ram0` `clk1` 0.542 ns from it (limit 0.5, miss) | signoff clocks; `make signoff` clocks step |
+| slew and capacitance | 0.75 ns; Liberty limits | 30 pins over 0.75 ns at ss (worst 3.356 ns, `u_ref_ram` `clk1`; 29 on clock nets; miss); no pin over its capacitance limit | signoff electrical |
+| routing | met1 to met4, DRC and LVS clean | routing, DRC (KLayout deck) and LVS checks pass; one antenna net, `u_band_ram0` `addr1[0]` (miss) | signoff routing, drc, lvs, antenna |
 | outline | 2:1, 45% starting utilization | die 2,484.46 x 1,253.92 um (3,115,314 um2, goal at most 3,115,400), core 2,464.22 x 1,232.16 um (3,036,313 um2), 44.82% | frozen outline; floorplan check; signoff goals |
-| size | about 37,000 placed cells, LANES 6 to 12 | LANES 6 (smallest count); 64,502 synthesized cells | signoff size, placement |
-| static IR drop | 3% per rail | 0.05% on VGND (0.821 mV), 0.04% on VPWR (0.801 mV), fed over the met5 supply pins (see Status) | signoff ir |
-| power | at the workload | 114.75 mW | signoff power |
-| insertion delay | recorded for chip integration | `clk` port registers' mean arrival 4.702 ns at ss and 1.859 ns at ff (project clock report, placement wire estimate); `ring_clk` 1.920 and 0.750 ns | `make signoff` clocks step |
-| flow correlation | unit R and C within 5% of the extraction; stage margins cover the slack loss | R and C within 3.8% on met1 to met4 (pass); floorplan and detailed-route margins hold, placement, clock-tree and global-route margins exceeded (6.489, 6.568 and 0.409 ns against 2.0, 1.0 and 0.3; miss) | `make correlation` |
-| hand-off views | LEF, Liberty at three corners, netlists, SPEF, SDC | built from the release run's routed database; 85 of 89 checks pass, the ring outputs' clock to output up to 107 ps off flat timing (miss) | `make views`, `make check-views` |
+| size | about 37,000 placed cells, LANES 6 to 12 | LANES 6 (smallest count); 64,502 synthesized cells, 72,792 placed | signoff size, placement |
+| static IR drop | 3% per rail | 0.046% on VGND (0.821 mV), 0.044% on VPWR (0.795 mV), fed over the met5 supply pins (see Status) | signoff ir |
+| power | at the workload | 115.52 mW | signoff power |
+| insertion delay | recorded for chip integration | `clk` port registers' mean arrival 4.726 ns at ss and 1.860 ns at ff (project clock report, placement wire estimate); `ring_clk` 1.948 and 0.761 ns | `make signoff` clocks step |
+| flow correlation | unit R and C within 5% of the extraction; stage margins cover the slack loss | met1 capacitance 5.6% under the extraction (miss), the rest within 3.2%; floorplan, global-route and detailed-route margins hold, placement and clock-tree margins exceeded (4.711 and 4.609 ns against 2.0 and 1.0, at `scan_out[1]`; miss) | `make signoff` correlation step |
+| hand-off views | LEF, Liberty at three corners, netlists, SPEF, SDC | built from this run's routed database; `VIEWS PASS`, 89 of 89 (release run 85 of 89) | `make views`, `make check-views` |
 
 Timing of the SRAM paths rests on the macros' typical views at every corner and is an estimate.
 
 The closure run (commit 82416bd, runs/signoff-closure.rst) ended SIGNOFF OPEN with antenna,
 slack, clocks and electrical open: setup +0.969 ns at ss, hold -0.0008 ns at ff, port registers
 0.732 ns from the mean of all registers, 7 slew pins at SRAM address nets, one antenna net.
-The release run closed its antenna, hold and port-skew misses and opened the read-path and slew
-misses at `u_ref_ram` above.
+The release run (commit 7b9f7f3) closed its antenna, hold and port-skew misses and opened the
+read-path and slew misses at `u_ref_ram`; the run of commit 7c54a8f closed those and the
+capacitance misses, and opened the antenna net and the port-skew miss above.
 
 ## Status
 
@@ -100,40 +147,51 @@ clock-wire repair buffers at the middle of their loads, the clock gates balanced
 repair, a last wire repair of the pins over their limits, three antenna rounds at detailed route.
 On the release run these closed the antenna miss (0 nets), the hold miss (+0.011 ns at ff) and
 the port-register skew (own clock report: 0.264 ns from the mean of all registers, 0.681 before).
+Since the release run (runs/signoff-pin-edge.rst): the south-row SRAMs' top edges 0.3 um above
+the gcell grid, so their obstructions end below the pins' gcell row; the functional output
+ports' buffers beside their pins; the clock report leaves out the clock pins of SRAM ports whose
+chip select is tied off, and lists them. On the run of commit 7c54a8f these closed setup (+1.409
+ns at ss), the capacitance misses and the check of the views (`VIEWS PASS`).
 
-Open, listed in signoff/pending with their figures:
-- slack and electrical at `u_ref_ram`: the global route, whose first pass needed 41 of its 50
-  extra iterations to clear its overflow, detoured nets along this macro's pin edge; the half-cycle
-  read of `dout0[28]` runs through 21 repair buffers over about 1,000 um and misses by 1.105 ns
-  at ss, and the input buffer `macro_input13017` is driven over a 428.8 fF net (3.476 ns slew).
-  The pin-edge congestion is the cause to work on next (runs/signoff-release.rst gives the
-  placement trials).
-- clocks: clock slew 160.86 ps at tt at 8 clock pins (worst in `u_band_capture`), not traced.
-- The ECO stage is not kept when its route stops: on the release run it repaired hold and tied
-  one macro pin (31 cells, 46 nets), and the incremental detailed route stopped on `DRT-1231`
-  (a reset pin with no access point) as in the closure run (runs/eco-first-attempt.rst). The
-  other way, routing the changed nets with every other net held as special wiring, is not
-  written.
-- The project's clock report on the release run (wires estimated from placement) fails on one
-  item: `u_psum_ram` `clk1` 0.622 ns from the port registers' mean at ss (limit 0.5).
-- Own checks of the release run after sign-off: floorplan check, four-state simulation and the
-  scan shift through all eight chains (`SCAN PASS`) pass; the clock report fails on the item
-  above. The flow-correlation record fails (`CORRELATION FAIL`): unit R and C within 3.8% on
-  met1 to met4 and the floorplan and detailed-route margins hold (largest losses 6.692 and
-  0.001 ns against 7.5 and 0.1), but the placement, clock-tree and global-route margins are
-  exceeded (6.489, 6.568 and 0.409 ns against 2.0, 1.0 and 0.3), the first two by the detoured
-  `u_ref_ram` read, which no stage before global route can see. The check of the views fails
-  (`VIEWS FAIL`, 85 passed, 4 failed): every view is built and reads back, every net is
-  annotated at each corner, and every input and output group agrees with flat timing but the
-  ring outputs' clock to output, where the model is up to 107 ps late at ss (`ring_out_data[2]`
-  3.485 against 3.378 ns), 66 ps at tt and 49 ps at ff; not traced. `make signoff` ended
-  `4 passed, 4 failed` (failed steps: signoff, clocks, correlation, views) after 14,413 s.
+Open, listed in signoff/pending with their figures (run of commit 7c54a8f):
+- antenna: `u_band_ram0` `addr1[0]`, one net. The point beside a macro pin for its tie, read
+  register or input buffer takes the nearest macro edge that faces the core and whose point lies
+  inside the core; for a pin on an edge flush with the core's edge, the side points at the pin's
+  height lie above the core's top row, so the far edge is taken and the wire runs round the
+  macro (662 um). Not changed yet.
+- electrical: `u_ref_ram` `clk1` (3.356 ns): the clock-wire repair of the global route places a
+  buffer at the mean of its loads' cell centres, which for a macro pin is the macro's centre.
+  Two changes were tried on this run's clock-tree database (runs/signoff-pin-edge.rst): the
+  point beside the pin for every macro load, and for groups of macro pins alone; both moved the
+  long wire onto the driver's shared net and left the gates 0.86 to 0.89 ns early after
+  balancing with about 510 delay buffers, so neither was kept. A far macro pin needs a buffer at
+  each end of its wire; not written. The other clock nets over the limit run from the central
+  band to the read registers below `u_line_ram1` and `u_line_ram2`, routed on met3 and met4
+  round the macros (up to 3 mm for a half-perimeter of 650 um).
+- clocks: port skew 1.463 ns at ss at those read registers, clocked through two repair buffers
+  in a row; clock slew 158.63 ps at tt at 7 pins. The repair target of 0.22 ns that this run
+  used is back at 0.3 ns (not yet run with the new floorplan).
+- The ECO stage is not kept when its route stops: on this run it repaired 9 cells and 17 nets,
+  and the incremental detailed route stopped on `DRT-1231` (a reset pin with no access point),
+  as in the closure and release runs (runs/eco-first-attempt.rst). The other way, routing the
+  changed nets with every other net held as special wiring, is not written.
+- The project's clock report fails at ss: `clk` port registers 0.610 ns from their mean (limit
+  0.3) and 0.577 ns from the mean of all registers, at the read registers below `u_line_ram1`,
+  and `u_line_ram0` `clk1` 0.542 ns from the port registers' mean (limit 0.5).
+- The flow-correlation record fails (`CORRELATION FAIL`): met1 capacitance 5.6% under the
+  extraction (2.5% in the release run); placement and clock-tree margins exceeded (4.711 and
+  4.609 ns against 2.0 and 1.0) at `scan_out[1]`, an output path whose launch clock has no
+  latency before the tree, and by 2.02 and 1.68 ns at the next endpoints. The floorplan,
+  global-route (0.172 ns, 0.409 in the release run) and detailed-route margins hold.
+- `make signoff` of this run ended `5 passed, 3 failed` (failed steps: signoff, clocks,
+  correlation) after 13,161 s.
 - The placement's tie nets carry their cells' names, which the fill stage renames; the
   placement script itself still gives them those names.
-- Ties for macro pins on an edge that a macro shares with the core boundary now stand beside the
-  nearest macro edge that faces the core; their distances were not read on the release run.
-- The insertion delay of `clk` is 4.702 ns at ss (project clock report), a third of the period.
-  Not reduced.
+- Ties for macro pins on an edge that a macro shares with the core boundary stand beside the
+  nearest macro edge that faces the core; on the run of commit 7c54a8f one of them (`u_band_ram0`
+  `addr1[0]`, above) stood beside the far edge. The other distances were not read.
+- The insertion delay of `clk` is 4.726 ns at ss (project clock report, run of commit 7c54a8f),
+  a third of the period. Not reduced.
 - Capture mode (`test_mode` high, `scan_en` low) is not a sign-off mode.
 
 Static IR drop: sign-off feeds the block over its supply pins on their highest layer, the met5
@@ -169,7 +227,8 @@ four-state simulation, scan shift on the routed database, flow correlation, the 
 check), and writes each step's time to build/signoff/make_signoff.txt. With `SIGNOFF_RECORD=1`
 the sign-off run writes its figures to runs/signoff.csv. The first full run took 3 h 22 min at 8
 threads; in the release run the flow from global route to GDS took 3 h 09 min and the sign-off
-step 36 min. It runs outside CI. `make correlation` runs the flow-correlation record alone on the
+step 36 min; in the run of commit 7c54a8f the flow from the floorplan to GDS took 3 h 00 min, the
+sign-off step 28 min and the whole of `make signoff` 3 h 39 min. It runs outside CI. `make correlation` runs the flow-correlation record alone on the
 routed database, `make read-paths` the read-path report of each SRAM, and `make views` and `make
 check-views` the hand-off views (doc/integration.rst). `make route` includes the ECO stage
 (`flow/eco.tcl`): repair on the extracted routed block, kept only when its incremental route ends
