@@ -98,8 +98,17 @@ proc beside_pin {iterm offset} {
         [list [expr {[$macro yMax] - $y}] $x [expr {[$macro yMax] + $offset}]] \
         [list [expr {$x - [$macro xMin]}] [expr {[$macro xMin] - $offset}] $y] \
         [list [expr {[$macro xMax] - $x}] [expr {[$macro xMax] + $offset}] $y]]
+    # along the edge the point is held inside the core: for a pin on an edge that the macro
+    # shares with the core's edge, the side points at the pin's height lay above the core's
+    # top row, and the tie and input buffer of u_band_ram0 addr1[0] went to the macro's far
+    # edge in the run of commit 7c54a8f (662 um of met4 round the macro, an antenna miss)
     foreach candidate [lsort -integer -index 0 $candidates] {
         lassign $candidate distance cx cy
+        if {$cx == [$macro xMin] - $offset || $cx == [$macro xMax] + $offset} {
+            set cy [expr {min(max($cy, [$core yMin]), [$core yMax] - [dbu 3])}]
+        } else {
+            set cx [expr {min(max($cx, [$core xMin]), [$core xMax] - [dbu 20])}]
+        }
         if {$cx >= [$core xMin] && $cx <= [$core xMax] - [dbu 20] && $cy >= [$core yMin] && $cy <= [$core yMax] - [dbu 3]} {
             return [list $cx $cy]
         }
