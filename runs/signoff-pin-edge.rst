@@ -349,3 +349,32 @@ The register clock-pin target of the clock-wire repair is back at 0.3 ns at ss (
 this run). With 0.22 ns the run split 30, 7 and 2 clock nets (release run 18, 3 and 1), the clock
 slew at tt moved from 160.86 to 158.63 ps, and the port-skew miss lies behind two repair buffers
 in a row. The floorplan with 0.3 ns has not been run.
+
+The point beside a macro pin after the run
+------------------------------------------
+
+The antenna miss of the run comes from the point beside a pin on an edge that a macro shares
+with the core's edge. Since commit ba8946e that point is held inside the core along the macro's
+edge. Read on the detailed placement of the run and on a detailed placement of the changed flow
+(floorplan to detailed placement in a build of its own, with the 0.3 ns target of commit
+946504c, which acts only at global route): the Manhattan distance from each of the 379 driven
+SRAM inputs (clock pins left out) to its driver's cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - detailed placement
+     - inputs over 60 um
+     - farthest
+     - setup at ss, hold at ff
+   * - run of commit 7c54a8f
+     - 16
+     - 430, 428 and 409 um (``u_band_ram0`` ``addr1[0]``, ``addr1[1]``, ``u_psum_ram``
+       ``addr1[0]``), then 115 um
+     - +2.09 ns, +0.09 ns
+   * - commit ba8946e
+     - 14
+     - 112 um (``u_line_ram2`` ``addr1[3]``); the three pins above at 96 to 105 um
+     - +2.16 ns, +0.11 ns
+
+Not yet routed.

@@ -60,8 +60,9 @@ into the gcell row of their pins, which had no vertical exit but one track a pin
 went from -1.105 to +1.409 ns and the capacitance misses are gone. The ring outputs' buffers now
 stand at their pins, which closed the check of the views. The lower clock-wire repair target of
 this commit (0.22 ns at ss) closed nothing, and the port-skew miss lies behind two of its repair
-buffers in a row; the target is back at 0.3 ns in commit 946504c, after the run. The flow at
-that commit has not been run.
+buffers in a row; the target is back at 0.3 ns in commit 946504c, after the run, and commit
+ba8946e keeps the point beside a macro pin inside the core along the macro's edge (the antenna
+miss below). The flow at those commits has been taken to detailed placement only.
 
 ## Release 1.0
 
@@ -157,8 +158,10 @@ Open, listed in signoff/pending with their figures (run of commit 7c54a8f):
 - antenna: `u_band_ram0` `addr1[0]`, one net. The point beside a macro pin for its tie, read
   register or input buffer takes the nearest macro edge that faces the core and whose point lies
   inside the core; for a pin on an edge flush with the core's edge, the side points at the pin's
-  height lie above the core's top row, so the far edge is taken and the wire runs round the
-  macro (662 um). Not changed yet.
+  height lay above the core's top row, so the far edge was taken and the wire ran round the
+  macro (662 um). Since commit ba8946e the point is held inside the core along the edge; at
+  detailed placement the three such pins then lie 96 to 105 um from their drivers (409 to 430
+  um before). Not yet routed.
 - electrical: `u_ref_ram` `clk1` (3.356 ns): the clock-wire repair of the global route places a
   buffer at the mean of its loads' cell centres, which for a macro pin is the macro's centre.
   Two changes were tried on this run's clock-tree database (runs/signoff-pin-edge.rst): the
