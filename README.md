@@ -165,10 +165,10 @@ Open, listed in signoff/pending with their figures (run of commit 7c54a8f):
 - electrical: `u_ref_ram` `clk1` (3.356 ns): the clock-wire repair of the global route places a
   buffer at the mean of its loads' cell centres, which for a macro pin is the macro's centre.
   Two changes were tried on this run's clock-tree database (runs/signoff-pin-edge.rst): the
-  point beside the pin for every macro load, and for groups of macro pins alone; both moved the
-  long wire onto the driver's shared net and left the gates 0.86 to 0.89 ns early after
-  balancing with about 510 delay buffers, so neither was kept. A far macro pin needs a buffer at
-  each end of its wire; not written. The other clock nets over the limit run from the central
+  point beside the pin for every macro load, and for groups of macro pins alone; both left the
+  gates 0.86 to 0.89 ns early after balancing with about 510 delay buffers, so neither was kept
+  (likely because the long wire then lies on the net that the driver shares with other loads;
+  not traced). A buffer at each end of such a wire is not written. The other clock nets over the limit run from the central
   band to the read registers below `u_line_ram1` and `u_line_ram2`, routed on met3 and met4
   round the macros (up to 3 mm for a half-perimeter of 650 um).
 - clocks: port skew 1.463 ns at ss at those read registers, clocked through two repair buffers
