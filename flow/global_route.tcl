@@ -77,7 +77,11 @@ proc clock_groups {loads} {
     set ys {}
     set points {}
     foreach iterm $loads {
-        lassign [centre_of [$iterm getInst]] x y
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lassign [beside_pin $iterm [dbu 8]] x y
+        } else {
+            lassign [centre_of [$iterm getInst]] x y
+        }
         lappend xs $x
         lappend ys $y
         lappend points [list $x $y $iterm]
@@ -90,6 +94,35 @@ proc clock_groups {loads} {
     set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $points]
     set half [expr {[llength $sorted] / 2}]
     return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+# A group far from its driver is served by a pair of buffers: one at the group and one beside
+# the driver, which drives the long wire between them. In the run of commit 7c54a8f the nets
+# that kept slews over the limit at sign-off were of that kind: a repair buffer in the strip
+# below u_line_ram1 fed over 2,993 um from a buffer in the central band (1.17 ns at its input),
+# a leaf in the strip below u_line_ram2 on a level-5 tree net (1.14 ns), and the clock pin of
+# u_ref_ram's unused port, on the macro's south edge, whose buffer stood above the north edge
+# (3.36 ns). Moving only the group's buffer to the far end had put the long wire on the tree
+# net that the driver shares with its other loads: two trials of a buffer beside far macro
+# clock pins left the gates 1.41 ns from their registers before balancing, against 0.56.
+# A macro clock pin counts at the point beside it (beside_pin) rather than at the macro's
+# centre. On the clock-tree database of that run, to the end of the gate balancing at 3
+# threads: without pairs 16, 2 and 0 nets split, gate lags -1.657 ns before balancing, 585
+# delay buffers, -0.600 ns after, worst clock-pin slew 1.159 ns (u_ref_ram clk1 0.841); with
+# them 16, 1 and 0 nets, 11 pairs, -0.769 ns, 216 delay buffers, -0.480 ns, worst 0.810 ns (the
+# pin net's pair, which only added a buffer: a group that is all of a net's loads now gets none).
+set clock_pair_reach [dbu 200]
+set pairs 0
+proc repair_pair {load_iterm driver_x driver_y} {
+    # the group buffer is the driver of the load's new net; its input gets the second buffer
+    set group_buffer {}
+    foreach iterm [[$load_iterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set group_buffer [$iterm getInst]
+        }
+    }
+    set input [get_pins [$group_buffer getName]/A]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $input \
+        -location [list [microns $driver_x] [microns $driver_y]] -buffer_name clock_repair -net_name clock_repaired
 }
 # insert_buffer legalizes each new buffer with the detailed placer, which must be set up first
 detailed_placement
@@ -110,6 +143,13 @@ for {set round 1} {$round <= 3} {incr round} {
         if {![llength $over] || $driver eq {}} {
             continue
         }
+        lassign [centre_of [$driver getInst]] driver_x driver_y
+        set load_count 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+                incr load_count
+            }
+        }
         foreach group [clock_groups $over] {
             set x 0
             set y 0
@@ -122,6 +162,14 @@ for {set round 1} {$round <= 3} {incr round} {
             set pins [lmap point $group {get_pins [[lindex $point 2] getName]}]
             insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pins \
                 -location [list [microns $x] [microns $y]] -buffer_name clock_repair -net_name clock_repaired
+            # a group far from the driver gets a second buffer beside the driver, which takes
+            # the long wire off the driver's other loads (repair_pair, above); a group of all
+            # the loads leaves the driver nothing else to drive
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $clock_pair_reach
+                    && [llength $group] < $load_count} {
+                repair_pair [lindex $group 0 2] $driver_x $driver_y
+                incr pairs
+            }
         }
         incr repaired
     }
@@ -130,7 +178,7 @@ for {set round 1} {$round <= 3} {incr round} {
             $net setSigType CLOCK
         }
     }
-    puts "grt: round $round, $repaired clock nets split (loads over $clock_slew_target ns, register clock pins over $register_slew_target ns)"
+    puts "grt: round $round, $repaired clock nets split (loads over $clock_slew_target ns, register clock pins over $register_slew_target ns), $pairs buffer pairs so far"
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
