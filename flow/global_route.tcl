@@ -71,7 +71,7 @@ proc clock_loads_over {net} {
     }
     return $over
 }
-proc clock_groups {loads} {
+proc clock_groups {loads split} {
     global clock_group_span
     set xs {}
     set ys {}
@@ -88,7 +88,7 @@ proc clock_groups {loads} {
     }
     set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $loads] < 2 || max($dx, $dy) <= $clock_group_span} {
+    if {[llength $loads] < 2 || (!$split && max($dx, $dy) <= $clock_group_span)} {
         return [list $points]
     }
     set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $points]
@@ -150,7 +150,13 @@ for {set round 1} {$round <= 3} {incr round} {
                 incr load_count
             }
         }
-        foreach group [clock_groups $over] {
+        # a repair buffer whose loads are all over again gets no second buffer in a row: its
+        # loads are split in two, each half with a buffer of its own. On the clock-tree
+        # database of commit d4670c4's run the u_blend corr_gclk branch had come behind three
+        # repair buffers in a row, 2.310 ns after the free registers before balancing (927
+        # delay buffers, 1.066 ns left); with the split 1.409 ns (576 delay buffers, 0.598 left)
+        set split [expr {[string match *clock_repair* [[$driver getInst] getName]] && [llength $over] == $load_count}]
+        foreach group [clock_groups $over $split] {
             set x 0
             set y 0
             foreach point $group {
