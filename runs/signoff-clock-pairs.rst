@@ -1,0 +1,150 @@
+Clock-wire repair: buffer pairs for far groups, no buffers in a row
+===================================================================
+
+This record starts from the run of commit 7c54a8f (runs/signoff-pin-edge.rst: electrical open
+with 29 clock pins over 0.75 ns at ss, clocks open on port skew and clock slew at tt). It gives
+what was read on that run's databases, the two changes made to the clock-wire repair of the
+global-route stage, the trials that judged them at global route, and the runs of the changed
+flow. Readings were made with scratch scripts (not part of the flow) on the named databases.
+
+The clock nets over the limit
+-----------------------------
+
+Read: every clock net of the run's detailed-route database with a load over 0.45 ns at ss (its
+own extraction), with the routed wire of each (layer by layer, from the wire's shapes) and the
+macros' outlines from the clock-tree database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - worst load, slew at ss
+     - driver
+     - routed (um)
+   * - ``u_ref_ram/clock_repaired13342``
+     - ``u_ref_ram`` ``clk1``, 3.356 ns
+     - repair buffer at (1,104.9, 443.4), above the macro's north edge
+     - 3,582 (1,382 on met1, 943 on met2)
+   * - ``clock_repaired13322``
+     - ``clock_repair13344/A`` in the strip below ``u_line_ram1``, 1.172 ns
+     - repair buffer at (1,694.2, 492.3) in the central band
+     - 2,993
+   * - ``clknet_5_20_0_clk_regs`` (a level-5 tree net)
+     - ``clkbuf_leaf_214_clk_regs/A`` in the strip below ``u_line_ram2``, 1.140 ns
+     - tree buffer at (2,291.7, 492.3) in the central band
+     - 2,607
+   * - ``clk_pin_buffered12854`` (the pin net)
+     - ``clock_repair13296/A``, 0.750 ns
+     - the ``clk`` pin buffer at (1,454.5, 10.9), at the foot of a south channel
+     - 1,960
+
+The south-row macros stand on the core's south edge (``u_band_ram1`` and ``u_ref_ram`` from y
+11.56 um, ``u_line_ram1`` and ``u_line_ram2`` from 36.84 um over a strip of rows that holds their
+port-1 read registers); the channels between them are 49 um wide (x 713 to 762, 1,445 to 1,494
+and 1,950 to 1,999 um), with 20 um east of ``u_line_ram2``. ``u_ref_ram`` ``clk1`` (the clock of
+the unused port) lies on the macro's south edge at x 1,416.6 um, 29 um west of a channel. Its
+wire leaves the repair buffer above the north edge, runs west through the central band to the
+core's west edge, down it and along the die's south margin on met1 for 1,223 um to the pin. The
+two nets to the strips run from the central band west to another channel, down it and back east
+along the strip: ``clock_repaired13322`` goes by the channel at x 737 um for a load at x 1,739
+um. Both carry a leaf or repair buffer in the strip and other loads in the central band, so the
+detour loads every branch of the net.
+
+Guides of the global route crossing y = 250 um in each channel (the same run's global-route
+database) count 13 to 20 signal nets and 1 to 4 clock nets on met4; the channels are not full,
+and the cause of the detours was not found. Clock nets are routed on met3 and met4 only.
+
+Changes
+-------
+
+Commit d4670c4. A group of loads whose buffer would stand more than 200 um from the net's
+driver gets a second clock buffer beside the driver, which drives the long wire to the group's
+buffer; the driver's other loads then see a buffer's input and not the wire. A group that holds
+every load of its net gets no pair, since the driver then drives nothing else. A macro clock pin
+counts at the point beside it, outside the macro (as for ties and read registers), where it
+counted at the macro's centre.
+
+Commit e35b65d. A repair buffer of an earlier round whose loads are all over the target again
+gets no second buffer in a row: its loads are split in two along their longer side, each half
+with a buffer of its own.
+
+Trials at global route
+----------------------
+
+Each trial ran the global-route stage's script to the end of the gate balancing on a
+clock-tree database, in a scratch folder, at the thread count given; the figures are the
+script's own lines (``grt: round``, ``gate lags``) and a list of clock-net loads over 0.45 ns at
+ss after the balancing (global-route parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock-tree database, flow
+     - nets split in rounds 1, 2, 3; pairs
+     - gate lags before balancing (ns)
+     - delay buffers; lags after (ns)
+     - worst clock-pin slew after (ns)
+     - setup / hold after balancing (ns)
+   * - run of 7c54a8f, commit 68f1999 (3 threads)
+     - 16, 2, 0
+     - -1.657 to +0.086
+     - 585; -0.600 to +0.094
+     - 1.159 (``clknet_0`` of ``u_blend/corr_gclk``); ``u_ref_ram`` ``clk1`` 0.841
+     - -7.39 / -0.25
+   * - run of 7c54a8f, pairs (3 threads)
+     - 16, 1, 0; 11 pairs
+     - -0.769 to +0.091
+     - 216; -0.480 to +0.098
+     - 0.810 (the pin net's pair, which only added a buffer); ``u_ref_ram`` ``clk1`` under 0.45
+     - -6.56 / -0.13
+   * - commit 68f1999 in a clean clone (8 threads, the stage itself; stopped after the balancing)
+     - 16, 3, 3
+     - -2.563 to +0.097
+     - 1,155; -1.944 to +0.100
+     - not read
+     - not read
+   * - commit d4670c4 in a clean clone (7 threads, the stage itself; run below)
+     - 16, 3, 3; 13 pairs
+     - -2.310 to +0.097
+     - 927; -1.066 to +0.125
+     - not read
+     - not read
+   * - run of d4670c4, commit e35b65d (4 threads)
+     - 16, 3, 1; 14 pairs
+     - -1.409 to +0.097
+     - 576; -0.598 to +0.100
+     - 1.226 (``clock_repair13341/A``, a pair's wire)
+     - -5.72 / -0.78
+
+The latest gated branch in every trial on the new placement is ``u_blend/u_corr_gate``: before
+the split, the clock reached its registers through the pin net's repair buffer, a pair on a
+level-1 net, a repair buffer in front of the gate and three repair buffers in a row behind the
+gate's tree root (``clock_repair13336``, ``13343``, ``13347``): 6.764 ns at ss at one of its
+registers in the trial's own lines, and 0.21 to 0.51 ns for each repair buffer on that path in a
+scratch session on the trial's database with placement parasitics. With the split the same
+register read 6.000 ns; its path after the split was not read.
+
+The placement of commit 68f1999 (the point beside a macro pin held inside the core, commit
+ba8946e) starts the global route with the same first-route figures at 7 and 8 threads (-1.73 ns
+setup, -1.28 ns hold), but its gates lag more before balancing than on the run of 7c54a8f's
+clock-tree database (-2.563 against -1.657 ns with the same flow); not traced.
+
+Run of commit d4670c4
+---------------------
+
+``SIGNOFF_RECORD=1 make signoff THREADS=7`` in a clean clone of commit d4670c4 beside the locked
+limits, every stage built in the clone (synthesis at 7 threads gave the same first global route
+as the 8-thread build of commit 68f1999, to the figure). The global-route stage stopped, and
+`make signoff` ended ``2 passed, 6 failed`` after 3,141 s with nothing routed:
+
+- the clock-wire repair split 16, 3 and 3 nets with 13 pairs, and the gate balancing left the
+  ``u_blend`` corr_gclk branch 1.066 ns after the free registers with 927 delay buffers;
+- the wire repair that follows found 986 slew and 25 capacitance violations, resized 926 cells
+  and inserted 434 buffers; setup repair reached +0.244 ns; hold repair started from 1,416
+  endpoints, worst -0.985 ns (``u_blend/offset_5[3]`` scan data input);
+- the incremental route after the hold repair stopped on ``GRT-0232`` (congestion too high);
+  the congestion report lists gcells over capacity by 1 to 3 tracks.
+
+This run is the reason for commit e35b65d (no repair buffers in a row); the run of 68f1999,
+stopped by hand after its gate balancing for want of cores, had left 1.944 ns with 1,155 delay
+buffers.
