@@ -241,3 +241,27 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 0 (34 extra iterations in the first route)
      - 0 router violations; sign-off DRC passes
      - 2,510,393 (detailed route)
+   * - clock-wire repair pairs, trial on the clock-tree database of 7c54a8f (signoff-clock-pairs)
+     - global route, to the end of the gate balancing
+     - -6.56 (after balancing, before repair)
+     - -762.06
+     - -0.13
+     - not read
+     - not run
+     - not recorded
+   * - run of commit d4670c4 (signoff-clock-pairs)
+     - global route, stopped (GRT-0232 after the first hold repair)
+     - +0.244 (after the first setup repair)
+     - 0
+     - -0.985 (start of the hold repair)
+     - stopped on congestion
+     - not run
+     - not recorded
+   * - run of commit e35b65d (signoff-clock-pairs)
+     - global route, stopped by hand in the incremental route after the second hold repair
+     - -0.734 (after the second setup repair, ``scan_out[1]``)
+     - -0.73
+     - +0.024 (after the second hold repair)
+     - not reached
+     - not run
+     - not recorded

@@ -115,6 +115,12 @@ ss after the balancing (global-route parasitics).
      - 576; -0.598 to +0.100
      - 1.226 (``clock_repair13341/A``, a pair's wire)
      - -5.72 / -0.78
+   * - the same, commit 0d8032a's flow with the register target at 0.22 ns (6 threads)
+     - 28, 6, 4; 18 pairs
+     - -1.551 to +0.097
+     - 580; -0.529 to +0.095
+     - not read
+     - -14.69 / -2.49
 
 The latest gated branch in every trial on the new placement is ``u_blend/u_corr_gate``: before
 the split, the clock reached its registers through the pin net's repair buffer, a pair on a
@@ -148,3 +154,26 @@ as the 8-thread build of commit 68f1999, to the figure). The global-route stage 
 This run is the reason for commit e35b65d (no repair buffers in a row); the run of 68f1999,
 stopped by hand after its gate balancing for want of cores, had left 1.944 ns with 1,155 delay
 buffers.
+
+Run of commit e35b65d
+---------------------
+
+``SIGNOFF_RECORD=1 make signoff THREADS=7`` in a clean clone of commit e35b65d beside the
+locked limits; the stages up to the clock tree were the run of d4670c4's (same inputs, reused
+by content hash). The global-route stage repeated the trial above to the figure (16, 3 and 1
+nets split, 14 pairs, 576 delay buffers, lags -0.598 to +0.100 ns), then:
+
+- wire repair: 972 slew violations, 912 cells resized, 417 buffers in 345 nets; setup repair
+  to +0.305 ns; hold repair from 690 endpoints (worst -0.799 ns) to +0.005 ns;
+- five antenna rounds (1,525, 414, 107, 41 and 23 diodes), 433 pins over their slew limit after
+  them; the second wire repair (177 violations, 184 buffers), setup -0.734 ns at one endpoint
+  (``scan_out[1]``), hold from 390 endpoints to +0.024 ns;
+- the incremental route after that hold repair ran from 03:24 without an end (one thread busy in
+  FastRoute's maze route, read from a stack trace) and was stopped by hand after more than two
+  hours. Nothing was routed in detail.
+
+A trial with the register clock-pin target at 0.22 ns (table above) gave a later corr_gclk
+branch (-1.551 ns) and worse setup and hold after the balancing, so the target is not the
+lever. What is left open: the corr_gclk branch comes 1.4 ns after the free registers through
+repair buffers that the tree stage did not foresee; the tree needs to be built for the routed
+wires, or the gate fed from an earlier point of the tree.

@@ -62,7 +62,50 @@ stand at their pins, which closed the check of the views. The lower clock-wire r
 this commit (0.22 ns at ss) closed nothing, and the port-skew miss lies behind two of its repair
 buffers in a row; the target is back at 0.3 ns in commit 946504c, after the run, and commit
 ba8946e keeps the point beside a macro pin inside the core along the macro's edge (the antenna
-miss below). The flow at those commits has been taken to detailed placement only.
+miss below). What became of the flow after the run is in the next section.
+
+## Since the run of commit 7c54a8f
+
+The flow has changed since that run, and no run of the changed flow has reached the detailed
+route; the figures in this README still come from the run of commit 7c54a8f unless a line says
+otherwise. Records: runs/signoff-clock-pairs.rst and runs/eco-first-attempt.rst.
+
+- Placement (ba8946e): the point beside a macro pin is held inside the core along the macro's
+  edge (the antenna miss of the run). Global route (946504c): register clock-pin repair target
+  back at 0.3 ns.
+- Global route (d4670c4): a clock-wire repair group more than 200 um from its driver gets a
+  second buffer beside the driver, so the long wire leaves the driver's other loads, and a
+  macro clock pin counts at the point beside it. On the run of 7c54a8f's clock-tree database,
+  to the end of the gate balancing: `u_ref_ram` `clk1` from 0.841 ns to under 0.45 ns at ss,
+  gate lags before balancing -0.769 ns (-1.657 without), 216 delay buffers (585).
+- Global route (e35b65d): a repair buffer whose loads are all over the target again gets its
+  loads split in two rather than a second buffer in a row.
+- ECO (0d8032a): every signal and clock wire is routed again from the guides. A by-hand copy on
+  the detailed-route database of the run of 7c54a8f routed to 0 violations in 62 min and 0
+  antenna nets after three antenna rounds (the incremental route had stopped on `DRT-1231` in
+  every run); the changed stage has not been run as a whole.
+
+Runs of the changed flow, each `SIGNOFF_RECORD=1 make signoff` in a clean clone beside the
+locked limits:
+
+- commit 68f1999 (8 threads): stopped by hand after the gate balancing of the global-route
+  stage, to free cores; gates lagged 2.563 ns before balancing and 1.944 ns after it with 1,155
+  delay buffers.
+- commit d4670c4 (7 threads): the global-route stage stopped on `GRT-0232` (congestion) after
+  its first hold repair, which started from 1,416 endpoints (worst -0.985 ns); the gate
+  balancing had left 1.066 ns with 927 delay buffers. `make signoff` ended `2 passed, 6 failed`.
+- commit e35b65d (7 threads, stages up to the clock tree taken from the run above by content
+  hash): the gate balancing left 0.598 ns with 576 delay buffers; the stage passed its first
+  repairs and five antenna rounds, and then spent over two hours in the incremental route after
+  its second hold repair without an end; it was stopped there.
+
+In each of these the latest gated branch is `u_blend/u_corr_gate` (the corr_gclk branch): the
+clock reaches its registers through the pin net's repair buffer, a pair on a level-1 net, a
+repair buffer in front of the gate and, before commit e35b65d, three repair buffers in a row
+behind the gate's tree root. With the register target at 0.22 ns the same trial read 1.551 ns
+before balancing (1.409 at 0.3 ns), so the target is not the lever. The next step is that
+branch's tree: built for the routed wires at the clock-tree stage, or the gate fed from an
+earlier point of the tree.
 
 ## Release 1.0
 
@@ -168,7 +211,8 @@ Open, listed in signoff/pending with their figures (run of commit 7c54a8f):
   point beside the pin for every macro load, and for groups of macro pins alone; both left the
   gates 0.86 to 0.89 ns early after balancing with about 510 delay buffers, so neither was kept
   (likely because the long wire then lies on the net that the driver shares with other loads;
-  not traced). A buffer at each end of such a wire is not written. The other clock nets over the limit run from the central
+  not traced). Since commit d4670c4 a far group gets a buffer at each end of its wire; tried to
+  the end of the gate balancing only (above). The other clock nets over the limit run from the central
   band to the read registers below `u_line_ram1` and `u_line_ram2`, routed on met3 and met4
   round the macros (up to 3 mm for a half-perimeter of 650 um).
 - clocks: port skew 1.463 ns at ss at those read registers, clocked through two repair buffers
@@ -176,8 +220,13 @@ Open, listed in signoff/pending with their figures (run of commit 7c54a8f):
   used is back at 0.3 ns (not yet run with the new floorplan).
 - The ECO stage is not kept when its route stops: on this run it repaired 9 cells and 17 nets,
   and the incremental detailed route stopped on `DRT-1231` (a reset pin with no access point),
-  as in the closure and release runs (runs/eco-first-attempt.rst). The other way, routing the
-  changed nets with every other net held as special wiring, is not written.
+  as in the closure and release runs (runs/eco-first-attempt.rst). Since commit 0d8032a the stage
+  routes every wire again from the guides, which routed clean by hand on this run's database
+  (runs/eco-first-attempt.rst, fourth attempt); not yet run as a stage.
+- The flow at the current commit has not completed a global route: the gate balancing after the
+  clock-wire repair leaves the `u_blend` corr_gclk branch 0.6 to 1.9 ns late on the placement of
+  commit ba8946e, and the repairs that follow stop on congestion or do not end (see "Since the
+  run of commit 7c54a8f").
 - The project's clock report fails at ss: `clk` port registers 0.610 ns from their mean (limit
   0.3) and 0.577 ns from the mean of all registers, at the read registers below `u_line_ram1`,
   and `u_line_ram0` `clk1` 0.542 ns from the port registers' mean (limit 0.5).
