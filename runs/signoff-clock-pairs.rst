@@ -172,8 +172,20 @@ nets split, 14 pairs, 576 delay buffers, lags -0.598 to +0.100 ns), then:
   FastRoute's maze route, read from a stack trace) and was stopped by hand after more than two
   hours. Nothing was routed in detail.
 
+One more trial, a scratch script only (not in the flow), on the same clock-tree database with
+the flow of commit e35b65d: after the clock-wire repair, every gate whose registers came more
+than 0.3 ns after the free registers was fed from the net up its tree whose driver's input
+arrival lay the most before the gate's, but not by more than the lag plus 0.15 ns, and the
+buffers left driving nothing were removed. 35 gates moved (the corr_gclk gate to the pair wire
+``clock_repaired13324``, its driver 545 um away; most others past the delay buffers that the
+clock-tree stage had put in front of them), 75 buffers were removed, and the corr_gclk branch
+then came 0.342 ns after the free registers before balancing (1.409 without). The gate
+balancing that follows stopped on ``EST-0104`` (inconsistent parasitics state) in two runs of
+the trial, after reading lags from -0.476 to +0.117 ns; not traced.
+
 A trial with the register clock-pin target at 0.22 ns (table above) gave a later corr_gclk
 branch (-1.551 ns) and worse setup and hold after the balancing, so the target is not the
 lever. What is left open: the corr_gclk branch comes 1.4 ns after the free registers through
 repair buffers that the tree stage did not foresee; the tree needs to be built for the routed
-wires, or the gate fed from an earlier point of the tree.
+wires, or the gate fed from an earlier point of the tree (the trial above, whose balancing
+stopped).

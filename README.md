@@ -105,7 +105,9 @@ repair buffer in front of the gate and, before commit e35b65d, three repair buff
 behind the gate's tree root. With the register target at 0.22 ns the same trial read 1.551 ns
 before balancing (1.409 at 0.3 ns), so the target is not the lever. The next step is that
 branch's tree: built for the routed wires at the clock-tree stage, or the gate fed from an
-earlier point of the tree.
+earlier point of the tree. A scratch trial of the second (35 gates moved up their trees, 75
+buffers that then drove nothing removed) brought that branch to 0.342 ns before balancing,
+and the balancing then stopped on `EST-0104`; not traced.
 
 ## Release 1.0
 
