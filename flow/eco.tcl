@@ -102,7 +102,7 @@ foreach inst [$block getInsts] {
 # untouched reset nets that had no access point on the routed database read back (DRT-1231;
 # routing those nets again as well left 61 and 43 violations, runs/eco-first-attempt.rst). On
 # the detailed-route database of the run of commit 7c54a8f, this full route from the guides
-# reached 0 violations and, after three antenna rounds, 0 antenna nets (runs/signoff-clock-pairs.rst)
+# reached 0 violations and, after three antenna rounds, 0 antenna nets (runs/eco-first-attempt.rst)
 set changed 0
 set nets [dict create]
 foreach inst [$block getInsts] {

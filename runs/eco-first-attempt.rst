@@ -88,7 +88,7 @@ Fourth attempt: every wire routed again from the guides
 The ECO stage of every full run since stopped the same way (``eco: NOT KEPT``, ``DRT-1231``;
 in the run of commit 7c54a8f at ``u_corr_seq/u_fetch/tag_wait\[1\]\[4\]$_DFF_PN0_/RESET_B``).
 A copy of ``flow/eco.tcl`` of commit 68f1999 in which every signal and clock net loses its wires
-before the incremental global route ends (the guides stay) was run by hand at 8 threads on the
+before the incremental global route ends (the guides stay) was run outside the flow at 8 threads on the
 detailed-route database of the run of commit 7c54a8f, in a scratch folder (03:11 to 05:13). The
 session read ``worst slack max 0.53``, ``min 0.01`` and 30 pins over their slew limit, changed 9
 cells on 17 nets, and then:

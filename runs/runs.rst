@@ -258,7 +258,7 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - not run
      - not recorded
    * - run of commit e35b65d (signoff-clock-pairs)
-     - global route, stopped by hand in the incremental route after the second hold repair
+     - global route, stopped in the incremental route after the second hold repair
      - -0.734 (after the second setup repair, ``scan_out[1]``)
      - -0.73
      - +0.024 (after the second hold repair)

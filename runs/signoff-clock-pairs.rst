@@ -152,7 +152,7 @@ as the 8-thread build of commit 68f1999, to the figure). The global-route stage 
   the congestion report lists gcells over capacity by 1 to 3 tracks.
 
 This run is the reason for commit e35b65d (no repair buffers in a row); the run of 68f1999,
-stopped by hand after its gate balancing for want of cores, had left 1.944 ns with 1,155 delay
+stopped after its gate balancing to free cores, had left 1.944 ns with 1,155 delay
 buffers.
 
 Run of commit e35b65d
@@ -169,7 +169,7 @@ nets split, 14 pairs, 576 delay buffers, lags -0.598 to +0.100 ns), then:
   them; the second wire repair (177 violations, 184 buffers), setup -0.734 ns at one endpoint
   (``scan_out[1]``), hold from 390 endpoints to +0.024 ns;
 - the incremental route after that hold repair ran from 03:24 without an end (one thread busy in
-  FastRoute's maze route, read from a stack trace) and was stopped by hand after more than two
+  FastRoute's maze route, read from a stack trace) and was stopped after more than two
   hours. Nothing was routed in detail.
 
 One more trial, a scratch script only (not in the flow), on the same clock-tree database with

@@ -80,15 +80,15 @@ otherwise. Records: runs/signoff-clock-pairs.rst and runs/eco-first-attempt.rst.
   gate lags before balancing -0.769 ns (-1.657 without), 216 delay buffers (585).
 - Global route (e35b65d): a repair buffer whose loads are all over the target again gets its
   loads split in two rather than a second buffer in a row.
-- ECO (0d8032a): every signal and clock wire is routed again from the guides. A by-hand copy on
-  the detailed-route database of the run of 7c54a8f routed to 0 violations in 62 min and 0
+- ECO (0d8032a): every signal and clock wire is routed again from the guides. A copy run
+  outside the flow on the detailed-route database of the run of 7c54a8f routed to 0 violations in 62 min and 0
   antenna nets after three antenna rounds (the incremental route had stopped on `DRT-1231` in
   every run); the changed stage has not been run as a whole.
 
 Runs of the changed flow, each `SIGNOFF_RECORD=1 make signoff` in a clean clone beside the
 locked limits:
 
-- commit 68f1999 (8 threads): stopped by hand after the gate balancing of the global-route
+- commit 68f1999 (8 threads): stopped after the gate balancing of the global-route
   stage, to free cores; gates lagged 2.563 ns before balancing and 1.944 ns after it with 1,155
   delay buffers.
 - commit d4670c4 (7 threads): the global-route stage stopped on `GRT-0232` (congestion) after
@@ -99,8 +99,8 @@ locked limits:
   repairs and five antenna rounds, and then spent over two hours in the incremental route after
   its second hold repair without an end; it was stopped there.
 
-In each of these the latest gated branch is `u_blend/u_corr_gate` (the corr_gclk branch): the
-clock reaches its registers through the pin net's repair buffer, a pair on a level-1 net, a
+In the trials of d4670c4 and e35b65d on this placement the latest gated branch is
+`u_blend/u_corr_gate` (the corr_gclk branch; not read for 68f1999): the clock reaches its registers through the pin net's repair buffer, a pair on a level-1 net, a
 repair buffer in front of the gate and, before commit e35b65d, three repair buffers in a row
 behind the gate's tree root. With the register target at 0.22 ns the same trial read 1.551 ns
 before balancing (1.409 at 0.3 ns), so the target is not the lever. The next step is that
@@ -223,7 +223,7 @@ Open, listed in signoff/pending with their figures (run of commit 7c54a8f):
 - The ECO stage is not kept when its route stops: on this run it repaired 9 cells and 17 nets,
   and the incremental detailed route stopped on `DRT-1231` (a reset pin with no access point),
   as in the closure and release runs (runs/eco-first-attempt.rst). Since commit 0d8032a the stage
-  routes every wire again from the guides, which routed clean by hand on this run's database
+  routes every wire again from the guides, which routed clean, run outside the flow, on this run's database
   (runs/eco-first-attempt.rst, fourth attempt); not yet run as a stage.
 - The flow at the current commit has not completed a global route: the gate balancing after the
   clock-wire repair leaves the `u_blend` corr_gclk branch 0.6 to 1.9 ns late on the placement of
