@@ -211,19 +211,30 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# After each repair below, the whole design is routed globally again rather than incrementally.
+# The incremental routes of the repairs' changes did not end on the placement of commit
+# ba8946e with the clock-wire pairs: the run of commit d4670c4 stopped on GRT-0232 (overflow)
+# after the first hold repair, and that of commit e35b65d spent over two hours in one
+# incremental route after the second hold repair, whose detailed placement had shifted cells
+# all over the core (21,216 um in all) for 4 resized cells. The first route of the same
+# placement needed 24 extra iterations and 2 min 28 s at 7 threads
+# (runs/signoff-clock-pairs.rst). The repairs themselves still route their own changes with
+# the router's incremental mode, as the stock flow does.
+proc route_again {} {
+    global_route -congestion_iterations 50 -verbose
+    estimate_parasitics -global_routing
+}
+
 # wire repair with routed parasitics, then setup and hold to the stage margin
-global_route -start_incremental
 repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 detailed_placement
-global_route -end_incremental
+route_again
 
-estimate_parasitics -global_routing
-global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin(grt) -skip_buffering -match_cell_footprint
 unset_dont_use [read_file_lines $setup_dir/hold_cells.txt]
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 detailed_placement
-global_route -end_incremental
+route_again
 
 # antennas, with the margin that the macro pins' gate area needs in the layout. The incremental
 # route after a round can end congested: in the release run's first attempt it stopped on
@@ -249,18 +260,15 @@ estimate_parasitics -global_routing
 puts "grt: [slew_violation_count] pins over their slew limit after the antenna repair"
 # the delay cells stay out of this wire repair: taken as buffers, they put 0.7 ns into the
 # reset tree and left 1.5 ns of recovery slack missing; setup is repaired again after it
-global_route -start_incremental
 hold_back_delay_cells
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-global_route -start_incremental
+route_again
 repair_timing -setup -setup_margin $setup_margin(grt) -skip_buffering -match_cell_footprint
 unset_dont_use [read_file_lines $setup_dir/hold_cells.txt]
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 detailed_placement
-global_route -end_incremental
+route_again
 antenna_rounds 3
 check_placement -verbose
 check_antennas
@@ -272,11 +280,10 @@ puts "grt: [slew_violation_count] pins over their slew limit after the second re
 # cells held back, of the pins over their limits only. With a 40% slew margin it counted 4,151
 # pins, resized 3,993 cells and added 252 buffers, and its incremental route then stopped over
 # capacity (GRT-0232, release run's fifth attempt)
-global_route -start_incremental
 hold_back_delay_cells
 repair_design
 detailed_placement
-global_route -end_incremental
+route_again
 check_antennas
 estimate_parasitics -global_routing
 puts "grt: [slew_violation_count] pins over their slew limit after the last wire repair"
