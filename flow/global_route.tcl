@@ -219,13 +219,22 @@ estimate_parasitics -global_routing
 # all over the core (21,216 um in all) for 4 resized cells. The first route of the same
 # placement needed 24 extra iterations and 2 min 28 s at 7 threads
 # (runs/signoff-clock-pairs.rst). The repairs themselves still route their own changes with
-# the router's incremental mode, as the stock flow does.
+# the router's incremental mode, as the stock flow does, but with overflow allowed and ten
+# iterations: after a whole route that needed 29 extra iterations, the incremental route of the
+# fourth antenna round (437 nets) in the run of commit 2f8b9e0 went on for over 15 minutes,
+# one pass a minute, each adding the nets that cross the congestion (a stack trace showed it in
+# FastRoute's maze route under repairAntennas). Overflow that such a route leaves is taken out
+# by the next whole route, which allows none; the stage ends on one.
 proc route_again {} {
     global_route -congestion_iterations 50 -verbose
     estimate_parasitics -global_routing
+    grt::set_allow_congestion 1
+    grt::set_congestion_iterations 10
 }
 
 # wire repair with routed parasitics, then setup and hold to the stage margin
+grt::set_allow_congestion 1
+grt::set_congestion_iterations 10
 repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 detailed_placement
 route_again
@@ -237,18 +246,12 @@ detailed_placement
 route_again
 
 # antennas, with the margin that the macro pins' gate area needs in the layout. The incremental
-# route after a round can end congested: in the release run's first attempt it stopped on
-# GRT-0232 after the fourth round (17 diodes), with no overflow before the rounds. The design
-# is then routed globally again as a whole, and the rounds go on.
+# route after a round can end congested (release run's first attempt: GRT-0232 after the fourth
+# round); its overflow is allowed (route_again above) and the design is routed globally again as
+# a whole after the rounds. The detailed route's antenna rounds take what the new routes bring.
 proc antenna_rounds {iterations} {
-    if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations $iterations -ratio_margin 30} message]} {
-        puts "grt: antenna repair stopped ($message); the whole design is routed globally again"
-        global_route -congestion_iterations 50 -verbose
-        if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30} message]} {
-            puts "grt: antenna repair stopped again ($message); routed globally again, the detailed route's antenna rounds take the rest"
-            global_route -congestion_iterations 50 -verbose
-        }
-    }
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations $iterations -ratio_margin 30
+    route_again
 }
 antenna_rounds 5
 check_placement -verbose
