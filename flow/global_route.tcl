@@ -224,9 +224,19 @@ estimate_parasitics -global_routing
 # fourth antenna round (437 nets) in the run of commit 2f8b9e0 went on for over 15 minutes,
 # one pass a minute, each adding the nets that cross the congestion (a stack trace showed it in
 # FastRoute's maze route under repairAntennas). Overflow that such a route leaves is taken out
-# by the next whole route, which allows none; the stage ends on one.
+# by the next whole route, and the stage ends on one.
+# A whole route that still overflows after its 50 iterations is routed once more with the
+# overflow allowed, and the stage goes on; the overflow is printed, for the detailed route to
+# take out. In the run of commit 2f8b9e0 the whole route after the fallback from that antenna
+# round (2,084 diodes in four rounds) ended with 244 gcell overflows (at most 6 horizontal and 4
+# vertical in one gcell) of 696,381 tracks, and the stage stopped on GRT-0116.
 proc route_again {} {
-    global_route -congestion_iterations 50 -verbose
+    global flow_build
+    if {[catch {global_route -congestion_iterations 50 -verbose} message]} {
+        puts "grt: the whole route left overflow ($message); routed again with the overflow allowed"
+        global_route -congestion_iterations 50 -verbose -allow_congestion \
+            -congestion_report_file $flow_build/6_grt_overflow.rpt
+    }
     estimate_parasitics -global_routing
     grt::set_allow_congestion 1
     grt::set_congestion_iterations 10
