@@ -265,3 +265,11 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - not reached
      - not run
      - not recorded
+   * - run of commit 2f8b9e0 (signoff-clock-pairs)
+     - global route, stopped (GRT-0116, overflow 244 after the fallback whole route)
+     - +0.197 (after the first setup repair)
+     - 0
+     - +0.050 (after the first hold repair)
+     - 244 (whole route after the fourth antenna round)
+     - not run
+     - not recorded

@@ -189,3 +189,54 @@ lever. What is left open: the corr_gclk branch comes 1.4 ns after the free regis
 repair buffers that the tree stage did not foresee; the tree needs to be built for the routed
 wires, or the gate fed from an earlier point of the tree (the trial above, whose balancing
 stopped).
+
+Run of commit 2f8b9e0
+---------------------
+
+Commit 2f8b9e0 routes the whole design globally again after each repair that follows the gate
+balancing, in place of the incremental routes that had stopped (GRT-0232) or run without end.
+``SIGNOFF_RECORD=1 make signoff THREADS=7`` in a clean clone of 2f8b9e0 beside the locked
+limits, the stages up to the clock tree taken from the run of e35b65d by content hash:
+
+- the same clock-wire repair and balancing as before (14 pairs, 576 delay buffers, lags -0.598
+  to +0.100 ns);
+- first wire repair as before (912 resized, 417 buffers); the whole route after it ended with
+  no overflow (2 min 23 s); setup from 861 endpoints, worst -3.248 ns at the reset recovery pin
+  ``u_corr_seq/engine_addr[2]``/RES, to +0.197 ns (26 endpoints under the 0.3 ns margin); hold
+  from 805 endpoints to +0.050 ns with 80 buffers; the whole route after it: 0 overflow after 29
+  extra iterations (4 min 4 s);
+- antenna rounds: 1,473, 382, 145 and 84 diodes in four rounds; the incremental route inside
+  the fourth round (437 nets) started one FastRoute run about every minute (stack trace:
+  ``mazeRouteMSMD`` under ``updateDirtyRoutes`` under ``repairAntennas``) and ended on GRT-0232
+  more than 12 minutes after the round began (read from the log between checks);
+- the fallback whole route after it ended with overflow after its 50 iterations (244 in all, at
+  most 6 horizontal and 4 vertical in one gcell, of 696,381 tracks) and the stage stopped on
+  GRT-0116. Nothing was routed in detail.
+
+Commits bec2a0b and 15473f8 follow from it: the repairs' and antenna rounds' own incremental
+routes allow overflow and run ten iterations, a whole route follows each block of antenna rounds,
+and a whole route that still overflows after its 50 iterations is routed once more with the
+overflow allowed and reported (``6_grt_overflow.rpt``), for the detailed route to take out.
+
+Trials of feeding late gates from an earlier net, continued
+-----------------------------------------------------------
+
+Scratch scripts (not in the flow), on the clock-tree database of the run of e35b65d, with the
+global-route stage of commit 2f8b9e0 up to the clock-wire repair, then the trial's moves, then
+the lag listing and the gate balancing:
+
+- moves by OpenSTA's ``disconnect_pin``/``connect_pin``, and the buffers left driving nothing
+  taken out by ``delete_instance``/``delete_net`` in place of odb calls: 35 gates moved, lags
+  -0.476 to +0.117 ns before balancing; the balancing stopped on ``EST-0104`` again;
+- the same moves with no buffer taken out: lags -0.490 to +0.097 ns; ``EST-0104`` again. The
+  edit of the gates' clock pins itself, outside a repair command, leaves the estimator's list of
+  nets to update non-empty, and the next ``insert_buffer`` refuses (OpenROAD's
+  ``IncrementalParasiticsGuard`` raises ``EST-0104`` when that list is not empty on entry);
+  ``estimate_parasitics -global_routing`` did not clear it;
+- the moves followed by a whole global route in place of the incremental one: lags from -1.529
+  ns (``u_resampler/u_window/u_window_gate``) before balancing, against -0.476 with the
+  incremental route; the lags after the two routes differ by up to about 1 ns (the clock wires
+  themselves were not compared).
+
+The moves therefore need a session of their own (saved and read again before the balancing)
+and a whole route that holds the clock wires; neither is in the flow.
