@@ -221,9 +221,9 @@ estimate_parasitics -global_routing
 # (runs/signoff-clock-pairs.rst). The repairs themselves still route their own changes with
 # the router's incremental mode, as the stock flow does, but with overflow allowed and ten
 # iterations: after a whole route that needed 29 extra iterations, the incremental route of the
-# fourth antenna round (437 nets) in the run of commit 2f8b9e0 went on for over 15 minutes,
-# one pass a minute, each adding the nets that cross the congestion (a stack trace showed it in
-# FastRoute's maze route under repairAntennas). Overflow that such a route leaves is taken out
+# fourth antenna round (437 nets) in the run of commit 2f8b9e0 went on for over 12 minutes,
+# starting a FastRoute run about every minute (a stack trace showed it in FastRoute's maze
+# route under repairAntennas). Overflow that such a route leaves is taken out
 # by the next whole route, and the stage ends on one.
 # A whole route that still overflows after its 50 iterations is routed once more with the
 # overflow allowed, and the stage goes on; the overflow is printed, for the detailed route to
@@ -256,11 +256,19 @@ detailed_placement
 route_again
 
 # antennas, with the margin that the macro pins' gate area needs in the layout. The incremental
-# route after a round can end congested (release run's first attempt: GRT-0232 after the fourth
-# round); its overflow is allowed (route_again above) and the design is routed globally again as
-# a whole after the rounds. The detailed route's antenna rounds take what the new routes bring.
+# route inside a round can stop on congestion (GRT-0232: the release run's first attempt after
+# the fourth round; the run of commit 15473f8 in its first round, 1,448 diodes, after about half
+# an hour, the overflow allowance above notwithstanding). The design is then routed globally
+# again as a whole and one more round is run; after the rounds it is routed as a whole again.
+# The detailed route's antenna rounds take what the new routes bring.
 proc antenna_rounds {iterations} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations $iterations -ratio_margin 30
+    if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations $iterations -ratio_margin 30} message]} {
+        puts "grt: antenna repair stopped ($message); the whole design is routed globally again"
+        route_again
+        if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30} message]} {
+            puts "grt: antenna repair stopped again ($message); the detailed route's antenna rounds take the rest"
+        }
+    }
     route_again
 }
 antenna_rounds 5
