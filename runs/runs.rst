@@ -273,3 +273,11 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 244 (whole route after the fourth antenna round)
      - not run
      - not recorded
+   * - run of commit 15473f8, 14 threads (signoff-clock-pairs)
+     - global route, stopped (GRT-0232 in the first antenna round)
+     - +0.312 (after the first setup repair)
+     - 0
+     - +0.028 (after the first hold repair)
+     - 0 (whole routes before the antenna round)
+     - not run
+     - not recorded

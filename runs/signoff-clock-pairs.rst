@@ -240,3 +240,30 @@ the lag listing and the gate balancing:
 
 The moves therefore need a session of their own (saved and read again before the balancing)
 and a whole route that holds the clock wires; neither is in the flow.
+
+Run of commit 15473f8
+---------------------
+
+``SIGNOFF_RECORD=1 make signoff THREADS=14`` in a clean clone of commit 15473f8 beside the
+locked limits, from an empty build folder. Synthesis gave the same netlist as the runs above
+(byte for byte), and the global-route stage read the same figures up to the gate balancing as
+the runs at 7 threads (16, 3 and 1 nets split, 14 pairs, lags -1.409 before and -0.598 to
++0.100 ns after balancing with 576 delay buffers). Then:
+
+- first wire repair: 912 cells resized, 489 buffers in 354 nets; whole route with no overflow
+  (2 min 4 s); setup from 534 endpoints to +0.312 ns; hold from 826 endpoints to +0.028 ns;
+  whole route with no overflow (3 min 16 s);
+- first antenna round: 1,448 diodes, 2,732 nets to route again; the round's incremental route
+  ran for about half an hour and stopped on GRT-0232, although the router's overflow allowance
+  had been set (``grt::set_allow_congestion 1``) before the round. The stage, which no longer
+  caught that error, stopped; ``make signoff`` ended ``2 passed, 6 failed`` in 5,627 s.
+
+Commit 973e0e8 catches that stop again: the whole design is routed globally (``route_again``,
+which allows overflow when 50 iterations leave some), one more round is run, and the design is
+routed as a whole after the rounds. It has not been run. The common factor of the stops in the
+runs of d4670c4, e35b65d, 2f8b9e0 and 15473f8 is an incremental route after a change of more
+than a thousand cells (diodes or the detailed placement after repairs) in a design whose whole
+route needs 24 to 29 extra iterations; the run of commit 7c54a8f, which completed, had 164
+delay buffers from the gate balancing against 576 here. Whether the delay buffers' chains at
+the gates are where the congestion lies has not been read (no congestion report was written by
+the stopped routes).
