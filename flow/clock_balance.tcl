@@ -3,9 +3,19 @@
 # global route's wires). The caller defines update_clock_estimate, which brings the wire
 # estimate up to date after buffers are added, and tree_buffers, the clock buffer masters.
 
-# register and clock gate clock pins reached from a net through tree buffers alone
+# The coarse part of a lag is taken by delay cells, the rest by clock buffers. With clkbuf_2
+# alone the gate balancing of the runs of commits e35b65d, 2f8b9e0 and 15473f8 at global route
+# inserted 576 buffers (lags up to 1.409 ns before it), against 164 in the run of commit
+# 7c54a8f, which completed its route, and every later incremental route of the stage in those
+# runs stopped or did not end. clkdlybuf4s25_1 gives 0.426 ns at ss into a small load against
+# clkbuf_2's 0.139 (Liberty, second slew index, lowest load), and its ss-to-ff ratio is 2.88
+# against 2.67, so a lag of 1.4 ns takes four cells instead of ten.
+set clock_delay_cell sky130_fd_sc_hd__clkdlybuf4s25_1
+set clock_coarse_lag 0.45
+
+# register and clock gate clock pins reached from a net through tree buffers and delay cells
 proc tree_sinks {net} {
-    global tree_buffers register_clock_pins
+    global tree_buffers register_clock_pins clock_delay_cell
     set registers {}
     set gates {}
     set nets [list $net]
@@ -15,7 +25,7 @@ proc tree_sinks {net} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             set master [$inst getMaster]
-            if {[$iterm isInputSignal] && [$master getName] in $tree_buffers} {
+            if {[$iterm isInputSignal] && ([$master getName] in $tree_buffers || [$master getName] eq $clock_delay_cell)} {
                 foreach output [$inst getITerms] {
                     # dummy loads that balance a branch drive nothing
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -47,20 +57,45 @@ proc mean_latency {iterms} {
     return [expr {$sum / [llength $iterms]}]
 }
 
-# a chain of clock buffers in front of one input pin, at its instance
-proc delay_pin {iterm count} {
+# a chain of clock buffers or delay cells in front of one input pin, at its instance
+proc delay_pin {iterm count {cell sky130_fd_sc_hd__clkbuf_2}} {
     set inst [$iterm getInst]
     lassign [centre_of $inst] x y
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $pin -location [list [microns $x] [microns $y]] \
+        insert_buffer -buffer_cell $cell -load_pins $pin -location [list [microns $x] [microns $y]] \
             -buffer_name clock_delay -net_name clock_delayed
     }
 }
 
-# a delay in front of each pin, sized from the effect of one buffer; lag_proc gives the lag of each
+# a delay in front of each pin, sized from the effect of one delay cell for the lags over
+# clock_coarse_lag (rounded down, so that none overshoots), then from the effect of one buffer
+# for what is left; lag_proc gives the lag of each
 proc delay_pins {pins lag_proc} {
+    global clock_delay_cell clock_coarse_lag
     set lags [$lag_proc]
+    set coarse {}
+    foreach iterm $pins {
+        if {[dict exists $lags $iterm] && [dict get $lags $iterm] > $clock_coarse_lag} {
+            delay_pin $iterm 1 $clock_delay_cell
+            lappend coarse $iterm
+        }
+    }
+    set coarse_count [llength $coarse]
+    if {$coarse_count} {
+        update_clock_estimate
+        set after [$lag_proc]
+        foreach iterm $coarse {
+            set step [expr {max(0.2, [dict get $lags $iterm] - [dict get $after $iterm])}]
+            set more [expr {int(floor([dict get $after $iterm] / $step))}]
+            if {$more > 0} {
+                delay_pin $iterm $more $clock_delay_cell
+                incr coarse_count $more
+            }
+        }
+        update_clock_estimate
+        set lags [$lag_proc]
+    }
     set first {}
     foreach iterm $pins {
         if {[dict exists $lags $iterm] && [dict get $lags $iterm] > 0.1} {
@@ -70,7 +105,7 @@ proc delay_pins {pins lag_proc} {
     }
     update_clock_estimate
     set after [$lag_proc]
-    set count [llength $first]
+    set count [expr {$coarse_count + [llength $first]}]
     foreach iterm $first {
         set step [expr {max(0.05, [dict get $lags $iterm] - [dict get $after $iterm])}]
         set more [expr {int(round([dict get $after $iterm] / $step))}]

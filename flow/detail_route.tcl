@@ -7,9 +7,11 @@ set route_options [list -verbose 1 -output_drc $flow_build/7_drt_violations.rpt]
 detailed_route {*}$route_options
 
 # antennas left by the detailed routes: diodes, then a new route of the nets they touch; two
-# rounds left one net over the rule in the closure run, so up to three are made
+# rounds left one net over the rule in the closure run, so up to three are made. The flag lets
+# the global route of the diodes' nets end with overflow instead of stopping the stage
+# (repair_antennas sets the router's allowance from it; see global_route.tcl)
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
     detailed_route {*}$route_options
 }
 check_antennas -report_file $flow_build/7_drt_antennas.rpt

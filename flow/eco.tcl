@@ -138,7 +138,7 @@ if {$changed > 0} {
         set outcome "the detailed route stopped: $message"
     }
     for {set round 1} {$outcome eq "routed" && $round <= 3 && [check_antennas] > 0} {incr round} {
-        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
         detailed_route {*}$route_options
     }
 }

@@ -256,16 +256,21 @@ detailed_placement
 route_again
 
 # antennas, with the margin that the macro pins' gate area needs in the layout. The incremental
-# route inside a round can stop on congestion (GRT-0232: the release run's first attempt after
-# the fourth round; the run of commit 15473f8 in its first round, 1,448 diodes, after about half
-# an hour, the overflow allowance above notwithstanding). The design is then routed globally
-# again as a whole and one more round is run; after the rounds it is routed as a whole again.
-# The detailed route's antenna rounds take what the new routes bring.
+# route inside a round stopped on congestion (GRT-0232) in the release run's first attempt after
+# the fourth round and in the run of commit 15473f8 in its first round (1,448 diodes, after
+# about half an hour), the overflow allowance above notwithstanding: repair_antennas sets the
+# router's allowance from its own -allow_congestion flag (grt::set_allow_congestion in the
+# command's Tcl body, read in OpenROAD 26Q2), so without the flag every round routed with the
+# overflow forbidden, and so did the repairs after it until the next route_again. The rounds
+# now pass the flag; what overflow they leave is taken out by the whole route after them. A
+# round that stops all the same is followed by a whole route and one more round; after the
+# rounds the design is routed as a whole again. The detailed route's antenna rounds take what
+# the new routes bring.
 proc antenna_rounds {iterations} {
-    if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations $iterations -ratio_margin 30} message]} {
+    if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations $iterations -ratio_margin 30 -allow_congestion} message]} {
         puts "grt: antenna repair stopped ($message); the whole design is routed globally again"
         route_again
-        if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30} message]} {
+        if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion} message]} {
             puts "grt: antenna repair stopped again ($message); the detailed route's antenna rounds take the rest"
         }
     }
