@@ -66,9 +66,9 @@ miss below). What became of the flow after the run is in the next section.
 
 ## Since the run of commit 7c54a8f
 
-The flow has changed since that run, and no run of the changed flow has reached the detailed
-route; the figures in this README still come from the run of commit 7c54a8f unless a line says
-otherwise. Records: runs/signoff-clock-pairs.rst and runs/eco-first-attempt.rst.
+The flow has changed since that run, and no run of the changed flow has completed its
+global-route stage; the figures in this README still come from the run of commit 7c54a8f unless a
+line says otherwise. Records: runs/signoff-clock-pairs.rst and runs/eco-first-attempt.rst.
 
 - Placement (ba8946e): the point beside a macro pin is held inside the core along the macro's
   edge (the antenna miss of the run). Global route (946504c): register clock-pin repair target
@@ -84,9 +84,26 @@ otherwise. Records: runs/signoff-clock-pairs.rst and runs/eco-first-attempt.rst.
   outside the flow on the detailed-route database of the run of 7c54a8f routed to 0 violations in 62 min and 0
   antenna nets after three antenna rounds (the incremental route had stopped on `DRT-1231` in
   every run); the changed stage has not been run as a whole.
+- Global route (2f8b9e0, bec2a0b, 15473f8, 973e0e8): after each repair that follows the gate
+  balancing the whole design is routed globally again instead of incrementally; the repairs'
+  own incremental routes allow overflow; a whole route that overflows after 50 iterations is
+  routed once more with the overflow allowed and reported; an antenna round that stops on
+  congestion is followed by a whole route and one more round. 973e0e8 has not been run.
+- Flow constraints (38b96fe): clk's scan data ports are timed at the 40 ns shift period, as
+  sign-off's shift mode times them (`scan_out[1]`, 800 um from its chain's end, was the largest
+  single loss of the placement and clock-tree stages in the correlation record). Checked on a
+  clock-tree database only; not yet in a run.
+- Global route (44f0d53): the antenna rounds pass `-allow_congestion`. `repair_antennas` sets the
+  router's overflow allowance from its own flag (its Tcl body in OpenROAD 26Q2), so every
+  antenna round of the runs below routed with overflow forbidden whatever the stage had set
+  before, which is where the runs of 2f8b9e0 and 15473f8 stopped. The same flag is given to the
+  antenna rounds of the detailed route and the ECO. The gate balancing takes the coarse part of
+  each lag with `clkdlybuf4s25_1` delay cells (0.426 ns at ss into a small load, against
+  `clkbuf_2`'s 0.139 ns; Liberty) before `clkbuf_2` buffers take the rest, so a lag of 1.4 ns
+  takes four cells instead of ten.
 
 Runs of the changed flow, each `SIGNOFF_RECORD=1 make signoff` in a clean clone beside the
-locked limits:
+locked limits; none reached the detailed route:
 
 - commit 68f1999 (8 threads): stopped after the gate balancing of the global-route
   stage, to free cores; gates lagged 2.563 ns before balancing and 1.944 ns after it with 1,155
@@ -98,16 +115,30 @@ locked limits:
   hash): the gate balancing left 0.598 ns with 576 delay buffers; the stage passed its first
   repairs and five antenna rounds, and then spent over two hours in the incremental route after
   its second hold repair without an end; it was stopped there.
+- commit 2f8b9e0 (7 threads, stages up to the clock tree from the run of e35b65d): the whole
+  routes after the first repairs ended with no overflow (setup +0.197 ns, hold +0.050 ns at
+  the stage's estimate); the incremental route inside the fourth antenna round (2,084 diodes in
+  four rounds) stopped on `GRT-0232`, and the whole route after it on `GRT-0116` (244 gcell
+  overflows).
+- commit 15473f8 (14 threads, from an empty build folder): the same figures as the runs at 7
+  threads up to the balancing; setup +0.312 ns and hold +0.028 ns after the first repairs with
+  no overflow; the incremental route inside the first antenna round (1,448 diodes) stopped on
+  `GRT-0232` after about half an hour, and the stage, which no longer caught that error, stopped.
 
-In the trials of d4670c4 and e35b65d on this placement the latest gated branch is
-`u_blend/u_corr_gate` (the corr_gclk branch; not read for 68f1999): the clock reaches its registers through the pin net's repair buffer, a pair on a level-1 net, a
-repair buffer in front of the gate and, before commit e35b65d, three repair buffers in a row
-behind the gate's tree root. With the register target at 0.22 ns the same trial read 1.551 ns
-before balancing (1.409 at 0.3 ns), so the target is not the lever. The next step is that
-branch's tree: built for the routed wires at the clock-tree stage, or the gate fed from an
-earlier point of the tree. A scratch trial of the second (35 gates moved up their trees, 75
-buffers that then drove nothing removed) brought that branch to 0.342 ns before balancing,
-and the balancing then stopped on `EST-0104`; not traced.
+Every stop is an incremental route after a change of more than a thousand cells in a design
+whose whole route needs 24 to 29 extra iterations; the run of 7c54a8f, which completed, had 164
+delay buffers from the gate balancing against 576 in these runs. In the trials of d4670c4 and
+e35b65d on this placement the latest gated branch is `u_blend/u_corr_gate` (the corr_gclk
+branch): the clock reaches its registers through the pin net's repair buffer, a pair on a
+level-1 net, a repair buffer in front of the gate and, before commit e35b65d, three repair
+buffers in a row behind the gate's tree root. With the register target at 0.22 ns the same trial
+read 1.551 ns before balancing (1.409 at 0.3 ns), so the target is not the lever. Scratch trials
+that feed the late gates from an earlier net of the tree (35 gates moved) brought the lags to
+-0.476 ns before balancing, but the balancing then stops on `EST-0104`: the clock-pin edits
+themselves, by odb or by OpenSTA's commands, leave the estimator with nets to update, which
+`estimate_parasitics` does not clear; a whole route in place of the incremental one read lags
+up to 1.529 ns. The next steps are those moves in a session of their own before the balancing,
+and a run of the current flow to the end.
 
 ## Release 1.0
 
@@ -225,10 +256,13 @@ Open, listed in signoff/pending with their figures (run of commit 7c54a8f):
   as in the closure and release runs (runs/eco-first-attempt.rst). Since commit 0d8032a the stage
   routes every wire again from the guides, which routed clean, run outside the flow, on this run's database
   (runs/eco-first-attempt.rst, fourth attempt); not yet run as a stage.
-- The flow at the current commit has not completed a global route: the gate balancing after the
+- No flow after commit 7c54a8f has completed a global route: the gate balancing after the
   clock-wire repair leaves the `u_blend` corr_gclk branch 0.6 to 1.9 ns late on the placement of
-  commit ba8946e, and the repairs that follow stop on congestion or do not end (see "Since the
-  run of commit 7c54a8f").
+  commit ba8946e, and the repairs and antenna rounds that follow stopped on congestion or did not
+  end in the runs of d4670c4, e35b65d, 2f8b9e0 and 15473f8 (see "Since the run of commit
+  7c54a8f"). Commits 38b96fe, 973e0e8 and 44f0d53 (flow constraints for the scan data ports,
+  antenna rounds with the overflow allowed, delay cells in the balancing) had not been run when
+  this was written.
 - The project's clock report fails at ss: `clk` port registers 0.610 ns from their mean (limit
   0.3) and 0.577 ns from the mean of all registers, at the read registers below `u_line_ram1`,
   and `u_line_ram0` `clk1` 0.542 ns from the port registers' mean (limit 0.5).
