@@ -230,6 +230,16 @@ estimate_parasitics -global_routing
 # take out. In the run of commit 2f8b9e0 the whole route after the fallback from that antenna
 # round (2,084 diodes in four rounds) ended with 244 gcell overflows (at most 6 horizontal and 4
 # vertical in one gcell) of 696,381 tracks, and the stage stopped on GRT-0116.
+# The estimate after a whole route starts from the placement estimate: only that clears the
+# estimator's list of nets edited outside a repair command (the antenna rounds' diodes), and a
+# repair that finds the list non-empty stops on EST-0104, as the run of commit 44f0d53 did at
+# the wire repair after its antenna rounds (EstimateParasitics in OpenROAD's source: the
+# placement estimate clears the list, the global-routing estimate does not)
+proc estimate_routed {} {
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+}
+
 proc route_again {} {
     global flow_build
     if {[catch {global_route -congestion_iterations 50 -verbose} message]} {
@@ -237,7 +247,7 @@ proc route_again {} {
         global_route -congestion_iterations 50 -verbose -allow_congestion \
             -congestion_report_file $flow_build/6_grt_overflow.rpt
     }
-    estimate_parasitics -global_routing
+    estimate_routed
     grt::set_allow_congestion 1
     grt::set_congestion_iterations 10
 }
@@ -282,7 +292,7 @@ check_antennas
 
 # the hold cells and diodes load the nets again and their incremental routes can take a
 # longer way: a second wire repair, routed incrementally, then hold once more and antennas
-estimate_parasitics -global_routing
+estimate_routed
 puts "grt: [slew_violation_count] pins over their slew limit after the antenna repair"
 # the delay cells stay out of this wire repair: taken as buffers, they put 0.7 ns into the
 # reset tree and left 1.5 ns of recovery slack missing; setup is repaired again after it
