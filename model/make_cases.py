@@ -245,7 +245,8 @@ CASES = {
         "writes": [
             (0, CONTROL, DEFAULT & ~AUTO),
             (32, MANUAL_OFFSET, manual_word(0, 48)),
-            (64, MANUAL_OFFSET, manual_word(0, -48)),
+            (48, MANUAL_OFFSET, manual_word(0, -48)),
+            (72, CONTROL, DEFAULT & ~AUTO & ~ENABLE),
         ],
     },
     "oddframe": {

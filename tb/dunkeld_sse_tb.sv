@@ -35,6 +35,11 @@ module dunkeld_sse_tb;
   localparam int STATUS_LIMIT = 80000;
   localparam int STATUS_SETTLE = 200;
 
+  // iydrop holds the last line of patch 2 until swath pixel 652 of line 51, so that the result of
+  // its search comes in the cycle in which the search of patch 3 is requested
+  localparam int HELD_BAND_LINE = 47;
+  localparam int HELD_UNTIL_BEAT = 51 * LINE_PIXELS + 652;
+
   // clocks and resets
   logic clk;
   logic ring_clk;
@@ -147,6 +152,7 @@ module dunkeld_sse_tb;
   bit random_stalls;
   bit long_stalls;
   bit band_late_mode;
+  bit band_held;
   bit double_writes;
   bit measure_figures;
 
@@ -438,7 +444,7 @@ module dunkeld_sse_tb;
     end
 
     // late band: held until the swath is well into the line before it is needed
-    if (band_late_mode && band_gate[band_index] >= 0 && swath_index <= band_gate[band_index]) begin
+    if (band_gate[band_index] >= 0 && swath_index <= band_gate[band_index]) begin
       if (band_index != band_late_index) begin
         band_late_index = band_index;
         band_late_lines = band_late_lines + 1;
@@ -761,9 +767,6 @@ module dunkeld_sse_tb;
     int band_line;
     int gate;
 
-    for (int index = 0; index < BAND_WORDS; index++) begin
-      band_gate[index] = -1;
-    end
     for (int line = 0; line < map_lines; line++) begin
       band_at = map_memory[2 * line + 1];
       band_line = band_at / BAND_PIXELS;
@@ -1220,6 +1223,7 @@ module dunkeld_sse_tb;
     random_stalls = 1'b0;
     long_stalls = 1'b0;
     band_late_mode = 1'b0;
+    band_held = 1'b0;
     double_writes = 1'b0;
     measure_figures = 1'b0;
     cycle_limit = 2000000;
@@ -1257,7 +1261,11 @@ module dunkeld_sse_tb;
         case_name = "flat";
         next_case = "contrast";
       end
-      "extremes", "rowstep", "reset_core", "reset_ring", "misalign", "iydrop", "oddframe": begin
+      "iydrop": begin
+        case_name = "iydrop";
+        band_held = 1'b1;
+      end
+      "extremes", "rowstep", "reset_core", "reset_ring", "misalign", "oddframe": begin
         case_name = test_name;
       end
       default: begin
@@ -1273,8 +1281,14 @@ module dunkeld_sse_tb;
     if (reset_kind == 1) begin
       output_end = before_count;
     end
+    for (int index = 0; index < BAND_WORDS; index++) begin
+      band_gate[index] = -1;
+    end
     if (band_late_mode) begin
       build_band_gates();
+    end
+    if (band_held) begin
+      band_gate[HELD_BAND_LINE * BAND_PIXELS] = HELD_UNTIL_BEAT;
     end
     if (long_stalls) begin
       swath_long_at = (swath_count * 3 / 5 / LINE_PIXELS) * LINE_PIXELS + 517;
