@@ -150,10 +150,14 @@ scene cut to three frames, with control writes, and also serves the stall and ba
      - Alignment and frame numbers, Errors bit 5
    * - ``+test=iydrop``
      - ``iydrop``
-     - 99,587
+     - 99,588
      - Manual row offsets of +3 and -3 lines between frames, so that output lines are paired with
-       band lines three lines apart and the marker moves.
-     - Output lines, Offset timing, Flow control rules 1 to 3
+       band lines three lines apart and the marker moves. The -3 is written in mid-frame (line 48),
+       and the search is disabled from line 72, so patch 3 (lines 48 to 63) is the last one
+       searched. The last line of patch 2 is offered only after swath pixel 652 of line 51, so
+       that its result comes in the cycle in which the search of patch 3 is requested. The swath
+       must then pass line 91, ``B + 28`` of patch 3, with no later result to come.
+     - Output lines, Offset timing (row part latched at the marker), Flow control rules 1 to 4
    * - ``+test=oddframe``
      - ``oddframe``
      - 132,064
@@ -183,8 +187,33 @@ Intermediate status values are compared only in the ``contrast`` case, and elsew
 status at the end of each case and the cleared status after a core reset. The latency and
 throughput figures are printed, not judged; the sign-off goals judge them. The cycle on which a
 search result becomes known is not judged either, nor is a stall that changes no stitched beat,
-so a result one cycle later, or a swath held at a line start before rule 4 of Flow control
-requires it, passes every run.
+so a result one cycle later, or a swath held at a line start longer than rule 4 of Flow control
+requires, passes every run. Only a hold that never ends is caught, by the progress watchdog.
+
+Answered survivors
+------------------
+
+A survivor of the sign-off mutant check is answered with stimulus that makes it visible at a port.
+The table names the run that catches each one and the mutant check that showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - place
+     - change
+     - run that catches it
+   * - ``dss_stream_ctrl``, the two entries for searches that await their result (rule 4 of Flow
+       control)
+     - A search requested in the cycle in which a result comes takes the second entry while the
+       first is emptied, so its own result moves it into the first entry instead of freeing it.
+     - ``+test=iydrop``. The request for patch 3 meets the result of patch 2. The entry of patch
+       3 then stays after its result and holds the swath at line 91 until the watchdog fails the
+       run. Caught by the mutant check on commit d2f9a23 (mutant 91, run ``test=iydrop``).
+
+The hold in ``iydrop`` rests on the search and tail time measured at six lanes. A change of either
+parts the result from the request, and the run then passes without catching the mutant, which
+the mutant check shows as a survivor again.
 
 Equivalent mutants
 ------------------
@@ -210,3 +239,30 @@ the built size of six lanes, so no run can catch them.
        least one cycle later, and the line does not change until the search ends. The value
        loaded in the cycle before ``start`` is therefore the same, and the line is read only after
        ``start``.
+
+Mutants that move only a search result
+--------------------------------------
+
+The mutant below changes no stitched beat, register value or flag, only the cycle on which search
+results become known. The specification leaves that cycle free (see What is not covered), so no
+run judged from it can catch the mutant, and it stays a survivor of the mutant check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - place
+     - change
+     - reason
+   * - ``dss_peak``, the end of the fetch of the two neighbour scores in the tail
+     - The fetch step ends in the first cycle without a returning score after the first score,
+       instead of in the cycle of the second score.
+     - The tail issues its two reads on consecutive cycles, because it starts only once the last
+       pass's sums are written and no score write is pending, and no search starts while the peak
+       unit is busy. The scores therefore return on consecutive cycles and are still taken in the
+       same cycles. The step ends one cycle later on each axis, so every result is the same and
+       comes two cycles later, and a search that waits for the peak unit starts later with it.
+       Rule 4 of Flow control keeps six lines of margin (the specification's Sizes and margins),
+       so no stall follows. With the mutant applied by hand the results of all twelve runs came 2 to 5
+       cycles later and every run passed. The last stitched beat of ``extremes`` came one cycle
+       later.

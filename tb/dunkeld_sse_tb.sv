@@ -35,8 +35,9 @@ module dunkeld_sse_tb;
   localparam int STATUS_LIMIT = 80000;
   localparam int STATUS_SETTLE = 200;
 
-  // iydrop holds the last line of patch 2 until swath pixel 652 of line 51, so that the result of
-  // its search comes in the cycle in which the search of patch 3 is requested
+  // iydrop holds the last line of patch 2 until swath pixel 652 of line 51 (measured at six
+  // lanes), so that the result of its search comes in the cycle in which the search of patch 3 is
+  // requested
   localparam int HELD_BAND_LINE = 47;
   localparam int HELD_UNTIL_BEAT = 51 * LINE_PIXELS + 652;
 
