@@ -46,7 +46,11 @@ foreach inst [$block getInsts] {
     }
 }
 
+# the guides of the changed nets may keep some overflow, which the detailed route takes out:
+# with the overflow forbidden, the run of commit 96290db stopped on GRT-0232 at the end of this
+# incremental route
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+grt::set_allow_congestion 1
 global_route -start_incremental
 
 # a macro pin tied from further than the placement rule leaves it gets a tie cell beside it
