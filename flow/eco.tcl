@@ -48,10 +48,10 @@ foreach inst [$block getInsts] {
 
 # the guides of the changed nets may keep some overflow, which the detailed route takes out:
 # with the overflow forbidden, the run of commit 96290db stopped on GRT-0232 at the end of this
-# incremental route
+# incremental route. global_route sets the router's allowance from its own flag at every call,
+# the incremental ones too (its Tcl body in OpenROAD 26Q2), so both calls carry it
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-grt::set_allow_congestion 1
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # a macro pin tied from further than the placement rule leaves it gets a tie cell beside it
 set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
@@ -131,7 +131,7 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $changed cells new, resized or moved on [dict size $nets] nets; the wires of all $destroyed routed nets routed again"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # one attempt, with the antenna rounds of the detailed-route stage
 set route_options [list -verbose 1 -output_drc $flow_build/7_eco_violations.rpt]
