@@ -281,3 +281,19 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 0 (whole routes before the antenna round)
      - not run
      - not recorded
+   * - run of commit 44f0d53, 14 threads (signoff-antenna-allowance)
+     - global route, stopped (EST-0104 at the wire repair after the antenna rounds)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 (whole routes before the stop)
+     - not run
+     - not recorded
+   * - run of commit 96290db, 14 threads, detailed-route database signed off without the ECO stage (signoff-antenna-allowance)
+     - detailed route; ECO stopped (GRT-0232)
+     - +1.263 (sign-off, ss)
+     - 0
+     - -0.293 (sign-off, ss)
+     - 0
+     - 0 (sign-off drc), 0 router violations
+     - 561,730 (cells)

@@ -15,10 +15,49 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ![Routed layout: two SRAM rows with the logic and its wiring in the central band](runs/dunkeld_sse_routed.png)
 
-The picture is the routed block of the run of commit 7c54a8f, signal layers met1 to met4 (north
-up, pixel flow west to east).
+The picture is the routed block of the run of commit 96290db (detailed-route database, filled),
+signal layers met1 to met4 (north up, pixel flow west to east).
 
-## Latest run: commit 7c54a8f
+## Latest sign-off: detailed-route database of commit 96290db
+
+The flow at commit 96290db was taken through `SIGNOFF_RECORD=1 make signoff THREADS=14` in a
+clean clone beside the locked limits, from an empty build folder, on 2026-12-22
+(runs/signoff-antenna-allowance.rst). Global and detailed route completed: the global route
+with no overflow left by any whole route and no antenna round stopped, the detailed route with 0
+violations and 0 antenna nets after two antenna rounds. The ECO stage then stopped on `GRT-0232`
+(fixed in commits bd499f3 and b97549c). The detailed-route database was therefore filled and
+streamed by the flow's own fill and GDS scripts in a second clone (the ECO stage left out, its
+database taken as the ECO's output, as the stage does when it keeps nothing), and `signoff run
+signoff/dunkeld_sse.toml -j 3` was run on it. The ECO stage of commit b97549c was running on the
+same database when this was written; it has not completed.
+
+**The block is not signed off.** The run ends `SIGNOFF FAIL dunkeld_sse (not signed off): 25
+passed; failed: antenna, slack, record; open: clocks, electrical`. The antenna failure is the
+pending row of the run of commit 7c54a8f only: the layout has no antenna violation, and the row
+is removed. The record failure compares with runs/signoff.csv, which holds the run of commit
+7c54a8f, since this run was not the full `make signoff`. The other misses:
+
+| item | run of 7c54a8f | detailed-route database of 96290db |
+|---|---|---|
+| setup at ss (func, shift) | +1.409, +0.839 ns | +1.263, +1.769 ns |
+| hold (ss, tt, ff) | +0.123, +0.055, +0.012 ns | -0.293, -0.200, -0.127 ns (5 endpoints at ss, 21 at ff, a band RAM read register to a scan data input in `u_corr_seq`) |
+| antenna | 1 net | 0 nets |
+| slew over 0.75 ns at ss | 30 pins (29 on clock nets), worst 3.356 ns | 47 pins (1 on a clock net), worst 2.231 ns at the loads of `u_blend/place9898` (400 fF, at most 353.4) |
+| port skew at ss | 1.463 ns | 0.622 ns (limit 0.5) |
+| clock slew at tt | 158.63 ps at 7 pins | 140.16 ps (pass) |
+| `clk` mean arrival at the port registers (ss, tt, ff) | 4.726 ns at ss (own clock report) | 6.233, 3.470, 2.254 ns (sign-off) |
+| power, static IR drop | 115.52 mW, 0.046% | 115.04 mW, 0.046% (0.821 mV) |
+| wire, placed cells | 2,370,539 um, 72,792 | 2,396,453 um, 73,395 |
+| mutants (all, control logic) | 29 of 30, 17 of 20 | 29 of 30, 18 of 20 |
+
+DRC, LVS, routing, equivalence, gate-level simulation, bench, coverage, mutants, power and IR
+pass. The hold misses come after the global route's last wire repair, which follows its hold
+repair; the ECO stage's hold repair (56 buffers on its extraction) is what takes them out, and
+it has not completed. The mean clock arrival at ss rose by 1.5 ns against the run of commit
+7c54a8f, with delay cells in the gate balancing and the gates' lags of 0.81 to 0.93 ns before
+it; not traced further. The own checks were not run on this database.
+
+## Latest complete run: commit 7c54a8f
 
 `SIGNOFF_RECORD=1 make signoff` at 8 threads in a clean clone of commit 7c54a8f that stands beside
 the locked limits, on 2026-12-21 and 22 (runs/signoff-pin-edge.rst). Synthesis and the set-up
@@ -66,9 +105,10 @@ miss below). What became of the flow after the run is in the next section.
 
 ## Since the run of commit 7c54a8f
 
-The flow has changed since that run, and no run of the changed flow has completed its
-global-route stage; the figures in this README still come from the run of commit 7c54a8f unless a
-line says otherwise. Records: runs/signoff-clock-pairs.rst and runs/eco-first-attempt.rst.
+The flow has changed since that run. The run of commit 96290db is the first of the changed flow
+to complete its global and detailed route (its sign-off is above); no `make signoff` of it has
+completed. Records: runs/signoff-clock-pairs.rst, runs/signoff-antenna-allowance.rst and
+runs/eco-first-attempt.rst.
 
 - Placement (ba8946e): the point beside a macro pin is held inside the core along the macro's
   edge (the antenna miss of the run). Global route (946504c): register clock-pin repair target
@@ -101,9 +141,21 @@ line says otherwise. Records: runs/signoff-clock-pairs.rst and runs/eco-first-at
   each lag with `clkdlybuf4s25_1` delay cells (0.426 ns at ss into a small load, against
   `clkbuf_2`'s 0.139 ns; Liberty) before `clkbuf_2` buffers take the rest, so a lag of 1.4 ns
   takes four cells instead of ten.
+- Global route (96290db): the estimate after each whole route starts from the placement
+  estimate, since only that clears the estimator's list of nets edited outside a repair (the
+  antenna rounds' diodes); a repair that finds the list non-empty stops on `EST-0104`, as the run
+  of 44f0d53 did after its antenna rounds. The same fault had stopped the scratch trials of
+  feeding late gates from an earlier net.
+- ECO (bd499f3, b97549c): its incremental global route passes `-allow_congestion` at both calls,
+  since `global_route` sets the router's allowance from its own flag at every call; the run of
+  96290db stopped there on `GRT-0232` twice.
+- Bench (dab39f0): the `iydrop` run makes a search request meet another search's result in the
+  same cycle, which catches mutant 91 (`dss_stream_ctrl`, the entries of searches that await
+  their result); the test plan records it and the peak unit's mutant 94, which moves only the
+  cycle of a search result.
 
 Runs of the changed flow, each `SIGNOFF_RECORD=1 make signoff` in a clean clone beside the
-locked limits; none reached the detailed route:
+locked limits; the first five did not reach the detailed route:
 
 - commit 68f1999 (8 threads): stopped after the gate balancing of the global-route
   stage, to free cores; gates lagged 2.563 ns before balancing and 1.944 ns after it with 1,155
@@ -124,6 +176,15 @@ locked limits; none reached the detailed route:
   threads up to the balancing; setup +0.312 ns and hold +0.028 ns after the first repairs with
   no overflow; the incremental route inside the first antenna round (1,448 diodes) stopped on
   `GRT-0232` after about half an hour, and the stage, which no longer caught that error, stopped.
+- commit 44f0d53 (14 threads, from an empty build folder): 134 delay cells and buffers in the
+  balancing at global route (gate lags -0.810 ns before, -0.185 to +0.097 after); five antenna
+  rounds without a stop (1,624 diodes, 109 jumpers); the wire repair after them stopped on
+  `EST-0104`.
+- commit 96290db (same clone, stages up to the clock tree reused by content hash): global route
+  in 1 h 45 min, ending at setup +0.54 ns and hold -0.19 ns with no overflow; detailed route 0
+  violations, 0 antenna nets after two rounds; the ECO stage stopped on `GRT-0232` (twice, at
+  96290db and bd499f3). The sign-off of its detailed-route database is above; the ECO stage of
+  commit b97549c was routing when this was written.
 
 Every stop is an incremental route after a change of more than a thousand cells in a design
 whose whole route needs 24 to 29 extra iterations; the run of 7c54a8f, which completed, had 164
@@ -172,13 +233,13 @@ holds those of the latest run above.
 
 ## Targets and results
 
-Figures come from the run of commit 7c54a8f (the latest run above) unless the last column names
+Figures come from the run of commit 7c54a8f (the latest complete run above) unless the last column names
 another run.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | function | stitched output equals the reference model | bench, gate-level simulation, equivalence and RTL checks pass (16, 24, 6 and 7 items) | signoff bench, gatesim, equiv, rtl |
-| coverage and mutants | 90% of lines and branches; mutants caught | both checks pass; four survivors listed (one of the whole draw, three in control logic), as in the closure and release runs | signoff coverage, mutants |
+| coverage and mutants | 90% of lines and branches; mutants caught | both checks pass; three survivors listed (one of the whole draw, two in control logic; two shown equivalent and one that moves only the cycle of a search result, in the test plan) on the bench of commit dab39f0 (sign-off of the detailed-route database of 96290db); four in the run of 7c54a8f | signoff coverage, mutants |
 | throughput | 1 pixel per cycle | 1.000 | bench `workload` |
 | latency | at most 2,100 cycles | 2,082 | bench `workload` |
 | core clock | 13.333 ns, 0.4 ns setup uncertainty, extracted parasitics | setup slack +1.409 ns at ss, +3.929 tt, +4.818 ff in func; +0.839 ns at ss in shift (pass; release run -1.105 ns) | signoff slack |
@@ -228,41 +289,40 @@ Since the release run (runs/signoff-pin-edge.rst): the south-row SRAMs' top edge
 the gcell grid, so their obstructions end below the pins' gcell row; the functional output
 ports' buffers beside their pins; the clock report leaves out the clock pins of SRAM ports whose
 chip select is tied off, and lists them. On the run of commit 7c54a8f these closed setup (+1.409
-ns at ss), the capacitance misses and the check of the views (`VIEWS PASS`).
+ns at ss), the capacitance misses and the check of the views (`VIEWS PASS`). Since that run
+(runs/signoff-clock-pairs.rst, runs/signoff-antenna-allowance.rst): the point beside a macro pin
+inside the core, clock-wire repair pairs for far groups, whole global routes after the repairs,
+antenna rounds with the overflow allowed, delay cells in the gate balancing, the estimator's
+list cleared after each whole route, and the `iydrop` test for mutant 91. On the detailed-route
+database of commit 96290db these closed the antenna miss (0 nets), the clock slew at tt (140.16
+ps) and mutant 91, and brought the port skew from 1.463 to 0.622 ns.
 
-Open, listed in signoff/pending with their figures (run of commit 7c54a8f):
-- antenna: `u_band_ram0` `addr1[0]`, one net. The point beside a macro pin for its tie, read
-  register or input buffer takes the nearest macro edge that faces the core and whose point lies
-  inside the core; for a pin on an edge flush with the core's edge, the side points at the pin's
-  height lay above the core's top row, so the far edge was taken and the wire ran round the
-  macro (662 um). Since commit ba8946e the point is held inside the core along the edge; at
-  detailed placement the three such pins then lie 96 to 105 um from their drivers (409 to 430
-  um before). Not yet routed.
-- electrical: `u_ref_ram` `clk1` (3.356 ns): the clock-wire repair of the global route places a
-  buffer at the mean of its loads' cell centres, which for a macro pin is the macro's centre.
-  Two changes were tried on this run's clock-tree database (runs/signoff-pin-edge.rst): the
-  point beside the pin for every macro load, and for groups of macro pins alone; both left the
-  gates 0.86 to 0.89 ns early after balancing with about 510 delay buffers, so neither was kept
-  (likely because the long wire then lies on the net that the driver shares with other loads;
-  not traced). Since commit d4670c4 a far group gets a buffer at each end of its wire; tried to
-  the end of the gate balancing only (above). The other clock nets over the limit run from the central
-  band to the read registers below `u_line_ram1` and `u_line_ram2`, routed on met3 and met4
-  round the macros (up to 3 mm for a half-perimeter of 650 um).
-- clocks: port skew 1.463 ns at ss at those read registers, clocked through two repair buffers
-  in a row; clock slew 158.63 ps at tt at 7 pins. The repair target of 0.22 ns that this run
-  used is back at 0.3 ns (not yet run with the new floorplan).
-- The ECO stage is not kept when its route stops: on this run it repaired 9 cells and 17 nets,
-  and the incremental detailed route stopped on `DRT-1231` (a reset pin with no access point),
-  as in the closure and release runs (runs/eco-first-attempt.rst). Since commit 0d8032a the stage
-  routes every wire again from the guides, which routed clean, run outside the flow, on this run's database
-  (runs/eco-first-attempt.rst, fourth attempt); not yet run as a stage.
-- No flow after commit 7c54a8f has completed a global route: the gate balancing after the
-  clock-wire repair leaves the `u_blend` corr_gclk branch 0.6 to 1.9 ns late on the placement of
-  commit ba8946e, and the repairs and antenna rounds that follow stopped on congestion or did not
-  end in the runs of d4670c4, e35b65d, 2f8b9e0 and 15473f8 (see "Since the run of commit
-  7c54a8f"). Commits 38b96fe, 973e0e8 and 44f0d53 (flow constraints for the scan data ports,
-  antenna rounds with the overflow allowed, delay cells in the balancing) had not been run when
-  this was written.
+Open, listed in signoff/pending with their figures (sign-off of the detailed-route database of
+commit 96290db, above, unless a line names another run):
+- slack: hold -0.293 ns at ss, -0.127 ns at ff, at 5 to 21 endpoints (a band RAM read register
+  to a scan data input in `u_corr_seq`). The global route's last wire repair follows its hold
+  repair, and the stage ended at -0.19 ns; the ECO stage's hold repair has not completed.
+- electrical: 47 pins over 0.75 ns at ss, worst 2.231 ns at the loads of `u_blend/place9898`,
+  which drives 400 fF (at most 353.4 fF); one clock pin (`clock_repair13283/A`, 1.112 ns). Not
+  traced. The ECO stage's wire repair found 8 slew violations on its extraction.
+- clocks: port skew 0.622 ns at ss (`u_core_reset/second_q` at 6.855 ns against a mean of
+  6.233 ns, 3 of 96 port registers over the 0.5 ns limit). Clock slew at tt passes (140.16 ps).
+- The ECO stage has not completed in a run: it stopped on `DRT-1231` in the closure, release and
+  7c54a8f runs (incremental route), and on `GRT-0232` at its global route in the run of 96290db
+  (commits bd499f3 and b97549c). The stage with the flag on both incremental calls was routing
+  every wire again from the guides when this was written.
+- No `make signoff` has completed since the run of commit 7c54a8f; the own checks (clock report,
+  correlation record, scan shift, views) were not run on the detailed-route database of 96290db.
+- The mean `clk` arrival at the port registers is 6.233 ns at ss, 3.470 tt and 2.254 ff on that
+  database, half the period at ss, against 4.726 ns (own clock report) in the run of 7c54a8f;
+  the gate balancing delays every free branch to the latest gated branch, 0.81 to 0.93 ns late
+  before balancing. Not reduced.
+- Mutant 94 (`dss_peak`, the end of the neighbour-score fetch) survives: it moves only the cycle
+  of a search result, which the specification leaves free (test plan, "Mutants that move only a
+  search result"). The `iydrop` hold that catches mutant 91 rests on the search and tail times at
+  six lanes. The bench's runs took 47 to 49 s in all under load (sign-off's note: over 40 s makes
+  gate simulation and mutants slow).
+Open from the run of commit 7c54a8f, not yet measured again:
 - The project's clock report fails at ss: `clk` port registers 0.610 ns from their mean (limit
   0.3) and 0.577 ns from the mean of all registers, at the read registers below `u_line_ram1`,
   and `u_line_ram0` `clk1` 0.542 ns from the port registers' mean (limit 0.5).
@@ -275,11 +335,9 @@ Open, listed in signoff/pending with their figures (run of commit 7c54a8f):
   correlation) after 13,161 s.
 - The placement's tie nets carry their cells' names, which the fill stage renames; the
   placement script itself still gives them those names.
-- Ties for macro pins on an edge that a macro shares with the core boundary stand beside the
-  nearest macro edge that faces the core; on the run of commit 7c54a8f one of them (`u_band_ram0`
-  `addr1[0]`, above) stood beside the far edge. The other distances were not read.
-- The insertion delay of `clk` is 4.726 ns at ss (project clock report, run of commit 7c54a8f),
-  a third of the period. Not reduced.
+- Ties for macro pins on an edge that a macro shares with the core boundary are held inside the
+  core along the macro's edge since commit ba8946e; on the detailed-route database of 96290db
+  no net breaks the antenna rule. Their distances there were not read.
 - Capture mode (`test_mode` high, `scan_en` low) is not a sign-off mode.
 
 Static IR drop: sign-off feeds the block over its supply pins on their highest layer, the met5
