@@ -263,6 +263,6 @@ run judged from it can catch the mutant, and it stays a survivor of the mutant c
        same cycles. The step ends one cycle later on each axis, so every result is the same and
        comes two cycles later, and a search that waits for the peak unit starts later with it.
        Rule 4 of Flow control keeps six lines of margin (the specification's Sizes and margins),
-       so no stall follows. With the mutant applied by hand the results of all twelve runs came 2 to 5
+       so no stall follows. With the mutant applied to a copy of the RTL the results of all twelve runs came 2 to 5
        cycles later and every run passed. The last stitched beat of ``extremes`` came one cycle
        later.
