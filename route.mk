@@ -17,11 +17,11 @@ detail-route: global-route
 # repair on the routed block with extracted parasitics: tie cells beside far-tied macro pins,
 # wire, hold and setup repair, then the changed nets routed again
 eco: detail-route
-	$(call openroad_stage,7_eco,eco,flow/extract.tcl $(FLOW_BUILD)/7_drt.hash)
+	$(call openroad_stage,7_eco,eco,flow/extract.tcl flow/net_names.tcl $(FLOW_BUILD)/7_drt.hash)
 	grep -E "^eco:|^(worst slack|tns)" $(FLOW_BUILD)/7_eco.log
 
 fill: eco
-	$(call openroad_stage,8_fill,fill,$(FLOW_BUILD)/7_eco.hash)
+	$(call openroad_stage,8_fill,fill,flow/net_names.tcl $(FLOW_BUILD)/7_eco.hash)
 
 # the layout streamed from the filled database with the cells' and macros' own GDS; sign-off
 # reads the database and the GDS under route/

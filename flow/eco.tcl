@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/net_names.tcl
 set ::clock_tree_built 1
 load_stage 7_drt
 
@@ -31,8 +32,13 @@ proc eco_figures {label} {
     puts "eco: [sta::max_slew_violation_count] pins over their slew limit"
 }
 
-read_extraction 7_drt
+# the nets named after an instance are renamed before extraction, or the timer drops their
+# inner nodes (net_names.tcl); the extraction session reads this renamed copy
+puts "eco: [rename_nets_apart_from_instances] nets renamed apart from instances"
+save_stage 7_eco_in
+read_extraction 7_eco_in
 eco_figures "routed"
+report_check_types -max_slew -max_capacitance -violators
 
 # cells as they stand; only new and resized cells may move
 set block [ord::get_db_block]
@@ -92,8 +98,19 @@ puts "eco: $new_ties macro pins tied beside the macro"
 # wires first, then hold and setup on the extracted parasitics
 repair_design -match_cell_footprint
 unset_dont_use [read_file_lines $setup_dir/hold_cells.txt]
-repair_timing -hold -hold_margin 0.02 -match_cell_footprint
+repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 repair_timing -setup -setup_margin 0.0 -match_cell_footprint
+
+# the new cells are legalised with a free site on either side: in the run of commit b97549c the
+# route from the guides stayed at 3 shorts on li1 from its 14th iteration to its 32nd, which
+# the detailed-route stage, without the ECO's cells, did not have
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $masters [$inst getName]]} {
+        lappend new_cells $inst
+        dpl::set_padding_inst $inst 1 1
+    }
+}
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $masters [$inst getName]]} {
@@ -133,26 +150,115 @@ foreach net [$block getNets] {
 puts "eco: $changed cells new, resized or moved on [dict size $nets] nets; the wires of all $destroyed routed nets routed again"
 global_route -end_incremental -allow_congestion
 
-# one attempt, with the antenna rounds of the detailed-route stage
-set route_options [list -verbose 1 -output_drc $flow_build/7_eco_violations.rpt]
+# the nets and cells that the router's violation report names
+proc violation_sources {report} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    set insts [dict create]
+    foreach line [read_file_lines $report] {
+        set line [string trim $line]
+        if {![string match "srcs:*" $line]} {
+            continue
+        }
+        foreach source [regexp -all -inline {\S+} [string range $line 5 end]] {
+            set inst NULL
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                    dict set nets $name $net
+                }
+            } elseif {[regexp {^iterm:(.+)/([^/]+)$} $source -> name term]} {
+                set inst [$block findInst $name]
+            } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+                set inst [$block findInst $name]
+            }
+            if {$inst ne "NULL"} {
+                dict set insts [$inst getName] $inst
+            }
+        }
+    }
+    return [list $nets $insts]
+}
+
+proc destroy_wires {nets} {
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
+# the first route runs to 24 iterations (the route of the run of commit 96290db reached 0
+# violations at its 6th, the trial on the database of commit 7c54a8f at its 11th). What is
+# left then is ripped up: the named nets lose their wires, and a named cell that the ECO placed
+# is legalised again two sites clear of its neighbours, with every net on it; then a new route.
+# Two such rounds, then the antenna rounds of the detailed-route stage
+set route_options [list -verbose 1 -output_drc $flow_build/7_eco_violations.rpt -droute_end_iter 24]
 file delete -force $flow_build/7_eco_violations.rpt
 set outcome routed
-if {$changed > 0} {
+proc route_once {} {
+    global route_options
     if {[catch {detailed_route {*}$route_options} message]} {
-        set outcome "the detailed route stopped: $message"
+        return "the detailed route stopped: $message"
     }
-    for {set round 1} {$outcome eq "routed" && $round <= 3 && [check_antennas] > 0} {incr round} {
+    return routed
+}
+proc violation_count {} {
+    global flow_build
+    if {![file exists $flow_build/7_eco_violations.rpt]} {
+        return 0
+    }
+    return [llength [lsearch -all [read_file_lines $flow_build/7_eco_violations.rpt] "*violation type:*"]]
+}
+if {$changed > 0} {
+    set outcome [route_once]
+    for {set round 1} {$outcome eq "routed" && $round <= 2 && [violation_count] > 0} {incr round} {
+        puts "eco: [violation_count] violations after the route; rip-up round $round"
+        foreach line [lrange [read_file_lines $flow_build/7_eco_violations.rpt] 0 59] {
+            puts "eco:   $line"
+        }
+        lassign [violation_sources $flow_build/7_eco_violations.rpt] bad_nets bad_insts
+        set moved {}
+        dict for {name inst} $bad_insts {
+            if {[lsearch -exact $new_cells $inst] >= 0} {
+                lappend moved $inst
+                dpl::set_padding_inst $inst 2 2
+            }
+        }
+        if {[llength $moved] > 0} {
+            set locked {}
+            foreach inst [$block getInsts] {
+                if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
+                    $inst setPlacementStatus LOCKED
+                    lappend locked $inst
+                }
+            }
+            detailed_placement
+            foreach inst $locked {
+                $inst setPlacementStatus PLACED
+            }
+            foreach inst $moved {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                        dict set bad_nets [$net getName] $net
+                    }
+                }
+            }
+        }
+        puts "eco: round $round rips up [dict size $bad_nets] nets and legalises [llength $moved] new cells again"
+        destroy_wires [dict values $bad_nets]
+        set outcome [route_once]
+    }
+    for {set round 1} {$outcome eq "routed" && [violation_count] == 0 && $round <= 3 && [check_antennas] > 0} {incr round} {
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
-        detailed_route {*}$route_options
+        set outcome [route_once]
     }
 }
 
 # an incremental route that stops or leaves violations is not kept: the routed database before
 # the ECO goes on to fill, and the stage says so
-set violations 0
-if {[file exists $flow_build/7_eco_violations.rpt]} {
-    set violations [llength [lsearch -all [read_file_lines $flow_build/7_eco_violations.rpt] "violation type:*"]]
-}
+set violations [violation_count]
 if {$outcome eq "routed" && $violations > 0} {
     set outcome "$violations routing violations left"
 }
@@ -166,6 +272,9 @@ check_antennas -report_file $flow_build/7_eco_antennas.rpt
 # above the placement check stopped the stage after the route on the padding of one tie beside
 # a macro (macro_tie_52; what stood beside it was not read), so the check runs without it
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+foreach inst $new_cells {
+    dpl::set_padding_inst $inst 0 0
+}
 check_placement -verbose
 report_design_area
 

@@ -7,21 +7,10 @@ filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 check_placement -verbose
 global_connect
 
-# a net may not share its name with an instance, since a verilog netlist cannot hold both; the
-# placement's own tie cells named their nets after themselves
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        set new ${name}_net
-        if {[$block findNet $new] ne "NULL"} {
-            error "cannot rename net $name: $new exists"
-        }
-        $net rename $new
-        incr renamed
-    }
-}
+# a net may not share its name with an instance (net_names.tcl); the ECO renamed them already
+# unless it was not kept
+source [file dirname [info script]]/net_names.tcl
+set renamed [rename_nets_apart_from_instances]
 puts "fill: $renamed nets renamed apart from instances"
 
 save_stage 8_fill
