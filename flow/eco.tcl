@@ -101,16 +101,21 @@ unset_dont_use [read_file_lines $setup_dir/hold_cells.txt]
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 repair_timing -setup -setup_margin 0.0 -match_cell_footprint
 
-# the new cells are legalised with a free site on either side: in the run of commit b97549c the
-# route from the guides stayed at 3 shorts on li1 from its 14th iteration to its 32nd, which
-# the detailed-route stage, without the ECO's cells, did not have
+# a resized cell may be wider than the one it replaces, so it is legalised too, not held where
+# it stood: held, u_corr_seq/g_row[1].u_row/_0736_ (a22oi_1, resized by the wire repair)
+# overlapped its neighbours, and the routes from the guides of the runs of commits b97549c and
+# 5dd17fd stayed at 3 shorts on li1 there from their 14th iteration on. The new and resized
+# cells are legalised with a free site on either side
 set new_cells {}
 foreach inst [$block getInsts] {
-    if {![dict exists $masters [$inst getName]]} {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
         lappend new_cells $inst
         dpl::set_padding_inst $inst 1 1
     }
 }
+puts "eco: [llength $new_cells] new or resized cells to legalise"
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $masters [$inst getName]]} {
@@ -157,6 +162,18 @@ proc violation_sources {report} {
     set insts [dict create]
     foreach line [read_file_lines $report] {
         set line [string trim $line]
+        if {[regexp {^bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+            # the cells under the violation, which a report of nets alone does not name
+            foreach inst [$block getInsts] {
+                set box [$inst getBBox]
+                if {[microns [$box xMin]] <= $x1 && [microns [$box xMax]] >= $x0
+                        && [microns [$box yMin]] <= $y1 && [microns [$box yMax]] >= $y0
+                        && ![[$inst getMaster] isBlock]} {
+                    dict set insts [$inst getName] $inst
+                }
+            }
+            continue
+        }
         if {![string match "srcs:*" $line]} {
             continue
         }
@@ -190,8 +207,9 @@ proc destroy_wires {nets} {
 
 # the first route runs to 24 iterations (the route of the run of commit 96290db reached 0
 # violations at its 6th, the trial on the database of commit 7c54a8f at its 11th). What is
-# left then is ripped up: the named nets lose their wires, and a named cell that the ECO placed
-# is legalised again two sites clear of its neighbours, with every net on it; then a new route.
+# left then is ripped up: the named nets lose their wires, and a new or resized cell that the
+# report names or that lies under a violation is legalised again two sites clear of its
+# neighbours, with every net on it; then a new route.
 # Two such rounds, then the antenna rounds of the detailed-route stage
 set route_options [list -verbose 1 -output_drc $flow_build/7_eco_violations.rpt -droute_end_iter 24]
 file delete -force $flow_build/7_eco_violations.rpt
