@@ -699,6 +699,16 @@ registers (the registers behind the ports).
      - not read
      - 0.750
      - release run
+   * - ``clk``
+     - 6.210
+     - 3.454
+     - 2.244
+     - run of commit f237358 (sign-off, extracted)
+   * - ``ring_clk``
+     - 2.035
+     - 1.125
+     - 0.750
+     - run of commit f237358 (sign-off, extracted)
 
 These arrivals include the sky130_fd_sc_hd__buf_2 that the constraints put on every input as its
 driver, the clock pins included. The views run measured the same means from its own SPEF.
@@ -833,9 +843,9 @@ internal wire to the pin as a lumped load where the flat timing sees its resista
 In the release run the check failed four items on the ring outputs (the model up to 107 ps late
 at ss, 66 ps at tt, 49 ps at ff): their buffers stood up to 490 um from their pins, and the model
 carries that wire as the output pin's capacitance (0.036 to 0.119 pF). The flow now puts the
-buffer of each functional output beside its pin. On the run of commit 7c54a8f (the README's
-latest run) every check passed (89 lines); ``ring_out_data[2]`` read 3.674 ns in the model
-against 3.659 ns flat at ss. The other figures of this document marked "release run" are not
+buffer of each functional output beside its pin. On the run of commit 7c54a8f every check passed
+(89 lines); ``ring_out_data[2]`` read 3.674 ns in the model against 3.659 ns flat at ss. On the
+run of commit f237358 (the README's latest complete run) every check passed again (89 lines). The other figures of this document marked "release run" are not
 refreshed from that run.
 
 Resets

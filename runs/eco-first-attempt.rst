@@ -104,3 +104,90 @@ cells on 17 nets, and then:
 The flow's ECO stage (flow/eco.tcl) now routes every wire again from the guides, and runs its
 placement check without the tie cells' padding, which serves legalisation only (npc.2 is judged
 by sign-off's DRC). The changed stage has not been run as a whole yet.
+
+Fifth attempt: the ECO stage of commit b97549c
+----------------------------------------------
+
+The stage as the flow runs it (``make signoff THREADS=14`` in a clean clone, stages up to the
+detailed route reused by content hash from the run of commit 96290db) on that run's
+detailed-route database. Its extraction read ``worst slack max 1.26``, ``min -0.29`` and 47 pins
+over their slew limit; reading the SPEF files gave over 1,000 ``STA-1652`` warnings (``pin
+u_line_ram0/macro_input12746:12 not found`` and the like). The repairs resized 6 cells, added 1
+buffer and 56 hold buffers (hold margin 0.02 ns); 63 cells new, resized or moved on 128 nets;
+every one of the 70,166 routed nets was routed again from the guides. Violations 40,729,
+24,778, 23,397, 6,088, 1,372, 546, 376, 277, 116, 91, 7, 5, 5 and then 3 (``Short`` on li1)
+from the 14th iteration to the 32nd, where the session ended and the run stopped with it.
+
+Two faults were read from it:
+
+- ``STA-1652``: the placement's tie cells and SRAM input buffers name their nets after
+  themselves (``u_line_ram0/macro_input12746`` is an instance and a net). A SPEF names a net's
+  inner nodes ``NET:INDEX``, and the timer reads ``u_line_ram0/macro_input12746:12`` as pin
+  ``12`` of that instance, so those nets lost their inner nodes. The fill stage already renamed
+  such nets (a netlist cannot hold both); commit 5dd17fd moves the rule to
+  ``flow/net_names.tcl`` and the ECO applies it before its extraction (202 nets), after which
+  no ``STA-1652`` was printed.
+- The count of violations matched ``violation type:*`` against each line of the router's
+  report, whose lines after the first start with blanks: it could count at most one. Commit
+  5dd17fd matches ``*violation type:*``.
+
+Sixth attempt: commit 5dd17fd
+-----------------------------
+
+Same database and clone. Besides the two fixes above, the new cells were legalised with a free
+site on either side, the first route was capped at 24 iterations and followed by up to two
+rip-up rounds of what the violation report names, and the hold margin was 0.05 ns (162 hold
+buffers; 169 cells on 340 nets). Violations 41,457, 25,163, 23,285, 6,321, 1,428, 583, ...,
+170, 69, 48, 48, ..., 5, 4, 4, 4, and 3 after the 24th iteration, all on li1 within 1.2 um of
+one another::
+
+   violation type: Short
+   	srcs: net:u_corr_seq/g_row\[1\].u_row/_0518_ net:u_corr_seq/g_row\[1\].u_row/ahead_word\[78\]
+   	bbox = (207.1450, 472.0050) - (207.3100, 472.1750) on Layer li1
+
+(the other two against ``net12101`` and ``u_corr_seq/g_row\[1\].u_row/net8117``). The report
+names nets only, so the rip-up round found no cell to move; the run was stopped in it.
+
+The cause, read from the detailed-route database: ``ahead_word[78]`` ends at pin ``A2`` of
+``u_corr_seq/g_row[1].u_row/_0736_``, an ``a22oi_1`` from x 203.78 to 206.54 um in that row,
+whose neighbours are ``_0929_`` (``nand2_1`` from 206.54 um; output ``_0518_``, input
+``net8117``) and ``place12100`` (``buf_4`` from 207.92 um; input ``net12101``): the three
+nets of the three shorts. The ECO held every old cell ``LOCKED`` through its legalisation, the
+resized ones too, and ``-match_cell_footprint`` keeps only the Liberty ``cell_footprint``,
+which in the kit's ss Liberty is the cell family (``sky130_fd_sc_hd__a22oi`` for ``a22oi_1``,
+``_2`` and ``_4``). A wider size held in place overlaps its neighbours, which no route can
+repair. ``_0736_`` was on the list of pins over their slew limit at the start of the ECO
+(``_0736_/Y``, 0.78 ns); whether it was one of the six resized cells is read in the seventh
+attempt below.
+
+Commit f237358 legalises the resized cells with the new ones, and the rip-up round also takes
+the changed cells that lie under a violation's box.
+
+Seventh attempt: commit f237358, kept
+-------------------------------------
+
+Same database and clone, ``make signoff THREADS=14`` (the ECO stage from 22:58 to 00:01 on
+2026-12-22/23). The session read the same figures as the sixth attempt (``worst slack max
+1.26``, ``min -0.29``, 47 pins over their slew limit), resized 6 cells, added 1 buffer and 162
+hold buffers, and legalised the 169 new or resized cells; no other cell moved. The resized
+``_0736_`` is an ``a22oi_2`` (4.6 um wide, against 2.76 for the ``a22oi_1``) in the saved
+database, legalised into another row (y 486.88 um). The route from the guides: violations
+41,106, 24,835, 23,335, 6,251, 1,577, 684, 317, 153, 110, 95, 45, 38, 38 and 0 at its 14th
+iteration, so no rip-up round ran. One antenna round (32 nets, 102 diodes), its route 2,783 to 0
+violations in 11 iterations, then 0 antenna nets. The stage kept its database
+(``build/flow/7_eco.odb``) and read on its own extraction::
+
+   eco: repaired
+   worst slack max 1.26
+   worst slack min 0.04
+   tns max 0.00
+   tns min 0.00
+   eco: 48 pins over their slew limit
+
+Hold went from -0.29 to +0.04 ns on the stage's extraction. The slew list changed: the
+``u_blend/place9898`` net is off it, and new misses came with the new wires, the worst
+``u_corr_seq/g_row[1].u_row/g_stream[1].value[30]`` (flop output to a hold buffer 52 um away
+and one gate 18 um away, routed in 979.5 um of wire: 0.19 pF on a 0.10 pF pin limit, 2.72 ns)
+and the net of ``u_corr_seq/g_row[1].u_row/_0726_`` with two of the round's diodes (1.61 ns).
+The ECO has no wire repair after its route; the sign-off of this database is in
+runs/signoff-eco.rst.

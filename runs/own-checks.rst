@@ -60,3 +60,9 @@ Each check that the project writes was run once on a bad input and failed as it 
      - the views of the a3b5de8 routed database with the ss timing model copied over the tt model
      - 21 FAIL lines, the first ``FAIL tt_025C_1v80 setup west stream inputs at clk: 26 of 26
        ports off, band_data[0] -1.515 against -1.072``, then ``VIEWS FAIL``, make exit 2
+   * - the ECO stage's route verdict (``flow/eco.tcl``: violations counted on the router's report,
+       the stage's database not kept while any remain)
+     - the route of the run of commit 5dd17fd, capped at 24 iterations, which ended with 3 shorts
+       on li1
+     - ``eco: 3 violations after the route; rip-up round 1``, followed by the report's lines (the
+       run was stopped in the rip-up round, before the verdict; runs/eco-first-attempt.rst)

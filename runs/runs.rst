@@ -297,3 +297,19 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 0
      - 0 (sign-off drc), 0 router violations
      - 561,730 (cells)
+   * - runs of commits b97549c and 5dd17fd, 14 threads, ECO stage on the detailed-route database of 96290db (eco-first-attempt)
+     - ECO route from the guides, stayed at 3 li1 shorts (a resized cell held in place); first ended with the session, second stopped
+     - +1.26 (ECO extraction before repair)
+     - 0
+     - -0.29 (ECO extraction before repair)
+     - not read
+     - 3 router violations
+     - not recorded
+   * - run of commit f237358, 14 threads, ``make signoff``, ECO kept (signoff-eco)
+     - sign-off and own checks
+     - +1.265 (sign-off, ss)
+     - 0
+     - +0.012 (sign-off, ff)
+     - not read
+     - 0 (sign-off drc), 0 router violations
+     - 563,649 (cells)

@@ -15,55 +15,69 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ![Routed layout: two SRAM rows with the logic and its wiring in the central band](runs/dunkeld_sse_routed.png)
 
-The picture is the routed block of the run of commit 96290db (detailed-route database, filled),
+The picture is the routed block of the run of commit f237358 (the ECO stage's database, filled),
 signal layers met1 to met4 (north up, pixel flow west to east).
 
-## Latest sign-off: detailed-route database of commit 96290db
+## Latest complete run: commit f237358
 
-The flow at commit 96290db was taken through `SIGNOFF_RECORD=1 make signoff THREADS=14` in a
-clean clone beside the locked limits, from an empty build folder, on 2026-12-22
-(runs/signoff-antenna-allowance.rst). Global and detailed route completed: the global route
-with no overflow left by any whole route and no antenna round stopped, the detailed route with 0
-violations and 0 antenna nets after two antenna rounds. The ECO stage then stopped on `GRT-0232`
-(fixed in commits bd499f3 and b97549c). The detailed-route database was therefore filled and
-streamed by the flow's own fill and GDS scripts in a second clone (the ECO stage left out, its
-database taken as the ECO's output, as the stage does when it keeps nothing), and `signoff run
-signoff/dunkeld_sse.toml -j 3` was run on it. The ECO stage of commit b97549c was running on the
-same database when this was written; it has not completed.
+`SIGNOFF_RECORD=1 make signoff THREADS=14` in a clean clone beside the locked limits, on
+2026-12-22/23 (runs/signoff-eco.rst). The stages up to the detailed route were reused by content
+hash from the same clone's run of commit 96290db, which built them from an empty build folder;
+the ECO, fill and GDS stages, the sign-off run and the own checks ran at f237358. The ECO stage
+completed and was kept for the first time: on its extraction it added 162 hold buffers and
+resized 6 cells, routed every net again from the guides to 0 violations, and after one antenna
+round left 0 antenna nets (runs/eco-first-attempt.rst, fifth to seventh attempts). This run's
+figures are in runs/signoff.csv and in the table below.
 
-**The block is not signed off.** The run ends `SIGNOFF FAIL dunkeld_sse (not signed off): 25
-passed; failed: antenna, slack, record; open: clocks, electrical`. The antenna failure is the
-pending row of the run of commit 7c54a8f only: the layout has no antenna violation, and the row
-is removed. The record failure compares with runs/signoff.csv, which holds the run of commit
-7c54a8f, since this run was not the full `make signoff`. The other misses:
+**The block is not signed off.** The run ends `SIGNOFF FAIL dunkeld_sse (not signed off): 26
+passed; failed: slack; open: clocks, electrical`. The slack failure is the pending row of the
+detailed-route database of 96290db only: all 45 timing items pass, and sign-off reported
+"nothing fails under the pending row dunkeld_sse:slack: remove the row"; the row is removed.
 
-| item | run of 7c54a8f | detailed-route database of 96290db |
-|---|---|---|
-| setup at ss (func, shift) | +1.409, +0.839 ns | +1.263, +1.769 ns |
-| hold (ss, tt, ff) | +0.123, +0.055, +0.012 ns | -0.293, -0.200, -0.127 ns (5 endpoints at ss, 21 at ff, a band RAM read register to a scan data input in `u_corr_seq`) |
-| antenna | 1 net | 0 nets |
-| slew over 0.75 ns at ss | 30 pins (29 on clock nets), worst 3.356 ns | 47 pins (1 on a clock net), worst 2.231 ns at the loads of `u_blend/place9898` (400 fF, at most 353.4) |
-| port skew at ss | 1.463 ns | 0.622 ns (limit 0.5) |
-| clock slew at tt | 158.63 ps at 7 pins | 140.16 ps (pass) |
-| `clk` mean arrival at the port registers (ss, tt, ff) | 4.726 ns at ss (own clock report) | 6.233, 3.470, 2.254 ns (sign-off) |
-| power, static IR drop | 115.52 mW, 0.046% | 115.04 mW, 0.046% (0.821 mV) |
-| wire, placed cells | 2,370,539 um, 72,792 | 2,396,453 um, 73,395 |
-| mutants (all, control logic) | 29 of 30, 17 of 20 | 29 of 30, 18 of 20 |
+| item | run of 7c54a8f | detailed-route database of 96290db | run of f237358 (ECO kept) |
+|---|---|---|---|
+| setup at ss (func, shift) | +1.409, +0.839 ns | +1.263, +1.769 ns | +1.265, +1.777 ns (tt +4.042, ff +4.862) |
+| hold (ss, tt, ff) | +0.123, +0.055, +0.012 ns | -0.293, -0.200, -0.127 ns | +0.191, +0.053, +0.012 ns |
+| antenna | 1 net | 0 nets | 0 nets |
+| slew over 0.75 ns at ss | 30 pins, worst 3.356 ns | 47 pins, worst 2.231 ns | 48 pins, worst 2.735 ns (`hold15044/A`) |
+| capacitance over the pin limit at ss | 0 | 0 | 2 pins, worst 186.6 fF (at most 102.5) |
+| port skew at ss | 1.463 ns | 0.622 ns | 0.593 ns (limit 0.5) |
+| clock slew at tt | 158.63 ps | 140.16 ps | 132.1 ps (limit 150) |
+| `clk` mean arrival at the port registers (ss, tt, ff) | 4.726 ns at ss (own clock report) | 6.233, 3.470, 2.254 ns | 6.210, 3.454, 2.244 ns; `ring_clk` 2.035, 1.125, 0.750 ns |
+| power, static IR drop | 115.52 mW, 0.046% | 115.04 mW, 0.046% | 115.07 mW, 0.046% (0.821 mV) |
+| wire, placed cells | 2,370,539 um, 72,792 | 2,396,453 um, 73,395 | 2,402,950 um, 73,660 |
+| mutants (all, control logic) | 29 of 30, 17 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
 
-DRC, LVS, routing, equivalence, gate-level simulation, bench, coverage, mutants, power and IR
-pass. The hold misses come after the global route's last wire repair, which follows its hold
-repair; the ECO stage's hold repair (56 buffers on its extraction) is what takes them out, and
-it has not completed. The mean clock arrival at ss rose by 1.5 ns against the run of commit
-7c54a8f, with delay cells in the gate balancing and the gates' lags of 0.81 to 0.93 ns before
-it; not traced further. The own checks were not run on this database.
+DRC, LVS, routing, antenna, equivalence, gate-level simulation, bench, coverage, mutants, power
+and IR pass. The misses, each in signoff/pending with its figure and cause:
 
-## Latest complete run: commit 7c54a8f
+- electrical: 48 pins over 0.75 ns at ss and 2 over their capacitance limit. The worst are
+  routed detours (wire length and course read in the routed database): a flop output in
+  `u_corr_seq` with one of the ECO's hold buffers (979.5 um of wire for pins within 70 um; the
+  ECO has no wire repair after its route), a slew-repair buffer in the strip between
+  `u_line_ram1` and the die's south edge whose net goes round the macro (2,769 um), a net with two
+  of the ECO's antenna diodes (1,380 um), and the `clk` root after the port's buffer (1,895 um
+  for 871 um, round `u_ref_ram`; 1.115 ns at the repair buffer's input).
+- clocks: port skew 0.593 ns at ss at `u_core_reset/second_q` (6.803 ns against a mean of 6.210),
+  whose leaf at the die's south edge hangs behind a clock-wire repair pair with 1,017.5 um of
+  wire between its buffers.
+
+Own checks in the same `make signoff`: floorplan check, four-state simulation and scan shift
+(`SCAN PASS`) pass; the clock report fails (`u_core_reset/second_q` 0.460 ns from the port
+registers' mean at ss, limit 0.3); the flow-correlation record fails (met1 capacitance 5.6% under
+the extraction; placement and clock-tree margins exceeded, 4.410 and 4.262 ns against 2.0 and
+1.0, at `scan_out[1]` and then other output ports). The views built from this run's routed
+database pass their check (`VIEWS PASS`, 89 of 89). `make signoff` ended `5 passed, 3 failed`
+(signoff, clocks, correlation) after 7,279 s, 3,782 of them in the flow (ECO to GDS) and 1,782
+in the sign-off run.
+
+## Earlier complete run: commit 7c54a8f
 
 `SIGNOFF_RECORD=1 make signoff` at 8 threads in a clean clone of commit 7c54a8f that stands beside
 the locked limits, on 2026-12-21 and 22 (runs/signoff-pin-edge.rst). Synthesis and the set-up
 were reused by content hash from the release run's build; every stage from the floorplan on was
 built in the clone. The flow step took 10,817 s, the sign-off step 1,685 s, `make signoff` in all
-13,161 s. This run's figures are in the table below and in runs/signoff.csv.
+13,161 s.
 
 **The block is not signed off.** The run ends `SIGNOFF FAIL dunkeld_sse (not signed off): 25
 passed; failed: antenna, slack; open: clocks, electrical`. The slack failure is the release
@@ -105,10 +119,10 @@ miss below). What became of the flow after the run is in the next section.
 
 ## Since the run of commit 7c54a8f
 
-The flow has changed since that run. The run of commit 96290db is the first of the changed flow
-to complete its global and detailed route (its sign-off is above); no `make signoff` of it has
-completed. Records: runs/signoff-clock-pairs.rst, runs/signoff-antenna-allowance.rst and
-runs/eco-first-attempt.rst.
+The flow has changed since that run. The run of commit 96290db was the first of the changed flow
+to complete its global and detailed route; the run of commit f237358 (above) completed `make
+signoff` on the same stages with the ECO stage kept. Records: runs/signoff-clock-pairs.rst,
+runs/signoff-antenna-allowance.rst, runs/eco-first-attempt.rst and runs/signoff-eco.rst.
 
 - Placement (ba8946e): the point beside a macro pin is held inside the core along the macro's
   edge (the antenna miss of the run). Global route (946504c): register clock-pin repair target
@@ -149,6 +163,16 @@ runs/eco-first-attempt.rst.
 - ECO (bd499f3, b97549c): its incremental global route passes `-allow_congestion` at both calls,
   since `global_route` sets the router's allowance from its own flag at every call; the run of
   96290db stopped there on `GRT-0232` twice.
+- ECO (5dd17fd, f237358): the nets named after an instance are renamed before the extraction
+  (`flow/net_names.tcl`, shared with the fill stage), since the timer read their inner SPEF nodes
+  as pins of that instance (over 1,000 `STA-1652` warnings; those nets lost their inner nodes); violations
+  are counted on every line of the router's report; the hold margin is 0.05 ns; the new and the
+  resized cells are legalised a site clear of their neighbours. `-match_cell_footprint` keeps the
+  Liberty footprint, which is the cell family, so a resized cell held in place had grown over its
+  neighbours (`a22oi_1` to `a22oi_2`) and left 3 li1 shorts that the routes of b97549c and
+  5dd17fd could not take out. The first route stops at 24 iterations and up to two rip-up
+  rounds of the nets and changed cells that the violation report names follow; in the run of
+  f237358 the route reached 0 violations at its 14th iteration and no rip-up ran.
 - Bench (dab39f0): the `iydrop` run makes a search request meet another search's result in the
   same cycle, which catches mutant 91 (`dss_stream_ctrl`, the entries of searches that await
   their result); the test plan records it and the peak unit's mutant 94, which moves only the
@@ -183,8 +207,12 @@ locked limits; the first five did not reach the detailed route:
 - commit 96290db (same clone, stages up to the clock tree reused by content hash): global route
   in 1 h 45 min, ending at setup +0.54 ns and hold -0.19 ns with no overflow; detailed route 0
   violations, 0 antenna nets after two rounds; the ECO stage stopped on `GRT-0232` (twice, at
-  96290db and bd499f3). The sign-off of its detailed-route database is above; the ECO stage of
-  commit b97549c was routing when this was written.
+  96290db and bd499f3). Its detailed-route database was signed off without the ECO (table
+  above: hold -0.293 ns at ss).
+- commits b97549c and 5dd17fd (same clone, stages up to the detailed route reused): the ECO's
+  route from the guides stayed at 3 li1 shorts (the resized cell above); the first run ended
+  with the session, the second was stopped.
+- commit f237358 (same clone): `make signoff` completed, ECO kept (above).
 
 Every stop is an incremental route after a change of more than a thousand cells in a design
 whose whole route needs 24 to 29 extra iterations; the run of 7c54a8f, which completed, had 164
@@ -198,8 +226,8 @@ that feed the late gates from an earlier net of the tree (35 gates moved) brough
 -0.476 ns before balancing, but the balancing then stops on `EST-0104`: the clock-pin edits
 themselves, by odb or by OpenSTA's commands, leave the estimator with nets to update, which
 `estimate_parasitics` does not clear; a whole route in place of the incremental one read lags
-up to 1.529 ns. The next steps are those moves in a session of their own before the balancing,
-and a run of the current flow to the end.
+up to 1.529 ns. Those moves in a session of their own before the balancing have not been
+tried; the run of the current flow to the end is the run of f237358 above.
 
 ## Release 1.0
 
@@ -233,27 +261,27 @@ holds those of the latest run above.
 
 ## Targets and results
 
-Figures come from the run of commit 7c54a8f (the latest complete run above) unless the last column names
+Figures come from the run of commit f237358 (the latest complete run above) unless the last column names
 another run.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | function | stitched output equals the reference model | bench, gate-level simulation, equivalence and RTL checks pass (16, 24, 6 and 7 items) | signoff bench, gatesim, equiv, rtl |
-| coverage and mutants | 90% of lines and branches; mutants caught | both checks pass; three survivors listed (one of the whole draw, two in control logic; two shown equivalent and one that moves only the cycle of a search result, in the test plan) on the bench of commit dab39f0 (sign-off of the detailed-route database of 96290db); four in the run of 7c54a8f | signoff coverage, mutants |
+| coverage and mutants | 90% of lines and branches; mutants caught | both checks pass (98.8% of lines, 97.4% of branches); 29 of 30 mutants caught, 18 of 20 in control logic; three survivors listed (one of the whole draw, two in control logic; two shown equivalent and one that moves only the cycle of a search result, in the test plan) | signoff coverage, mutants |
 | throughput | 1 pixel per cycle | 1.000 | bench `workload` |
 | latency | at most 2,100 cycles | 2,082 | bench `workload` |
-| core clock | 13.333 ns, 0.4 ns setup uncertainty, extracted parasitics | setup slack +1.409 ns at ss, +3.929 tt, +4.818 ff in func; +0.839 ns at ss in shift (pass; release run -1.105 ns) | signoff slack |
-| hold | 0.05 ns uncertainty | +0.012 ns at ff, +0.055 tt, +0.123 ss (func and shift; pass) | signoff slack |
-| clock tree | port registers near their mean; clock slew 150 ps | port skew 1.463 ns at ss at the read registers below `u_line_ram1` (at most 0.5, miss); clock slew 158.63 ps at tt at 7 pins (miss). Project clock report (placement wire estimate): `clk` port registers 0.610 ns from their mean at ss (miss), `u_line_ram0` `clk1` 0.542 ns from it (limit 0.5, miss) | signoff clocks; `make signoff` clocks step |
-| slew and capacitance | 0.75 ns; Liberty limits | 30 pins over 0.75 ns at ss (worst 3.356 ns, `u_ref_ram` `clk1`; 29 on clock nets; miss); no pin over its capacitance limit | signoff electrical |
-| routing | met1 to met4, DRC and LVS clean | routing, DRC (KLayout deck) and LVS checks pass; one antenna net, `u_band_ram0` `addr1[0]` (miss) | signoff routing, drc, lvs, antenna |
+| core clock | 13.333 ns, 0.4 ns setup uncertainty, extracted parasitics | setup slack +1.265 ns at ss, +4.042 tt, +4.862 ff in func; +1.777 ns at ss in shift (pass) | signoff slack |
+| hold | 0.05 ns uncertainty | +0.012 ns at ff, +0.053 tt, +0.191 ss (func and shift; pass; -0.293 ns at ss on the detailed-route database before the ECO) | signoff slack |
+| clock tree | port registers near their mean; clock slew 150 ps | port skew 0.593 ns at ss at `u_core_reset/second_q` (at most 0.5, miss); clock slew 132.1 ps (pass). Project clock report (placement wire estimate): `clk` port registers 0.460 ns from their mean at ss (limit 0.3, miss), macro clock pins within 0.430 ns (limit 0.5, pass) | signoff clocks; `make signoff` clocks step |
+| slew and capacitance | 0.75 ns; Liberty limits | 48 pins over 0.75 ns at ss (worst 2.735 ns, `hold15044/A`; one on a clock net, `clock_repair13283/A` 1.115 ns; miss); 2 pins over their capacitance limit at ss (worst 186.6 fF, at most 102.5; miss) | signoff electrical |
+| routing | met1 to met4, DRC and LVS clean | routing (0 router violations), DRC (KLayout deck, 0), LVS and antenna (0 nets) checks pass | signoff routing, drc, lvs, antenna |
 | outline | 2:1, 45% starting utilization | die 2,484.46 x 1,253.92 um (3,115,314 um2, goal at most 3,115,400), core 2,464.22 x 1,232.16 um (3,036,313 um2), 44.82% | frozen outline; floorplan check; signoff goals |
-| size | about 37,000 placed cells, LANES 6 to 12 | LANES 6 (smallest count); 64,502 synthesized cells, 72,792 placed | signoff size, placement |
+| size | about 37,000 placed cells, LANES 6 to 12 | LANES 6 (smallest count); 64,502 synthesized cells, 73,660 placed | signoff size, placement |
 | static IR drop | 3% per rail | 0.046% on VGND (0.821 mV), 0.044% on VPWR (0.795 mV), fed over the met5 supply pins (see Status) | signoff ir |
-| power | at the workload | 115.52 mW | signoff power |
-| insertion delay | recorded for chip integration | `clk` port registers' mean arrival 4.726 ns at ss and 1.860 ns at ff (project clock report, placement wire estimate); `ring_clk` 1.948 and 0.761 ns | `make signoff` clocks step |
-| flow correlation | unit R and C within 5% of the extraction; stage margins cover the slack loss | met1 capacitance 5.6% under the extraction (miss), the rest within 3.2%; floorplan, global-route and detailed-route margins hold, placement and clock-tree margins exceeded (4.711 and 4.609 ns against 2.0 and 1.0, at `scan_out[1]`; miss) | `make signoff` correlation step |
-| hand-off views | LEF, Liberty at three corners, netlists, SPEF, SDC | built from this run's routed database; `VIEWS PASS`, 89 of 89 (release run 85 of 89) | `make views`, `make check-views` |
+| power | at the workload | 115.07 mW (macros 68.03 mW) | signoff power |
+| insertion delay | recorded for chip integration | `clk` port registers' mean arrival 6.210 ns at ss, 3.454 tt, 2.244 ff (sign-off, extracted); `ring_clk` 2.035, 1.125, 0.750 ns. Project clock report (placement wire estimate): `clk` 5.466 ns at ss, 2.116 at ff | signoff clocks; `make signoff` clocks step |
+| flow correlation | unit R and C within 5% of the extraction; stage margins cover the slack loss | met1 capacitance 5.6% under the extraction (miss), the rest within 4.0%; floorplan, global-route and detailed-route margins hold, placement and clock-tree margins exceeded (4.410 and 4.262 ns against 2.0 and 1.0, at `scan_out[1]`; miss) | `make signoff` correlation step |
+| hand-off views | LEF, Liberty at three corners, netlists, SPEF, SDC | built from this run's routed database, one corner a session; `VIEWS PASS`, 89 of 89 | `make views`, `make check-views` |
 
 Timing of the SRAM paths rests on the macros' typical views at every corner and is an estimate.
 
@@ -295,49 +323,51 @@ inside the core, clock-wire repair pairs for far groups, whole global routes aft
 antenna rounds with the overflow allowed, delay cells in the gate balancing, the estimator's
 list cleared after each whole route, and the `iydrop` test for mutant 91. On the detailed-route
 database of commit 96290db these closed the antenna miss (0 nets), the clock slew at tt (140.16
-ps) and mutant 91, and brought the port skew from 1.463 to 0.622 ns.
+ps) and mutant 91, and brought the port skew from 1.463 to 0.622 ns. Since then
+(runs/eco-first-attempt.rst, runs/signoff-eco.rst): the ECO stage's nets renamed before its
+extraction, its resized cells legalised, its violation count and rip-up rounds. In the run of
+commit f237358 the ECO stage was kept for the first time and closed the hold miss (+0.012 ns at
+ff; every one of the 45 timing items passes) with 0 antenna nets and 0 router violations.
 
-Open, listed in signoff/pending with their figures (sign-off of the detailed-route database of
-commit 96290db, above, unless a line names another run):
-- slack: hold -0.293 ns at ss, -0.127 ns at ff, at 5 to 21 endpoints (a band RAM read register
-  to a scan data input in `u_corr_seq`). The global route's last wire repair follows its hold
-  repair, and the stage ended at -0.19 ns; the ECO stage's hold repair has not completed.
-- electrical: 47 pins over 0.75 ns at ss, worst 2.231 ns at the loads of `u_blend/place9898`,
-  which drives 400 fF (at most 353.4 fF); one clock pin (`clock_repair13283/A`, 1.112 ns). Not
-  traced. The ECO stage's wire repair found 8 slew violations on its extraction.
-- clocks: port skew 0.622 ns at ss (`u_core_reset/second_q` at 6.855 ns against a mean of
-  6.233 ns, 3 of 96 port registers over the 0.5 ns limit). Clock slew at tt passes (140.16 ps).
-- The ECO stage has not completed in a run: it stopped on `DRT-1231` in the closure, release and
-  7c54a8f runs (incremental route), and on `GRT-0232` at its global route in the run of 96290db
-  (commits bd499f3 and b97549c). The stage with the flag on both incremental calls was routing
-  every wire again from the guides when this was written.
-- No `make signoff` has completed since the run of commit 7c54a8f; the own checks (clock report,
-  correlation record, scan shift, views) were not run on the detailed-route database of 96290db.
-- The mean `clk` arrival at the port registers is 6.233 ns at ss, 3.470 tt and 2.254 ff on that
-  database, half the period at ss, against 4.726 ns (own clock report) in the run of 7c54a8f;
-  the gate balancing delays every free branch to the latest gated branch, 0.81 to 0.93 ns late
-  before balancing. Not reduced.
+Open, listed in signoff/pending with their figures (run of commit f237358, above):
+- electrical: 48 pins over 0.75 ns at ss (14 tt, 6 ff) and 2 pins over their capacitance limit
+  at ss. The worst are routed detours: the ECO's route of a changed flop output in `u_corr_seq`
+  (979.5 um for pins within 70 um; 2.735 ns, 186.6 fF on a 102.5 fF pin), a slew-repair buffer
+  in the strip between `u_line_ram1` and the die's south edge (2,769 um round the macro), a net
+  with two of the ECO's antenna diodes (1,380 um), and the `clk` root wire after the port's
+  buffer (1,895 um for 871 um, round `u_ref_ram`; 1.115 ns). 11 nets are routed over twice their
+  half-perimeter plus 200 um, 10 of them in the central band, 7 named in `u_corr_seq`. The ECO has
+  no wire repair after its route; the soft blockages over the channels and edge strips keep the
+  placer out, not the repair buffers. Not fixed.
+- clocks: port skew 0.593 ns at ss (`u_core_reset/second_q` at 6.803 ns against a mean of 6.210,
+  3 of 96 port registers over the 0.5 ns limit): that leaf at the die's south edge hangs behind a
+  clock-wire repair pair with 1,017.5 um of wire down the channel. Clock slew passes (132.1 ps).
+- The project's clock report fails at ss for the same register (0.460 ns from the port
+  registers' mean, limit 0.3; 0.501 ns from the mean of all registers).
+- The flow-correlation record fails (`CORRELATION FAIL`): met1 capacitance 5.6% under the
+  extraction; placement and clock-tree margins exceeded (4.410 and 4.262 ns against 2.0 and 1.0)
+  at `scan_out[1]`, then `band_ready`, `swath_ready` and `stitch_data` (2.1 to 2.6 ns): output
+  ports, whose launch clock no stage before the tree sees and whose latency grows with the
+  balancing delays of the global route. The floorplan (4.525 ns), global-route (0.125) and
+  detailed-route (0.001) margins hold. The record's route stage reads the detailed-route
+  database, not the ECO's.
+- The mean `clk` arrival at the port registers is 6.210 ns at ss, 3.454 tt and 2.244 ff, almost
+  half the period at ss (4.726 ns, own clock report, in the run of 7c54a8f); the gate balancing
+  delays every free branch to the latest gated branch, and the `clk` root wire's detour adds to
+  every sink. Not reduced.
+- `make signoff` of this run ended `5 passed, 3 failed` after 7,279 s (failed steps: signoff,
+  clocks, correlation); the views were built from its routed database and checked (`VIEWS PASS`,
+  89 of 89).
 - Mutant 94 (`dss_peak`, the end of the neighbour-score fetch) survives: it moves only the cycle
   of a search result, which the specification leaves free (test plan, "Mutants that move only a
   search result"). The `iydrop` hold that catches mutant 91 rests on the search and tail times at
-  six lanes. The bench's runs took 47 to 49 s in all under load (sign-off's note: over 40 s makes
-  gate simulation and mutants slow).
-Open from the run of commit 7c54a8f, not yet measured again:
-- The project's clock report fails at ss: `clk` port registers 0.610 ns from their mean (limit
-  0.3) and 0.577 ns from the mean of all registers, at the read registers below `u_line_ram1`,
-  and `u_line_ram0` `clk1` 0.542 ns from the port registers' mean (limit 0.5).
-- The flow-correlation record fails (`CORRELATION FAIL`): met1 capacitance 5.6% under the
-  extraction (2.5% in the release run); placement and clock-tree margins exceeded (4.711 and
-  4.609 ns against 2.0 and 1.0) at `scan_out[1]`, an output path whose launch clock has no
-  latency before the tree, and by 2.02 and 1.68 ns at the next endpoints. The floorplan,
-  global-route (0.172 ns, 0.409 in the release run) and detailed-route margins hold.
-- `make signoff` of this run ended `5 passed, 3 failed` (failed steps: signoff, clocks,
-  correlation) after 13,161 s.
-- The placement's tie nets carry their cells' names, which the fill stage renames; the
-  placement script itself still gives them those names.
+  six lanes.
 - Ties for macro pins on an edge that a macro shares with the core boundary are held inside the
-  core along the macro's edge since commit ba8946e; on the detailed-route database of 96290db
-  no net breaks the antenna rule. Their distances there were not read.
+  core along the macro's edge since commit ba8946e; no net breaks the antenna rule. Their
+  distances were not read.
+- The placement's tie cells and SRAM input buffers still name their nets after themselves; the
+  ECO and fill stages rename those nets (202 in this run) before anything reads a SPEF or a
+  netlist of them.
 - Capture mode (`test_mode` high, `scan_en` low) is not a sign-off mode.
 
 Static IR drop: sign-off feeds the block over its supply pins on their highest layer, the met5
@@ -374,7 +404,9 @@ check), and writes each step's time to build/signoff/make_signoff.txt. With `SIG
 the sign-off run writes its figures to runs/signoff.csv. The first full run took 3 h 22 min at 8
 threads; in the release run the flow from global route to GDS took 3 h 09 min and the sign-off
 step 36 min; in the run of commit 7c54a8f the flow from the floorplan to GDS took 3 h 00 min, the
-sign-off step 28 min and the whole of `make signoff` 3 h 39 min. It runs outside CI. `make correlation` runs the flow-correlation record alone on the
+sign-off step 28 min and the whole of `make signoff` 3 h 39 min; in the run of commit f237358
+(stages up to the detailed route reused, 14 threads) the ECO stage to GDS took 1 h 03 min, the
+sign-off step 30 min and `make signoff` 2 h 01 min. It runs outside CI. `make correlation` runs the flow-correlation record alone on the
 routed database, `make read-paths` the read-path report of each SRAM, and `make views` and `make
 check-views` the hand-off views (doc/integration.rst). `make route` includes the ECO stage
 (`flow/eco.tcl`): repair on the extracted routed block, kept only when its incremental route ends
