@@ -42,7 +42,10 @@ Sign-off
 - slack: 45 of 46 items pass; the one failure is ``fail pending/*: nothing fails under the
   pending row dunkeld_sse:slack: remove the row`` (the row of the detailed-route database of
   96290db). Setup +1.265 ns at ss, +4.042 tt, +4.862 ff in func; +1.777 ns at ss in shift. Hold
-  +0.191 ns at ss, +0.053 tt, +0.012 ff (func and shift). The row is removed.
+  +0.191 ns at ss, +0.053 tt, +0.012 ff (func and shift). The row is removed; then ``signoff
+  run signoff/dunkeld_sse.toml --only slack,clocks,electrical -j 6 --out build/signoff/rows``
+  on the same build gave ``PASS slack 45 of 45 items passed``, ``OPEN electrical 9 of 19``,
+  ``OPEN clocks 15 of 16``, ``SIGNOFF PARTIAL dunkeld_sse (not signed off)``.
 - clocks: 15 of 16; ``port_skew/func/ss_100C_1v60/clk: 0.59274 ns (at most 0.5),
   u_core_reset/second_q$_DFF_PN0_/CLK at 6.803, mean 6.21; 3 of 96 port registers over``. Clock
   slew 132.1 ps (passes).

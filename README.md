@@ -33,6 +33,9 @@ figures are in runs/signoff.csv and in the table below.
 passed; failed: slack; open: clocks, electrical`. The slack failure is the pending row of the
 detailed-route database of 96290db only: all 45 timing items pass, and sign-off reported
 "nothing fails under the pending row dunkeld_sse:slack: remove the row"; the row is removed.
+With it removed, `signoff run signoff/dunkeld_sse.toml --only slack,clocks,electrical` on this
+run's build gives slack PASS (45 of 45), clocks and electrical OPEN (`SIGNOFF PARTIAL`, not
+signed off).
 
 | item | run of 7c54a8f | detailed-route database of 96290db | run of f237358 (ECO kept) |
 |---|---|---|---|
