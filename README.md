@@ -175,7 +175,10 @@ runs/signoff-antenna-allowance.rst, runs/eco-first-attempt.rst and runs/signoff-
   neighbours (`a22oi_1` to `a22oi_2`) and left 3 li1 shorts that the routes of b97549c and
   5dd17fd could not take out. The first route stops at 24 iterations and up to two rip-up
   rounds of the nets and changed cells that the violation report names follow; in the run of
-  f237358 the route reached 0 violations at its 14th iteration and no rip-up ran.
+  f237358 the route reached 0 violations at its 14th iteration and no rip-up ran. No rip-up round
+  has completed in a run: the run of 5dd17fd was stopped in its first, and the report parser
+  (nets, and cells under a violation's box) was tried only in a scratch session on that run's
+  three report entries.
 - Bench (dab39f0): the `iydrop` run makes a search request meet another search's result in the
   same cycle, which catches mutant 91 (`dss_stream_ctrl`, the entries of searches that await
   their result); the test plan records it and the peak unit's mutant 94, which moves only the
