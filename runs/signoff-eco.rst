@@ -135,3 +135,15 @@ Own checks
   detailed-route database (``7_drt.odb``), not the ECO's.
 - views: built from the routed database (one corner a session) and checked: ``check_views: 89
   passed, 0 failed``, ``VIEWS PASS``.
+
+Probe: a new global route of the detoured nets
+----------------------------------------------
+
+In a scratch session on the ECO's database (``build/flow/7_eco.odb``, OpenROAD's Python API,
+2 threads), four of the nets above (``u_resampler/net12675``, ``_0357_``, ``value[30]`` and the
+``clk`` root) lost their wires and were marked for the router (``GlobalRouter.addDirtyNet``)
+between ``global_route -start_incremental`` and ``-end_incremental``, both with
+``-allow_congestion``. The incremental route ended within a second and the nets' guides were
+the same as before (summed guide lengths 3,788, 2,139, 1,235 and 2,546 um). Whether the router
+routed them the same way again or kept the old guides was not read; the probe gives no way
+through yet.
