@@ -1,7 +1,7 @@
 First ECO attempt on the routed block
 =====================================
 
-``flow/eco.tcl`` (``make eco``) was run by hand at 6 threads on the detailed-route database of
+``flow/eco.tcl`` (``make eco``) was run outside the flow at 6 threads on the detailed-route database of
 the same flow as commit a3b5de8 (``build/flow/7_drt.odb`` of a 6-thread run, the same outline
 and netlist). It was meant to clear the antenna and electrical misses of the first full sign-off
 run. It did not finish and was stopped; no database was saved.
@@ -39,7 +39,7 @@ open in signoff/pending.
 Second attempt
 --------------
 
-``flow/eco.tcl`` of commit afc16d7 was run by hand at 4 threads on the same detailed-route
+``flow/eco.tcl`` of commit afc16d7 was run outside the flow at 4 threads on the same detailed-route
 database (started 03:15, saved 04:32). Two things had changed: only the nets on new, resized or
 moved cells lose their wires (no longer their neighbours' nets), and after each stop every pin
 that the attempt named without an access point has its net's wire destroyed before the next
