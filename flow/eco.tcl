@@ -155,6 +155,77 @@ foreach net [$block getNets] {
 puts "eco: $changed cells new, resized or moved on [dict size $nets] nets; the wires of all $destroyed routed nets routed again"
 global_route -end_incremental -allow_congestion
 
+# The guides that this incremental route gives the changed nets can take a long way round
+# where the block is full, and the detailed route follows them. In the run of commit f237358
+# the net from u_corr_seq/g_row[1].u_row/g_stream[1].value[30] to its new hold buffer took
+# 1,235 um of guides (979.5 um of wire) for pins within 77.5 um, and its sdfxtp_1 drove it at
+# 2.735 ns, the worst of the 48 pins over the slew limit at sign-off; the wire repair above
+# had seen the extracted wires of the database before the ECO, not these guides. So the wire
+# repair runs once more on the global route's parasitics of every net, with its own
+# incremental route, before the detailed route, and hold is repaired again after it, since an
+# upsized driver makes its paths faster. As in the global-route stage, the delay cells stay
+# out of the wire repair, and the placement estimate comes first so that the global-routing
+# estimate starts from a clear list of edited nets (the ties above were made outside a repair)
+proc guided_slew_count {label} {
+    set count [sta::max_slew_violation_count]
+    puts "eco: $count pins over their slew limit on the guides $label"
+    return $count
+}
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+set guided_before [guided_slew_count "before the guided wire repair"]
+report_check_types -max_slew -max_capacitance -violators
+set guided_masters [dict create]
+set guided_places [dict create]
+foreach inst [$block getInsts] {
+    dict set guided_masters [$inst getName] [[$inst getMaster] getName]
+    dict set guided_places [$inst getName] [$inst getLocation]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+global_route -start_incremental -allow_congestion
+hold_back_delay_cells
+repair_design
+unset_dont_use [read_file_lines $setup_dir/hold_cells.txt]
+repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+set guided_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $guided_masters $name] || [dict get $guided_masters $name] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+        lappend guided_cells $inst
+        dpl::set_padding_inst $inst 1 1
+        if {[lsearch -exact $new_cells $inst] < 0} {
+            lappend new_cells $inst
+        }
+    }
+}
+puts "eco: [llength $guided_cells] new or resized cells from the guided wire and hold repair to legalise"
+if {[llength $guided_cells] > 0} {
+    detailed_placement
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $guided_masters [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+set guided_moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $guided_places $name] && [dict get $guided_places $name] ne [$inst getLocation]} {
+        incr guided_moved
+    }
+}
+puts "eco: $guided_moved cells moved by that legalisation"
+incr changed [llength $guided_cells]
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+guided_slew_count "after the guided wire repair (before: $guided_before)"
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max
+report_worst_slack -min
+
 # the nets and cells that the router's violation report names
 proc violation_sources {report} {
     set block [ord::get_db_block]
