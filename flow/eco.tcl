@@ -155,31 +155,47 @@ foreach net [$block getNets] {
 puts "eco: $changed cells new, resized or moved on [dict size $nets] nets; the wires of all $destroyed routed nets routed again"
 global_route -end_incremental -allow_congestion
 
-# The guides that this incremental route gives the changed nets can take a long way round
-# where the block is full, and the detailed route follows them. In the run of commit f237358
-# the net from u_corr_seq/g_row[1].u_row/g_stream[1].value[30] to its new hold buffer took
-# 1,235 um of guides (979.5 um of wire) for pins within 77.5 um, and its sdfxtp_1 drove it at
-# 2.735 ns, the worst of the 48 pins over the slew limit at sign-off; the wire repair above
-# had seen the extracted wires of the database before the ECO, not these guides. So the wire
-# repair runs once more on the global route's parasitics of every net, with its own
-# incremental route, before the detailed route, and hold is repaired again after it, since an
-# upsized driver makes its paths faster. As in the global-route stage, the delay cells stay
-# out of the wire repair, and the placement estimate comes first so that the global-routing
-# estimate starts from a clear list of edited nets (the ties above were made outside a repair)
+# The guides that the incremental route gives the changed nets can take a long way round where
+# the block is full, and the detailed route follows them. In the run of commit f237358 the net
+# from u_corr_seq/g_row[1].u_row/g_stream[1].value[30] to its new hold buffer took 1,235 um of
+# guides (979.5 um of wire) for pins within 77.5 um, and its sdfxtp_1 drove it at 2.735 ns,
+# the worst of the 48 pins over the slew limit at sign-off; the wire repair above had seen the
+# extracted wires of the database before the ECO, not these guides. Since every wire is routed
+# again from the guides in any case, the whole design is now routed globally again, as at the
+# end of the global-route stage and with its layer adjustments, so that the changed nets take
+# their share of the room with every other net instead of what an incremental route leaves
+# them. The wire repair then runs on the global route's parasitics of every net (a wire repair
+# inside an incremental route of the guides read back stopped on RSZ-0074 in the first run of
+# this step: the read-back route of u_stream/_4139_ reached 1 of its 2 pins), hold is repaired
+# again, since an upsized driver makes its paths faster, and the design is routed globally once
+# more. As in the global-route stage, the delay cells stay out of the wire repair, and the
+# placement estimate comes first so that the global-routing estimate starts from a clear list
+# of edited nets (the ties above were made outside a repair)
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+proc route_whole {} {
+    global flow_build
+    if {[catch {global_route -congestion_iterations 50 -verbose} message]} {
+        puts "eco: the whole global route left overflow ($message); routed again with the overflow allowed"
+        global_route -congestion_iterations 50 -verbose -allow_congestion \
+            -congestion_report_file $flow_build/7_eco_overflow.rpt
+    }
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+}
 proc guided_slew_count {label} {
     set count [sta::max_slew_violation_count]
-    puts "eco: $count pins over their slew limit on the guides $label"
+    puts "eco: $count pins over their slew limit on the global route $label"
     return $count
 }
-estimate_parasitics -placement
-estimate_parasitics -global_routing
-set guided_before [guided_slew_count "before the guided wire repair"]
+route_whole
+set guided_before [guided_slew_count "before the wire repair on it"]
 report_check_types -max_slew -max_capacitance -violators
 set guided_masters [dict create]
-set guided_places [dict create]
 foreach inst [$block getInsts] {
     dict set guided_masters [$inst getName] [[$inst getMaster] getName]
-    dict set guided_places [$inst getName] [$inst getLocation]
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
@@ -201,7 +217,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "eco: [llength $guided_cells] new or resized cells from the guided wire and hold repair to legalise"
+puts "eco: [llength $guided_cells] new or resized cells from the wire and hold repair on the global route to legalise"
 if {[llength $guided_cells] > 0} {
     detailed_placement
 }
@@ -210,18 +226,10 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-set guided_moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $guided_places $name] && [dict get $guided_places $name] ne [$inst getLocation]} {
-        incr guided_moved
-    }
-}
-puts "eco: $guided_moved cells moved by that legalisation"
 incr changed [llength $guided_cells]
 global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-guided_slew_count "after the guided wire repair (before: $guided_before)"
+route_whole
+guided_slew_count "after the wire repair on it (before: $guided_before)"
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
