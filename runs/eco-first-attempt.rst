@@ -191,3 +191,53 @@ and one gate 18 um away, routed in 979.5 um of wire: 0.19 pF on a 0.10 pF pin li
 and the net of ``u_corr_seq/g_row[1].u_row/_0726_`` with two of the round's diodes (1.61 ns).
 The ECO has no wire repair after its route; the sign-off of this database is in
 runs/signoff-eco.rst.
+
+Eighth attempt: commit 674a6be, wire repair on the guides, stopped
+------------------------------------------------------------------
+
+Same clone and detailed-route database (of commit 96290db), ``SIGNOFF_RECORD=1 make signoff
+THREADS=14`` on 2026-12-23 from 02:32. The change: after the ECO's incremental global route
+(the step that gives the changed nets their guides), the placement and global-routing
+estimates of every net, a wire repair (``repair_design``, delay cells held back) and a hold
+repair inside a second incremental route, then the detailed route as before. The aim was the
+class of the worst slew miss of the seventh attempt: a net that the ECO itself changes takes a
+long guide where the block is full (the ``g_stream[1].value[30]`` net: 1,235 um of guides, read
+in that database, for pins within 77.5 um), and the wire repair before the route had seen only
+the extracted wires of the database before the ECO.
+
+The stage stopped after 189 s, in the wire repair::
+
+   eco: 105 pins over their slew limit on the guides before the guided wire repair
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_stream/_8919_/Y' and net 'u_stream/_4139_' at grid (1328250, 583050): found route to 1 pins, expected 2
+
+``u_stream/_4139_`` is a net that the ECO had not changed: its global route, read back from the
+guides saved in the database, does not reach both its pins, and the resizer stops on it. The
+same ``make signoff`` went on to its sign-off step on the database of the seventh attempt and
+was stopped there; no figures of it are used.
+
+Ninth attempt: commit c1b0d95, whole global routes, stopped
+-----------------------------------------------------------
+
+Same clone and database, from 02:45. In place of the second incremental route, the whole design
+is routed globally again after the ECO's changes (with the layer adjustments of the global-route
+stage), then wire and hold repair on the global-routing parasitics, a legalisation of their
+cells and a second whole route. From the stage's log (saved outside the build folder and read
+there):
+
+- first whole route: 0 overflow after its extra iterations, 3,458,838 um, 4 min 21 s; 80 pins
+  over the slew limit on its estimate (the ECO's extraction of the detailed-route database had
+  47). The worst were nets that the earlier route had not detoured: ``u_resampler/wire14961/A``
+  2.13 ns, ``u_blend/place11560/A`` 2.08 ns, ``place10113/A`` 2.00 ns.
+- wire repair: 13 nets, 9 cells resized, 14 buffers; hold repair 2 buffers; 76 cells legalised.
+- second whole route: 129 overflows left after 50 extra iterations (met3 81, met4 48; GRT-0116),
+  routed again with the overflow allowed (6 min 54 s); then 72 pins over the slew limit, the
+  worst 4.13 ns (``u_blend/_7206_/A``), setup -0.34 ns and hold -0.13 ns on the estimate.
+
+The run was stopped before its detailed route. Each whole route takes a different set of nets
+the long way round: the global-route stage ends the same way (its log: 81 pins over the slew
+limit on its own estimate after its last wire repair and whole route, from 161 and 137 after the
+earlier repairs), so a wire repair followed by a new whole route does not converge on this
+floorplan. The slew misses are a property of the congested regions (the pin edge of
+``u_band_ram1`` under the ``u_corr_seq`` rows, the channels between the south-row macros and
+the strips beside them), not of the ECO's own steps. ``flow/eco.tcl`` is back at its version of
+commit f237358.
