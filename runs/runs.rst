@@ -313,3 +313,11 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - not read
      - 0 (sign-off drc), 0 router violations
      - 563,649 (cells)
+   * - runs of commits 674a6be and c1b0d95, 14 threads, ECO stage on the detailed-route database of 96290db (eco-first-attempt, eighth and ninth attempts)
+     - ECO wire repair before the route; stopped on RSZ-0074, then stopped before the detailed route after two whole global routes
+     - -0.34 (global-routing estimate after the second whole route)
+     - not read
+     - -0.13 (same estimate)
+     - 0, then 129 (second whole route, allowed)
+     - not run
+     - not recorded
