@@ -129,9 +129,11 @@ Own checks
   (met2 +1.8%, met3 -0.4%, met4 +0.9%; resistance within 4.0%). Margins: floorplan 4.525 ns
   within 7.5, grt 0.125 within 0.3, route 0.001 within 0.1; placement 4.410 ns over 2.0 and
   clock tree 4.262 ns over 1.0, both at ``scan_out[1]``, then ``band_ready`` (2.579 and 2.516
-  ns), ``swath_ready`` (2.486, 2.415) and ``stitch_data[*]`` (up to 2.321, 2.383): output ports,
-  whose launch clocks the placement stage takes as ideal and the clock-tree stage at the tree's
-  latency before the global route's balancing delays. The record's route stage reads the
+  ns), ``swath_ready`` (2.486, 2.415) and ``stitch_data[*]`` (up to 2.321, 2.383): output ports.
+  The cause first written here, launch clocks that the placement stage takes as ideal, does not
+  hold: the paths, traced in runs/closure-traces.rst, lose the slack in a detoured port wire
+  (``scan_out[1]``) and in hold buffers that the global-route stage adds (``band_ready``,
+  ``stitch_data[5]``). The record's route stage reads the
   detailed-route database (``7_drt.odb``), not the ECO's.
 - views: built from the routed database (one corner a session) and checked: ``check_views: 89
   passed, 0 failed``, ``VIEWS PASS``.

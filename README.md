@@ -352,15 +352,21 @@ Open, listed in signoff/pending with their figures (run of commit f237358, above
   registers' mean, limit 0.3; 0.501 ns from the mean of all registers).
 - The flow-correlation record fails (`CORRELATION FAIL`): met1 capacitance 5.6% under the
   extraction; placement and clock-tree margins exceeded (4.410 and 4.262 ns against 2.0 and 1.0)
-  at `scan_out[1]`, then `band_ready`, `swath_ready` and `stitch_data` (2.1 to 2.6 ns): output
-  ports, whose launch clock no stage before the tree sees and whose latency grows with the
-  balancing delays of the global route. The floorplan (4.525 ns), global-route (0.125) and
+  at `scan_out[1]`, then `band_ready`, `swath_ready` and `stitch_data` (2.1 to 2.6 ns). Traced
+  (runs/closure-traces.rst): `scan_out[1]` is a port wire from its chain's end register in the
+  channel between `u_band_ram1` and `u_ref_ram`, with one repair buffer on the placement estimate
+  and eleven (4.9 ns) on the global route's way round the macros; `band_ready` and
+  `stitch_data[5]` carry hold buffers that the global-route stage adds on the output ports (2.7
+  and 2.9 ns). The launch clock latency, named as the cause before, cancels against the port
+  budgets' reference register. The floorplan (4.525 ns), global-route (0.125) and
   detailed-route (0.001) margins hold. The record's route stage reads the detailed-route
   database, not the ECO's.
 - The mean `clk` arrival at the port registers is 6.210 ns at ss, 3.454 tt and 2.244 ff, almost
-  half the period at ss (4.726 ns, own clock report, in the run of 7c54a8f); the gate balancing
-  delays every free branch to the latest gated branch, and the `clk` root wire's detour adds to
-  every sink. Not reduced.
+  half the period at ss (4.726 ns, own clock report, in the run of 7c54a8f). Every branch carries
+  balancing delay: 0.52 to 2.25 ns of delay cells before each clock gate and 1.985 ns (7 cells) at
+  the root of the free registers' tree; in front of every sink, the `clk` root wire (1,895 um for
+  876 um between its pins) takes 0.498 ns and its repair buffer 0.586 ns at a 1.115 ns input slew
+  (runs/closure-traces.rst). Not reduced.
 - `make signoff` of this run ended `5 passed, 3 failed` after 7,279 s (failed steps: signoff,
   clocks, correlation); the views were built from its routed database and checked (`VIEWS PASS`,
   89 of 89).
