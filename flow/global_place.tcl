@@ -91,7 +91,13 @@ foreach tie [$block getInsts] {
 
 puts "placement: $tied_pins tied macro pins with a tie cell beside them"
 
-global_placement -timing_driven -density $density
+# routability mode (the stock flow's default): the placer estimates the routing demand and
+# spreads the cells where it exceeds the supply. Without it, every whole global route of the
+# run of commit f237358 left about 80 pins over the slew limit, on nets that it took the long
+# way round the congested rows above the south row's pin edges and the channels between the
+# macros, and a new whole route moved the detours to other nets (runs/eco-first-attempt.rst,
+# ninth attempt)
+global_placement -timing_driven -routability_driven -density $density
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
