@@ -1,0 +1,96 @@
+Routability-driven global placement
+===================================
+
+The change (commit 25612b7): ``global_placement -timing_driven -routability_driven`` in place of
+``-timing_driven`` alone, so that the placer estimates the routing demand and spreads the cells
+where it exceeds the supply. The cause it goes after: every whole global route of the flow left
+about 80 pins over the slew limit on nets that it took the long way round the congested regions
+(the rows above the south row's pin edges, the channels between the south-row macros, the edge
+strips), and a new whole route moved the detours to other nets (runs/eco-first-attempt.rst,
+ninth attempt; runs/closure-traces.rst).
+
+Run: ``make global-route THREADS=14`` and then ``SIGNOFF_RECORD=1 make signoff THREADS=14`` in a
+clean clone beside the locked limits, on 2026-12-23. Synthesis, floorplan, scan and grid stages
+were reused by content hash from the clone of the run of commit f237358 (their inputs are the
+same); global placement onwards ran at commit 25612b7. The baseline in the tables is the run of
+commit 96290db's stages, which the run of commit f237358 reused (runs/signoff-eco.rst).
+
+Placement and global route
+--------------------------
+
+The placer's routability loop (11 iterations) took its weighted congestion estimate from 1.296
+to 1.082 and ended on its best one without reaching its target (GPL-0089), with 11.32% of cell
+area inflated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - baseline
+     - routability-driven
+   * - worst setup slack after global placement, detailed placement (ns)
+     - +2.17, +2.16
+     - +1.52, +2.03
+   * - clock-tree stage: delay buffers of the gate balancing; gate lags before it (ns)
+     - 257; -0.932 to 0.317
+     - 313; -1.010 to 0.363
+   * - first global route: extra iterations, wire
+     - 27, 3,255,813 um
+     - 21, 3,111,893 um
+   * - later whole routes: extra iterations
+     - 20, 17, 26, 31, 28, 35, 34
+     - 13, 15, 13, 15, 16, 15, 10
+   * - global-route stage time at 14 threads
+     - 1 h 45 min
+     - 44 min
+   * - end of the global-route stage: setup, hold (ns)
+     - +0.54, -0.19
+     - +0.29, -0.09
+   * - end of the global-route stage: wire
+     - 3,403,390 um
+     - 3,281,591 um
+   * - pins over the slew limit after the stage's three wire repairs
+     - 161, 137, 81
+     - 308, 128, 105
+   * - of the last: over 0.9 ns, over 1.0 ns, worst
+     - 24, 8, 2.21 ns (``u_resampler/_0897_/B``)
+     - 18, 4, 1.66 ns (``u_ring/u_packet/out_data_q[2]``)
+   * - cells in the edge strips beside fit RAM, line RAM 0, line RAM 1, line RAM 2
+     - 86, 32, 70, 33
+     - 106, 51, 21, 25
+
+The nets with the longest detours of the baseline are not detoured in the trial: the net of the
+slew-repair buffer in the strip below ``u_line_ram1`` (3,788 um of guides for a half-perimeter
+of 497 um) and the ``clk`` root wire after the port's buffer (2,546 um for 876 um) are gone from
+the list of nets whose guides exceed twice their half-perimeter plus 200 um, whose longest excess
+falls from 3,292 to 1,829 um (a tie net). The wire-repair buffers in the strip below
+``u_line_ram1`` fall from 41 to 6; more hold and wire buffers stand above ``u_fit_ram``.
+
+Detailed route
+--------------
+
+The detailed-route stage (ended 05:41, 69 min after it started at 14 threads) reached 0 violations at its
+11th iteration, then took two antenna rounds (220 nets and 445 diodes, then 16 and 43), each
+routed to 0 violations; the baseline took the same course (225 and 446, then 12 and 42). The ECO
+stage's extraction of the detailed-route database reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ECO stage's extraction of the detailed-route database)
+     - baseline
+     - routability-driven
+   * - setup, hold (ns)
+     - +1.26, -0.29
+     - +0.61, -0.08
+   * - pins over the slew limit
+     - 47, worst 2.23 ns (``u_resampler/_0533_/B``)
+     - 20, worst 1.71 ns (``u_ring/u_packet/out_data_q[2]``)
+   * - pins over their capacitance limit
+     - 1 (``u_blend/place9898/X``)
+     - 1 (``u_ring/u_packet/_633_/Y``, 0.11 pF at most 0.09)
+
+The 20 pins lie on four nets: ``u_ring/u_packet/_633_`` (1.71 ns, with two antenna diodes), a
+net of ``place9218`` to three ``u_corr_seq`` row registers (1.02 ns), a net of ``place8821`` to
+three others (0.92 ns), and ``u_peak/_4962_`` (0.76 ns). The ECO stage then resized 4 cells,
+added 136 hold buffers and 3 ties beside macro pins, and legalised 143 cells.

@@ -74,6 +74,30 @@ database pass their check (`VIEWS PASS`, 89 of 89). `make signoff` ended `5 pass
 (signoff, clocks, correlation) after 7,279 s, 3,782 of them in the flow (ECO to GDS) and 1,782
 in the sign-off run.
 
+## Since the run of commit f237358
+
+- Global placement is routability-driven (commit 25612b7, merged in 4cb0672; the stock flow's
+  default), run on 2026-12-23 in a clean clone beside the locked limits from global placement
+  through the detailed route and into the ECO stage (runs/signoff-routability.rst; synthesis to
+  the grid reused by content hash). Against the stages of the run of f237358 on the ECO stage's
+  extraction of the detailed-route database: 20 pins over the slew limit (47), worst 1.71 ns
+  (2.23), setup +0.61 ns (+1.26), hold -0.08 ns (-0.29). The global-route stage took 44 min
+  (1 h 45 min) and ended with 105 pins over the limit on its estimate (81), fewer of them over
+  1.0 ns (4 against 8). This flow has not completed `make signoff` yet; the figures in the table
+  below are still those of the run of f237358.
+- ECO: two more attempts at the detours that its own route brings (runs/eco-first-attempt.rst,
+  eighth and ninth attempts), neither kept: a wire repair inside an incremental route of the
+  guides read back stopped on RSZ-0074, and whole global routes after the ECO's changes moved
+  the detours to other nets (80, then 72 pins over the slew limit on the estimate, setup -0.34
+  ns). `flow/eco.tcl` is as in the run of f237358.
+- Traces on the databases of the run of f237358 (runs/closure-traces.rst): the correlation
+  losses at the output ports (a detoured port wire and hold buffers, not the launch latency as
+  written before), the balancing delays behind the insertion delay, the cells in the edge strips
+  by stage, and the clock of the reset synchroniser.
+- The set-up's met1 capacitance would meet the fit of the run of f237358 (1.9306e-04 pF/um) with
+  0.47 of the layer above in place of 0.25 (1.9304e-04, from the set-up script run on a copy with
+  that share); not applied, since it changes every stage.
+
 ## Earlier complete run: commit 7c54a8f
 
 `SIGNOFF_RECORD=1 make signoff` at 8 threads in a clean clone of commit 7c54a8f that stands beside
@@ -381,6 +405,12 @@ Open, listed in signoff/pending with their figures (run of commit f237358, above
   ECO and fill stages rename those nets (202 in this run) before anything reads a SPEF or a
   netlist of them.
 - Capture mode (`test_mode` high, `scan_en` low) is not a sign-off mode.
+- Next steps read from the traces (runs/closure-traces.rst), none of them run yet: the strip
+  leaves at the south edge (the reset synchroniser's, among others) are clocked from the tree's
+  branches above the south row over about 1,000 um of wire round `u_line_ram1`, although the
+  `clk` port stands beside them; the `clk` root wire takes a 1,895 um course for 876 um; every
+  branch carries at least 0.5 ns of balancing delay; the set-up's met1 share (0.47 meets the last
+  fit). Each changes the clock-tree stage or the set-up, so each needs a run from that stage on.
 
 Static IR drop: sign-off feeds the block over its supply pins on their highest layer, the met5
 straps, which is where the top-level grid connects. The figure above assumes every met5 strap is
