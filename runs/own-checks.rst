@@ -28,6 +28,14 @@ Each check that the project writes was run once on a bad input and failed as it 
        and the same for ``u_ref_ram``, ``u_line_ram1`` and ``u_line_ram2``; the placement of
        the changed floorplan passes them (top edges 428.10 and 483.30 um); ``floorplan check: 4
        failed``, exit 1
+   * - ``scripts/check_floorplan.tcl``, pin sides with the clock ports' nets marked as clock
+       (routability-driven global placement marks them so; the check had counted signal nets
+       only and failed ``pins clk: 0 on the south edge`` in CI on commit e09f16c)
+     - a copy of the global-placement database of the run of commit 25612b7 with the ``clk``
+       pin moved to the north edge (OpenROAD's Python API)
+     - ``FAIL pins clk: 1 on the south edge, misplaced: clk``, ``floorplan check: 1 failed``,
+       exit 1; the database as placed passes (``pins clk: 1 on the south edge``, ``pins ring_*:
+       20 on the north edge``)
    * - ``flow/ci_checks.tcl`` (in ``make ci-flow``)
      - the committed constraints of commit 13b0137, where ``rst_n`` and ``ring_rst_n`` had a bound
        but no input delay

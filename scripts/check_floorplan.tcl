@@ -181,7 +181,9 @@ proc pins_on {block pattern side x0 x1 y0 y1} {
     set bad {}
     set count 0
     foreach bterm [$block getBTerms] {
-        if {![string match $pattern [$bterm getName]] || [[$bterm getNet] getSigType] ne "SIGNAL"} {
+        # supply pins are left out; the clock ports count whether their nets are marked as
+        # signal or as clock (routability-driven global placement marks them as clock)
+        if {![string match $pattern [$bterm getName]] || [[$bterm getNet] getSigType] in {POWER GROUND}} {
             continue
         }
         incr count
