@@ -94,3 +94,24 @@ The 20 pins lie on four nets: ``u_ring/u_packet/_633_`` (1.71 ns, with two anten
 net of ``place9218`` to three ``u_corr_seq`` row registers (1.02 ns), a net of ``place8821`` to
 three others (0.92 ns), and ``u_peak/_4962_`` (0.76 ns). The ECO stage then resized 4 cells,
 added 136 hold buffers and 3 ties beside macro pins, and legalised 143 cells.
+
+ECO stage
+---------
+
+On its extraction of the detailed-route database the stage resized 4 cells, added 136 hold
+buffers and 3 ties beside macro pins, legalised the 143 new or resized cells and routed every
+net again from the guides: violations 39,537, 24,449, 23,700, 6,274, 1,245, 281, 101, 47, 25,
+25, 1, 1 and 0 at the 13th iteration, so no rip-up round ran; two antenna rounds (72 nets, 104
+diodes; 4 nets, 5 diodes), each routed to 0 violations, then 0 antenna nets. The stage kept its
+database (05:41 to 07:03) and read on its own extraction::
+
+   eco: repaired
+   worst slack max 0.62
+   worst slack min 0.04
+   tns max 0.00
+   tns min 0.00
+   eco: 2 pins over their slew limit
+
+The two pins are ``u_ring/u_packet/_632_/Y`` and ``_633_/B`` (0.83 ns). Against the run of
+commit f237358 (48 pins over the limit, worst 2.735 ns, after its ECO) the routed detours that
+held the electrical miss are gone from the stage's list.
