@@ -321,3 +321,11 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 0, then 129 (second whole route, allowed)
      - not run
      - not recorded
+   * - run of commit 25612b7, 14 threads, routability-driven global placement, ``make signoff`` flow step then sign-off and own checks side by side (signoff-routability)
+     - sign-off and own checks
+     - +0.621 (sign-off, ss)
+     - 0
+     - +0.042 (sign-off, ff)
+     - 0 (every global route of the stage)
+     - 0 router violations
+     - not recorded

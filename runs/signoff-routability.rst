@@ -115,3 +115,49 @@ database (05:41 to 07:03) and read on its own extraction::
 The two pins are ``u_ring/u_packet/_632_/Y`` and ``_633_/B`` (0.83 ns). Against the run of
 commit f237358 (48 pins over the limit, worst 2.735 ns, after its ECO) the routed detours that
 held the electrical miss are gone from the stage's list.
+
+Sign-off and own checks
+-----------------------
+
+``make signoff``'s flow step passed in 9,122 s (the detailed route, ECO, fill and GDS stages).
+``make signoff`` was then stopped, and its sign-off step and own checks ran side by side on the
+same build, each with the command that ``scripts/signoff.sh`` gives it (sign-off at ``-j 10``):
+
+::
+
+   SIGNOFF FAIL dunkeld_sse (not signed off): 27 passed; failed: clocks; open: electrical;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+- clocks: 16 of 17; the one failure is ``fail pending/*: nothing fails under the pending row
+  dunkeld_sse:clocks: remove the row``. The row is removed; then ``signoff run
+  signoff/dunkeld_sse.toml --only clocks,electrical,slack -j 4 --out build/signoff/rows``, from a
+  clone of the commit with the row removed whose ``build`` links to this run's build, gave
+  ``PASS clocks 16 of 16``, ``PASS slack 45 of 45``, ``OPEN electrical 17 of 19``, ``SIGNOFF
+  PARTIAL dunkeld_sse (not signed off)``. Port skew 0.284 ns at ss, clock slew 136.8 ps at tt.
+- electrical: 17 of 19; slew over 0.75 ns at 2 pins at ss in func and shift,
+  ``u_ring/u_packet/_633_/B`` and ``_632_/Y`` at 0.8327 ns. ``_632_`` is an ``o21ai_1`` that
+  drives ``_633_`` over 94 um of wire (41.7 um between the pins); the ECO's wire repair sized
+  ``_633_`` up from ``nand2_1`` to ``nand2_4`` (its output had read 1.71 ns), and its one pass
+  did not check the driver again. No pin is over its capacitance limit.
+- slack: setup +0.621 ns at ss, +3.816 tt, +4.748 ff in func; +1.078 ns at ss in shift. Hold
+  +0.242 ns at ss, +0.096 tt, +0.042 ff.
+- DRC (3 of 3, 2,174 s), LVS, routing, antenna, equivalence, gate-level simulation, bench,
+  coverage (98.8% of lines, 97.4% of branches), mutants (29 of 30; control 18 of 20; survivors 0,
+  94 and 99, as before), power (114.08 mW, macros 68.03), IR (0.046%, 0.821 mV) and the rest
+  pass; record N/A (16 figures written to runs/signoff.csv with ``--record``).
+- Figures: ``clk`` mean arrival at the port registers 5.209 ns at ss, 2.887 tt, 1.902 ff;
+  ``ring_clk`` 2.087, 1.153, 0.765 ns. Wire 2,288,084 um; 73,983 placed cells.
+
+Own checks (times with the sign-off run beside them): floorplan check passes (29 s; it failed
+in CI on the clock ports' nets, which this placement marks as clock, until commit 0ad20b2, see
+runs/own-checks.rst); four-state simulation ``FOURSTATE PASS``; scan shift through every chain
+``SCAN PASS`` (439 s); views built and checked, ``check_views: 89 passed, 0 failed``, ``VIEWS
+PASS`` (1,147 s). The clock report fails at ss: ``FAIL ss clk port register skew: 0.334 ns from
+the port registers' mean, limit 0.300 ns, at u_out_fifo/read_ptr[0]$_DFFE_PN0P_/CLK; 8 of 96
+over`` and ``FAIL ss clk macro skew: 0.750 ns ... at u_line_ram0/u_macro/clk1`` (mean of the
+port registers 5.053 ns); every ff item passes. The flow-correlation record fails (560 s): unit
+R and C of met1 to met4 within 5% (C -3.1% to +0.3%; met1 +0.2%), floorplan margin 6.202 ns
+within 7.5, global route -0.181 within 0.3, detailed route 0.000 within 0.1; placement 3.551 ns
+over 2.0 and clock tree 2.898 over 1.0, both at ``u_blend/part_gx0_5[13]`` (then ``[9]`` and
+``u_stream/status_frames``, 1.1 to 1.5 ns), not traced. The floorplan check ran with the
+corrected script of commit 0ad20b2, which is not an input of any flow stage.

@@ -15,10 +15,61 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ![Routed layout: two SRAM rows with the logic and its wiring in the central band](runs/dunkeld_sse_routed.png)
 
-The picture is the routed block of the run of commit f237358 (the ECO stage's database, filled),
+The picture is the routed block of the run of commit 25612b7 (the ECO stage's database, filled),
 signal layers met1 to met4 (north up, pixel flow west to east).
 
-## Latest complete run: commit f237358
+## Latest complete run: commit 25612b7
+
+Routability-driven global placement (runs/signoff-routability.rst), run on 2026-12-23 in a clean
+clone beside the locked limits: `make global-route THREADS=14`, then `SIGNOFF_RECORD=1 make
+signoff THREADS=14`, whose flow step (detailed route, ECO, fill, GDS) passed in 9,122 s. Synthesis,
+floorplan, scan and grid stages were reused by content hash from the clone of the run of f237358;
+global placement onwards ran at 25612b7. To finish within the session, `make signoff` was stopped
+after its flow step, and its sign-off step (`signoff run signoff/dunkeld_sse.toml -j 10 --out
+build/signoff/dunkeld_sse --record`) and its own checks, each with the command that
+`scripts/signoff.sh` gives it, ran side by side. The ECO stage was kept: 4 cells resized, 136
+hold buffers, the route from the guides at 0 violations, two antenna rounds, 0 antenna nets.
+
+**The block is not signed off.** The sign-off run ends `SIGNOFF FAIL dunkeld_sse (not signed off):
+27 passed; failed: clocks; open: electrical`. The clocks failure is the pending row of the run of
+f237358 only: every clocks item passes, and sign-off reported "nothing fails under the pending row
+dunkeld_sse:clocks: remove the row"; the row is removed. With it removed, `signoff run
+signoff/dunkeld_sse.toml --only clocks,electrical,slack -j 4 --out build/signoff/rows` on this
+run's build gives clocks PASS (16 of 16), slack PASS (45 of 45) and electrical OPEN (`SIGNOFF
+PARTIAL`, not signed off). The one miss left is electrical: 2 pins over 0.75 ns at ss,
+`u_ring/u_packet/_632_/Y` (an `o21ai_1`) and `_633_/B` at 0.833 ns, over 94 um of wire to a
+`nand2_4` that the ECO's wire repair had sized up from `nand2_1`; the repair runs once and does
+not check the driver of a cell that it sizes up. This run's figures are in runs/signoff.csv and in
+the table below.
+
+| item | run of f237358 | run of 25612b7 |
+|---|---|---|
+| setup at ss (func, shift) | +1.265, +1.777 ns | +0.621, +1.078 ns (tt +3.816, ff +4.748) |
+| hold (ss, tt, ff) | +0.191, +0.053, +0.012 ns | +0.242, +0.096, +0.042 ns |
+| slew over 0.75 ns at ss | 48 pins, worst 2.735 ns | 2 pins, 0.833 ns (`u_ring/u_packet/_632_/Y`, `_633_/B`) |
+| capacitance over the pin limit at ss | 2 pins | 0 |
+| port skew at ss | 0.593 ns (limit 0.5) | 0.284 ns |
+| clock slew at tt | 132.1 ps | 136.8 ps (limit 150) |
+| `clk` mean arrival at the port registers (ss, tt, ff) | 6.210, 3.454, 2.244 ns | 5.209, 2.887, 1.902 ns; `ring_clk` 2.087, 1.153, 0.765 ns |
+| power, static IR drop | 115.07 mW, 0.046% | 114.08 mW (macros 68.03), 0.046% on VGND (0.821 mV) |
+| wire, placed cells | 2,402,950 um, 73,660 | 2,288,084 um, 73,983 |
+| mutants (all, control logic) | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 (survivors 0, 94, 99, as before) |
+
+DRC (KLayout deck), LVS, routing (0 router violations), antenna (0 nets), equivalence, gate-level
+simulation, bench, coverage, mutants, power, IR, slack and the rest pass.
+
+Own checks of `make signoff`, run side by side on the same build: floorplan check, four-state
+simulation, scan shift through every chain of the routed netlist (`SCAN PASS`) and the check of
+the views built from this run's routed database (`VIEWS PASS`, 89 of 89) pass. The clock report
+fails at ss (placement wire estimate on the routed database): `clk` port registers 0.334 ns from
+their mean at `u_out_fifo/read_ptr[0]` (limit 0.3, 8 of 96 over) and `u_line_ram0` `clk1` 0.750
+ns (limit 0.5); every ff item passes. The flow-correlation record fails on the placement and
+clock-tree margins (3.551 and 2.898 ns against 2.0 and 1.0, at `u_blend/part_gx0_5[13]`, not
+traced); unit R and C of met1 to met4 are within 5% of the extraction (met1 C +0.2%), and the
+floorplan, global-route and detailed-route margins hold (6.202, -0.181 and 0.000 ns).
+Step times: scan 439 s, correlation 560 s, views 1,147 s, clock report 81 s.
+
+## Earlier complete run: commit f237358
 
 `SIGNOFF_RECORD=1 make signoff THREADS=14` in a clean clone beside the locked limits, on
 2026-12-22/23 (runs/signoff-eco.rst). The stages up to the detailed route were reused by content
@@ -77,14 +128,11 @@ in the sign-off run.
 ## Since the run of commit f237358
 
 - Global placement is routability-driven (commit 25612b7, merged in 4cb0672; the stock flow's
-  default), run on 2026-12-23 in a clean clone beside the locked limits from global placement
-  through the detailed route and into the ECO stage (runs/signoff-routability.rst; synthesis to
-  the grid reused by content hash). Against the stages of the run of f237358 on the ECO stage's
-  extraction of the detailed-route database: 20 pins over the slew limit (47), worst 1.71 ns
-  (2.23), setup +0.61 ns (+1.26), hold -0.08 ns (-0.29). The global-route stage took 44 min
-  (1 h 45 min) and ended with 105 pins over the limit on its estimate (81), fewer of them over
-  1.0 ns (4 against 8). This flow has not completed `make signoff` yet; the figures in the table
-  below are still those of the run of f237358.
+  default). Its complete run is the latest run above; against the stages of the run of f237358,
+  on the ECO stage's extraction of the detailed-route database: 20 pins over the slew limit (47),
+  worst 1.71 ns (2.23), setup +0.61 ns (+1.26), hold -0.08 ns (-0.29). The global-route stage
+  took 44 min (1 h 45 min) and ended with 105 pins over the limit on its estimate (81), fewer of
+  them over 1.0 ns (4 against 8).
 - ECO: two more attempts at the detours that its own route brings (runs/eco-first-attempt.rst,
   eighth and ninth attempts), neither kept: a wire repair inside an incremental route of the
   guides read back stopped on RSZ-0074, and whole global routes after the ECO's changes moved
@@ -94,11 +142,11 @@ in the sign-off run.
   losses at the output ports (a detoured port wire and hold buffers, not the launch latency as
   written before), the balancing delays behind the insertion delay, the cells in the edge strips
   by stage, and the clock of the reset synchroniser.
-- The set-up's met1 capacitance would meet the fit of the run of f237358 (1.9306e-04 pF/um) with
-  0.47 of the layer above in place of 0.25 (1.9304e-04, from the set-up script run on a copy with
-  that share); not applied, since it changes every stage.
+- The set-up's met1 capacitance, 5.6% under the fit of the run of f237358, would have met that
+  fit with 0.47 of the layer above in place of 0.25 (from the set-up script run on a copy); it was
+  not changed, and on the run of 25612b7 it is 0.2% over that run's fit.
 
-## Earlier complete run: commit 7c54a8f
+## Run of commit 7c54a8f
 
 `SIGNOFF_RECORD=1 make signoff` at 8 threads in a clean clone of commit 7c54a8f that stands beside
 the locked limits, on 2026-12-21 and 22 (runs/signoff-pin-edge.rst). Synthesis and the set-up
@@ -291,7 +339,7 @@ holds those of the latest run above.
 
 ## Targets and results
 
-Figures come from the run of commit f237358 (the latest complete run above) unless the last column names
+Figures come from the run of commit 25612b7 (the latest complete run above) unless the last column names
 another run.
 
 | target | requirement | measured | run |
@@ -300,18 +348,18 @@ another run.
 | coverage and mutants | 90% of lines and branches; mutants caught | both checks pass (98.8% of lines, 97.4% of branches); 29 of 30 mutants caught, 18 of 20 in control logic; three survivors listed (one of the whole draw, two in control logic; two shown equivalent and one that moves only the cycle of a search result, in the test plan) | signoff coverage, mutants |
 | throughput | 1 pixel per cycle | 1.000 | bench `workload` |
 | latency | at most 2,100 cycles | 2,082 | bench `workload` |
-| core clock | 13.333 ns, 0.4 ns setup uncertainty, extracted parasitics | setup slack +1.265 ns at ss, +4.042 tt, +4.862 ff in func; +1.777 ns at ss in shift (pass) | signoff slack |
-| hold | 0.05 ns uncertainty | +0.012 ns at ff, +0.053 tt, +0.191 ss (func and shift; pass; -0.293 ns at ss on the detailed-route database before the ECO) | signoff slack |
-| clock tree | port registers near their mean; clock slew 150 ps | port skew 0.593 ns at ss at `u_core_reset/second_q` (at most 0.5, miss); clock slew 132.1 ps (pass). Project clock report (placement wire estimate): `clk` port registers 0.460 ns from their mean at ss (limit 0.3, miss), macro clock pins within 0.430 ns (limit 0.5, pass) | signoff clocks; `make signoff` clocks step |
-| slew and capacitance | 0.75 ns; Liberty limits | 48 pins over 0.75 ns at ss (worst 2.735 ns, `hold15044/A`; one on a clock net, `clock_repair13283/A` 1.115 ns; miss); 2 pins over their capacitance limit at ss (worst 186.6 fF, at most 102.5; miss) | signoff electrical |
+| core clock | 13.333 ns, 0.4 ns setup uncertainty, extracted parasitics | setup slack +0.621 ns at ss, +3.816 tt, +4.748 ff in func; +1.078 ns at ss in shift (pass) | signoff slack |
+| hold | 0.05 ns uncertainty | +0.042 ns at ff, +0.096 tt, +0.242 ss (func and shift; pass; -0.08 ns on the ECO stage's extraction of the detailed-route database before its repair) | signoff slack |
+| clock tree | port registers near their mean; clock slew 150 ps | port skew 0.284 ns at ss (at most 0.5, pass); clock slew 136.8 ps at tt (pass); clocks PASS 16 of 16 with the stale pending row removed. Project clock report (placement wire estimate): `clk` port registers 0.334 ns from their mean at ss at `u_out_fifo/read_ptr[0]` (limit 0.3, miss), `u_line_ram0` `clk1` 0.750 ns (limit 0.5, miss) | signoff clocks (and the `--only` run); clock report step |
+| slew and capacitance | 0.75 ns; Liberty limits | 2 pins over 0.75 ns at ss in func and shift (0.833 ns, `u_ring/u_packet/_632_/Y` and `_633_/B`; miss; 48 pins in the run of f237358); no pin over its capacitance limit (pass) | signoff electrical |
 | routing | met1 to met4, DRC and LVS clean | routing (0 router violations), DRC (KLayout deck, 0), LVS and antenna (0 nets) checks pass | signoff routing, drc, lvs, antenna |
 | outline | 2:1, 45% starting utilization | die 2,484.46 x 1,253.92 um (3,115,314 um2, goal at most 3,115,400), core 2,464.22 x 1,232.16 um (3,036,313 um2), 44.82% | frozen outline; floorplan check; signoff goals |
-| size | about 37,000 placed cells, LANES 6 to 12 | LANES 6 (smallest count); 64,502 synthesized cells, 73,660 placed | signoff size, placement |
-| static IR drop | 3% per rail | 0.046% on VGND (0.821 mV), 0.044% on VPWR (0.795 mV), fed over the met5 supply pins (see Status) | signoff ir |
-| power | at the workload | 115.07 mW (macros 68.03 mW) | signoff power |
-| insertion delay | recorded for chip integration | `clk` port registers' mean arrival 6.210 ns at ss, 3.454 tt, 2.244 ff (sign-off, extracted); `ring_clk` 2.035, 1.125, 0.750 ns. Project clock report (placement wire estimate): `clk` 5.466 ns at ss, 2.116 at ff | signoff clocks; `make signoff` clocks step |
-| flow correlation | unit R and C within 5% of the extraction; stage margins cover the slack loss | met1 capacitance 5.6% under the extraction (miss), the rest within 4.0%; floorplan, global-route and detailed-route margins hold, placement and clock-tree margins exceeded (4.410 and 4.262 ns against 2.0 and 1.0, at `scan_out[1]`; miss) | `make signoff` correlation step |
-| hand-off views | LEF, Liberty at three corners, netlists, SPEF, SDC | built from this run's routed database, one corner a session; `VIEWS PASS`, 89 of 89 | `make views`, `make check-views` |
+| size | about 37,000 placed cells, LANES 6 to 12 | LANES 6 (smallest count); 64,502 synthesized cells, 73,983 placed | signoff size, placement |
+| static IR drop | 3% per rail | 0.046% on VGND (0.821 mV), fed over the met5 supply pins (see Status) | signoff ir |
+| power | at the workload | 114.08 mW (macros 68.03 mW) | signoff power |
+| insertion delay | recorded for chip integration | `clk` port registers' mean arrival 5.209 ns at ss, 2.887 tt, 1.902 ff (sign-off, extracted; 6.210, 3.454, 2.244 in the run of f237358); `ring_clk` 2.087, 1.153, 0.765 ns. Project clock report (placement wire estimate): `clk` 5.053 ns at ss, 1.948 at ff | signoff clocks; clock report step |
+| flow correlation | unit R and C within 5% of the extraction; stage margins cover the slack loss | unit R and C of met1 to met4 within 5% (pass; met1 C 5.6% under in the run of f237358); floorplan, global-route and detailed-route margins hold, placement and clock-tree margins exceeded (3.551 and 2.898 ns against 2.0 and 1.0, at `u_blend/part_gx0_5[13]`, not traced; miss) | correlation step |
+| hand-off views | LEF, Liberty at three corners, netlists, SPEF, SDC | built from this run's routed database, one corner a session; `VIEWS PASS`, 89 of 89 | `make views`, `make check-views` (views step) |
 
 Timing of the SRAM paths rests on the macros' typical views at every corner and is an estimate.
 
@@ -357,40 +405,36 @@ ps) and mutant 91, and brought the port skew from 1.463 to 0.622 ns. Since then
 (runs/eco-first-attempt.rst, runs/signoff-eco.rst): the ECO stage's nets renamed before its
 extraction, its resized cells legalised, its violation count and rip-up rounds. In the run of
 commit f237358 the ECO stage was kept for the first time and closed the hold miss (+0.012 ns at
-ff; every one of the 45 timing items passes) with 0 antenna nets and 0 router violations.
+ff; every one of the 45 timing items passes) with 0 antenna nets and 0 router violations. Since
+then (runs/signoff-routability.rst): routability-driven global placement. On the run of commit
+25612b7 it closed sign-off's clocks miss (port skew 0.284 ns) and the capacitance misses, brought
+the slew misses from 48 pins to 2 and the `clk` insertion delay from 6.210 to 5.209 ns at ss, and
+the set-up's unit R and C meet the extraction on every layer.
 
-Open, listed in signoff/pending with their figures (run of commit f237358, above):
-- electrical: 48 pins over 0.75 ns at ss (14 tt, 6 ff) and 2 pins over their capacitance limit
-  at ss. The worst are routed detours: the ECO's route of a changed flop output in `u_corr_seq`
-  (979.5 um for pins within 70 um; 2.735 ns, 186.6 fF on a 102.5 fF pin), a slew-repair buffer
-  in the strip between `u_line_ram1` and the die's south edge (2,769 um round the macro), a net
-  with two of the ECO's antenna diodes (1,380 um), and the `clk` root wire after the port's
-  buffer (1,895 um for 871 um, round `u_ref_ram`; 1.115 ns). 11 nets are routed over twice their
-  half-perimeter plus 200 um, 10 of them in the central band, 7 named in `u_corr_seq`. The ECO has
-  no wire repair after its route; the soft blockages over the channels and edge strips keep the
-  placer out, not the repair buffers. Not fixed.
-- clocks: port skew 0.593 ns at ss (`u_core_reset/second_q` at 6.803 ns against a mean of 6.210,
-  3 of 96 port registers over the 0.5 ns limit): that leaf at the die's south edge hangs behind a
-  clock-wire repair pair with 1,017.5 um of wire down the channel. Clock slew passes (132.1 ps).
-- The project's clock report fails at ss for the same register (0.460 ns from the port
-  registers' mean, limit 0.3; 0.501 ns from the mean of all registers).
-- The flow-correlation record fails (`CORRELATION FAIL`): met1 capacitance 5.6% under the
-  extraction; placement and clock-tree margins exceeded (4.410 and 4.262 ns against 2.0 and 1.0)
-  at `scan_out[1]`, then `band_ready`, `swath_ready` and `stitch_data` (2.1 to 2.6 ns). Traced
-  (runs/closure-traces.rst): `scan_out[1]` is a port wire from its chain's end register in the
-  channel between `u_band_ram1` and `u_ref_ram`, with one repair buffer on the placement estimate
-  and eleven (4.9 ns) on the global route's way round the macros; `band_ready` and
-  `stitch_data[5]` carry hold buffers that the global-route stage adds on the output ports (2.7
-  and 2.9 ns). The launch clock latency, named as the cause before, cancels against the port
-  budgets' reference register. The floorplan (4.525 ns), global-route (0.125) and
-  detailed-route (0.001) margins hold. The record's route stage reads the detailed-route
-  database, not the ECO's.
-- The mean `clk` arrival at the port registers is 6.210 ns at ss, 3.454 tt and 2.244 ff, almost
-  half the period at ss (4.726 ns, own clock report, in the run of 7c54a8f). Every branch carries
+Open, listed in signoff/pending with their figures (run of commit 25612b7, above):
+- electrical: 2 pins over 0.75 ns at ss in func and shift (`u_ring/u_packet/_632_/Y` and
+  `_633_/B`, 0.833 ns): the ECO's single wire-repair pass sized `_633_` up to a `nand2_4`, whose
+  input now loads the `o21ai_1` before it over 94 um. Not fixed; a second pass of the ECO's wire
+  repair over the drivers of the cells it sizes up is the next step (not run). In the run of
+  f237358 this row held 48 pins on routed detours (runs/closure-traces.rst), which the
+  routability-driven placement took away.
+- The project's clock report fails at ss: `clk` port registers 0.334 ns from their mean at
+  `u_out_fifo/read_ptr[0]` (limit 0.3, 8 of 96 over), `u_line_ram0` `clk1` 0.750 ns from it
+  (limit 0.5); not traced. Sign-off's clocks check passes (port skew 0.284 ns).
+- The flow-correlation record fails (`CORRELATION FAIL`) on the placement and clock-tree margins:
+  3.551 and 2.898 ns against 2.0 and 1.0 at `u_blend/part_gx0_5[13]` and `[9]`, then
+  `u_stream/status_frames` (1.1 to 1.5 ns), not traced. Unit R and C pass (met1 C +0.2%), and the
+  floorplan (6.202 ns), global-route (-0.181) and detailed-route (0.000) margins hold. In the run
+  of f237358 the largest losses were a detoured port wire and output-port hold buffers
+  (runs/closure-traces.rst). The record's route stage reads the detailed-route database, not the
+  ECO's.
+- The mean `clk` arrival at the port registers is 5.209 ns at ss, 2.887 tt and 1.902 ff (6.210,
+  3.454 and 2.244 in the run of f237358). On the run of f237358 every branch carried
   balancing delay: 0.52 to 2.25 ns of delay cells before each clock gate and 1.985 ns (7 cells) at
   the root of the free registers' tree; in front of every sink, the `clk` root wire (1,895 um for
-  876 um between its pins) takes 0.498 ns and its repair buffer 0.586 ns at a 1.115 ns input slew
-  (runs/closure-traces.rst). Not reduced.
+  876 um between its pins) took 0.498 ns and its repair buffer 0.586 ns at a 1.115 ns input slew
+  (runs/closure-traces.rst). The routability-driven placement lowered it by 1.0 ns at ss; the
+  balancing delays on the run of 25612b7 were not read.
 - `make signoff` of this run ended `5 passed, 3 failed` after 7,279 s (failed steps: signoff,
   clocks, correlation); the views were built from its routed database and checked (`VIEWS PASS`,
   89 of 89).
@@ -410,7 +454,9 @@ Open, listed in signoff/pending with their figures (run of commit f237358, above
   branches above the south row over about 1,000 um of wire round `u_line_ram1`, although the
   `clk` port stands beside them; the `clk` root wire takes a 1,895 um course for 876 um; every
   branch carries at least 0.5 ns of balancing delay; the set-up's met1 share (0.47 meets the last
-  fit). Each changes the clock-tree stage or the set-up, so each needs a run from that stage on.
+  fit of f237358; within 0.2% on the run of 25612b7). These were read on the run of f237358; which
+  of them still hold after the routability-driven placement was not read, except the port skew
+  (0.284 ns) and the insertion delay (5.209 ns at ss), which fell.
 
 Static IR drop: sign-off feeds the block over its supply pins on their highest layer, the met5
 straps, which is where the top-level grid connects. The figure above assumes every met5 strap is
