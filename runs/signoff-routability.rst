@@ -121,7 +121,8 @@ Sign-off and own checks
 
 ``make signoff``'s flow step passed in 9,122 s (the detailed route, ECO, fill and GDS stages).
 ``make signoff`` was then stopped, and its sign-off step and own checks ran side by side on the
-same build, each with the command that ``scripts/signoff.sh`` gives it (sign-off at ``-j 10``):
+same build, each with the command of ``scripts/signoff.sh`` at a lower thread count (sign-off at
+``-j 10``, the clock report and floorplan check at 2 threads):
 
 ::
 

@@ -26,8 +26,8 @@ signoff THREADS=14`, whose flow step (detailed route, ECO, fill, GDS) passed in 
 floorplan, scan and grid stages were reused by content hash from the clone of the run of f237358;
 global placement onwards ran at 25612b7. To finish within the session, `make signoff` was stopped
 after its flow step, and its sign-off step (`signoff run signoff/dunkeld_sse.toml -j 10 --out
-build/signoff/dunkeld_sse --record`) and its own checks, each with the command that
-`scripts/signoff.sh` gives it, ran side by side. The ECO stage was kept: 4 cells resized, 136
+build/signoff/dunkeld_sse --record`) and its own checks ran side by side, each with the command
+of `scripts/signoff.sh` at a lower thread count. The ECO stage was kept: 4 cells resized, 136
 hold buffers, the route from the guides at 0 violations, two antenna rounds, 0 antenna nets.
 
 **The block is not signed off.** The sign-off run ends `SIGNOFF FAIL dunkeld_sse (not signed off):
