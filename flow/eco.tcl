@@ -95,11 +95,30 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $new_ties macro pins tied beside the macro"
 
-# wires first, then hold and setup on the extracted parasitics
-repair_design -match_cell_footprint
+# wires first, then hold and setup on the extracted parasitics. A cell that the wire repair
+# sizes up loads the cell that drives it, which that pass does not look at again: in the run of
+# commit 25612b7 it sized u_ring/u_packet/_633_ from nand2_1 to nand2_4, and the o21ai_1 ahead
+# of it then drove 0.83 ns, the two pins over the limit at sign-off (runs/signoff-routability.rst).
+# So the wire repair runs again while pins are left over the limit, at most three passes, and
+# once more after the timing repair if that left any, with hold repaired again behind it
+proc wire_repair {label} {
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set before [sta::max_slew_violation_count]
+        if {$pass > 1 && $before == 0} {
+            break
+        }
+        repair_design -match_cell_footprint
+        puts "eco: wire repair $label pass $pass: $before pins over the slew limit before, [sta::max_slew_violation_count] after"
+    }
+}
+wire_repair "before the timing repair"
 unset_dont_use [read_file_lines $setup_dir/hold_cells.txt]
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 repair_timing -setup -setup_margin 0.0 -match_cell_footprint
+if {[sta::max_slew_violation_count] > 0} {
+    wire_repair "after the timing repair"
+    repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+}
 
 # a resized cell may be wider than the one it replaces, so it is legalised too, not held where
 # it stood: held, u_corr_seq/g_row[1].u_row/_0736_ (a22oi_1, resized by the wire repair)
