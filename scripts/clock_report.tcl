@@ -36,8 +36,38 @@ if {[catch {read_sdc $mode_sdc} message]} {
 }
 source $setup_dir/layer_rc.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-puts "clock_report: $database, $mode_sdc, clocks propagated, wires estimated from placement"
+
+# on a routed database the wires are there: with CLOCK_EXTRACT_STAGE the report reads the
+# extraction of that flow stage (flow/extract.tcl, slow rules at ss and fast rules at ff, in a
+# session of its own, as the ECO stage does), and the stage's database must be the one read
+# above. Without it the wires are estimated from the placement, which is what the clock-tree
+# database has. On the routed database of the run of commit 25612b7 the estimate put the port
+# registers 0.334 ns from their mean at ss, where sign-off's extracted port skew read 0.284 ns
+if {[info exists ::env(CLOCK_EXTRACT_STAGE)] && $::env(CLOCK_EXTRACT_STAGE) ne ""} {
+    set stage $::env(CLOCK_EXTRACT_STAGE)
+    set stage_db $flow_build/$stage.odb
+    if {![file readable $stage_db] || [catch {exec cmp -s $database $stage_db}]} {
+        give_up "CLOCK_EXTRACT_STAGE $stage: $stage_db is missing or is not the database $database"
+    }
+    set extract_log $flow_build/${stage}_clock_extract.log
+    if {[catch {exec env EXTRACT_STAGE=$stage openroad -exit -no_init -threads [ord::thread_count] \
+            [file join [file dirname [info script]] .. flow extract.tcl] > $extract_log 2>@1} message]} {
+        give_up "the extraction of $stage stopped ($extract_log): $message"
+    }
+    foreach corner {ss ff} {
+        set spef $flow_build/$stage.$corner.spef
+        if {![file readable $spef]} {
+            give_up "no extraction $spef"
+        }
+        if {[catch {read_spef -corner $corner $spef} message]} {
+            give_up "cannot read $spef: $message"
+        }
+    }
+    puts "clock_report: $database, $mode_sdc, clocks propagated, wires from the extraction of $stage"
+} else {
+    estimate_parasitics -placement
+    puts "clock_report: $database, $mode_sdc, clocks propagated, wires estimated from placement"
+}
 
 set failures 0
 proc result {ok item detail} {

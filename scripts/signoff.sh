@@ -43,7 +43,7 @@ full_signoff() {
 step flow make route THREADS="$threads"
 step signoff full_signoff
 step floorplan sh -c "openroad -exit -no_init -threads $threads scripts/check_floorplan.tcl > build/flow/check_floorplan.log 2>&1; status=\$?; grep -E '^(PASS|FAIL|NOTE)' build/flow/check_floorplan.log; exit \$status"
-step clocks env CLOCK_ODB=build/flow/route/final.odb openroad -exit -no_init -threads "$threads" scripts/clock_report.tcl
+step clocks env CLOCK_ODB=build/flow/route/final.odb CLOCK_EXTRACT_STAGE=8_fill openroad -exit -no_init -threads "$threads" scripts/clock_report.tcl
 step fourstate bash scripts/fourstate.sh
 step scan env SCAN_ODB=build/flow/route/final.odb bash scripts/scan_shift.sh
 step correlation make correlation THREADS="$threads"
