@@ -15,13 +15,17 @@ detail-route: global-route
 	grep -E "^(drt:|worst slack|tns)|Number of violations|antenna" $(FLOW_BUILD)/7_drt.log | tail -12
 
 # repair on the routed block with extracted parasitics: tie cells beside far-tied macro pins,
-# wire, hold and setup repair, then the changed nets routed again
+# wire, hold and setup repair, then the changed nets routed again; round 2 repairs what the
+# route of round 1 left, on its extraction
 eco: detail-route
 	$(call openroad_stage,7_eco,eco,flow/extract.tcl flow/net_names.tcl $(FLOW_BUILD)/7_drt.hash)
 	grep -E "^eco:|^(worst slack|tns)" $(FLOW_BUILD)/7_eco.log
+	$(STAGE) $(FLOW_BUILD)/7_eco2.hash flow/common.tcl flow/eco.tcl flow/extract.tcl flow/net_names.tcl $(FLOW_BUILD)/7_eco.hash $(SDC) $(SETUP_DIR)/setup.hash -- \
+	    sh -c 'ECO_ROUND=2 $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/7_eco2.log 2>&1 || { tail -30 $(FLOW_BUILD)/7_eco2.log; exit 1; }'
+	grep -E "^eco:|^(worst slack|tns)" $(FLOW_BUILD)/7_eco2.log
 
 fill: eco
-	$(call openroad_stage,8_fill,fill,flow/net_names.tcl $(FLOW_BUILD)/7_eco.hash)
+	$(call openroad_stage,8_fill,fill,flow/net_names.tcl $(FLOW_BUILD)/7_eco2.hash)
 
 # the layout streamed from the filled database with the cells' and macros' own GDS; sign-off
 # reads the database and the GDS under route/

@@ -1,7 +1,24 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/net_names.tcl
 set ::clock_tree_built 1
-load_stage 7_drt
+
+# the stage runs in two rounds, each a stage of its own with its database: round 1 repairs the
+# detailed route, round 2 what round 1's own route left. The route of a round moves the wires of
+# the cells that it changed, so its extraction can show misses that its repair did not see: in
+# the run of commit 25612b7 the wire repair sized u_ring/u_packet/_633_ from nand2_1 to nand2_4,
+# and the routed wire from the o21ai_1 ahead of it came out 94 um long for 41.7 um between the
+# pins, 0.83 ns of slew at sign-off, though the repair had left no pin over the limit on the
+# wires before the route (runs/signoff-routability.rst). A round with nothing to repair changes
+# nothing and routes nothing
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round ni {1 2}} {
+    error "ECO_ROUND is $eco_round: the ECO has rounds 1 and 2"
+}
+set eco_in [expr {$eco_round == 1 ? "7_drt" : "7_eco"}]
+set eco_out [expr {$eco_round == 1 ? "7_eco" : "7_eco$eco_round"}]
+set tie_prefix [expr {$eco_round == 1 ? "eco_tie_" : "eco${eco_round}_tie_"}]
+puts "eco: round $eco_round, $eco_in to $eco_out"
+load_stage $eco_in
 
 # parasitics of the routed wires, slow rules at ss and fast rules at ff, from a session of
 # their own: extraction in this one would leave wires that the router rejects (DRT-1010)
@@ -35,8 +52,8 @@ proc eco_figures {label} {
 # the nets named after an instance are renamed before extraction, or the timer drops their
 # inner nodes (net_names.tcl); the extraction session reads this renamed copy
 puts "eco: [rename_nets_apart_from_instances] nets renamed apart from instances"
-save_stage 7_eco_in
-read_extraction 7_eco_in
+save_stage ${eco_out}_in
+read_extraction ${eco_out}_in
 eco_figures "routed"
 report_check_types -max_slew -max_capacitance -violators
 
@@ -81,7 +98,7 @@ foreach inst [$block getInsts] {
             if {[microns [expr {abs($pin_x - $tie_x) + abs($pin_y - $tie_y)}]] <= $tie_reach} {
                 continue
             }
-            set name eco_tie_$new_ties
+            set name $tie_prefix$new_ties
             set tie [odb::dbInst_create $block $tie_master $name]
             $tie setLocation $pin_x $pin_y
             $tie setPlacementStatus PLACED
@@ -230,8 +247,8 @@ proc destroy_wires {nets} {
 # report names or that lies under a violation is legalised again two sites clear of its
 # neighbours, with every net on it; then a new route.
 # Two such rounds, then the antenna rounds of the detailed-route stage
-set route_options [list -verbose 1 -output_drc $flow_build/7_eco_violations.rpt -droute_end_iter 24]
-file delete -force $flow_build/7_eco_violations.rpt
+set route_options [list -verbose 1 -output_drc $flow_build/${eco_out}_violations.rpt -droute_end_iter 24]
+file delete -force $flow_build/${eco_out}_violations.rpt
 set outcome routed
 proc route_once {} {
     global route_options
@@ -241,20 +258,20 @@ proc route_once {} {
     return routed
 }
 proc violation_count {} {
-    global flow_build
-    if {![file exists $flow_build/7_eco_violations.rpt]} {
+    global flow_build eco_out
+    if {![file exists $flow_build/${eco_out}_violations.rpt]} {
         return 0
     }
-    return [llength [lsearch -all [read_file_lines $flow_build/7_eco_violations.rpt] "*violation type:*"]]
+    return [llength [lsearch -all [read_file_lines $flow_build/${eco_out}_violations.rpt] "*violation type:*"]]
 }
 if {$changed > 0} {
     set outcome [route_once]
     for {set round 1} {$outcome eq "routed" && $round <= 2 && [violation_count] > 0} {incr round} {
         puts "eco: [violation_count] violations after the route; rip-up round $round"
-        foreach line [lrange [read_file_lines $flow_build/7_eco_violations.rpt] 0 59] {
+        foreach line [lrange [read_file_lines $flow_build/${eco_out}_violations.rpt] 0 59] {
             puts "eco:   $line"
         }
-        lassign [violation_sources $flow_build/7_eco_violations.rpt] bad_nets bad_insts
+        lassign [violation_sources $flow_build/${eco_out}_violations.rpt] bad_nets bad_insts
         set moved {}
         dict for {name inst} $bad_insts {
             if {[lsearch -exact $new_cells $inst] >= 0} {
@@ -301,10 +318,10 @@ if {$outcome eq "routed" && $violations > 0} {
 }
 if {$outcome ne "routed" || ![design_is_routed]} {
     puts "eco: NOT KEPT, $outcome; the routed database before the ECO stands"
-    file copy -force $flow_build/7_drt.odb $flow_build/7_eco.odb
+    file copy -force $flow_build/$eco_in.odb $flow_build/$eco_out.odb
     exit 0
 }
-check_antennas -report_file $flow_build/7_eco_antennas.rpt
+check_antennas -report_file $flow_build/${eco_out}_antennas.rpt
 # the tie cells' padding serves legalisation (npc.2, which sign-off's DRC judges); in the trial
 # above the placement check stopped the stage after the route on the padding of one tie beside
 # a macro (macro_tie_52; what stood beside it was not read), so the check runs without it
@@ -316,8 +333,8 @@ check_placement -verbose
 report_design_area
 
 global_connect
-save_stage 7_eco
+save_stage $eco_out
 
-read_extraction 7_eco
+read_extraction $eco_out
 eco_figures "repaired"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
