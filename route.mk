@@ -16,16 +16,18 @@ detail-route: global-route
 
 # repair on the routed block with extracted parasitics: tie cells beside far-tied macro pins,
 # wire, hold and setup repair, then the changed nets routed again; round 2 repairs what the
-# route of round 1 left, on its extraction
+# route of round 1 left, on its extraction, and is kept only when it leaves less (eco_pick.tcl)
 eco: detail-route
 	$(call openroad_stage,7_eco,eco,flow/extract.tcl flow/net_names.tcl $(FLOW_BUILD)/7_drt.hash)
 	grep -E "^eco:|^(worst slack|tns)" $(FLOW_BUILD)/7_eco.log
 	$(STAGE) $(FLOW_BUILD)/7_eco2.hash flow/common.tcl flow/eco.tcl flow/extract.tcl flow/net_names.tcl $(FLOW_BUILD)/7_eco.hash $(SDC) $(SETUP_DIR)/setup.hash -- \
 	    sh -c 'ECO_ROUND=2 $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/7_eco2.log 2>&1 || { tail -30 $(FLOW_BUILD)/7_eco2.log; exit 1; }'
 	grep -E "^eco:|^(worst slack|tns)" $(FLOW_BUILD)/7_eco2.log
+	$(call openroad_stage,7_eco_pick,eco_pick,$(FLOW_BUILD)/7_eco.hash $(FLOW_BUILD)/7_eco2.hash)
+	grep "^eco:" $(FLOW_BUILD)/7_eco_pick.log
 
 fill: eco
-	$(call openroad_stage,8_fill,fill,flow/net_names.tcl $(FLOW_BUILD)/7_eco2.hash)
+	$(call openroad_stage,8_fill,fill,flow/net_names.tcl $(FLOW_BUILD)/7_eco_pick.hash)
 
 # the layout streamed from the filled database with the cells' and macros' own GDS; sign-off
 # reads the database and the GDS under route/

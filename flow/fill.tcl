@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
-load_stage 7_eco2
+load_stage 7_eco_picked
 
 # fill cells only: they carry nothing but the rails, so they cannot touch the routed wires
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
