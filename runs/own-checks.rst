@@ -74,3 +74,9 @@ Each check that the project writes was run once on a bad input and failed as it 
        on li1
      - ``eco: 3 violations after the route; rip-up round 1``, followed by the report's lines (the
        run was stopped in the rip-up round, before the verdict; runs/eco-first-attempt.rst)
+   * - ``scripts/clock_report.tcl`` with ``CLOCK_EXTRACT_STAGE`` (the extraction of a routed stage,
+       commit 85ff420)
+     - the global-route database of the rebuild of commit c667e6d named as ``CLOCK_ODB`` with
+       ``CLOCK_EXTRACT_STAGE=7_drt``
+     - ``clock_report: CLOCK_EXTRACT_STAGE 7_drt: build/flow/7_drt.odb is missing or is not the
+       database build/flow/6_grt.odb``, ``CLOCKS FAIL``, exit 1

@@ -329,3 +329,27 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 0 (every global route of the stage)
      - 0 router violations
      - not recorded
+   * - rebuild of commit c667e6d from an empty build folder, 14 threads, new machine (signoff-eco-rounds)
+     - ECO round 1 (stopped in its route; the stages before equal those of 25612b7)
+     - +0.29 (global-route stage)
+     - 0
+     - -0.09 (global-route stage)
+     - 0
+     - not run
+     - not recorded
+   * - trial-channels, commit 8770f65, 3 threads, channel cells to the mouths (signoff-eco-rounds)
+     - global route (stopped after its antenna repair)
+     - not read
+     - not read
+     - not read
+     - overflow in 3 whole routes, routed with it allowed
+     - not run
+     - not recorded
+   * - run of commit 7c1c60f, 14 threads, ECO in two rounds with round 1 kept, ``make signoff`` (signoff-eco-rounds)
+     - sign-off and own checks
+     - +0.621 (sign-off, ss)
+     - 0
+     - +0.042 (sign-off, ff)
+     - 0 (every global route of the stage)
+     - 0 router violations
+     - 559,671 (cells)

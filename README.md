@@ -15,61 +15,90 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ![Routed layout: two SRAM rows with the logic and its wiring in the central band](runs/dunkeld_sse_routed.png)
 
-The picture is the routed block of the run of commit 25612b7 (the ECO stage's database, filled),
-signal layers met1 to met4 (north up, pixel flow west to east).
+The picture is the routed block of the run of commit 7c1c60f (the ECO's round-1 database,
+filled; the layout of the run of commit 25612b7, whose stages had the same inputs), signal layers
+met1 to met4 (north up, pixel flow west to east).
 
-## Latest complete run: commit 25612b7
+## Latest complete run: commit 7c1c60f
 
-Routability-driven global placement (runs/signoff-routability.rst), run on 2026-12-23 in a clean
-clone beside the locked limits: `make global-route THREADS=14`, then `SIGNOFF_RECORD=1 make
-signoff THREADS=14`, whose flow step (detailed route, ECO, fill, GDS) passed in 9,122 s. Synthesis,
-floorplan, scan and grid stages were reused by content hash from the clone of the run of f237358;
-global placement onwards ran at 25612b7. To finish within the session, `make signoff` was stopped
-after its flow step, and its sign-off step (`signoff run signoff/dunkeld_sse.toml -j 10 --out
-build/signoff/dunkeld_sse --record`) and its own checks ran side by side, each with the command
-of `scripts/signoff.sh` at a lower thread count. The ECO stage was kept: 4 cells resized, 136
-hold buffers, the route from the guides at 0 violations, two antenna rounds, 0 antenna nets.
+`THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14` in a clean clone beside the locked limits,
+on 2026-12-23, on a new machine whose build cache was empty (runs/signoff-eco-rounds.rst). The
+stages up to the detailed route were built from an empty build folder in a clean clone of commit
+c667e6d (their inputs are those of 7c1c60f) and reused by content hash; the ECO's two rounds were
+built at ff1ce10, whose `flow/eco.tcl` is that of 7c1c60f; the round choice, fill, GDS, the
+sign-off run and the own checks ran at 7c1c60f in one `make signoff`, which ended `6 passed, 2
+failed` (failed steps: clocks, correlation) after 1,669 s (its flow step, the round choice, fill
+and GDS, 86 s; the sign-off step 866 s). A first `make signoff` in the same clone, which built
+the two ECO rounds (1,872 and 1,888 s), was stopped in its sign-off step when round 2 was seen to
+be worse, and the round choice was added. The stage figures read from the logs equal those of
+the run of commit 25612b7 (same inputs), and round 2 was not kept (below), so the layout is that
+of 25612b7.
 
-**The block is not signed off.** The sign-off run ends `SIGNOFF FAIL dunkeld_sse (not signed off):
-27 passed; failed: clocks; open: electrical`. The clocks failure is the pending row of the run of
-f237358 only: every clocks item passes, and sign-off reported "nothing fails under the pending row
-dunkeld_sse:clocks: remove the row"; the row is removed. With it removed, `signoff run
-signoff/dunkeld_sse.toml --only clocks,electrical,slack -j 4 --out build/signoff/rows` on this
-run's build gives clocks PASS (16 of 16), slack PASS (45 of 45) and electrical OPEN (`SIGNOFF
-PARTIAL`, not signed off). The one miss left is electrical: 2 pins over 0.75 ns at ss,
-`u_ring/u_packet/_632_/Y` (an `o21ai_1`) and `_633_/B` at 0.833 ns, over 94 um of wire to a
-`nand2_4` that the ECO's wire repair had sized up from `nand2_1`; the repair runs once and does
-not check the driver of a cell that it sizes up. This run's figures are in runs/signoff.csv and in
-the table below.
+**The block is not signed off.** The sign-off run ends `SIGNOFF OPEN dunkeld_sse (not signed
+off): 28 passed; open: electrical`. The one miss is electrical: 2 pins over 0.75 ns at ss in func
+and shift, `u_ring/u_packet/_632_/Y` (an `o21ai_1`) and `_633_/B` at 0.833 ns, over 94 um of wire
+to a `nand2_4` that the ECO's wire repair had sized up from `nand2_1`. The pins are over only
+after the ECO's route (the repair left 0 pins on the wires before it), and a second ECO round
+that sized `_632_` up made its route detour the net ahead (411 um for 23.8 um between the pins,
+2.45 ns), so the round choice keeps round 1. The three attempts are recorded in
+runs/signoff-eco-rounds.rst. This run's figures equal those in runs/signoff.csv (unchanged) and
+are in the table below.
 
-| item | run of f237358 | run of 25612b7 |
+| item | run of 25612b7 | run of 7c1c60f |
 |---|---|---|
-| setup at ss (func, shift) | +1.265, +1.777 ns | +0.621, +1.078 ns (tt +3.816, ff +4.748) |
-| hold (ss, tt, ff) | +0.191, +0.053, +0.012 ns | +0.242, +0.096, +0.042 ns |
-| slew over 0.75 ns at ss | 48 pins, worst 2.735 ns | 2 pins, 0.833 ns (`u_ring/u_packet/_632_/Y`, `_633_/B`) |
-| capacitance over the pin limit at ss | 2 pins | 0 |
-| port skew at ss | 0.593 ns (limit 0.5) | 0.284 ns |
-| clock slew at tt | 132.1 ps | 136.8 ps (limit 150) |
-| `clk` mean arrival at the port registers (ss, tt, ff) | 6.210, 3.454, 2.244 ns | 5.209, 2.887, 1.902 ns; `ring_clk` 2.087, 1.153, 0.765 ns |
-| power, static IR drop | 115.07 mW, 0.046% | 114.08 mW (macros 68.03), 0.046% on VGND (0.821 mV) |
-| wire, placed cells | 2,402,950 um, 73,660 | 2,288,084 um, 73,983 |
-| mutants (all, control logic) | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 (survivors 0, 94, 99, as before) |
+| sign-off verdict | FAIL (a stale pending row), then PARTIAL with the row removed | OPEN, 28 passed, electrical open |
+| setup at ss (func, shift) | +0.621, +1.078 ns | +0.621, +1.078 ns (tt +3.816, ff +4.748) |
+| hold (ss, tt, ff) | +0.242, +0.096, +0.042 ns | +0.242, +0.096, +0.042 ns |
+| slew over 0.75 ns at ss | 2 pins, 0.833 ns | 2 pins, 0.833 ns (`u_ring/u_packet/_632_/Y`, `_633_/B`) |
+| capacitance over the pin limit at ss | 0 | 0 |
+| port skew at ss; clock slew at tt | 0.284 ns; 136.8 ps | 0.284 ns (limit 0.5); 136.8 ps (limit 150) |
+| `clk` mean arrival at the port registers (ss, tt, ff) | 5.209, 2.887, 1.902 ns | 5.209, 2.887, 1.902 ns; `ring_clk` 2.087, 1.153, 0.765 ns |
+| power, static IR drop | 114.08 mW, 0.046% | 114.08 mW (macros 68.03), 0.046% on VGND (0.821 mV) |
+| wire, placed cells | 2,288,084 um, 73,983 | 2,288,084 um, 73,983 |
+| own clock report at ss | 0.334 ns, 0.750 ns (placement estimate) | port registers 0.303 ns (limit 0.3), `u_line_ram0` `clk1` 0.774 ns (limit 0.5), on the extraction of the filled database |
+| flow correlation: placement, clock-tree margins | 3.551, 2.898 ns (2.0, 1.0) | 3.551, 2.898 ns (2.0, 1.0) |
 
 DRC (KLayout deck), LVS, routing (0 router violations), antenna (0 nets), equivalence, gate-level
-simulation, bench, coverage, mutants, power, IR, slack and the rest pass.
+simulation, bench, coverage, mutants, power, IR, clocks (16 of 16), slack (45 of 45) and the rest
+pass.
 
-Own checks of `make signoff`, run side by side on the same build: floorplan check, four-state
-simulation, scan shift through every chain of the routed netlist (`SCAN PASS`) and the check of
-the views built from this run's routed database (`VIEWS PASS`, 89 of 89) pass. The clock report
-fails at ss (placement wire estimate on the routed database): `clk` port registers 0.334 ns from
-their mean at `u_out_fifo/read_ptr[0]` (limit 0.3, 8 of 96 over) and `u_line_ram0` `clk1` 0.750
-ns (limit 0.5); every ff item passes. The flow-correlation record fails on the placement and
-clock-tree margins (3.551 and 2.898 ns against 2.0 and 1.0, at `u_blend/part_gx0_5[13]`, not
-traced); unit R and C of met1 to met4 are within 5% of the extraction (met1 C +0.2%), and the
-floorplan, global-route and detailed-route margins hold (6.202, -0.181 and 0.000 ns).
-Step times: scan 439 s, correlation 560 s, views 1,147 s, clock report 81 s.
+Own checks in the same `make signoff`: floorplan check, four-state simulation, scan shift
+through every chain of the routed netlist (`SCAN PASS`) and the check of the views built from
+this run's routed database (`VIEWS PASS`, 89 of 89) pass. The clock report, which now reads the
+extraction of the filled database on a routed database (commit 85ff420), fails at ss: `clk` port
+registers 0.303 ns from their mean at `u_out_fifo/read_ptr[0]` (limit 0.3, 8 of 96 over) and
+`u_line_ram0` `clk1` 0.774 ns (limit 0.5); every ff item passes. The flow-correlation record
+fails on the placement and clock-tree margins (3.551 and 2.898 ns against 2.0 and 1.0), now
+traced to a global-route detour round `u_line_ram0` at `u_blend/part_gx0_5[13]`; unit R and C
+of met1 to met4 are within 5% of the extraction, and the floorplan, global-route and
+detailed-route margins hold (6.202, -0.181 and 0.000 ns).
 
-## Earlier complete run: commit f237358
+## Since the run of commit 25612b7
+
+- ECO (runs/signoff-eco-rounds.rst): the wire repair runs again while pins are left over the
+  limit (c667e6d; no effect here, since the pins are over only after the route); the stage runs
+  in two rounds, each a stage with its database, round 2 repairing on round 1's extraction what
+  round 1's route left (ff1ce10); round 2 goes on to fill only when it leaves fewer electrical
+  misses and no worse negative slack (7c1c60f, `flow/eco_pick.tcl`).
+- Clock report: on a routed database it reads the extraction of that stage (`CLOCK_EXTRACT_STAGE`,
+  85ff420); `make clocks` on the clock-tree database keeps the placement estimate.
+- Trial, not merged (branch trial-channels, 8770f65): cells without a pin on a macro net moved
+  out of the macro channels to their mouths after global placement. Judged at global route: every
+  whole route overflowed, 982 pins over the slew limit after the antenna repair (308).
+- Traces on this run's databases: the correlation record's largest loss (a global-route detour
+  round `u_line_ram0` with 11 repair buffers, 3.32 ns), the clock report's macro miss (a macro
+  clock pin on a far leaf through a repair pair) and the balancing delays (0.195 to 2.292 ns
+  before the clock gates, 1.971 ns at the free-register root).
+
+## Earlier complete run: commit 25612b7
+
+Routability-driven global placement (runs/signoff-routability.rst): `make global-route
+THREADS=14`, then `SIGNOFF_RECORD=1 make signoff THREADS=14`, stopped after its flow step, with
+its sign-off step and own checks run side by side. `SIGNOFF FAIL` on the stale clocks pending
+row only; with the row removed, `signoff run --only clocks,electrical,slack` gave `SIGNOFF
+PARTIAL` with electrical open (the same 2 pins). Its figures are those of the table above.
+
+## Run of commit f237358
 
 `SIGNOFF_RECORD=1 make signoff THREADS=14` in a clean clone beside the locked limits, on
 2026-12-22/23 (runs/signoff-eco.rst). The stages up to the detailed route were reused by content
@@ -128,7 +157,7 @@ in the sign-off run.
 ## Since the run of commit f237358
 
 - Global placement is routability-driven (commit 25612b7, merged in 4cb0672; the stock flow's
-  default). Its complete run is the latest run above; against the stages of the run of f237358,
+  default). Its complete run is the earlier run above; against the stages of the run of f237358,
   on the ECO stage's extraction of the detailed-route database: 20 pins over the slew limit (47),
   worst 1.71 ns (2.23), setup +0.61 ns (+1.26), hold -0.08 ns (-0.29). The global-route stage
   took 44 min (1 h 45 min) and ended with 105 pins over the limit on its estimate (81), fewer of
@@ -339,7 +368,7 @@ holds those of the latest run above.
 
 ## Targets and results
 
-Figures come from the run of commit 25612b7 (the latest complete run above) unless the last column names
+Figures come from the run of commit 7c1c60f (the latest complete run above) unless the last column names
 another run.
 
 | target | requirement | measured | run |
@@ -350,15 +379,15 @@ another run.
 | latency | at most 2,100 cycles | 2,082 | bench `workload` |
 | core clock | 13.333 ns, 0.4 ns setup uncertainty, extracted parasitics | setup slack +0.621 ns at ss, +3.816 tt, +4.748 ff in func; +1.078 ns at ss in shift (pass) | signoff slack |
 | hold | 0.05 ns uncertainty | +0.042 ns at ff, +0.096 tt, +0.242 ss (func and shift; pass; -0.08 ns on the ECO stage's extraction of the detailed-route database before its repair) | signoff slack |
-| clock tree | port registers near their mean; clock slew 150 ps | port skew 0.284 ns at ss (at most 0.5, pass); clock slew 136.8 ps at tt (pass); clocks PASS 16 of 16 with the stale pending row removed. Project clock report (placement wire estimate): `clk` port registers 0.334 ns from their mean at ss at `u_out_fifo/read_ptr[0]` (limit 0.3, miss), `u_line_ram0` `clk1` 0.750 ns (limit 0.5, miss) | signoff clocks (and the `--only` run); clock report step |
-| slew and capacitance | 0.75 ns; Liberty limits | 2 pins over 0.75 ns at ss in func and shift (0.833 ns, `u_ring/u_packet/_632_/Y` and `_633_/B`; miss; 48 pins in the run of f237358); no pin over its capacitance limit (pass) | signoff electrical |
+| clock tree | port registers near their mean; clock slew 150 ps | port skew 0.284 ns at ss (at most 0.5, pass); clock slew 136.8 ps at tt (pass); clocks PASS 16 of 16. Project clock report (extraction of the filled database): `clk` port registers 0.303 ns from their mean at ss at `u_out_fifo/read_ptr[0]` (limit 0.3, miss; 0.334 on the placement estimate of the run of 25612b7), `u_line_ram0` `clk1` 0.774 ns (limit 0.5, miss) | signoff clocks; clock report step |
+| slew and capacitance | 0.75 ns; Liberty limits | 2 pins over 0.75 ns at ss in func and shift (0.833 ns, `u_ring/u_packet/_632_/Y` and `_633_/B`; miss after three attempts, runs/signoff-eco-rounds.rst; 48 pins in the run of f237358); no pin over its capacitance limit (pass) | signoff electrical |
 | routing | met1 to met4, DRC and LVS clean | routing (0 router violations), DRC (KLayout deck, 0), LVS and antenna (0 nets) checks pass | signoff routing, drc, lvs, antenna |
 | outline | 2:1, 45% starting utilization | die 2,484.46 x 1,253.92 um (3,115,314 um2, goal at most 3,115,400), core 2,464.22 x 1,232.16 um (3,036,313 um2), 44.82% | frozen outline; floorplan check; signoff goals |
 | size | about 37,000 placed cells, LANES 6 to 12 | LANES 6 (smallest count); 64,502 synthesized cells, 73,983 placed | signoff size, placement |
 | static IR drop | 3% per rail | 0.046% on VGND (0.821 mV), fed over the met5 supply pins (see Status) | signoff ir |
 | power | at the workload | 114.08 mW (macros 68.03 mW) | signoff power |
-| insertion delay | recorded for chip integration | `clk` port registers' mean arrival 5.209 ns at ss, 2.887 tt, 1.902 ff (sign-off, extracted; 6.210, 3.454, 2.244 in the run of f237358); `ring_clk` 2.087, 1.153, 0.765 ns. Project clock report (placement wire estimate): `clk` 5.053 ns at ss, 1.948 at ff | signoff clocks; clock report step |
-| flow correlation | unit R and C within 5% of the extraction; stage margins cover the slack loss | unit R and C of met1 to met4 within 5% (pass; met1 C 5.6% under in the run of f237358); floorplan, global-route and detailed-route margins hold, placement and clock-tree margins exceeded (3.551 and 2.898 ns against 2.0 and 1.0, at `u_blend/part_gx0_5[13]`, not traced; miss) | correlation step |
+| insertion delay | recorded for chip integration | `clk` port registers' mean arrival 5.209 ns at ss, 2.887 tt, 1.902 ff (sign-off, extracted; 6.210, 3.454, 2.244 in the run of f237358); `ring_clk` 2.087, 1.153, 0.765 ns. Project clock report (extraction): `clk` port registers' mean 5.153 ns at ss, 1.890 at ff | signoff clocks; clock report step |
+| flow correlation | unit R and C within 5% of the extraction; stage margins cover the slack loss | unit R and C of met1 to met4 within 5% (pass; met1 C 5.6% under in the run of f237358); floorplan, global-route and detailed-route margins hold, placement and clock-tree margins exceeded (3.551 and 2.898 ns against 2.0 and 1.0, at `u_blend/part_gx0_5[13]`: a global-route detour round `u_line_ram0`; miss after three attempts, runs/signoff-eco-rounds.rst) | correlation step |
 | hand-off views | LEF, Liberty at three corners, netlists, SPEF, SDC | built from this run's routed database, one corner a session; `VIEWS PASS`, 89 of 89 | `make views`, `make check-views` (views step) |
 
 Timing of the SRAM paths rests on the macros' typical views at every corner and is an estimate.
@@ -411,33 +440,41 @@ then (runs/signoff-routability.rst): routability-driven global placement. On the
 the slew misses from 48 pins to 2 and the `clk` insertion delay from 6.210 to 5.209 ns at ss, and
 the set-up's unit R and C meet the extraction on every layer.
 
-Open, listed in signoff/pending with their figures (run of commit 25612b7, above):
+Since then (runs/signoff-eco-rounds.rst): the ECO's repeated wire repair, its second round and
+the round choice, and the clock report on the extraction of a routed database. On the run of
+commit 7c1c60f the sign-off verdict is OPEN with no stale pending row; nothing new closed.
+
+Open, listed in signoff/pending with their figures (run of commit 7c1c60f, above). Each has had
+three recorded attempts; the best figure is the one given:
 - electrical: 2 pins over 0.75 ns at ss in func and shift (`u_ring/u_packet/_632_/Y` and
-  `_633_/B`, 0.833 ns): the ECO's single wire-repair pass sized `_633_` up to a `nand2_4`, whose
-  input now loads the `o21ai_1` before it over 94 um. Not fixed; a second pass of the ECO's wire
-  repair over the drivers of the cells it sizes up is the next step (not run). In the run of
-  f237358 this row held 48 pins on routed detours (runs/closure-traces.rst), which the
-  routability-driven placement took away.
-- The project's clock report fails at ss: `clk` port registers 0.334 ns from their mean at
-  `u_out_fifo/read_ptr[0]` (limit 0.3, 8 of 96 over), `u_line_ram0` `clk1` 0.750 ns from it
-  (limit 0.5); not traced. Sign-off's clocks check passes (port skew 0.284 ns).
+  `_633_/B`, 0.833 ns), below the pin edge of `u_line_ram0`, where nets that the ECO changes come
+  out of its route detoured. Attempts: one repair pass (run of 25612b7), repeated passes (no
+  effect: the pins are over only after the route), a second round (2.45 ns at the net ahead; not
+  kept). Not tried: keeping logic out of that region at placement, or an ECO route that holds the
+  unchanged wires.
+- The project's clock report fails at ss on the extraction of the filled database: `clk` port
+  registers 0.303 ns from their mean at `u_out_fifo/read_ptr[0]` (limit 0.3, 8 of 96 over),
+  `u_line_ram0` `clk1` 0.774 ns from it (limit 0.5). The macro pin hangs on a leaf in the north
+  edge strip over `u_fit_ram`, 202 um from its nearest register, through a clock-wire repair pair
+  (0.61 ns); the port-register item was not traced on this run. Sign-off's clocks check passes
+  (port skew 0.284 ns, limit 0.5).
 - The flow-correlation record fails (`CORRELATION FAIL`) on the placement and clock-tree margins:
-  3.551 and 2.898 ns against 2.0 and 1.0 at `u_blend/part_gx0_5[13]` and `[9]`, then
-  `u_stream/status_frames` (1.1 to 1.5 ns), not traced. Unit R and C pass (met1 C +0.2%), and the
-  floorplan (6.202 ns), global-route (-0.181) and detailed-route (0.000) margins hold. In the run
-  of f237358 the largest losses were a detoured port wire and output-port hold buffers
-  (runs/closure-traces.rst). The record's route stage reads the detailed-route database, not the
+  3.551 and 2.898 ns against 2.0 and 1.0 at `u_blend/part_gx0_5[13]` and `[9]` (a global-route
+  detour of a 70.5 um net round `u_line_ram0` with 11 repair buffers, 3.32 ns, from below the
+  mouth of the `u_line_ram0`-`u_fit_ram` channel to a cell inside it), then
+  `u_stream/status_frames` (1.0 to 1.5 ns, not traced). Attempts: margins from the first run's
+  losses with the set-up's R and C, routability-driven placement, the channel cells moved to the
+  mouths (trial, worse at global route). Raising the placement and clock-tree margins to cover
+  3.6 and 2.9 ns would make those stages' timing repair size up every path below them; not run.
+  Unit R and C pass, and the floorplan (6.202 ns), global-route (-0.181) and detailed-route
+  (0.000) margins hold. The record's route stage reads the detailed-route database, not the
   ECO's.
 - The mean `clk` arrival at the port registers is 5.209 ns at ss, 2.887 tt and 1.902 ff (6.210,
-  3.454 and 2.244 in the run of f237358). On the run of f237358 every branch carried
-  balancing delay: 0.52 to 2.25 ns of delay cells before each clock gate and 1.985 ns (7 cells) at
-  the root of the free registers' tree; in front of every sink, the `clk` root wire (1,895 um for
-  876 um between its pins) took 0.498 ns and its repair buffer 0.586 ns at a 1.115 ns input slew
-  (runs/closure-traces.rst). The routability-driven placement lowered it by 1.0 ns at ss; the
-  balancing delays on the run of 25612b7 were not read.
-- `make signoff` of this run ended `5 passed, 3 failed` after 7,279 s (failed steps: signoff,
-  clocks, correlation); the views were built from its routed database and checked (`VIEWS PASS`,
-  89 of 89).
+  3.454 and 2.244 in the run of f237358). On this run every branch carries balancing delay: 0.195
+  to 2.292 ns of delay cells before each clock gate (median of all chains 1.727 ns) and 1.971 ns
+  (7 cells) at the root of the free registers' tree (runs/signoff-eco-rounds.rst), much as on
+  the run of f237358; the balancing delays every branch to the latest gated branch, and which
+  branch that is was not read.
 - Mutant 94 (`dss_peak`, the end of the neighbour-score fetch) survives: it moves only the cycle
   of a search result, which the specification leaves free (test plan, "Mutants that move only a
   search result"). The `iydrop` hold that catches mutant 91 rests on the search and tail times at
@@ -494,11 +531,14 @@ threads; in the release run the flow from global route to GDS took 3 h 09 min an
 step 36 min; in the run of commit 7c54a8f the flow from the floorplan to GDS took 3 h 00 min, the
 sign-off step 28 min and the whole of `make signoff` 3 h 39 min; in the run of commit f237358
 (stages up to the detailed route reused, 14 threads) the ECO stage to GDS took 1 h 03 min, the
-sign-off step 30 min and `make signoff` 2 h 01 min. It runs outside CI. `make correlation` runs the flow-correlation record alone on the
+sign-off step 30 min and `make signoff` 2 h 01 min; on the machine of the run of commit 7c1c60f
+(15 cores, 14 threads) the stages from synthesis to the detailed route took 51 min from an empty
+build folder, each ECO round about 31 min, and the sign-off step 14 min. It runs outside CI. `make correlation` runs the flow-correlation record alone on the
 routed database, `make read-paths` the read-path report of each SRAM, and `make views` and `make
 check-views` the hand-off views (doc/integration.rst). `make route` includes the ECO stage
-(`flow/eco.tcl`): repair on the extracted routed block, kept only when its incremental route ends
-clean.
+(`flow/eco.tcl`): repair on the extracted routed block, kept only when its route ends clean, in
+two rounds, of which `flow/eco_pick.tcl` passes the second on to fill only when it leaves fewer
+electrical misses than the first.
 
 The flow's set-up (`flow/setup.tcl`, written to build/setup by `make setup`) gives the excluded
 cells, the tree cells, each layer's unit resistance and capacitance and each via's resistance
