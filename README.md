@@ -16,7 +16,8 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ![Routed layout: two SRAM rows with the logic and its wiring in the central band](runs/dunkeld_sse_routed.png)
 
 The picture is the routed block of the run of commit 7c1c60f (the ECO's round-1 database,
-filled; the layout of the run of commit 25612b7, whose stages had the same inputs), signal layers
+filled; the image is byte for byte that of the run of commit 25612b7, whose stages had the same
+inputs), signal layers
 met1 to met4 (north up, pixel flow west to east).
 
 ## Latest complete run: commit 7c1c60f
@@ -31,8 +32,8 @@ failed` (failed steps: clocks, correlation) after 1,669 s (its flow step, the ro
 and GDS, 86 s; the sign-off step 866 s). A first `make signoff` in the same clone, which built
 the two ECO rounds (1,872 and 1,888 s), was stopped in its sign-off step when round 2 was seen to
 be worse, and the round choice was added. The stage figures read from the logs equal those of
-the run of commit 25612b7 (same inputs), and round 2 was not kept (below), so the layout is that
-of 25612b7.
+the run of commit 25612b7 (same inputs), and round 2 was not kept (below); the sign-off figures
+and the routed picture equal those of 25612b7.
 
 **The block is not signed off.** The sign-off run ends `SIGNOFF OPEN dunkeld_sse (not signed
 off): 28 passed; open: electrical`. The one miss is electrical: 2 pins over 0.75 ns at ss in func
