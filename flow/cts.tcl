@@ -122,6 +122,9 @@ proc hang_macro_pin_above_leaf {iterm} {
     }
     $iterm disconnect
     $iterm connect $parent_net
+    # the connection is an edit outside the resizer, whose estimate must be made again before
+    # insert_buffer, or it stops on EST-0104
+    estimate_parasitics -placement
     lassign [centre_of [$parent_driver getInst]] x y
     set name [string map {/ _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
