@@ -74,6 +74,23 @@ traced to a global-route detour round `u_line_ram0` at `u_blend/part_gx0_5[13]`;
 of met1 to met4 are within 5% of the extraction, and the floorplan, global-route and
 detailed-route margins hold (6.202, -0.181 and 0.000 ns).
 
+## Since the run of commit 7c1c60f
+
+- Trial, not merged (branch trial-macro-leaf, 805ed41; runs/signoff-macro-leaf.rst): a macro
+  clock pin further than 200 um from every register gets a leaf of its own, a clock buffer
+  beside the driver of the net that feeds its nearest register's leaf. Run in a clean clone at
+  8 threads from the clock-tree stage (the stages before it byte for byte those of 7c1c60f) and
+  stopped in the ECO's round 2 at the session's end. On its ECO round-1 database with that
+  round's extraction the project's clock report passes (`CLOCKS PASS`: port registers 0.291 ns,
+  limit 0.3; macros 0.352 ns, limit 0.5; `u_line_ram0` `clk1` no longer the worst), but that
+  round's route left 40 pins over the slew limit (2 in the run of 7c1c60f), most in the
+  `u_ring/u_packet` region below `u_line_ram0` where the electrical miss lies, so main keeps the
+  flow of 7c1c60f (2868aff takes the change back; `git diff 7c1c60f` shows no change to the flow,
+  scripts, constraints, RTL or tests). Nothing of this trial is a sign-off figure.
+- Trace (runs/signoff-macro-leaf.rst): the clock report's port-register miss of the run of
+  7c1c60f is one leaf, `clknet_leaf_199_clk_regs` (`u_out_fifo/read_ptr[*]`), fed through a
+  global-route clock-wire repair buffer (0.458 ns at ss) that the neighbouring leaves lack.
+
 ## Since the run of commit 25612b7
 
 - ECO (runs/signoff-eco-rounds.rst): the wire repair runs again while pins are left over the
@@ -457,8 +474,12 @@ three recorded attempts; the best figure is the one given:
   registers 0.303 ns from their mean at `u_out_fifo/read_ptr[0]` (limit 0.3, 8 of 96 over),
   `u_line_ram0` `clk1` 0.774 ns from it (limit 0.5). The macro pin hangs on a leaf in the north
   edge strip over `u_fit_ram`, 202 um from its nearest register, through a clock-wire repair pair
-  (0.61 ns); the port-register item was not traced on this run. Sign-off's clocks check passes
-  (port skew 0.284 ns, limit 0.5).
+  (0.61 ns); the port-register item is one leaf fed through a global-route clock-wire repair
+  buffer (0.458 ns) that its neighbours lack (runs/signoff-macro-leaf.rst). Sign-off's clocks
+  check passes (port skew 0.284 ns, limit 0.5). Attempts: a lower register clock-pin repair
+  target (run of 7c54a8f), clock-wire repair pairs, and far macro pins on leaves of their own
+  (trial-macro-leaf: `CLOCKS PASS` on its ECO round-1 database, whose route left 40 slew pins;
+  not merged).
 - The flow-correlation record fails (`CORRELATION FAIL`) on the placement and clock-tree margins:
   3.551 and 2.898 ns against 2.0 and 1.0 at `u_blend/part_gx0_5[13]` and `[9]` (a global-route
   detour of a 70.5 um net round `u_line_ram0` with 11 repair buffers, 3.32 ns, from below the
