@@ -27,8 +27,8 @@ environment, so every stage ran at 8 threads; the floorplan, scan, grid, global 
 placement stages were rebuilt at 8 threads by the first try (which then stopped on EST-0104) and
 their databases are byte for byte those of the run of 7c1c60f (md5 of ``2_1_floorplan.odb``,
 ``4_1_global_place.odb`` and ``4_2_detail_place.odb`` compared). The clock-tree stage and all
-after it ran again. The run was still in the ECO's round 2 when the session's time for runs
-ended; it was not taken to sign-off, and nothing below is a sign-off figure.
+after it ran again. The run was stopped in the ECO's round 2, before sign-off; nothing below is a sign-off
+figure.
 
 Clock-tree stage: five pins got leaves of their own, ``u_line_ram0`` ``clk1`` and the four
 ``clk1`` pins whose chip select is tied off (``u_band_ram0``, 541.7 um from a register;

@@ -80,7 +80,7 @@ detailed-route margins hold (6.202, -0.181 and 0.000 ns).
   clock pin further than 200 um from every register gets a leaf of its own, a clock buffer
   beside the driver of the net that feeds its nearest register's leaf. Run in a clean clone at
   8 threads from the clock-tree stage (the stages before it byte for byte those of 7c1c60f) and
-  stopped in the ECO's round 2 at the session's end. On its ECO round-1 database with that
+  stopped in the ECO's round 2, before sign-off. On its ECO round-1 database with that
   round's extraction the project's clock report passes (`CLOCKS PASS`: port registers 0.291 ns,
   limit 0.3; macros 0.352 ns, limit 0.5; `u_line_ram0` `clk1` no longer the worst), but that
   round's route left 40 pins over the slew limit (2 in the run of 7c1c60f), most in the
