@@ -114,3 +114,57 @@ neighbouring ``u_out_fifo`` leaves 192 and 193 do not have; their registers arri
 ns earlier. Class: a clock-wire repair buffer at the global-route stage adds a stage above one
 leaf, and the gate balancing after that repair balances only the gated branches, not the free
 leaves against each other. Not changed in any run.
+
+Read: cell density beside the SRAM pin edges (run of 7c1c60f)
+-------------------------------------------------------------
+
+On the detailed-placement database of the run of 7c1c60f (scratch session), the share of the
+area covered by standard cells (taps left out) in bands along each macro's pin edge, over the
+macro's width, at 0 to 15, 15 to 30 and 30 to 60 um from the edge; the central band (y 550 to
+650 um, the core's width) reads 0.56:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - 0-15 um
+     - 15-30 um
+     - 30-60 um
+   * - ``u_line_ram0``
+     - 0.26
+     - 0.60
+     - 0.62
+   * - ``u_fit_ram``
+     - 0.24
+     - 0.54
+     - 0.54
+   * - ``u_band_ram0``
+     - 0.27
+     - 0.52
+     - 0.51
+   * - ``u_psum_ram``
+     - 0.28
+     - 0.45
+     - 0.52
+   * - ``u_band_ram1``
+     - 0.33
+     - 0.64
+     - 0.63
+   * - ``u_ref_ram``
+     - 0.41
+     - 0.70
+     - 0.62
+   * - ``u_line_ram1``
+     - 0.24
+     - 0.52
+     - 0.58
+   * - ``u_line_ram2``
+     - 0.25
+     - 0.52
+     - 0.54
+
+Below ``u_line_ram0``, where the ECO's routes detour, the cells cover 0.60 to 0.62 of the rows,
+a little over the central band and under the bands beside ``u_band_ram1`` and ``u_ref_ram``, so
+the crowding there is of wires (the macro's pin nets and the nets through the channel mouths)
+more than of cells; a partial placement blockage there was therefore not tried. The routing
+demand of that region was not read.
