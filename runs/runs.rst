@@ -354,7 +354,7 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 0 router violations
      - 559,671 (cells)
    * - trial-macro-leaf, commit 805ed41, 8 threads, far macro clock pins on leaves of their own (signoff-macro-leaf)
-     - ECO round 2 (stopped in its route; round 1 left 40 slew pins)
+     - fill and GDS (sign-off step stopped as it began; round 1 left 40 slew pins, round 2 30, round 2 kept)
      - +0.51 (ECO round-1 extraction)
      - 0
      - +0.04 (ECO round-1 extraction)

@@ -27,8 +27,8 @@ environment, so every stage ran at 8 threads; the floorplan, scan, grid, global 
 placement stages were rebuilt at 8 threads by the first try (which then stopped on EST-0104) and
 their databases are byte for byte those of the run of 7c1c60f (md5 of ``2_1_floorplan.odb``,
 ``4_1_global_place.odb`` and ``4_2_detail_place.odb`` compared). The clock-tree stage and all
-after it ran again. The run was stopped in the ECO's round 2, before sign-off; nothing below is a sign-off
-figure.
+after it ran again. The flow step ended after 10,601 s (fill and GDS built); the sign-off step
+was stopped as it began, so nothing below is a sign-off figure.
 
 Clock-tree stage: five pins got leaves of their own, ``u_line_ram0`` ``clk1`` and the four
 ``clk1`` pins whose chip select is tied off (``u_band_ram0``, 541.7 um from a register;
@@ -72,6 +72,9 @@ after its repair, gate lags from -1.010 to 0.363 ns before balancing, 313 delay 
    * - ECO round 1 after its route, on its own extraction: setup, hold, slew pins
      - +0.62, +0.04 ns, 2
      - +0.51, +0.04 ns, 40
+   * - ECO round 2 after its route, on its own extraction: setup, hold, slew pins
+     - +0.58, +0.05 ns, 2 (not kept)
+     - +0.43, +0.05 ns, 30
    * - own clock report on the ECO round-1 database with its extraction (``CLOCK_EXTRACT_STAGE=7_eco``)
      - (on the filled database) port registers 0.303 ns, ``u_line_ram0`` ``clk1`` 0.774 ns: ``CLOCKS FAIL``
      - port registers 0.291 ns, macros 0.352 ns at ``u_line_ram1`` ``clk0``: ``CLOCKS PASS``
@@ -96,7 +99,15 @@ for 0.08), ``u_ring/u_packet/in_data_q[0]/Q`` (1.12 ns), the reset net of ``u_ri
 ``u_ring/u_packet`` pins lie in the region below the pin edge of ``u_line_ram0`` where the
 electrical miss of the runs of 25612b7 and 7c1c60f arose (runs/signoff-eco-rounds.rst); the
 positions of the other nets were not read. Round 2 repaired the 40 pins on the wires before its
-route (11 cells new or resized) and was routing when the run stopped; its figures were not read.
+route (11 cells new or resized), routed to 0 violations and on its own extraction read +0.43 ns
+setup, +0.05 ns hold and 30 pins over the slew limit, the worst ``place11314/A`` and the antenna
+diodes on its net at 2.12 ns (``wire14713``'s net again). The round choice kept round 2::
+
+   eco: 7_eco: 41 pins over their slew or capacitance limits, worst slew and capacitance slack over the limit -2.152 and -0.591, setup 0.510 ns, hold 0.043 ns
+   eco: 7_eco2: 31 pins over their slew or capacitance limits, worst slew and capacitance slack over the limit -1.830 and -0.421, setup 0.426 ns, hold 0.049 ns
+   eco: 7_eco2 goes on to fill
+
+The clock report was not run on the filled database of round 2.
 The change itself touches no data net: the data nets differ from those of the run of 7c1c60f
 only through the clock-tree stage's legalisation of five buffers and the routes that follow,
 which is how sensitive the ECO's route in that region is. With the ECO's outcome worse, the

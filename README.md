@@ -80,11 +80,13 @@ detailed-route margins hold (6.202, -0.181 and 0.000 ns).
   clock pin further than 200 um from every register gets a leaf of its own, a clock buffer
   beside the driver of the net that feeds its nearest register's leaf. Run in a clean clone at
   8 threads from the clock-tree stage (the stages before it byte for byte those of 7c1c60f) and
-  stopped in the ECO's round 2, before sign-off. On its ECO round-1 database with that
+  stopped as its sign-off step began (the round choice kept round 2, 31 pins over their slew or
+  capacitance limits). On its ECO round-1 database with that
   round's extraction the project's clock report passes (`CLOCKS PASS`: port registers 0.291 ns,
   limit 0.3; macros 0.352 ns, limit 0.5; `u_line_ram0` `clk1` no longer the worst), but that
-  round's route left 40 pins over the slew limit (2 in the run of 7c1c60f), most in the
-  `u_ring/u_packet` region below `u_line_ram0` where the electrical miss lies, so main keeps the
+  round's route left 40 pins over the slew limit (2 in the run of 7c1c60f) and round 2's 30,
+  among them 15 pins of `u_ring/u_packet` cells below `u_line_ram0`, where the electrical miss lies (the
+  others' places were not read), so main keeps the
   flow of 7c1c60f (2868aff takes the change back; `git diff 7c1c60f` shows no change to the flow,
   scripts, constraints, RTL or tests). Nothing of this trial is a sign-off figure.
 - Trace (runs/signoff-macro-leaf.rst): the clock report's port-register miss of the run of
