@@ -191,6 +191,82 @@ foreach net [$block getNets] {
 puts "eco: $changed cells new, resized or moved on [dict size $nets] nets; the wires of all $destroyed routed nets routed again"
 global_route -end_incremental -allow_congestion
 
+# the index of the gcell line at or below a coordinate
+proc gcell_index {lines value} {
+    set index 0
+    for {set i 0} {$i < [llength $lines]} {incr i} {
+        if {[lindex $lines $i] <= $value} {
+            set index $i
+        }
+    }
+    return $index
+}
+
+# the gcells of a span, one more on either side, within the die
+proc gcell_span {lines low high die_low die_high} {
+    set first [expr {[gcell_index $lines $low] - 1}]
+    set last [expr {[gcell_index $lines $high] + 2}]
+    set from [expr {$first < 0 ? $die_low : [lindex $lines $first]}]
+    set to [expr {$last >= [llength $lines] ? $die_high : [lindex $lines $last]}]
+    return [list $from $to]
+}
+
+# a signal net's guides against the gcells of its pins, one more on every side: a net whose
+# guides leave that box gets the box on met1 to met4 as its guides, with the guides at its pins
+# (li1 to met1) kept. Returns 1 when the guides were replaced
+proc guide_over_pin_box {net} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set die [$block getDieArea]
+    set pins [$net getTermBBox]
+    lassign [gcell_span [$grid getGridX] [$pins xMin] [$pins xMax] [$die xMin] [$die xMax]] x0 x1
+    lassign [gcell_span [$grid getGridY] [$pins yMin] [$pins yMax] [$die yMin] [$die yMax]] y0 y1
+    set outside 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[$box xMin] < $x0 || [$box yMin] < $y0 || [$box xMax] > $x1 || [$box yMax] > $y1} {
+            set outside 1
+            break
+        }
+    }
+    if {!$outside} {
+        return 0
+    }
+    set tech [[ord::get_db] getTech]
+    foreach guide [$net getGuides] {
+        if {![$guide isConnectedToTerm] && [[$guide getLayer] getName] ne "li1"} {
+            odb::dbGuide_destroy $guide
+        }
+    }
+    set layers [lmap name {met1 met2 met3 met4} {$tech findLayer $name}]
+    foreach layer $layers upper [lrange $layers 1 end] {
+        set box [odb::Rect x $x0 $y0 $x1 $y1]
+        odb::dbGuide_create $net $layer $layer $box 0
+        if {$upper ne ""} {
+            odb::dbGuide_create $net $layer $upper $box 0
+        }
+    }
+    return 1
+}
+# the incremental global route lays a changed net's guides round a region that is full in its
+# view, since it routes no other net again: in the run of commit 7c1c60f round 2 sized
+# u_ring/u_packet/_632_ up, and the guides of the net from _631_ to it, whose pins lie three
+# gcells apart, went 17 gcells south and back; the detailed route followed them (410.9 um for
+# 23.8 um between the pins, 2.45 ns of slew; runs/signoff-eco-rounds.rst). The detailed router
+# sees the tracks and moves other wires aside, so a changed signal net whose guides leave the
+# gcells of its pins by more than one gcell is guided on met1 to met4 over those gcells and one
+# more on every side. Clock nets keep their guides, which hold them to met3 and met4
+set reguided {}
+dict for {name net} $nets {
+    if {[$net getSigType] eq "SIGNAL" && [guide_over_pin_box $net]} {
+        lappend reguided $name
+    }
+}
+puts "eco: [llength $reguided] of [dict size $nets] changed nets guided over their pins' gcells, one more on every side"
+foreach name [lrange $reguided 0 39] {
+    puts "eco:   $name"
+}
+
 # the nets and cells that the router's violation report names
 proc violation_sources {report} {
     set block [ord::get_db_block]
