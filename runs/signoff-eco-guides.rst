@@ -1,0 +1,93 @@
+ECO: changed nets guided over the gcells of their pins
+=====================================================
+
+Runs of 2026-12-23 on the machine of runs/signoff-eco-rounds.rst (15 cores).
+
+Diagnosis
+---------
+
+Read in scratch sessions (odb, one thread) on the databases of the run of commit 7c1c60f:
+
+- Round 2 of that run sized ``u_ring/u_packet/_632_`` up, and the route of the net from
+  ``_631_`` to it, ``u_ring/u_packet/_274_``, came out 410.9 um for 23.8 um between its pins
+  (2.45 ns of slew). Its pins lie in the gcells at (1435.2, 724.5) and (1442.1, 745.2) um, three
+  gcells apart; its 27 guides run on met4 south to y = 607.2 um, east on met3 to x = 1497.3 um,
+  north on met4 to y = 772.8 um and back west on met3: 17 gcells south and back. The detailed
+  route followed them.
+- Round 1 (the round that went on to fill) left the 2 pins over the slew limit on the net from
+  ``_632_`` to ``_633_``, ``u_ring/u_packet/_275_``: 94.0 um of wire for 41.6 um between the pins,
+  inside 11 guides that reach from y = 745.2 to 772.8 um, two gcells above the pins' row.
+- Class: the incremental global route of an ECO routes only the changed nets, and every other
+  net keeps its guides, so a region that is full in the global router's view (its gcell
+  capacities) sends a changed net round it. The detailed router sees the tracks and moves other
+  wires aside where it needs room, which the incremental global route cannot.
+- For scale: on the detailed-route database of the run of 7c1c60f, 560 of the 70,288 guided
+  nets have guides that leave the gcells of their pins by more than one gcell (the global-route
+  stage's routes; 560 on the ECO's round-1 database as well). These are not changed below.
+
+The change (commit bf912a4)
+---------------------------
+
+``flow/eco.tcl``: after the incremental global route of a round, each changed signal net (a net
+on a new, resized or moved cell) whose guides leave the gcells of its pins, one more gcell on
+every side, gets that box on met1 to met4 as its guides, with its pin-access guides (li1 to met1)
+kept. Clock nets keep their guides, which hold them to met3 and met4. The stage prints the count
+and the first 40 names.
+
+Run of commit bf912a4 (ECO rounds and sign-off)
+-----------------------------------------------
+
+``THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14`` in a clean clone of bf912a4 beside the
+locked limits, its build folder a copy of the run of 7c1c60f (stages up to the detailed route
+reused by content hash; their inputs are unchanged), on 10 cores (taskset) beside a trial on the
+other 5. The ECO's rounds, the round choice, fill, GDS, the sign-off run and the own checks ran
+at bf912a4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run of 7c1c60f
+     - run of bf912a4
+   * - round 1: pins over the slew limit on the extraction of the detailed route; after its wire repair
+     - 20; 0
+     - 20; 0
+   * - round 1: cells new or resized; changed nets; changed nets guided over their pins
+     - 143; 280; (no such step)
+     - 143; 280; 10 (among them ``_273_``, ``_275_`` and ``out_byte[2]`` of ``u_ring/u_packet``)
+   * - round 1: wire of ``u_ring/u_packet/_275_`` after the route (41.6 um between its pins)
+     - 94.0 um
+     - 44.2 um
+   * - round 1 on its own extraction: setup, hold, pins over the slew limit
+     - +0.62, +0.04 ns, 2 (``_632_/Y``, ``_633_/B``)
+     - +0.57, +0.04 ns, 5 (``place10778/X`` and its 4 loads, 0.76 ns)
+   * - round 2: cells new or resized; changed nets guided over their pins
+     - 13 (``_632_`` to ``o21ai_2``, 11 hold buffers, a tie)
+     - 10; 3 (among them ``net10778``: 465.7 um of wire for 142.8 um between its pins in round 1, 170.9 um in round 2; ``place10778`` sized from ``buf_2`` to ``buf_4``)
+   * - round 2 on its own extraction: setup, hold, pins over the slew or capacitance limits
+     - +0.58, +0.05 ns, 3 (2.273 ns over the slew limit at worst)
+     - +0.609, +0.041 ns, 0 (worst slew 0.008 ns within the limit)
+   * - round choice
+     - round 1
+     - round 2
+   * - stage time (rounds 1 and 2)
+     - 1,872 and 1,888 s (14 threads, beside a trial)
+     - 2,502 and 2,969 s (14 threads on 10 cores)
+
+``net10778`` is one of the 560 nets above: its own guides, from the global-route stage, had sent
+it 465.7 um for 142.8 um; once round 2 resized its driver it counted as changed and was guided
+over its pins.
+
+Every route of the two rounds ended at 0 violations; round 1 left 31 antenna nets and round 2
+12 after their first route, each 0 after one antenna round.
+
+The sign-off run in that ``make signoff`` ended::
+
+   FAIL  electrical   19 of 20 items passed, 135 s
+           fail pending/*: nothing fails under the pending row dunkeld_sse:electrical: remove the row
+   SIGNOFF FAIL dunkeld_sse (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every electrical item passes (0 pins over 0.75 ns at ss in func and shift; the worst slew at ss
+is 0.6142 ns at ``u_fit_ram/u_macro/addr1[7]``; 0 pins over their capacitance limits); the one
+failing item is the pending row of the miss that this run closed. The row is taken out of
+signoff/pending in the next commit, and the sign-off of that commit is the run below.
