@@ -361,3 +361,11 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 0 (every global route of the stage)
      - 0 router violations (ECO round 1)
      - not recorded
+   * - run of commit 55c1475 (ECO of bf912a4: changed nets guided over their pins), 14 threads, ``make signoff`` (signoff-eco-guides)
+     - sign-off and own checks; ``SIGNOFF PASS``
+     - +0.609 (sign-off, ss)
+     - 0
+     - +0.041 (sign-off, ff)
+     - 0 (every global route of the stage)
+     - 0 router violations, 0 DRC markers
+     - 559,799 (cells)

@@ -91,3 +91,37 @@ Every electrical item passes (0 pins over 0.75 ns at ss in func and shift; the w
 is 0.6142 ns at ``u_fit_ram/u_macro/addr1[7]``; 0 pins over their capacitance limits); the one
 failing item is the pending row of the miss that this run closed. The row is taken out of
 signoff/pending in the next commit, and the sign-off of that commit is the run below.
+
+Run of commit 55c1475: ``make signoff``
+---------------------------------------
+
+``THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14`` in a clean clone of commit 55c1475 beside
+the locked limits, its build folder a copy of that of the run of bf912a4: every flow stage
+reused by content hash (55c1475 changes only signoff/pending and this record), on 10 cores
+(taskset) beside a trial on the other 5. ``make signoff: 1861 s, 6 passed, 2 failed``; failed
+steps: clocks, correlation. The sign-off step took 1,283 s::
+
+   PASS  electrical   19 of 19 items passed, 145 s
+   PASS  slack        45 of 45 items passed, 150 s
+   PASS  clocks       16 of 16 items passed, 246 s
+   PASS  drc          3 of 3 items passed, 1276 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dunkeld_sse: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Figures of the sign-off run: setup +0.609 ns at ss (``u_swath_skid/out_valid`` to
+``u_stream/status_frames[12]``), +3.809 tt, +4.741 ff in func, +1.253 ns at ss in shift; hold
++0.041 ns at ff, +0.102 tt, +0.223 ss; 0 pins over the slew or capacitance limits at any corner
+(worst slew 0.6142 ns at ss at ``u_fit_ram/u_macro/addr1[7]``); port skew 0.292 ns at ss (limit
+0.5), clock slew 135.53 ps at tt (limit 150); ``clk`` mean arrival of the port-skew item 5.22 ns
+at ss, 2.893 tt, 1.905 ff, ``ring_clk`` 2.092, 1.156, 0.7669 ns; power 114.07 mW; static IR
+drop 0.0456% on VGND (0.821 mV), 0.0442% on VPWR; wire 2,287,070 um; 0 router violations, 0
+antenna nets, DRC 0 markers, LVS pass. runs/signoff.csv holds the run's figures.
+
+Own checks in the same ``make signoff``: floorplan check, four-state simulation, scan shift
+(``SCAN PASS``, 8 chains) and the check of the views (``VIEWS PASS``, 89 of 89) pass. The clock
+report fails at ss (port registers 0.307 ns from their mean at ``u_out_fifo/read_ptr[0]``, limit
+0.3, 8 of 96 over; ``u_line_ram0`` ``clk1`` 0.762 ns, limit 0.5; every ff item passes), and the
+flow-correlation record fails on the placement and clock-tree margins (3.551 and 2.898 ns against
+2.0 and 1.0; floorplan 6.202, global route -0.181, detailed route 0.000 within theirs). Neither
+was changed by this run: the ECO does not touch the clock tree, and the record's stages up to the
+detailed route are those of the run of 7c1c60f.

@@ -15,12 +15,57 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ![Routed layout: two SRAM rows with the logic and its wiring in the central band](runs/dunkeld_sse_routed.png)
 
-The picture is the routed block of the run of commit 7c1c60f (the ECO's round-1 database,
-filled; the image is byte for byte that of the run of commit 25612b7, whose stages had the same
-inputs), signal layers
-met1 to met4 (north up, pixel flow west to east).
+The picture is the routed block of the run of commit 55c1475 (the ECO's round-2 database,
+filled; its stages are those of the run of commit bf912a4), signal layers met1 to met4 (north
+up, pixel flow west to east).
 
-## Latest complete run: commit 7c1c60f
+## Latest complete run: commit 55c1475
+
+`THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14` in a clean clone of commit 55c1475 beside
+the locked limits, on 2026-12-23 (runs/signoff-eco-guides.rst). Every flow stage was reused by
+content hash from the clone of the run of commit bf912a4, whose ECO rounds, round choice, fill
+and GDS were built at bf912a4 (the stages up to the detailed route are those of the run of
+commit 7c1c60f, same inputs); 55c1475 changes only signoff/pending and the records. The
+sign-off run and the own checks ran at 55c1475.
+
+**The block is signed off:** the sign-off run ends `SIGNOFF PASS dunkeld_sse: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record` (the record check is not applicable in a run
+that writes the figures: `--record` wrote them to runs/signoff.csv). Its sign-off step took
+1,283 s on 10 cores (DRC was the last check to end, at 1,276 s). Two own checks still fail in
+the same `make signoff`, the clock report and the flow-correlation record (below, and Status);
+closure stays open on those two.
+
+Own checks in the same `make signoff` (`make signoff: 1861 s, 6 passed, 2 failed`): floorplan
+check, four-state simulation, scan shift through every chain of the routed netlist (`SCAN PASS`)
+and the check of the views built from this run's routed database (`VIEWS PASS`, 89 of 89) pass.
+The clock report fails at ss (port registers 0.307 ns, limit 0.3; `u_line_ram0` `clk1` 0.762 ns,
+limit 0.5), and the flow-correlation record on the placement and clock-tree margins (3.551 and
+2.898 ns against 2.0 and 1.0), as in the run of 7c1c60f, whose clock tree and stages up to the
+detailed route this run shares.
+
+| item | run of 7c1c60f | run of 55c1475 |
+|---|---|---|
+| sign-off verdict | OPEN, 28 passed, electrical open | PASS, 29 passed |
+| setup at ss (func, shift) | +0.621, +1.078 ns | +0.609, +1.253 ns (tt +3.809, ff +4.741) |
+| hold (ss, tt, ff) | +0.242, +0.096, +0.042 ns | +0.223, +0.102, +0.041 ns |
+| slew over 0.75 ns at ss | 2 pins, 0.833 ns | 0 pins (worst 0.614 ns, at `u_fit_ram` `addr1[7]`) |
+| capacitance over the pin limit at ss | 0 | 0 |
+| port skew at ss; clock slew at tt | 0.284 ns; 136.8 ps | 0.292 ns (limit 0.5); 135.5 ps (limit 150) |
+| `clk` mean arrival at the port registers, sign-off (ss, tt, ff) | 5.209, 2.887, 1.902 ns | 5.220, 2.893, 1.905 ns; `ring_clk` 2.092, 1.156, 0.767 ns |
+| power, static IR drop | 114.08 mW, 0.046% | 114.07 mW, 0.046% on VGND (0.821 mV) |
+| wire, placed cells | 2,288,084 um, 73,983 | 2,287,070 um, 74,009 |
+| own clock report at ss | port registers 0.303 ns, `u_line_ram0` `clk1` 0.774 ns | port registers 0.307 ns (limit 0.3), `u_line_ram0` `clk1` 0.762 ns (limit 0.5), on the extraction of the filled database |
+| flow correlation: placement, clock-tree margins | 3.551, 2.898 ns (2.0, 1.0) | 3.551, 2.898 ns (2.0, 1.0) |
+
+What closed the electrical miss (commit bf912a4, runs/signoff-eco-guides.rst): after the ECO's
+incremental global route, a changed signal net whose guides leave the gcells of its pins by more
+than one gcell is guided over those gcells on met1 to met4, so that the detailed router, which
+sees the tracks, does not follow a detour round a region that is full in the global router's
+view. Round 1 then routed `u_ring/u_packet/_275_` (the net of the 2 pins) in 44.2 um for 41.6
+um between its pins (94.0 um before) and left 5 pins at 0.76 ns on another net, which round 2
+sized and routed to 0 pins; the round choice kept round 2.
+
+## Earlier complete run: commit 7c1c60f
 
 `THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14` in a clean clone beside the locked limits,
 on 2026-12-23, on a new machine whose build cache was empty (runs/signoff-eco-rounds.rst). The
@@ -388,8 +433,8 @@ holds those of the latest run above.
 
 ## Targets and results
 
-Figures come from the run of commit 7c1c60f (the latest complete run above) unless the last column names
-another run.
+Figures come from the run of commit 55c1475 (the latest complete run above, `SIGNOFF PASS`) unless
+the last column names another run.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -397,16 +442,16 @@ another run.
 | coverage and mutants | 90% of lines and branches; mutants caught | both checks pass (98.8% of lines, 97.4% of branches); 29 of 30 mutants caught, 18 of 20 in control logic; three survivors listed (one of the whole draw, two in control logic; two shown equivalent and one that moves only the cycle of a search result, in the test plan) | signoff coverage, mutants |
 | throughput | 1 pixel per cycle | 1.000 | bench `workload` |
 | latency | at most 2,100 cycles | 2,082 | bench `workload` |
-| core clock | 13.333 ns, 0.4 ns setup uncertainty, extracted parasitics | setup slack +0.621 ns at ss, +3.816 tt, +4.748 ff in func; +1.078 ns at ss in shift (pass) | signoff slack |
-| hold | 0.05 ns uncertainty | +0.042 ns at ff, +0.096 tt, +0.242 ss (func and shift; pass; -0.08 ns on the ECO stage's extraction of the detailed-route database before its repair) | signoff slack |
-| clock tree | port registers near their mean; clock slew 150 ps | port skew 0.284 ns at ss (at most 0.5, pass); clock slew 136.8 ps at tt (pass); clocks PASS 16 of 16. Project clock report (extraction of the filled database): `clk` port registers 0.303 ns from their mean at ss at `u_out_fifo/read_ptr[0]` (limit 0.3, miss; 0.334 on the placement estimate of the run of 25612b7), `u_line_ram0` `clk1` 0.774 ns (limit 0.5, miss) | signoff clocks; clock report step |
-| slew and capacitance | 0.75 ns; Liberty limits | 2 pins over 0.75 ns at ss in func and shift (0.833 ns, `u_ring/u_packet/_632_/Y` and `_633_/B`; miss after three attempts, runs/signoff-eco-rounds.rst; 48 pins in the run of f237358); no pin over its capacitance limit (pass) | signoff electrical |
+| core clock | 13.333 ns, 0.4 ns setup uncertainty, extracted parasitics | setup slack +0.609 ns at ss, +3.809 tt, +4.741 ff in func; +1.253 ns at ss in shift (pass) | signoff slack |
+| hold | 0.05 ns uncertainty | +0.041 ns at ff, +0.102 tt, +0.223 ss (func and shift; pass; -0.08 ns on the ECO stage's extraction of the detailed-route database before its repair) | signoff slack |
+| clock tree | port registers near their mean; clock slew 150 ps | port skew 0.292 ns at ss (at most 0.5, pass); clock slew 135.5 ps at tt (pass); clocks PASS 16 of 16. Project clock report (extraction of the filled database): `clk` port registers 0.307 ns from their mean at ss at `u_out_fifo/read_ptr[0]` (limit 0.3, miss; 0.303 in the run of 7c1c60f), `u_line_ram0` `clk1` 0.762 ns (limit 0.5, miss; 0.774) | signoff clocks; clock report step |
+| slew and capacitance | 0.75 ns; Liberty limits | 0 pins over 0.75 ns at ss, tt and ff in func and shift (worst 0.614 ns at ss, `u_fit_ram` `addr1[7]`; pass; 2 pins at 0.833 ns in the run of 7c1c60f, runs/signoff-eco-guides.rst); no pin over its capacitance limit (pass) | signoff electrical |
 | routing | met1 to met4, DRC and LVS clean | routing (0 router violations), DRC (KLayout deck, 0), LVS and antenna (0 nets) checks pass | signoff routing, drc, lvs, antenna |
 | outline | 2:1, 45% starting utilization | die 2,484.46 x 1,253.92 um (3,115,314 um2, goal at most 3,115,400), core 2,464.22 x 1,232.16 um (3,036,313 um2), 44.82% | frozen outline; floorplan check; signoff goals |
-| size | about 37,000 placed cells, LANES 6 to 12 | LANES 6 (smallest count); 64,502 synthesized cells, 73,983 placed | signoff size, placement |
+| size | about 37,000 placed cells, LANES 6 to 12 | LANES 6 (smallest count); 64,502 synthesized cells, 74,009 placed (fill, taps and macros aside) | signoff size, placement |
 | static IR drop | 3% per rail | 0.046% on VGND (0.821 mV), fed over the met5 supply pins (see Status) | signoff ir |
-| power | at the workload | 114.08 mW (macros 68.03 mW) | signoff power |
-| insertion delay | recorded for chip integration | `clk` port registers' mean arrival 5.209 ns at ss, 2.887 tt, 1.902 ff (sign-off, extracted; 6.210, 3.454, 2.244 in the run of f237358); `ring_clk` 2.087, 1.153, 0.765 ns. Project clock report (extraction): `clk` port registers' mean 5.153 ns at ss, 1.890 at ff | signoff clocks; clock report step |
+| power | at the workload | 114.07 mW | signoff power |
+| insertion delay | recorded for chip integration | `clk` mean arrival of sign-off's port-skew item 5.220 ns at ss, 2.893 tt, 1.905 ff (extracted; 6.210, 3.454, 2.244 in the run of f237358); `ring_clk` 2.092, 1.156, 0.767 ns. Project clock report (extraction): `clk` port registers' mean 5.160 ns at ss, 1.892 at ff | signoff clocks; clock report step |
 | flow correlation | unit R and C within 5% of the extraction; stage margins cover the slack loss | unit R and C of met1 to met4 within 5% (pass; met1 C 5.6% under in the run of f237358); floorplan, global-route and detailed-route margins hold, placement and clock-tree margins exceeded (3.551 and 2.898 ns against 2.0 and 1.0, at `u_blend/part_gx0_5[13]`: a global-route detour round `u_line_ram0`; miss after three attempts, runs/signoff-eco-rounds.rst) | correlation step |
 | hand-off views | LEF, Liberty at three corners, netlists, SPEF, SDC | built from this run's routed database, one corner a session; `VIEWS PASS`, 89 of 89 | `make views`, `make check-views` (views step) |
 
@@ -462,23 +507,21 @@ the set-up's unit R and C meet the extraction on every layer.
 
 Since then (runs/signoff-eco-rounds.rst): the ECO's repeated wire repair, its second round and
 the round choice, and the clock report on the extraction of a routed database. On the run of
-commit 7c1c60f the sign-off verdict is OPEN with no stale pending row; nothing new closed.
+commit 7c1c60f the sign-off verdict is OPEN with no stale pending row; nothing new closed. Since
+then (runs/signoff-eco-guides.rst): a changed net whose incremental global route leaves the
+gcells of its pins is guided over them. On the run of commit 55c1475 this closed the electrical
+miss (0 pins over the slew limit), and the sign-off run ends `SIGNOFF PASS` (29 checks).
 
-Open, listed in signoff/pending with their figures (run of commit 7c1c60f, above). Each has had
-three recorded attempts; the best figure is the one given:
-- electrical: 2 pins over 0.75 ns at ss in func and shift (`u_ring/u_packet/_632_/Y` and
-  `_633_/B`, 0.833 ns), below the pin edge of `u_line_ram0`, where nets that the ECO changes come
-  out of its route detoured. Attempts: one repair pass (run of 25612b7), repeated passes (no
-  effect: the pins are over only after the route), a second round (2.45 ns at the net ahead; not
-  kept). Not tried: keeping logic out of that region at placement, or an ECO route that holds the
-  unchanged wires.
+Open: the own clock report and the flow-correlation record fail in `make signoff`; both are
+listed in signoff/pending with their figures (run of commit 55c1475, above). Each has had three
+recorded attempts; the best figure is the one given:
 - The project's clock report fails at ss on the extraction of the filled database: `clk` port
-  registers 0.303 ns from their mean at `u_out_fifo/read_ptr[0]` (limit 0.3, 8 of 96 over),
-  `u_line_ram0` `clk1` 0.774 ns from it (limit 0.5). The macro pin hangs on a leaf in the north
+  registers 0.307 ns from their mean at `u_out_fifo/read_ptr[0]` (limit 0.3, 8 of 96 over; 0.303
+  in the run of 7c1c60f), `u_line_ram0` `clk1` 0.762 ns from it (limit 0.5; 0.774). The macro pin hangs on a leaf in the north
   edge strip over `u_fit_ram`, 202 um from its nearest register, through a clock-wire repair pair
   (0.61 ns); the port-register item is one leaf fed through a global-route clock-wire repair
   buffer (0.458 ns) that its neighbours lack (runs/signoff-macro-leaf.rst). Sign-off's clocks
-  check passes (port skew 0.284 ns, limit 0.5). Attempts: a lower register clock-pin repair
+  check passes (port skew 0.292 ns, limit 0.5). Attempts: a lower register clock-pin repair
   target (run of 7c54a8f), clock-wire repair pairs, and far macro pins on leaves of their own
   (trial-macro-leaf: `CLOCKS PASS` on its ECO round-1 database, whose route left 40 slew pins;
   not merged).
@@ -493,8 +536,9 @@ three recorded attempts; the best figure is the one given:
   Unit R and C pass, and the floorplan (6.202 ns), global-route (-0.181) and detailed-route
   (0.000) margins hold. The record's route stage reads the detailed-route database, not the
   ECO's.
-- The mean `clk` arrival at the port registers is 5.209 ns at ss, 2.887 tt and 1.902 ff (6.210,
-  3.454 and 2.244 in the run of f237358). On this run every branch carries balancing delay: 0.195
+- The mean `clk` arrival at the port registers is 5.220 ns at ss, 2.893 tt and 1.905 ff in the
+  run of 55c1475 (5.209, 2.887 and 1.902 in that of 7c1c60f; 6.210,
+  3.454 and 2.244 in the run of f237358). On the run of 7c1c60f every branch carries balancing delay: 0.195
   to 2.292 ns of delay cells before each clock gate (median of all chains 1.727 ns) and 1.971 ns
   (7 cells) at the root of the free registers' tree (runs/signoff-eco-rounds.rst), much as on
   the run of f237358; the balancing delays every branch to the latest gated branch, and which
