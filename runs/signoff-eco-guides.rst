@@ -125,3 +125,42 @@ flow-correlation record fails on the placement and clock-tree margins (3.551 and
 2.0 and 1.0; floorplan 6.202, global route -0.181, detailed route 0.000 within theirs). Neither
 was changed by this run: the ECO does not touch the clock tree, and the record's stages up to the
 detailed route are those of the run of 7c1c60f.
+
+Trial: far macro clock pins on leaves of their own, with the guided ECO (branch trial-leaf-guides)
+-------------------------------------------------------------------------------------------------
+
+The clock-tree change of branch trial-macro-leaf (805ed41, runs/signoff-macro-leaf.rst) with the
+ECO of bf912a4 on top (commit 934c5c7 of branch trial-leaf-guides). ``make eco THREADS=8`` on 5
+cores (taskset) in a clean clone whose build folder was a copy of the trial-macro-leaf run's (the
+stages up to the detailed route reused by content hash); rounds 1 and 2 in 5,731 and 4,354 s,
+beside the runs above. Not merged; nothing of it is a sign-off figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial-macro-leaf (805ed41)
+     - with the guided ECO (934c5c7)
+   * - round 1: pins over the slew limit on the detailed route's extraction; cells new or resized; changed nets guided over their pins
+     - 35; not read; (no such step)
+     - 35; 82 (169 nets); 31
+   * - round 1 on its own extraction: setup, hold, pins over the slew limit
+     - +0.51, +0.04 ns, 40
+     - +0.53, +0.05 ns, 18 (the worst, 1.75 ns, on the net from the repair buffer ``wire14713`` to the output buffer ``place11314`` of ``ring_out_data[0]``, 565 um)
+   * - round 2: cells new or resized; changed nets guided over their pins
+     - not read
+     - 9 (17 nets); 3
+   * - round 2 on its own extraction: setup, hold, pins over the slew or capacitance limits
+     - +0.43, +0.05 ns, 31 with capacitance
+     - +0.459, +0.046 ns, 5 (0.85 ns, 0.130 ns over the limit: ``wire14787``, a ``buf_1`` that round 2 put half-way along that net, drives 260 um of wire to ``place11314`` and three antenna diodes)
+   * - round choice
+     - round 2
+     - round 2
+   * - the project's clock report on the round-2 database with its extraction (ss)
+     - not run on round 2 (round 1: ``CLOCKS PASS``, 0.291 and 0.352 ns)
+     - every item passes: port registers 0.290 ns (limit 0.3), macros 0.350 ns at ``u_line_ram1`` ``clk0`` (limit 0.5)
+
+So on this branch the guided ECO brings the slew misses from 40 and 31 pins to 18 and 5, and the
+clock report passes, but 5 pins stay over the limit after two rounds, where main has none.
+Main keeps its clock tree. Not run: a third round on this branch (which would rebuild every
+round, since the round count lives in ``flow/eco.tcl``), and fill, GDS and sign-off on it.

@@ -524,7 +524,11 @@ recorded attempts; the best figure is the one given:
   check passes (port skew 0.292 ns, limit 0.5). Attempts: a lower register clock-pin repair
   target (run of 7c54a8f), clock-wire repair pairs, and far macro pins on leaves of their own
   (trial-macro-leaf: `CLOCKS PASS` on its ECO round-1 database, whose route left 40 slew pins;
-  not merged).
+  not merged). A fourth, that clock tree with the guided ECO (branch trial-leaf-guides,
+  934c5c7; runs/signoff-eco-guides.rst): every clock-report item passes on its round-2 database
+  (port registers 0.290 ns, macros 0.350 ns), and the slew misses fall to 18 and 5 pins in the
+  two rounds, but 5 pins stay at 0.85 ns (a `buf_1` that round 2 added on the 565 um net to the
+  `ring_out_data[0]` output buffer), so not merged. Not run: a third ECO round on that branch.
 - The flow-correlation record fails (`CORRELATION FAIL`) on the placement and clock-tree margins:
   3.551 and 2.898 ns against 2.0 and 1.0 at `u_blend/part_gx0_5[13]` and `[9]` (a global-route
   detour of a 70.5 um net round `u_line_ram0` with 11 repair buffers, 3.32 ns, from below the
