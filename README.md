@@ -558,6 +558,12 @@ recorded attempts; the best figure is the one given:
   ECO and fill stages rename those nets (202 in this run) before anything reads a SPEF or a
   netlist of them.
 - Capture mode (`test_mode` high, `scan_en` low) is not a sign-off mode.
+- Next steps from the runs of bf912a4 and 55c1475 (runs/signoff-eco-guides.rst), not run: the
+  guide rule at the detailed-route stage for the global route's own detours (560 of 70,288 nets
+  leave the gcells of their pins by more than one gcell; `net10778` went from 465.7 to 170.9 um
+  of wire once guided), since the correlation record's largest loss is such a detour; the
+  round count of the ECO outside `flow/eco.tcl`, so that a third round does not rebuild the
+  first two; then the clock tree of trial-leaf-guides again.
 - Next steps read from the traces (runs/closure-traces.rst), none of them run yet: the strip
   leaves at the south edge (the reset synchroniser's, among others) are clocked from the tree's
   branches above the south row over about 1,000 um of wire round `u_line_ram1`, although the
