@@ -164,3 +164,22 @@ So on this branch the guided ECO brings the slew misses from 40 and 31 pins to 1
 clock report passes, but 5 pins stay over the limit after two rounds, where main has none.
 Main keeps its clock tree. Not run: a third round on this branch (which would rebuild every
 round, since the round count lives in ``flow/eco.tcl``), and fill, GDS and sign-off on it.
+
+A third round on that branch was then run as a probe, outside the flow: a copy of that
+branch's ``flow/eco.tcl`` in a scratch folder, changed only to take ``ECO_ROUND=3`` (round 2's
+database in, ``7_eco3`` out), at 5 threads on 5 cores (21:49 to 23:06) on a copy of the round-2
+database. It repaired the 5 pins (0 left on the wires before its route), changed 4 cells on 8
+nets (none of them guided over their pins), routed every net again (0 violations; 24 antenna
+nets, 0 after one antenna round) and read on its own extraction::
+
+   eco: repaired
+   worst slack max 0.42
+   worst slack min 0.05
+   eco: 0 pins over their slew limit
+
+with no pin over its capacitance or fanout limit. The project's clock report on that database
+with its extraction (``CLOCK_EXTRACT_STAGE=7_eco3``) ends ``CLOCKS PASS``: port registers
+0.287 ns from their mean at ss (limit 0.3), macros 0.345 ns at ``u_line_ram1`` ``clk0`` (limit
+0.5). Fill, GDS, sign-off, the correlation record and the other own checks were not run on it,
+and the probe's script is not the flow's; it shows only that the branch's clock tree and a third
+guided round can meet the slew limit and the clock report together.

@@ -528,7 +528,10 @@ recorded attempts; the best figure is the one given:
   934c5c7; runs/signoff-eco-guides.rst): every clock-report item passes on its round-2 database
   (port registers 0.290 ns, macros 0.350 ns), and the slew misses fall to 18 and 5 pins in the
   two rounds, but 5 pins stay at 0.85 ns (a `buf_1` that round 2 added on the 565 um net to the
-  `ring_out_data[0]` output buffer), so not merged. Not run: a third ECO round on that branch.
+  `ring_out_data[0]` output buffer), so not merged. A third round, run as a probe outside the
+  flow on its round-2 database, left 0 pins over the slew limit (setup +0.42, hold +0.05 ns on
+  its extraction) and the clock report passes on it (0.287 and 0.345 ns); fill, GDS and sign-off
+  were not run on it.
 - The flow-correlation record fails (`CORRELATION FAIL`) on the placement and clock-tree margins:
   3.551 and 2.898 ns against 2.0 and 1.0 at `u_blend/part_gx0_5[13]` and `[9]` (a global-route
   detour of a 70.5 um net round `u_line_ram0` with 11 repair buffers, 3.32 ns, from below the
@@ -563,7 +566,8 @@ recorded attempts; the best figure is the one given:
   leave the gcells of their pins by more than one gcell; `net10778` went from 465.7 to 170.9 um
   of wire once guided), since the correlation record's largest loss is such a detour; the
   round count of the ECO outside `flow/eco.tcl`, so that a third round does not rebuild the
-  first two; then the clock tree of trial-leaf-guides again.
+  first two; then the clock tree of trial-leaf-guides with three ECO rounds through `make
+  signoff` (the probe above met the slew limit and the clock report together).
 - Next steps read from the traces (runs/closure-traces.rst), none of them run yet: the strip
   leaves at the south edge (the reset synchroniser's, among others) are clocked from the tree's
   branches above the south row over about 1,000 um of wire round `u_line_ram1`, although the
