@@ -82,7 +82,59 @@ puts "cts: $removed delay buffers of the tree builder removed"
 balance_clock_gates cts
 
 # each macro clock pin joins the leaf net of the nearest register on its own clock net,
-# so it is clocked with the registers that launch into it and capture from it
+# so it is clocked with the registers that launch into it and capture from it.
+# A pin further than macro_leaf_reach from every register gets a leaf of its own instead: a
+# clock buffer beside the driver of that leaf buffer's input, so that the pin is one buffer
+# below the net that feeds the leaf, as the leaf's registers are, and the long wire to the pin
+# is on the new buffer's output alone. On the leaf net of a register that far away, the global
+# route's clock-wire repair gives the pin a pair of buffers below the leaf buffer (the reach
+# of such a pair is 200 um there): in the run of commit 7c1c60f u_line_ram0 clk1, 202 um from
+# its nearest register, came behind the leaf buffer and such a pair, 0.774 ns after the port
+# registers' mean at ss on the extraction of the filled database (runs/signoff-eco-rounds.rst)
+set macro_leaf_reach [dbu 200]
+proc hang_macro_pin_above_leaf {iterm} {
+    set leaf_net [$iterm getNet]
+    set leaf_driver {}
+    foreach pin [$leaf_net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set leaf_driver $pin
+        }
+    }
+    if {$leaf_driver eq {} || ![string match *__clkbuf_* [[[$leaf_driver getInst] getMaster] getName]]} {
+        puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] stays on [$leaf_net getName]: no clock buffer drives it"
+        return
+    }
+    set parent_net {}
+    foreach pin [[$leaf_driver getInst] getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            set parent_net [$pin getNet]
+        }
+    }
+    set parent_driver {}
+    foreach pin [$parent_net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set parent_driver $pin
+        }
+    }
+    if {$parent_driver eq {} || ![string match *__clkbuf_* [[[$parent_driver getInst] getMaster] getName]]} {
+        puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] stays on [$leaf_net getName]: no clock buffer drives its leaf buffer"
+        return
+    }
+    $iterm disconnect
+    $iterm connect $parent_net
+    # the connection is an edit outside the resizer, whose estimate must be made again before
+    # insert_buffer, or it stops on EST-0104
+    estimate_parasitics -placement
+    lassign [centre_of [$parent_driver getInst]] x y
+    set name [string map {/ _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+        -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+        -location [list [microns $x] [microns $y]] -buffer_name macro_leaf_$name -net_name macro_leaf_$name
+    [$iterm getNet] setSigType CLOCK
+    puts [format "cts: %s/%s on a leaf of its own below %s, its buffer beside %s at (%.1f, %.1f) um" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$parent_net getName] \
+        [[$parent_driver getInst] getName] [microns $x] [microns $y]]
+}
 foreach entry $macro_clock_pins {
     lassign $entry iterm net
     lassign [centre_of $iterm] x y
@@ -102,6 +154,9 @@ foreach entry $macro_clock_pins {
     $iterm connect [$nearest getNet]
     puts [format "cts: %s/%s on %s, beside %s (%.1f um)" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
         [[$nearest getNet] getName] [[$nearest getInst] getName] [microns $best]]
+    if {$best > $macro_leaf_reach} {
+        hang_macro_pin_above_leaf $iterm
+    }
 }
 
 estimate_parasitics -placement
