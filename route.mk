@@ -15,15 +15,28 @@ detail-route: global-route
 	grep -E "^(drt:|worst slack|tns)|Number of violations|antenna" $(FLOW_BUILD)/7_drt.log | tail -12
 
 # repair on the routed block with extracted parasitics: tie cells beside far-tied macro pins,
-# wire, hold and setup repair, then the changed nets routed again; round 2 repairs what the
-# route of round 1 left, on its extraction, and is kept only when it leaves less (eco_pick.tcl)
+# wire, hold and setup repair, then the changed nets routed again. Round 1 repairs the detailed
+# route; each later round repairs, on its extraction, what the route of the round before it left
+# (flow/eco.tcl). The round choice (eco_pick.tcl) keeps the round that leaves least. In the
+# trial of the far-macro-pin clock leaves at 8 threads, rounds 1 and 2 left 18 and 5 pins over
+# the slew limit and a third round, run as a probe, 0 (runs/signoff-eco-guides.rst)
+ECO_ROUNDS := 3
+ECO_ROUND_LIST := $(shell seq 1 $(ECO_ROUNDS))
+eco_stage = 7_eco$(if $(filter 1,$(1)),,$(1))
+
 eco: detail-route
-	$(call openroad_stage,7_eco,eco,flow/extract.tcl flow/net_names.tcl $(FLOW_BUILD)/7_drt.hash)
-	grep -E "^eco:|^(worst slack|tns)" $(FLOW_BUILD)/7_eco.log
-	$(STAGE) $(FLOW_BUILD)/7_eco2.hash flow/common.tcl flow/eco.tcl flow/extract.tcl flow/net_names.tcl $(FLOW_BUILD)/7_eco.hash $(SDC) $(SETUP_DIR)/setup.hash -- \
-	    sh -c 'ECO_ROUND=2 $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/7_eco2.log 2>&1 || { tail -30 $(FLOW_BUILD)/7_eco2.log; exit 1; }'
-	grep -E "^eco:|^(worst slack|tns)" $(FLOW_BUILD)/7_eco2.log
-	$(call openroad_stage,7_eco_pick,eco_pick,$(FLOW_BUILD)/7_eco.hash $(FLOW_BUILD)/7_eco2.hash)
+	set -e; previous=7_drt; \
+	for round in $(ECO_ROUND_LIST); do \
+	    name=7_eco; [ $$round = 1 ] || name=7_eco$$round; \
+	    $(STAGE) $(FLOW_BUILD)/$$name.hash flow/common.tcl flow/eco.tcl flow/extract.tcl flow/net_names.tcl \
+	        $(FLOW_BUILD)/$$previous.hash $(SDC) $(SETUP_DIR)/setup.hash -- \
+	        sh -c "ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/$$name.log 2>&1 || { tail -30 $(FLOW_BUILD)/$$name.log; exit 1; }"; \
+	    grep -E "^eco:|^(worst slack|tns)" $(FLOW_BUILD)/$$name.log; \
+	    previous=$$name; \
+	done
+	$(STAGE) $(FLOW_BUILD)/7_eco_pick.hash flow/common.tcl flow/eco_pick.tcl \
+	    $(foreach round,$(ECO_ROUND_LIST),$(FLOW_BUILD)/$(call eco_stage,$(round)).hash) $(SDC) $(SETUP_DIR)/setup.hash -- \
+	    sh -c 'ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) flow/eco_pick.tcl > $(FLOW_BUILD)/7_eco_pick.log 2>&1 || { tail -30 $(FLOW_BUILD)/7_eco_pick.log; exit 1; }'
 	grep "^eco:" $(FLOW_BUILD)/7_eco_pick.log
 
 fill: eco

@@ -2,20 +2,28 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/net_names.tcl
 set ::clock_tree_built 1
 
-# the stage runs in two rounds, each a stage of its own with its database: round 1 repairs the
-# detailed route, round 2 what round 1's own route left. The route of a round moves the wires of
+# the stage runs in rounds (ECO_ROUNDS in route.mk), each a stage of its own with its database:
+# round 1 repairs the detailed route, each later round what the route of the round before it
+# left. The route of a round moves the wires of
 # the cells that it changed, so its extraction can show misses that its repair did not see: in
 # the run of commit 25612b7 the wire repair sized u_ring/u_packet/_633_ from nand2_1 to nand2_4,
 # and the routed wire from the o21ai_1 ahead of it came out 94 um long for 41.7 um between the
 # pins, 0.83 ns of slew at sign-off, though the repair had left no pin over the limit on the
 # wires before the route (runs/signoff-routability.rst). A round with nothing to repair changes
-# nothing and routes nothing
-set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-if {$eco_round ni {1 2}} {
-    error "ECO_ROUND is $eco_round: the ECO has rounds 1 and 2"
+# nothing and routes nothing. Round 1 reads 7_drt and writes 7_eco, round N reads the output of
+# round N-1 and writes 7_ecoN
+if {![info exists ::env(ECO_ROUND)]} {
+    error "ECO_ROUND is not set: route.mk gives each round its number"
 }
-set eco_in [expr {$eco_round == 1 ? "7_drt" : "7_eco"}]
-set eco_out [expr {$eco_round == 1 ? "7_eco" : "7_eco$eco_round"}]
+set eco_round $::env(ECO_ROUND)
+if {![string is integer -strict $eco_round] || $eco_round < 1} {
+    error "ECO_ROUND is $eco_round: rounds are numbered from 1"
+}
+proc eco_stage_name {round} {
+    return [expr {$round == 1 ? "7_eco" : "7_eco$round"}]
+}
+set eco_in [expr {$eco_round == 1 ? "7_drt" : [eco_stage_name [expr {$eco_round - 1}]]}]
+set eco_out [eco_stage_name $eco_round]
 set tie_prefix [expr {$eco_round == 1 ? "eco_tie_" : "eco${eco_round}_tie_"}]
 puts "eco: round $eco_round, $eco_in to $eco_out"
 load_stage $eco_in

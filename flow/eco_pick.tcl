@@ -5,11 +5,18 @@ set ::clock_tree_built 1
 # crowded region can get a detoured wire that no repair before the route saw: in the run of
 # commit ff1ce10, round 2 sized u_ring/u_packet/_632_ up and moved it 26 um, and the route of
 # the net from u_ring/u_packet/_631_ came out 411 um long for 23.8 um between its pins, 2.45 ns
-# of slew where round 1 had left 0.83 ns. So round 2 is kept only when, on the extraction that
-# each round ends with, it leaves fewer pins over their slew and capacitance limits than
-# round 1, or as many with no worse worst slew and capacitance, and its setup and hold slack
-# are no worse than round 1's where that is below zero. Otherwise round 1 goes on.
-set rounds {7_eco 7_eco2}
+# of slew where round 1 had left 0.83 ns. So the rounds are taken in order, and a round replaces
+# the one kept so far only when, on the extraction that each round ends with, it leaves fewer
+# pins over their slew and capacitance limits, or as many with no worse worst slew and
+# capacitance, and its setup and hold slack are no worse than the kept round's where that is
+# below zero. Round 1 is kept when no later round is better. ECO_ROUNDS (route.mk) gives the count
+if {![info exists ::env(ECO_ROUNDS)] || ![string is integer -strict $::env(ECO_ROUNDS)] || $::env(ECO_ROUNDS) < 1} {
+    error "ECO_ROUNDS is not a round count: route.mk sets it"
+}
+set rounds {}
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+    lappend rounds [expr {$round == 1 ? "7_eco" : "7_eco$round"}]
+}
 set picked_db $flow_build/7_eco_picked.odb
 
 # one round's figures on its own extraction, from a session of its own
@@ -49,17 +56,17 @@ foreach stage $rounds {
         hold [format %.3f [expr {1e9 * [dict get $figures($stage) hold]}]] ns"
 }
 
-lassign $rounds first second
-set a $figures($first)
-set b $figures($second)
-set fewer [expr {[dict get $b electrical] < [dict get $a electrical]}]
-set as_few [expr {[dict get $b electrical] == [dict get $a electrical]
-    && [dict get $b slew] >= [dict get $a slew] && [dict get $b capacitance] >= [dict get $a capacitance]}]
-set timing [expr {[dict get $b setup] >= min(0.0, [dict get $a setup]) && [dict get $b hold] >= min(0.0, [dict get $a hold])}]
-if {($fewer || $as_few) && $timing} {
-    set picked $second
-} else {
-    set picked $first
+set picked [lindex $rounds 0]
+foreach stage [lrange $rounds 1 end] {
+    set a $figures($picked)
+    set b $figures($stage)
+    set fewer [expr {[dict get $b electrical] < [dict get $a electrical]}]
+    set as_few [expr {[dict get $b electrical] == [dict get $a electrical]
+        && [dict get $b slew] >= [dict get $a slew] && [dict get $b capacitance] >= [dict get $a capacitance]}]
+    set timing [expr {[dict get $b setup] >= min(0.0, [dict get $a setup]) && [dict get $b hold] >= min(0.0, [dict get $a hold])}]
+    if {($fewer || $as_few) && $timing} {
+        set picked $stage
+    }
 }
 file copy -force $flow_build/$picked.odb $picked_db
 puts "eco: $picked goes on to fill"
