@@ -369,3 +369,11 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 0 (every global route of the stage)
      - 0 router violations, 0 DRC markers
      - 559,799 (cells)
+   * - run of commit f999965 (far macro clock pins on leaves of their own, three guided ECO rounds), 8 threads, from an empty build folder, ``make signoff`` (signoff-leaf-three-rounds)
+     - sign-off and own checks; ``SIGNOFF PASS``, ``CLOCKS PASS``
+     - +0.424 (sign-off, ss)
+     - 0
+     - +0.048 (sign-off, ff)
+     - 0 (every global route of the stage)
+     - 0 router violations, 0 DRC markers
+     - 561,317 (cells)

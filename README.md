@@ -15,11 +15,53 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ![Routed layout: two SRAM rows with the logic and its wiring in the central band](runs/dunkeld_sse_routed.png)
 
-The picture is the routed block of the run of commit 55c1475 (the ECO's round-2 database,
-filled; its stages are those of the run of commit bf912a4), signal layers met1 to met4 (north
-up, pixel flow west to east).
+The picture is the routed block of the run of commit f999965 (the ECO's round-3 database,
+filled), signal layers met1 to met4 (north up, pixel flow west to east).
 
-## Latest complete run: commit 55c1475
+## Latest complete run: commit f999965
+
+`make detail-route THREADS=8` in a clean clone of commit ff725a1 beside the locked limits, from
+an empty build folder on a new machine, then, with the clone pulled to f999965 (which changes
+only the ECO's files), `THREADS=8 SIGNOFF_RECORD=1 make signoff THREADS=8`, on 2026-12-24
+(runs/signoff-leaf-three-rounds.rst). The stages up to the detailed route were reused by
+content hash; the ECO's three rounds, the round choice, fill, GDS, the sign-off run and the own
+checks ran at f999965. Eight threads, so that each stage could be compared with the trial of the
+same clock tree (branch trial-leaf-guides), whose figures it repeats.
+
+What changed since the run of 55c1475: far macro clock pins get leaves of their own again
+(ff725a1, the clock tree of trial-macro-leaf), and the ECO runs in `ECO_ROUNDS` rounds, 3, set
+in route.mk, with the round choice taking them in order (f999965). The rounds left 18, 5 and 0
+pins over the slew limit on their own extractions, and round 3 went on to fill.
+
+**The block is signed off, and the own clock report passes:** the sign-off run ends `SIGNOFF
+PASS dunkeld_sse: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` (`--record`
+wrote the figures to runs/signoff.csv). Its sign-off step took 1,161 s and the flow step (three
+ECO rounds to GDS, the stages before reused) 9,190 s. In the same `make signoff` the floorplan
+check, four-state simulation, scan shift (`SCAN PASS`), the project's clock report (`CLOCKS
+PASS`: `clk` port registers 0.287 ns from their mean at ss, limit 0.3; macros 0.345 ns, limit
+0.5) and the check of the views (`VIEWS PASS`, 89 of 89) pass; the flow-correlation record fails
+(below, and Status): `make signoff: 11280 s, 7 passed, 1 failed`.
+
+| item | run of 55c1475 | run of f999965 |
+|---|---|---|
+| sign-off verdict | PASS, 29 passed | PASS, 29 passed |
+| setup at ss (func, shift) | +0.609, +1.253 ns (tt +3.809, ff +4.741) | +0.424, +1.404 ns (tt +3.830, ff +4.744) |
+| hold (ss, tt, ff) | +0.223, +0.102, +0.041 ns | +0.240, +0.103, +0.048 ns |
+| slew over 0.75 ns at ss | 0 pins (worst 0.614 ns) | 0 pins (worst 0.581 ns, at `u_fit_ram` `addr1[7]`) |
+| capacitance over the pin limit at ss | 0 | 0 (worst 17.3 fF at `u_fit_ram` `dout0[3]`, limit 27.56) |
+| port skew at ss; clock slew at tt | 0.292 ns; 135.5 ps | 0.281 ns (limit 0.5); 145.2 ps (limit 150, at `u_ring/u_packet/in_valid_q`) |
+| `clk` mean arrival at the port registers, sign-off (ss, tt, ff) | 5.220, 2.893, 1.905 ns | 5.204, 2.886, 1.901 ns; `ring_clk` 2.044, 1.129, 0.751 ns |
+| power, static IR drop | 114.07 mW, 0.046% | 114.13 mW, 0.046% on VGND (0.821 mV) |
+| wire, cell area | 2,287,070 um, 559,799 um2 | 2,293,410 um, 561,317 um2 (74,464 cells besides macros, taps, fill and decap) |
+| own clock report at ss | port registers 0.307 ns (limit 0.3), `u_line_ram0` `clk1` 0.762 ns (limit 0.5): fail | port registers 0.287 ns, macros 0.345 ns at `u_line_ram1` `clk0`: `CLOCKS PASS` |
+| flow correlation: floorplan, placement, clock-tree margins | 6.202, 3.551, 2.898 ns (7.5, 2.0, 1.0) | 7.613, 5.251, 5.090 ns (7.5, 2.0, 1.0): fail |
+
+The correlation record's largest loss in this run is at `u_blend/z_6[14]`: two nets of its cone
+inside the channel between `u_line_ram0` and `u_fit_ram` (one of them 49 um between its pins)
+were routed globally round the whole of `u_line_ram0`, with 12 and 5 repair buffers along them
+(3.7 and 1.74 ns at ss), the same class as the loss of the run of 55c1475 on other nets.
+
+## Earlier complete run: commit 55c1475
 
 `THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14` in a clean clone of commit 55c1475 beside
 the locked limits, on 2026-12-23 (runs/signoff-eco-guides.rst). Every flow stage was reused by
@@ -433,7 +475,7 @@ holds those of the latest run above.
 
 ## Targets and results
 
-Figures come from the run of commit 55c1475 (the latest complete run above, `SIGNOFF PASS`) unless
+Figures come from the run of commit f999965 (the latest complete run above, `SIGNOFF PASS`) unless
 the last column names another run.
 
 | target | requirement | measured | run |
@@ -442,17 +484,17 @@ the last column names another run.
 | coverage and mutants | 90% of lines and branches; mutants caught | both checks pass (98.8% of lines, 97.4% of branches); 29 of 30 mutants caught, 18 of 20 in control logic; three survivors listed (one of the whole draw, two in control logic; two shown equivalent and one that moves only the cycle of a search result, in the test plan) | signoff coverage, mutants |
 | throughput | 1 pixel per cycle | 1.000 | bench `workload` |
 | latency | at most 2,100 cycles | 2,082 | bench `workload` |
-| core clock | 13.333 ns, 0.4 ns setup uncertainty, extracted parasitics | setup slack +0.609 ns at ss, +3.809 tt, +4.741 ff in func; +1.253 ns at ss in shift (pass) | signoff slack |
-| hold | 0.05 ns uncertainty | +0.041 ns at ff, +0.102 tt, +0.223 ss (func and shift; pass; -0.08 ns on the ECO stage's extraction of the detailed-route database before its repair) | signoff slack |
-| clock tree | port registers near their mean; clock slew 150 ps | port skew 0.292 ns at ss (at most 0.5, pass); clock slew 135.5 ps at tt (pass); clocks PASS 16 of 16. Project clock report (extraction of the filled database): `clk` port registers 0.307 ns from their mean at ss at `u_out_fifo/read_ptr[0]` (limit 0.3, miss; 0.303 in the run of 7c1c60f), `u_line_ram0` `clk1` 0.762 ns (limit 0.5, miss; 0.774) | signoff clocks; clock report step |
-| slew and capacitance | 0.75 ns; Liberty limits | 0 pins over 0.75 ns at ss, tt and ff in func and shift (worst 0.614 ns at ss, `u_fit_ram` `addr1[7]`; pass; 2 pins at 0.833 ns in the run of 7c1c60f, runs/signoff-eco-guides.rst); no pin over its capacitance limit (pass) | signoff electrical |
+| core clock | 13.333 ns, 0.4 ns setup uncertainty, extracted parasitics | setup slack +0.424 ns at ss, +3.830 tt, +4.744 ff in func; +1.404 ns at ss in shift (pass) | signoff slack |
+| hold | 0.05 ns uncertainty | +0.048 ns at ff, +0.103 tt, +0.240 ss (func and shift; pass; -0.05 ns on the ECO stage's extraction of the detailed-route database before its repair) | signoff slack |
+| clock tree | port registers near their mean; clock slew 150 ps | port skew 0.281 ns at ss (at most 0.5, pass); clock slew 145.2 ps at tt (pass; 135.5 ps in the run of 55c1475); clocks PASS 16 of 16. Project clock report (extraction of the filled database): `CLOCKS PASS`, `clk` port registers 0.287 ns from their mean at ss at `u_out_fifo/read_ptr[0]` (limit 0.3; 0.307 in the run of 55c1475), macros 0.345 ns at `u_line_ram1` `clk0` (limit 0.5; `u_line_ram0` `clk1` 0.762 in the run of 55c1475) | signoff clocks; clock report step |
+| slew and capacitance | 0.75 ns; Liberty limits | 0 pins over 0.75 ns at ss, tt and ff in func and shift (worst 0.581 ns at ss, `u_fit_ram` `addr1[7]`; pass; 2 pins at 0.833 ns in the run of 7c1c60f, runs/signoff-eco-guides.rst); no pin over its capacitance limit (worst 17.3 fF at `u_fit_ram` `dout0[3]`, limit 27.56; pass) | signoff electrical |
 | routing | met1 to met4, DRC and LVS clean | routing (0 router violations), DRC (KLayout deck, 0), LVS and antenna (0 nets) checks pass | signoff routing, drc, lvs, antenna |
 | outline | 2:1, 45% starting utilization | die 2,484.46 x 1,253.92 um (3,115,314 um2, goal at most 3,115,400), core 2,464.22 x 1,232.16 um (3,036,313 um2), 44.82% | frozen outline; floorplan check; signoff goals |
-| size | about 37,000 placed cells, LANES 6 to 12 | LANES 6 (smallest count); 64,502 synthesized cells, 74,009 placed (fill, taps and macros aside) | signoff size, placement |
+| size | about 37,000 placed cells, LANES 6 to 12 | LANES 6 (smallest count); 64,502 synthesized cells, 74,464 placed (fill, decap, taps and macros aside; odb count on the filled database) | signoff size, placement |
 | static IR drop | 3% per rail | 0.046% on VGND (0.821 mV), fed over the met5 supply pins (see Status) | signoff ir |
-| power | at the workload | 114.07 mW | signoff power |
-| insertion delay | recorded for chip integration | `clk` mean arrival of sign-off's port-skew item 5.220 ns at ss, 2.893 tt, 1.905 ff (extracted; 6.210, 3.454, 2.244 in the run of f237358); `ring_clk` 2.092, 1.156, 0.767 ns. Project clock report (extraction): `clk` port registers' mean 5.160 ns at ss, 1.892 at ff | signoff clocks; clock report step |
-| flow correlation | unit R and C within 5% of the extraction; stage margins cover the slack loss | unit R and C of met1 to met4 within 5% (pass; met1 C 5.6% under in the run of f237358); floorplan, global-route and detailed-route margins hold, placement and clock-tree margins exceeded (3.551 and 2.898 ns against 2.0 and 1.0, at `u_blend/part_gx0_5[13]`: a global-route detour round `u_line_ram0`; miss after three attempts, runs/signoff-eco-rounds.rst) | correlation step |
+| power | at the workload | 114.13 mW | signoff power |
+| insertion delay | recorded for chip integration | `clk` mean arrival of sign-off's port-skew item 5.204 ns at ss, 2.886 tt, 1.901 ff (extracted; 6.210, 3.454, 2.244 in the run of f237358); `ring_clk` 2.044, 1.129, 0.751 ns. Project clock report (extraction): `clk` port registers' mean 5.164 ns at ss, 1.894 at ff | signoff clocks; clock report step |
+| flow correlation | unit R and C within 5% of the extraction; stage margins cover the slack loss | unit R and C of met1 to met4 within 5% (pass; met1 C 5.6% under in the run of f237358); global-route and detailed-route margins hold, floorplan, placement and clock-tree margins exceeded (7.613, 5.251 and 5.090 ns against 7.5, 2.0 and 1.0, at `u_blend/z_6[14]`: global-route detours round `u_line_ram0`; 6.202, 3.551 and 2.898 at `u_blend/part_gx0_5[13]` in the run of 55c1475; miss after three attempts, runs/signoff-leaf-three-rounds.rst) | correlation step |
 | hand-off views | LEF, Liberty at three corners, netlists, SPEF, SDC | built from this run's routed database, one corner a session; `VIEWS PASS`, 89 of 89 | `make views`, `make check-views` (views step) |
 
 Timing of the SRAM paths rests on the macros' typical views at every corner and is an estimate.
@@ -512,44 +554,37 @@ then (runs/signoff-eco-guides.rst): a changed net whose incremental global route
 gcells of its pins is guided over them. On the run of commit 55c1475 this closed the electrical
 miss (0 pins over the slew limit), and the sign-off run ends `SIGNOFF PASS` (29 checks).
 
-Open: the own clock report and the flow-correlation record fail in `make signoff`; both are
-listed in signoff/pending with their figures (run of commit 55c1475, above). Each has had three
-recorded attempts; the best figure is the one given:
-- The project's clock report fails at ss on the extraction of the filled database: `clk` port
-  registers 0.307 ns from their mean at `u_out_fifo/read_ptr[0]` (limit 0.3, 8 of 96 over; 0.303
-  in the run of 7c1c60f), `u_line_ram0` `clk1` 0.762 ns from it (limit 0.5; 0.774). The macro pin hangs on a leaf in the north
-  edge strip over `u_fit_ram`, 202 um from its nearest register, through a clock-wire repair pair
-  (0.61 ns); the port-register item is one leaf fed through a global-route clock-wire repair
-  buffer (0.458 ns) that its neighbours lack (runs/signoff-macro-leaf.rst). Sign-off's clocks
-  check passes (port skew 0.292 ns, limit 0.5). Attempts: a lower register clock-pin repair
-  target (run of 7c54a8f), clock-wire repair pairs, and far macro pins on leaves of their own
-  (trial-macro-leaf: `CLOCKS PASS` on its ECO round-1 database, whose route left 40 slew pins;
-  not merged). A fourth, that clock tree with the guided ECO (branch trial-leaf-guides,
-  934c5c7; runs/signoff-eco-guides.rst): every clock-report item passes on its round-2 database
-  (port registers 0.290 ns, macros 0.350 ns), and the slew misses fall to 18 and 5 pins in the
-  two rounds, but 5 pins stay at 0.85 ns (a `buf_1` that round 2 added on the 565 um net to the
-  `ring_out_data[0]` output buffer), so not merged. A third round, run as a probe outside the
-  flow on its round-2 database, left 0 pins over the slew limit (setup +0.42, hold +0.05 ns on
-  its extraction) and the clock report passes on it (0.287 and 0.345 ns); fill, GDS and sign-off
-  were not run on it.
-- The flow-correlation record fails (`CORRELATION FAIL`) on the placement and clock-tree margins:
-  3.551 and 2.898 ns against 2.0 and 1.0 at `u_blend/part_gx0_5[13]` and `[9]` (a global-route
-  detour of a 70.5 um net round `u_line_ram0` with 11 repair buffers, 3.32 ns, from below the
-  mouth of the `u_line_ram0`-`u_fit_ram` channel to a cell inside it), then
-  `u_stream/status_frames` (1.0 to 1.5 ns, not traced). Attempts: margins from the first run's
-  losses with the set-up's R and C, routability-driven placement, the channel cells moved to the
-  mouths (trial, worse at global route). Raising the placement and clock-tree margins to cover
-  3.6 and 2.9 ns would make those stages' timing repair size up every path below them; not run.
-  Unit R and C pass, and the floorplan (6.202 ns), global-route (-0.181) and detailed-route
-  (0.000) margins hold. The record's route stage reads the detailed-route database, not the
-  ECO's.
-- The mean `clk` arrival at the port registers is 5.220 ns at ss, 2.893 tt and 1.905 ff in the
-  run of 55c1475 (5.209, 2.887 and 1.902 in that of 7c1c60f; 6.210,
-  3.454 and 2.244 in the run of f237358). On the run of 7c1c60f every branch carries balancing delay: 0.195
-  to 2.292 ns of delay cells before each clock gate (median of all chains 1.727 ns) and 1.971 ns
-  (7 cells) at the root of the free registers' tree (runs/signoff-eco-rounds.rst), much as on
-  the run of f237358; the balancing delays every branch to the latest gated branch, and which
-  branch that is was not read.
+Since then (runs/signoff-leaf-three-rounds.rst): far macro clock pins on leaves of their own,
+and three ECO rounds with the round choice over all of them. On the run of commit f999965 these
+closed the own clock report (`CLOCKS PASS`: port registers 0.287 ns, macros 0.345 ns), with
+`SIGNOFF PASS` (29 checks) and 0 pins over the slew limit.
+
+Open: the flow-correlation record fails in `make signoff`; it is listed in signoff/pending with
+its figures (run of commit f999965, above). It has had three recorded attempts; the figures of
+the latest run are given:
+- The flow-correlation record fails (`CORRELATION FAIL`) on the floorplan, placement and
+  clock-tree margins: 7.613, 5.251 and 5.090 ns against 7.5, 2.0 and 1.0 at `u_blend/z_6[14]`,
+  then `z_6[15]` and `u_blend/part_gx0_5[*]` (3.8 to 4.7 ns at placement), then
+  `u_stream/status_frames` (1.4 to 1.7 ns, not traced). At `z_6[14]` two nets of the cone, inside
+  the channel between `u_line_ram0` and `u_fit_ram`, were routed globally round the whole of
+  `u_line_ram0` with 12 and 5 wire-repair buffers (3.7 and 1.74 ns at ss); the run of 55c1475
+  lost 3.551 and 2.898 ns at `part_gx0_5[13]` to a detour of the same class on another net
+  (`u_blend/_3486_`, 11 buffers), and the floorplan margin held there (6.202 ns). Which change
+  moved the detour onto other nets was not read. Attempts: margins from the first run's losses
+  with the set-up's R and C, routability-driven placement, the channel cells moved to the mouths
+  (trial, worse at global route). Raising the placement and clock-tree margins to cover 5.3 and
+  5.1 ns would make those stages' timing repair size up every path below them; not run. Unit R
+  and C pass, and the global-route (-0.130 ns) and detailed-route (0.000) margins hold. The
+  record's route stage reads the detailed-route database, not the ECO's.
+- The mean `clk` arrival at the port registers is 5.204 ns at ss, 2.886 tt and 1.901 ff in the
+  run of f999965 (5.220, 2.893 and 1.905 in that of 55c1475; 6.210, 3.454 and 2.244 in the run
+  of f237358). On the run of 7c1c60f every branch carries balancing delay: 0.195 to 2.292 ns of
+  delay cells before each clock gate (median of all chains 1.727 ns) and 1.971 ns (7 cells) at
+  the root of the free registers' tree (runs/signoff-eco-rounds.rst), much as on the run of
+  f237358; the balancing delays every branch to the latest gated branch, and which branch that
+  is was not read.
+- Clock slew at tt is 145.2 ps in the run of f999965 (limit 150; 135.5 ps in the run of
+  55c1475), at `u_ring/u_packet/in_valid_q`, a `ring_clk` register; its cause was not read.
 - Mutant 94 (`dss_peak`, the end of the neighbour-score fetch) survives: it moves only the cycle
   of a search result, which the specification leaves free (test plan, "Mutants that move only a
   search result"). The `iydrop` hold that catches mutant 91 rests on the search and tail times at
@@ -558,16 +593,16 @@ recorded attempts; the best figure is the one given:
   core along the macro's edge since commit ba8946e; no net breaks the antenna rule. Their
   distances were not read.
 - The placement's tie cells and SRAM input buffers still name their nets after themselves; the
-  ECO and fill stages rename those nets (202 in this run) before anything reads a SPEF or a
+  ECO and fill stages rename those nets (207 in the ECO's first round of the run of f999965) before anything reads a SPEF or a
   netlist of them.
 - Capture mode (`test_mode` high, `scan_en` low) is not a sign-off mode.
-- Next steps from the runs of bf912a4 and 55c1475 (runs/signoff-eco-guides.rst), not run: the
-  guide rule at the detailed-route stage for the global route's own detours (560 of 70,288 nets
-  leave the gcells of their pins by more than one gcell; `net10778` went from 465.7 to 170.9 um
-  of wire once guided), since the correlation record's largest loss is such a detour; the
-  round count of the ECO outside `flow/eco.tcl`, so that a third round does not rebuild the
-  first two; then the clock tree of trial-leaf-guides with three ECO rounds through `make
-  signoff` (the probe above met the slew limit and the clock report together).
+- Next steps for the correlation record (runs/signoff-leaf-three-rounds.rst, runs/signoff-eco-guides.rst),
+  not run: read the global router's capacity and usage in the stretch of the
+  `u_line_ram0`-`u_fit_ram` channel that its detours avoid (between the south-west corner of
+  `u_fit_ram` and the channel's mouth), and keep logic without macro pins out of that channel or
+  give that stretch its own layer adjustment, judged at global route by the detours of the nets
+  into the channel. The ECO's guide rule, if run at the detailed-route stage as well, would not
+  move the wire-repair buffers that the global-route stage has already placed along a detour.
 - Next steps read from the traces (runs/closure-traces.rst), none of them run yet: the strip
   leaves at the south edge (the reset synchroniser's, among others) are clocked from the tree's
   branches above the south row over about 1,000 um of wire round `u_line_ram1`, although the
@@ -615,12 +650,16 @@ sign-off step 28 min and the whole of `make signoff` 3 h 39 min; in the run of c
 (stages up to the detailed route reused, 14 threads) the ECO stage to GDS took 1 h 03 min, the
 sign-off step 30 min and `make signoff` 2 h 01 min; on the machine of the run of commit 7c1c60f
 (15 cores, 14 threads) the stages from synthesis to the detailed route took 51 min from an empty
-build folder, each ECO round about 31 min, and the sign-off step 14 min. It runs outside CI. `make correlation` runs the flow-correlation record alone on the
+build folder, each ECO round about 31 min, and the sign-off step 14 min; in the run of commit
+f999965 (8 threads, 15 cores, from an empty build folder) synthesis to the detailed route took
+1 h 20 min, the three ECO rounds 56, 44 and 51 min and the sign-off step 19 min. It runs outside CI. `make correlation` runs the flow-correlation record alone on the
 routed database, `make read-paths` the read-path report of each SRAM, and `make views` and `make
 check-views` the hand-off views (doc/integration.rst). `make route` includes the ECO stage
 (`flow/eco.tcl`): repair on the extracted routed block, kept only when its route ends clean, in
-two rounds, of which `flow/eco_pick.tcl` passes the second on to fill only when it leaves fewer
-electrical misses than the first.
+`ECO_ROUNDS` rounds (3, set in route.mk), each repairing what the route of the round before it
+left; `flow/eco_pick.tcl` takes the rounds in order, and a round replaces the one kept so far when
+it leaves fewer electrical misses (or as many, none worse) with no worse slack; the kept round
+goes on to fill.
 
 The flow's set-up (`flow/setup.tcl`, written to build/setup by `make setup`) gives the excluded
 cells, the tree cells, each layer's unit resistance and capacitance and each via's resistance
