@@ -531,13 +531,20 @@ with ``$readmemh`` and holds one hexadecimal word per line.
        (all ones where the line has no band line)
    * - ``case.hex``
      - the parameters below, one per line
+   * - ``holds.hex``
+     - the number of held band lines, then three words for each: the index in ``band.hex`` of the
+       line's column 0, the index in ``swath.hex`` of a swath beat, and a count of ``clk`` cycles
+   * - ``alternate.hex``
+     - only in a case with timed writes: the stitched beats of ``expect.hex`` as they are with each
+       timed write landing one line later
 
 ``case.hex`` holds, in order: the count of swath beats, of band beats, of stitched beats expected
 before the reset (or in all, without one), of stitched beats expected after it; the reset kind
 (0 none, 1 core, 2 ring); the swath beat and band beat indices at which the sources stop for the
 reset; and then the count of control writes followed by three words for each: the swath line index
 in ``swath.hex`` (counted from 0 at the first line of the file) before whose first pixel the write
-is made, the register address and the 32-bit value. Control writes before line 0 are made before
+is made, the register address (bits 6:0, with bit 31 set for a timed write and its release, a
+signed count of ``clk`` cycles, in bits 23:16) and the 32-bit value. Control writes before line 0 are made before
 the streams start. The last four words are the values that the OFFSET, SCORE, COUNTS and FLAGS
 registers must read at the end of the case.
 
@@ -547,6 +554,13 @@ must match a prefix of the first expected segment (some are still in flight when
 and every beat after it must match the second segment exactly. A ring reset loses no stitched beat,
 so the two segments are checked as one sequence. A control write is made with the swath source stopped at
 the start of the stated line, and the bench waits 64 ``ring_clk`` cycles before it resumes.
+
+A timed write is the last write of its line and is made once the others have landed. The swath
+source offers pixel 0 of the line from the ``clk`` edge that lies the release count of cycles
+after the ``ring_clk`` edge that takes byte 5 of the packet, so the line may start before or after
+the write reaches the core. Each stitched line must then equal the same line of ``expect.hex``
+or of ``alternate.hex`` in full. A held band line is not offered until the stated swath beat has
+been taken and the stated number of cycles has passed since.
 
 
 Sizes and margins

@@ -11,7 +11,7 @@ Stimulus and checks
 -------------------
 
 Each run reads a case folder, ``tests/cases/NAME``, in the format of the specification (Testbench
-cases). ``model/make_cases.py`` writes every case but ``contrast``, which ``tb/make_bench_cases.py``
+cases), and some runs go on to a second case after a core reset with both sources idle. ``model/make_cases.py`` writes every case but ``contrast``, which ``tb/make_bench_cases.py``
 writes with the same scene generator and model. That script also writes ``patches.hex``, the
 status after each search. Its first word is the number of checks, and each check has four words:
 the swath line index before which the status is read, the number of patches searched by then,
@@ -20,10 +20,12 @@ default) and ``ring_clk`` a period of 40 ns, started 7.391 ns into the run so th
 drift against ``clk``. Both resets are asserted at the start and released one after the other.
 
 The swath and band sources follow the AXI4-Stream rule: valid never waits for ready, and a beat
-stays unchanged until it is taken. The sink on ``stitch_*`` drives ``stitch_ready`` from a pattern
-chosen by the run. The ring master sends six-byte packets with one idle cycle between them and
-makes the case's control writes with the swath source stopped at the start of the stated line,
-waiting 64 ``ring_clk`` cycles before the source resumes.
+stays unchanged until it is taken. The band source holds the lines listed in the case's
+``holds.hex``. The sink on ``stitch_*`` drives ``stitch_ready`` from a pattern chosen by the run.
+The ring master sends six-byte packets with one idle cycle between them and makes the case's
+control writes with the swath source stopped at the start of the stated line, waiting 64
+``ring_clk`` cycles before the source resumes. A timed write instead releases the line at a
+stated ``clk`` cycle around the ``ring_clk`` edge that takes byte 5 of the packet.
 
 The checks below are made in every run. A failed check prints the beat index or ring byte, the
 expected and received values, and ``BENCH FAIL``. A run that passes ends with ``BENCH PASS``.
@@ -38,7 +40,9 @@ expected and received values, and ``BENCH FAIL``. A run that passes ends with ``
      - Data, ``stitch_sof`` and ``stitch_eol`` of each beat equal ``expect.hex`` in order, and no
        beat follows the last one. Across a core reset the beats before it match a prefix of the
        first segment and those after it match the second segment in full. A ring reset stops
-       nothing in the core, so its two segments are checked as one sequence.
+       nothing in the core, so its two segments are checked as one sequence. In a case with timed
+       writes each line must equal the same line of ``expect.hex`` or of ``alternate.hex`` in
+       full, so that a line made with settings of both control sets fails.
    * - stitched handshake
      - A beat offered while ``stitch_ready`` is low stays offered and unchanged until it is taken.
    * - ports in core reset
@@ -66,6 +70,11 @@ expected and received values, and ``BENCH FAIL``. A run that passes ends with ``
    * - progress
      - A watchdog fails the run after 60,000 ``clk`` cycles without a transfer on any stream, and
        at a cycle limit set from the size of the case.
+   * - full rate and latency
+     - In the ``rowstep`` run only, where both sources are always valid and ``stitch_ready`` is
+       always high: from the second swath line of each case on, ``swath_valid`` is never high
+       while ``swath_ready`` is low, and every stitched beat leaves at most 2,100 cycles after the
+       swath pixel at its position was taken.
 
 Runs
 ----
@@ -117,15 +126,25 @@ scene cut to three frames, with control writes, and also serves the stall and ba
        the status checked after each search.
      - Peak unit (flat reference, zero variance term, largest products), Errors bit 0
    * - ``+test=extremes``
-     - ``extremes``
+     - ``extremes``, ``ctrlsweep``
      - 132,311
      - Manual offsets at +64 and -64 on both axes and a value beyond the range, written mid-stream.
-     - Offset timing (manual clamp, column part per line, row part per frame)
+       Then one frame whose lines 6 to 29 each start under a timed write. Before each of these
+       lines CONTROL is written with 0x08 (manual registration at a column offset of +40/16,
+       feather on), and once that has landed with 0x02 (automatic registration with the search
+       off, so offset zero, and feather off), timed from 8 ``clk`` cycles before the edge that
+       takes byte 5 to 15 after it, one cycle later at each line. Correction is off in both sets.
+     - Offset timing (manual clamp, column part per line, row part per frame, every setting of a
+       line taken in one cycle)
    * - ``+test=rowstep``
-     - ``rowstep``
+     - ``rowstep``, ``rowfall``
      - 131,241
-     - A registered row offset near -1/16 that crosses a whole line between frames.
-     - Offset timing (row part latched at the frame marker)
+     - A registered row offset near -1/16 that crosses a whole line between frames. Then frames
+       of 32 lines at the reset control values whose band lines 16 to 31 show the swath four lines
+       further on, so that the third frame latches a row offset of +4 lines and the fourth 0. Both
+       cases are judged for full rate and latency.
+     - Offset timing (row part latched at the frame marker), Sizes and margins (reference banks
+       at every change of row offset), interface Streams (full rate, latency)
    * - ``+test=reset_core``
      - ``reset_core``
      - 98,842
@@ -149,15 +168,20 @@ scene cut to three frames, with control writes, and also serves the stall and ba
      - A core reset that leaves the band one frame behind the swath.
      - Alignment and frame numbers, Errors bit 5
    * - ``+test=iydrop``
-     - ``iydrop``
+     - ``iydrop``, ``rowgrow``
      - 99,588
      - Manual row offsets of +3 and -3 lines between frames, so that output lines are paired with
        band lines three lines apart and the marker moves. The -3 is written in mid-frame (line 48),
        and the search is disabled from line 72, so patch 3 (lines 48 to 63) is the last one
        searched. The last line of patch 2 is offered only after swath pixel 652 of line 51, so
        that its result comes in the cycle in which the search of patch 3 is requested. The swath
-       must then pass line 91, ``B + 28`` of patch 3, with no later result to come.
+       must then pass line 91, ``B + 28`` of patch 3, with no later result to come. Then frames
+       of 32, 32 and 12 lines at manual row offsets of -4, 0 and +2 lines, written at lines 12 and
+       44, so that the row offset grows by four lines at output line 36 and by two at line 70.
+       Band lines 39 and 69, which output lines 35 and 69 need under the offset before each
+       marker, are held until 3,000 cycles after the last pixel of swath lines 36 and 70.
      - Output lines, Offset timing (row part latched at the marker), Flow control rules 1 to 4
+       (a band line admitted once stays admitted)
    * - ``+test=oddframe``
      - ``oddframe``
      - 132,064
@@ -184,11 +208,12 @@ the end of ``ringregs``. A control write that
 meets a handshake in flight is reached only through the resend after a core reset, because a
 handshake takes about six ``ring_clk`` cycles and back-to-back packets arrive seven cycles apart.
 Intermediate status values are compared only in the ``contrast`` case, and elsewhere only the
-status at the end of each case and the cleared status after a core reset. The latency and
-throughput figures are printed, not judged; the sign-off goals judge them. The cycle on which a
-search result becomes known is not judged either, nor is a stall that changes no stitched beat,
-so a result one cycle later, or a swath held at a line start longer than rule 4 of Flow control
-requires, passes every run. Only a hold that never ends is caught, by the progress watchdog.
+status at the end of each case and the cleared status after a core reset. Outside the
+``rowstep`` run the latency and throughput figures are printed, not judged, and the sign-off goals
+judge those of the workload run. The cycle on which a search result becomes known is not judged
+either, nor, outside the ``rowstep`` run, is a stall that changes no stitched beat, so a result
+one cycle later, or a swath held at a line start longer than rule 4 of Flow control requires,
+passes those runs. Only a hold that never ends is caught there, by the progress watchdog.
 
 Answered survivors
 ------------------

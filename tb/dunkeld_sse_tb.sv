@@ -35,11 +35,8 @@ module dunkeld_sse_tb;
   localparam int STATUS_LIMIT = 80000;
   localparam int STATUS_SETTLE = 200;
 
-  // iydrop holds the last line of patch 2 until swath pixel 652 of line 51 (measured at six
-  // lanes), so that the result of its search comes in the cycle in which the search of patch 3 is
-  // requested
-  localparam int HELD_BAND_LINE = 47;
-  localparam int HELD_UNTIL_BEAT = 51 * LINE_PIXELS + 652;
+  localparam int LATENCY_LIMIT = 2100;
+  localparam int HOLD_WORDS = 1 + 3 * 64;
 
   // clocks and resets
   logic clk;
@@ -118,6 +115,8 @@ module dunkeld_sse_tb;
   int swath_time [0:SWATH_WORDS-1];
   int band_time [0:BAND_WORDS-1];
   int band_gate [0:BAND_WORDS-1];
+  logic [9:0] alternate_memory [0:EXPECT_WORDS-1];
+  logic [31:0] hold_memory [0:HOLD_WORDS-1];
 
   string test_name;
   string case_name;
@@ -136,6 +135,8 @@ module dunkeld_sse_tb;
   int write_line [0:255];
   logic [6:0] write_address [0:255];
   logic [31:0] write_value [0:255];
+  bit write_timed [0:255];
+  int write_release [0:255];
   logic [31:0] status_expect [0:3];
   int map_lines;
   string next_case;
@@ -149,13 +150,24 @@ module dunkeld_sse_tb;
   logic [31:0] search_offset [0:63];
   logic [31:0] search_score [0:63];
 
+  // band lines held until a swath beat has been taken and some cycles have passed
+  int hold_count;
+  int hold_band [0:63];
+  int hold_swath [0:63];
+  int hold_cycles [0:63];
+
+  // a case with timed writes also gives each output line as made with the other control set
+  bit alternate_loaded;
+  bit line_expected;
+  bit line_alternate;
+
   // run features
   bit random_stalls;
   bit long_stalls;
   bit band_late_mode;
-  bit band_held;
   bit double_writes;
   bit measure_figures;
+  bit judge_rate;
 
   // stream state
   bit failed;
@@ -176,6 +188,8 @@ module dunkeld_sse_tb;
   int swath_gap;
   int swath_long_at;
   int swath_waits;
+  int release_index;
+  int release_cycle;
   int band_index;
   int band_limit;
   int band_gap;
@@ -194,6 +208,8 @@ module dunkeld_sse_tb;
   int output_beats;
   int latency_max;
   int latency_at;
+  int swath_latency_max;
+  int swath_latency_at;
 
   bit reset_pending;
   int write_next;
@@ -332,15 +348,29 @@ module dunkeld_sse_tb;
                        output_index, output_end, got[7:0], got[8], got[9]));
       end else begin
         want = expect_memory[output_index];
-        if (got !== want) begin
-          fail($sformatf("stitched beat %0d (line %0d, column %0d): expected data 0x%02h sof %0b eol %0b, got data 0x%02h sof %0b eol %0b",
-                         output_index, output_index / LINE_PIXELS, output_index % LINE_PIXELS,
-                         want[7:0], want[8], want[9], got[7:0], got[8], got[9]));
+
+        // a line must match one of the two streams in full
+        if (output_index % LINE_PIXELS == 0) begin
+          line_expected = 1'b1;
+          line_alternate = alternate_loaded;
+        end
+        line_expected = line_expected && got === want;
+        line_alternate = line_alternate && got === alternate_memory[output_index];
+        if (!line_expected && !line_alternate) begin
+          if (alternate_loaded) begin
+            fail($sformatf("stitched beat %0d (line %0d, column %0d): got data 0x%02h sof %0b eol %0b, and the line so far matches neither expect.hex (data 0x%02h here) nor alternate.hex (data 0x%02h here)",
+                           output_index, output_index / LINE_PIXELS, output_index % LINE_PIXELS,
+                           got[7:0], got[8], got[9], want[7:0], alternate_memory[output_index][7:0]));
+          end else begin
+            fail($sformatf("stitched beat %0d (line %0d, column %0d): expected data 0x%02h sof %0b eol %0b, got data 0x%02h sof %0b eol %0b",
+                           output_index, output_index / LINE_PIXELS, output_index % LINE_PIXELS,
+                           want[7:0], want[8], want[9], got[7:0], got[8], got[9]));
+          end
         end
       end
 
       // latency against the map
-      if (measure_figures && !failed) begin
+      if ((measure_figures || judge_rate) && !failed) begin
         line = output_index / LINE_PIXELS;
         column = output_index % LINE_PIXELS;
         if (line < map_lines) begin
@@ -349,6 +379,14 @@ module dunkeld_sse_tb;
             if (cycle - swath_time[swath_at] > latency_max) begin
               latency_max = cycle - swath_time[swath_at];
               latency_at = output_index;
+            end
+            if (cycle - swath_time[swath_at] > swath_latency_max) begin
+              swath_latency_max = cycle - swath_time[swath_at];
+              swath_latency_at = output_index;
+            end
+            if (judge_rate && cycle - swath_time[swath_at] > LATENCY_LIMIT) begin
+              fail($sformatf("stitched beat %0d (line %0d, column %0d) of case %s left %0d cycles after its swath pixel was taken, more than %0d",
+                             output_index, line, column, case_name, cycle - swath_time[swath_at], LATENCY_LIMIT));
             end
           end
           if (column >= 4 && column < 4 + BAND_PIXELS && map_memory[2 * line + 1] < band_count) begin
@@ -396,6 +434,9 @@ module dunkeld_sse_tb;
     if (swath_hold || swath_index >= swath_limit) begin
       return 1'b0;
     end
+    if (swath_index == release_index && cycle < release_cycle) begin
+      return 1'b0;
+    end
     if (long_stalls && swath_index == swath_long_at) begin
       swath_gap = LONG_STALL;
       swath_long_at = -1;
@@ -424,6 +465,12 @@ module dunkeld_sse_tb;
       last_event = cycle;
     end else if (swath_valid) begin
       swath_waits = swath_waits + 1;
+
+      // at full rate the swath waits only in its first line, while the streams align
+      if (judge_rate && rst_n && swath_index >= LINE_PIXELS) begin
+        fail($sformatf("swath beat %0d (line %0d, column %0d) of case %s was held at cycle %0d with the sources always valid and stitch_ready high",
+                       swath_index, swath_index / LINE_PIXELS, swath_index % LINE_PIXELS, case_name, cycle));
+      end
     end
     if (!swath_valid || swath_ready) begin
       if (swath_may_offer()) begin
@@ -442,6 +489,12 @@ module dunkeld_sse_tb;
   function automatic bit band_may_offer();
     if (band_index >= band_limit) begin
       return 1'b0;
+    end
+    for (int hold = 0; hold < hold_count; hold++) begin
+      if (band_index == hold_band[hold]
+          && (swath_index <= hold_swath[hold] || cycle - swath_time[hold_swath[hold]] < hold_cycles[hold])) begin
+        return 1'b0;
+      end
     end
 
     // late band: held until the swath is well into the line before it is needed
@@ -723,10 +776,14 @@ module dunkeld_sse_tb;
       fail($sformatf("case %s does not fit the bench: %0d swath, %0d band, %0d stitched beats, %0d writes, reset kind %0d",
                      case_name, swath_count, band_count, before_count + after_count, write_count, reset_kind));
     end
+    alternate_loaded = 1'b0;
     for (int write = 0; write < write_count; write++) begin
       write_line[write] = case_memory[8 + 3 * write];
       write_address[write] = case_memory[9 + 3 * write][6:0];
+      write_timed[write] = case_memory[9 + 3 * write][31];
+      write_release[write] = $signed(case_memory[9 + 3 * write][23:16]);
       write_value[write] = case_memory[10 + 3 * write];
+      alternate_loaded = alternate_loaded || write_timed[write];
     end
     words = 8 + 3 * write_count;
     for (int register = 0; register < 4; register++) begin
@@ -736,6 +793,23 @@ module dunkeld_sse_tb;
     $readmemh({case_path, "swath.hex"}, swath_memory, 0, swath_count - 1);
     $readmemh({case_path, "band.hex"}, band_memory, 0, band_count - 1);
     $readmemh({case_path, "expect.hex"}, expect_memory, 0, before_count + after_count - 1);
+    if (alternate_loaded) begin
+      $readmemh({case_path, "alternate.hex"}, alternate_memory, 0, before_count + after_count - 1);
+    end
+    line_expected = 1'b1;
+    line_alternate = alternate_loaded;
+    release_index = -1;
+
+    $readmemh({case_path, "holds.hex"}, hold_memory);
+    hold_count = hold_memory[0];
+    if (hold_count > 64) begin
+      fail($sformatf("case %s holds %0d band lines, the bench at most 64", case_name, hold_count));
+    end
+    for (int hold = 0; hold < hold_count; hold++) begin
+      hold_band[hold] = hold_memory[1 + 3 * hold];
+      hold_swath[hold] = hold_memory[2 + 3 * hold];
+      hold_cycles[hold] = hold_memory[3 + 3 * hold];
+    end
     map_lines = (before_count + LINE_PIXELS - 1) / LINE_PIXELS + (after_count + LINE_PIXELS - 1) / LINE_PIXELS;
     if (reset_kind != 1) begin
       map_lines = (before_count + after_count + LINE_PIXELS - 1) / LINE_PIXELS;
@@ -817,14 +891,48 @@ module dunkeld_sse_tb;
 
   // the case's control writes at one swath line, the source stopped at the line's start
   task automatic control_writes_at_line(input int line);
+    bit released;
+
+    released = 1'b0;
     while (write_next < write_count && write_line[write_next] == line) begin
-      if (double_writes) begin
-        ring_write(write_address[write_next], ~write_value[write_next] & ring_mask(write_address[write_next]));
+      if (write_timed[write_next]) begin
+        timed_write(line);
+        released = 1'b1;
+      end else begin
+        if (double_writes) begin
+          ring_write(write_address[write_next], ~write_value[write_next] & ring_mask(write_address[write_next]));
+        end
+        ring_write(write_address[write_next], write_value[write_next]);
+        write_next = write_next + 1;
       end
-      ring_write(write_address[write_next], write_value[write_next]);
-      write_next = write_next + 1;
     end
+    if (!released) begin
+      wait_ring(64);
+    end
+  endtask
+
+  // the writes before it land first; the swath line then starts its release count of clk cycles
+  // after the ring_clk edge that takes byte 5 (six ring_clk cycles after byte 0 is driven)
+  task automatic timed_write(input int line);
+    logic [6:0] address;
+    logic [31:0] value;
+    int delay;
+
+    address = write_address[write_next];
+    value = write_value[write_next];
+    delay = write_release[write_next];
+    write_next = write_next + 1;
     wait_ring(64);
+    @(posedge ring_clk);
+    release_index = line * LINE_PIXELS;
+    release_cycle = cycle + $rtoi(6.0 * 40.0 / period_ns + 0.5) + delay;
+    update_limits();
+    ring_send_at_edge(8'h00, {1'b1, address}, value, SERVED_HERE, 32'h0, 1'b0);
+    if (address == CONTROL) begin
+      ring_control = value & CONTROL_MASK;
+    end else if (address == MANUAL_OFFSET) begin
+      ring_manual = value & MANUAL_MASK;
+    end
   endtask
 
   task automatic stop_for_writes();
@@ -1224,9 +1332,14 @@ module dunkeld_sse_tb;
     random_stalls = 1'b0;
     long_stalls = 1'b0;
     band_late_mode = 1'b0;
-    band_held = 1'b0;
     double_writes = 1'b0;
     measure_figures = 1'b0;
+    judge_rate = 1'b0;
+    swath_latency_max = 0;
+    swath_latency_at = 0;
+    release_index = -1;
+    release_cycle = 0;
+    hold_count = 0;
     cycle_limit = 2000000;
 
     // run selection
@@ -1264,9 +1377,18 @@ module dunkeld_sse_tb;
       end
       "iydrop": begin
         case_name = "iydrop";
-        band_held = 1'b1;
+        next_case = "rowgrow";
       end
-      "extremes", "rowstep", "reset_core", "reset_ring", "misalign", "oddframe": begin
+      "extremes": begin
+        case_name = "extremes";
+        next_case = "ctrlsweep";
+      end
+      "rowstep": begin
+        case_name = "rowstep";
+        next_case = "rowfall";
+        judge_rate = 1'b1;
+      end
+      "reset_core", "reset_ring", "misalign", "oddframe": begin
         case_name = test_name;
       end
       default: begin
@@ -1287,9 +1409,6 @@ module dunkeld_sse_tb;
     end
     if (band_late_mode) begin
       build_band_gates();
-    end
-    if (band_held) begin
-      band_gate[HELD_BAND_LINE * BAND_PIXELS] = HELD_UNTIL_BEAT;
     end
     if (long_stalls) begin
       swath_long_at = (swath_count * 3 / 5 / LINE_PIXELS) * LINE_PIXELS + 517;
@@ -1351,6 +1470,11 @@ module dunkeld_sse_tb;
     end
     if (band_late_mode || random_stalls) begin
       $display("note: the swath waited for ready in %0d cycles", swath_waits);
+    end
+    if (judge_rate) begin
+      $display("note: the largest latency of a swath pixel is %0d cycles, at stitched beat %0d of the last case that raised it",
+               swath_latency_max, swath_latency_at);
+      $display("note: the largest latency of a band pixel or a swath pixel is %0d cycles", latency_max);
     end
     if (!failed) begin
       $display("BENCH PASS");
