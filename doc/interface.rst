@@ -159,7 +159,9 @@ the first output marker after a core reset are not emitted.
 
 With the swath and band always valid and ``stitch_ready`` always high, the block takes one swath
 pixel every cycle and emits one stitched pixel every cycle, and a swath pixel leaves as the
-stitched pixel of the same position at most 2,100 cycles after it was taken.
+stitched pixel of the same position at most 2,100 cycles after it was taken. This holds for every
+change of the row offset between frames except a fall of seven or eight lines, which holds the
+swath once at a line start (the specification, Sizes and margins).
 
 Stalls
 ~~~~~~
@@ -185,15 +187,15 @@ stream is the same for every pattern of stalls.
    * - band
      - it is more than one line ahead of the output line that needs it
    * - band
-     - the reference bank of its next patch still holds a patch whose search has not ended or whose
-       last line is still needed (at a patch start only)
+     - the reference bank position of its next line still holds a line that an output line may
+       still read, or that the search of its patch has still to read (at a line start only)
    * - both
      - after a core reset, until the ring side has sent the control set, and while the streams are
        aligned on a common frame
 
 A band that arrives late stalls the swath at the next line start, and a swath that stops holds the
 band back once it is a line ahead. Neither can hold the other for ever: the rules are free of
-circular waits for every row offset from -4 to 4.
+circular waits for every row offset from -4 to 4 while every frame has at least 10 lines.
 
 Alignment after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -201,7 +203,8 @@ Alignment after a core reset
 Each stream is taken and discarded up to its next marker, which is then held until both streams
 hold a marker. Equal frame numbers start the streams. Otherwise the stream that is behind (band
 behind when ``swath_frame - band_frame`` is 1 or 2 modulo 4, swath behind when it is 3) discards its
-frame and the comparison is made again at its next marker. A discarded frame sets the frame-skipped
+frame and the comparison is made again at its next marker on column 0, counted from the marker
+that it held. A discarded frame sets the frame-skipped
 flag.
 
 Register ring

@@ -104,8 +104,10 @@ Both input streams carry a two-bit frame number (``swath_frame``, ``band_frame``
 frame numbers are then compared. If they are equal, both markers start line 0 of their streams
 (band line 0 is then taken under the flow-control rules). If
 ``(swath_frame - band_frame) mod 4`` is 1 or 2 the band is behind: the band frame is accepted and
-discarded up to its next marker, and the comparison is repeated. If it is 3 the swath is behind
-and its frame is discarded the same way. This keeps a core reset near a frame boundary from
+discarded up to its next marker on column 0, counting columns from the marker that it held, and the
+comparison is repeated. A ``band_sof`` elsewhere in the discarded frame is ignored. If it is 3 the
+swath is behind and its frame is discarded the same way. Only the first marker after a core reset
+is taken on any beat, since no column count exists before it. This keeps a core reset near a frame boundary from
 pairing the swath with the wrong band frame. After alignment the frame numbers are not compared
 again.
 
@@ -113,8 +115,8 @@ Patches and banks
 ~~~~~~~~~~~~~~~~~
 
 A patch is 16 consecutive band lines of one frame, starting at each frame marker and every 16 lines
-after it. Patches are numbered from 0 after alignment, ``P``, and patch ``P`` goes to reference
-bank ``P mod 2``. The last band line of a patch is ``B``. A frame whose height is not a multiple of
+after it. Patches are numbered from 0 after alignment, ``P``, and line ``j`` of patch ``P`` goes to
+position ``j`` of reference bank ``P mod 2``. The last band line of a patch is ``B``. A frame whose height is not a multiple of
 16 ends in a partial patch, which is not searched (its bank is released by the same rule as any
 other patch) and sets the frame-height error flag.
 
@@ -130,14 +132,21 @@ and never depend on cycle counts, so the stitched output is a function of the in
 1. Swath line ``S`` is not started (its pixel 0 is not accepted) until band line ``S - 2 - iy`` is
    complete in the reference RAM, where ``iy`` is the row offset in force for output line
    ``S - 2``. This applies only where output line ``S - 2`` is emitted.
-2. Band line ``k`` is accepted only while ``k <= S - 1 - iy``, where ``S`` is the swath line being
-   accepted (the next line, at a line boundary) and ``iy`` is the row offset in force for output
-   line ``S - 1``. A band line therefore arrives during the swath line before the one that needs
-   it.
-3. Band line ``k`` of patch ``P`` is accepted only when bank ``P mod 2`` is free: the patch that
-   held it before (``P - 2``) has finished its search, or its search was skipped, and output line
-   ``B(P - 2) + 4`` is complete. Until that line the blend may still read the old patch for any row
-   offset that a later frame can latch.
+2. Band line ``k`` is accepted only while ``k`` is at most a limit that rises to ``S - 1 - iy``
+   whenever that is larger and never falls once the first swath line after alignment has
+   started. ``S`` is the swath line being accepted (the next line, at a line boundary) and ``iy``
+   is the row offset in force for output line ``S - 1``. A band line therefore arrives during the
+   swath line before the one that needs it, and a band line once admitted stays admitted, so it
+   is taken whole. Once the marker of the next frame has been accepted, with output marker line
+   ``M`` still ahead, band lines from ``M - iy`` on, which no output line before ``M`` reads,
+   follow that frame's pace: the limit also rises to ``S - 1 - iy'``, ``iy'`` being its row
+   offset.
+3. Band line ``k`` at position ``j`` of patch ``P`` replaces line ``L``, position ``j`` of patch
+   ``P - 2`` in bank ``P mod 2``. It is accepted only when output line ``L + 4`` is complete and
+   the search of ``P - 2`` has ended, was skipped or was dropped, or is in its last pass and has
+   read position ``j``. Until output line ``L + 4`` the blend may still read line ``L`` for any row
+   offset that a later frame can latch. Output line ``G`` is complete when swath line ``G + 3``
+   starts, because its last six columns leave then.
 4. Swath line ``B + 28`` of a searched patch ``P`` is not started until the search result of
    ``P`` is known, so that the offset applied at that line (see Offset timing) never depends on
    how fast the search ran. The budgets below keep this stall from happening at the planned
@@ -146,11 +155,19 @@ and never depend on cycle counts, so the stitched output is a function of the in
    on its way (see Sizes and margins), so a stall of the output stalls the swath.
 6. Swath line ``S`` is not started until the column fit has finished output line ``S - 3``.
 
-These rules cannot deadlock. Rule 1 waits for a band line that rule 2 has allowed one line
-earlier. Rule 3 waits for a search that needs swath lines up to ``B + 4`` only, and for output
-line ``B + 4``, both of which need band lines no later than ``B + 8``, which lie in patch
-``P - 1``. Rule 4 waits for a search that needs no swath line beyond ``B + 4``. Rule 6 waits for
-work that needs no further input.
+If rule 1 holds swath line ``S`` for a band line of patch ``P`` that waits under rule 3 for the
+search of ``P - 2``, and ``S`` is no later than ``B + 4`` of ``P - 2``, that search is dropped,
+because it reads line ``S``. A dropped search leaves the offset unchanged, sets no flag and is not
+counted in COUNTS. Only a partial patch ``P - 1`` of at most ``1 - iy`` lines leads to it.
+
+These rules cannot deadlock while every frame has at least 10 lines. Rule 1 waits for a band line
+that rule 2 admitted during the swath line before, and an admitted line stays admitted. Rule 3
+waits for output line ``L + 4``, which needs band lines up to ``L + 9`` only, and patches
+``P - 2`` and ``P - 1`` together hold at least 10 lines, so ``k > L + 9``. It also waits for the
+search of ``P - 2``, which needs swath lines up to ``B + 4`` only, and a search that waits for a
+band line of ``P`` is dropped. Rule 4 waits for a search that needs no swath line beyond ``B + 4``.
+Rule 6 waits for work that needs no further input. A frame of fewer than 10 lines (an error, see
+below) can stop the streams for good.
 
 Errors
 ~~~~~~
@@ -197,13 +214,16 @@ registered, its offset is in force from output line ``B + 28`` on, where ``B`` i
 band line, until the next registered offset takes over. Before the first registered offset after
 a core reset the offset is zero.
 
+Every control bit and the manual offset that apply to output line ``G`` are taken together from
+the control set in force in the ``clk`` cycle before pixel 0 of swath line ``G + 2`` is accepted,
+under manual and automatic registration alike. This is the set taken for swath line ``G + 2``.
+
 Column part. ``ix`` and ``fx`` for output line ``G`` are those of the offset in force for output
-line ``G``. With manual registration, the manual offset and every control bit are sampled when
-pixel 0 of swath line ``G + 2`` is accepted and apply to output line ``G``.
+line ``G``.
 
 Row part. ``iy`` and ``fy`` are latched once for each frame, when the swath marker of line ``F`` is
-accepted, from the offset in force for output line ``F`` (the manual offset as sampled then, under
-manual registration). They apply to output lines from that frame's marker line ``M = F + 4 + iy``
+accepted, from the offset in force for output line ``F`` as the set taken for swath line ``F``
+gives it: the registered offset when its ``auto`` bit is set, and its manual offset otherwise. They apply to output lines from that frame's marker line ``M = F + 4 + iy``
 until the next frame's marker line. Rule 4 of Flow control makes the registered offset for output
 line ``F`` known by then.
 
@@ -231,8 +251,7 @@ The reference capture forms, for each patch as its band pixels are written::
 
 The search of patch ``P`` is skipped, and leaves the offset unchanged, when ``P`` is the first
 patch after alignment (its margin lines above were never accepted), when ``P`` is a partial patch,
-or when control bit ``enable`` was clear in the settings sampled at pixel 0 of swath line
-``B - 3``. A search never starts before that pixel is accepted, which is also the earliest start
+or when control bit ``enable`` was clear in the set taken for swath line ``B - 3``. A search never starts before that pixel is accepted, which is also the earliest start
 that its first pass allows at ``dy = -4``.
 
 Passes
@@ -570,11 +589,21 @@ Band RAMs. A search reads swath lines ``B - 19`` to ``B + 4``. The band RAMs hol
 ``B - 19`` is overwritten by line ``B + 37``, which rule 4 keeps out until the search of ``B`` has
 ended.
 
-Reference banks. A bank is released once its search has ended and output line ``B + 4`` is
-complete. The next patch for the bank starts at band line ``B + 17``, which rule 2 admits from
-swath line ``B + 18 + iy``. At six lanes the search of ``B`` ends by about swath line ``B + 12`` at
-``iy = -4`` and ``B + 21`` at ``iy = 4``, so the band does not wait for the bank, with about one
-line of margin in the second case.
+Reference banks. Patch ``P + 2`` starts at band line ``B + 17`` in the bank of patch ``P``, and
+rule 1 needs that line before swath line ``B + 19 + iy'`` starts, ``iy'`` being the row offset of
+the output lines that read it. The search of ``P`` reads position 0 for the last time at the start
+of its last pass, 13 passes (about 13.3 lines at six lanes) after it starts. It starts once band
+line ``B`` is in and the search of ``P - 1`` has ended. Band line ``B`` arrives during swath line
+``B + 1 + iy``, or during swath line ``B + 1`` when the row offset falls there by five lines or
+more, since no output line then reads it. With a constant row offset the band therefore never
+waits for a bank, with about 4.6 lines of margin. A fall of the row offset at a frame marker brings
+the need forward by as many lines, and the search of ``P`` can start late behind that of
+``P - 1``, which ran under the higher offset. At six lanes the band waits for no bank for every
+change of the row offset between frames except a fall of seven or eight lines, after which the
+swath is held once at a line start: about 660 cycles for a fall from 3 or 4 to -4 or -3, and 1,700
+to 1,900 cycles for a fall from 4 to -4. The stitched pixels of the lines after the hold leave that
+much later than 2,100 cycles. Seven lanes keep full rate for every change, at about 1.4 points more
+starting utilization than the frozen outline allows (the flow-control record in ``runs/``).
 
 Column fit. The update of one output line takes 640 accesses to port 0 plus 32 pair stores, and
 the solve of its 16 due columns runs beside the updates, 663 cycles in all (unit bench). At one

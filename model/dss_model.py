@@ -372,9 +372,11 @@ class Result:
         }
 
 
-def next_marker(stream, start):
+def next_marker(stream, start, held=None, period=1):
+    # after a held marker has been dropped, only a marker on column 0 counted from it ends the
+    # discarded frame
     for index in range(start, len(stream)):
-        if beat_sof(stream[index]):
+        if beat_sof(stream[index]) and (held is None or (index - held) % period == 0):
             return index
     return None
 
@@ -401,9 +403,9 @@ class Core:
                 break
             result.flags |= FLAG_FRAME_SKIPPED
             if difference in (1, 2):
-                band_index = next_marker(self.band, band_index + 1)
+                band_index = next_marker(self.band, band_index + 1, band_index, BAND)
             else:
-                swath_index = next_marker(self.swath, swath_index + 1)
+                swath_index = next_marker(self.swath, swath_index + 1, swath_index, LINE)
         if swath_index is None or band_index is None:
             result.swath_accepted = len(self.swath) if swath_index is None else swath_index
             result.band_accepted = len(self.band) if band_index is None else band_index
@@ -452,13 +454,23 @@ class Core:
         start = self.b0 + BAND * line
         return max(0, min(BAND, len(self.band) - start))
 
+    def band_limit(self, swath_line):
+        # rule 2: the pace of the row offset for output line S - 1, the next frame's pace for band
+        # lines that the current frame does not read, and a limit that never falls
+        iy, _ = self.row_offset(swath_line - 1)
+        limit = swath_line - 1 - iy
+        following = self.frames[-1]
+        if following["marker_line"] > swath_line - 1 and self.band_complete >= following["marker_line"] - iy:
+            limit = max(limit, swath_line - 1 - following["iy"])
+        self.limit = limit if self.limit is None else max(self.limit, limit)
+        return self.limit
+
     def accept_band(self, swath_line, swath_pixels):
         # flow control rules 2 and 3
         if not self.frames:
             return
-        iy, _ = self.row_offset(swath_line - 1)
-        limit = swath_line - 1 - iy
-        while self.band_complete == len(self.band_rows) and self.band_complete <= limit:
+        self.waiting_for = None
+        while self.band_complete == len(self.band_rows) and self.band_complete <= self.band_limit(swath_line):
             line = self.band_complete
             available = self.band_line_available(line)
             if available == 0:
@@ -466,13 +478,18 @@ class Core:
             start = self.b0 + BAND * line
             marker = beat_sof(self.band[start])
             current = self.patches[-1] if self.patches else None
-            if current is None or marker or line - current["first"] == PATCH:
-                number = len(self.patches)
-                if number >= 2:
-                    earlier = self.patches[number - 2]["last"]
-                    done_line = earlier + 7
-                    if not (done_line < swath_line or (done_line == swath_line and swath_pixels >= 6)):
-                        return
+            begins = current is None or marker or line - current["first"] == PATCH
+            number = len(self.patches) if begins else current["number"]
+            if number >= 2:
+                earlier = self.patches[number - 2]
+                if begins and not earlier["resolved"]:
+                    self.waiting_for = earlier
+                    return
+                position = line - (line if begins else current["first"])
+                done_line = earlier["first"] + position + 7
+                if not (done_line < swath_line or (done_line == swath_line and swath_pixels > 0)):
+                    return
+            if begins:
                 if current is not None and current["last"] is None:
                     current["last"] = line - 1
                     current["partial"] = True
@@ -503,6 +520,20 @@ class Core:
             current["lines"] = line - current["first"] + 1
             if current["lines"] == PATCH:
                 current["last"] = line
+
+    def band_line_ready(self, swath_line, band_line):
+        # rule 1, dropping the search that a swath line it reads waits for
+        if self.waiting_for is not None:
+            self.resolve_searches()
+            self.accept_band(swath_line, 0)
+        while self.band_complete <= band_line:
+            waiting = self.waiting_for
+            if waiting is None or swath_line > waiting["last"] + 4:
+                return False
+            waiting["resolved"] = True
+            waiting["skip"] = "dropped"
+            self.accept_band(swath_line, 0)
+        return True
 
     # searches
 
@@ -566,6 +597,8 @@ class Core:
         self.frames = []
         self.marker_lines = set()
         self.first_marker = None
+        self.waiting_for = None
+        self.limit = None
         self.fit = ColumnFit()
         emitted_lines = 0
         swath_pixels_total = 0
@@ -579,7 +612,7 @@ class Core:
             output_line = line - 2
             if line >= 2 and output_line >= self.first_marker:
                 iy, _ = self.row_offset(output_line)
-                if self.band_complete <= output_line - iy:
+                if not self.band_line_ready(line, output_line - iy):
                     break
             control = self.control_at(self.swath_file_line(line))
             row = []

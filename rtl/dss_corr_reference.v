@@ -14,7 +14,10 @@ module dss_corr_reference #(
     output reg  [8:0]  cref_addr,
     input  wire        cref_gnt,
     input  wire        cref_rvalid,
-    input  wire [31:0] cref_rdata
+    input  wire [31:0] cref_rdata,
+    output reg         tail_valid,
+    output wire        tail_bank,
+    output reg  [4:0]  tail_lines
 );
 
     localparam integer PASSES = (81 + LANES - 1) / LANES;
@@ -35,6 +38,8 @@ module dss_corr_reference #(
     wire [191:0] entry;
     reg  [31:0]  head;
     wire         raise;
+    reg  [11:0]  grants_left;
+    wire [11:0]  tail_granted = 12'd256 - grants_left;
 
     // request the next word while a place is free for it
     assign raise = (!cref_req || cref_gnt) && words_left != 12'd0 && (reserved < DEPTH || pop);
@@ -66,6 +71,27 @@ module dss_corr_reference #(
                 cref_req <= 1'b0;
             if (raise)
                 cref_addr <= {search_bank, word_index};
+        end
+    end
+
+    // reference lines of the last pass whose reads are all granted, so that the bank position
+    // may take the next patch's line while the pass goes on
+    assign tail_bank = search_bank;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            grants_left <= 12'd0;
+            tail_valid <= 1'b0;
+            tail_lines <= 5'd0;
+        end else if (start) begin
+            grants_left <= TOTAL;
+            tail_valid <= 1'b1;
+            tail_lines <= 5'd0;
+        end else begin
+            if (cref_req && cref_gnt)
+                grants_left <= grants_left - 12'd1;
+            tail_valid <= tail_valid && grants_left != 12'd0;
+            tail_lines <= grants_left > 12'd256 ? 5'd0 : tail_granted[8:4];
         end
     end
 

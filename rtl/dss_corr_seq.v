@@ -24,6 +24,9 @@ module dss_corr_seq #(
     output reg  [6:0]             pass_first,
     output reg  [3:0]             pass_count,
     output reg                    search_end,
+    output wire                   tail_valid,
+    output wire                   tail_bank,
+    output wire [4:0]             tail_lines,
     input  wire                   peak_idle,
 
     input  wire                   psum_req,
@@ -410,7 +413,10 @@ module dss_corr_seq #(
         .cref_addr   (cref_addr),
         .cref_gnt    (cref_gnt),
         .cref_rvalid (cref_rvalid),
-        .cref_rdata  (cref_rdata)
+        .cref_rdata  (cref_rdata),
+        .tail_valid  (tail_valid),
+        .tail_bank   (tail_bank),
+        .tail_lines  (tail_lines)
     );
 
     // band RAM reads for the windows

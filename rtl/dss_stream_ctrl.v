@@ -65,6 +65,9 @@ module dss_stream_ctrl #(
     input  wire        search_busy,
     input  wire        search_done,
     input  wire        search_done_bank,
+    input  wire        tail_valid,
+    input  wire        tail_bank,
+    input  wire [4:0]  tail_lines,
 
     input  wire        result_valid,
     input  wire        result_registered,
@@ -119,6 +122,10 @@ module dss_stream_ctrl #(
     // control and alignment state
     reg        ctrl_valid;
     reg        run;
+    reg        sw_counted;
+    reg        bd_counted;
+    reg [9:0]  sw_drop_col;
+    reg [5:0]  bd_drop_col;
 
     // swath position
     reg [9:0]  sw_col;
@@ -151,8 +158,10 @@ module dss_stream_ctrl #(
 
     // searches waiting for their result
     reg        a0_valid;
+    reg        a0_drop;
     reg [15:0] a0_last;
     reg        a1_valid;
+    reg        a1_drop;
     reg [15:0] a1_last;
 
     // column fit lines owed
@@ -177,6 +186,10 @@ module dss_stream_ctrl #(
     reg [1:0]  bk_en_sampled;
     reg [1:0]  bk_enable;
     reg [1:0]  bk_sums_valid;
+    reg [1:0]  bk_old_valid;
+    reg [1:0]  bk_done_ignore;
+    reg [1:0]  bk_old_reading;
+    reg [15:0] bk_old_first [0:1];
     reg [15:0] bk_first_line [0:1];
     reg [15:0] bk_last_line [0:1];
     reg [17:0] bk_sr [0:1];
@@ -288,6 +301,9 @@ module dss_stream_ctrl #(
     reg [7:0]   plan_dy;
     reg [7:0]   plan_column_dx;
     reg [7:0]   plan_frame_dy;
+    reg         plan_enable;
+    reg         plan_correct;
+    reg         plan_feather;
     reg [15:0]  plan_frame_marker;
     reg [8:0]   plan_band_base;
 
@@ -317,6 +333,11 @@ module dss_stream_ctrl #(
         plan_dy <= new_dy;
         plan_column_dx <= column_dx;
         plan_frame_dy <= frame_dy;
+        // every setting of a line comes from the cycle that made the plan, so a control set
+        // that arrives as the line starts applies to the whole line or not at all
+        plan_enable <= ctrl_enable;
+        plan_correct <= ctrl_correct;
+        plan_feather <= ctrl_feather;
         plan_frame_marker <= frame_marker;
         plan_band_base <= band_base;
     end
@@ -324,14 +345,17 @@ module dss_stream_ctrl #(
     wire [LEVEL_BITS:0] credit_used = {1'b0, fifo_level} + {1'b0, inflight};
     wire        credit_ok = credit_used < CREDIT_LIMIT;
 
-    // alignment
-    wire        both_marked = sw_valid & sw_sof & bd_valid & bd_sof;
+    // alignment: once a stream has dropped a held marker, its columns are counted from it and
+    // only a marker on column 0 ends the discarded frame
+    wire        sw_marked = sw_valid & sw_sof & (~sw_counted | sw_drop_col == 10'd0);
+    wire        bd_marked = bd_valid & bd_sof & (~bd_counted | bd_drop_col == 6'd0);
+    wire        both_marked = sw_marked & bd_marked;
     wire [1:0]  frame_gap = sw_frame - bd_frame;
     wire        align_now = ~run & ctrl_valid & both_marked & (frame_gap == 2'd0);
     wire        align_drop_band = ~run & ctrl_valid & both_marked & (frame_gap == 2'd1 || frame_gap == 2'd2);
     wire        align_drop_swath = ~run & ctrl_valid & both_marked & (frame_gap == 2'd3);
-    wire        seek_swath = ~run & ctrl_valid & sw_valid & ~sw_sof;
-    wire        seek_band = ~run & ctrl_valid & bd_valid & ~bd_sof;
+    wire        seek_swath = ~run & ctrl_valid & sw_valid & ~sw_marked;
+    wire        seek_band = ~run & ctrl_valid & bd_valid & ~bd_marked;
 
     // swath acceptance
     wire        sw_accept = run & sw_valid & credit_ok & (~sw_at_start | plan_ok);
@@ -339,26 +363,48 @@ module dss_stream_ctrl #(
     wire        sw_frame_start = sw_new_line & sw_sof;
     wire        sw_last = sw_col == 10'd1023;
 
-    // band acceptance rules 2 and 3
+    // band acceptance rule 2
     wire [15:0] s1_line = sw_line - 16'd1;
     wire [15:0] fb_gap_s1 = ahead(s1_line, fb_marker);
-    wire [3:0]  iy_s1 = (fb_valid & ~fb_gap_s1[15]) ? fb_iy : fa_iy;
-    wire [15:0] band_limit = s1_line - {{12{iy_s1[3]}}, iy_s1};
+    wire        fb_due_s1 = fb_valid & ~fb_gap_s1[15];
+    wire [3:0]  iy_s1 = fb_due_s1 ? fb_iy : fa_iy;
+    wire [15:0] pace_limit = s1_line - {{12{iy_s1[3]}}, iy_s1};
+
+    // band lines that no output line of the current frame reads go at the next frame's pace
+    wire [15:0] unused_from = fb_marker - {{12{fa_iy[3]}}, fa_iy};
+    wire [15:0] unused_gap = ahead(bd_line, unused_from);
+    wire [15:0] next_limit = s1_line - {{12{fb_iy[3]}}, fb_iy};
+    wire [15:0] next_lead = ahead(next_limit, pace_limit);
+    wire        next_pace = fb_valid & ~fb_due_s1 & ~unused_gap[15] & ~next_lead[15];
+    wire [15:0] band_limit = next_pace ? next_limit : pace_limit;
     reg  [15:0] band_limit_q;
+    wire [15:0] limit_rise = ahead(band_limit, band_limit_q);
     wire [15:0] band_room = ahead(band_limit_q, bd_line);
     reg         band_paced;
 
-    // two cycles old: the limit only rises but for a row offset that grows at a marker, where
-    // a band line taken a little early changes no pixel
+    // the limit never falls once the first line has started, so a band line that rule 1 waits
+    // for stays admitted when the row offset grows at a marker; it may be two cycles old
     always @(posedge clk) begin
-        band_limit_q <= band_limit;
+        if (!frame_seen || !limit_rise[15])
+            band_limit_q <= band_limit;
     end
 
+    // rule 3: the line that the bank position held is done with, and its patch's search has
+    // ended
     wire        bd_at_start = bd_col == 6'd0;
     wire        bd_patch_begin = bd_at_start & (bd_lip == 4'd0 | bd_sof);
     wire        bd_cut = bd_at_start & bd_sof & (bd_lip != 4'd0);
     wire        bd_begin_bank = bd_next_bank;
-    wire        bank_ready = ~bd_patch_begin | ~bk_busy[bd_begin_bank];
+    wire        slot_bank = bd_patch_begin ? bd_begin_bank : bd_bank;
+    wire        slot_used = bd_patch_begin ? bk_busy[slot_bank] : bk_old_valid[slot_bank];
+    wire [15:0] slot_line = bd_patch_begin ? bk_first_line[slot_bank] : bk_old_first[slot_bank] + {12'd0, bd_lip};
+    wire [15:0] slot_passed = ahead(sw_cur_line, slot_line);
+    wire        slot_free = ~slot_used | (frame_seen & ~slot_passed[15] & (slot_passed >= RELEASE_LINES));
+    wire [3:0]  slot_position = bd_patch_begin ? 4'd0 : bd_lip;
+    wire        slot_read = tail_valid & (tail_bank == slot_bank) & ({1'b0, slot_position} < tail_lines);
+    wire        bank_ended = ~bk_busy[bd_begin_bank] | bk_search_done[bd_begin_bank] | slot_read;
+    wire        old_ended = ~bk_old_reading[bd_bank] | slot_read;
+    wire        bank_ready = ~bd_at_start | (slot_free & (bd_patch_begin ? bank_ended : old_ended));
     wire        bd_accept = run & bd_valid & cap_ready & band_paced & bank_ready;
     wire        bd_last = bd_col == 6'd63;
     wire        bd_bank_now = bd_patch_begin ? bd_begin_bank : bd_bank;
@@ -377,16 +423,22 @@ module dss_stream_ctrl #(
     wire [15:0] b0_written = ahead(band_done, bk_last_line[0] + 16'd1);
     wire [15:0] b1_written = ahead(band_done, bk_last_line[1] + 16'd1);
     wire [1:0]  bank_written = {~b1_written[15], ~b0_written[15]};
-    wire [1:0]  search_ready = bk_busy & ~bk_partial & bk_full & ~bk_req_done & bk_en_sampled & bk_sums_valid & bank_written;
+    // a search that needs a swath line that rule 1 holds for the next patch of its own bank is
+    // dropped, which only a short partial patch between the two can bring about
+    wire [15:0] drop_need = ahead(step_band_line, bd_line);
+    wire [15:0] drop_span = ahead(bk_last_line[bd_begin_bank] + 16'd4, step_line);
+    wire        drop_now = run & sw_at_start & step_emit & band_short[15] & ~drop_need[15]
+                         & bd_valid & bd_patch_begin & ~bank_ended
+                         & ~drop_span[15];
+    wire [1:0]  drop_mask = {drop_now & bd_begin_bank, drop_now & ~bd_begin_bank};
+
+    wire [1:0]  search_ready = bk_busy & ~bk_partial & bk_full & ~bk_req_done & bk_en_sampled & bk_sums_valid & bank_written & ~drop_mask;
     wire        issue = (search_ready != 2'b00) & ~search_busy & ~search_req;
     wire        issue_bank = ~search_ready[0];
+    wire        result_kept = result_valid & ~a0_drop;
+    wire        a0_dropped = drop_now & a0_valid & (a0_last == bk_last_line[bd_begin_bank]);
+    wire        a1_dropped = drop_now & a1_valid & (a1_last == bk_last_line[bd_begin_bank]);
     wire        issue_skip = bk_first_patch[issue_bank] | ~bk_enable[issue_bank];
-
-    // bank release
-    wire [15:0] b0_passed = ahead(sw_cur_line, bk_last_line[0]);
-    wire [15:0] b1_passed = ahead(sw_cur_line, bk_last_line[1]);
-    wire        b0_release = bk_busy[0] & bk_search_done[0] & frame_seen & ~b0_passed[15] & (b0_passed >= RELEASE_LINES);
-    wire        b1_release = bk_busy[1] & bk_search_done[1] & frame_seen & ~b1_passed[15] & (b1_passed >= RELEASE_LINES);
 
     // enable sampled at swath line B - 3, the earliest start of a search
     wire [15:0] b0_after = ahead(sw_line, bk_last_line[0] - 16'd3);
@@ -403,7 +455,7 @@ module dss_stream_ctrl #(
     wire        skip_error = align_drop_band | align_drop_swath;
     wire [7:0]  new_flags = status_flags
                           | {2'b00, skip_error, frame_height_error | sw_sof_error | bd_sof_error, bd_eol_error, sw_eol_error, 2'b00}
-                          | {6'd0, result_valid & result_nopeak, result_valid & result_flat};
+                          | {6'd0, result_kept & result_nopeak, result_kept & result_flat};
 
     // control copy present
     always @(posedge clk or negedge rst_n) begin
@@ -417,6 +469,8 @@ module dss_stream_ctrl #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             run <= 1'b0;
+            sw_counted <= 1'b0;
+            sw_drop_col <= 10'd0;
             sw_col <= 10'd0;
             sw_line <= 16'd0;
             sw_cur_line <= 16'd0;
@@ -450,6 +504,13 @@ module dss_stream_ctrl #(
 
             if (align_now)
                 run <= 1'b1;
+
+            if (align_drop_swath) begin
+                sw_counted <= 1'b1;
+                sw_drop_col <= 10'd1;
+            end else if (seek_swath && sw_counted) begin
+                sw_drop_col <= sw_drop_col + 10'd1;
+            end
 
             if (sw_accept) begin
                 sw_col <= sw_last ? 10'd0 : sw_col + 10'd1;
@@ -495,7 +556,7 @@ module dss_stream_ctrl #(
                 q0_apply <= q1_apply;
                 q1_valid <= 1'b0;
             end
-            if (result_valid && result_registered) begin
+            if (result_kept && result_registered) begin
                 if ((!q0_valid) || (sw_new_line && (plan_q0_due || plan_q1_due) && !q1_valid) || (sw_new_line && plan_q1_due)) begin
                     q0_valid <= 1'b1;
                     q0_dx <= result_dx;
@@ -513,7 +574,7 @@ module dss_stream_ctrl #(
 
     // two results are never pending beyond the queue
     always @(posedge clk) begin
-        if (result_valid && result_registered)
+        if (result_kept && result_registered)
             assert (!(q0_valid && q1_valid && !(sw_new_line && (plan_q0_due || plan_q1_due))));
     end
 
@@ -528,7 +589,7 @@ module dss_stream_ctrl #(
             set_ix <= plan_column_dx[7:4];
             set_fx <= plan_column_dx[3:0];
             set_fy <= plan_fy;
-            set_tag <= {ctrl_feather, ctrl_correct, plan_band_base, plan_fb_due, plan_emit};
+            set_tag <= {plan_feather, plan_correct, plan_band_base, plan_fb_due, plan_emit};
             pf_band_base <= plan_band_base;
         end
     end
@@ -538,21 +599,30 @@ module dss_stream_ctrl #(
         if (!rst_n) begin
             a0_valid <= 1'b0;
             a1_valid <= 1'b0;
+            a0_drop <= 1'b0;
+            a1_drop <= 1'b0;
             a0_last <= 16'd0;
             a1_last <= 16'd0;
             fit_owed <= 2'd0;
         end else begin
             if (result_valid) begin
                 a0_valid <= a1_valid;
+                a0_drop <= a1_drop | a1_dropped;
                 a0_last <= a1_last;
                 a1_valid <= 1'b0;
+                a1_drop <= 1'b0;
+            end else begin
+                a0_drop <= a0_drop | a0_dropped;
+                a1_drop <= a1_drop | a1_dropped;
             end
             if (issue && !issue_skip) begin
                 if (result_valid ? !a1_valid : !a0_valid) begin
                     a0_valid <= 1'b1;
+                    a0_drop <= 1'b0;
                     a0_last <= bk_last_line[issue_bank];
                 end else begin
                     a1_valid <= 1'b1;
+                    a1_drop <= 1'b0;
                     a1_last <= bk_last_line[issue_bank];
                 end
             end
@@ -563,6 +633,8 @@ module dss_stream_ctrl #(
     // band side
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            bd_counted <= 1'b0;
+            bd_drop_col <= 6'd0;
             bd_col <= 6'd0;
             bd_line <= 16'd0;
             bd_lip <= 4'd0;
@@ -579,6 +651,12 @@ module dss_stream_ctrl #(
             bnd_patch_end <= bd_accept & bd_last & (bd_lip == 4'd15) & ~bd_cut;
             if (cap_line_done)
                 band_done <= band_done + 16'd1;
+            if (align_drop_band) begin
+                bd_counted <= 1'b1;
+                bd_drop_col <= 6'd1;
+            end else if (seek_band && bd_counted) begin
+                bd_drop_col <= bd_drop_col + 6'd1;
+            end
             if (bd_accept) begin
                 bd_col <= bd_last ? 6'd0 : bd_col + 6'd1;
                 if (bd_patch_begin) begin
@@ -617,29 +695,41 @@ module dss_stream_ctrl #(
             bk_en_sampled <= 2'b00;
             bk_enable <= 2'b00;
             bk_sums_valid <= 2'b00;
+            bk_old_valid <= 2'b00;
+            bk_done_ignore <= 2'b00;
+            bk_old_reading <= 2'b00;
+            bk_old_first[0] <= 16'd0;
+            bk_old_first[1] <= 16'd0;
             bk_first_line[0] <= 16'd0;
             bk_first_line[1] <= 16'd0;
             bk_last_line[0] <= 16'd0;
             bk_last_line[1] <= 16'd0;
         end else begin
-            if (b0_release)
-                bk_busy[0] <= 1'b0;
-            if (b1_release)
-                bk_busy[1] <= 1'b0;
             if (b0_sample) begin
                 bk_en_sampled[0] <= 1'b1;
-                bk_enable[0] <= ctrl_enable;
+                bk_enable[0] <= plan_enable;
             end
             if (b1_sample) begin
                 bk_en_sampled[1] <= 1'b1;
-                bk_enable[1] <= ctrl_enable;
+                bk_enable[1] <= plan_enable;
             end
             if (cap_patch_done)
                 bk_sums_valid[cap_patch_bank] <= 1'b1;
-            if (search_done)
-                bk_search_done[search_done_bank] <= 1'b1;
+            if (search_done) begin
+                if (bk_done_ignore[search_done_bank]) begin
+                    bk_done_ignore[search_done_bank] <= 1'b0;
+                    bk_old_reading[search_done_bank] <= 1'b0;
+                end else
+                    bk_search_done[search_done_bank] <= 1'b1;
+            end
             if (issue)
                 bk_req_done[issue_bank] <= 1'b1;
+            if (drop_now) begin
+                bk_search_done[bd_begin_bank] <= 1'b1;
+                bk_req_done[bd_begin_bank] <= 1'b1;
+                if (bk_req_done[bd_begin_bank])
+                    bk_done_ignore[bd_begin_bank] <= 1'b1;
+            end
             if (bd_accept && bd_cut) begin
                 bk_partial[bd_bank] <= 1'b1;
                 bk_search_done[bd_bank] <= 1'b1;
@@ -649,6 +739,12 @@ module dss_stream_ctrl #(
                 bk_full[bd_bank] <= 1'b1;
             if (bd_accept && bd_patch_begin) begin
                 bk_busy[bd_begin_bank] <= 1'b1;
+                bk_old_valid[bd_begin_bank] <= bk_busy[bd_begin_bank];
+                bk_old_first[bd_begin_bank] <= bk_first_line[bd_begin_bank];
+                if (bk_busy[bd_begin_bank] && !bk_search_done[bd_begin_bank]) begin
+                    bk_done_ignore[bd_begin_bank] <= 1'b1;
+                    bk_old_reading[bd_begin_bank] <= 1'b1;
+                end
                 bk_partial[bd_begin_bank] <= 1'b0;
                 bk_full[bd_begin_bank] <= 1'b0;
                 bk_first_patch[bd_begin_bank] <= bd_first_pending;
@@ -715,15 +811,15 @@ module dss_stream_ctrl #(
             status_flags <= 8'd0;
             status_update <= 1'b0;
         end else begin
-            status_update <= result_valid | sw_frame_start | (new_flags != status_flags);
+            status_update <= result_kept | sw_frame_start | (new_flags != status_flags);
             status_flags <= new_flags;
             if (sw_frame_start)
                 status_frames <= status_frames + 16'd1;
-            if (result_valid) begin
+            if (result_kept) begin
                 status_patches <= status_patches + 16'd1;
                 status_score <= result_score;
             end
-            if (result_valid && result_registered) begin
+            if (result_kept && result_registered) begin
                 status_dx <= result_dx;
                 status_dy <= result_dy;
             end

@@ -167,6 +167,9 @@ module dunkeld_sse #(
     wire        search_busy;
     wire        search_done;
     wire        search_done_bank;
+    wire        tail_valid;
+    wire        tail_bank;
+    wire [4:0]  tail_lines;
     wire        result_valid;
     wire        result_registered;
     wire [7:0]  result_dx;
@@ -240,6 +243,9 @@ module dunkeld_sse #(
         .search_busy       (search_busy),
         .search_done       (search_done),
         .search_done_bank  (search_done_bank),
+        .tail_valid        (tail_valid),
+        .tail_bank         (tail_bank),
+        .tail_lines        (tail_lines),
         .result_valid      (result_valid),
         .result_registered (result_registered),
         .result_dx         (result_dx),
@@ -479,6 +485,9 @@ module dunkeld_sse #(
         .pass_first      (pass_first),
         .pass_count      (pass_count),
         .search_end      (search_end),
+        .tail_valid      (tail_valid),
+        .tail_bank       (tail_bank),
+        .tail_lines      (tail_lines),
         .peak_idle       (peak_idle),
         .psum_req        (psum_req),
         .psum_we         (psum_we),
