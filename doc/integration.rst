@@ -858,9 +858,10 @@ constraints bound each reset from its pin within 13.0 ns (one core period) and c
 and the models give each reset a setup requirement for its release.
 
 The two resets are independent and may be released in either order. No port accepts a transfer
-while the logic behind it is in reset, and a core that leaves reset accepts no pixel until the ring
-side has sent it the control set, which the ring side does once both have left reset. After the
-later of the two releases, the copies of control and status agree within 16 ``ring_clk`` cycles.
+while the logic behind it is in reset. Once both have left reset, the ring side sends the control
+set to the core, and until the set has arrived each stream input takes at most the two beats that
+its buffer holds. The core starts processing them only once the set is in force. After the later
+of the two releases, the copies of control and status agree within 16 ``ring_clk`` cycles.
 
 .. list-table::
    :header-rows: 1

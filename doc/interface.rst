@@ -188,8 +188,8 @@ stream is the same for every pattern of stalls.
      - the reference bank of its next patch still holds a patch whose search has not ended or whose
        last line is still needed (at a patch start only)
    * - both
-     - after a core reset, until the ring side has sent the control set, and while the streams are
-       aligned on a common frame
+     - after a core reset, until the ring side has sent the control set (each input takes at most
+       the two beats that its buffer holds), and while the streams are aligned on a common frame
 
 A band that arrives late stalls the swath at the next line start, and a swath that stops holds the
 band back once it is a line ahead. Neither can hold the other for ever: the rules are free of
@@ -357,7 +357,8 @@ All registers are 32 bits wide. Bits not listed read as 0 and ignore writes.
      - COUNTS
      - ro
      - 0x00000000
-     - Bits 15:0 patches searched, bits 31:16 frames accepted.
+     - Bits 15:0 patches searched, bits 31:16 swath frames taken since the core
+       reset, the aligned frame included and frames discarded by alignment not.
    * - 0x13
      - FLAGS
      - ro
@@ -392,7 +393,10 @@ With no transfer in flight, a control set reaches the core within four
 ``ring_clk`` cycles after the edge that takes byte 5 of the write, and a status
 update is visible to a read whose command byte is taken four or more
 ``ring_clk`` cycles after the update. With a transfer in flight, both bounds
-are 16 ``ring_clk`` cycles.
+are 16 ``ring_clk`` cycles. For a flag or a new frame, the block updates FLAGS
+and COUNTS, and makes a status update, within one ``clk`` cycle after it takes
+the causing beat from its input buffer, which is before the port takes the
+second beat after it.
 
 Resets
 ~~~~~~
@@ -414,7 +418,9 @@ values for as long as the reset lasts. It does not change the ring copies, and
 the ring side keeps framing, forwarding and serving packets throughout. Once
 the core reset has ended, the ring side sends its control set again, so the
 core returns to the values last written, and the core sends its status once,
-so that the ring copy shows the status after the reset (FLAGS clear).
+so that the ring copy shows the status after the reset (FLAGS clear). Until the
+set has arrived, each stream input takes at most the two beats that its buffer
+holds, and the core starts processing them only once the set is in force.
 
 A handshake that a reset of either side interrupts is either completed with
 the set that it carried or abandoned. After a reset of either side, each

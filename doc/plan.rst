@@ -155,7 +155,8 @@ work that needs no further input.
 Errors
 ~~~~~~
 
-Each error sets a sticky flag that only a core reset clears, and the block carries on.
+Each error sets a sticky flag that only a core reset clears, and the block carries on. Beats that
+alignment discards set no flag but frame skipped.
 
 .. list-table::
    :header-rows: 1
@@ -479,7 +480,8 @@ For columns 0 to 3 ``out = clamp((x1 + 8) >>> 4, 0, 255)``, and columns 68 to 10
 unchanged. The correction fades out across the overlap with the band weight, so the stitched line
 has no step at column 68, and columns 0 to 3 take the full correction of overlap column 0, so it
 has none at column 4 either. With control bit ``correct`` clear, ``x1 = 16 x``. With control bit
-``feather`` clear, the overlap columns use the same rule as columns 0 to 3.
+``feather`` clear, the overlap columns use the same rule as columns 0 to 3 (with ``x1`` formed
+with their band weight ``w = 64 - c``).
 
 
 Resets
@@ -489,8 +491,9 @@ A core reset (``rst_n``) alone clears every ``clk`` register: the streams, line 
 the offset in force, the column fit, the status counts and the sticky flags. ``swath_ready``,
 ``band_ready`` and ``stitch_valid`` are low from the assertion until the reset has ended, so a beat
 offered during reset is not taken, and a stitched beat that was waiting for ``stitch_ready`` is
-lost. The core control copy returns to its defaults, and the core accepts no stream pixel until the
-ring side has sent its control set again, which it does as soon as it sees the core leave reset.
+lost. The core control copy returns to its defaults. Until the ring side has sent its control set
+again, which it does as soon as it sees the core leave reset, each input takes at most the two beats
+that its skid buffer holds, and the core starts processing them only once the set is in force.
 The core therefore always starts with the settings that ring reads show. Streams then realign on
 their next frame markers (see Alignment). Packets on the ring are not affected. The core sends its
 status once its reset has ended, so ring reads of status show the cleared counts and flags.
