@@ -165,8 +165,13 @@ scene cut to three frames, with control writes, and also serves the stall and ba
    * - ``+test=misalign``
      - ``misalign``
      - 133,444
-     - A core reset that leaves the band one frame behind the swath.
-     - Alignment and frame numbers, Errors bit 5
+     - The band starts one frame behind the swath and discards its frame, in which column 20 of
+       line 5 carries ``band_sof`` with the swath's frame number. A core reset then leaves the
+       swath one frame behind the band: the band has taken the first beats of the next frame at a
+       manual row offset of -1 line, and the discarded swath frame carries ``swath_sof`` on column
+       20 of line 5 with the band's frame number. Both stray markers must be ignored.
+     - Alignment and frame numbers (columns counted through a discarded frame), Errors bits 4 and
+       5
    * - ``+test=iydrop``
      - ``iydrop``, ``rowgrow``
      - 99,588
@@ -185,8 +190,14 @@ scene cut to three frames, with control writes, and also serves the stall and ba
    * - ``+test=oddframe``
      - ``oddframe``
      - 132,064
-     - Frames of 40 lines, each ending in a partial patch that is not searched.
-     - Patches and banks, Errors bit 4
+     - Frames of 40, 36, 33 and 33 lines and a last one of 12, under manual row offsets of -1 line
+       and, from the fourth frame, +3 lines, with both sources always valid. Each frame ends in a
+       partial patch that is not searched, of 8, 4, 1 and 1 lines. The next frame's first band
+       line waits for the bank of the last full patch, and the swath line that needs it is
+       ``B + 10``, ``B + 6``, ``B + 3`` and ``B + 7``, so the search of that patch is dropped after
+       the third frame only.
+     - Patches and banks, Flow control rule 3 (release by position) and the dropped search,
+       Errors bit 4
    * - ``+test=ringregs``
      - ``ringregs``
      - 99,203

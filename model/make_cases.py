@@ -288,11 +288,15 @@ CASES = {
     },
     "misalign": {
         "seed": 71,
-        "frames": 4,
+        "frames": 5,
+        "height": [32, 32, 32, 32, 8],
         "true_offset": (0.4, -0.7),
         "gain": 1.1,
         "level": 0.0,
-        "reset": (model.CORE_RESET, 32 * LINE + 300, 31 * BAND + 40),
+        "swath_from_line": 32,
+        "strays": [("band", 5, 20, 1), ("swath", 69, 20, 3)],
+        "writes": [(0, CONTROL, DEFAULT & ~AUTO), (0, MANUAL_OFFSET, manual_word(0, -16))],
+        "reset": (model.CORE_RESET, 32 * LINE - 1, 64 * BAND + 10),
     },
     "iydrop": {
         "seed": 83,
@@ -310,11 +314,16 @@ CASES = {
     },
     "oddframe": {
         "seed": 97,
-        "frames": 3,
-        "height": 40,
+        "frames": 5,
+        "height": [40, 36, 33, 33, 12],
         "true_offset": (1.0, -0.6),
         "gain": 1.1,
         "level": 2.0,
+        "writes": [
+            (0, CONTROL, DEFAULT & ~AUTO),
+            (0, MANUAL_OFFSET, manual_word(0, -16)),
+            (90, MANUAL_OFFSET, manual_word(0, 48)),
+        ],
     },
     "rowgrow": {
         "seed": 109,
