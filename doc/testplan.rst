@@ -137,14 +137,14 @@ scene cut to three frames, with control writes, and also serves the stall and ba
      - Offset timing (manual clamp, column part per line, row part per frame, every setting of a
        line taken in one cycle)
    * - ``+test=rowstep``
-     - ``rowstep``, ``rowfall``
+     - ``rowstep``
      - 131,241
-     - A registered row offset near -1/16 that crosses a whole line between frames. Then frames
-       of 32 lines at the reset control values whose band lines 16 to 31 show the swath four lines
-       further on, so that the third frame latches a row offset of +4 lines and the fourth 0. Both
-       cases are judged for full rate and latency.
+     - A registered row offset near -1/16 that crosses a whole line between frames, with band
+       lines 16 to 31 showing the swath four lines further on. The third frame latches a row
+       offset of +4 lines and the fourth -1/16, a fall of five lines. Judged for full rate and
+       latency.
      - Offset timing (row part latched at the frame marker), Sizes and margins (reference banks
-       at every change of row offset), interface Streams (full rate, latency)
+       at a change of row offset), interface Streams (full rate, latency)
    * - ``+test=reset_core``
      - ``reset_core``
      - 98,842
@@ -190,12 +190,11 @@ scene cut to three frames, with control writes, and also serves the stall and ba
    * - ``+test=oddframe``
      - ``oddframe``
      - 132,064
-     - Frames of 40, 36, 33 and 33 lines and a last one of 12, under manual row offsets of -1 line
-       and, from the fourth frame, +3 lines, with both sources always valid. Each frame ends in a
-       partial patch that is not searched, of 8, 4, 1 and 1 lines. The next frame's first band
-       line waits for the bank of the last full patch, and the swath line that needs it is
-       ``B + 10``, ``B + 6``, ``B + 3`` and ``B + 7``, so the search of that patch is dropped after
-       the third frame only.
+     - Frames of 40, 36 and 37 lines and a last one of 8, under manual row offsets of -1 line and,
+       from the third frame, -4 lines, with both sources always valid. Each frame ends in a
+       partial patch that is not searched, of 8, 4 and 5 lines. The next frame's first band line
+       waits for the bank of the last full patch, and the swath line that needs it is ``B + 10``,
+       ``B + 6`` and ``B + 4``, so the search of that patch is dropped after the third frame only.
      - Patches and banks, Flow control rule 3 (release by position) and the dropped search,
        Errors bit 4
    * - ``+test=ringregs``

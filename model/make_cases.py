@@ -267,6 +267,7 @@ CASES = {
         "true_offset": (0.5, -0.0625),
         "gain": 1.1,
         "level": 3.0,
+        "band_shifts": [(16, 31, 4)],
     },
     "reset_core": {
         "seed": 53,
@@ -314,15 +315,15 @@ CASES = {
     },
     "oddframe": {
         "seed": 97,
-        "frames": 5,
-        "height": [40, 36, 33, 33, 12],
+        "frames": 4,
+        "height": [40, 36, 37, 8],
         "true_offset": (1.0, -0.6),
         "gain": 1.1,
         "level": 2.0,
         "writes": [
             (0, CONTROL, DEFAULT & ~AUTO),
             (0, MANUAL_OFFSET, manual_word(0, -16)),
-            (90, MANUAL_OFFSET, manual_word(0, 48)),
+            (60, MANUAL_OFFSET, manual_word(0, -64)),
         ],
     },
     "rowgrow": {
@@ -339,15 +340,6 @@ CASES = {
             (44, MANUAL_OFFSET, manual_word(0, 32)),
         ],
         "holds": [(39, 36, LINE - 1, 3000), (69, 70, LINE - 1, 3000)],
-    },
-    "rowfall": {
-        "seed": 127,
-        "frames": 4,
-        "height": [32, 32, 32, 22],
-        "true_offset": (0.0, 0.0),
-        "gain": 1.0,
-        "level": 0.0,
-        "band_shifts": [(16, 31, 4)],
     },
     "ctrlsweep": {
         "seed": 131,

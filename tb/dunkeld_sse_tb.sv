@@ -1385,7 +1385,6 @@ module dunkeld_sse_tb;
       end
       "rowstep": begin
         case_name = "rowstep";
-        next_case = "rowfall";
         judge_rate = 1'b1;
       end
       "reset_core", "reset_ring", "misalign", "oddframe": begin
