@@ -80,9 +80,10 @@ Runs
 ----
 
 The twelve runs below are the bench's plusargs. The cycle counts are ``FIGURE cycles`` on the RTL,
-the ``clk`` cycle of the last stitched beat, from the bench check of
-``signoff run --only design,bench,mutants`` on this bench. The ``ringregs`` case is the workload
-scene cut to three frames, with control writes, and also serves the stall and band-timing runs.
+the ``clk`` cycle of the last stitched beat (of the second case, where a run has two), from the
+bench check of ``signoff run --only design,bench,coverage,mutants`` on this bench. The
+``ringregs`` case is the workload scene cut to three frames, with control writes, and also serves
+the stall and band-timing runs.
 
 .. list-table::
    :header-rows: 1
@@ -101,13 +102,13 @@ scene cut to three frames, with control writes, and also serves the stall and ba
      - Flow control (one pixel per cycle, latency), the arithmetic of every unit, Column fit
    * - ``+test=stalls +seed=1``
      - ``ringregs``
-     - 172,648
+     - 174,034
      - Random gaps in both sources and in ``stitch_ready``, one swath stall and one output stall of
        10,500 cycles, a band stall of 2,000 cycles, and control writes between stalls.
      - Flow control rules 1 to 5, stitched output independent of stalls
    * - ``+test=band_timing``
      - ``ringregs``
-     - 99,282
+     - 98,284
      - The band alternates every four band lines between always valid (early) and late, where
        the band line of output line ``G`` is offered only after swath pixel 928 of line ``G + 1``
        has been taken, 96 cycles before the line that needs it starts. The last line of each
@@ -127,13 +128,14 @@ scene cut to three frames, with control writes, and also serves the stall and ba
      - Peak unit (flat reference, zero variance term, largest products), Errors bit 0
    * - ``+test=extremes``
      - ``extremes``, ``ctrlsweep``
-     - 132,311
+     - 170,532
      - Manual offsets at +64 and -64 on both axes and a value beyond the range, written mid-stream.
-       Then one frame whose lines 6 to 29 each start under a timed write. Before each of these
-       lines CONTROL is written with 0x08 (manual registration at a column offset of +40/16,
-       feather on), and once that has landed with 0x02 (automatic registration with the search
-       off, so offset zero, and feather off), timed from 8 ``clk`` cycles before the edge that
-       takes byte 5 to 15 after it, one cycle later at each line. Correction is off in both sets.
+       Then, after a core reset with both sources idle, one frame whose lines 6 to 29 each start
+       under a timed write. Before each of these lines CONTROL is written with 0x08 (manual
+       registration at a column offset of +40/16, feather on), and once that has landed with 0x02
+       (automatic registration with the search off, so offset zero, and feather off), timed from
+       8 ``clk`` cycles before the edge that takes byte 5 to 15 after it, one cycle later at each
+       line. Correction is off in both sets.
      - Offset timing (manual clamp, column part per line, row part per frame, every setting of a
        line taken in one cycle)
    * - ``+test=rowstep``
@@ -164,32 +166,32 @@ scene cut to three frames, with control writes, and also serves the stall and ba
        sent again), Offset timing (defaults sampled at the next line)
    * - ``+test=misalign``
      - ``misalign``
-     - 133,444
+     - 111,153
      - The band starts one frame behind the swath and discards its frame, in which column 20 of
        line 5 carries ``band_sof`` with the swath's frame number. A core reset then leaves the
        swath one frame behind the band: the band has taken the first beats of the next frame at a
        manual row offset of -1 line, and the discarded swath frame carries ``swath_sof`` on column
        20 of line 5 with the band's frame number. Both stray markers must be ignored.
-     - Alignment and frame numbers (columns counted through a discarded frame), Errors bits 4 and
-       5
+     - Alignment and frame numbers (columns counted through a discarded frame), Errors bit 5, and
+       bit 4 not set by a marker in a discarded frame
    * - ``+test=iydrop``
      - ``iydrop``, ``rowgrow``
-     - 99,588
+     - 183,748
      - Manual row offsets of +3 and -3 lines between frames, so that output lines are paired with
        band lines three lines apart and the marker moves. The -3 is written in mid-frame (line 48),
        and the search is disabled from line 72, so patch 3 (lines 48 to 63) is the last one
        searched. The last line of patch 2 is offered only after swath pixel 652 of line 51, so
        that its result comes in the cycle in which the search of patch 3 is requested. The swath
-       must then pass line 91, ``B + 28`` of patch 3, with no later result to come. Then frames
-       of 32, 32 and 12 lines at manual row offsets of -4, 0 and +2 lines, written at lines 12 and
-       44, so that the row offset grows by four lines at output line 36 and by two at line 70.
+       must then pass line 91, ``B + 28`` of patch 3, with no later result to come. Then, after
+       a core reset with both sources idle, frames of 32, 32 and 12 lines at manual row offsets of
+       -4, 0 and +2 lines, written at lines 12 and 44, so that the row offset grows by four lines at output line 36 and by two at line 70.
        Band lines 39 and 69, which output lines 35 and 69 need under the offset before each
        marker, are held until 3,000 cycles after the last pixel of swath lines 36 and 70.
      - Output lines, Offset timing (row part latched at the marker), Flow control rules 1 to 4
        (a band line admitted once stays admitted)
    * - ``+test=oddframe``
      - ``oddframe``
-     - 132,064
+     - 133,658
      - Frames of 40, 36 and 37 lines and a last one of 8, under manual row offsets of -1 line and,
        from the third frame, -4 lines, with both sources always valid. Each frame ends in a
        partial patch that is not searched, of 8, 4 and 5 lines. The next frame's first band line
@@ -199,7 +201,7 @@ scene cut to three frames, with control writes, and also serves the stall and ba
        Errors bit 4
    * - ``+test=ringregs``
      - ``ringregs``
-     - 99,203
+     - 99,067
      - Reset values, reads of every register and of unmapped addresses, back-to-back writes,
        writes to read-only and unmapped addresses, packets with hop counts 1, 2 and 127 for
        slices further down, served packets (which pass unchanged and do not write), a write cut
@@ -274,6 +276,12 @@ the built size of six lanes, so no run can catch them.
        least one cycle later, and the line does not change until the search ends. The value
        loaded in the cycle before ``start`` is therefore the same, and the line is read only after
        ``start``.
+   * - ``dss_stream_ctrl``, the first line of the old patch of reference bank 1 (release by
+       position, rule 3 of Flow control)
+     - The copy for bank 1 is loaded at the start of every patch, also of a patch of bank 0.
+     - The copy is read only for the lines after the first of a patch of bank 1. Patches take
+       the banks in turn, so the start of the next patch of bank 1 loads the right value before
+       any such line is read.
 
 Mutants that move only a search result
 --------------------------------------

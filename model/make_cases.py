@@ -311,6 +311,8 @@ CASES = {
             (48, MANUAL_OFFSET, manual_word(0, -48)),
             (72, CONTROL, DEFAULT & ~AUTO & ~ENABLE),
         ],
+        # the last line of patch 2 waits for swath pixel 652 of line 51 (measured at six lanes),
+        # so that its search result comes in the cycle in which the search of patch 3 is requested
         "holds": [(47, 51, 652, 0)],
     },
     "oddframe": {
@@ -339,6 +341,7 @@ CASES = {
             (12, MANUAL_OFFSET, manual_word(0, 0)),
             (44, MANUAL_OFFSET, manual_word(0, 32)),
         ],
+        # the band line that the last output line before each marker reads comes late
         "holds": [(39, 36, LINE - 1, 3000), (69, 70, LINE - 1, 3000)],
     },
     "ctrlsweep": {

@@ -1471,7 +1471,7 @@ module dunkeld_sse_tb;
       $display("note: the swath waited for ready in %0d cycles", swath_waits);
     end
     if (judge_rate) begin
-      $display("note: the largest latency of a swath pixel is %0d cycles, at stitched beat %0d of the last case that raised it",
+      $display("note: the largest latency of a swath pixel is %0d cycles, at stitched beat %0d",
                swath_latency_max, swath_latency_at);
       $display("note: the largest latency of a band pixel or a swath pixel is %0d cycles", latency_max);
     end
