@@ -160,8 +160,9 @@ the first output marker after a core reset are not emitted.
 With the swath and band always valid and ``stitch_ready`` always high, the block takes one swath
 pixel every cycle and emits one stitched pixel every cycle, and a swath pixel leaves as the
 stitched pixel of the same position at most 2,100 cycles after it was taken. This holds for every
-change of the row offset between frames except a fall of seven or eight lines, which holds the
-swath once at a line start (the specification, Sizes and margins).
+change of the row offset between frames except a fall of seven or eight lines at one frame
+marker, or of eight lines over two consecutive frames, which holds the swath once at a line start
+(the specification, Sizes and margins).
 
 Stalls
 ~~~~~~

@@ -137,10 +137,10 @@ and never depend on cycle counts, so the stitched output is a function of the in
    started. ``S`` is the swath line being accepted (the next line, at a line boundary) and ``iy``
    is the row offset in force for output line ``S - 1``. A band line therefore arrives during the
    swath line before the one that needs it, and a band line once admitted stays admitted, so it
-   is taken whole. Once the marker of the next frame has been accepted, with output marker line
-   ``M`` still ahead, band lines from ``M - iy`` on, which no output line before ``M`` reads,
-   follow that frame's pace: the limit also rises to ``S - 1 - iy'``, ``iy'`` being its row
-   offset.
+   is taken whole. Once the marker of the next frame has been accepted and its output marker line
+   ``M`` is later than ``S - 1``, band line ``k`` is also accepted while
+   ``M - iy <= k <= S - 1 - iy'``, ``iy'`` being that frame's row offset. No output line before
+   ``M`` reads these lines, so they follow the next frame's pace.
 3. Band line ``k`` at position ``j`` of patch ``P`` replaces line ``L``, position ``j`` of patch
    ``P - 2`` in bank ``P mod 2``. It is accepted only when output line ``L + 4`` is complete and
    the search of ``P - 2`` has ended, was skipped or was dropped, or is in its last pass and has
@@ -158,7 +158,8 @@ and never depend on cycle counts, so the stitched output is a function of the in
 If rule 1 holds swath line ``S`` for a band line of patch ``P`` that waits under rule 3 for the
 search of ``P - 2``, and ``S`` is no later than ``B + 4`` of ``P - 2``, that search is dropped,
 because it reads line ``S``. A dropped search leaves the offset unchanged, sets no flag and is not
-counted in COUNTS. Only a partial patch ``P - 1`` of at most ``1 - iy`` lines leads to it.
+counted in COUNTS. It still runs to its end, for which rule 4 waits. Only a partial patch
+``P - 1`` of at most ``1 - iy`` lines leads to it.
 
 These rules cannot deadlock while every frame has at least 10 lines. Rule 1 waits for a band line
 that rule 2 admitted during the swath line before, and an admitted line stays admitted. Rule 3
@@ -577,7 +578,7 @@ Sizes and margins
 Search time. A pass is 1,024 cycles of lane work plus at most 32 cycles of window start-up and
 ``3 * LANES`` cycles of shift-out. At the smallest size, six lanes, a search is 14 passes, at most
 14 x (1,024 + 32 + 18) = 15,036 cycles, and the peak unit's tail is at most 12 offsets at about 40
-cycles each plus two parabolas, well within the 1,600 cycles left of the 16,384-cycle patch period.
+cycles each plus two parabolas, within the 1,348 cycles left of the 16,384-cycle patch period.
 The correlation unit bench measured 1,033 to 1,042 cycles a pass at six lanes and 1,052 at nine,
 and the peak unit bench a tail of 388 to 499 cycles.
 
@@ -595,18 +596,21 @@ ended.
 Reference banks. Patch ``P + 2`` starts at band line ``B + 17`` in the bank of patch ``P``, and
 rule 1 needs that line before swath line ``B + 19 + iy'`` starts, ``iy'`` being the row offset of
 the output lines that read it. The search of ``P`` reads position 0 for the last time at the start
-of its last pass, 13 passes (about 13.3 lines at six lanes) after it starts. It starts once band
-line ``B`` is in and the search of ``P - 1`` has ended. Band line ``B`` arrives during swath line
-``B + 1 + iy``, or during swath line ``B + 1`` when the row offset falls there by five lines or
-more, since no output line then reads it. With a constant row offset the band therefore never
-waits for a bank, with about 4.6 lines of margin. A fall of the row offset at a frame marker brings
-the need forward by as many lines, and the search of ``P`` can start late behind that of
-``P - 1``, which ran under the higher offset. At six lanes the band waits for no bank for every
-change of the row offset between frames except a fall of seven or eight lines, after which the
-swath is held once at a line start: about 660 cycles for a fall from 3 or 4 to -4 or -3, and 1,700
-to 1,900 cycles for a fall from 4 to -4. The stitched pixels of the lines after the hold leave that
-much later than 2,100 cycles. Seven lanes keep full rate for every change, at about 1.4 points more
-starting utilization than the frozen outline allows (the flow-control record in ``runs/``).
+of its last pass, 13 passes (13.1 to 13.6 lines at six lanes) after it starts. It starts once band
+line ``B`` is in and the peak unit has finished patch ``P - 1``. Band line ``B`` arrives during
+swath line ``B + 1 + iy``, or during swath line ``B + 1`` when the row offset falls there by five
+lines or more, since no output line then reads it. With a constant row offset the band therefore
+never waits for a bank, with at least 4.2 lines of margin. A fall of the row offset at a frame
+marker brings the need forward by as many lines, and the search of ``P`` can start late behind
+that of ``P - 1``, which ran under the higher offset, a lag that later patches recover at about
+1.3 lines a patch. Bench probes at six lanes with 32-line frames (the flow-control record in
+``runs/``) find no hold for any single change of the row offset at a frame marker but a fall of
+seven or eight lines, and none for any sequence of falls over consecutive frames but one that
+adds up to eight lines over two frames. Those hold the swath once at a line start: about 70 cycles
+for 4 to 0 to -4 (any intermediate offset from 0 to 2), 660 to 870 cycles
+for a single fall of seven, and 1,700 to 1,900 cycles for a single fall from 4 to -4. The stitched pixels of the lines
+after the hold leave that much later than 2,100 cycles. Seven lanes keep full rate in every probe,
+at about 1.4 points more starting utilization than the frozen outline allows.
 
 Column fit. The update of one output line takes 640 accesses to port 0 plus 32 pair stores, and
 the solve of its 16 due columns runs beside the updates, 663 cycles in all (unit bench). At one

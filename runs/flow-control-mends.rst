@@ -82,10 +82,18 @@ registration and band content 0, 0, +4, 0, 0, 0 lines from the swath (six frames
 scene) a4e8bc7 keeps 2,082 cycles and one pixel a cycle (959b4e7: 3,517 and 0.993); with content
 0, 0, +4, -4, 0, 0, a fall from 4 to -4, it reaches 3,978 (959b4e7: 4,308).
 
+Falls over consecutive frames. With the same set-up and the offset written 16 lines before each
+marker (a write in every frame, so 2,296 cycles is the common figure), every sequence a, a, b, c,
+c with a > b > c and a fall a - c of at least five (50 sequences) was run on a4e8bc7. Only four
+exceed 2,296: 4, 0, -4 and 4, 1, -4 and 4, 2, -4 reach 2,365 (a hold of about 70 cycles), and
+4, 3, -4 and 4, -3, -4, which contain a fall of seven at one marker, reach 3,166. The sequence
+4, 2, 0, -2, -4 keeps 2,296.
+
 What is left
 ------------
 
-A fall of seven or eight lines still holds the swath once. The searches of the two patches before
+A fall of seven or eight lines at one marker, or of eight over two consecutive frames, still holds
+the swath once. The searches of the two patches before
 the marker run back to back, the first started late under the high offset, so the second reaches
 its last pass about two lines after the new offset needs its bank. The same probes at seven lanes
 (12 passes) keep 2,082 cycles for the fall from 4 to -4 and 2,294 for every manual pair tried (4
