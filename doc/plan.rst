@@ -533,20 +533,27 @@ with ``$readmemh`` and holds one hexadecimal word per line.
      - the parameters below, one per line
 
 ``case.hex`` holds, in order: the count of swath beats, of band beats, of stitched beats expected
-before the reset (or in all, without one), of stitched beats expected after it; the reset kind
-(0 none, 1 core, 2 ring); the swath beat and band beat indices at which the sources stop for the
-reset; and then the count of control writes followed by three words for each: the swath line index
-in ``swath.hex`` (counted from 0 at the first line of the file) before whose first pixel the write
-is made, the register address and the 32-bit value. Control writes before line 0 are made before
-the streams start. The last four words are the values that the OFFSET, SCORE, COUNTS and FLAGS
-registers must read at the end of the case.
+before a core reset (or in all, without one), of stitched beats expected after it; the reset kind
+(0 none, 1 core, 2 ring); the index in ``swath.hex`` of the swath beat after which the reset is
+asserted; for a core reset the index in ``band.hex`` of the band frame marker on which the band
+realigns after it (all ones otherwise); and then the count of control writes followed by three
+words for each: the swath line index in ``swath.hex`` (counted from 0 at the first line of the
+file) before whose first pixel the write is made, the register address and the 32-bit value.
+Control writes before line 0 are made before the streams start. The last four words are the values
+that the OFFSET, SCORE, COUNTS and FLAGS registers must read at the end of the case.
 
-Before a reset the bench stops each source after the stated beat has been accepted, waits until
-both have stopped, and pulses the reset. Across a core reset the stitched beats before the reset
-must match a prefix of the first expected segment (some are still in flight when the reset comes),
-and every beat after it must match the second segment exactly. A ring reset loses no stitched beat,
-so the two segments are checked as one sequence. A control write is made with the swath source stopped at
-the start of the stated line, and the bench waits 64 ``ring_clk`` cycles before it resumes.
+Resets are asserted in mid-traffic, after the stated swath beat has been taken and while a swath
+beat, a band beat and a stitched beat are each offered with ready high. The sources keep offering
+throughout. A core reset must come
+before the swath takes its next frame marker and before the band takes the stated band marker,
+with no other band marker in between. The stitched beats before it must match a prefix of the
+first expected segment, which the model computes up to those markers, and every beat after it must
+match the second segment exactly. A ring reset must come in the line of the stated swath beat, and
+pixel 0 of the next line must not be taken until more than 16 ``ring_clk`` cycles after the ring
+side has left reset, so that the control defaults apply from that line on. A ring reset loses no
+stitched beat, so the case holds a single segment. A control write is made with the swath source
+stopped at the start of the stated line, and the bench waits 64 ``ring_clk`` cycles before it
+resumes.
 
 
 Sizes and margins

@@ -711,25 +711,23 @@ def run_core(swath, band, control_at, swath_base=0, band_base=0):
     return Core(swath, band, control_at, swath_base, band_base).run()
 
 
-def run_case(swath, band, writes, reset_kind=NO_RESET, swath_stop=None, band_stop=None):
+def run_case(swath, band, writes, reset_kind=NO_RESET, swath_at=None, band_marker=None):
+    # swath_at is the swath beat after which the reset is asserted. After a core reset both streams
+    # realign on their next markers, the swath's after swath_at and the band's at band_marker, so
+    # the result does not depend on where the reset falls before them.
     if reset_kind == NO_RESET:
         whole = run_core(swath, band, control_schedule(writes))
         return {"segments": (whole.words, []), "lines": whole.lines, "runs": [whole], "final": whole}
     if reset_kind == RING_RESET:
-        control_at = control_schedule(writes, swath_stop // LINE)
-        stopped = run_core(swath[:swath_stop + 1], band[:band_stop + 1], control_at)
-        assert stopped.swath_accepted == swath_stop + 1, "swath stop not reachable"
-        assert stopped.band_accepted == band_stop + 1, "band stop not reachable"
-        whole = run_core(swath, band, control_at)
-        split = len(stopped.words)
-        assert whole.words[:split] == stopped.words
-        segments = (whole.words[:split], whole.words[split:])
-        return {"segments": segments, "lines": whole.lines, "runs": [whole], "final": whole}
+        whole = run_core(swath, band, control_schedule(writes, swath_at // LINE))
+        assert whole.swath_accepted > swath_at, "reset point not reachable"
+        return {"segments": (whole.words, []), "lines": whole.lines, "runs": [whole], "final": whole}
     control_at = control_schedule(writes)
-    before = run_core(swath[:swath_stop + 1], band[:band_stop + 1], control_at)
-    assert before.swath_accepted == swath_stop + 1, "swath stop not reachable"
-    assert before.band_accepted == band_stop + 1, "band stop not reachable"
-    after = run_core(swath[swath_stop + 1:], band[band_stop + 1:], control_at, swath_stop + 1, band_stop + 1)
+    swath_marker = next_marker(swath, swath_at + 1)
+    assert swath_marker is not None and beat_sof(band[band_marker]), "no marker after the reset"
+    before = run_core(swath[:swath_marker], band[:band_marker], control_at)
+    assert before.swath_accepted > swath_at, "reset point not reachable"
+    after = run_core(swath[swath_marker:], band[band_marker:], control_at, swath_marker, band_marker)
     return {
         "segments": (before.words, after.words),
         "lines": before.lines + after.lines,

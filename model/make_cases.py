@@ -97,11 +97,11 @@ def trim(spec, swath, band):
     kind = spec.get("reset", (model.NO_RESET, None, None))
     writes = spec.get("writes", [])
     if kind[0] == model.CORE_RESET:
-        swath_stop, band_stop = kind[1], kind[2]
+        swath_marker = model.next_marker(swath, kind[1] + 1)
+        band_marker = kind[2]
         control_at = model.control_schedule(writes)
-        after = model.run_core(swath[swath_stop + 1:], band[band_stop + 1:], control_at,
-                               swath_stop + 1, band_stop + 1)
-        return swath[:swath_stop + 1 + after.swath_accepted], band[:band_stop + 1 + after.band_accepted]
+        after = model.run_core(swath[swath_marker:], band[band_marker:], control_at, swath_marker, band_marker)
+        return swath[:swath_marker + after.swath_accepted], band[:band_marker + after.band_accepted]
     ring_line = kind[1] // LINE if kind[0] == model.RING_RESET else None
     whole = model.run_core(swath, band, model.control_schedule(writes, ring_line))
     return swath[:whole.swath_accepted], band[:whole.band_accepted]
@@ -117,12 +117,14 @@ def write_hex(path, words, digits):
 def build_case(name, spec):
     swath, band = make_streams(spec)
     swath, band = trim(spec, swath, band)
-    kind, swath_stop, band_stop = spec.get("reset", (model.NO_RESET, None, None))
+    kind, swath_at, band_marker = spec.get("reset", (model.NO_RESET, None, None))
     writes = spec.get("writes", [])
-    outcome = model.run_case(swath, band, writes, kind, swath_stop, band_stop)
-    for run in outcome["runs"][-1:]:
-        assert run.swath_accepted == len(swath) - (swath_stop + 1 if kind == model.CORE_RESET else 0)
-        assert run.band_accepted == len(band) - (band_stop + 1 if kind == model.CORE_RESET else 0)
+    outcome = model.run_case(swath, band, writes, kind, swath_at, band_marker)
+    swath_first, band_first = 0, 0
+    if kind == model.CORE_RESET:
+        swath_first, band_first = model.next_marker(swath, swath_at + 1), band_marker
+    assert outcome["runs"][-1].swath_accepted == len(swath) - swath_first
+    assert outcome["runs"][-1].band_accepted == len(band) - band_first
     before, after = outcome["segments"]
     status = outcome["final"].status()
     folder = os.path.join(ROOT, name)
@@ -141,8 +143,8 @@ def build_case(name, spec):
         len(before),
         len(after),
         kind,
-        NONE_WORD if swath_stop is None else swath_stop,
-        NONE_WORD if band_stop is None else band_stop,
+        NONE_WORD if swath_at is None else swath_at,
+        NONE_WORD if band_marker is None else band_marker,
         len(writes),
     ]
     for line, address, value in writes:
@@ -217,7 +219,7 @@ CASES = {
         "gain": 1.2,
         "level": -8.0,
         "writes": [(0, CONTROL, DEFAULT & ~FEATHER)],
-        "reset": (model.CORE_RESET, 48 * LINE + 500, 47 * BAND + 30),
+        "reset": (model.CORE_RESET, 48 * LINE + 15, 64 * BAND),
     },
     "reset_ring": {
         "seed": 61,
@@ -226,7 +228,7 @@ CASES = {
         "gain": 0.95,
         "level": 5.0,
         "writes": [(0, CONTROL, DEFAULT & ~AUTO), (0, MANUAL_OFFSET, manual_word(-40, -56))],
-        "reset": (model.RING_RESET, 56 * LINE + 300, 59 * BAND + 10),
+        "reset": (model.RING_RESET, 56 * LINE + 15, None),
     },
     "misalign": {
         "seed": 71,
@@ -234,7 +236,7 @@ CASES = {
         "true_offset": (0.4, -0.7),
         "gain": 1.1,
         "level": 0.0,
-        "reset": (model.CORE_RESET, 32 * LINE + 300, 31 * BAND + 40),
+        "reset": (model.CORE_RESET, 32 * LINE + 15, 32 * BAND),
     },
     "iydrop": {
         "seed": 83,

@@ -35,6 +35,10 @@ module dunkeld_sse_tb;
   localparam int STATUS_LIMIT = 80000;
   localparam int STATUS_SETTLE = 200;
 
+  // clk cycles that the ring side stays in reset after the core when the core is released first
+  localparam int RING_HELD_CYCLES = 40;
+  localparam int BUFFER_BEATS = 2;
+
   // iydrop holds the last line of patch 2 until swath pixel 652 of line 51 (measured at six
   // lanes), so that the result of its search comes in the cycle in which the search of patch 3 is
   // requested
@@ -131,7 +135,7 @@ module dunkeld_sse_tb;
   int after_count;
   int reset_kind;
   int swath_reset_index;
-  int band_reset_index;
+  int band_reset_marker;
   int write_count;
   int write_line [0:255];
   logic [6:0] write_address [0:255];
@@ -156,6 +160,7 @@ module dunkeld_sse_tb;
   bit band_held;
   bit double_writes;
   bit measure_figures;
+  bit core_first;
 
   // stream state
   bit failed;
@@ -169,10 +174,8 @@ module dunkeld_sse_tb;
 
   int swath_index;
   bit swath_stopped;
-  bit band_stopped;
   bit output_done;
   int swath_limit;
-  bit swath_hold;
   int swath_gap;
   int swath_long_at;
   int swath_waits;
@@ -197,6 +200,14 @@ module dunkeld_sse_tb;
 
   bit reset_pending;
   int write_next;
+
+  // beats taken before the core can have its control set, and during a ring reset
+  bit awaiting_set;
+  int held_swath_beats;
+  int held_band_beats;
+  int ring_reset_beats;
+  int ring_reset_edges;
+  bit streams_moved;
 
   // ring state
   logic [31:0] ring_control;
@@ -272,6 +283,7 @@ module dunkeld_sse_tb;
       cycle = cycle + 1;
       clk_edges = clk_edges + 1;
       check_core_reset();
+      check_beats_before_set();
       sink_step();
       swath_step();
       band_step();
@@ -279,9 +291,13 @@ module dunkeld_sse_tb;
 
       // flags for the main thread, which waits on them rather than on every edge
       swath_stopped = swath_index == swath_limit && !swath_valid;
-      band_stopped = band_index == band_limit && !band_valid;
       output_done = output_index >= before_count + after_count;
     end
+  end
+
+  // every stream offered with ready high, sampled where no port changes
+  always @(negedge clk) begin
+    streams_moved = streams_moving();
   end
 
   task automatic check_core_reset();
@@ -303,6 +319,30 @@ module dunkeld_sse_tb;
                          core_release_age, swath_valid && swath_ready, band_valid && band_ready, stitch_valid));
         end
       end
+    end
+  endtask
+
+  // a core that leaves reset while the ring side is still in reset may fill its input buffers only
+  task automatic check_beats_before_set();
+    if (!rst_n) begin
+      awaiting_set = 1'b1;
+      held_swath_beats = 0;
+      held_band_beats = 0;
+    end else if (awaiting_set) begin
+      if (ring_rst_n && ring_release_age >= 2) begin
+        awaiting_set = 1'b0;
+      end else begin
+        held_swath_beats = held_swath_beats + int'(swath_valid && swath_ready);
+        held_band_beats = held_band_beats + int'(band_valid && band_ready);
+        if (held_swath_beats > BUFFER_BEATS || held_band_beats > BUFFER_BEATS) begin
+          fail($sformatf("%0d swath and %0d band beats taken at cycle %0d while the ring side is in reset after the core left reset, at most %0d each",
+                         held_swath_beats, held_band_beats, cycle, BUFFER_BEATS));
+        end
+      end
+    end
+    if (!ring_rst_n) begin
+      ring_reset_edges = ring_reset_edges + 1;
+      ring_reset_beats = ring_reset_beats + int'(swath_valid && swath_ready);
     end
   endtask
 
@@ -393,7 +433,7 @@ module dunkeld_sse_tb;
   endtask
 
   function automatic bit swath_may_offer();
-    if (swath_hold || swath_index >= swath_limit) begin
+    if (swath_index >= swath_limit) begin
       return 1'b0;
     end
     if (long_stalls && swath_index == swath_long_at) begin
@@ -716,7 +756,7 @@ module dunkeld_sse_tb;
     after_count = case_memory[3];
     reset_kind = case_memory[4];
     swath_reset_index = case_memory[5];
-    band_reset_index = case_memory[6];
+    band_reset_marker = case_memory[6];
     write_count = case_memory[7];
     if (swath_count > SWATH_WORDS || band_count > BAND_WORDS || before_count + after_count > EXPECT_WORDS
         || write_count > 256 || reset_kind > 2) begin
@@ -796,7 +836,6 @@ module dunkeld_sse_tb;
 
   task automatic update_limits();
     swath_stopped = 1'b0;
-    band_stopped = 1'b0;
     swath_limit = swath_count;
     if (next_write_stop() < swath_limit) begin
       swath_limit = next_write_stop();
@@ -805,14 +844,6 @@ module dunkeld_sse_tb;
       swath_limit = search_line[search_next] * LINE_PIXELS;
     end
     band_limit = band_count;
-    if (reset_pending) begin
-      if (swath_reset_index + 1 < swath_limit) begin
-        swath_limit = swath_reset_index + 1;
-      end
-      if (band_reset_index + 1 < band_limit) begin
-        band_limit = band_reset_index + 1;
-      end
-    end
   endtask
 
   // the case's control writes at one swath line, the source stopped at the line's start
@@ -879,35 +910,50 @@ module dunkeld_sse_tb;
     waiting_for = "stream traffic";
   endtask
 
-  task automatic wait_sources_stopped();
-    waiting_for = $sformatf("the sources stopping for the reset after swath beat %0d and band beat %0d",
-                            swath_reset_index, band_reset_index);
-    wait (swath_stopped && band_stopped);
-    if (swath_index != swath_reset_index + 1 || band_index != band_reset_index + 1) begin
-      fail($sformatf("sources stopped at swath beat %0d and band beat %0d, not after %0d and %0d",
-                     swath_index, band_index, swath_reset_index, band_reset_index));
-    end
-  endtask
+  function automatic bit streams_moving();
+    return swath_valid && swath_ready && band_valid && band_ready && stitch_valid && stitch_ready;
+  endfunction
 
-  // core reset in mid-traffic, ring writes while it is asserted, traffic in the first cycle after it
+  // core reset in mid-traffic: asserted where every stream would move on the next edge and before
+  // either input takes its next frame marker, so the streams realign on the markers that the case
+  // gives; ring writes while it is asserted, traffic in the first cycle after it
   task automatic core_reset_pulse();
     logic [31:0] saved_control;
     logic [31:0] saved_manual;
     logic [31:0] status [0:3];
+    int swath_marker;
     int marker_distance;
 
-    wait_sources_stopped();
-    waiting_for = "the core reset";
-    progress_watch = 1'b0;
+    swath_marker = swath_reset_index + 1;
+    while (swath_marker < swath_count && !swath_memory[swath_marker][8]) begin
+      swath_marker = swath_marker + 1;
+    end
+    waiting_for = $sformatf("every stream moving after swath beat %0d for the core reset", swath_reset_index);
+    wait (swath_index > swath_reset_index);
     @(negedge clk);
+    while (!streams_moving() && swath_index <= swath_marker && band_index <= band_reset_marker) begin
+      @(negedge clk);
+    end
+    if (swath_index > swath_marker || band_index > band_reset_marker) begin
+      fail($sformatf("no cycle with every stream moving before the next frame markers (swath beat %0d, band beat %0d) for the core reset: swath %0d, band %0d",
+                     swath_marker, band_reset_marker, swath_index, band_index));
+    end
+    for (int index = band_index; index < band_reset_marker; index++) begin
+      if (band_memory[index][8]) begin
+        fail($sformatf("band beat %0d carries a frame marker before the case's band marker at beat %0d",
+                       index, band_reset_marker));
+      end
+    end
+    progress_watch = 1'b0;
+    waiting_for = "the core reset";
     rst_n = 1'b0;
+    $display("core reset at cycle %0d after swath beat %0d and band beat %0d", cycle, swath_index - 1, band_index - 1);
     output_index = before_count;
     output_end = before_count + after_count;
-    swath_hold = 1'b1;
     reset_pending = 1'b0;
     update_limits();
 
-    // band beats offered during the reset must wait
+    // both sources keep their beats offered through the reset
     saved_control = ring_control;
     saved_manual = ring_manual;
     ring_write(CONTROL, ~saved_control & CONTROL_MASK);
@@ -916,31 +962,16 @@ module dunkeld_sse_tb;
     ring_write(MANUAL_OFFSET, saved_manual);
     ring_check_control(CONTROL);
     wait_clk(40);
-    if (band_count > band_index && !band_valid) begin
-      fail("band source did not offer a beat during the core reset");
-    end
 
-    // release with a swath beat and a ring access in the first cycle
+    // release with both beats offered and a ring access in the first cycle
     @(negedge clk);
     rst_n = 1'b1;
-    if (swath_index < swath_limit) begin
-      swath_valid = 1'b1;
-      swath_data = swath_memory[swath_index][7:0];
-      swath_sof = swath_memory[swath_index][8];
-      swath_eol = swath_memory[swath_index][9];
-      swath_frame = swath_memory[swath_index][11:10];
-    end
-    swath_hold = 1'b0;
     ring_send(8'h00, {1'b1, CONTROL}, saved_control, SERVED_HERE, 32'h0, 1'b0);
     ring_check_control(CONTROL);
     ring_check_control(MANUAL_OFFSET);
 
     // the core sends its cleared status once; no frame is accepted before the next marker
-    marker_distance = 0;
-    while (swath_reset_index + 1 + marker_distance < swath_count
-           && !swath_memory[swath_reset_index + 1 + marker_distance][8]) begin
-      marker_distance = marker_distance + 1;
-    end
+    marker_distance = swath_marker - swath_index;
     if (marker_distance > 4096) begin
       wait_ring(40);
       read_status(status);
@@ -956,23 +987,9 @@ module dunkeld_sse_tb;
     waiting_for = "stream traffic";
   endtask
 
-  // ring reset: a packet cut by it, then packets in the first cycle after it
-  task automatic ring_reset_pulse(input bit start_after_release);
-    progress_watch = 1'b0;
-    fork
-      ring_send(8'h00, {1'b0, SCORE}, 32'h0, SERVED_HERE, 32'h0, 1'b0);
-      begin
-        wait_ring(3);
-        @(negedge ring_clk);
-        ring_rst_n = 1'b0;
-      end
-    join
-    wait_ring(8);
-    ring_results.delete();
-    ring_control = CONTROL_DEFAULT;
-    ring_manual = 32'h0;
-
-    // not framed: no rising edge of ring_in_valid was seen after the reset ended
+  // ring release with a packet that starts either in the first cycle after ring_rst_n rises or in
+  // the first cycle after the slice leaves reset; neither is framed
+  task automatic ring_release(input bit start_after_release);
     @(posedge ring_clk);
     ring_rst_n <= 1'b1;
     if (start_after_release) begin
@@ -981,16 +998,58 @@ module dunkeld_sse_tb;
     ring_send_at_edge(8'h00, {1'b0, CONTROL}, 32'h1234_5678, PASS_UNCHANGED, 32'h0, 1'b0);
     ring_check_control(CONTROL);
     ring_check_control(MANUAL_OFFSET);
+  endtask
+
+  // ring reset: a packet cut by it, then packets in the first cycle after it
+  task automatic ring_reset_pulse(input bit start_after_release, input bit in_traffic);
+    progress_watch = 1'b0;
+    fork
+      ring_send(8'h00, {1'b0, SCORE}, 32'h0, SERVED_HERE, 32'h0, 1'b0);
+      begin
+        wait_ring(3);
+        @(negedge ring_clk);
+        if (in_traffic && !streams_moved) begin
+          fail("a stream stopped before the ring reset");
+        end
+        ring_rst_n = 1'b0;
+        $display("ring reset at cycle %0d after swath beat %0d and band beat %0d", cycle, swath_index - 1, band_index - 1);
+      end
+    join
+    wait_ring(8);
+    ring_results.delete();
+    ring_control = CONTROL_DEFAULT;
+    ring_manual = 32'h0;
+    ring_release(start_after_release);
     last_event = cycle;
     progress_watch = 1'b1;
   endtask
 
+  // ring reset in mid-traffic; the reads after the release end more than 16 ring_clk cycles after
+  // the slice leaves reset, by when the defaults are in force in the core, so the next line must
+  // not have started yet
   task automatic ring_reset_for_case();
-    wait_sources_stopped();
+    int line;
+
+    line = swath_reset_index / LINE_PIXELS;
+    waiting_for = $sformatf("every stream moving after swath beat %0d for the ring reset", swath_reset_index);
+    wait (swath_index > swath_reset_index && streams_moved);
+    if (swath_index >= (line + 1) * LINE_PIXELS) begin
+      fail($sformatf("no cycle with every stream moving in swath line %0d for the ring reset", line));
+    end
     waiting_for = "the ring reset";
-    ring_reset_pulse(1'b0);
+    ring_reset_beats = 0;
+    ring_reset_edges = 0;
+    ring_reset_pulse(1'b0, 1'b1);
     reset_pending = 1'b0;
-    wait_ring(64);
+    // mid-line with stitch_ready high the swath has no reason to wait
+    if (ring_reset_beats != ring_reset_edges) begin
+      fail($sformatf("the swath took %0d beats on the %0d clk edges of the ring reset, one on each expected",
+                     ring_reset_beats, ring_reset_edges));
+    end
+    if (swath_index > (line + 1) * LINE_PIXELS) begin
+      fail($sformatf("the swath took line %0d before the control set after the ring reset was certain to be in force (swath beat %0d)",
+                     line + 1, swath_index - 1));
+    end
     update_limits();
     waiting_for = "stream traffic";
   endtask
@@ -1073,12 +1132,31 @@ module dunkeld_sse_tb;
     ring_check_control(CONTROL);
   endtask
 
-  task automatic play_case();
+  task automatic start_sources();
     reset_pending = reset_kind != 0;
     update_limits();
     last_event = cycle;
     progress_watch = 1'b1;
     waiting_for = "stream traffic";
+  endtask
+
+  // core released first: both sources offer from its first cycle, and the ring side follows
+  // RING_HELD_CYCLES later with a packet in the first cycle after the slice leaves reset
+  task automatic release_core_first();
+    if (write_count > 0 && write_line[0] == 0) begin
+      fail($sformatf("case %s writes control before line 0, which needs the ring side out of reset first", case_name));
+    end
+    start_sources();
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_clk(RING_HELD_CYCLES);
+    ring_release(1'b1);
+    $display("core released first: %0d swath and %0d band beats taken before the ring side left reset",
+             held_swath_beats, held_band_beats);
+  endtask
+
+  task automatic play_case();
+    start_sources();
     while (write_next < write_count || reset_pending || search_next < search_count) begin
       if (reset_pending && (write_next >= write_count || next_write_stop() > swath_reset_index)) begin
         if (reset_kind == 1) begin
@@ -1195,10 +1273,14 @@ module dunkeld_sse_tb;
     ring_manual = 32'h0;
     swath_index = 0;
     swath_stopped = 1'b0;
-    band_stopped = 1'b0;
+    awaiting_set = 1'b0;
+    held_swath_beats = 0;
+    held_band_beats = 0;
+    ring_reset_beats = 0;
+    ring_reset_edges = 0;
+    streams_moved = 1'b0;
     output_done = 1'b0;
     swath_limit = 0;
-    swath_hold = 1'b0;
     swath_gap = 0;
     swath_long_at = -1;
     swath_waits = 0;
@@ -1227,6 +1309,7 @@ module dunkeld_sse_tb;
     band_held = 1'b0;
     double_writes = 1'b0;
     measure_figures = 1'b0;
+    core_first = 1'b0;
     cycle_limit = 2000000;
 
     // run selection
@@ -1244,6 +1327,7 @@ module dunkeld_sse_tb;
       "workload": begin
         case_name = "workload";
         measure_figures = 1'b1;
+        core_first = 1'b1;
       end
       "stalls": begin
         case_name = "ringregs";
@@ -1261,12 +1345,17 @@ module dunkeld_sse_tb;
       "flat": begin
         case_name = "flat";
         next_case = "contrast";
+        core_first = 1'b1;
       end
       "iydrop": begin
         case_name = "iydrop";
         band_held = 1'b1;
       end
-      "extremes", "rowstep", "reset_core", "reset_ring", "misalign", "oddframe": begin
+      "extremes", "rowstep", "misalign", "oddframe": begin
+        case_name = test_name;
+        core_first = 1'b1;
+      end
+      "reset_core", "reset_ring": begin
         case_name = test_name;
       end
       default: begin
@@ -1303,13 +1392,17 @@ module dunkeld_sse_tb;
     $display("run %s: case %s, %0d swath beats, %0d band beats, %0d stitched beats, reset kind %0d, %0d control writes",
              test_name, case_name, swath_count, band_count, before_count + after_count, reset_kind, write_count);
 
-    // both domains start in reset
+    // both domains start in reset and are released in the order of the run
     wait_ring(6);
-    @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    wait_clk(4);
-    @(negedge clk);
-    rst_n = 1'b1;
+    if (core_first) begin
+      release_core_first();
+    end else begin
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      wait_clk(4);
+      @(negedge clk);
+      rst_n = 1'b1;
+    end
     wait_ring(40);
 
     if (test_name == "ringregs") begin
@@ -1333,7 +1426,7 @@ module dunkeld_sse_tb;
 
     // a ring reset at the end: the status comes back from the core
     if (test_name == "reset_ring") begin
-      ring_reset_pulse(1'b1);
+      ring_reset_pulse(1'b1, 1'b0);
       final_status("after a ring reset");
     end
 
