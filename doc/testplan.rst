@@ -17,7 +17,15 @@ status after each search. Its first word is the number of checks, and each check
 the swath line index before which the status is read, the number of patches searched by then,
 and the OFFSET and SCORE values. ``clk`` has the period given by ``+period_ns`` (13.333 ns by
 default) and ``ring_clk`` a period of 40 ns, started 7.391 ns into the run so that its edges
-drift against ``clk``. Both resets are asserted at the start and released one after the other.
+drift against ``clk``.
+
+Both resets are asserted at the start and released in either order. The ``workload``, ``flat``,
+``extremes``, ``rowstep``, ``misalign`` and ``oddframe`` runs, whose cases make no control write
+before line 0, release ``rst_n`` first with both sources offering from its first cycle. The ring
+side stays in reset for 40 more ``clk`` cycles and is released with a packet that starts in the
+first cycle after the slice leaves reset, which is not framed and passes unchanged. The other six
+runs release ``ring_rst_n`` first and ``rst_n`` four ``clk`` cycles later, so that the ring side
+leaves reset first, and start the sources after the control writes before line 0.
 
 The swath and band sources follow the AXI4-Stream rule: valid never waits for ready, and a beat
 stays unchanged until it is taken. The sink on ``stitch_*`` drives ``stitch_ready`` from a pattern
@@ -38,13 +46,26 @@ expected and received values, and ``BENCH FAIL``. A run that passes ends with ``
      - Data, ``stitch_sof`` and ``stitch_eol`` of each beat equal ``expect.hex`` in order, and no
        beat follows the last one. Across a core reset the beats before it match a prefix of the
        first segment and those after it match the second segment in full. A ring reset stops
-       nothing in the core, so its two segments are checked as one sequence.
+       nothing in the core, so its case holds a single segment.
    * - stitched handshake
      - A beat offered while ``stitch_ready`` is low stays offered and unchanged until it is taken.
    * - ports in core reset
      - ``swath_ready``, ``band_ready`` and ``stitch_valid`` are low on every ``clk`` edge while
        ``rst_n`` is low, and no beat moves on the first three edges after ``rst_n`` rises (two
        synchronizer edges and a registered ready).
+   * - beats before the control set
+     - When the core leaves reset while the ring side is still in reset, each input takes at most
+       two beats, which its input buffer holds, until the ring side has left reset. The first beat
+       of each stream carries its frame marker, so a held beat that is lost moves the alignment by
+       a frame and changes every stitched beat.
+   * - streams in a ring reset
+     - In ``reset_ring`` the swath takes a beat on every ``clk`` edge while ``ring_rst_n`` is low,
+       because it is in mid-line with ``stitch_ready`` high and has no reason to wait (interface
+       document, Stalls).
+   * - reset points
+     - Each case reset comes where every stream moves, a core reset before either stream has taken
+       the marker on which it realigns, a ring reset in time for the next line (Resets in
+       mid-traffic).
    * - ring forwarding
      - Every byte and ``ring_out_valid`` leave two ``ring_clk`` edges after they were sampled.
        A packet with hop count 0 and served clear leaves with served set, and a read leaves with
@@ -67,13 +88,38 @@ expected and received values, and ``BENCH FAIL``. A run that passes ends with ``
      - A watchdog fails the run after 60,000 ``clk`` cycles without a transfer on any stream, and
        at a cycle limit set from the size of the case.
 
+Resets in mid-traffic
+~~~~~~~~~~~~~~~~~~~~~
+
+The resets of the ``reset_core``, ``reset_ring`` and ``misalign`` cases are asserted while every
+stream moves, as the specification's Testbench cases section states. Each case names pixel 15 of a
+swath line, because the band line admitted at that line start is then arriving (rule 2 of Flow
+control), so that the band moves as well. The bench prints the cycle and the last swath and band
+beats taken before each reset.
+
+After a core reset both streams realign on their next frame markers, so the stitched stream after
+the reset depends only on which markers those are, not on the last beat taken or on the beats lost
+in the input buffers. A core reset is therefore placed inside a frame of each stream. The bench
+fails the run if the reset comes after the swath has taken its next marker or the band the marker
+that the case names, or if the band would meet another marker first.
+
+A ring reset returns the ring copy of the control set to its defaults, which reach the core when
+the ring side has left reset and which the core samples at the next line start (Offset timing).
+The model applies the defaults from the line after the one in which the reset falls. The reset is
+therefore placed early in its line, and the bench fails the run if pixel 0 of the next line is
+taken before its reads after the release end, which is more than 16 ``ring_clk`` cycles after the
+slice has left reset, the bound within which both control copies agree again (interface document,
+Resets).
+
+
 Runs
 ----
 
 The twelve runs below are the bench's plusargs. The cycle counts are ``FIGURE cycles`` on the RTL,
 the ``clk`` cycle of the last stitched beat, from the bench check of
-``signoff run --only design,bench,mutants`` on this bench. The ``ringregs`` case is the workload
-scene cut to three frames, with control writes, and also serves the stall and band-timing runs.
+``signoff run --only design,bench,coverage,mutants`` on commit 5e292a1 (run record
+bench-resets-in-traffic in runs/). The ``ringregs`` case is the workload scene cut to three
+frames, with control writes, and also serves the stall and band-timing runs.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +132,7 @@ scene cut to three frames, with control writes, and also serves the stall and ba
      - rule checked
    * - ``+test=workload``
      - ``workload``
-     - 131,241
+     - 131,177
      - Four frames with the sources always valid and ``stitch_ready`` always high. Prints
        ``FIGURE latency_cycles``, ``FIGURE throughput_ppc`` and ``FIGURE cycles``.
      - Flow control (one pixel per cycle, latency), the arithmetic of every unit, Column fit
@@ -110,7 +156,7 @@ scene cut to three frames, with control writes, and also serves the stall and ba
        patch)
    * - ``+test=flat``
      - ``flat``, ``contrast``
-     - 164,632
+     - 164,566
      - A flat reference patch and a partly flat search window. Then, after a core reset with both
        sources idle, two frames of near full-scale contrast with the peak at offset (-1, 0), so
        that the peak unit squares numerators above 2^20 and the peak is scored by lane 3, with
@@ -118,35 +164,41 @@ scene cut to three frames, with control writes, and also serves the stall and ba
      - Peak unit (flat reference, zero variance term, largest products), Errors bit 0
    * - ``+test=extremes``
      - ``extremes``
-     - 132,311
+     - 132,247
      - Manual offsets at +64 and -64 on both axes and a value beyond the range, written mid-stream.
      - Offset timing (manual clamp, column part per line, row part per frame)
    * - ``+test=rowstep``
      - ``rowstep``
-     - 131,241
+     - 131,177
      - A registered row offset near -1/16 that crosses a whole line between frames.
      - Offset timing (row part latched at the frame marker)
    * - ``+test=reset_core``
      - ``reset_core``
-     - 98,842
-     - A core reset in mid-traffic. While ``rst_n`` is low the ring master writes other values
-       to CONTROL and MANUAL_OFFSET and then the values in force again, and the band offers a
-       beat. The swath offers a beat and the ring master writes CONTROL in the first cycle after
-       ``rst_n`` rises. The status registers then read 0 until the next frame is accepted.
+     - 98,841
+     - A core reset in mid-traffic after pixel 15 of swath line 48, while band line 47 arrives and
+       stitched beats leave, so that both streams realign on the markers of line 64. While
+       ``rst_n`` is low both sources keep their beats offered, and the ring master writes other
+       values to CONTROL and MANUAL_OFFSET and then the values in force again. Both beats are
+       offered and the ring master writes CONTROL in the first cycle after ``rst_n`` rises. The
+       status registers then read 0 until the next frame is accepted.
      - Resets (core reset alone, control set sent again, status cleared, no transfer in reset),
        Alignment
    * - ``+test=reset_ring``
      - ``reset_ring``
-     - 99,019
-     - A ring reset that cuts a packet, with a packet whose first byte comes in the first cycle
-       after ``ring_rst_n`` rises. At the end a second ring reset with a packet starting in the
+     - 98,707
+     - A ring reset in mid-traffic after pixel 24 of swath line 56, while band line 59 arrives,
+       that cuts a packet, with a packet whose first byte comes in the first cycle after
+       ``ring_rst_n`` rises. The swath takes a beat on every edge of the reset, and the control
+       defaults apply from line 57. At the end a second ring reset with a packet starting in the
        first cycle after the slice leaves reset, then the status is read again.
      - Resets (ring reset alone, packets framed only from a rising edge seen after reset, status
        sent again), Offset timing (defaults sampled at the next line)
    * - ``+test=misalign``
      - ``misalign``
-     - 133,444
-     - A core reset that leaves the band one frame behind the swath.
+     - 133,381
+     - A core reset in mid-traffic after pixel 15 of swath line 32, the first line of the second
+       frame, while band line 31, the last of the first frame, arrives. The band is then one frame
+       behind the swath and discards a frame when they realign.
      - Alignment and frame numbers, Errors bit 5
    * - ``+test=iydrop``
      - ``iydrop``
@@ -160,7 +212,7 @@ scene cut to three frames, with control writes, and also serves the stall and ba
      - Output lines, Offset timing (row part latched at the marker), Flow control rules 1 to 4
    * - ``+test=oddframe``
      - ``oddframe``
-     - 132,064
+     - 132,001
      - Frames of 40 lines, each ending in a partial patch that is not searched.
      - Patches and banks, Errors bit 4
    * - ``+test=ringregs``
@@ -189,6 +241,13 @@ throughput figures are printed, not judged; the sign-off goals judge them. The c
 search result becomes known is not judged either, nor is a stall that changes no stitched beat,
 so a result one cycle later, or a swath held at a line start longer than rule 4 of Flow control
 requires, passes every run. Only a hold that never ends is caught, by the progress watchdog.
+
+In the runs that release the core first, the control set that the ring side sends is the defaults,
+which the core also holds after its own reset. A core that processed its held beats before the set
+arrived would therefore give the same stitched stream, and only the count of beats taken while the
+ring side is in reset is judged. Likewise the cycle on which the set lands in the core after a
+ring reset is not seen. The bench checks only that the next line starts after the bound within
+which it must land.
 
 Answered survivors
 ------------------
