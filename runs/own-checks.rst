@@ -86,3 +86,7 @@ Each check that the project writes was run once on a bad input and failed as it 
        ``CLOCK_EXTRACT_STAGE=7_drt``
      - ``clock_report: CLOCK_EXTRACT_STAGE 7_drt: build/flow/7_drt.odb is missing or is not the
        database build/flow/6_grt.odb``, ``CLOCKS FAIL``, exit 1
+   * - ``tb/dunkeld_sse_tb.sv``, the reset checks of commit 5e292a1 (beats before the control set,
+       swath in a ring reset, the reset points)
+     - scratch copies of the RTL, of the bench and of three cases' ``case.hex``, one for each check
+     - the messages listed in runs/bench-resets-in-traffic.rst, each followed by ``BENCH FAIL``

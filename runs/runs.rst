@@ -385,3 +385,11 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 0 (every global route of the stage)
      - 0 router violations
      - 2,511,169 with the macros (detailed-route stage log)
+   * - bench, coverage and mutant check of commit 5e292a1 on the RTL, 4 threads (bench-resets-in-traffic)
+     - no flow stage; ``SIGNOFF PARTIAL``, all four checks passed, 29 of 30 and 18 of 20 mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
