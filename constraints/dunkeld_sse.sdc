@@ -78,18 +78,18 @@ set_output_delay {*}$ring_clock -max 4.0 $ring_test_outputs
 set_output_delay {*}$ring_clock -min 0.0 $ring_test_outputs
 
 # flow only: one set of constraints serves both sign-off modes. scan_en and test_mode are held
-# at 0 in func and are free only in shift, where clk runs at 40 ns, so their setup paths get
-# the shift period here and their hold paths stay as timed; their paths into the ring_clk
-# domain are timed in shift.sdc and not here against the unrelated 13.333 ns clock. Scan data
-# paths between registers keep the core period here, tighter than shift, because they are
-# short register-to-register paths, repaired for hold in the same pass.
+# constant in func and in shift, so only the flow times them: their setup paths into the
+# registers and clock gates of both clocks are bounded at the 40 ns shift period, and their
+# hold paths keep the 0 ns outside budget above. Scan data paths between registers keep the
+# core period here, tighter than shift, because they are short register-to-register paths,
+# repaired for hold in the same pass.
 # The scan data ports of clk's chains are timed at the shift period too: only shift uses them,
 # and the paths between a chain's end register and its port cross the core (scan_out[1] came
 # from 800 um inside through the channel beside the clock pin; at the core period the global-
 # route stage lost up to 3.2 ns on it and repaired a path that sign-off times at 40 ns).
 if {$::dss_mode eq "flow"} {
-    set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
     set_max_delay 40.0 -from [get_ports {scan_en test_mode}] -to [get_clocks clk]
+    set_max_delay 40.0 -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
     set_max_delay 40.0 -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}] -to [get_clocks clk]
     set_max_delay 40.0 -to $test_outputs
 }

@@ -913,8 +913,11 @@ the scan input of every flop, forces every clock gate open and holds the chip se
 SRAMs off. ``test_mode`` bypasses both reset synchronizers, so the reset pins act directly and are
 to be held high while shifting. The scan ports are budgeted at 4.0 ns outside the block, against
 ``clk`` for chains 0 to 6 and ``ring_clk`` for chain 7. Sign-off times ``func`` (``scan_en`` and
-``test_mode`` low) and ``shift``. Capture, with ``test_mode`` high and ``scan_en`` low, is no
-sign-off mode. The flow times its paths with both pins free, and the models hold its arcs.
+``test_mode`` low) and ``shift``, which both hold the two pins constant. Capture, with ``test_mode``
+high and ``scan_en`` low, is no sign-off mode. The flow's constraints leave both pins free, and
+the flow times their paths into the flops and clock gates of ``clk`` and of ``ring_clk`` with a
+40 ns setup bound (the shift period) and the 0 ns hold budget outside the block, so its hold
+repair covers them. The models hold these arcs too (Port timing in the models).
 
 Estimates and what was not checked
 ----------------------------------
