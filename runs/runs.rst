@@ -385,3 +385,11 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 0 (every global route of the stage)
      - 0 router violations
      - 2,511,169 with the macros (detailed-route stage log)
+   * - ``scan_en`` and ``test_mode`` bounded into ``ring_clk``, commit 4644f6d, 4 threads, from an empty build folder (scan-enable-ring)
+     - detailed placement
+     - +2.04
+     - 0
+     - +0.05
+     - not run
+     - not run
+     - 2,454,965 with the macros (detailed-placement stage log)
