@@ -139,7 +139,7 @@ proc wire_repair {label} {
 wire_repair "before the timing repair"
 unset_dont_use [read_file_lines $setup_dir/hold_cells.txt]
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
-repair_timing -setup -setup_margin 0.0 -match_cell_footprint
+repair_timing -setup -setup_margin $setup_margin(eco) -match_cell_footprint
 if {[sta::max_slew_violation_count] > 0} {
     wire_repair "after the timing repair"
     repair_timing -hold -hold_margin 0.05 -match_cell_footprint

@@ -153,26 +153,25 @@ append text [format "set_wire_rc -clock -resistance %.4e -capacitance %.4e\n" {*
 write_file $out_dir/layer_rc.tcl $text
 
 # setup margin per stage, in ns
-# each covers the slack that later stages still lose on the worst endpoints, from the losses
-# measured on the first full run once the gated clock branch and the read registers were
-# mended (flow-correlation record); the floorplan stage has no wires, no tree and no repair,
-# so its margin only asks the netlist for that much slack: 7.5 ns, the closure run's largest
-# loss there (7.03 ns) with 0.5 on top. The placement and clock-tree margins stay below that
-# run's largest losses (3.54 and 3.36 ns), which were single endpoints whose cause those
-# stages cannot see (a data net detoured at global route, a product register not traced);
-# asking sizing for 3.5 to 4 ns there would work on thousands of paths that close at sign-off.
-# The clock-tree margin was 1.0 ns until the run of commit f999965, whose record measured
-# 1.29 ns at the clock tree on the endpoints beside the detoured ones (u_stream/status_frames:
-# 0.88 ns later launch and 0.64 later capture after the global-route stage's clock-wire repair
-# and balancing, a wire-repair buffer and routed loads on a path of 23 cells); the detours
-# are taken out at the floorplan, and the margin is that loss with 0.2 on top: 1.5 ns
-# (runs/flow-channel-rows.rst)
+# each is the setup repair target of its stage and covers the slack that the stage loses to
+# sign-off on the final block's 100 worst endpoints (flow-correlation record). The floorplan
+# stage runs no timing and the detailed route no repair (the ECO repairs the routed block), so
+# neither has a margin; the record reports their losses without judging them. The placement and
+# clock-tree margins stay below the closure run's largest losses (3.54 and 3.36 ns), which were
+# single endpoints whose cause those stages cannot see (a data net detoured at global route, a
+# product register not traced); asking sizing for 3.5 to 4 ns there would work on thousands of
+# paths that close at sign-off. The clock-tree margin is the 1.29 ns that the run of commit
+# f999965 lost at the clock tree on u_stream/status_frames (0.88 ns later launch and 0.64 later
+# capture after the global-route stage's clock-wire repair and balancing) with 0.2 on top
+# (runs/flow-channel-rows.rst). The ECO repairs on an extraction of its own routed block with
+# the rules that sign-off uses, so its loss is only what its session and sign-off's differ in.
+# These losses were taken against the detailed route's own extraction, and the ECO's against
+# nothing, so no value here has yet been held against a sign-off run
 write_file $out_dir/margins.tcl [join {
-    "set setup_margin(floorplan) 7.5"
     "set setup_margin(place) 2.0"
     "set setup_margin(cts) 1.5"
     "set setup_margin(grt) 0.3"
-    "set setup_margin(route) 0.1"
+    "set setup_margin(eco) 0.1"
 } "\n"]\n
 
 # sram views for the flow
