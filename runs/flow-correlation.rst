@@ -1,11 +1,83 @@
-Flow correlation, first record
-==============================
+Flow correlation
+================
+
+Method
+------
+
+``make correlation`` holds the flow's set-up against the final database, the one that sign-off
+reads (``route/final.odb``, after the ECO and fill). It reads the timing that the sign-off run
+wrote, so it runs after that run, and it rebuilds nothing. Each step writes a file, and the report
+fails on any file that is missing or cut off.
+
+The unit R and C come from an extraction of the final database with the kit's slow-corner OpenRCX
+rules and the kit's via resistances, as sign-off extracts it. Each net's routed length per layer
+is read from its wire, the resistance of its vias is taken off, and the unit R and C of each layer
+are fitted to the extraction by least squares. Every layer with at least 5% of the routed length
+must lie within 5% of the fit.
+
+The reference for the margins is sign-off's own setup slack at every endpoint of mode ``func`` at
+ss, as its timing session on the final database wrote it
+(``build/signoff/dunkeld_sse/timing/func/ss_100C_1v60/sta.tsv``). The record fails when that file
+is older than the final database, has no end row or holds fewer than 100 setup endpoints. Setup
+and output-setup checks count; recovery and clock-gating checks do not. The 100 endpoints with the
+least slack are timed on each stage's database with that stage's own estimate, ``func.sdc`` and
+the slow library.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - database
+     - parasitics
+     - clocks
+     - margin
+   * - floorplan
+     - ``2_1_floorplan``
+     - none (pin loads only)
+     - ideal
+     - none
+   * - placement
+     - ``4_2_detail_place``
+     - placement estimate
+     - ideal
+     - setup repair target
+   * - clock tree
+     - ``5_cts``
+     - placement estimate
+     - propagated
+     - setup repair target
+   * - global route
+     - ``6_grt``
+     - global-route estimate
+     - propagated
+     - setup repair target
+   * - detailed route
+     - ``7_drt``
+     - extraction with the slow rules, as the stage extracts it
+     - propagated
+     - none
+   * - ECO
+     - ``7_eco_picked`` (the round that goes on to fill)
+     - extraction with the slow rules, as the stage extracts it
+     - propagated
+     - setup repair target
+
+A stage's loss at an endpoint is its slack there less sign-off's. Each margin, set in the flow's
+set-up, must be at least the largest loss of its stage. The floorplan times nothing and the
+detailed route repairs nothing (the ECO repairs the routed block), so these two stages have no
+margin. Their losses are printed with a ``note`` line and not judged, and the record fails if the
+set-up gives either of them a margin.
+
+First record
+------------
 
 ``make correlation`` (4 threads) was run on the databases of the clean ``make signoff`` run of
-commit a3b5de8, after that run, since the commit had no such target yet. It extracts the routed
-block (``7_drt``) with the OpenRCX rules for the slow corner, fits per-layer unit R and C to the
-extraction, and times the 100 worst setup endpoints of mode ``func`` at ss on every stage
-database with that stage's own estimate.
+commit a3b5de8, after that run, since the commit had no such target yet. That version extracted
+the routed block (``7_drt``) with the OpenRCX rules for the slow corner, fitted per-layer unit R
+and C to that extraction, and timed the 100 worst setup endpoints of mode ``func`` at ss on every
+stage database with that stage's own estimate, against its own timing of that extraction as the
+sign-off reference. Up to the run of commit fb98bf2 the record worked so, and the ECO stage was
+not in it.
 
 .. list-table:: unit R and C, set-up against the fit (set-up over fit, less one)
    :header-rows: 1

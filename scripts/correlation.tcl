@@ -17,10 +17,16 @@ set out_dir [setting CORRELATION_DIR build/correlation]
 set mode_sdc [setting CORRELATION_SDC constraints/func.sdc]
 set layer_rc_file [setting CORRELATION_LAYER_RC $setup_dir/layer_rc.tcl]
 set margins_file [setting CORRELATION_MARGINS $setup_dir/margins.tcl]
+set final_database [setting CORRELATION_FINAL $flow_build/route/final.odb]
+set signoff_timing [setting CORRELATION_SIGNOFF_TIMING build/signoff/dunkeld_sse/timing/func/ss_100C_1v60/sta.tsv]
 set kit $::env(PDK_ROOT)/sky130A
 set rules_file $kit/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set endpoint_count 100
-set stage_databases {floorplan 2_1_floorplan place 4_2_detail_place cts 5_cts grt 6_grt route 7_drt}
+set stage_databases {floorplan 2_1_floorplan place 4_2_detail_place cts 5_cts grt 6_grt route 7_drt eco 7_eco_picked}
+
+# stages without a setup margin: the floorplan times nothing, and the detailed route repairs
+# nothing (the ECO repairs its result); their losses are reported and not judged
+set unmargined {floorplan route}
 
 # a layer with less of the routed length than this is reported but not judged
 set judged_share 0.05
@@ -198,21 +204,15 @@ proc read_layer_rc {path} {
     return $::layer_rc::values
 }
 
+# unit r and c of the final block, from its own extraction with the sign-off rules
 proc extraction_step {} {
-    global kit rules_file out_dir mode_sdc endpoint_count flow_build
-    foreach name {signoff.tsv nets.tsv} {
-        file delete -force $out_dir/$name
-    }
-    set database $flow_build/7_drt.odb
-    foreach file [list $database $rules_file $mode_sdc] {
+    global rules_file out_dir final_database
+    file delete -force $out_dir/nets.tsv
+    set database $final_database
+    foreach file [list $database $rules_file] {
         need_file $file
     }
 
-    # views as sign-off reads them: the slow library and the macros' own typical views
-    read_liberty $kit/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-    foreach lib [lsort [glob $kit/libs.ref/sky130_sram_macros/lib/sky130_sram_*_TT_1p8V_25C.lib]] {
-        read_liberty $lib
-    }
     read_db $database
     set block [ord::get_db_block]
 
@@ -244,41 +244,53 @@ proc extraction_step {} {
         give_up "no routed signal net in $database"
     }
     write_result nets.tsv $text
-    puts "correlation: $count routed nets extracted with [file tail $rules_file]"
+    puts "correlation: $count routed nets of [file tail $database] extracted with [file tail $rules_file]"
+}
 
-    # sign-off reference: extracted parasitics, clocks propagated, the mode's constraints
-    set spef $out_dir/7_drt.spef
-    write_spef $spef
-    read_spef $spef
-    set ::clock_tree_built 1
-    read_sdc $mode_sdc
-    set_propagated_clock [all_clocks]
-
-    # a later set_load is timed wrongly until the parasitics are read again
-    read_spef $spef
-
-    # setup and output checks and path delays; recovery and gating checks are left out
+# the reference: sign-off's own slack at every setup endpoint of the final database, mode func
+# at ss, from the rows of its timing session (slack, side, check role, at a port, ns, endpoint,
+# startpoint); output checks count, recovery and gating checks are left out
+proc signoff_step {} {
+    global out_dir signoff_timing final_database endpoint_count
+    file delete -force $out_dir/signoff.tsv
+    foreach file [list $signoff_timing $final_database] {
+        need_file $file
+    }
+    if {[file mtime $signoff_timing] < [file mtime $final_database]} {
+        give_up "$signoff_timing is older than $final_database, so not sign-off's timing of it"
+    }
     set worst [dict create]
-    foreach end [find_timing_paths -path_delay max -group_path_count $endpoint_count -endpoint_path_count 1 -sort_by_slack] {
-        if {[$end check_role] ni {setup {output setup}}} {
+    set ended 0
+    foreach line [split [read_text $signoff_timing] "\n"] {
+        set fields [split $line "\t"]
+        if {[lindex $fields 0] eq "end"} {
+            set ended 1
+        }
+        if {[lindex $fields 0] ne "slack" || [lindex $fields 1] ne "max" || [lindex $fields 2] ni {setup {output setup}}} {
             continue
         }
-        set name [get_full_name [get_property $end endpoint]]
-        set slack [get_property $end slack]
+        lassign [lrange $fields 4 5] slack name
+        if {![is_number $slack] || $name eq ""} {
+            give_up "unreadable slack row in $signoff_timing: $line"
+        }
         if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
             dict set worst $name $slack
         }
     }
+    if {!$ended} {
+        give_up "$signoff_timing is cut off (no end row)"
+    }
     set ranked [lrange [lsort -real -index 1 [lmap {name slack} $worst {list $name $slack}]] 0 [expr {$endpoint_count - 1}]]
-    if {![llength $ranked]} {
-        give_up "no constrained setup endpoint in the sign-off reference"
+    if {[llength $ranked] < $endpoint_count} {
+        give_up "[llength $ranked] setup endpoints in $signoff_timing, $endpoint_count wanted"
     }
     set text ""
     foreach entry $ranked {
         append text "[lindex $entry 0]\t[lindex $entry 1]\n"
     }
     write_result signoff.tsv $text
-    puts [format "correlation: sign-off reference worst setup slack %.3f ns over %d endpoints" [lindex $ranked 0 1] [llength $ranked]]
+    puts [format "correlation: sign-off worst setup slack %.3f ns over %d endpoints of %d, from %s" \
+        [lindex $ranked 0 1] [llength $ranked] [dict size $worst] $signoff_timing]
 }
 
 # fit of unit c and r per layer to the extraction, against the set-up
@@ -399,14 +411,14 @@ proc rc_check {} {
 
 # one stage database with the parasitics and clocks that the flow times it with
 proc stage_step {stage} {
-    global stage_databases flow_build out_dir mode_sdc setup_dir rules_file
+    global stage_databases flow_build out_dir mode_sdc setup_dir rules_file final_database
     file delete -force $out_dir/$stage.tsv
     set database $flow_build/[dict get $stage_databases $stage].odb
-    foreach file [list $database $flow_build/7_drt.odb $mode_sdc $setup_dir/layer_rc.tcl $out_dir/signoff.tsv] {
+    foreach file [list $database $final_database $mode_sdc $setup_dir/layer_rc.tcl $out_dir/signoff.tsv] {
         need_file $file
     }
-    if {[file mtime $database] > [file mtime $flow_build/7_drt.odb]} {
-        give_up "$database is newer than the routed database, so not of the same run"
+    if {[file mtime $database] > [file mtime $final_database]} {
+        give_up "$database is newer than the final database, so not of the same run"
     }
     read_timing_views
     read_db $database
@@ -414,7 +426,8 @@ proc stage_step {stage} {
     set_layers
 
     # the flow's estimates: none before placement, from placement up to the clock tree, from
-    # the global route, and from the slow-corner rules after the detailed route as it stands
+    # the global route, and from the slow-corner rules on the routed wires of the detailed
+    # route and of the ECO round that goes on to fill
     switch $stage {
         floorplan {
             set estimate {}
@@ -432,21 +445,22 @@ proc stage_step {stage} {
             set estimate {estimate_parasitics -global_routing}
             set how "estimate_parasitics -global_routing"
         }
-        route {
+        route -
+        eco {
             define_process_corner -ext_model_index 0 ss
             extract_parasitics -ext_model_file $rules_file
-            write_spef $out_dir/route_stage.spef
-            set estimate [list read_spef $out_dir/route_stage.spef]
+            write_spef $out_dir/${stage}_stage.spef
+            set estimate [list read_spef $out_dir/${stage}_stage.spef]
             set how "extract_parasitics, via resistance as saved"
         }
     }
     {*}$estimate
-    if {$stage in {cts grt route}} {
+    if {$stage in {cts grt route eco}} {
         set ::clock_tree_built 1
     }
     read_sdc $mode_sdc
     set clocks ideal
-    if {$stage in {cts grt route}} {
+    if {$stage in {cts grt route eco}} {
         set_propagated_clock [all_clocks]
         set clocks propagated
     }
@@ -470,7 +484,7 @@ proc percentile {values fraction} {
 
 # both checks, from the files of the steps before
 proc report_step {} {
-    global out_dir margins_file stage_databases endpoint_count layer_rc_file
+    global out_dir margins_file stage_databases endpoint_count layer_rc_file unmargined signoff_timing final_database
     file delete -force $out_dir/report.txt
     lassign [rc_check] text verdicts
 
@@ -498,12 +512,12 @@ proc report_step {} {
     if {[dict size $reference]} {
         set worst [format %.3f [lindex [dict values $reference] 0]]
     }
-    append text [format "\nsetup slack loss to sign-off (stage slack less sign-off slack, ns), mode func, ss corner, %d worst endpoints, worst sign-off slack %s ns\n" \
+    append text [format "\nsetup slack loss to sign-off (stage slack less sign-off's slack on the final database, ns), mode func, ss corner, %d worst endpoints, worst sign-off slack %s ns\n" \
         [dict size $reference] $worst]
     set columns "%-10s %7s %8s %8s %8s %8s %8s %13s\n"
     append text [format $columns stage margin largest mean p90 matched missing unconstrained]
     foreach {stage database} $stage_databases {
-        set margin -
+        set margin [expr {$stage in $unmargined ? "none" : "-"}]
         if {[info exists ::margins::setup_margin($stage)] && [is_number $::margins::setup_margin($stage)]} {
             set margin [format %.3f $::margins::setup_margin($stage)]
         }
@@ -541,10 +555,14 @@ proc report_step {} {
             append verdicts "FAIL margin $stage: no stage timing ($out_dir/$stage.tsv)\n"
         } elseif {$unparsed} {
             append verdicts "FAIL margin $stage: $unparsed unparsed slacks in $out_dir/$stage.tsv\n"
-        } elseif {![is_number $margin]} {
-            append verdicts "FAIL margin $stage: no setup_margin($stage) in $margins_file$margin_error\n"
+        } elseif {$stage in $unmargined && [info exists ::margins::setup_margin($stage)]} {
+            append verdicts "FAIL margin $stage: setup_margin($stage) is set in $margins_file, but the stage applies no margin\n"
         } elseif {![llength $losses]} {
             append verdicts "FAIL margin $stage: no sign-off endpoint timed at this stage\n"
+        } elseif {$stage in $unmargined} {
+            append verdicts [format "note margin %s: no margin, the stage repairs no setup; largest loss %.3f ns\n" $stage $largest]
+        } elseif {![is_number $margin]} {
+            append verdicts "FAIL margin $stage: no setup_margin($stage) in $margins_file$margin_error\n"
         } elseif {$largest > $margin} {
             append verdicts [format "FAIL margin %s: largest loss %.3f ns over the margin of %.3f ns\n" $stage $largest $margin]
         } else {
@@ -555,6 +573,7 @@ proc report_step {} {
         }
     }
     append text "\nset-up files: [file normalize $layer_rc_file], [file normalize $margins_file]\n"
+    append text "final database: [file normalize $final_database]; sign-off timing: [file normalize $signoff_timing]\n"
     append text $verdicts
     set failed [regexp -line {^FAIL} $verdicts]
     if {$failed} {
@@ -568,12 +587,14 @@ proc report_step {} {
 }
 
 file mkdir $out_dir
-if {$step eq "signoff"} {
+if {$step eq "extraction"} {
     extraction_step
+} elseif {$step eq "signoff"} {
+    signoff_step
 } elseif {[dict exists $stage_databases $step]} {
     stage_step $step
 } elseif {$step eq "report"} {
     report_step
 } else {
-    give_up "set CORRELATION_STEP to signoff, [join [dict keys $stage_databases] {, }] or report"
+    give_up "set CORRELATION_STEP to extraction, signoff, [join [dict keys $stage_databases] {, }] or report"
 }

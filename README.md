@@ -702,8 +702,9 @@ targets), and `signoff run --early` on the placed database. It ends with a line
 `make signoff` rebuilds everything from a clean checkout to GDS, runs `signoff run
 signoff/dunkeld_sse.toml` in full and then the project's own checks (floorplan, clock report,
 four-state simulation, scan shift on the routed database, flow correlation, the views and their
-check), and writes each step's time to build/signoff/make_signoff.txt. With `SIGNOFF_RECORD=1`
-the sign-off run writes its figures to runs/signoff.csv. The first full run took 3 h 22 min at 8
+check), and writes each step's time to build/signoff/make_signoff.txt. The flow correlation reads
+the sign-off run's timing, so it runs after that run. With `SIGNOFF_RECORD=1` the sign-off run
+writes its figures to runs/signoff.csv. The first full run took 3 h 22 min at 8
 threads; in the release run the flow from global route to GDS took 3 h 09 min and the sign-off
 step 36 min; in the run of commit 7c54a8f the flow from the floorplan to GDS took 3 h 00 min, the
 sign-off step 28 min and the whole of `make signoff` 3 h 39 min; in the run of commit f237358
@@ -712,9 +713,11 @@ sign-off step 30 min and `make signoff` 2 h 01 min; on the machine of the run of
 (15 cores, 14 threads) the stages from synthesis to the detailed route took 51 min from an empty
 build folder, each ECO round about 31 min, and the sign-off step 14 min; in the run of commit
 f999965 (8 threads, 15 cores, from an empty build folder) synthesis to the detailed route took
-1 h 20 min, the three ECO rounds 56, 44 and 51 min and the sign-off step 19 min. It runs outside CI. `make correlation` runs the flow-correlation record alone on the
-routed database, `make read-paths` the read-path report of each SRAM, and `make views` and `make
-check-views` the hand-off views (doc/integration.rst). `make route` includes the ECO stage
+1 h 20 min, the three ECO rounds 56, 44 and 51 min and the sign-off step 19 min. It runs outside
+CI. `make correlation` runs the flow-correlation record alone, on the stage databases, the final
+database and the timing that the sign-off run left under build/signoff/dunkeld_sse, so a
+sign-off run of the same database must come first. `make read-paths` runs the read-path report of
+each SRAM, and `make views` and `make check-views` the hand-off views (doc/integration.rst). `make route` includes the ECO stage
 (`flow/eco.tcl`): repair on the extracted routed block, kept only when its route ends clean, in
 `ECO_ROUNDS` rounds (3, set in route.mk), each repairing what the route of the round before it
 left; `flow/eco_pick.tcl` takes the rounds in order, and a round replaces the one kept so far when
@@ -723,9 +726,14 @@ goes on to fill.
 
 The flow's set-up (`flow/setup.tcl`, written to build/setup by `make setup`) gives the excluded
 cells, the tree cells, each layer's unit resistance and capacitance and each via's resistance
-from the kit's rules, the stage margins, and run-time copies of the SRAM views. The
-flow-correlation record (runs/flow-correlation.rst, `make correlation`) holds these against the
-routed block's extraction.
+from the kit's rules, the setup margins, and run-time copies of the SRAM views. Placement, the
+clock tree, global route and the ECO each repair setup to their own margin; the floorplan and
+the detailed route repair no setup and have none. The flow-correlation record
+(runs/flow-correlation.rst, `make correlation`) holds the unit R and C against the extraction of
+the final database (after the ECO and fill) with the sign-off rules, and each margin against
+the slack that its stage loses to sign-off's own timing of the final database on the 100 worst
+setup endpoints (mode `func`, ss). It reports the losses of the floorplan and the detailed route
+without judging them, and ends `CORRELATION PASS` or `CORRELATION FAIL`.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`,
 `make route` (the flow stages, each rerun only when the content of its inputs changes; `build/`
