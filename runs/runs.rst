@@ -393,3 +393,11 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - not run
      - not run
      - not run
+   * - ``scan_en`` and ``test_mode`` bounded into ``ring_clk``, commit 4644f6d, 4 threads, from an empty build folder (scan-enable-ring)
+     - detailed placement
+     - +2.04
+     - 0
+     - +0.05
+     - not run
+     - not run
+     - 2,454,965 with the macros (detailed-placement stage log)
