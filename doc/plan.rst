@@ -137,10 +137,10 @@ and never depend on cycle counts, so the stitched output is a function of the in
    started. ``S`` is the swath line being accepted (the next line, at a line boundary) and ``iy``
    is the row offset in force for output line ``S - 1``. A band line therefore arrives during the
    swath line before the one that needs it, and a band line once admitted stays admitted, so it
-   is taken whole. Once the marker of the next frame has been accepted, with output marker line
-   ``M`` still ahead, band lines from ``M - iy`` on, which no output line before ``M`` reads,
-   follow that frame's pace: the limit also rises to ``S - 1 - iy'``, ``iy'`` being its row
-   offset.
+   is taken whole. Once the marker of the next frame has been accepted and its output marker line
+   ``M`` is later than ``S - 1``, band line ``k`` is also accepted while
+   ``M - iy <= k <= S - 1 - iy'``, ``iy'`` being that frame's row offset. No output line before
+   ``M`` reads these lines, so they follow the next frame's pace.
 3. Band line ``k`` at position ``j`` of patch ``P`` replaces line ``L``, position ``j`` of patch
    ``P - 2`` in bank ``P mod 2``. It is accepted only when output line ``L + 4`` is complete and
    the search of ``P - 2`` has ended, was skipped or was dropped, or is in its last pass and has
@@ -158,7 +158,8 @@ and never depend on cycle counts, so the stitched output is a function of the in
 If rule 1 holds swath line ``S`` for a band line of patch ``P`` that waits under rule 3 for the
 search of ``P - 2``, and ``S`` is no later than ``B + 4`` of ``P - 2``, that search is dropped,
 because it reads line ``S``. A dropped search leaves the offset unchanged, sets no flag and is not
-counted in COUNTS. Only a partial patch ``P - 1`` of at most ``1 - iy`` lines leads to it.
+counted in COUNTS. It still runs to its end, for which rule 4 waits. Only a partial patch
+``P - 1`` of at most ``1 - iy`` lines leads to it.
 
 These rules cannot deadlock while every frame has at least 10 lines. Rule 1 waits for a band line
 that rule 2 admitted during the swath line before, and an admitted line stays admitted. Rule 3
@@ -561,21 +562,28 @@ with ``$readmemh`` and holds one hexadecimal word per line.
        timed write landing one line later
 
 ``case.hex`` holds, in order: the count of swath beats, of band beats, of stitched beats expected
-before the reset (or in all, without one), of stitched beats expected after it; the reset kind
-(0 none, 1 core, 2 ring); the swath beat and band beat indices at which the sources stop for the
-reset; and then the count of control writes followed by three words for each: the swath line index
-in ``swath.hex`` (counted from 0 at the first line of the file) before whose first pixel the write
-is made, the register address (bits 6:0, with bit 31 set for a timed write and its release, a
-signed count of ``clk`` cycles, in bits 23:16) and the 32-bit value. Control writes before line 0 are made before
-the streams start. The last four words are the values that the OFFSET, SCORE, COUNTS and FLAGS
-registers must read at the end of the case.
+before a core reset (or in all, without one), of stitched beats expected after it; the reset kind
+(0 none, 1 core, 2 ring); the index in ``swath.hex`` of the swath beat after which the reset is
+asserted; for a core reset the index in ``band.hex`` of the band frame marker on which the band
+realigns after it (all ones otherwise); and then the count of control writes followed by three
+words for each: the swath line index in ``swath.hex`` (counted from 0 at the first line of the
+file) before whose first pixel the write is made, the register address (bits 6:0, with bit 31 set
+for a timed write and its release, a signed count of ``clk`` cycles, in bits 23:16) and the 32-bit
+value. Control writes before line 0 are made before the streams start. The last four words are the
+values that the OFFSET, SCORE, COUNTS and FLAGS registers must read at the end of the case.
 
-Before a reset the bench stops each source after the stated beat has been accepted, waits until
-both have stopped, and pulses the reset. Across a core reset the stitched beats before the reset
-must match a prefix of the first expected segment (some are still in flight when the reset comes),
-and every beat after it must match the second segment exactly. A ring reset loses no stitched beat,
-so the two segments are checked as one sequence. A control write is made with the swath source stopped at
-the start of the stated line, and the bench waits 64 ``ring_clk`` cycles before it resumes.
+Resets are asserted in mid-traffic, after the stated swath beat has been taken and while a swath
+beat, a band beat and a stitched beat are each offered with ready high. The sources keep offering
+throughout. A core reset must come
+before the swath takes its next frame marker and before the band takes the stated band marker,
+with no other band marker in between. The stitched beats before it must match a prefix of the
+first expected segment, which the model computes up to those markers, and every beat after it must
+match the second segment exactly. A ring reset must come in the line of the stated swath beat, and
+pixel 0 of the next line must not be taken until more than 16 ``ring_clk`` cycles after the ring
+side has left reset, so that the control defaults apply from that line on. A ring reset loses no
+stitched beat, so the case holds a single segment. A control write is made with the swath source
+stopped at the start of the stated line, and the bench waits 64 ``ring_clk`` cycles before it
+resumes.
 
 A timed write is the last write of its line and is made once the others have landed. The swath
 source offers pixel 0 of the line from the ``clk`` edge that lies the release count of cycles
@@ -591,7 +599,7 @@ Sizes and margins
 Search time. A pass is 1,024 cycles of lane work plus at most 32 cycles of window start-up and
 ``3 * LANES`` cycles of shift-out. At the smallest size, six lanes, a search is 14 passes, at most
 14 x (1,024 + 32 + 18) = 15,036 cycles, and the peak unit's tail is at most 12 offsets at about 40
-cycles each plus two parabolas, well within the 1,600 cycles left of the 16,384-cycle patch period.
+cycles each plus two parabolas, within the 1,348 cycles left of the 16,384-cycle patch period.
 The correlation unit bench measured 1,033 to 1,042 cycles a pass at six lanes and 1,052 at nine,
 and the peak unit bench a tail of 388 to 499 cycles.
 
@@ -609,18 +617,21 @@ ended.
 Reference banks. Patch ``P + 2`` starts at band line ``B + 17`` in the bank of patch ``P``, and
 rule 1 needs that line before swath line ``B + 19 + iy'`` starts, ``iy'`` being the row offset of
 the output lines that read it. The search of ``P`` reads position 0 for the last time at the start
-of its last pass, 13 passes (about 13.3 lines at six lanes) after it starts. It starts once band
-line ``B`` is in and the search of ``P - 1`` has ended. Band line ``B`` arrives during swath line
-``B + 1 + iy``, or during swath line ``B + 1`` when the row offset falls there by five lines or
-more, since no output line then reads it. With a constant row offset the band therefore never
-waits for a bank, with about 4.6 lines of margin. A fall of the row offset at a frame marker brings
-the need forward by as many lines, and the search of ``P`` can start late behind that of
-``P - 1``, which ran under the higher offset. At six lanes the band waits for no bank for every
-change of the row offset between frames except a fall of seven or eight lines, after which the
-swath is held once at a line start: about 660 cycles for a fall from 3 or 4 to -4 or -3, and 1,700
-to 1,900 cycles for a fall from 4 to -4. The stitched pixels of the lines after the hold leave that
-much later than 2,100 cycles. Seven lanes keep full rate for every change, at about 1.4 points more
-starting utilization than the frozen outline allows (the flow-control record in ``runs/``).
+of its last pass, 13 passes (13.1 to 13.6 lines at six lanes) after it starts. It starts once band
+line ``B`` is in and the peak unit has finished patch ``P - 1``. Band line ``B`` arrives during
+swath line ``B + 1 + iy``, or during swath line ``B + 1`` when the row offset falls there by five
+lines or more, since no output line then reads it. With a constant row offset the band therefore
+never waits for a bank, with at least 4.2 lines of margin. A fall of the row offset at a frame
+marker brings the need forward by as many lines, and the search of ``P`` can start late behind
+that of ``P - 1``, which ran under the higher offset, a lag that later patches recover at about
+1.3 lines a patch. Bench probes at six lanes with 32-line frames (the flow-control record in
+``runs/``) find no hold for any single change of the row offset at a frame marker but a fall of
+seven or eight lines, and none for any sequence of falls over consecutive frames but one that
+adds up to eight lines over two frames. Those hold the swath once at a line start: about 70 cycles
+for 4 to 0 to -4 (any intermediate offset from 0 to 2), 660 to 870 cycles
+for a single fall of seven, and 1,700 to 1,900 cycles for a single fall from 4 to -4. The stitched pixels of the lines
+after the hold leave that much later than 2,100 cycles. Seven lanes keep full rate in every probe,
+at about 1.4 points more starting utilization than the frozen outline allows.
 
 Column fit. The update of one output line takes 640 accesses to port 0 plus 32 pair stores, and
 the solve of its 16 due columns runs beside the updates, 663 cycles in all (unit bench). At one

@@ -11,13 +11,22 @@ Stimulus and checks
 -------------------
 
 Each run reads a case folder, ``tests/cases/NAME``, in the format of the specification (Testbench
-cases), and some runs go on to a second case after a core reset with both sources idle. ``model/make_cases.py`` writes every case but ``contrast``, which ``tb/make_bench_cases.py``
+cases), and some runs go on to a second case after a core reset with both sources idle.
+``model/make_cases.py`` writes every case but ``contrast``, which ``tb/make_bench_cases.py``
 writes with the same scene generator and model. That script also writes ``patches.hex``, the
 status after each search. Its first word is the number of checks, and each check has four words:
 the swath line index before which the status is read, the number of patches searched by then,
 and the OFFSET and SCORE values. ``clk`` has the period given by ``+period_ns`` (13.333 ns by
 default) and ``ring_clk`` a period of 40 ns, started 7.391 ns into the run so that its edges
-drift against ``clk``. Both resets are asserted at the start and released one after the other.
+drift against ``clk``.
+
+Both resets are asserted at the start and released in either order. The ``workload``, ``flat``,
+``extremes``, ``rowstep``, ``misalign`` and ``oddframe`` runs, whose cases make no control write
+before line 0, release ``rst_n`` first with both sources offering from its first cycle. The ring
+side stays in reset for 40 more ``clk`` cycles and is released with a packet that starts in the
+first cycle after the slice leaves reset, which is not framed and passes unchanged. The other six
+runs release ``ring_rst_n`` first and ``rst_n`` four ``clk`` cycles later, so that the ring side
+leaves reset first, and start the sources after the control writes before line 0.
 
 The swath and band sources follow the AXI4-Stream rule: valid never waits for ready, and a beat
 stays unchanged until it is taken. The band source holds the lines listed in the case's
@@ -40,15 +49,28 @@ expected and received values, and ``BENCH FAIL``. A run that passes ends with ``
      - Data, ``stitch_sof`` and ``stitch_eol`` of each beat equal ``expect.hex`` in order, and no
        beat follows the last one. Across a core reset the beats before it match a prefix of the
        first segment and those after it match the second segment in full. A ring reset stops
-       nothing in the core, so its two segments are checked as one sequence. In a case with timed
-       writes each line must equal the same line of ``expect.hex`` or of ``alternate.hex`` in
-       full, so that a line made with settings of both control sets fails.
+       nothing in the core, so its case holds a single segment. In a case with timed writes each
+       line must equal the same line of ``expect.hex`` or of ``alternate.hex`` in full, so that a
+       line made with settings of both control sets fails.
    * - stitched handshake
      - A beat offered while ``stitch_ready`` is low stays offered and unchanged until it is taken.
    * - ports in core reset
      - ``swath_ready``, ``band_ready`` and ``stitch_valid`` are low on every ``clk`` edge while
        ``rst_n`` is low, and no beat moves on the first three edges after ``rst_n`` rises (two
        synchronizer edges and a registered ready).
+   * - beats before the control set
+     - When the core leaves reset while the ring side is still in reset, each input takes at most
+       two beats, which its input buffer holds, until the ring side has left reset. The first beat
+       of each stream carries its frame marker, so a held beat that is lost moves the alignment by
+       a frame and changes every stitched beat.
+   * - streams in a ring reset
+     - In ``reset_ring`` the swath takes a beat on every ``clk`` edge while ``ring_rst_n`` is low,
+       because it is in mid-line with ``stitch_ready`` high and has no reason to wait (interface
+       document, Stalls).
+   * - reset points
+     - Each case reset comes where every stream moves, a core reset before either stream has taken
+       the marker on which it realigns, a ring reset in time for the next line (Resets in
+       mid-traffic).
    * - ring forwarding
      - Every byte and ``ring_out_valid`` leave two ``ring_clk`` edges after they were sampled.
        A packet with hop count 0 and served clear leaves with served set, and a read leaves with
@@ -76,6 +98,30 @@ expected and received values, and ``BENCH FAIL``. A run that passes ends with ``
        while ``swath_ready`` is low, and every stitched beat leaves at most 2,100 cycles after the
        swath pixel at its position was taken.
 
+Resets in mid-traffic
+~~~~~~~~~~~~~~~~~~~~~
+
+The resets of the ``reset_core``, ``reset_ring`` and ``misalign`` cases are asserted while every
+stream moves, as the specification's Testbench cases section states. Each case names pixel 15 of a
+swath line, because the band line admitted at that line start is then arriving (rule 2 of Flow
+control), so that the band moves as well. The bench prints the cycle and the last swath and band
+beats taken before each reset.
+
+After a core reset both streams realign on their next frame markers, so the stitched stream after
+the reset depends only on which markers those are, not on the last beat taken or on the beats lost
+in the input buffers. A core reset is therefore placed inside a frame of each stream. The bench
+fails the run if the reset comes after the swath has taken its next marker or the band the marker
+that the case names, or if the band would meet another marker first.
+
+A ring reset returns the ring copy of the control set to its defaults, which reach the core when
+the ring side has left reset and which the core samples at the next line start (Offset timing).
+The model applies the defaults from the line after the one in which the reset falls. The reset is
+therefore placed early in its line, and the bench fails the run if pixel 0 of the next line is
+taken before its reads after the release end, which is more than 16 ``ring_clk`` cycles after the
+slice has left reset, the bound within which both control copies agree again (interface document,
+Resets).
+
+
 Runs
 ----
 
@@ -96,7 +142,7 @@ the stall and band-timing runs.
      - rule checked
    * - ``+test=workload``
      - ``workload``
-     - 131,241
+     - 131,177
      - Four frames with the sources always valid and ``stitch_ready`` always high. Prints
        ``FIGURE latency_cycles``, ``FIGURE throughput_ppc`` and ``FIGURE cycles``.
      - Flow control (one pixel per cycle, latency), the arithmetic of every unit, Column fit
@@ -120,7 +166,7 @@ the stall and band-timing runs.
        patch)
    * - ``+test=flat``
      - ``flat``, ``contrast``
-     - 164,632
+     - 164,566
      - A flat reference patch and a partly flat search window. Then, after a core reset with both
        sources idle, two frames of near full-scale contrast with the peak at offset (-1, 0), so
        that the peak unit squares numerators above 2^20 and the peak is scored by lane 3, with
@@ -128,7 +174,7 @@ the stall and band-timing runs.
      - Peak unit (flat reference, zero variance term, largest products), Errors bit 0
    * - ``+test=extremes``
      - ``extremes``, ``ctrlsweep``
-     - 170,532
+     - 170,469
      - Manual offsets at +64 and -64 on both axes and a value beyond the range, written mid-stream.
        Then, after a core reset with both sources idle, one frame whose lines 6 to 29 each start
        under a timed write. Before each of these lines CONTROL is written with 0x08 (manual
@@ -140,7 +186,7 @@ the stall and band-timing runs.
        line taken in one cycle)
    * - ``+test=rowstep``
      - ``rowstep``
-     - 131,241
+     - 131,177
      - A registered row offset near -1/16 that crosses a whole line between frames, with band
        lines 16 to 31 showing the swath four lines further on. The third frame latches a row
        offset of +4 lines and the fourth -1/16, a fall of five lines. Judged for full rate and
@@ -149,29 +195,35 @@ the stall and band-timing runs.
        at a change of row offset), interface Streams (full rate, latency)
    * - ``+test=reset_core``
      - ``reset_core``
-     - 98,842
-     - A core reset in mid-traffic. While ``rst_n`` is low the ring master writes other values
-       to CONTROL and MANUAL_OFFSET and then the values in force again, and the band offers a
-       beat. The swath offers a beat and the ring master writes CONTROL in the first cycle after
-       ``rst_n`` rises. The status registers then read 0 until the next frame is accepted.
+     - 98,841
+     - A core reset in mid-traffic after pixel 15 of swath line 48, while band line 47 arrives and
+       stitched beats leave, so that both streams realign on the markers of line 64. While
+       ``rst_n`` is low both sources keep their beats offered, and the ring master writes other
+       values to CONTROL and MANUAL_OFFSET and then the values in force again. Both beats are
+       offered and the ring master writes CONTROL in the first cycle after ``rst_n`` rises. The
+       status registers then read 0 until the next frame is accepted.
      - Resets (core reset alone, control set sent again, status cleared, no transfer in reset),
        Alignment
    * - ``+test=reset_ring``
      - ``reset_ring``
-     - 99,019
-     - A ring reset that cuts a packet, with a packet whose first byte comes in the first cycle
-       after ``ring_rst_n`` rises. At the end a second ring reset with a packet starting in the
+     - 98,707
+     - A ring reset in mid-traffic after pixel 24 of swath line 56, while band line 59 arrives,
+       that cuts a packet, with a packet whose first byte comes in the first cycle after
+       ``ring_rst_n`` rises. The swath takes a beat on every edge of the reset, and the control
+       defaults apply from line 57. At the end a second ring reset with a packet starting in the
        first cycle after the slice leaves reset, then the status is read again.
      - Resets (ring reset alone, packets framed only from a rising edge seen after reset, status
        sent again), Offset timing (defaults sampled at the next line)
    * - ``+test=misalign``
      - ``misalign``
-     - 111,153
-     - The band starts one frame behind the swath and discards its frame, in which column 20 of
-       line 5 carries ``band_sof`` with the swath's frame number. A core reset then leaves the
-       swath one frame behind the band: the band has taken the first beats of the next frame at a
-       manual row offset of -1 line, and the discarded swath frame carries ``swath_sof`` on column
-       20 of line 5 with the band's frame number. Both stray markers must be ignored.
+     - 108,804
+     - The swath file starts one frame later in the scene than the band file, and the band file
+       lacks the scene's third frame (frame numbers 1, 2, 3, 0 and 0, 1, 3, 0). The band first
+       discards its frame 0, in which column 20 of line 5 carries ``band_sof`` with frame number
+       1. A core reset in mid-traffic after pixel 15 of swath line 16, while band line 47
+       arrives, then leaves the swath one frame behind: it realigns on its frame 2 and the band
+       on its frame 3, so the swath discards frame 2, in which column 20 of its line 5 carries
+       ``swath_sof`` with frame number 3. Both stray markers must be ignored.
      - Alignment and frame numbers (columns counted through a discarded frame), Errors bit 5, and
        bit 4 not set by a marker in a discarded frame
    * - ``+test=iydrop``
@@ -184,18 +236,20 @@ the stall and band-timing runs.
        that its result comes in the cycle in which the search of patch 3 is requested. The swath
        must then pass line 91, ``B + 28`` of patch 3, with no later result to come. Then, after
        a core reset with both sources idle, frames of 32, 32 and 12 lines at manual row offsets of
-       -4, 0 and +2 lines, written at lines 12 and 44, so that the row offset grows by four lines at output line 36 and by two at line 70.
-       Band lines 39 and 69, which output lines 35 and 69 need under the offset before each
-       marker, are held until 3,000 cycles after the last pixel of swath lines 36 and 70.
+       -4, 0 and +2 lines, written at lines 12 and 44, so that the row offset grows by four lines
+       at output line 36 and by two at line 70. Band lines 39 and 69, which output lines 35 and
+       69 need under the offset before each marker, are held until 3,000 cycles after the last
+       pixel of swath lines 36 and 70.
      - Output lines, Offset timing (row part latched at the marker), Flow control rules 1 to 4
        (a band line admitted once stays admitted)
    * - ``+test=oddframe``
      - ``oddframe``
-     - 133,658
-     - Frames of 40, 36 and 37 lines and a last one of 8, under manual row offsets of -1 line and,
-       from the third frame, -4 lines, with both sources always valid. Each frame ends in a
+     - 133,595
+     - Frames of 40, 36 and 37 lines and a last one of 8, with both sources always valid.
+       CONTROL 0xD and a manual row offset of -1 line are written at line 20 and -4 lines at line
+       60, so the frames latch row offsets of 0, -1, -4 and -4 lines. Each frame ends in a
        partial patch that is not searched, of 8, 4 and 5 lines. The next frame's first band line
-       waits for the bank of the last full patch, and the swath line that needs it is ``B + 10``,
+       waits for the bank of the last full patch, and the swath line that needs it is ``B + 11``,
        ``B + 6`` and ``B + 4``, so the search of that patch is dropped after the third frame only.
      - Patches and banks, Flow control rule 3 (release by position) and the dropped search,
        Errors bit 4
@@ -226,6 +280,13 @@ judge those of the workload run. The cycle on which a search result becomes know
 either, nor, outside the ``rowstep`` run, is a stall that changes no stitched beat, so a result
 one cycle later, or a swath held at a line start longer than rule 4 of Flow control requires,
 passes those runs. Only a hold that never ends is caught there, by the progress watchdog.
+
+In the runs that release the core first, the control set that the ring side sends is the defaults,
+which the core also holds after its own reset. A core that processed its held beats before the set
+arrived would therefore give the same stitched stream, and only the count of beats taken while the
+ring side is in reset is judged. Likewise the cycle on which the set lands in the core after a
+ring reset is not seen. The bench checks only that the next line starts after the bound within
+which it must land.
 
 Answered survivors
 ------------------

@@ -104,7 +104,11 @@ def make_streams(spec):
         index = line * width + column
         words[index] = model.beat_word(model.beat_pixel(words[index]), 1, model.beat_eol(words[index]), frame)
     swath = swath[spec.get("swath_from_line", 0) * LINE:]
-    band = band[spec.get("band_from_line", 0) * BAND:]
+
+    # a band frame lost upstream
+    if "band_skip" in spec:
+        first, last = spec["band_skip"]
+        band = band[:first * BAND] + band[(last + 1) * BAND:]
     return swath, band
 
 
@@ -113,11 +117,11 @@ def trim(spec, swath, band):
     kind = spec.get("reset", (model.NO_RESET, None, None))
     writes = plain_writes(spec)
     if kind[0] == model.CORE_RESET:
-        swath_stop, band_stop = kind[1], kind[2]
+        swath_marker = model.next_marker(swath, kind[1] + 1)
+        band_marker = kind[2]
         control_at = model.control_schedule(writes)
-        after = model.run_core(swath[swath_stop + 1:], band[band_stop + 1:], control_at,
-                               swath_stop + 1, band_stop + 1)
-        return swath[:swath_stop + 1 + after.swath_accepted], band[:band_stop + 1 + after.band_accepted]
+        after = model.run_core(swath[swath_marker:], band[band_marker:], control_at, swath_marker, band_marker)
+        return swath[:swath_marker + after.swath_accepted], band[:band_marker + after.band_accepted]
     ring_line = kind[1] // LINE if kind[0] == model.RING_RESET else None
     whole = model.run_core(swath, band, model.control_schedule(writes, ring_line))
     return swath[:whole.swath_accepted], band[:whole.band_accepted]
@@ -148,15 +152,17 @@ def address_word(write):
 def build_case(name, spec):
     swath, band = make_streams(spec)
     swath, band = trim(spec, swath, band)
-    kind, swath_stop, band_stop = spec.get("reset", (model.NO_RESET, None, None))
+    kind, swath_at, band_marker = spec.get("reset", (model.NO_RESET, None, None))
     writes = plain_writes(spec)
     timed_lines = [write[0] for write in spec.get("writes", []) if len(write) > 3]
     for line in timed_lines:
         assert [len(write) > 3 for write in spec["writes"] if write[0] == line][-1], "timed write not last at line %d" % line
-    outcome = model.run_case(swath, band, writes, kind, swath_stop, band_stop)
-    for run in outcome["runs"][-1:]:
-        assert run.swath_accepted == len(swath) - (swath_stop + 1 if kind == model.CORE_RESET else 0)
-        assert run.band_accepted == len(band) - (band_stop + 1 if kind == model.CORE_RESET else 0)
+    outcome = model.run_case(swath, band, writes, kind, swath_at, band_marker)
+    swath_first, band_first = 0, 0
+    if kind == model.CORE_RESET:
+        swath_first, band_first = model.next_marker(swath, swath_at + 1), band_marker
+    assert outcome["runs"][-1].swath_accepted == len(swath) - swath_first
+    assert outcome["runs"][-1].band_accepted == len(band) - band_first
     before, after = outcome["segments"]
     status = outcome["final"].status()
     folder = os.path.join(ROOT, name)
@@ -181,8 +187,8 @@ def build_case(name, spec):
         len(before),
         len(after),
         kind,
-        NONE_WORD if swath_stop is None else swath_stop,
-        NONE_WORD if band_stop is None else band_stop,
+        NONE_WORD if swath_at is None else swath_at,
+        NONE_WORD if band_marker is None else band_marker,
         len(writes),
     ]
     for write in spec.get("writes", []):
@@ -276,7 +282,7 @@ CASES = {
         "gain": 1.2,
         "level": -8.0,
         "writes": [(0, CONTROL, DEFAULT & ~FEATHER)],
-        "reset": (model.CORE_RESET, 48 * LINE + 500, 47 * BAND + 30),
+        "reset": (model.CORE_RESET, 48 * LINE + 15, 64 * BAND),
     },
     "reset_ring": {
         "seed": 61,
@@ -285,7 +291,7 @@ CASES = {
         "gain": 0.95,
         "level": 5.0,
         "writes": [(0, CONTROL, DEFAULT & ~AUTO), (0, MANUAL_OFFSET, manual_word(-40, -56))],
-        "reset": (model.RING_RESET, 56 * LINE + 300, 59 * BAND + 10),
+        "reset": (model.RING_RESET, 56 * LINE + 15, None),
     },
     "misalign": {
         "seed": 71,
@@ -295,9 +301,9 @@ CASES = {
         "gain": 1.1,
         "level": 0.0,
         "swath_from_line": 32,
+        "band_skip": (64, 95),
         "strays": [("band", 5, 20, 1), ("swath", 69, 20, 3)],
-        "writes": [(0, CONTROL, DEFAULT & ~AUTO), (0, MANUAL_OFFSET, manual_word(0, -16))],
-        "reset": (model.CORE_RESET, 32 * LINE - 1, 64 * BAND + 10),
+        "reset": (model.CORE_RESET, 16 * LINE + 15, 64 * BAND),
     },
     "iydrop": {
         "seed": 83,
@@ -323,8 +329,8 @@ CASES = {
         "gain": 1.1,
         "level": 2.0,
         "writes": [
-            (0, CONTROL, DEFAULT & ~AUTO),
-            (0, MANUAL_OFFSET, manual_word(0, -16)),
+            (20, CONTROL, DEFAULT & ~AUTO),
+            (20, MANUAL_OFFSET, manual_word(0, -16)),
             (60, MANUAL_OFFSET, manual_word(0, -64)),
         ],
     },

@@ -4,7 +4,8 @@ Bench tests for the flow-control mends
 The testbench carries one test for each of the five stream-control faults mended in commit
 a4e8bc7 (see flow-control-mends). Each was run with the same bench and cases on the RTL of commit
 959b4e7 and on the merged RTL, with ``signoff run signoff/dunkeld_sse.toml --only design,bench``.
-The expected streams come from the reference model of a4e8bc7.
+The expected streams come from the reference model of a4e8bc7, and the bench includes the resets
+in mid-traffic of commit 5e292a1.
 
 Tests
 -----
@@ -20,14 +21,15 @@ Tests
      - manual row offset -4, 0, +2 lines by frame, band lines 39 and 69 held 3,000 cycles
      - ``watchdog: no transfer for 60000 cycles ... (swath 37890 of 77824, band 2498 of 4736)``
    * - ``oddframe``
-     - frames of 40, 36, 37 and 8 lines at -1 and then -4 lines, sources always valid
+     - frames of 40, 36, 37 and 8 lines at row offsets 0, -1, -4 and -4, sources always valid
      - ``watchdog: no transfer for 60000 cycles ... (swath 78850 of 121856, band 4866 of 7744)``
    * - ``misalign``
-     - stray ``band_sof`` in the band's discarded frame, stray ``swath_sof`` in the swath's
+     - stray ``band_sof`` in the band's discarded first frame, stray ``swath_sof`` in the swath's
+       frame discarded after a core reset (the band file lacks a frame)
      - ``stitched beat 4 (line 0, column 4): expected data 0x57 ..., got data 0x95``
    * - ``rowstep``
      - registered row offset +4 lines, then -1/16, at full rate
-     - ``swath beat 115714 (line 113, column 2) of case rowstep was held at cycle 115856``
+     - ``swath beat 115714 (line 113, column 2) of case rowstep was held at cycle 115792``
    * - ``extremes`` (``ctrlsweep``)
      - CONTROL 0x08 to 0x02 timed from 8 ``clk`` cycles before byte 5 to 15 after it
      - ``stitched beat 13316 (line 13, column 4): ... matches neither expect.hex (data 0x7c
@@ -49,14 +51,12 @@ passed on the merged RTL. It was folded into ``rowstep`` to save run time, where
 Run time
 --------
 
-The bench adds about 102,000 ``clk`` cycles to the twelve runs (1,595,451 against 1,493,515).
-The time depends on the load of the shared machine. In two back-to-back pairs the runs took 43.3 s
-against 37.6 s for 959b4e7, and 33.5 s against 29.0 s. Signoff notes that more than 40 s makes
-gatesim and mutants slow. With ``--only
-design,bench,coverage,mutants`` on the merged RTL the runs took 41.3 s, coverage reached 98.755%
-of lines and 97.244% of branches, and the mutant check caught 29 of 30 and 17 of 20 in control
-logic. Its one new survivor, the copy of the old patch's first line for reference bank 1, is
-listed as equivalent in the test plan.
+The tests add 103,393 ``clk`` cycles to the twelve runs, 1,592,469 against 1,489,076 for main at
+commit 7c178b3: ``ctrlsweep`` 39,220, ``rowgrow`` 85,160 and ``oddframe`` 3,590, while
+``misalign`` is 24,577 shorter. The run time depends on the load of the shared
+machine. Run back to back, the twelve runs took 31.2 s against 27.1 s for 7c178b3, and in two
+earlier pairs before that merge 43.3 s and 33.5 s against 37.6 s and 29.0 s for 959b4e7. Signoff
+notes that more than 40 s makes gatesim and mutants slow.
 
 What is not covered
 -------------------
