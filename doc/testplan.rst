@@ -21,10 +21,10 @@ default) and ``ring_clk`` a period of 40 ns, started 7.391 ns into the run so th
 drift against ``clk``.
 
 Both resets are asserted at the start and released in either order. The ``workload``, ``flat``,
-``extremes``, ``rowstep``, ``misalign`` and ``oddframe`` runs, whose cases make no control write
-before line 0, release ``rst_n`` first with both sources offering from its first cycle. The ring
-side stays in reset for 40 more ``clk`` cycles and is released with a packet that starts in the
-first cycle after the slice leaves reset, which is not framed and passes unchanged. The other six
+``extremes``, ``rowstep``, ``misalign`` and ``oddframe`` runs, whose first cases make no control
+write before line 0, release ``rst_n`` first with both sources offering from its first cycle. The
+ring side stays in reset for 40 more ``clk`` cycles and is released with a packet that starts in
+the first cycle after the slice leaves reset, which is not framed and passes unchanged. The other six
 runs release ``ring_rst_n`` first and ``rst_n`` four ``clk`` cycles later, so that the ring side
 leaves reset first, and start the sources after the control writes before line 0.
 

@@ -58,6 +58,36 @@ machine. Run back to back, the twelve runs took 31.2 s against 27.1 s for 7c178b
 earlier pairs before that merge 43.3 s and 33.5 s against 37.6 s and 29.0 s for 959b4e7. Signoff
 notes that more than 40 s makes gatesim and mutants slow.
 
+Coverage and mutants
+--------------------
+
+``signoff run signoff/dunkeld_sse.toml --only design,bench,coverage,mutants -j 4`` on this branch
+and, for comparison, on main at 7c178b3 (same mutant draw):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - main, 7c178b3
+     - this branch
+   * - lines, branches covered
+     - 98.755%, 97.244%
+     - 98.755%, 97.244%
+   * - mutants caught (all, control logic)
+     - 29 of 30, 16 of 20
+     - 29 of 30, 17 of 20
+   * - survivors
+     - 0, 93, 97, 99, 100
+     - 0, 93, 97, 99
+   * - ``rtl_simulation_s``
+     - 40.4
+     - 30.3
+
+The two runs were not back to back and the machine's load differed, so their times do not
+compare (see Run time). The ``rowstep`` run catches mutant 100 (bit 4 of the reference reader's grant count stuck at 1)
+through its full-rate judge. Survivor 97, the copy of the old patch's first line for reference
+bank 1, is new with the bank release by position and is listed as equivalent in the test plan.
+
 What is not covered
 -------------------
 
