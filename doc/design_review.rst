@@ -32,9 +32,9 @@ Plan review
      - With the band always valid it ran up to 16 lines ahead and overwrote a patch that was not
        yet searched, or still read by the blend, most visibly after a core reset.
      - high
-     - Band line ``k`` is accepted only while ``k <= S - 1 - iy``, and a bank takes a new patch only
-       after its old search has ended and output line ``B + 4`` is complete (Flow control, rules
-       2 and 3).
+     - Band line ``k`` is accepted only up to a limit of ``S - 1 - iy`` that never falls, and a
+       bank position takes a new line only after the old search has ended or read it and output
+       line ``L + 4`` of its old line is complete (Flow control, rules 2 and 3).
      - ``band_timing``, ``stalls``, ``reset_core``
    * - R3
      - The line RAM was read and written at one word in the same cycle on every column, which the
@@ -156,15 +156,16 @@ Second review
      - A frame height that is not a multiple of 16 could hold a bank for a partial patch's search
        that needs lines of the next frame, and deadlock.
      - high
-     - A partial patch is not searched and its bank is released by the ordinary rule; the frame
-       height flag is set.
+     - A partial patch is not searched and its bank positions are released by the ordinary rule;
+       the frame height flag is set. The search of the full patch before it is dropped where it
+       needs a swath line that waits for the next frame's first patch (the third row group).
      - ``oddframe``
    * - S4
      - A row offset falling by five or more lines skipped the last line of a patch, whose bank was
        then never released.
      - high
-     - A bank is released once output line ``B + 4`` is complete, whether its lines were read or
-       skipped.
+     - A bank position is released once output line ``L + 4`` of the line it held is complete,
+       whether that line was read or skipped.
      - ``iydrop``
    * - S5
      - The row offset had no sampling point, so a change while the marker was due could lose the
@@ -181,3 +182,104 @@ Second review
        for a late result. Gains are solved on fixed lines and take effect together at lines
        ``16 m + 16``.
      - ``stalls`` (same expected output as ``workload``)
+
+Faults found at the ports after the RTL
+---------------------------------------
+
+These were driven at the block's ports on the RTL of commit 959b4e7 and mended in commit a4e8bc7
+(runs/flow-control-mends.rst). Each test named fails on the RTL of 959b4e7 and passes on the
+mended RTL (runs/bench-flow-control-tests.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - The band limit fell when the row offset grew at an output marker, so a late band line that
+       rule 1 waited for was no longer admitted, and the block hung.
+     - high
+     - The limit of rule 2 never falls once the first line has started.
+     - ``iydrop`` (case ``rowgrow``)
+   * - P2
+     - After a frame ending in a partial patch of at most ``4 - iy`` lines, the next frame's first
+       band line waited for a bank that waited for an output line paired with that band line.
+     - high
+     - Bank positions are released one by one (rule 3), and a search that needs a swath line held
+       for the next patch of its bank is dropped.
+     - ``oddframe``
+   * - P3
+     - A ``*_sof`` off column 0 in a frame that alignment discards ended the discard, and the
+       stream stayed misframed until the next core reset.
+     - high
+     - After a comparison, the discarded frame ends only at a marker on column 0, counted from
+       the held marker.
+     - ``misalign``
+   * - P4
+     - At six lanes a fall of the row offset by four lines or more between frames held the swath
+       (412 to 2,894 cycles), because the search of the patch before the marker still held the
+       bank of the next patch but one.
+     - high
+     - Bank positions are freed as the last pass reads them, and band lines that the current
+       frame does not read follow the next frame's pace. Falls of up to six lines keep full rate.
+       A fall of seven or eight lines at one marker, or of eight over two frames, still holds the
+       swath once (Sizes and margins); seven lanes would remove it but do not fit the frozen
+       outline's utilization.
+     - ``rowstep`` (a fall of five lines, full-rate judge); the remaining falls: probes only
+   * - P5
+     - An output line started as a control write landed took its column offset from the old set
+       and its correct and feather bits from the new one.
+     - medium
+     - Every setting of a line is taken in one cycle (Offset timing).
+     - ``extremes`` (case ``ctrlsweep``)
+
+Review of the mended flow control
+---------------------------------
+
+The specification at commit 87bdf52 was worked through against the requirements by a reviewer who
+had no part in the mends, with the Flow control, Patches and banks, Alignment, Offset timing and
+Sizes and margins sections in view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - V1
+     - Sizes and margins left out the peak unit's tail and the lag that a late search passes on,
+       and so claimed full rate for more changes of the row offset than hold: row offsets 4, 0 and
+       -4 over three 32-line frames hold the swath.
+     - high
+     - The margins are derived from the pass-time bounds with the tail, and the holds that remain
+       are stated from bench probes (a hold of about 70 cycles for 4, 0, -4).
+     - probes in runs/flow-control-mends.rst; not mended
+   * - V2
+     - Rule 2's clause for band lines that the current frame does not read could be read as
+       raising the limit for every band line, admitting lines that the current frame still reads
+       early.
+     - medium
+     - The clause states the range of lines it admits, ``M - iy`` to ``S - 1 - iy'``, as built.
+     - specification text
+   * - V3
+     - The search-time slack and the bank margin did not follow from the stated bounds (1,600
+       cycles left of the patch period instead of 1,348), and the column fit's 663 cycles are
+       fewer than its 640 accesses and 32 pair stores on one port.
+     - low
+     - The search and bank figures are restated from the bounds. The column-fit figure is the
+       unit bench's measurement and was not read again.
+     - specification text
+   * - V4
+     - A ``band_sof`` on column 0 with no swath marker starts a patch and sets no flag, so two of
+       them within 10 lines can stop the streams, by the specification's own argument.
+     - medium
+     - None yet: an error input, listed as open.
+     - not run
+

@@ -311,7 +311,8 @@ The table names the run that catches each one and the mutant check that showed i
 
 The hold in ``iydrop`` rests on the search and tail time measured at six lanes. A change of either
 parts the result from the request, and the run then passes without catching the mutant, which
-the mutant check shows as a survivor again.
+the mutant check shows as a survivor again. Whether the hold still comes after the stream-control
+mends of commit a4e8bc7 was not checked, and mutant 91 is not in the current draw.
 
 Equivalent mutants
 ------------------

@@ -18,7 +18,40 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 The picture is the routed block of the run of commit f999965 (the ECO's round-3 database,
 filled), signal layers met1 to met4 (north up, pixel flow west to east).
 
-## Run of commit fb98bf2: in progress at this commit
+## At this commit: flow-control mends, not yet laid out
+
+The RTL, constraints and flow at this commit differ from those of every layout below, so nothing
+at this commit is signed off. The latest signed-off run is that of commit f999965, on the RTL
+before these mends.
+
+- Stream control (`dss_stream_ctrl`, commit a4e8bc7, runs/flow-control-mends.rst): rule 2's band
+  limit never falls, so a late band line that the swath waits for stays admitted when the row
+  offset grows at a marker; band lines that the current frame does not read follow the next
+  frame's pace; reference bank positions are released one by one, as soon as the line they held
+  is done with and the old search has read them; a search that needs a swath line held for the
+  next patch of its own bank (after a partial patch of at most `1 - iy` lines) is dropped; after a
+  comparison finds a stream behind, its discarded frame ends only at a marker on column 0; and
+  every setting of an output line is taken in one cycle. Each fault hung, misframed or mixed two
+  control sets on the RTL of 959b4e7 and is mended here.
+- Testbench (runs/bench-flow-control-tests.rst): a test for each of those faults, folded into
+  existing runs (`iydrop` with `rowgrow`, `oddframe`, `misalign`, `rowstep` with a full-rate
+  judge, `extremes` with `ctrlsweep`); each fails on the RTL of 959b4e7. Each reset is asserted
+  alone in mid-traffic, and six runs release the core before the ring side
+  (runs/bench-resets-in-traffic.rst).
+- Constraints (runs/scan-enable-ring.rst): `scan_en` and `test_mode` into `ring_clk` are bounded
+  at the 40 ns shift period in the flow with their hold checks kept, as into `clk`.
+- Flow (runs/flow-correlation.rst): each setup margin is its stage's repair target, the ECO repairs
+  to its own margin, the floorplan and detailed route have none; the correlation record takes its
+  reference from the sign-off run's timing of the final database and includes the ECO stage.
+- Documents: the specification and interface state the rules as built, the core's two buffered
+  beats before the control set, the band weight with feather clear, what COUNTS counts, that
+  discarded beats set no flag but frame skipped, and when a flag or frame reaches the status.
+
+Still open from this work (Status): a fall of the row offset by seven or eight lines at one
+marker, or by eight over two consecutive frames, holds the swath once at six lanes (up to about
+1,900 cycles); and the layout of this commit.
+
+## Run of commit fb98bf2: stopped after its ECO rounds
 
 What changed since the run of f999965 (runs/flow-channel-rows.rst):
 
@@ -38,11 +71,12 @@ What changed since the run of f999965 (runs/flow-channel-rows.rst):
 
 The run: `THREADS=8 SIGNOFF_RECORD=1 make signoff THREADS=8` in a clean clone of commit fb98bf2
 beside the locked limits, from an empty build folder, 8 threads, started 2026-12-24 05:31 UTC.
-At this commit its three ECO rounds had ended (round 1 kept); fill, GDS, the sign-off run and the
-own checks had not run, so the flow at this commit is not signed off: the latest signed-off run is that of
-f999965 (below), with the soft-blocked channels. Figures so far:
+Its three ECO rounds ended (round 1 kept). Fill, GDS, the sign-off run and the own checks never
+ran, because the machine of that run was replaced; a repeat in a clean clone at 8 threads was
+stopped in its detailed route when the flow-control mends above took its place. The flow of
+fb98bf2 is therefore not signed off. Figures:
 
-| item | run of f999965 | run of fb98bf2 (so far) |
+| item | run of f999965 | run of fb98bf2 |
 |---|---|---|
 | first whole global route (probe on the clock-tree database of the trial of d2fa412): nets over 1,000 / 500 / 200 um out of their way | 22 / 46 / 97 | 0 / 8 / 59 |
 | global-route stage: worst setup slack at ss, pins over the slew limit at its end | +0.12 ns, 73 | +0.34 ns, 178 |
@@ -610,7 +644,7 @@ closed the own clock report (`CLOCKS PASS`: port registers 0.287 ns, macros 0.34
 
 Open: the flow-correlation record fails. On the run of commit f999965 (the latest complete run)
 it failed in `make signoff` on the floorplan, placement and clock-tree margins; on the detailed
-route of the run of commit fb98bf2 (in progress, above) every stage margin holds and it fails on
+route of the run of commit fb98bf2 (stopped, above) every stage margin holds and it fails on
 the unit R and C of two layers. It is listed in signoff/pending with both runs' figures.
 - Margins (run of f999965): 7.613, 5.251 and 5.090 ns against 7.5, 2.0 and 1.0 at
   `u_blend/z_6[14]`, whose cone had two nets inside the channel between `u_line_ram0` and
@@ -642,6 +676,22 @@ the unit R and C of two layers. It is listed in signoff/pending with both runs' 
   is was not read.
 - Clock slew at tt is 145.2 ps in the run of f999965 (limit 150; 135.5 ps in the run of
   55c1475), at `u_ring/u_packet/in_valid_q`, a `ring_clk` register; its cause was not read.
+- Full rate at six lanes: a fall of the row offset by seven or eight lines at one frame marker,
+  or by eight over two consecutive 32-line frames, holds the swath once at a line start, by about
+  70 to 1,900 cycles (runs/flow-control-mends.rst, bench probes on the RTL of a4e8bc7). The
+  searches of the two patches before the marker run back to back behind the higher offset. Seven
+  lanes keep full rate in the same probes but need about 1.4 points more starting utilization
+  than the frozen outline's 45% (with its one-point tolerance) allows. No bench run covers these
+  falls.
+- Band pixels that a growth of the row offset makes two output lines read leave the second time
+  up to about six lines after they were taken (6,116 cycles in `rowstep`). The bench judges the
+  latency of swath pixels, as the interface states it, and the `workload` figure counts band
+  pixels too (2,082 cycles, no growth there).
+- Found by a review of the specification at commit 87bdf52 and not mended: a `band_sof` on column
+  0 with no swath marker on the same line starts a patch (read in the RTL) and sets no flag, so
+  by the specification's deadlock argument two such markers within 10 lines could stop the
+  streams, as frames of fewer than 10 lines can (specification, Flow control). No run has tried
+  either; both are error inputs.
 - Mutant 94 (`dss_peak`, the end of the neighbour-score fetch) survives: it moves only the cycle
   of a search result, which the specification leaves free (test plan, "Mutants that move only a
   search result"). The `iydrop` hold that catches mutant 91 rests on the search and tail times at
@@ -657,8 +707,8 @@ the unit R and C of two layers. It is listed in signoff/pending with both runs' 
   ECO and fill stages rename those nets (207 in the ECO's first round of the run of f999965) before anything reads a SPEF or a
   netlist of them.
 - Capture mode (`test_mode` high, `scan_en` low) is not a sign-off mode.
-- Next steps on the flow of this commit, none run yet: finish the run of fb98bf2 and record its
-  sign-off and own checks; read why ECO round 2 left a met1 short to VGND on a changed net and
+- Next steps on the flow, none run yet: lay out this commit and record its sign-off and own
+  checks; read why ECO round 2 of the run of fb98bf2 left a met1 short to VGND on a changed net and
   why the global-route stage ends with 178 pins over the slew limit (the worst on nets of
   `u_corr_seq/u_reference` loaded with antenna diodes); take the met3 unit resistance from the
   extraction's bias (5 to 6% over the rules' first RESOVER entry on every net class) and give the
