@@ -228,12 +228,13 @@ the stall and band-timing runs.
        bit 4 not set by a marker in a discarded frame
    * - ``+test=iydrop``
      - ``iydrop``, ``rowgrow``
-     - 183,748
+     - 183,751
      - Manual row offsets of +3 and -3 lines between frames, so that output lines are paired with
        band lines three lines apart and the marker moves. The -3 is written in mid-frame (line 48),
        and the search is disabled from line 72, so patch 3 (lines 48 to 63) is the last one
-       searched. The last line of patch 2 is offered only after swath pixel 652 of line 51, so
-       that its result comes in the cycle in which the search of patch 3 is requested. The swath
+       searched. The last line of patch 2 is offered only after swath pixel 652 of line 51, and
+       that of patch 3 only 65 cycles after pixel 0 of line 66, so that the search of patch 3 is
+       requested in the cycle in which the result of patch 2 comes. The swath
        must then pass line 91, ``B + 28`` of patch 3, with no later result to come. Then, after
        a core reset with both sources idle, frames of 32, 32 and 12 lines at manual row offsets of
        -4, 0 and +2 lines, written at lines 12 and 44, so that the row offset grows by four lines
@@ -311,8 +312,10 @@ The table names the run that catches each one and the mutant check that showed i
 
 The hold in ``iydrop`` rests on the search and tail time measured at six lanes. A change of either
 parts the result from the request, and the run then passes without catching the mutant, which
-the mutant check shows as a survivor again. Whether the hold still comes after the stream-control
-mends of commit a4e8bc7 was not checked, and mutant 91 is not in the current draw.
+the mutant check shows as a survivor again. After the stream-control mends of commit a4e8bc7 the
+request and the result parted, and the mutant, applied by hand to a copy of the RTL, passed all
+twelve runs. The hold of patch 3's last line brings them together again: with it the hand-applied
+mutant stops ``iydrop`` (watchdog) and the RTL passes. Mutant 91 is not in the current draw.
 
 Equivalent mutants
 ------------------

@@ -317,9 +317,10 @@ CASES = {
             (48, MANUAL_OFFSET, manual_word(0, -48)),
             (72, CONTROL, DEFAULT & ~AUTO & ~ENABLE),
         ],
-        # the last line of patch 2 waits for swath pixel 652 of line 51 (measured at six lanes),
-        # so that its search result comes in the cycle in which the search of patch 3 is requested
-        "holds": [(47, 51, 652, 0)],
+        # the last lines of patches 2 and 3 wait for swath pixel 652 of line 51 and for 65 cycles
+        # after pixel 0 of line 66 (measured at six lanes), so that the search of patch 3 is
+        # requested in the cycle in which the result of patch 2 comes
+        "holds": [(47, 51, 652, 0), (63, 66, 0, 65)],
     },
     "oddframe": {
         "seed": 97,
