@@ -307,3 +307,59 @@ set, and their losses are larger. The largest are ``u_resampler/u_vertical/produ
 ``u_fit_ram/g_read1.rdata_q[12]`` (3.36 ns at the clock tree), whose SRAM data net took a detour
 and ten antenna diodes at global route although its register stands at the pin. The record stays
 in signoff/pending.
+
+Sign-off reference and the ECO stage
+------------------------------------
+
+Up to commit 73428c8 the record took its sign-off reference from its own extraction and timing
+of ``7_drt``, the detailed route before the ECO and fill, and timed its route stage on the same
+database with the same rules, so the route stage's loss was 0 by construction and the ECO stage,
+whose database sign-off reads, was compared by no stage. The set-up's floorplan and
+detailed-route margins (7.5 and 0.1 ns) steered nothing, and the ECO repaired to a margin of 0.
+The method above replaces that record, the ECO repairs to ``setup_margin(eco)``, and the two
+margins that no stage applied are gone.
+
+No routed database and no sign-off timing existed on the machine when this version was
+written: the full run of commit 959b4e7 was stopped in its detailed route. The steps were
+therefore run on that run's databases up to the global route (``/var/cache/clean4_build/flow``,
+read only), with the set-up of commit 2b7e248 and, in place of sign-off's timing, a file in the
+layout of sign-off's ``sta.tsv`` rows written from the global-route estimate of ``6_grt`` with
+``func.sdc`` at ss (15,909 setup endpoints, worst +0.343 ns). The layout of those rows was read
+from the installed sign-off's source, not from a sign-off run::
+
+   correlation: sign-off worst setup slack 0.343 ns over 100 endpoints of 15909, from .../sta.tsv
+   stage       margin  largest     mean      p90  matched  missing unconstrained
+   floorplan     none    5.341   -2.601    4.776      100        0             0
+   place        2.000    1.692    1.063    1.325      100        0             0
+   cts          1.500    1.357    0.768    1.034      100        0             0
+   grt          0.300    0.000    0.000    0.000      100        0             0
+   note margin floorplan: no margin, the stage repairs no setup; largest loss 5.341 ns
+   FAIL margin route: no stage timing (.../route.tsv)
+   FAIL margin eco: no stage timing (.../eco.tsv)
+   CORRELATION FAIL
+
+The global-route stage, timed as the reference was made, loses exactly 0 on all 100 endpoints,
+so the endpoint names of sign-off's rows are found in the stage databases. The extraction, the
+detailed-route and ECO stages failed for want of a routed database, as they should. These
+figures are a test of the steps, not a correlation: the reference is not sign-off's.
+
+Seen to fail on a bad input:
+
+- the report step with the set-up of commit 959b4e7 (``margins.tcl`` of that run, which still
+  gives the floorplan 7.5 and the detailed route 0.1 ns and the ECO nothing)::
+
+     FAIL margin floorplan: setup_margin(floorplan) is set in .../margins.tcl, but the stage applies no margin
+     CORRELATION FAIL
+
+  (exit 1; the route and ECO stages failed for their missing timing first);
+- the sign-off step with the same timing file dated before the final database::
+
+     FAIL correlation signoff: .../sta_stale.tsv is older than .../6_grt.odb, so not sign-off's timing of it
+
+  and the report then ``FAIL margins: 0 sign-off endpoints read (0 unparsed), 100 wanted`` and
+  ``CORRELATION FAIL``, exit 1.
+
+Not run: the record on a final database with sign-off's own timing, so the ECO stage's loss, the
+detailed route's loss against sign-off and whether the 0.1 ns ECO margin covers its loss are not
+known; the first full run of this version measures them. The unit R and C of this version are
+fitted to the final database, not to ``7_drt`` as before, and were not run either.

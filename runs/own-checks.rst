@@ -67,6 +67,17 @@ Each check that the project writes was run once on a bad input and failed as it 
      - ``FAIL rc met2: the set-up is more than 5% off the extraction (capacitance +10.0%)``,
        while met1, met3 and met4 passed, then ``CORRELATION FAIL``, exit 1
        (runs/flow-correlation.rst)
+   * - ``scripts/correlation.tcl`` against sign-off's timing of the final database (commit
+       73428c8)
+     - the report step on the stage databases of the run of commit 959b4e7 up to its global
+       route, with that run's set-up margins (floorplan 7.5 ns, detailed route 0.1 ns); the
+       sign-off step with a sign-off timing file dated before the final database. Both with a
+       timing file in the layout of sign-off's rows, since no sign-off timing existed
+     - ``FAIL margin floorplan: setup_margin(floorplan) is set in .../margins.tcl, but the stage
+       applies no margin``, ``CORRELATION FAIL``, exit 1; ``FAIL correlation signoff:
+       .../sta_stale.tsv is older than .../6_grt.odb, so not sign-off's timing of it``, then
+       ``FAIL margins: 0 sign-off endpoints read``, ``CORRELATION FAIL``, exit 1
+       (runs/flow-correlation.rst)
    * - ``scripts/read_paths.tcl`` (``make read-paths``)
      - the routed database of commit a3b5de8 with a parasitics file name that does not exist
      - ``cannot read file build/signoff/dunkeld_sse/parasitics/missing.spef``, exit 1
