@@ -76,8 +76,7 @@ commit a3b5de8, after that run, since the commit had no such target yet. That ve
 the routed block (``7_drt``) with the OpenRCX rules for the slow corner, fitted per-layer unit R
 and C to that extraction, and timed the 100 worst setup endpoints of mode ``func`` at ss on every
 stage database with that stage's own estimate, against its own timing of that extraction as the
-sign-off reference. Up to the run of commit fb98bf2 the record worked so, and the ECO stage was
-not in it.
+sign-off reference (see Sign-off reference and the ECO stage).
 
 .. list-table:: unit R and C, set-up against the fit (set-up over fit, less one)
    :header-rows: 1
