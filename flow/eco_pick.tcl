@@ -23,8 +23,14 @@ set picked_db $flow_build/7_eco_picked.odb
 if {[info exists ::env(ECO_FIGURES)]} {
     set stage $::env(ECO_FIGURES)
     load_stage $stage
+    # a round that is not kept copies its input database and writes no extraction of its own;
+    # the extraction of that input, made at the round's start, stands for it
+    set extracted $stage
+    if {[lsearch -glob [read_file_lines $flow_build/$stage.log] "eco: NOT KEPT*"] >= 0} {
+        set extracted ${stage}_in
+    }
     foreach corner {ss ff} {
-        read_spef -corner $corner $flow_build/$stage.$corner.spef
+        read_spef -corner $corner $flow_build/$extracted.$corner.spef
     }
     set figures [dict create \
         electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] \
