@@ -374,19 +374,28 @@ module dss_stream_ctrl #(
     wire [15:0] unused_from = fb_marker - {{12{fa_iy[3]}}, fa_iy};
     wire [15:0] unused_gap = ahead(bd_line, unused_from);
     wire [15:0] next_limit = s1_line - {{12{fb_iy[3]}}, fb_iy};
-    wire [15:0] next_lead = ahead(next_limit, pace_limit);
-    wire        next_pace = fb_valid & ~fb_due_s1 & ~unused_gap[15] & ~next_lead[15];
-    wire [15:0] band_limit = next_pace ? next_limit : pace_limit;
+    wire        next_open = fb_valid & ~fb_due_s1 & ~unused_gap[15];
+
+    // the limit never falls once the first line has started, so a band line that rule 1 waits
+    // for stays admitted when the row offset grows at a marker. It is built over three cycles:
+    // a limit a few cycles old only takes a band line a few cycles later
+    reg  [15:0] pace_q;
+    reg  [15:0] next_q;
+    reg         next_open_q;
+    reg  [15:0] candidate_q;
     reg  [15:0] band_limit_q;
-    wire [15:0] limit_rise = ahead(band_limit, band_limit_q);
+    wire [15:0] next_lead = ahead(next_q, pace_q);
+    wire [15:0] limit_rise = ahead(candidate_q, band_limit_q);
     wire [15:0] band_room = ahead(band_limit_q, bd_line);
     reg         band_paced;
 
-    // the limit never falls once the first line has started, so a band line that rule 1 waits
-    // for stays admitted when the row offset grows at a marker; it may be two cycles old
     always @(posedge clk) begin
+        pace_q <= pace_limit;
+        next_q <= next_limit;
+        next_open_q <= next_open;
+        candidate_q <= (next_open_q & ~next_lead[15]) ? next_q : pace_q;
         if (!frame_seen || !limit_rise[15])
-            band_limit_q <= band_limit;
+            band_limit_q <= candidate_q;
     end
 
     // rule 3: the line that the bank position held is done with, and its patch's search has
@@ -404,7 +413,20 @@ module dss_stream_ctrl #(
     wire        slot_read = tail_valid & (tail_bank == slot_bank) & ({1'b0, slot_position} < tail_lines);
     wire        bank_ended = ~bk_busy[bd_begin_bank] | bk_search_done[bd_begin_bank] | slot_read;
     wire        old_ended = ~bk_old_reading[bd_bank] | slot_read;
-    wire        bank_ready = ~bd_at_start | (slot_free & (bd_patch_begin ? bank_ended : old_ended));
+    wire        slot_ok = slot_free & (bd_patch_begin ? bank_ended : old_ended);
+    wire [5:0]  slot_tag = {bd_patch_begin, slot_bank, slot_position};
+
+    // the check is a cycle old and serves only the bank position that it was made for; every
+    // term but the tail of a search only turns towards free while the position stays the same
+    reg         slot_ok_q;
+    reg  [5:0]  slot_tag_q;
+
+    always @(posedge clk) begin
+        slot_ok_q <= slot_ok;
+        slot_tag_q <= slot_tag;
+    end
+
+    wire        bank_ready = ~bd_at_start | (slot_ok_q & (slot_tag_q == slot_tag));
     wire        bd_accept = run & bd_valid & cap_ready & band_paced & bank_ready;
     wire        bd_last = bd_col == 6'd63;
     wire        bd_bank_now = bd_patch_begin ? bd_begin_bank : bd_bank;
