@@ -127,7 +127,7 @@ Runs
 
 The twelve runs below are the bench's plusargs. The cycle counts are ``FIGURE cycles`` on the RTL,
 the ``clk`` cycle of the last stitched beat (of the second case, where a run has two), from the
-bench check of ``signoff run --only design,bench,coverage,mutants`` on this bench. The
+bench check of ``signoff run --only design,bench`` on this bench and the RTL of commit 40e0d6a. The
 ``ringregs`` case is the workload scene cut to three frames, with control writes, and also serves
 the stall and band-timing runs.
 
@@ -148,13 +148,13 @@ the stall and band-timing runs.
      - Flow control (one pixel per cycle, latency), the arithmetic of every unit, Column fit
    * - ``+test=stalls +seed=1``
      - ``ringregs``
-     - 174,034
+     - 169,698
      - Random gaps in both sources and in ``stitch_ready``, one swath stall and one output stall of
        10,500 cycles, a band stall of 2,000 cycles, and control writes between stalls.
      - Flow control rules 1 to 5, stitched output independent of stalls
    * - ``+test=band_timing``
      - ``ringregs``
-     - 98,284
+     - 98,286
      - The band alternates every four band lines between always valid (early) and late, where
        the band line of output line ``G`` is offered only after swath pixel 928 of line ``G + 1``
        has been taken, 96 cycles before the line that needs it starts. The last line of each
@@ -174,7 +174,7 @@ the stall and band-timing runs.
      - Peak unit (flat reference, zero variance term, largest products), Errors bit 0
    * - ``+test=extremes``
      - ``extremes``, ``ctrlsweep``
-     - 170,469
+     - 170,472
      - Manual offsets at +64 and -64 on both axes and a value beyond the range, written mid-stream.
        Then, after a core reset with both sources idle, one frame whose lines 6 to 29 each start
        under a timed write. Before each of these lines CONTROL is written with 0x08 (manual
@@ -228,7 +228,7 @@ the stall and band-timing runs.
        bit 4 not set by a marker in a discarded frame
    * - ``+test=iydrop``
      - ``iydrop``, ``rowgrow``
-     - 183,751
+     - 183,752
      - Manual row offsets of +3 and -3 lines between frames, so that output lines are paired with
        band lines three lines apart and the marker moves. The -3 is written in mid-frame (line 48),
        and the search is disabled from line 72, so patch 3 (lines 48 to 63) is the last one
@@ -245,7 +245,7 @@ the stall and band-timing runs.
        (a band line admitted once stays admitted)
    * - ``+test=oddframe``
      - ``oddframe``
-     - 133,595
+     - 133,601
      - Frames of 40, 36 and 37 lines and a last one of 8, with both sources always valid.
        CONTROL 0xD and a manual row offset of -1 line are written at line 20 and -4 lines at line
        60, so the frames latch row offsets of 0, -1, -4 and -4 lines. Each frame ends in a
