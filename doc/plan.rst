@@ -628,7 +628,7 @@ that of ``P - 1``, which ran under the higher offset, a lag that later patches r
 ``runs/``) find no hold for any single change of the row offset at a frame marker but a fall of
 seven or eight lines, and none for any sequence of falls over consecutive frames but one that
 adds up to eight lines over two frames. Those hold the swath once at a line start: about 70 cycles
-for 4 to 0 to -4 (any intermediate offset from 0 to 2), 660 to 870 cycles
+for 4 to 0 to -4 (any intermediate offset from 0 to 2), 660 to 880 cycles
 for a single fall of seven, and 1,700 to 1,900 cycles for a single fall from 4 to -4. The stitched pixels of the lines
 after the hold leave that much later than 2,100 cycles. Seven lanes keep full rate in every probe,
 at about 1.4 points more starting utilization than the frozen outline allows.

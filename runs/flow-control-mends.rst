@@ -89,6 +89,15 @@ exceed 2,296: 4, 0, -4 and 4, 1, -4 and 4, 2, -4 reach 2,365 (a hold of about 70
 4, 3, -4 and 4, -3, -4, which contain a fall of seven at one marker, reach 3,166. The sequence
 4, 2, 0, -2, -4 keeps 2,296.
 
+Registered band limit (commit 40e0d6a). The first layout of a4e8bc7 (a clean clone of 7c178b3 at
+14 threads) reached the clock tree with setup repaired to -0.053 ns against its 1.5 ns margin and
+started the global-route repair at -1.345 ns against 0.3 ns, on 43 endpoints, all at
+``u_stream/band_limit_q``; it was stopped there. The limit now takes three registered steps and
+the rule-3 check of a bank position one. On 40e0d6a the twelve runs and the 135 partial-frame
+probes pass, and the row-offset probes move by 3 to 6 cycles: 4 to -4 manual 3,982, 4 to -3 and 3
+to -4 2,958, 4 to -2 and 4 to 0 2,294, the sequences 4, 0, -4 2,371 and 4, 3, -4 3,172 (common
+figure 2,296), and 4 to -4 automatic 3,983.
+
 What is left
 ------------
 
