@@ -47,9 +47,14 @@ before these mends.
   beats before the control set, the band weight with feather clear, what COUNTS counts, that
   discarded beats set no flag but frame skipped, and when a flag or frame reaches the status.
 
+The band limit of rule 2 is built over three registered steps and the rule-3 check of a bank
+position over one (commit 40e0d6a): the first layout of the mends, a clean clone of commit 7c178b3
+at 14 threads, began its global-route repair at -1.345 ns against the 0.3 ns margin with all 43
+failing endpoints at `u_stream/band_limit_q`, and was stopped there (runs/flow-control-mends.rst).
+
 Still open from this work (Status): a fall of the row offset by seven or eight lines at one
 marker, or by eight over two consecutive frames, holds the swath once at six lanes (up to about
-1,900 cycles); and the layout of this commit.
+1,900 cycles); and the layout of this commit, whose run is below.
 
 ## Run of commit fb98bf2: stopped after its ECO rounds
 
