@@ -281,6 +281,11 @@ judge those of the workload run. The cycle on which a search result becomes know
 either, nor, outside the ``rowstep`` run, is a stall that changes no stitched beat, so a result
 one cycle later, or a swath held at a line start longer than rule 4 of Flow control requires,
 passes those runs. Only a hold that never ends is caught there, by the progress watchdog.
+No run changes the row offset by a fall of seven or eight lines at one marker, or of eight over
+two frames, which holds the swath at six lanes (specification, Sizes and margins); ``rowstep``
+judges a fall of five. The full-rate judge of ``rowstep`` counts swath pixels only: a band line
+that two output lines read after the row offset grows leaves the second time up to about six lines
+after it was taken (6,116 cycles there), which is printed.
 
 In the runs that release the core first, the control set that the ring side sends is the defaults,
 which the core also holds after its own reset. A core that processed its held beats before the set
