@@ -377,8 +377,8 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 0 (every global route of the stage)
      - 0 router violations, 0 DRC markers
      - 561,317 (cells)
-   * - run of commit fb98bf2 (channel rows beside the pin faces, taps in untapped rows, clock-tree margin 1.5 ns), 8 threads, from an empty build folder, ``make signoff`` in progress (flow-channel-rows)
-     - detailed route (ECO rounds running at the commit of this row); correlation margins all hold
+   * - run of commit fb98bf2 (channel rows beside the pin faces, taps in untapped rows, clock-tree margin 1.5 ns), 8 threads, from an empty build folder, ``make signoff`` stopped after its ECO rounds when its machine was replaced (flow-channel-rows)
+     - ECO rounds (round 1 kept); fill, GDS and sign-off not run; correlation margins all hold
      - +1.07 (detailed-route extraction, ss)
      - 0
      - -0.26 (detailed-route extraction, before the ECO)
@@ -401,3 +401,19 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - not run
      - not run
      - 2,454,965 with the macros (detailed-placement stage log)
+   * - first layout of the stream-control mends, commit 7c178b3, 14 threads, from an empty build folder (flow-control-mends)
+     - global route, stopped in its setup repair
+     - -1.345 against the 0.3 margin at its start, 43 endpoints at ``u_stream/band_limit_q``
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+   * - layout of the registered band limit, commit 40e0d6a, 14 threads, from an empty build folder, ``make signoff`` (layout-flow-control-mends)
+     - global route, failed: legalisation of nine wire-repair buffers (DPL-0036)
+     - +0.55 on the first whole route; setup repair to +0.293 against the 0.3 margin
+     - not read
+     - -0.06 on the first whole route
+     - 0 on the whole routes before the antenna rounds, 969 after them
+     - not run
+     - 2,468,248 with the macros (detailed-placement stage log)

@@ -56,6 +56,19 @@ Still open from this work (Status): a fall of the row offset by seven or eight l
 marker, or by eight over two consecutive frames, holds the swath once at six lanes (up to about
 1,900 cycles); and the layout of this commit, whose run is below.
 
+## Run of commit 40e0d6a: failed in its global-route stage
+
+`THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14` in a clean clone of commit 40e0d6a (the RTL,
+constraints and flow of this commit; later commits change only documents, records and the ECO
+round choice) beside the locked limits, from an empty build folder, started 2026-12-24 22:29 UTC
+(runs/layout-flow-control-mends.rst). Placement and the clock tree closed setup (+2.01 ns after
+detailed placement, +1.54 after the clock tree), and the global-route stage repaired setup to
++0.293 ns against its 0.3 ns margin. Its five antenna rounds then left a whole route with an
+overflow of 969 (the whole routes before them had none, as in every global route of the run of
+fb98bf2) and 1,163 pins over the slew limit, and the stage stopped at the legalisation after its
+second wire repair: nine wire-repair buffers could not be placed (DPL-0036). No sign-off run or own
+check ran. Where those buffers were put and why the antenna rounds left overflow were not read.
+
 ## Run of commit fb98bf2: stopped after its ECO rounds
 
 What changed since the run of f999965 (runs/flow-channel-rows.rst):
@@ -714,8 +727,11 @@ the unit R and C of two layers. It is listed in signoff/pending with both runs' 
   ECO and fill stages rename those nets (207 in the ECO's first round of the run of f999965) before anything reads a SPEF or a
   netlist of them.
 - Capture mode (`test_mode` high, `scan_en` low) is not a sign-off mode.
-- Next steps on the flow, none run yet: lay out this commit and record its sign-off and own
-  checks; read why ECO round 2 of the run of fb98bf2 left a met1 short to VGND on a changed net and
+- Next steps on the flow, none run yet: read why the global-route stage of the run of 40e0d6a
+  left overflow after its antenna rounds and could not legalise nine wire-repair buffers, mend
+  it, lay out this commit and record its sign-off and own checks (the ECO round choice now reads
+  a round that is not kept, which would have stopped the run of fb98bf2 before fill); read why
+  ECO round 2 of the run of fb98bf2 left a met1 short to VGND on a changed net and
   why the global-route stage ends with 178 pins over the slew limit (the worst on nets of
   `u_corr_seq/u_reference` loaded with antenna diodes); take the met3 unit resistance from the
   extraction's bias (5 to 6% over the rules' first RESOVER entry on every net class) and give the
