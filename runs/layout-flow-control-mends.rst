@@ -45,6 +45,11 @@ The stage stopped at the legalisation after its second wire repair::
    [ERROR DPL-0036] Detailed placement failed.
    Error: global_route.tcl, 301 DPL-0036
 
+The overflow report of the route with the overflow allowed (``6_grt_overflow.rpt``, summed by a
+short script over 250 um squares) puts 784 of its 829 overflow units within 250 um of the west
+edge between y = 250 and 500 um, on nets of ``u_band_ram1``'s port 0, ``band1_p0_rdata`` and
+``u_corr_seq/g_row[1]``, many in gcells of capacity 0.
+
 Not read
 --------
 

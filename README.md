@@ -67,7 +67,9 @@ detailed placement, +1.54 after the clock tree), and the global-route stage repa
 overflow of 969 (the whole routes before them had none, as in every global route of the run of
 fb98bf2) and 1,163 pins over the slew limit, and the stage stopped at the legalisation after its
 second wire repair: nine wire-repair buffers could not be placed (DPL-0036). No sign-off run or own
-check ran. Where those buffers were put and why the antenna rounds left overflow were not read.
+check ran. The overflow lies almost wholly within 250 um of the west edge, on the nets of
+`u_band_ram1`'s port 0 and of `u_corr_seq/g_row[1]`; where the nine buffers were put and why the
+antenna rounds brought that overflow were not read.
 
 ## Run of commit fb98bf2: stopped after its ECO rounds
 
