@@ -96,18 +96,8 @@ puts "placement: $tied_pins tied macro pins with a tie cell beside them"
 # run of commit f237358 left about 80 pins over the slew limit, on nets that it took the long
 # way round the congested rows above the south row's pin edges and the channels between the
 # macros, and a new whole route moved the detours to other nets (runs/eco-first-attempt.rst,
-# ninth attempt).
-# The routability mode makes room for the cells that it inflates by raising the target density,
-# to 0.73 in the run of commit 40e0d6a (its least congestion, against the 0.64 set here). That
-# packed the west end of the central band, where the correlator array and the band RAMs' read
-# rows sit: the cells covered 0.64 to 0.80 of the area above u_band_ram1 after detailed placement
-# and 0.81 to 0.98 after the clock tree (50 um squares, 30 to 400 um from the west edge), and the
-# antenna rounds of the global-route stage then left a whole route with an overflow of 969
-# there, and the stage failed (runs/layout-flow-control-mends.rst). The mode may raise the
-# density to 0.68 at most: on the same floorplan that left those squares at 0.54 to 0.72 after
-# detailed placement, with a worst setup slack of +2.05 ns against +2.01 (trial at 4 threads,
-# runs/layout-placement-density.rst).
-global_placement -timing_driven -routability_driven -density $density -routability_max_density 0.68
+# ninth attempt)
+global_placement -timing_driven -routability_driven -density $density
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }

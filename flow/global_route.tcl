@@ -8,8 +8,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # capacity left to the global router per layer: met1 keeps room for cell pins and their
 # access, met2 for the met1-to-met3 stacks; the stock 0.2 everywhere packs met1 and met2
 # tighter than the detailed router can finish in reasonable time; 0.6 on met1 and 0.4 on
-# met2 left overflow after 19 extra iterations
-set_global_routing_layer_adjustment met1 0.45
+# met2 left overflow after 19 extra iterations.
+# met1 keeps 0.35: with 0.45, the antenna rounds of the run of commit 40e0d6a put 2,458 diodes
+# into the design, and the whole route after them left an overflow of 969 at the west end of
+# the central band, on every layer, where the cells cover up to 0.98 of the area above
+# u_band_ram1 after the clock tree. With 0.35 on the clock-tree database of that run, the whole
+# route after the antenna rounds had no overflow (trial E1, runs/layout-placement-density.rst).
+set_global_routing_layer_adjustment met1 0.35
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1

@@ -12,7 +12,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 set ::clock_tree_built 1
 load_stage 5_cts
 hold_back_delay_cells
-set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met1 0.35
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
