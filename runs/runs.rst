@@ -417,3 +417,11 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 0 on the whole routes before the antenna rounds, 969 after them
      - not run
      - 2,468,248 with the macros (detailed-placement stage log)
+   * - routability density capped at 0.68, commit e5ca199, 14 threads, synthesis to power grid reused from the run of 40e0d6a, ``make signoff`` (layout-placement-density)
+     - global route, stopped at the whole route after its first wire repair
+     - +1.32 after global placement, +2.05 after detailed placement, +1.56 after the clock tree
+     - 0
+     - +0.02 after the clock tree
+     - 0 on the first whole route, 88 on the whole route after the first wire repair
+     - not run
+     - 2,466,235 with the macros (detailed-placement stage log)
