@@ -1,0 +1,82 @@
+Layout of commit 0dd890f: the global-route stage with met1 at 0.35
+================================================================
+
+``THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14`` in a clean clone of commit 0dd890f beside
+the locked limits, started 2026-12-25 02:05 UTC. The build folder was a copy of that of the run
+of 40e0d6a (runs/layout-flow-control-mends.rst): synthesis to the clock tree have the same inputs
+and were reused by content hash, and the global-route stage ran at 0dd890f. The run was stopped
+at the end of its global-route stage (below), so neither the detailed route, the ECO, the
+sign-off run nor the own checks ran, and nothing of this layout is signed off.
+
+The global-route stage
+----------------------
+
+Each whole route of the stage, from its log (usage of the routing resources, total overflow,
+wire length); the first four equal those of trial E1 (runs/layout-placement-density.rst), which
+ran the same script on the same database at 5 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - usage
+     - overflow
+     - wire (um)
+   * - first whole route
+     - 41.54%
+     - 0
+     - 3,155,535
+   * - after the first wire repair (705 slew pins, 137 buffers in 183 nets)
+     - 42.98%
+     - 0
+     - 3,267,177
+   * - after the setup repair (45 endpoints, 7 cells resized, +0.302 ns) and hold repair (416
+       endpoints, +0.043 ns at the end)
+     - 43.41%
+     - 0
+     - 3,296,564
+   * - after five antenna rounds (574, 101, 50, 20 and 9 violations; 2,157 diodes, 101 jumpers);
+       570 pins over the slew limit
+     - 44.30%
+     - 0
+     - 3,363,515
+   * - after the second wire repair (239 slew pins, 150 buffers in 78 nets)
+     - 44.87%
+     - 0
+     - 3,403,314
+   * - after the second setup repair (35 endpoints, 9 cells resized, +0.376 ns) and hold repair
+       (257 endpoints, -0.101 ns at the end, RSZ-0064) and their legalisation (22,339 um of
+       displacement in all, at most 75 um)
+     - 47.00%
+     - 742 after 50 extra iterations
+     - 3,532,737
+   * - after three more antenna rounds (363, 92 and 72 violations; 1,295 diodes) on the route with
+       the overflow allowed
+     - 49.62%
+     - 4,855 after 50 extra iterations
+     - 3,717,457
+
+1,231 pins were over the slew limit after the second repair. The overflow of the route after
+the second hold repair lies as that of 40e0d6a: 556 of the 601 units in the overflow report fall
+in the 250 um square at the west edge between y = 250 and 500 um, 278 of them in gcells of
+capacity 0 over ``u_band_ram1``; in the gcells over the strip between x = 0 and 300 um and
+y = 400 and 520 um the overflowing nets are mostly of ``u_corr_seq/g_row[1]`` (4,203 mentions in
+the report) and ``g_row[0]`` (1,728), then clock nets (945).
+
+What the stage shows
+--------------------
+
+- The same placement routes with no overflow or with several hundred units of it after a change
+  of a few cells: the route after the second repair changed 9 cells' sizes and the hold repair's
+  cells, and its usage rose by 2.1 points with 742 overflow. The west end of the central band is
+  at the router's limit whatever the capacity adjustment (trial X1, met2 at 0.25 as well, left
+  799 after the antenna rounds; runs/layout-placement-density.rst).
+- The hold repairs put delay cells on scan-data pins there. On the database of trial E1 after its
+  first hold repair, 424 of the 544 hold cells drive an ``SCD`` pin, and 151 of the 544 stand
+  within 500 um of the west edge between y = 250 and 750 um (odb probe).
+- The clock tree puts about 100 clock buffers into the strip above ``u_band_ram1`` between
+  x = 30 and 400 um, most of them ``clkbuf_16`` leaves of the gated branches of ``g_row[0]`` and
+  ``g_row[1]`` (``chain_clk``, ``g_stream[*].entry_clk``, ``g_ahead[*].word_clk``; 4 to 6 buffers
+  on each; probe on the clock-tree database of 40e0d6a).
+
+Not run: the detailed route of this stage's result, and any mend of the three points above.
