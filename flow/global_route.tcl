@@ -13,7 +13,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # into the design, and the whole route after them left an overflow of 969 at the west end of
 # the central band, on every layer, where the cells cover up to 0.98 of the area above
 # u_band_ram1 after the clock tree. With 0.35 on the clock-tree database of that run, the whole
-# route after the antenna rounds had no overflow (trial E1, runs/layout-placement-density.rst).
+# route after the antenna rounds had no overflow (trial E1, runs/layout-placement-density.rst),
+# but in the run of commit 0dd890f the whole route after the second hold repair left 742 there,
+# the one after the second antenna rounds 4,855, and the stage failed as that of 40e0d6a did
+# (runs/layout-global-route-met1.rst): this corner is not routable with margin at either value.
 set_global_routing_layer_adjustment met1 0.35
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1

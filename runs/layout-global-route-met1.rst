@@ -5,8 +5,9 @@ Layout of commit 0dd890f: the global-route stage with met1 at 0.35
 the locked limits, started 2026-12-25 02:05 UTC. The build folder was a copy of that of the run
 of 40e0d6a (runs/layout-flow-control-mends.rst): synthesis to the clock tree have the same inputs
 and were reused by content hash, and the global-route stage ran at 0dd890f. The run was stopped
-at the end of its global-route stage (below), so neither the detailed route, the ECO, the
-sign-off run nor the own checks ran, and nothing of this layout is signed off.
+when its global-route stage failed (below), 8,194 s into its flow step, so neither the detailed
+route, the ECO, the sign-off run nor the own checks ran, and nothing of this layout is signed
+off.
 
 The global-route stage
 ----------------------
@@ -56,7 +57,20 @@ ran the same script on the same database at 5 threads:
      - 4,855 after 50 extra iterations
      - 3,717,457
 
-1,231 pins were over the slew limit after the second repair. The overflow of the route after
+1,231 pins were over the slew limit after the second repair. The last wire repair then found 176
+slew violations and inserted 442 buffers in 192 nets, and its legalisation failed on 22 of them,
+as in the run of 40e0d6a::
+
+   [INFO DPL-0035]  u_corr_seq/g_row\[1\].u_row/wire15619
+   ...
+   [INFO DPL-0035]  u_band_ram1/macro_input13500
+   ...
+   [ERROR DPL-0036] Detailed placement failed.
+   Error: global_route.tcl, 326 DPL-0036
+
+Eight of the 22 are in ``u_corr_seq/g_row[0]`` or ``g_row[1]``, one is ``u_band_ram1``'s input
+buffer, and the other 13 are top-level wire buffers; where they were put was not read, since the
+stage saves no database when it fails. The overflow of the route after
 the second hold repair lies as that of 40e0d6a: 556 of the 601 units in the overflow report fall
 in the 250 um square at the west edge between y = 250 and 500 um, 278 of them in gcells of
 capacity 0 over ``u_band_ram1``; in the gcells over the strip between x = 0 and 300 um and

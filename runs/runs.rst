@@ -425,3 +425,11 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 0 on the first whole route, 88 on the whole route after the first wire repair
      - not run
      - 2,466,235 with the macros (detailed-placement stage log)
+   * - met1 global-route adjustment 0.35, commit 0dd890f, 14 threads, stages up to the clock tree reused from the run of 40e0d6a, ``make signoff`` (layout-global-route-met1)
+     - global route, failed: legalisation of 22 of the last wire repair's 442 buffers (DPL-0036)
+     - +0.302 after the first setup repair, +0.376 after the second
+     - 0 after the repairs
+     - +0.043 after the first hold repair, -0.101 after the second
+     - 0 on the whole routes up to the second wire repair; 742 after the second hold repair, 4,855 after the second antenna rounds
+     - not run
+     - 2,468,248 with the macros (detailed-placement stage log of 40e0d6a)

@@ -18,7 +18,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 The picture is the routed block of the run of commit f999965 (the ECO's round-3 database,
 filled), signal layers met1 to met4 (north up, pixel flow west to east).
 
-## At this commit: flow-control mends and a global-route mend, in layout
+## At this commit: flow-control mends, layout failing in global route
 
 The RTL, constraints and flow at this commit differ from those of every signed-off layout, so
 nothing at this commit is signed off yet. The latest signed-off run is that of commit f999965,
@@ -46,39 +46,55 @@ on the RTL before the flow-control mends (below).
   to its own margin, the floorplan and detailed route have none; the correlation record takes its
   reference from the sign-off run's timing of the final database and includes the ECO stage.
 - Global route (commit 0dd890f, runs/layout-placement-density.rst): met1 keeps a capacity
-  adjustment of 0.35 in place of 0.45. The layout of 40e0d6a failed in its global-route stage:
-  the whole route after the antenna rounds left an overflow of 969 at the west end of the
-  central band, where the correlator array and the band RAMs' read rows pack the cells to 0.81
-  to 0.98 of the area above `u_band_ram1` after the clock tree. With 0.35, the same clock-tree
-  database routed with no overflow after the antenna rounds. A cap on the placer's routability
-  density (commit e5ca199) spread the cells but gave longer wires and overflowed one route
-  earlier; it is taken back.
+  adjustment of 0.35 in place of 0.45. This did not mend the layout: the run of 0dd890f failed in
+  its global-route stage as that of 40e0d6a did (below).
 - Documents: the specification and interface state the rules as built, the core's two buffered
   beats before the control set, the band weight with feather clear, what COUNTS counts, that
   discarded beats set no flag but frame skipped, and when a flag or frame reaches the status.
 
-Still open from this work (Status): a fall of the row offset by seven or eight lines at one
-marker, or by eight over two consecutive frames, holds the swath once at six lanes (up to about
-1,900 cycles); and the sign-off of this commit's layout, whose run is below.
+Still open from this work (Status): the layout, whose global-route stage fails at the west end of
+the central band (below); and a fall of the row offset by seven or eight lines at one marker, or
+by eight over two consecutive frames, which holds the swath once at six lanes (up to about 1,900
+cycles).
 
-## Run of commit 0dd890f: in progress
+## Runs of commits 40e0d6a and 0dd890f: failed in their global-route stages
 
-`THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14` in a clean clone of commit 0dd890f beside
-the locked limits, started 2026-12-25 02:05 UTC. Its build folder was a copy of that of the run
-of 40e0d6a, whose stages from synthesis to the clock tree have the same inputs and were reused by
-content hash; the global-route stage onwards ran at 0dd890f. Its figures are not in yet.
+Both runs are `THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14` in a clean clone beside the
+locked limits: 40e0d6a from an empty build folder (2026-12-24 22:29 UTC,
+runs/layout-flow-control-mends.rst), 0dd890f with the stages up to the clock tree reused from it
+by content hash (2026-12-25 02:05 UTC, runs/layout-global-route-met1.rst). Placement and the
+clock tree closed setup (+2.01 ns after detailed placement, +1.54 ns after the clock tree). In
+both, the global-route stage failed when the legalisation after a wire repair could not place
+wire-repair buffers (DPL-0036; 9 in 40e0d6a, 22 in 0dd890f), after whole routes that left
+overflow at the west end of the central band, above `u_band_ram1`:
 
-## Layouts of the mends that did not complete
+| global-route stage | run of 40e0d6a (met1 at 0.45) | run of 0dd890f (met1 at 0.35) |
+|---|---|---|
+| first whole route | 44.22% of the resources, no overflow | 41.54%, no overflow |
+| setup after the first repairs | +0.293 ns against the 0.3 ns margin | +0.302 ns |
+| first antenna rounds | 630 violations to 32; 2,458 diodes | 574 to 9; 2,157 diodes |
+| whole route after them | overflow 969 | no overflow; 570 pins over the slew limit |
+| whole route after the second setup and hold repair | stage failed before it | overflow 742 |
+| whole route after the second antenna rounds | not reached | overflow 4,855; 1,231 pins over the slew limit |
+| failure | second wire repair, 9 buffers not legalised | last wire repair, 22 of 442 buffers not legalised |
+
+What the runs and the probes on their databases show (runs/layout-placement-density.rst,
+runs/layout-global-route-met1.rst): the cells cover 0.81 to 0.98 of the area above
+`u_band_ram1` between x = 50 and 350 um after the clock tree, where the read rows
+`u_corr_seq/g_row[0]` and `g_row[1]` sit beside the correlator array; their nets are most of
+the overflow. About 100 clock buffers of those rows' gated branches stand there, and the hold
+repairs put delay cells on scan-data pins (424 of 544 hold cells drive an `SCD` pin in one
+probe). The whole route there is at the router's limit: the same placement routes with no
+overflow or with several hundred units after a change of a few cells. Neither met1 at 0.35, met2
+at 0.25 as well (trial, 799 after the antenna rounds), nor a cap on the placer's routability
+density (commit e5ca199, overflow one route earlier) routes it with margin. No sign-off run or
+own check ran on either layout.
+
+## Other layouts of the mends that did not complete
 
 - Commit 7c178b3 (14 threads, from an empty build folder): stopped at the start of the
   global-route repair, at -1.345 ns against the 0.3 ns margin, all 43 failing endpoints at
   `u_stream/band_limit_q` (runs/flow-control-mends.rst).
-- Commit 40e0d6a (14 threads, from an empty build folder, started 2026-12-24 22:29 UTC): failed
-  in its global-route stage. Placement and the clock tree closed setup (+2.01 ns after detailed
-  placement, +1.54 after the clock tree); the whole route after the five antenna rounds left an
-  overflow of 969 and 1,163 pins over the slew limit, and nine wire-repair buffers could not be
-  legalised (DPL-0036). Records: runs/layout-flow-control-mends.rst (the run) and
-  runs/layout-placement-density.rst (the cause).
 - Commit e5ca199 (14 threads, the build folder of 40e0d6a copied, synthesis to the power grid
   reused): the placer's routability density capped at 0.68; the whole route after the first
   wire repair of the global-route stage overflowed (88 after 50 extra iterations), and the run
@@ -321,15 +337,17 @@ the unit R and C of two layers. It is listed in signoff/pending with both runs' 
   ECO and fill stages rename those nets (207 in the ECO's first round of the run of f999965) before anything reads a SPEF or a
   netlist of them.
 - Capture mode (`test_mode` high, `scan_en` low) is not a sign-off mode.
-- Next steps on the flow, none run yet: read why the global-route stage of the run of 40e0d6a
-  left overflow after its antenna rounds and could not legalise nine wire-repair buffers, mend
-  it, lay out this commit and record its sign-off and own checks (the ECO round choice now reads
-  a round that is not kept, which would have stopped the run of fb98bf2 before fill); read why
-  ECO round 2 of the run of fb98bf2 left a met1 short to VGND on a changed net and
-  why the global-route stage ends with 178 pins over the slew limit (the worst on nets of
-  `u_corr_seq/u_reference` loaded with antenna diodes); take the met3 unit resistance from the
-  extraction's bias (5 to 6% over the rules' first RESOVER entry on every net class) and give the
-  met2 capacitance a neighbour density read from the routed block, each judged by a full run.
+- The layout of the mended RTL fails in its global-route stage (runs of 40e0d6a and 0dd890f,
+  above), so the mended design has no layout, sign-off run or own checks yet. Next
+  steps, none run yet, each aimed at the west end of the central band: stitch the scan chains so
+  that neighbours share a clock branch, or bring the gated branches of `u_corr_seq/g_row[*]`
+  closer in skew, so that shift-mode hold takes fewer delay cells there; fewer or smaller leaf
+  buffers on those branches; a placement density limit there that the legaliser and the repairs
+  keep. Each is to be judged at global route through the whole stage, since one route with no
+  overflow proved nothing in these runs. Also: read why ECO round 2 of the run of fb98bf2 left a
+  met1 short to VGND on a changed net; take the met3 unit resistance from the extraction's bias
+  (5 to 6% over the rules' first RESOVER entry on every net class) and give the met2
+  capacitance a neighbour density read from the routed block, each judged by a full run.
 - Next steps read from the traces (runs/closure-traces.rst), none of them run yet: the strip
   leaves at the south edge (the reset synchroniser's, among others) are clocked from the tree's
   branches above the south row over about 1,000 um of wire round `u_line_ram1`, although the

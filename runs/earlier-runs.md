@@ -1,7 +1,7 @@
 # Earlier runs, as the README gave them
 
-The accounts below stood in the README until commit 0dd890f and are kept here unchanged, in
-Markdown as they were written. Each names its run and its record under runs/; runs/runs.rst
+The accounts below stood in the README until commit 0dd890f and are kept here in Markdown as
+they were written. Each names its run and its record under runs/; runs/runs.rst
 holds the table of every run. "Above" and "below" refer to the README of that time.
 
 ## Earlier complete run: commit 55c1475
@@ -368,7 +368,7 @@ locked limits; the first five did not reach the detailed route:
   above: hold -0.293 ns at ss).
 - commits b97549c and 5dd17fd (same clone, stages up to the detailed route reused): the ECO's
   route from the guides stayed at 3 li1 shorts (the resized cell above); the first run ended
-  with the session, the second was stopped.
+  unfinished, the second was stopped.
 - commit f237358 (same clone): `make signoff` completed, ECO kept (above).
 
 Every stop is an incremental route after a change of more than a thousand cells in a design
