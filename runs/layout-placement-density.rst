@@ -98,6 +98,14 @@ columns give the first whole route, the wire repair after it and the whole route
      - 42.98%, no overflow
      - no overflow (44.30%, 3,363,515 um); antenna violations 574, 101, 50, 20, 9 before the
        rounds; 2,157 diodes; 570 pins over the slew limit after them
+   * - X1, 4 threads, the whole stage
+     - clock-tree database of 40e0d6a
+     - met1 0.35 and met2 0.25
+     - 39.49%, 3,146,703 um
+     - 683 slew pins, 133 buffers
+     - 40.95%, no overflow
+     - overflow 799 (45.30%) after 50 extra iterations; antenna violations 542, 121, 65, 43, 39;
+       2,223 diodes; stopped there
    * - E3, 4 threads
      - power-grid database of 40e0d6a
      - global placement with ``-routability_max_density 0.68``
@@ -129,5 +137,7 @@ placement, but the clock tree brought them to 0.54 to 1.00 again (104 clock buff
 x = 30 and 400 um there), and the cells spread over more area gave longer wires: more slew
 violations, more buffers, and overflow one route earlier than without the cap. The cap is
 taken back (commit 0dd890f), and the global route keeps 0.35 of met1 in place of 0.45, as in E1.
-What this costs the detailed route, which the 0.45 was set for, is read in the full run of
-0dd890f.
+The full run of 0dd890f then failed in its global-route stage later than E1 reached (after its
+second hold repair; runs/layout-global-route-met1.rst), and X1 with met2 at 0.25 as well
+overflowed after its antenna rounds: one whole route with no overflow at the west end of the
+central band did not carry over to the routes after the next repairs.
