@@ -1,5 +1,5 @@
 Layout of commit 0dd890f: the global-route stage with met1 at 0.35
-================================================================
+==================================================================
 
 ``THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14`` in a clean clone of commit 0dd890f beside
 the locked limits, started 2026-12-25 02:05 UTC. The build folder was a copy of that of the run

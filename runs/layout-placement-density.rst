@@ -1,5 +1,5 @@
-Placement density cap: the cause of the failed global-route stage of 40e0d6a
-===========================================================================
+Global route at the west end of the central band: cause and trials
+==================================================================
 
 The layout of commit 40e0d6a failed in its global-route stage (runs/layout-flow-control-mends.rst):
 the whole route after the five antenna rounds left an overflow of 969 within 250 um of the west
@@ -69,8 +69,8 @@ legalised were not read further.
 Trials
 ------
 
-Each trial ran a copy of the global-route stage up to the whole route after its antenna rounds,
-with the setup of the run of 40e0d6a (``FLOW_BUILD`` and ``SETUP_DIR`` in a scratch folder). The
+Each trial ran a copy of the global-route stage, up to the whole route after its antenna rounds
+or, where the row says so, the whole stage, with the setup of the run of 40e0d6a (``FLOW_BUILD`` and ``SETUP_DIR`` in a scratch folder). The
 columns give the first whole route, the wire repair after it and the whole route that follows.
 
 .. list-table::
@@ -122,6 +122,29 @@ columns give the first whole route, the wire repair after it and the whole route
      -
      -
      -
+   * - X3, 4 threads, the whole stage
+     - clock-tree database of the run of e5ca199 (the cap of E3)
+     - met1 0.35
+     - 42.25%, 3,184,984 um
+     - 915 slew pins, 284 buffers
+     - 44.88%, no overflow; the whole route after the first setup and hold repair left 89
+       (47.97%), in the report along the south row's pin faces between x = 1,250 and 2,500 um,
+       none at the west end
+     - not reached when stopped
+   * - F1, 4 threads, from the floorplan
+     - netlist of 40e0d6a
+     - ``u_band_ram1`` R180 and ``u_band_ram0`` MY in place of MX and R0, so that their port-0
+       pins lie at the east end of the faces that face the central band (x = 183 to 712 um in
+       place of 30 to 560); met1 0.35. The routability mode chose 0.77; worst setup slack +2.05 ns
+       after detailed placement, +1.60 ns after the clock tree
+     - 40.97%, 3,128,825 um
+     - 757 slew pins, 126 buffers
+     - 42.27%, no overflow; 42.66% after the setup and hold repair
+     - overflow 275 (48.13%) after 50 extra iterations; antenna violations 546, 108, 87, 48, 35;
+       2,207 diodes. In the report, 202 of 215 units lie between x = 1,250 and 1,750 um along the
+       south row (``u_ref_ram`` and ``u_line_ram1``), 2 at the west end; the cells there still
+       covered 0.81 to 0.99 of the area above the west end of ``u_band_ram1`` after the clock
+       tree
    * - run of commit e5ca199 (the cap of E3), 14 threads, ``make signoff`` in a clean clone whose
        build folder was a copy of that of 40e0d6a (synthesis to power grid unchanged)
      - its own placement and clock tree
@@ -140,4 +163,7 @@ taken back (commit 0dd890f), and the global route keeps 0.35 of met1 in place of
 The full run of 0dd890f then failed in its global-route stage later than E1 reached (after its
 second hold repair; runs/layout-global-route-met1.rst), and X1 with met2 at 0.25 as well
 overflowed after its antenna rounds: one whole route with no overflow at the west end of the
-central band did not carry over to the routes after the next repairs.
+central band did not carry over to the routes after the next repairs. Where the west end was
+relieved, by the density cap (X3) or by the band RAMs' port 0 moved east (F1), the overflow
+came at the south row's pin faces further east instead: the pin faces of the south row are at
+the router's limit along much of their length, the west end most.

@@ -233,15 +233,15 @@ holds those of the latest run above.
 
 Figures come from the run of commit f999965 (the latest complete run above, `SIGNOFF PASS`, on the
 RTL before the flow-control mends) unless the last column names another run. The function rows
-come from the CI check of commit 919cf3d (`make ci` in a clean clone with an empty HOME), on the
+come from the CI check of commit ff49795 (`make ci` in a clean clone with an empty HOME), on the
 mended RTL; gate-level simulation, equivalence and the RTL check ran only in the run of f999965.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| function | stitched output equals the reference model | bench passes (16 items, 12 runs) on the mended RTL; gate-level simulation, equivalence and RTL checks passed in the run of f999965 (24, 6 and 7 items) on the RTL before the mends | CI check of 919cf3d; signoff gatesim, equiv, rtl of f999965 |
-| coverage and mutants | 90% of lines and branches; mutants caught | both checks pass (98.76% of lines, 97.24% of branches); 29 of 30 mutants caught, 18 of 20 in control logic; three survivors listed (one of the whole draw, two in control logic; two shown equivalent and one that moves only the cycle of a search result, in the test plan) | CI check of 919cf3d |
-| throughput | 1 pixel per cycle | 1.000 in `workload`; `rowstep` judges full rate across a fall of the row offset by five lines; a fall of seven or eight lines at one marker, or of eight over two frames, holds the swath once (Status) | CI check of 919cf3d; probes in runs/flow-control-mends.rst |
-| latency | at most 2,100 cycles | 2,082 | CI check of 919cf3d, bench `workload` |
+| function | stitched output equals the reference model | bench passes (16 items, 12 runs) on the mended RTL; gate-level simulation, equivalence and RTL checks passed in the run of f999965 (24, 6 and 7 items) on the RTL before the mends | CI check of ff49795; signoff gatesim, equiv, rtl of f999965 |
+| coverage and mutants | 90% of lines and branches; mutants caught | both checks pass (98.76% of lines, 97.24% of branches); 29 of 30 mutants caught, 18 of 20 in control logic; three survivors listed (one of the whole draw, two in control logic; two shown equivalent and one that moves only the cycle of a search result, in the test plan) | CI check of ff49795 |
+| throughput | 1 pixel per cycle | 1.000 in `workload`; `rowstep` judges full rate across a fall of the row offset by five lines; a fall of seven or eight lines at one marker, or of eight over two frames, holds the swath once (Status) | CI check of ff49795; probes in runs/flow-control-mends.rst |
+| latency | at most 2,100 cycles | 2,082 | CI check of ff49795, bench `workload` |
 | core clock | 13.333 ns, 0.4 ns setup uncertainty, extracted parasitics | setup slack +0.424 ns at ss, +3.830 tt, +4.744 ff in func; +1.404 ns at ss in shift (pass) | signoff slack |
 | hold | 0.05 ns uncertainty | +0.048 ns at ff, +0.103 tt, +0.240 ss (func and shift; pass; -0.05 ns on the ECO stage's extraction of the detailed-route database before its repair) | signoff slack |
 | clock tree | port registers near their mean; clock slew 150 ps | port skew 0.281 ns at ss (at most 0.5, pass); clock slew 145.2 ps at tt (pass; 135.5 ps in the run of 55c1475); clocks PASS 16 of 16. Project clock report (extraction of the filled database): `CLOCKS PASS`, `clk` port registers 0.287 ns from their mean at ss at `u_out_fifo/read_ptr[0]` (limit 0.3; 0.307 in the run of 55c1475), macros 0.345 ns at `u_line_ram1` `clk0` (limit 0.5; `u_line_ram0` `clk1` 0.762 in the run of 55c1475) | signoff clocks; clock report step |
