@@ -87,8 +87,10 @@ repairs put delay cells on scan-data pins (424 of 544 hold cells drive an `SCD` 
 probe). The whole route there is at the router's limit: the same placement routes with no
 overflow or with several hundred units after a change of a few cells. Neither met1 at 0.35, met2
 at 0.25 as well (trial, 799 after the antenna rounds), nor a cap on the placer's routability
-density (commit e5ca199, overflow one route earlier) routes it with margin. No sign-off run or
-own check ran on either layout.
+density (commit e5ca199, overflow one route earlier) routes it with margin. Where trials relieved
+the west end, by that cap with met1 at 0.35 or by turning the band RAMs so that their port-0
+pins lie at the east end of their faces, the overflow came along the south row's pin faces
+further east (89 and 275 units). No sign-off run or own check ran on either layout.
 
 ## Other layouts of the mends that did not complete
 
@@ -339,12 +341,13 @@ the unit R and C of two layers. It is listed in signoff/pending with both runs' 
 - Capture mode (`test_mode` high, `scan_en` low) is not a sign-off mode.
 - The layout of the mended RTL fails in its global-route stage (runs of 40e0d6a and 0dd890f,
   above), so the mended design has no layout, sign-off run or own checks yet. Next
-  steps, none run yet, each aimed at the west end of the central band: stitch the scan chains so
-  that neighbours share a clock branch, or bring the gated branches of `u_corr_seq/g_row[*]`
-  closer in skew, so that shift-mode hold takes fewer delay cells there; fewer or smaller leaf
-  buffers on those branches; a placement density limit there that the legaliser and the repairs
-  keep. Each is to be judged at global route through the whole stage, since one route with no
-  overflow proved nothing in these runs. Also: read why ECO round 2 of the run of fb98bf2 left a
+  steps, none run yet, aimed at the pin faces of the south row and most of all its west end:
+  stitch the scan chains so that neighbours share a clock branch, or bring the gated branches of
+  `u_corr_seq/g_row[*]` closer in skew, so that shift-mode hold takes fewer delay cells there;
+  fewer or smaller leaf buffers on those branches; a placement density limit along those faces
+  that the legaliser and the repairs keep; the band RAMs turned as in trial F1 together with
+  one of these. Each is to be judged at global route through the whole stage, since one route
+  with no overflow proved nothing in these runs. Also: read why ECO round 2 of the run of fb98bf2 left a
   met1 short to VGND on a changed net; take the met3 unit resistance from the extraction's bias
   (5 to 6% over the rules' first RESOVER entry on every net class) and give the met2
   capacitance a neighbour density read from the routed block, each judged by a full run.
