@@ -87,7 +87,12 @@ What the stage shows
   799 after the antenna rounds; runs/layout-placement-density.rst).
 - The hold repairs put delay cells on scan-data pins there. On the database of trial E1 after its
   first hold repair, 424 of the 544 hold cells drive an ``SCD`` pin, and 151 of the 544 stand
-  within 500 um of the west edge between y = 250 and 750 um (odb probe).
+  within 500 um of the west edge between y = 250 and 750 um (odb probe). 422 of those 424 sit on
+  a scan hop between flops of different clock branches (each flop's clock traced back through
+  buffers, inverters and delay cells to a clock gate or the ``clk`` root): a gate and the free
+  tree, or two gates, as ``u_corr_seq/g_row[1]``'s stream entry gates 2 and 1 (13 cells) or its
+  chain gate and the free tree (15). Of all 7,861 scan hops there, 2,262 cross between branches;
+  the chains are stitched by location, whatever the branch.
 - The clock tree puts about 100 clock buffers into the strip above ``u_band_ram1`` between
   x = 30 and 400 um, most of them ``clkbuf_16`` leaves of the gated branches of ``g_row[0]`` and
   ``g_row[1]`` (``chain_clk``, ``g_stream[*].entry_clk``, ``g_ahead[*].word_clk``; 4 to 6 buffers
