@@ -72,26 +72,26 @@ overflow at the west end of the central band, above `u_band_ram1`:
 |---|---|---|
 | first whole route | 44.22% of the resources, no overflow | 41.54%, no overflow |
 | setup after the first repairs | +0.293 ns against the 0.3 ns margin | +0.302 ns |
-| first antenna rounds | 630 violations to 32; 2,458 diodes | 574 to 9; 2,157 diodes |
+| first antenna rounds (five) | 630 violations before the first, 37 before the fifth; 2,458 diodes | 574 and 9; 2,157 diodes |
 | whole route after them | overflow 969 | no overflow; 570 pins over the slew limit |
 | whole route after the second setup and hold repair | stage failed before it | overflow 742 |
 | whole route after the second antenna rounds | not reached | overflow 4,855; 1,231 pins over the slew limit |
 | failure | second wire repair, 9 buffers not legalised | last wire repair, 22 of 442 buffers not legalised |
 
 What the runs and the probes on their databases show (runs/layout-placement-density.rst,
-runs/layout-global-route-met1.rst): the cells cover 0.81 to 0.98 of the area above
-`u_band_ram1` between x = 50 and 350 um after the clock tree, where the read rows
-`u_corr_seq/g_row[0]` and `g_row[1]` sit beside the correlator array; their nets are most of
-the overflow. About 100 clock buffers of those rows' gated branches stand there, and the hold
-repairs put delay cells on scan-data pins (424 of 544 hold cells drive an `SCD` pin in one
-probe, 422 of them on a scan hop between flops of different clock branches; 2,262 of the 7,861
-hops cross branches, since the chains are stitched by location). The whole route there is at the router's limit: the same placement routes with no
-overflow or with several hundred units after a change of a few cells. Neither met1 at 0.35, met2
-at 0.25 as well (trial, 799 after the antenna rounds), nor a cap on the placer's routability
-density (commit e5ca199, overflow one route earlier) routes it with margin. Where trials relieved
-the west end, by that cap with met1 at 0.35 or by turning the band RAMs so that their port-0
-pins lie at the east end of their faces, the overflow came along the south row's pin faces
-further east (89 and 275 units). No sign-off run or own check ran on either layout.
+runs/layout-global-route-met1.rst): the cells cover 0.81 to 0.98 of the area above `u_band_ram1`
+between x = 50 and 350 um after the clock tree, where the read rows `u_corr_seq/g_row[0]` and
+`g_row[1]` sit beside the correlator array; their nets are most of the overflow. About 100 clock
+buffers of those rows' gated branches stand there, and the hold repairs put delay cells on scan-data
+pins (424 of 544 hold cells drive an `SCD` pin in one probe, 422 of them on a scan hop between flops
+of different clock branches; 2,262 of the 7,861 hops cross branches, since the chains are stitched
+by location). The whole route there is at the router's limit: the same placement routes with no
+overflow or with several hundred units after a change of a few cells. Neither met1 at 0.35, met2 at
+0.25 as well (trial, 799 after the antenna rounds), nor a cap on the placer's routability density
+(commit e5ca199, overflow one route earlier) routes it with margin. Where trials relieved the west
+end, by that cap with met1 at 0.35 or by turning the band RAMs so that their port-0 pins lie at the
+east end of their faces, the overflow came along the south row's pin faces further east (89 and 275
+units). No sign-off run or own check ran on either layout.
 
 ## Other layouts of the mends that did not complete
 
@@ -340,18 +340,18 @@ the unit R and C of two layers. It is listed in signoff/pending with both runs' 
   ECO and fill stages rename those nets (207 in the ECO's first round of the run of f999965) before anything reads a SPEF or a
   netlist of them.
 - Capture mode (`test_mode` high, `scan_en` low) is not a sign-off mode.
-- The layout of the mended RTL fails in its global-route stage (runs of 40e0d6a and 0dd890f,
-  above), so the mended design has no layout, sign-off run or own checks yet. Next
-  steps, none run yet, aimed at the pin faces of the south row and most of all its west end:
-  stitch the scan chains so that neighbours share a clock branch, or bring the gated branches of
-  `u_corr_seq/g_row[*]` closer in skew, so that shift-mode hold takes fewer delay cells there;
-  fewer or smaller leaf buffers on those branches; a placement density limit along those faces
-  that the legaliser and the repairs keep; the band RAMs turned as in trial F1 together with
-  one of these. Each is to be judged at global route through the whole stage, since one route
-  with no overflow proved nothing in these runs. Also: read why ECO round 2 of the run of fb98bf2 left a
-  met1 short to VGND on a changed net; take the met3 unit resistance from the extraction's bias
-  (5 to 6% over the rules' first RESOVER entry on every net class) and give the met2
-  capacitance a neighbour density read from the routed block, each judged by a full run.
+- The layout of the mended RTL fails in its global-route stage (runs of 40e0d6a and 0dd890f, above),
+  so the mended design has no layout, sign-off run or own checks yet. Next steps, none run yet,
+  aimed at the pin faces of the south row and most of all its west end: stitch the scan chains so
+  that neighbours share a clock branch, or bring the gated branches of `u_corr_seq/g_row[*]` closer
+  in skew, so that shift-mode hold takes fewer delay cells there; fewer or smaller leaf buffers on
+  those branches; a placement density limit along those faces that the legaliser and the repairs
+  keep; the band RAMs turned as in trial F1 together with one of these. Each is to be judged at
+  global route through the whole stage, since one route with no overflow proved nothing in these
+  runs. Also: read why ECO round 2 of the run of fb98bf2 left a met1 short to VGND on a changed net;
+  take the met3 unit resistance from the extraction's bias (5 to 6% over the rules' first RESOVER
+  entry on every net class) and give the met2 capacitance a neighbour density read from the routed
+  block, each judged by a full run.
 - Next steps read from the traces (runs/closure-traces.rst), none of them run yet: the strip
   leaves at the south edge (the reset synchroniser's, among others) are clocked from the tree's
   branches above the south row over about 1,000 um of wire round `u_line_ram1`, although the
