@@ -82,16 +82,16 @@ What the runs and the probes on their databases show (runs/layout-placement-dens
 runs/layout-global-route-met1.rst): the cells cover 0.81 to 0.98 of the area above `u_band_ram1`
 between x = 50 and 350 um after the clock tree, where the read rows `u_corr_seq/g_row[0]` and
 `g_row[1]` sit beside the correlator array; their nets are most of the overflow. About 100 clock
-buffers of those rows' gated branches stand there, and the hold repairs put delay cells on scan-data
-pins (424 of 544 hold cells drive an `SCD` pin in one probe, 422 of them on a scan hop between flops
-of different clock branches; 2,262 of the 7,861 hops cross branches, since the chains are stitched
-by location). The whole route there is at the router's limit: the same placement routes with no
-overflow or with several hundred units after a change of a few cells. Neither met1 at 0.35, met2 at
-0.25 as well (trial, 799 after the antenna rounds), nor a cap on the placer's routability density
-(commit e5ca199, overflow one route earlier) routes it with margin. Where trials relieved the west
-end, by that cap with met1 at 0.35 or by turning the band RAMs so that their port-0 pins lie at the
-east end of their faces, the overflow came along the south row's pin faces further east (89 and 275
-units). No sign-off run or own check ran on either layout.
+buffers stand there, most of them leaves of those rows' gated branches, and the hold repairs put
+delay cells on scan-data pins (424 of 544 hold cells drive an `SCD` pin in one probe, 422 of them on
+a scan hop between flops of different clock branches; 2,262 of the 7,861 hops cross branches, since
+the chains are stitched by location). The whole route there is at the router's limit: the same
+placement routes with no overflow or with several hundred units after a change of a few cells.
+Neither met1 at 0.35, met2 at 0.25 as well (trial, 799 after the antenna rounds), nor a cap on the
+placer's routability density (commit e5ca199, overflow one route earlier) routes it with margin.
+Where trials relieved the west end, by that cap with met1 at 0.35 or by turning the band RAMs so
+that their port-0 pins lie at the east end of their faces, the overflow came along the south row's
+pin faces further east (89 and 275 units). No sign-off run or own check ran on either layout.
 
 ## Other layouts of the mends that did not complete
 
