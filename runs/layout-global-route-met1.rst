@@ -71,7 +71,7 @@ as in the run of 40e0d6a::
 Eight of the 22 are in ``u_corr_seq/g_row[0]`` or ``g_row[1]``, one is ``u_band_ram1``'s input
 buffer, and the other 13 are top-level wire buffers; where they were put was not read, since the
 stage saves no database when it fails. The overflow of the route after
-the second hold repair lies as that of 40e0d6a: 556 of the 601 units in the overflow report fall
+the second hold repair lies as that of 40e0d6a: 556 of the 601 units in the overflow report (``scripts/probes/overflow_squares.py``) fall
 in the 250 um square at the west edge between y = 250 and 500 um, 278 of them in gcells of
 capacity 0 over ``u_band_ram1``; in the gcells over the strip between x = 0 and 300 um and
 y = 400 and 520 um the overflowing nets are mostly of ``u_corr_seq/g_row[1]`` (4,203 mentions in
@@ -87,8 +87,8 @@ What the stage shows
   799 after the antenna rounds; runs/layout-placement-density.rst).
 - The hold repairs put delay cells on scan-data pins there. On the database of trial E1 after its
   first hold repair, 424 of the 544 hold cells drive an ``SCD`` pin, and 151 of the 544 stand
-  within 500 um of the west edge between y = 250 and 750 um (odb probe). 422 of those 424 sit on
-  a scan hop between flops of different clock branches (each flop's clock traced back through
+  within 500 um of the west edge between y = 250 and 750 um (``scripts/probes/hold_cells.tcl``). 422 of those 424 sit on
+  a scan hop between flops of different clock branches (``scripts/probes/scan_hops.tcl``; each flop's clock traced back through
   buffers, inverters and delay cells to a clock gate or the ``clk`` root): a gate and the free
   tree, or two gates, as ``u_corr_seq/g_row[1]``'s stream entry gates 2 and 1 (13 cells) or its
   chain gate and the free tree (15). Of all 7,861 scan hops there, 2,262 cross between branches;
@@ -96,6 +96,6 @@ What the stage shows
 - The clock tree puts about 100 clock buffers into the strip above ``u_band_ram1`` between
   x = 30 and 400 um, most of them ``clkbuf_16`` leaves of the gated branches of ``g_row[0]`` and
   ``g_row[1]`` (``chain_clk``, ``g_stream[*].entry_clk``, ``g_ahead[*].word_clk``; 4 to 6 buffers
-  on each; probe on the clock-tree database of 40e0d6a).
+  on each; ``scripts/probes/clock_buffers_west.tcl`` on the clock-tree database of 40e0d6a).
 
 Not run: the detailed route of this stage's result, and any mend of the three points above.

@@ -12,7 +12,7 @@ What the databases show
 
 Cell area over placement area in 50 um squares, 30 to 400 um from the west edge, in the row of
 squares just above ``u_band_ram1``'s pin face (y = 450 to 500 um; the macro ends at 428.1 um), by a
-short OpenROAD script over each stage database:
+``scripts/probes/density_west.tcl`` over each stage database:
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ short OpenROAD script over each stage database:
      - 0.65 to 0.98
      - stage failed, no database
 
-The squares west of 400 um hold the correlator array (6,706 of its 13,779 cells lie within
+The squares west of 400 um hold the correlator array (``scripts/probes/units.tcl``: 6,706 of its 13,779 cells lie within
 300 um of the west edge in the central band after the clock tree of 40e0d6a) and the read rows
 of both band RAMs, ``u_corr_seq/g_row[0]`` and ``g_row[1]`` (about 720 cells each there). Between
 x = 30 and 400 um and y = 428 and 500 um, the clock tree of 40e0d6a added 92 clock buffers
