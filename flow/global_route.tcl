@@ -16,7 +16,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # route after the antenna rounds had no overflow (trial E1, runs/layout-placement-density.rst),
 # but in the run of commit 0dd890f the whole route after the second hold repair left 742 there,
 # the one after the second antenna rounds 4,855, and the stage failed as that of 40e0d6a did
-# (runs/layout-global-route-met1.rst): this corner is not routable with margin at either value.
+# (runs/layout-global-route-met1.rst); with the hold repairs below taken to no margin, every
+# whole route of the stage had no overflow (trial H1).
 set_global_routing_layer_adjustment met1 0.35
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
@@ -260,7 +261,16 @@ proc route_again {} {
     grt::set_congestion_iterations 10
 }
 
-# wire repair with routed parasitics, then setup and hold to the stage margin
+# wire repair with routed parasitics, then setup to the stage margin and hold to the constraints'
+# own 0.05 ns uncertainty. Hold gets no margin on top here: the ECO stage repairs hold with its
+# margin on the extracted routed block. With a margin of 0.05 ns, the first hold repair on the
+# clock-tree database of commit 40e0d6a fixed 416 endpoints; the database then held 544 hold
+# cells (the clock-tree stage's among them), 424 on scan-data pins, 422 of those on a scan hop
+# between two clock branches, and 151 of the 544 at the west end of the central band (trial E1).
+# In the run of commit 0dd890f the whole route after the second hold repair left an overflow of
+# 742 there. With no margin, on the same database, the hold repairs fixed 118 and 95 endpoints
+# with 115 and 94 cells and every whole route of the stage had no overflow (trial H1,
+# runs/layout-global-route-met1.rst).
 grt::set_allow_congestion 1
 grt::set_congestion_iterations 10
 repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
@@ -269,7 +279,7 @@ route_again
 
 repair_timing -setup -setup_margin $setup_margin(grt) -skip_buffering -match_cell_footprint
 unset_dont_use [read_file_lines $setup_dir/hold_cells.txt]
-repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+repair_timing -hold -hold_margin 0.0 -match_cell_footprint
 detailed_placement
 route_again
 
@@ -310,7 +320,7 @@ detailed_placement
 route_again
 repair_timing -setup -setup_margin $setup_margin(grt) -skip_buffering -match_cell_footprint
 unset_dont_use [read_file_lines $setup_dir/hold_cells.txt]
-repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+repair_timing -hold -hold_margin 0.0 -match_cell_footprint
 detailed_placement
 route_again
 antenna_rounds 3
