@@ -32,7 +32,8 @@ ran the same script on the same database at 5 threads:
      - 0
      - 3,267,177
    * - after the setup repair (45 endpoints, 7 cells resized, +0.302 ns) and hold repair (416
-       endpoints, +0.043 ns at the end)
+       endpoints, +0.043 ns at the end; 404 cells more at the legalisation that follows, though the
+       repair's own message says 1 hold buffer)
      - 43.41%
      - 0
      - 3,296,564
@@ -46,8 +47,8 @@ ran the same script on the same database at 5 threads:
      - 0
      - 3,403,314
    * - after the second setup repair (35 endpoints, 9 cells resized, +0.376 ns) and hold repair
-       (257 endpoints, -0.101 ns at the end, RSZ-0064) and their legalisation (22,339 um of
-       displacement in all, at most 75 um)
+       (257 endpoints, -0.101 ns at the end, RSZ-0064; 240 cells more) and their legalisation
+       (22,339 um of displacement in all, at most 75 um)
      - 47.00%
      - 742 after 50 extra iterations
      - 3,532,737
@@ -98,4 +99,39 @@ What the stage shows
   ``g_row[1]`` (``chain_clk``, ``g_stream[*].entry_clk``, ``g_ahead[*].word_clk``; 4 to 6 buffers
   on each; ``scripts/probes/clock_buffers_west.tcl`` on the clock-tree database of 40e0d6a).
 
-Not run: the detailed route of this stage's result, and any mend of the three points above.
+Trial H1: hold repair without margin
+------------------------------------
+
+A copy of the stage (6 threads) on the same clock-tree database, with both hold repairs of the
+stage taken to a margin of 0.0 ns in place of 0.05 (the constraints carry 0.05 ns of hold
+uncertainty either way, and the ECO stage repairs hold with its 0.05 ns margin on the extracted
+routed block). Every whole route of the stage had no overflow, and the stage saved its database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - usage
+   * - first whole route, after the first wire repair (as above)
+     - 41.54%, 42.98%
+   * - after the setup repair (as above) and hold repair (118 endpoints, -0.152 ns before it,
+       0.000 after; 115 cells)
+     - 43.07%
+   * - after five antenna rounds (581, 96, 30, 16 and 11 violations; 2,082 diodes); 260 pins
+       over the slew limit
+     - 43.63%
+   * - after the second wire repair (199 slew pins, 105 buffers in 56 nets)
+     - 43.77%
+   * - after the second setup repair (21 endpoints, 2 cells resized, +0.311 ns) and hold repair
+       (95 endpoints, -0.150 ns before it, 0.000 after; 94 cells)
+     - 43.93%
+   * - after three more antenna rounds (287, 31 and 18 violations; 696 diodes); 261 pins over the
+       slew limit
+     - 44.15%
+   * - after the last wire repair (28 slew pins, 43 buffers in 38 nets)
+     - 44.22%
+
+At the stage's end on its estimate: 125 pins over the slew limit, worst setup slack +0.31 ns at
+ss, worst hold slack -0.06 ns at ff (total -0.73 ns), 2,521,872 um2 with the macros. The stage
+with hold repaired to no margin is in the flow from commit 9352461.
+
