@@ -18,7 +18,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 The picture is the routed block of the run of commit f999965 (the ECO's round-3 database,
 filled), signal layers met1 to met4 (north up, pixel flow west to east).
 
-## At this commit: flow-control mends, layout failing in global route
+## At this commit: flow-control mends and a global-route mend, not yet laid out
 
 The RTL, constraints and flow at this commit differ from those of every signed-off layout, so
 nothing at this commit is signed off yet. The latest signed-off run is that of commit f999965,
@@ -45,17 +45,22 @@ on the RTL before the flow-control mends (below).
 - Flow (runs/flow-correlation.rst): each setup margin is its stage's repair target, the ECO repairs
   to its own margin, the floorplan and detailed route have none; the correlation record takes its
   reference from the sign-off run's timing of the final database and includes the ECO stage.
-- Global route (commit 0dd890f, runs/layout-placement-density.rst): met1 keeps a capacity
-  adjustment of 0.35 in place of 0.45. This did not mend the layout: the run of 0dd890f failed in
-  its global-route stage as that of 40e0d6a did (below).
+- Global route (commits 0dd890f and 9352461, runs/layout-placement-density.rst,
+  runs/layout-global-route-met1.rst): met1 keeps a capacity adjustment of 0.35 in place of 0.45,
+  which alone did not mend the layout (the run of 0dd890f failed as that of 40e0d6a did, below);
+  and the stage repairs hold to the constraints' 0.05 ns uncertainty with no further margin,
+  leaving the margin to the ECO stage on the extracted block. With both, a trial of the stage on
+  the clock-tree database of 40e0d6a (H1) routed with no overflow in every whole route and saved
+  its database (setup +0.31 ns, hold -0.06 ns, 125 pins over the slew limit on its estimate). No
+  full run of 9352461 has been made.
 - Documents: the specification and interface state the rules as built, the core's two buffered
   beats before the control set, the band weight with feather clear, what COUNTS counts, that
   discarded beats set no flag but frame skipped, and when a flag or frame reaches the status.
 
-Still open from this work (Status): the layout, whose global-route stage fails at the west end of
-the central band (below); and a fall of the row offset by seven or eight lines at one marker, or
-by eight over two consecutive frames, which holds the swath once at six lanes (up to about 1,900
-cycles).
+Still open from this work (Status): the layout of this commit and its sign-off (the runs of
+40e0d6a and 0dd890f failed in their global-route stages, below); and a fall of the row offset by
+seven or eight lines at one marker, or by eight over two consecutive frames, which holds the
+swath once at six lanes (up to about 1,900 cycles).
 
 ## Runs of commits 40e0d6a and 0dd890f: failed in their global-route stages
 
@@ -340,18 +345,20 @@ the unit R and C of two layers. It is listed in signoff/pending with both runs' 
   ECO and fill stages rename those nets (207 in the ECO's first round of the run of f999965) before anything reads a SPEF or a
   netlist of them.
 - Capture mode (`test_mode` high, `scan_en` low) is not a sign-off mode.
-- The layout of the mended RTL fails in its global-route stage (runs of 40e0d6a and 0dd890f, above),
-  so the mended design has no layout, sign-off run or own checks yet. Next steps, none run yet,
-  aimed at the pin faces of the south row and most of all its west end: stitch the scan chains so
-  that neighbours share a clock branch, or bring the gated branches of `u_corr_seq/g_row[*]` closer
-  in skew, so that shift-mode hold takes fewer delay cells there; fewer or smaller leaf buffers on
-  those branches; a placement density limit along those faces that the legaliser and the repairs
-  keep; the band RAMs turned as in trial F1 together with one of these. Each is to be judged at
-  global route through the whole stage, since one route with no overflow proved nothing in these
-  runs. Also: read why ECO round 2 of the run of fb98bf2 left a met1 short to VGND on a changed net;
-  take the met3 unit resistance from the extraction's bias (5 to 6% over the rules' first RESOVER
-  entry on every net class) and give the met2 capacitance a neighbour density read from the routed
-  block, each judged by a full run.
+- The layout of the mended RTL: the runs of 40e0d6a and 0dd890f failed in their global-route stages
+  (above), so the mended design has no layout, sign-off run or own checks yet. Commit 9352461
+  repairs hold at global route without a margin, which on trial H1 removed the overflow from every
+  whole route of the stage (runs/layout-global-route-met1.rst); the next step is `make signoff` of
+  this commit. If the west end still overflows, the leads, none run yet: stitch the scan chains so
+  that neighbours share a clock branch (2,262 of 7,861 scan hops cross branches), or bring the gated
+  branches of `u_corr_seq/g_row[*]` closer in skew; fewer or smaller leaf buffers on those branches;
+  a placement density limit along the south row's pin faces that the legaliser and the repairs keep;
+  the band RAMs turned as in trial F1 together with one of these. Each is to be judged through the
+  whole stage, since one route with no overflow proved nothing in these runs. Also: read why ECO
+  round 2 of the run of fb98bf2 left a met1 short to VGND on a changed net; take the met3 unit
+  resistance from the extraction's bias (5 to 6% over the rules' first RESOVER entry on every net
+  class) and give the met2 capacitance a neighbour density read from the routed block, each judged
+  by a full run.
 - Next steps read from the traces (runs/closure-traces.rst), none of them run yet: the strip
   leaves at the south edge (the reset synchroniser's, among others) are clocked from the tree's
   branches above the south row over about 1,000 um of wire round `u_line_ram1`, although the
