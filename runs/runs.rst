@@ -433,3 +433,11 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 0 on the whole routes up to the second wire repair; 742 after the second hold repair, 4,855 after the second antenna rounds
      - not run
      - 2,468,248 with the macros (detailed-placement stage log of 40e0d6a)
+   * - trial H1: global-route stage with hold repaired to no margin, 6 threads, on the clock-tree database of 40e0d6a (layout-global-route-met1)
+     - global route, completed; its detailed route a trial of its own (layout-global-route-met1)
+     - +0.31 at the stage's end
+     - 0
+     - -0.06 at the stage's end (total -0.73)
+     - 0 on every whole route
+     - not run
+     - 2,521,872 with the macros (stage log)
