@@ -135,3 +135,22 @@ At the stage's end on its estimate: 125 pins over the slew limit, worst setup sl
 ss, worst hold slack -0.06 ns at ff (total -0.73 ns), 2,521,872 um2 with the macros. The stage
 with hold repaired to no margin is in the flow from commit 9352461.
 
+
+Run of commit 2637d9a: the global-route stage completed
+--------------------------------------------------------
+
+``THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14`` in a clean clone of commit 2637d9a (the
+flow of 9352461) beside the locked limits, started 2026-12-25 05:17 UTC, with the build folder a
+copy of that of the run of 40e0d6a (synthesis to the clock tree reused by content hash). Its
+global-route stage completed in 3,038 s with every repair, antenna round and whole route of trial
+H1, line for line (the stage logs compared by ``diff`` on those lines): no overflow in any whole
+route, setup +0.31 ns, hold -0.06 ns, 125 pins over the slew limit, and it saved its database.
+This is the first layout of the mended RTL past global route. The run was stopped at 06:13 UTC,
+five minutes into its detailed route, to leave the cores to the trial below; no detailed route,
+ECO, sign-off run or own check of it exists.
+
+Trial detailed route of H1's database (``flow/detail_route.tcl`` at 14 threads, started 05:15
+UTC): violations after the router's iterations 0 to 3 were 50,777, 35,605, 33,818 and 10,308.
+The 8-thread repeat of the run of fb98bf2 (met1 at 0.45, the RTL before the mends) read 39,461,
+25,049, 23,503 and 6,336 at the same iterations; the detailed route of that run itself ended
+with no violations (runs/flow-channel-rows.rst).

@@ -441,3 +441,11 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 0 on every whole route
      - not run
      - 2,521,872 with the macros (stage log)
+   * - global-route hold without margin, commit 2637d9a (flow of 9352461), 14 threads, stages up to the clock tree reused from the run of 40e0d6a, ``make signoff`` (layout-global-route-met1)
+     - global route completed (3,038 s); stopped five minutes into the detailed route
+     - +0.31 at the global-route stage's end
+     - 0
+     - -0.06 at the global-route stage's end (total -0.73)
+     - 0 on every whole route
+     - not run
+     - 2,521,872 with the macros (global-route stage log)

@@ -18,7 +18,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 The picture is the routed block of the run of commit f999965 (the ECO's round-3 database,
 filled), signal layers met1 to met4 (north up, pixel flow west to east).
 
-## At this commit: flow-control mends and a global-route mend, not yet laid out
+## At this commit: flow-control mends and a global-route mend, layout past global route
 
 The RTL, constraints and flow at this commit differ from those of every signed-off layout, so
 nothing at this commit is signed off yet. The latest signed-off run is that of commit f999965,
@@ -51,8 +51,8 @@ on the RTL before the flow-control mends (below).
   and the stage repairs hold to the constraints' 0.05 ns uncertainty with no further margin,
   leaving the margin to the ECO stage on the extracted block. With both, a trial of the stage on
   the clock-tree database of 40e0d6a (H1) routed with no overflow in every whole route and saved
-  its database (setup +0.31 ns, hold -0.06 ns, 125 pins over the slew limit on its estimate). No
-  full run of 9352461 has been made.
+  its database (setup +0.31 ns, hold -0.06 ns, 125 pins over the slew limit on its estimate). The
+  run of 2637d9a repeated that stage line for line and was stopped in its detailed route (below).
 - Documents: the specification and interface state the rules as built, the core's two buffered
   beats before the control set, the band weight with feather clear, what COUNTS counts, that
   discarded beats set no flag but frame skipped, and when a flag or frame reaches the status.
@@ -61,6 +61,20 @@ Still open from this work (Status): the layout of this commit and its sign-off (
 40e0d6a and 0dd890f failed in their global-route stages, below); and a fall of the row offset by
 seven or eight lines at one marker, or by eight over two consecutive frames, which holds the
 swath once at six lanes (up to about 1,900 cycles).
+
+## Run of commit 2637d9a: global route completed, stopped in detailed route
+
+`THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14` in a clean clone of commit 2637d9a (the
+flow of 9352461) beside the locked limits, started 2026-12-25 05:17 UTC, with the stages up to
+the clock tree reused by content hash from the run of 40e0d6a (runs/layout-global-route-met1.rst).
+Its global-route stage completed in 3,038 s, the first of the mended RTL: no overflow in any
+whole route, setup +0.31 ns and hold -0.06 ns at the stage's estimate, 125 pins over the slew
+limit, 2,521,872 um2 with the macros. It equals trial H1 line for line. The run was stopped five
+minutes into its detailed route, so there is no detailed route, ECO, sign-off run or own check of
+it. A trial detailed route of H1's database (the same database) read 50,777, 35,605, 33,818 and
+10,308 violations after its first four iterations, against 39,461, 25,049, 23,503 and 6,336 in
+the 8-thread repeat of the run of fb98bf2, whose own detailed route ended with none; it had not
+ended when this was written.
 
 ## Runs of commits 40e0d6a and 0dd890f: failed in their global-route stages
 
