@@ -362,17 +362,18 @@ the unit R and C of two layers. It is listed in signoff/pending with both runs' 
 - The layout of the mended RTL: the runs of 40e0d6a and 0dd890f failed in their global-route stages
   (above), so the mended design has no layout, sign-off run or own checks yet. Commit 9352461
   repairs hold at global route without a margin, which on trial H1 removed the overflow from every
-  whole route of the stage (runs/layout-global-route-met1.rst); the next step is `make signoff` of
-  this commit. If the west end still overflows, the leads, none run yet: stitch the scan chains so
-  that neighbours share a clock branch (2,262 of 7,861 scan hops cross branches), or bring the gated
-  branches of `u_corr_seq/g_row[*]` closer in skew; fewer or smaller leaf buffers on those branches;
-  a placement density limit along the south row's pin faces that the legaliser and the repairs keep;
-  the band RAMs turned as in trial F1 together with one of these. Each is to be judged through the
-  whole stage, since one route with no overflow proved nothing in these runs. Also: read why ECO
-  round 2 of the run of fb98bf2 left a met1 short to VGND on a changed net; take the met3 unit
-  resistance from the extraction's bias (5 to 6% over the rules' first RESOVER entry on every net
-  class) and give the met2 capacitance a neighbour density read from the routed block, each judged
-  by a full run.
+  whole route of the stage (runs/layout-global-route-met1.rst); the run of 2637d9a then completed
+  the stage with no overflow and was stopped in its detailed route (above). The next step is a
+  complete `make signoff` of this commit. If the detailed route or a later stage fails at the west
+  end, the leads, none run yet: stitch the scan chains so that neighbours share a clock branch
+  (2,262 of 7,861 scan hops cross branches), or bring the gated branches of `u_corr_seq/g_row[*]`
+  closer in skew; fewer or smaller leaf buffers on those branches; a placement density limit along
+  the south row's pin faces that the legaliser and the repairs keep; the band RAMs turned as in
+  trial F1 together with one of these. Each is to be judged through the whole stage, since one route
+  with no overflow proved nothing in these runs. Also: read why ECO round 2 of the run of fb98bf2
+  left a met1 short to VGND on a changed net; take the met3 unit resistance from the extraction's
+  bias (5 to 6% over the rules' first RESOVER entry on every net class) and give the met2
+  capacitance a neighbour density read from the routed block, each judged by a full run.
 - Next steps read from the traces (runs/closure-traces.rst), none of them run yet: the strip
   leaves at the south edge (the reset synchroniser's, among others) are clocked from the tree's
   branches above the south row over about 1,000 um of wire round `u_line_ram1`, although the
