@@ -360,7 +360,7 @@ the unit R and C of two layers. It is listed in signoff/pending with both runs' 
   netlist of them.
 - Capture mode (`test_mode` high, `scan_en` low) is not a sign-off mode.
 - The layout of the mended RTL: the runs of 40e0d6a and 0dd890f failed in their global-route stages
-  (above), so the mended design has no layout, sign-off run or own checks yet. Commit 9352461
+  (above), so the mended design has no routed layout, sign-off run or own checks yet. Commit 9352461
   repairs hold at global route without a margin, which on trial H1 removed the overflow from every
   whole route of the stage (runs/layout-global-route-met1.rst); the run of 2637d9a then completed
   the stage with no overflow and was stopped in its detailed route (above). The next step is a
