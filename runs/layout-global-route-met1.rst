@@ -150,7 +150,11 @@ five minutes into its detailed route, to leave the cores to the trial below; no 
 ECO, sign-off run or own check of it exists.
 
 Trial detailed route of H1's database (``flow/detail_route.tcl`` at 14 threads, started 05:15
-UTC): violations after the router's iterations 0 to 3 were 50,777, 35,605, 33,818 and 10,308.
+UTC): violations after the router's iterations 0 to 3 were 50,777, 35,605, 33,818 and 10,308,
+then 2,513, 882, 437, 166, 122, 104, 35, 12, 4 and 4, and none after iteration 14 ("Complete
+detail routing", about 75 minutes in). The antenna check then found 134 nets (156 pins) over the
+rule, and the first of the stage's antenna rounds was running when this was written (06:33 UTC);
+the trial had not saved a database.
 The 8-thread repeat of the run of fb98bf2 (met1 at 0.45, the RTL before the mends) read 39,461,
 25,049, 23,503 and 6,336 at the same iterations; the detailed route of that run itself ended
 with no violations (runs/flow-channel-rows.rst).

@@ -71,10 +71,10 @@ Its global-route stage completed in 3,038 s, the first of the mended RTL: no ove
 whole route, setup +0.31 ns and hold -0.06 ns at the stage's estimate, 125 pins over the slew
 limit, 2,521,872 um2 with the macros. It equals trial H1 line for line. The run was stopped five
 minutes into its detailed route, so there is no detailed route, ECO, sign-off run or own check of
-it. A trial detailed route of H1's database (the same database) read 50,777, 35,605, 33,818 and
-10,308 violations after its first four iterations, against 39,461, 25,049, 23,503 and 6,336 in
-the 8-thread repeat of the run of fb98bf2, whose own detailed route ended with none; it had not
-ended when this was written.
+it. A trial detailed route of H1's database (the same database) reached no violations after 15
+iterations (50,777 after the first, against 39,461 in the 8-thread repeat of the run of fb98bf2);
+its antenna check then found 134 nets over the rule, and its first antenna round had not ended
+when this was written.
 
 ## Runs of commits 40e0d6a and 0dd890f: failed in their global-route stages
 
