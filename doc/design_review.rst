@@ -240,9 +240,9 @@ mended RTL (runs/bench-flow-control-tests.rst).
 Review of the mended flow control
 ---------------------------------
 
-The specification at commit 87bdf52 was worked through against the requirements by a reviewer who
-had no part in the mends, with the Flow control, Patches and banks, Alignment, Offset timing and
-Sizes and margins sections in view.
+The specification at commit 87bdf52 was read against the requirements in a review separate from
+the mends, with the Flow control, Patches and banks, Alignment, Offset timing and Sizes and
+margins sections in view.
 
 .. list-table::
    :header-rows: 1
