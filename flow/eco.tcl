@@ -26,6 +26,26 @@ set eco_in [expr {$eco_round == 1 ? "7_drt" : [eco_stage_name [expr {$eco_round 
 set eco_out [eco_stage_name $eco_round]
 set tie_prefix [expr {$eco_round == 1 ? "eco_tie_" : "eco${eco_round}_tie_"}]
 puts "eco: round $eco_round, $eco_in to $eco_out"
+# a round that was not kept passed its input on unchanged, so this round would repeat it step
+# for step (the run of commit fb98bf2: rounds 2 and 3 ended with the same three violations)
+if {$eco_round > 1} {
+    set previous_log $flow_build/$eco_in.log
+    if {![file exists $previous_log]} {
+        error "$previous_log is missing: round $eco_round follows the log of the round before"
+    }
+    if {[lsearch -glob [read_file_lines $previous_log] "eco: NOT KEPT*"] >= 0} {
+        puts "eco: NOT KEPT, $eco_in was not kept and this round would repeat it; the routed\
+            database before the ECO stands"
+        file copy -force $flow_build/$eco_in.odb $flow_build/$eco_out.odb
+        # the round choice reads a round that is not kept on the extraction of its input, which
+        # is the input of the round before
+        foreach corner {ss ff} {
+            file copy -force $flow_build/${eco_in}_in.$corner.spef \
+                $flow_build/${eco_out}_in.$corner.spef
+        }
+        exit 0
+    }
+}
 load_stage $eco_in
 
 # parasitics of the routed wires, slow rules at ss and fast rules at ff, from a session of
@@ -219,10 +239,24 @@ proc gcell_span {lines low high die_low die_high} {
     return [list $from $to]
 }
 
+# the macros' outlines, which a box of guides must not cross
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
 # a signal net's guides against the gcells of its pins, one more on every side: a net whose
 # guides leave that box gets the box on met1 to met4 as its guides, with the guides at its pins
-# (li1 to met1) kept. Returns 1 when the guides were replaced
+# (li1 to met1) kept. Returns 1 when the guides were replaced. A net whose box overlaps a macro
+# keeps the global route's guides, which go round the macro: guides over the box led the router
+# across the macro's obstructions, and in the run of commit b519119 round 1 ended its route with
+# 98 violations, all but one on three such nets beside u_line_ram0 (shorts to the macro and to
+# VPWR at its south face; runs/layout-signoff-mends.rst)
 proc guide_over_pin_box {net} {
+    global macro_boxes
     set block [ord::get_db_block]
     set grid [$block getGCellGrid]
     set die [$block getDieArea]
@@ -239,6 +273,13 @@ proc guide_over_pin_box {net} {
     }
     if {!$outside} {
         return 0
+    }
+    foreach macro $macro_boxes {
+        lassign $macro mx0 my0 mx1 my1
+        if {$x0 < $mx1 && $mx0 < $x1 && $y0 < $my1 && $my0 < $y1} {
+            lappend ::kept_round_macro [$net getName]
+            return 0
+        }
     }
     set tech [[ord::get_db] getTech]
     foreach guide [$net getGuides] {
@@ -265,12 +306,14 @@ proc guide_over_pin_box {net} {
 # gcells of its pins by more than one gcell is guided on met1 to met4 over those gcells and one
 # more on every side. Clock nets keep their guides, which hold them to met3 and met4
 set reguided {}
+set kept_round_macro {}
 dict for {name net} $nets {
     if {[$net getSigType] eq "SIGNAL" && [guide_over_pin_box $net]} {
         lappend reguided $name
     }
 }
 puts "eco: [llength $reguided] of [dict size $nets] changed nets guided over their pins' gcells, one more on every side"
+puts "eco: [llength $kept_round_macro] changed nets whose box overlaps a macro keep their guides"
 foreach name [lrange $reguided 0 39] {
     puts "eco:   $name"
 }
