@@ -411,10 +411,10 @@ targets), and `signoff run --early` on the placed database. It ends with a line
 `N passed, M failed`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs `signoff run
-signoff/dunkeld_sse.toml` in full and then the project's own checks (floorplan, clock report,
-four-state simulation, scan shift on the routed database, flow correlation, the views and their
-check), and writes each step's time to build/signoff/make_signoff.txt. The flow correlation reads
-the sign-off run's timing, so it runs after that run. With `SIGNOFF_RECORD=1` the sign-off run
+signoff/dunkeld_sse.toml` in full and the project's own checks (floorplan, clock report,
+four-state simulation, scan shift on the routed database, the views and their check) beside it,
+then the flow correlation, and writes each step's time to build/signoff/make_signoff.txt. The
+flow correlation reads the sign-off run's timing, so it runs after that run. With `SIGNOFF_RECORD=1` the sign-off run
 writes its figures to runs/signoff.csv. The first full run took 3 h 22 min at 8
 threads; in the release run the flow from global route to GDS took 3 h 09 min and the sign-off
 step 36 min; in the run of commit 7c54a8f the flow from the floorplan to GDS took 3 h 00 min, the
