@@ -449,3 +449,11 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 0 on every whole route
      - not run
      - 2,521,872 with the macros (global-route stage log)
+   * - mended RTL from an empty build folder, commit b519119, then d620638 (ECO guides beside macros) from its ECO stage on, 14 threads, ``make signoff`` (layout-signoff-mends)
+     - detailed route completed (0 violations, 1 antenna net in its report); ECO round 1 stopped at b519119 (98 violations round ``u_line_ram0``), kept at d620638 (0 violations, 0 antenna nets); round 2 running when recorded
+     - +0.98 on the detailed route's extraction, +1.04 on ECO round 1's
+     - 0
+     - -0.08 on the detailed route's extraction, -0.00 on ECO round 1's
+     - 0 on every whole route
+     - not run; 0 router violations after ECO round 1; 128 pins over the slew limit on its extraction
+     - 2,526,833 with the macros (ECO round 1 log)

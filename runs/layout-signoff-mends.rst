@@ -1,0 +1,104 @@
+Layout of the mended RTL from an empty build folder: detailed route complete, ECO round 1 mended
+================================================================================================
+
+``THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14`` in a clean clone of commit b519119 (the
+RTL, constraints and flow of 2637d9a and 9352461) beside the locked limits, from an empty build
+folder on a new machine, started 2026-12-25 08:58 UTC. Its ECO round 1 failed in its route and
+the run was stopped there (below); after commit d620638 mended the ECO's guides, the same
+command ran on in the same clone pulled to d620638, with every stage up to the detailed route
+reused by content hash.
+
+Stages up to the detailed route
+-------------------------------
+
+Times from the make log (``built in``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures from the stage logs
+   * - synthesis, floorplan, scan, power grid
+     - 51, 17, 3, 6 s
+     - 7,893 scan flops; starting utilization 45.9% with the taps
+   * - global and detailed placement
+     - 223, 52 s
+     -
+   * - clock tree
+     - 190 s
+     - setup +1.54 ns, hold +0.04 ns after its repair, as in the run of 40e0d6a
+   * - global route
+     - 1,426 s
+     - no overflow in any whole route (first 41.54% of the resources, last 44.22%); 125 pins
+       over the slew limit after the last wire repair; setup +0.31 ns, hold -0.06 ns (total
+       -0.73) at the stage's end: the figures of trial H1 and of the run of 2637d9a
+   * - detailed route
+     - 4,243 s
+     - violations after iterations 0 to 14: 50,777, 35,605, 33,818, 10,308, 2,513, 882, 437,
+       166, 122, 104, 35, 12, 4, 4, 0 (the trial of H1's database read the same); antenna check
+       258 violations, route again to 0; 15, route again to 0; 2, route again to 0; 1 net left
+       in the stage's antenna report (``u_ring/u_packet/out_byte[0]``, met2); 2,352,357 um of
+       wire, 536,831 vias; on the stage's extraction setup +0.98 ns, hold -0.08 ns (total -2.02)
+
+This is the first detailed route of the mended RTL. Synthesis to the clock tree repeated the
+figures of the run of 40e0d6a, and the global route those of trial H1, from an empty build
+folder.
+
+ECO round 1 at commit b519119: stopped in its route
+---------------------------------------------------
+
+On its own extraction of the detailed-route database: setup +0.98 ns, hold -0.04 ns (total
+-0.59), 127 pins over the slew limit, the worst at ``u_ring/u_packet/_637_/Y`` (2.23 ns) and
+the antenna diodes on its net. The wire repair took them to 10 (10 after each later pass); 277
+hold buffers (283 endpoints); 3 macro pins tied beside their macro; 298 new or resized cells
+legalised on 600 nets; every routed net (71,721) routed again from the guides, and 87 of the
+600 changed nets guided over their pins' gcells, one more on every side.
+
+The route ended its 24 iterations with 98 violations (76 shorts, 22 spacing), 97 of them on
+three of those re-guided nets: ``net13396`` and ``net13392`` (driven by ``place13396`` and
+``place13392``, ``buf_6`` cells in the die's north row at x 1,258 to 1,267 um, to ``clkbuf_2``
+fanout buffers and 11 and 13 antenna diodes at y 742 to 764 um) and ``net14428`` (from
+``wire14428`` at (1263, 968) um to two fanout buffers at y 753 to 764 um). Their pins lie on
+both sides of ``u_line_ram0`` (1275.1 to 1730.4 um by 775.6 to 1222.1 um), so the box of their
+pins' gcells covers the macro, and guides over that box led the router across the macro: the
+shorts are to ``u_line_ram0/u_macro`` on met1 to met3 and to VPWR on met3 along the macro's
+south face (y 776 to 783 um, x 1,440 to 1,481 um). The rip-up round routed 5 nets again: 362
+violations after its first iteration and 281 after its tenth, at 12:16 UTC, when the run was
+stopped.
+
+Commit d620638: a changed net whose pin box overlaps a macro keeps the global route's guides
+(which go round the macro), and a round after one that was not kept copies its input and ends,
+since it would repeat that round step for step (rounds 2 and 3 of the run of fb98bf2).
+
+ECO round 1 at commit d620638
+-----------------------------
+
+The repairs repeated those above line for line up to the route; 64 of the 600 changed nets were
+guided over their pins' gcells and 23 kept their guides because their box overlaps a macro.
+The route reached no violations at its 16th iteration (54,311, 37,826, 34,895, 10,691, 2,893,
+1,272, 816, 517, 364, 240, 162, 124, 29, 20, 20, 20, 0); the antenna check found 129
+violations (68 nets), route again to 0; 10, route again to 0; then 0 antenna nets. The round was
+kept and saved its database at 13:37 UTC, 79 minutes after the stage started. On its own
+extraction after the route: setup +1.04 ns, hold -0.00 ns (total -0.00), 128 pins over the slew
+limit at ss.
+
+Those 128 pins, read in round 2's report of the same extraction: the worst are at the west end,
+``u_band_ram1`` ``din0[12]`` (3.33 ns; its register ``p0_wdata_q[12]`` carries 0.17 pF against
+0.10 and drives the hold buffer ``hold14957``), ``din0[14]`` (1.97 ns), ``din0[15]`` (1.68
+ns), the scan-enable pins (``SCE``) of ``u_band_ram1``'s and ``u_corr_seq``'s registers beside it
+(1.62 to 1.67 ns) and the output of the buffer ``place13089`` (1.62 ns, 0.38 pF against 0.35),
+then ``u_corr_seq/u_reference``
+(1.84 ns) and ``u_ring/u_packet`` (0.86 to 1.05 ns); 80 of the 128 are antenna diodes on such
+nets. Round 2's wire repair took them to 15 on its estimate; round 2 was routing when this record
+was written, so neither its outcome nor round 3, fill, GDS, the sign-off run or the own checks
+of this layout are in it.
+
+What it shows so far: the full route of every net from the guides, which the ECO needs
+(runs/eco-first-attempt.rst), recreates about as many slew misses as the repair removed (127
+before the repair, 128 after round 1's route), at the west end where the global-route stage
+had its overflow in the runs of 40e0d6a and 0dd890f. Whether rounds 2 and 3 bring them to 0 as
+in the run of f999965 (18, 5 and 0) is for the run to show.
+
+Time: from an empty build folder to the detailed route, 1 h 43 min at 14 threads; ECO round 1,
+79 minutes.

@@ -18,7 +18,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 The picture is the routed block of the run of commit f999965 (the ECO's round-3 database,
 filled), signal layers met1 to met4 (north up, pixel flow west to east).
 
-## At this commit: flow-control mends and a global-route mend, layout past global route
+## At this commit: flow-control mends, global-route and ECO mends, layout past ECO round 1
 
 The RTL, constraints and flow at this commit differ from those of every signed-off layout, so
 nothing at this commit is signed off yet. The latest signed-off run is that of commit f999965,
@@ -52,29 +52,44 @@ on the RTL before the flow-control mends (below).
   leaving the margin to the ECO stage on the extracted block. With both, a trial of the stage on
   the clock-tree database of 40e0d6a (H1) routed with no overflow in every whole route and saved
   its database (setup +0.31 ns, hold -0.06 ns, 125 pins over the slew limit on its estimate). The
-  run of 2637d9a repeated that stage line for line and was stopped in its detailed route (below).
+  run of b519119 repeated that stage from an empty build folder and completed its detailed route
+  (below).
+- ECO (commit d620638, runs/layout-signoff-mends.rst): a changed net whose box of pin gcells
+  overlaps a macro keeps the global route's guides, since guides over that box led the router
+  across `u_line_ram0` (98 violations left by round 1 of the run of b519119); a round after one
+  that was not kept copies its input and ends, since it would repeat that round.
+- `make signoff` (commit a6d967f): the own checks that do not read the sign-off run's results
+  run beside it; not yet run in a full `make signoff`.
 - Documents: the specification and interface state the rules as built, the core's two buffered
   beats before the control set, the band weight with feather clear, what COUNTS counts, that
   discarded beats set no flag but frame skipped, and when a flag or frame reaches the status.
 
-Still open from this work (Status): the layout of this commit and its sign-off (the runs of
-40e0d6a and 0dd890f failed in their global-route stages, below); and a fall of the row offset by
+Still open from this work (Status): the layout of this commit and its sign-off (the run of
+b519119 and d620638 had kept ECO round 1 and was in round 2, below); and a fall of the row offset by
 seven or eight lines at one marker, or by eight over two consecutive frames, which holds the
 swath once at six lanes (up to about 1,900 cycles).
 
-## Run of commit 2637d9a: global route completed, stopped in detailed route
+## Run of commits b519119 and d620638: detailed route and ECO round 1
 
-`THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14` in a clean clone of commit 2637d9a (the
-flow of 9352461) beside the locked limits, started 2026-12-25 05:17 UTC, with the stages up to
-the clock tree reused by content hash from the run of 40e0d6a (runs/layout-global-route-met1.rst).
-Its global-route stage completed in 3,038 s, the first of the mended RTL: no overflow in any
-whole route, setup +0.31 ns and hold -0.06 ns at the stage's estimate, 125 pins over the slew
-limit, 2,521,872 um2 with the macros. It equals trial H1 line for line. The run was stopped five
-minutes into its detailed route, so there is no detailed route, ECO, sign-off run or own check of
-it. A trial detailed route of H1's database (the same database) reached no violations after 15
-iterations (50,777 after the first, against 39,461 in the 8-thread repeat of the run of fb98bf2);
-its antenna check then found 134 nets over the rule, and its first antenna round had not ended
-when this was written.
+`THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14` in a clean clone of commit b519119 (the
+RTL, constraints and flow of 2637d9a) beside the locked limits, from an empty build folder on a
+new machine, started 2026-12-25 08:58 UTC (runs/layout-signoff-mends.rst). Synthesis to the
+detailed route took 1 h 43 min. The clock tree repeated the figures of the run of 40e0d6a and the
+global route those of trial H1 (no overflow in any whole route, setup +0.31 ns, hold -0.06 ns,
+125 pins over the slew limit). The detailed route, the first of the mended RTL, reached no
+violations at its 14th iteration and, after three antenna rounds, left one net over the antenna
+rule in its report; on its extraction setup +0.98 ns and hold -0.08 ns.
+
+ECO round 1 at b519119 ended its route with 98 violations, 97 of them on three nets whose pins
+lie on both sides of `u_line_ram0` and whose guides the round had laid over the box of their
+pins, across the macro; the run was stopped in the rip-up round. With the clone pulled to
+d620638 (ECO guides, above) the run went on from the ECO stage, every stage before it reused by
+content hash: round 1 reached no violations at its 16th iteration and no antenna net after two
+antenna rounds, and was kept (79 minutes). On its extraction: setup +1.04 ns, hold -0.00 ns,
+and 128 pins over the slew limit at ss (127 before its repair), the worst at `u_band_ram1`
+`din0[12]` (3.33 ns) and the registers beside that macro at the west end. Round 2 was running
+when this was written, so the layout has no fill, GDS, sign-off run or own check yet, and
+nothing of the mended RTL is signed off.
 
 ## Runs of commits 40e0d6a and 0dd890f: failed in their global-route stages
 
@@ -360,12 +375,14 @@ the unit R and C of two layers. It is listed in signoff/pending with both runs' 
   netlist of them.
 - Capture mode (`test_mode` high, `scan_en` low) is not a sign-off mode.
 - The layout of the mended RTL: the runs of 40e0d6a and 0dd890f failed in their global-route stages
-  (above), so the mended design has no routed layout, sign-off run or own checks yet. Commit 9352461
-  repairs hold at global route without a margin, which on trial H1 removed the overflow from every
-  whole route of the stage (runs/layout-global-route-met1.rst); the run of 2637d9a then completed
-  the stage with no overflow and was stopped in its detailed route (above). The next step is a
-  complete `make signoff` of this commit. If the detailed route or a later stage fails at the west
-  end, the leads, none run yet: stitch the scan chains so that neighbours share a clock branch
+  (above). Commit 9352461 repairs hold at global route without a margin, which on trial H1 removed
+  the overflow from every whole route of the stage (runs/layout-global-route-met1.rst); the run of
+  b519119 and d620638 completed the detailed route and kept ECO round 1 (above), but has no
+  sign-off run or own checks yet. The next step is a complete `make signoff` of this commit,
+  which from an empty build folder takes about 1 h 45 min to the detailed route and 80 minutes
+  for each ECO round that routes, at 14 threads. Round 1 left 128 pins over the slew limit on its
+  extraction, as many as before its repair, since its route of every net from the guides
+  recreates them at the west end. If the ECO rounds do not clear them, the leads, none run yet: stitch the scan chains so that neighbours share a clock branch
   (2,262 of 7,861 scan hops cross branches), or bring the gated branches of `u_corr_seq/g_row[*]`
   closer in skew; fewer or smaller leaf buffers on those branches; a placement density limit along
   the south row's pin faces that the legaliser and the repairs keep; the band RAMs turned as in

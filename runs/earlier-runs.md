@@ -1,7 +1,8 @@
 # Earlier runs, as the README gave them
 
-The accounts below stood in the README until commit 0dd890f and are kept here in Markdown as
-they were written. Each names its run and its record under runs/; runs/runs.rst
+The accounts below stood in the README until commit 0dd890f (the last, of the run of
+2637d9a, until the README named the run of b519119) and are kept here in Markdown as they
+were written. Each names its run and its record under runs/; runs/runs.rst
 holds the table of every run. "Above" and "below" refer to the README of that time.
 
 ## Earlier complete run: commit 55c1475
@@ -441,3 +442,17 @@ slack, clocks and electrical open: setup +0.969 ns at ss, hold -0.0008 ns at ff,
 The release run (commit 7b9f7f3) closed its antenna, hold and port-skew misses and opened the
 read-path and slew misses at `u_ref_ram`; the run of commit 7c54a8f closed those and the
 capacitance misses, and opened the antenna net and the port-skew miss above.
+
+## Run of commit 2637d9a: global route completed, stopped in detailed route
+
+`THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14` in a clean clone of commit 2637d9a (the
+flow of 9352461) beside the locked limits, started 2026-12-25 05:17 UTC, with the stages up to
+the clock tree reused by content hash from the run of 40e0d6a (runs/layout-global-route-met1.rst).
+Its global-route stage completed in 3,038 s, the first of the mended RTL: no overflow in any
+whole route, setup +0.31 ns and hold -0.06 ns at the stage's estimate, 125 pins over the slew
+limit, 2,521,872 um2 with the macros. It equals trial H1 line for line. The run was stopped five
+minutes into its detailed route, so there is no detailed route, ECO, sign-off run or own check of
+it. A trial detailed route of H1's database (the same database) reached no violations after 15
+iterations (50,777 after the first, against 39,461 in the 8-thread repeat of the run of fb98bf2);
+its antenna check then found 134 nets over the rule, and its first antenna round had not ended
+when this was written.
