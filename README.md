@@ -441,14 +441,15 @@ sign-off step 30 min and `make signoff` 2 h 01 min; on the machine of the run of
 (15 cores, 14 threads) the stages from synthesis to the detailed route took 51 min from an empty
 build folder, each ECO round about 31 min, and the sign-off step 14 min; in the run of commit
 f999965 (8 threads, 15 cores, from an empty build folder) synthesis to the detailed route took
-1 h 20 min, the three ECO rounds 56, 44 and 51 min and the sign-off step 19 min. It runs outside
-CI. `make correlation` runs the flow-correlation record alone, on the stage databases, the final
+1 h 20 min, the three ECO rounds 56, 44 and 51 min and the sign-off step 19 min; in the run of
+commit b519119 on the mended RTL (14 threads, 15 cores, from an empty build folder) synthesis to
+the detailed route took 1 h 43 min and ECO round 1, at d620638, 79 min. It runs outside CI. `make correlation` runs the flow-correlation record alone, on the stage databases, the final
 database and the timing that the sign-off run left under build/signoff/dunkeld_sse, so a
 sign-off run of the same database must come first. `make read-paths` runs the read-path report of
 each SRAM, and `make views` and `make check-views` the hand-off views (doc/integration.rst). `make route` includes the ECO stage
 (`flow/eco.tcl`): repair on the extracted routed block, kept only when its route ends clean, in
 `ECO_ROUNDS` rounds (3, set in route.mk), each repairing what the route of the round before it
-left; `flow/eco_pick.tcl` takes the rounds in order, and a round replaces the one kept so far when
+left (a round after one that was not kept copies its input and ends); `flow/eco_pick.tcl` takes the rounds in order, and a round replaces the one kept so far when
 it leaves fewer electrical misses (or as many, none worse) with no worse slack; the kept round
 goes on to fill.
 
