@@ -486,8 +486,8 @@ class Core:
                     self.waiting_for = earlier
                     return
                 position = line - (line if begins else current["first"])
-                done_line = earlier["first"] + position + 7
-                if not (done_line < swath_line or (done_line == swath_line and swath_pixels > 0)):
+                started = swath_line if swath_pixels > 0 else swath_line - 1
+                if not self.position_free(earlier, position, started):
                     return
             if begins:
                 if current is not None and current["last"] is None:
@@ -520,6 +520,19 @@ class Core:
             current["lines"] = line - current["first"] + 1
             if current["lines"] == PATCH:
                 current["last"] = line
+
+    def position_free(self, earlier, position, started):
+        # rule 3: no output line from started - 2 on can be paired with the line that the bank
+        # position holds. A position past the end of a partial patch holds an older line.
+        held = earlier["first"] + position
+        beyond = held > earlier["last"]
+        iy, _ = self.row_offset(started - 2)
+        below = held < started - 2 - iy
+        following = self.frames[-1]
+        if following["marker_line"] <= started - 2:
+            return below
+        unread = not beyond and held >= following["marker_line"] - iy
+        return (below or unread) and held < following["line"] + 4
 
     def band_line_ready(self, swath_line, band_line):
         # rule 1, dropping the search that a swath line it reads waits for

@@ -335,6 +335,20 @@ CASES = {
             (60, MANUAL_OFFSET, manual_word(0, -64)),
         ],
     },
+    "shortframes": {
+        "seed": 167,
+        "frames": 15,
+        "height": [32, 4, 4, 32, 32, 3, 4, 32, 4, 5, 32, 2, 2, 32, 32],
+        "true_offset": (-0.8, 0.5),
+        "gain": 0.95,
+        "level": 3.0,
+        "writes": [
+            (0, CONTROL, DEFAULT & ~AUTO),
+            (0, MANUAL_OFFSET, manual_word(0, -64)),
+            (88, MANUAL_OFFSET, manual_word(0, -48)),
+            (124, MANUAL_OFFSET, manual_word(0, -64)),
+        ],
+    },
     "rowgrow": {
         "seed": 109,
         "frames": 3,

@@ -115,7 +115,6 @@ module dss_stream_ctrl #(
     endfunction
 
     localparam APPLY_LINES = 16'd28;
-    localparam RELEASE_LINES = 16'd7;
     localparam [31:0] LIMIT_WIDE = FIFO_DEPTH - 1;
     localparam [LEVEL_BITS:0] CREDIT_LIMIT = LIMIT_WIDE[LEVEL_BITS:0];
 
@@ -130,7 +129,7 @@ module dss_stream_ctrl #(
     // swath position
     reg [9:0]  sw_col;
     reg [15:0] sw_line;
-    reg [15:0] sw_cur_line;
+    reg [7:0]  sw_cur_line;
     reg [1:0]  lines_started;
     reg [3:0]  frame_lines;
     reg        frame_seen;
@@ -189,7 +188,8 @@ module dss_stream_ctrl #(
     reg [1:0]  bk_old_valid;
     reg [1:0]  bk_done_ignore;
     reg [1:0]  bk_old_reading;
-    reg [15:0] bk_old_first [0:1];
+    reg [7:0]  bk_old_first [0:1];
+    reg [3:0]  bk_old_top [0:1];
     reg [15:0] bk_first_line [0:1];
     reg [15:0] bk_last_line [0:1];
     reg [17:0] bk_sr [0:1];
@@ -398,17 +398,40 @@ module dss_stream_ctrl #(
             band_limit_q <= candidate_q;
     end
 
-    // rule 3: the line that the bank position held is done with, and its patch's search has
-    // ended
+    // rule 3 bounds, a cycle after each line start: output lines from S - 2 on are paired with
+    // band lines from read_from on, below unread_from while the next frame is known, and from
+    // next_from on under the next frame and every later one. A line that a bank position holds
+    // lies within 64 lines of each bound, so the bounds and their comparisons take 8 bits.
+    reg  [7:0]  read_from_q;
+    reg  [7:0]  unread_from_q;
+    reg  [7:0]  next_from_q;
+    reg         next_known_q;
+
+    always @(posedge clk) begin
+        read_from_q <= sw_cur_line - 8'd2 - {{4{fa_iy[3]}}, fa_iy};
+        unread_from_q <= unused_from[7:0];
+        next_from_q <= fb_marker[7:0] - {{4{fb_iy[3]}}, fb_iy};
+        next_known_q <= fb_valid;
+    end
+
+    // rule 3: no output line still to complete reads the line that the bank position holds, and
+    // its patch's search has ended
     wire        bd_at_start = bd_col == 6'd0;
     wire        bd_patch_begin = bd_at_start & (bd_lip == 4'd0 | bd_sof);
     wire        bd_cut = bd_at_start & bd_sof & (bd_lip != 4'd0);
     wire        bd_begin_bank = bd_next_bank;
     wire        slot_bank = bd_patch_begin ? bd_begin_bank : bd_bank;
     wire        slot_used = bd_patch_begin ? bk_busy[slot_bank] : bk_old_valid[slot_bank];
-    wire [15:0] slot_line = bd_patch_begin ? bk_first_line[slot_bank] : bk_old_first[slot_bank] + {12'd0, bd_lip};
-    wire [15:0] slot_passed = ahead(sw_cur_line, slot_line);
-    wire        slot_free = ~slot_used | (frame_seen & ~slot_passed[15] & (slot_passed >= RELEASE_LINES));
+    wire [7:0]  slot_line = bd_patch_begin ? bk_first_line[slot_bank][7:0] : bk_old_first[slot_bank] + {4'd0, bd_lip};
+    // a position past the end of a partial patch holds an older line, which the unread span of a
+    // falling row offset does not cover
+    wire        slot_beyond = ~bd_patch_begin & (bd_lip > bk_old_top[slot_bank]);
+    wire [7:0]  slot_read_gap = slot_line - read_from_q;
+    wire [7:0]  slot_unread_gap = slot_line - unread_from_q;
+    wire [7:0]  slot_next_gap = slot_line - next_from_q;
+    wire        slot_unread = next_known_q & ~slot_beyond & ~slot_unread_gap[7];
+    wire        slot_before_next = ~next_known_q | slot_next_gap[7];
+    wire        slot_free = ~slot_used | (frame_seen & (slot_read_gap[7] | slot_unread) & slot_before_next);
     wire [3:0]  slot_position = bd_patch_begin ? 4'd0 : bd_lip;
     wire        slot_read = tail_valid & (tail_bank == slot_bank) & ({1'b0, slot_position} < tail_lines);
     wire        bank_ended = ~bk_busy[bd_begin_bank] | bk_search_done[bd_begin_bank] | slot_read;
@@ -495,7 +518,7 @@ module dss_stream_ctrl #(
             sw_drop_col <= 10'd0;
             sw_col <= 10'd0;
             sw_line <= 16'd0;
-            sw_cur_line <= 16'd0;
+            sw_cur_line <= 8'd0;
             lines_started <= 2'd0;
             frame_lines <= 4'd0;
             frame_seen <= 1'b0;
@@ -541,7 +564,7 @@ module dss_stream_ctrl #(
             end
 
             if (sw_new_line) begin
-                sw_cur_line <= sw_line;
+                sw_cur_line <= sw_line[7:0];
                 frame_seen <= 1'b1;
                 if (lines_started != 2'd3)
                     lines_started <= lines_started + 2'd1;
@@ -720,8 +743,10 @@ module dss_stream_ctrl #(
             bk_old_valid <= 2'b00;
             bk_done_ignore <= 2'b00;
             bk_old_reading <= 2'b00;
-            bk_old_first[0] <= 16'd0;
-            bk_old_first[1] <= 16'd0;
+            bk_old_first[0] <= 8'd0;
+            bk_old_first[1] <= 8'd0;
+            bk_old_top[0] <= 4'd0;
+            bk_old_top[1] <= 4'd0;
             bk_first_line[0] <= 16'd0;
             bk_first_line[1] <= 16'd0;
             bk_last_line[0] <= 16'd0;
@@ -762,7 +787,8 @@ module dss_stream_ctrl #(
             if (bd_accept && bd_patch_begin) begin
                 bk_busy[bd_begin_bank] <= 1'b1;
                 bk_old_valid[bd_begin_bank] <= bk_busy[bd_begin_bank];
-                bk_old_first[bd_begin_bank] <= bk_first_line[bd_begin_bank];
+                bk_old_first[bd_begin_bank] <= bk_first_line[bd_begin_bank][7:0];
+                bk_old_top[bd_begin_bank] <= bk_last_line[bd_begin_bank][3:0] - bk_first_line[bd_begin_bank][3:0];
                 if (bk_busy[bd_begin_bank] && !bk_search_done[bd_begin_bank]) begin
                     bk_done_ignore[bd_begin_bank] <= 1'b1;
                     bk_old_reading[bd_begin_bank] <= 1'b1;

@@ -1474,8 +1474,13 @@ module dunkeld_sse_tb;
         judge_rate = 1'b1;
         core_first = 1'b1;
       end
-      "misalign", "oddframe": begin
-        case_name = test_name;
+      "misalign": begin
+        case_name = "misalign";
+        core_first = 1'b1;
+      end
+      "oddframe": begin
+        case_name = "oddframe";
+        next_case = "shortframes";
         core_first = 1'b1;
       end
       "reset_core", "reset_ring": begin
