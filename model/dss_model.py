@@ -486,8 +486,8 @@ class Core:
                     self.waiting_for = earlier
                     return
                 position = line - (line if begins else current["first"])
-                started = swath_line if swath_pixels > 0 else swath_line - 1
-                if not self.position_free(earlier, position, started):
+                complete = swath_line + 1 if swath_pixels == LINE else swath_line
+                if not self.position_free(earlier, position, complete):
                     return
             if begins:
                 if current is not None and current["last"] is None:
@@ -521,18 +521,15 @@ class Core:
             if current["lines"] == PATCH:
                 current["last"] = line
 
-    def position_free(self, earlier, position, started):
-        # rule 3: no output line from started - 2 on can be paired with the line that the bank
-        # position holds. A position past the end of a partial patch holds an older line.
+    def position_free(self, earlier, position, complete):
+        # rule 3: output lines from complete - 2 on have still to read their band lines
         held = earlier["first"] + position
-        beyond = held > earlier["last"]
-        iy, _ = self.row_offset(started - 2)
-        below = held < started - 2 - iy
+        first_unread = complete - 2
+        iy, _ = self.row_offset(first_unread)
         following = self.frames[-1]
-        if following["marker_line"] <= started - 2:
-            return below
-        unread = not beyond and held >= following["marker_line"] - iy
-        return (below or unread) and held < following["line"] + 4
+        if following["marker_line"] > first_unread and held >= following["line"] + 4:
+            return False
+        return held < first_unread - iy
 
     def band_line_ready(self, swath_line, band_line):
         # rule 1, dropping the search that a swath line it reads waits for

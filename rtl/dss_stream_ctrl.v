@@ -129,7 +129,6 @@ module dss_stream_ctrl #(
     // swath position
     reg [9:0]  sw_col;
     reg [15:0] sw_line;
-    reg [7:0]  sw_cur_line;
     reg [1:0]  lines_started;
     reg [3:0]  frame_lines;
     reg        frame_seen;
@@ -189,7 +188,6 @@ module dss_stream_ctrl #(
     reg [1:0]  bk_done_ignore;
     reg [1:0]  bk_old_reading;
     reg [7:0]  bk_old_first [0:1];
-    reg [3:0]  bk_old_top [0:1];
     reg [15:0] bk_first_line [0:1];
     reg [15:0] bk_last_line [0:1];
     reg [17:0] bk_sr [0:1];
@@ -398,24 +396,25 @@ module dss_stream_ctrl #(
             band_limit_q <= candidate_q;
     end
 
-    // rule 3 bounds, a cycle after each line start: output lines from S - 2 on are paired with
-    // band lines from read_from on, below unread_from while the next frame is known, and from
-    // next_from on under the next frame and every later one. A line that a bank position holds
-    // lies within 64 lines of each bound, so the bounds and their comparisons take 8 bits.
+    // rule 3 bounds, a cycle old: output lines from read_line on have still to read their band
+    // lines, which lie from read_from on, and from next_from on once the next frame is known. A
+    // line that a bank position holds lies within 64 lines of each bound, so they take 8 bits.
+    wire [7:0]  read_line = sw_line[7:0] - 8'd2;
+    wire [7:0]  read_next_gap = read_line - fb_marker[7:0];
+    wire        read_next_due = fb_valid & ~read_next_gap[7];
+    wire [3:0]  read_iy = read_next_due ? fb_iy : fa_iy;
     reg  [7:0]  read_from_q;
-    reg  [7:0]  unread_from_q;
     reg  [7:0]  next_from_q;
     reg         next_known_q;
 
     always @(posedge clk) begin
-        read_from_q <= sw_cur_line - 8'd2 - {{4{fa_iy[3]}}, fa_iy};
-        unread_from_q <= unused_from[7:0];
+        read_from_q <= read_line - {{4{read_iy[3]}}, read_iy};
         next_from_q <= fb_marker[7:0] - {{4{fb_iy[3]}}, fb_iy};
-        next_known_q <= fb_valid;
+        next_known_q <= fb_valid & ~read_next_due;
     end
 
-    // rule 3: no output line still to complete reads the line that the bank position holds, and
-    // its patch's search has ended
+    // rule 3: no output line reads the line that the bank position holds any more, and its
+    // patch's search has ended
     wire        bd_at_start = bd_col == 6'd0;
     wire        bd_patch_begin = bd_at_start & (bd_lip == 4'd0 | bd_sof);
     wire        bd_cut = bd_at_start & bd_sof & (bd_lip != 4'd0);
@@ -423,15 +422,9 @@ module dss_stream_ctrl #(
     wire        slot_bank = bd_patch_begin ? bd_begin_bank : bd_bank;
     wire        slot_used = bd_patch_begin ? bk_busy[slot_bank] : bk_old_valid[slot_bank];
     wire [7:0]  slot_line = bd_patch_begin ? bk_first_line[slot_bank][7:0] : bk_old_first[slot_bank] + {4'd0, bd_lip};
-    // a position past the end of a partial patch holds an older line, which the unread span of a
-    // falling row offset does not cover
-    wire        slot_beyond = ~bd_patch_begin & (bd_lip > bk_old_top[slot_bank]);
     wire [7:0]  slot_read_gap = slot_line - read_from_q;
-    wire [7:0]  slot_unread_gap = slot_line - unread_from_q;
     wire [7:0]  slot_next_gap = slot_line - next_from_q;
-    wire        slot_unread = next_known_q & ~slot_beyond & ~slot_unread_gap[7];
-    wire        slot_before_next = ~next_known_q | slot_next_gap[7];
-    wire        slot_free = ~slot_used | (frame_seen & (slot_read_gap[7] | slot_unread) & slot_before_next);
+    wire        slot_free = ~slot_used | (frame_seen & slot_read_gap[7] & (~next_known_q | slot_next_gap[7]));
     wire [3:0]  slot_position = bd_patch_begin ? 4'd0 : bd_lip;
     wire        slot_read = tail_valid & (tail_bank == slot_bank) & ({1'b0, slot_position} < tail_lines);
     wire        bank_ended = ~bk_busy[bd_begin_bank] | bk_search_done[bd_begin_bank] | slot_read;
@@ -518,7 +511,6 @@ module dss_stream_ctrl #(
             sw_drop_col <= 10'd0;
             sw_col <= 10'd0;
             sw_line <= 16'd0;
-            sw_cur_line <= 8'd0;
             lines_started <= 2'd0;
             frame_lines <= 4'd0;
             frame_seen <= 1'b0;
@@ -564,7 +556,6 @@ module dss_stream_ctrl #(
             end
 
             if (sw_new_line) begin
-                sw_cur_line <= sw_line[7:0];
                 frame_seen <= 1'b1;
                 if (lines_started != 2'd3)
                     lines_started <= lines_started + 2'd1;
@@ -745,8 +736,6 @@ module dss_stream_ctrl #(
             bk_old_reading <= 2'b00;
             bk_old_first[0] <= 8'd0;
             bk_old_first[1] <= 8'd0;
-            bk_old_top[0] <= 4'd0;
-            bk_old_top[1] <= 4'd0;
             bk_first_line[0] <= 16'd0;
             bk_first_line[1] <= 16'd0;
             bk_last_line[0] <= 16'd0;
@@ -788,7 +777,6 @@ module dss_stream_ctrl #(
                 bk_busy[bd_begin_bank] <= 1'b1;
                 bk_old_valid[bd_begin_bank] <= bk_busy[bd_begin_bank];
                 bk_old_first[bd_begin_bank] <= bk_first_line[bd_begin_bank][7:0];
-                bk_old_top[bd_begin_bank] <= bk_last_line[bd_begin_bank][3:0] - bk_first_line[bd_begin_bank][3:0];
                 if (bk_busy[bd_begin_bank] && !bk_search_done[bd_begin_bank]) begin
                     bk_done_ignore[bd_begin_bank] <= 1'b1;
                     bk_old_reading[bd_begin_bank] <= 1'b1;
