@@ -33,8 +33,8 @@ Plan review
        yet searched, or still read by the blend, most visibly after a core reset.
      - high
      - Band line ``k`` is accepted only up to a limit of ``S - 1 - iy`` that never falls, and a
-       bank position takes a new line only after the old search has ended or read it and output
-       line ``L + 4`` of its old line is complete (Flow control, rules 2 and 3).
+       bank position takes a new line only after the old search has ended or read it and no
+       output line can read its old line any more (Flow control, rules 2 and 3).
      - ``band_timing``, ``stalls``, ``reset_core``
    * - R3
      - The line RAM was read and written at one word in the same cycle on every column, which the
@@ -159,13 +159,13 @@ Second review
      - A partial patch is not searched and its bank positions are released by the ordinary rule;
        the frame height flag is set. The search of the full patch before it is dropped where it
        needs a swath line that waits for the next frame's first patch (the third row group).
-     - ``oddframe``
+     - ``oddframe`` with ``shortframes``
    * - S4
      - A row offset falling by five or more lines skipped the last line of a patch, whose bank was
        then never released.
      - high
-     - A bank position is released once output line ``L + 4`` of the line it held is complete,
-       whether that line was read or skipped.
+     - A bank position is released once no output line can read the line it held, whether that
+       line was read or skipped.
      - ``iydrop``
    * - S5
      - The row offset had no sampling point, so a change while the marker was due could lose the
@@ -280,6 +280,8 @@ margins sections in view.
      - A ``band_sof`` on column 0 with no swath marker starts a patch and sets no flag, so two of
        them within 10 lines can stop the streams, by the specification's own argument.
      - medium
-     - None yet: an error input, listed as open.
+     - Rule 3 frees a bank position once no output line can read its line, so by the argument of
+       Flow control these markers no longer stop the streams. The flag is still not set, an error
+       input listed as open.
      - not run
 

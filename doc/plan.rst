@@ -142,11 +142,17 @@ and never depend on cycle counts, so the stitched output is a function of the in
    ``M - iy <= k <= S - 1 - iy'``, ``iy'`` being that frame's row offset. No output line before
    ``M`` reads these lines, so they follow the next frame's pace.
 3. Band line ``k`` at position ``j`` of patch ``P`` replaces line ``L``, position ``j`` of patch
-   ``P - 2`` in bank ``P mod 2``. It is accepted only when output line ``L + 4`` is complete and
-   the search of ``P - 2`` has ended, was skipped or was dropped, or is in its last pass and has
-   read position ``j``. Until output line ``L + 4`` the blend may still read line ``L`` for any row
-   offset that a later frame can latch. Output line ``G`` is complete when swath line ``G + 3``
-   starts, because its last six columns leave then.
+   ``P - 2`` in bank ``P mod 2`` (where a partial patch ``P - 2`` ends before position ``j``,
+   ``L`` is still its first line plus ``j``). It is accepted only when no output line can read
+   line ``L`` any more, and the search of ``P - 2`` has ended, was skipped or was dropped, or is in
+   its last pass and has read position ``j``. Output line ``G`` reads its band line in the overlap
+   columns of swath line ``G + 2``, so once swath lines up to ``C - 1`` are complete (their last
+   pixels accepted), only output lines from ``C - 2`` on read band lines. Under the row offset
+   ``iy`` in force for output line ``C - 2`` they read lines from ``C - 2 - iy`` on, and the output
+   lines of a frame whose marker the swath carried on line ``F`` read lines from ``F + 4`` on,
+   whatever its row offset. Line ``L`` is therefore free when ``L < C - 2 - iy`` and, once the
+   marker of the next frame has been accepted on line ``F`` and its output marker line is later
+   than ``C - 2``, also ``L < F + 4``.
 4. Swath line ``B + 28`` of a searched patch ``P`` is not started until the search result of
    ``P`` is known, so that the offset applied at that line (see Offset timing) never depends on
    how fast the search ran. The budgets below keep this stall from happening at the planned
@@ -161,14 +167,20 @@ because it reads line ``S``. A dropped search leaves the offset unchanged, sets 
 counted in COUNTS. It still runs to its end, for which rule 4 waits. Only a partial patch
 ``P - 1`` of at most ``1 - iy`` lines leads to it.
 
-These rules cannot deadlock while every frame has at least 10 lines. Rule 1 waits for a band line
-that rule 2 admitted during the swath line before, and an admitted line stays admitted. Rule 3
-waits for output line ``L + 4``, which needs band lines up to ``L + 9`` only, and patches
-``P - 2`` and ``P - 1`` together hold at least 10 lines, so ``k > L + 9``. It also waits for the
-search of ``P - 2``, which needs swath lines up to ``B + 4`` only, and a search that waits for a
-band line of ``P`` is dropped. Rule 4 waits for a search that needs no swath line beyond ``B + 4``.
-Rule 6 waits for work that needs no further input. A frame of fewer than 10 lines (an error, see
-below) can stop the streams for good.
+Rule 1 waits for a band line that rule 2 admitted during the swath line before, and an admitted
+line stays admitted. When rule 1 holds swath line ``S`` for band line ``k`` or a later one, swath
+lines up to ``S - 1`` are complete and ``k <= S - 2 - iy``, and ``L <= k - 2``, because patches
+``P - 2`` and ``P - 1`` hold at least one line each. So ``L < C - 2 - iy`` holds with ``C = S``,
+and rule 3 can hold ``k`` only for a next frame whose output marker line ``M`` is later than
+``S - 2``, with ``L >= F + 4``. The output lines before ``M`` read band lines up to
+``M - 1 - iy = F + 3 + g``, where ``g`` is the growth of the row offset at ``M``, so this needs
+``F + 4 <= L <= k - 2 <= F + 1 + g``. It takes a growth of three lines or more at the marker of a
+frame shorter than a patch (an error, see below), with patches ``P - 2`` and ``P - 1`` of at most
+``g - 1`` lines together, and only there can the streams stop for good, since the output lines
+that read ``L`` come after the one that needs ``k``. Rule 3 also waits for the search of ``P - 2``,
+which needs swath lines up to ``B + 4`` only, and a search that waits for a band line of ``P`` is
+dropped. Rule 4 waits for a search that needs no swath line beyond ``B + 4``. Rule 6 waits for work
+that needs no further input.
 
 Errors
 ~~~~~~

@@ -127,7 +127,8 @@ Runs
 
 The twelve runs below are the bench's plusargs. The cycle counts are ``FIGURE cycles`` on the RTL,
 the ``clk`` cycle of the last stitched beat (of the second case, where a run has two), from the
-bench check of ``signoff run --only design,bench`` on this bench and the RTL of commit 40e0d6a. The
+bench check of ``signoff run --only design,bench`` on this bench and the RTL of commit 40e0d6a, and
+for ``oddframe`` of commit de1b2e5. The
 ``ringregs`` case is the workload scene cut to three frames, with control writes, and also serves
 the stall and band-timing runs.
 
@@ -244,16 +245,21 @@ the stall and band-timing runs.
      - Output lines, Offset timing (row part latched at the marker), Flow control rules 1 to 4
        (a band line admitted once stays admitted)
    * - ``+test=oddframe``
-     - ``oddframe``
-     - 133,601
+     - ``oddframe``, ``shortframes``
+     - 391,082
      - Frames of 40, 36 and 37 lines and a last one of 8, with both sources always valid.
        CONTROL 0xD and a manual row offset of -1 line are written at line 20 and -4 lines at line
        60, so the frames latch row offsets of 0, -1, -4 and -4 lines. Each frame ends in a
        partial patch that is not searched, of 8, 4 and 5 lines. The next frame's first band line
        waits for the bank of the last full patch, and the swath line that needs it is ``B + 11``,
        ``B + 6`` and ``B + 4``, so the search of that patch is dropped after the third frame only.
-     - Patches and banks, Flow control rule 3 (release by position) and the dropped search,
-       Errors bit 4
+       Then, after a core reset with both sources idle, CONTROL 0xD and a row offset of -4 lines
+       before the streams start and frames of 32, 4, 4, 32 and 32 lines, then 3 and 4 lines at
+       -3, 4 and 5 at -4 and 2 and 2 at -4, each pair followed by frames of 32 lines, with both
+       sources always valid. The first band line after each pair takes the bank position of the
+       pair's first line, whose output line comes before the one that needs it.
+     - Patches and banks, Flow control rule 3 (release by position, the band line's last reader)
+       and the dropped search, Errors bit 4
    * - ``+test=ringregs``
      - ``ringregs``
      - 99,067
@@ -283,9 +289,11 @@ one cycle later, or a swath held at a line start longer than rule 4 of Flow cont
 passes those runs. Only a hold that never ends is caught there, by the progress watchdog.
 No run changes the row offset by a fall of seven or eight lines at one marker, or of eight over
 two frames, which holds the swath at six lanes (specification, Sizes and margins); ``rowstep``
-judges a fall of five. The full-rate judge of ``rowstep`` counts swath pixels only: a band line
-that two output lines read after the row offset grows leaves the second time up to about six lines
-after it was taken (6,116 cycles there), which is printed.
+judges a fall of five. No run has a frame of fewer than ``6 + iy`` lines followed by another,
+whose output marker the block loses (README, Status), or a growth of the row offset at the marker
+of a frame shorter than a patch. The full-rate judge of ``rowstep`` counts swath pixels only: a
+band line that two output lines read after the row offset grows leaves the second time up to
+about six lines after it was taken (6,116 cycles there), which is printed.
 
 In the runs that release the core first, the control set that the ring side sends is the defaults,
 which the core also holds after its own reset. A core that processed its held beats before the set

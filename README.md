@@ -35,6 +35,12 @@ on the RTL before the flow-control mends (below).
   misframed or mixed two control sets on the RTL of 959b4e7. The band limit is built over three
   registered steps and the rule-3 check of a bank position over one, since the first layout
   attempt failed setup on them.
+- Stream control, rule 3 (commits b84a640 and de1b2e5, runs/flow-control-mends.rst): a bank
+  position is free once no output line can read the line it held, judged from the complete swath
+  lines and the row offsets known, instead of once output line `L + 4` is complete. Two
+  consecutive frames shorter than a patch stopped the streams for good (frames of 32, 4, 4, 32 and
+  32 lines at `iy = -4`); the `oddframe` run goes on to a `shortframes` case that hangs on the RTL
+  before and passes with it, at 6 and 12 lanes.
 - Testbench (runs/bench-flow-control-tests.rst): a test for each of those faults, folded into
   existing runs (`iydrop` with `rowgrow`, `oddframe`, `misalign`, `rowstep` with a full-rate
   judge, `extremes` with `ctrlsweep`); each fails on the RTL of 959b4e7. Each reset is asserted
@@ -300,8 +306,8 @@ RTL freeze is declared at commit a3b5de8, with the outline above. An RTL change 
 needs a reason from a report, a review or a failing test. The changes since then: a register in
 `dss_stream_ctrl` moved below the declarations it reads, since Icarus rejected the order (the
 four-state check failed; the synthesized netlist is unchanged by it but for source-line
-attributes), and the flow-control mends of commits a4e8bc7 and 40e0d6a, each from a test that
-fails on the RTL before them (runs/flow-control-mends.rst).
+attributes), and the flow-control mends of commits a4e8bc7, 40e0d6a, b84a640 and de1b2e5, each
+from a test that fails on the RTL before them (runs/flow-control-mends.rst).
 
 Closed, each in a run recorded under runs/ (the history up to the run of f999965 is in
 runs/earlier-runs.md): the trial netlist, the first full pass to GDS, the closure changes of the
@@ -355,10 +361,16 @@ the unit R and C of two layers. It is listed in signoff/pending with both runs' 
   latency of swath pixels, as the interface states it, and the `workload` figure counts band
   pixels too (2,082 cycles, no growth there).
 - Found by a review of the specification at commit 87bdf52 and not mended: a `band_sof` on column
-  0 with no swath marker on the same line starts a patch (read in the RTL) and sets no flag, so
-  by the specification's deadlock argument two such markers within 10 lines could stop the
-  streams, as frames of fewer than 10 lines can (specification, Flow control). No run has tried
-  either; both are error inputs.
+  0 with no swath marker on the same line starts a patch (read in the RTL) and sets no flag. By
+  the deadlock argument of Flow control such markers can no longer stop the streams; no run has
+  tried them.
+- Found with the short-frame probes of runs/flow-control-mends.rst and not mended: the stream
+  control holds one frame whose output marker is still to come, so a frame of fewer than
+  `6 + iy` lines followed by another loses its output marker, and its row offset where that
+  differs (frames of 2 and 2 lines at `iy = 0`: every pixel right, `stitch_sof` missing on both
+  marker lines). A growth of the row offset by three lines or more at the marker of a frame
+  shorter than a patch can stop the streams under the specification's rules (Flow control); the
+  probes of such growths fail on that lost marker first.
 - Mutant 94 (`dss_peak`, the end of the neighbour-score fetch) survives: it moves only the cycle
   of a search result, which the specification leaves free (test plan, "Mutants that move only a
   search result"). The `iydrop` hold that catches mutant 91 rests on the search and tail times at
