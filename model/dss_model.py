@@ -526,8 +526,8 @@ class Core:
         held = earlier["first"] + position
         first_unread = complete - 2
         iy, _ = self.row_offset(first_unread)
-        following = self.frames[-1]
-        if following["marker_line"] > first_unread and held >= following["line"] + 4:
+        following = [frame for frame in self.frames if frame["marker_line"] > first_unread]
+        if following and held >= following[0]["line"] + 4:
             return False
         return held < first_unread - iy
 
