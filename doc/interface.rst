@@ -195,9 +195,9 @@ stream is the same for every pattern of stalls.
        the two beats that its buffer holds), and while the streams are aligned on a common frame
 
 A band that arrives late stalls the swath at the next line start, and a swath that stops holds the
-band back once it is a line ahead. Neither can hold the other for ever, for every row offset from
--4 to 4 and every frame height, but where the row offset grows by three lines or more at the
-marker of a frame shorter than a patch (the specification, Flow control).
+band back once it is a line ahead. Neither can hold the other for ever, for every row offset
+from -4 to 4 and every frame height, except where the row offset grows by three lines or more at
+the marker of a frame shorter than a patch (the specification, Flow control).
 
 Alignment after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

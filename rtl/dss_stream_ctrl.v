@@ -421,10 +421,12 @@ module dss_stream_ctrl #(
     wire        bd_begin_bank = bd_next_bank;
     wire        slot_bank = bd_patch_begin ? bd_begin_bank : bd_bank;
     wire        slot_used = bd_patch_begin ? bk_busy[slot_bank] : bk_old_valid[slot_bank];
-    wire [7:0]  slot_line = bd_patch_begin ? bk_first_line[slot_bank][7:0] : bk_old_first[slot_bank] + {4'd0, bd_lip};
+    wire [7:0]  slot_line = bd_patch_begin ? bk_first_line[slot_bank][7:0]
+                                           : bk_old_first[slot_bank] + {4'd0, bd_lip};
     wire [7:0]  slot_read_gap = slot_line - read_from_q;
     wire [7:0]  slot_next_gap = slot_line - next_from_q;
-    wire        slot_free = ~slot_used | (frame_seen & slot_read_gap[7] & (~next_known_q | slot_next_gap[7]));
+    wire        slot_free = ~slot_used
+                          | (frame_seen & slot_read_gap[7] & (~next_known_q | slot_next_gap[7]));
     wire [3:0]  slot_position = bd_patch_begin ? 4'd0 : bd_lip;
     wire        slot_read = tail_valid & (tail_bank == slot_bank) & ({1'b0, slot_position} < tail_lines);
     wire        bank_ended = ~bk_busy[bd_begin_bank] | bk_search_done[bd_begin_bank] | slot_read;

@@ -35,9 +35,9 @@ on the RTL before the flow-control mends (below).
   misframed or mixed two control sets on the RTL of 959b4e7. The band limit is built over three
   registered steps and the rule-3 check of a bank position over one, since the first layout
   attempt failed setup on them.
-- Stream control, rule 3 (commits b84a640 and de1b2e5, runs/flow-control-mends.rst): a bank
-  position is free once no output line can read the line it held, judged from the complete swath
-  lines and the row offsets known, instead of once output line `L + 4` is complete. Two
+- Stream control, rule 3 (commits b84a640 and de1b2e5, runs/flow-control-short-frames.rst): a
+  bank position is free once no output line can read the line it held, judged from the complete
+  swath lines and the row offsets known, instead of once output line `L + 4` is complete. Two
   consecutive frames shorter than a patch stopped the streams for good (frames of 32, 4, 4, 32 and
   32 lines at `iy = -4`); the `oddframe` run goes on to a `shortframes` case that hangs on the RTL
   before and passes with it, at 6 and 12 lanes.
@@ -307,7 +307,8 @@ needs a reason from a report, a review or a failing test. The changes since then
 `dss_stream_ctrl` moved below the declarations it reads, since Icarus rejected the order (the
 four-state check failed; the synthesized netlist is unchanged by it but for source-line
 attributes), and the flow-control mends of commits a4e8bc7, 40e0d6a, b84a640 and de1b2e5, each
-from a test that fails on the RTL before them (runs/flow-control-mends.rst).
+from a test that fails on the RTL before them (runs/flow-control-mends.rst,
+runs/flow-control-short-frames.rst).
 
 Closed, each in a run recorded under runs/ (the history up to the run of f999965 is in
 runs/earlier-runs.md): the trial netlist, the first full pass to GDS, the closure changes of the
@@ -364,8 +365,8 @@ the unit R and C of two layers. It is listed in signoff/pending with both runs' 
   0 with no swath marker on the same line starts a patch (read in the RTL) and sets no flag. By
   the deadlock argument of Flow control such markers can no longer stop the streams; no run has
   tried them.
-- Found with the short-frame probes of runs/flow-control-mends.rst and not mended: the stream
-  control holds one frame whose output marker is still to come, so a frame of fewer than
+- Found with the short-frame probes of runs/flow-control-short-frames.rst and not mended: the
+  stream control holds one frame whose output marker is still to come, so a frame of fewer than
   `6 + iy` lines followed by another loses its output marker, and its row offset where that
   differs (frames of 2 and 2 lines at `iy = 0`: every pixel right, `stitch_sof` missing on both
   marker lines). A growth of the row offset by three lines or more at the marker of a frame
