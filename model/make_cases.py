@@ -38,6 +38,21 @@ class Scene:
         return values
 
 
+class NoiseScene:
+    # independent pixels, so that a search finds whole-pixel offsets exactly
+    def __init__(self, seed):
+        self.seed = seed
+        self.rows = {}
+
+    def row(self, v, columns):
+        v = int(v)
+        if v not in self.rows:
+            rng = random.Random(self.seed * 1000003 + v)
+            self.rows[v] = [rng.uniform(24.0, 232.0) for _ in range(LINE + 16)]
+        values = self.rows[v]
+        return [values[int(u) + 8] for u in columns]
+
+
 def quantize(value):
     return max(0, min(255, int(math.floor(value + 0.5))))
 
@@ -52,8 +67,8 @@ def frame_layout(frames, height):
     return starts, line
 
 
-def band_shift(spec, line):
-    for first, last, lines in spec.get("band_shifts", []):
+def band_shift(spec, line, key="band_shifts"):
+    for first, last, lines in spec.get(key, []):
         if first <= line <= last:
             return lines
     return 0
@@ -61,7 +76,10 @@ def band_shift(spec, line):
 
 def make_streams(spec):
     rng = random.Random(spec["seed"] * 7919 + 17)
-    scene = Scene(spec["seed"], contrast=spec.get("contrast", 1.0))
+    if spec.get("noise"):
+        scene = NoiseScene(spec["seed"])
+    else:
+        scene = Scene(spec["seed"], contrast=spec.get("contrast", 1.0))
     starts, lines = frame_layout(spec["frames"], spec.get("height", 32))
     tx, ty = spec["true_offset"]
     gain = spec["gain"]
@@ -74,7 +92,8 @@ def make_streams(spec):
     for v in range(lines):
         values = scene.row(v, swath_columns)
         swath_pixels.append([quantize(s + rng.gauss(0.0, 1.0)) for s in values])
-        values = scene.row(v + ty + band_shift(spec, v), band_columns)
+        columns = [c + band_shift(spec, v, "band_column_shifts") for c in band_columns]
+        values = scene.row(v + ty + band_shift(spec, v), columns)
         band_pixels.append([
             quantize((gain + ramp * (c - 31.5) / 31.5) * s + level + rng.gauss(0.0, 1.0))
             for c, s in enumerate(values)
@@ -274,6 +293,30 @@ CASES = {
         "gain": 1.1,
         "level": 3.0,
         "band_shifts": [(16, 31, 4)],
+    },
+    # automatic registration of 32-line frames whose band lies 0, 0, +4, -4, 0 and 0 lines from
+    # the swath, so that frame 5 latches a row offset eight lines below that of frame 4
+    "rowfall": {
+        "seed": 43,
+        "noise": True,
+        "frames": 6,
+        "true_offset": (0, 0),
+        "gain": 1.0,
+        "level": 0.0,
+        "band_shifts": [(64, 95, 4), (96, 127, -4)],
+    },
+    # latched row offsets of +3 and -4 lines at lines 64 and 96, then +4, 0 and -4 at lines 128,
+    # 160 and 192. The patch before each fall shows the swath a column further on, so that its
+    # search, if it ran, would move the column offset of output lines B + 28 to B + 43
+    "rowfalls": {
+        "seed": 47,
+        "noise": True,
+        "frames": 7,
+        "true_offset": (0, 0),
+        "gain": 1.0,
+        "level": 0.0,
+        "band_shifts": [(0, 31, 3), (32, 63, -4), (64, 95, 4), (128, 159, -4)],
+        "band_column_shifts": [(80, 95, 1), (176, 191, 1)],
     },
     "reset_core": {
         "seed": 53,

@@ -1294,6 +1294,9 @@ module dunkeld_sse_tb;
     wait_clk(8);
     case_name = next_case;
     next_case = "";
+    if (case_name == "rowfall") begin
+      next_case = "rowfalls";
+    end
     load_case();
     swath_index = 0;
     band_index = 0;
@@ -1471,6 +1474,7 @@ module dunkeld_sse_tb;
       end
       "rowstep": begin
         case_name = "rowstep";
+        next_case = "rowfall";
         judge_rate = 1'b1;
         core_first = 1'b1;
       end
