@@ -160,9 +160,9 @@ the first output marker after a core reset are not emitted.
 With the swath and band always valid and ``stitch_ready`` always high, the block takes one swath
 pixel every cycle and emits one stitched pixel every cycle, and a swath pixel leaves as the
 stitched pixel of the same position at most 2,100 cycles after it was taken. This holds for every
-change of the row offset between frames except a fall of seven or eight lines at one frame
-marker, or of eight lines over two consecutive frames, which holds the swath once at a line start
-(the specification, Sizes and margins).
+sequence of row offsets, because at a fall of the row offset by seven or eight lines the search of
+the last patch before the frame marker is dropped. A dropped search gives no offset and is not
+counted in COUNTS, and the specification (Search) gives the rule.
 
 Stalls
 ~~~~~~

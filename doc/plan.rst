@@ -256,6 +256,17 @@ patch after alignment (its margin lines above were never accepted), when ``P`` i
 or when control bit ``enable`` was clear in the set taken for swath line ``B - 3``. A search never starts before that pixel is accepted, which is also the earliest start
 that its first pass allows at ``dy = -4``.
 
+The search of the last patch before a frame marker is also dropped when the row offset falls
+there by more than the array can follow at six lanes (see Sizes and margins). Let the marker be
+on swath line ``F`` and latch the row part ``iy``, and let ``iy1`` and ``iy2`` be the row parts
+latched at the two markers before it. The search of the patch whose last band line is ``F - 1``
+is dropped when ``iy1 - iy`` is at least 7, or when ``iy2 - iy`` is 8, ``iy1 - iy`` is at least
+4 and the marker of ``iy1`` lies at most 32 lines before ``F``. Both need ``iy1`` of zero or
+above, under which a search waits for the swath line after its patch (see Passes), so the marker
+is always taken first. A dropped search is not run, leaves the offset unchanged, sets no flag and
+is not counted in COUNTS. The rule reads only line numbers and latched row offsets, so the
+stitched output does not depend on when beats arrive, and it applies at every size.
+
 Passes
 ~~~~~~
 
@@ -270,10 +281,13 @@ second window per row filled ahead for the next reference line. Each lane select
 the windows with a select that is fixed for the pass.
 
 The search of patch ``P`` starts when band line ``B`` is in the reference RAM, pixel 0 of swath line
-``B - 3`` has been accepted, the peak unit has finished patch ``P - 1``, and the swath lines of its first pass are in the band RAMs. Passes run in
-order, and a pass starts when the swath lines it reads, up to ``B + dy`` of its last offset, are
-in. A pass is 1,024 cycles of lane work plus the shift of the lane sums to the partial-sum RAM
-(``3 * LANES`` cycles) and at most 32 cycles of window start-up.
+``B - 3`` has been accepted, the peak unit has finished patch ``P - 1``, and the swath lines of its
+first pass are in the band RAMs. While the row offset in force for the output lines is zero or above
+it also waits for pixel 0 of swath line ``B + 1``, which costs nothing at full rate because band
+line ``B`` is paced at that line or later. Passes run in order, and a pass starts when the swath
+lines it reads, up to ``B + dy`` of its last offset, are in. A pass is 1,024 cycles of lane work
+plus the shift of the lane sums to the partial-sum RAM (``3 * LANES`` cycles) and at most 32 cycles
+of window start-up.
 
 The partial-sum RAM holds, for offset ``o``, ``SIR`` at word ``3 o``, ``SI`` at ``3 o + 1`` and
 ``SII`` at ``3 o + 2``. Once the peak unit has scored offset ``o`` it writes the score over word
@@ -616,22 +630,35 @@ ended.
 
 Reference banks. Patch ``P + 2`` starts at band line ``B + 17`` in the bank of patch ``P``, and
 rule 1 needs that line before swath line ``B + 19 + iy'`` starts, ``iy'`` being the row offset of
-the output lines that read it. The search of ``P`` reads position 0 for the last time at the start
-of its last pass, 13 passes (13.1 to 13.6 lines at six lanes) after it starts. It starts once band
-line ``B`` is in and the peak unit has finished patch ``P - 1``. Band line ``B`` arrives during
-swath line ``B + 1 + iy``, or during swath line ``B + 1`` when the row offset falls there by five
-lines or more, since no output line then reads it. With a constant row offset the band therefore
-never waits for a bank, with at least 4.2 lines of margin. A fall of the row offset at a frame
-marker brings the need forward by as many lines, and the search of ``P`` can start late behind
-that of ``P - 1``, which ran under the higher offset, a lag that later patches recover at about
-1.3 lines a patch. Bench probes at six lanes with 32-line frames (the flow-control record in
-``runs/``) find no hold for any single change of the row offset at a frame marker but a fall of
-seven or eight lines, and none for any sequence of falls over consecutive frames but one that
-adds up to eight lines over two frames. Those hold the swath once at a line start: about 70 cycles
-for 4 to 0 to -4 (any intermediate offset from 0 to 2), 660 to 880 cycles
-for a single fall of seven, and 1,700 to 1,900 cycles for a single fall from 4 to -4. The stitched pixels of the lines
-after the hold leave that much later than 2,100 cycles. Seven lanes keep full rate in every probe,
-at about 1.4 points more starting utilization than the frozen outline allows.
+the output lines that read it. At six lanes the search of ``P`` reads position 0 for the last time
+at the start of its last pass, 13.3 lines after it starts, and leaves the array to the next search
+14.4 lines after it starts (14 passes of about 1,043 cycles and a tail of about 165, in the bench
+probes). It starts once band line ``B`` is in and the peak unit has finished patch ``P - 1``. Band
+line ``B`` arrives during swath line ``B + 1 + iy``, or during swath line ``B + 1`` when the row
+offset falls there by five lines or more, since no output line then reads it. With a constant row
+offset the search therefore starts at once, and the band never waits for a bank, with 4.6 lines of
+margin.
+
+A fall of the row offset at a frame marker brings the need forward by as many lines, and the
+search of ``P`` can start late behind that of ``P - 1``, which ran under the higher offset. A
+search that starts ``L`` lines late, relative to its patch, makes the next one start
+``L + n - 1.6`` lines late if its band line ``B`` comes ``n`` lines earlier relative to its own
+patch, and on time if that is not positive, so a lag comes only from a fall and shrinks by
+1.6 lines a patch. For the last patch before a marker at which the row offset falls by ``d``
+lines, the bank is free in time while ``d`` plus the lag of the patch before it stays below
+6.2 lines. A single fall of seven or eight lines exceeds this (7.0 and 8.0), and so does a fall of
+four or more lines that completes a fall of eight over a frame of 32 lines (6.4), and for exactly
+these the search of that patch is dropped (Search). The array is then free when the next patch
+arrives, and the bank waits only for the blend. Every other sequence of row offsets in frames of
+at least 32 lines stays within the bound, because the row offset can fall by at most eight lines
+and a 32-line frame recovers 3.2 lines of lag. The closest are a single fall of six lines (6.0)
+and a fall of seven over a 32-line frame (5.4), so the band never waits for a bank at full rate,
+and the block keeps one pixel a cycle and the latency bound for every change of the row offset.
+The bench probes at six lanes (the run record of the dropped searches in ``runs/``) find no hold
+for any pair of row offsets and any sequence of three over two 32-line frames, with at least
+152 cycles between the last read of a bank position and the swath line that needs its new line.
+Seven lanes keep full rate without dropping a search, but need about 1.4 points more starting
+utilization than the frozen outline allows.
 
 Column fit. The update of one output line takes 640 accesses to port 0 plus 32 pair stores, and
 the solve of its 16 due columns runs beside the updates, 663 cycles in all (unit bench). At one

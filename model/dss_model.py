@@ -549,6 +549,10 @@ class Core:
                 patch["resolved"] = True
                 patch["skip"] = "partial"
                 continue
+            if last in self.fall_drops:
+                patch["resolved"] = True
+                patch["skip"] = "dropped at a fall"
+                continue
             if last - 3 >= len(self.swath_rows):
                 return
             control = self.control_at(self.swath_file_line(last - 3))
@@ -599,6 +603,7 @@ class Core:
         self.first_marker = None
         self.waiting_for = None
         self.limit = None
+        self.fall_drops = set()
         self.fit = ColumnFit()
         emitted_lines = 0
         swath_pixels_total = 0
@@ -679,6 +684,17 @@ class Core:
             assert marker_line > self.frames[-1]["marker_line"]
         else:
             self.first_marker = marker_line
+
+        # the search of the last patch before a fall of seven lines, or of eight over two markers
+        # 32 lines apart, is dropped
+        if self.frames:
+            last = self.frames[-1]
+            fall = last["iy"] - iy
+            if fall >= 7:
+                self.fall_drops.add(line - 1)
+            elif len(self.frames) >= 2 and line - last["line"] <= 32 and fall >= 4:
+                if self.frames[-2]["iy"] - iy >= 8:
+                    self.fall_drops.add(line - 1)
         self.frames.append(frame)
         self.marker_lines.add(marker_line)
         result.frame_count += 1

@@ -164,6 +164,16 @@ module dss_stream_ctrl #(
     reg        a1_drop;
     reg [15:0] a1_last;
 
+    // row offsets of the last two markers, for searches dropped at a fall
+    reg [1:0]  frame_count;
+    reg [5:0]  frame_span;
+    reg [3:0]  frame_iy_last;
+    reg [3:0]  frame_iy_before;
+    reg        fall_drop;
+    reg [15:0] fall_last;
+    reg [1:0]  bk_fall;
+    reg [1:0]  bk_line_after;
+
     // column fit lines owed
     reg [1:0]  fit_owed;
 
@@ -454,13 +464,14 @@ module dss_stream_ctrl #(
                          & ~drop_span[15];
     wire [1:0]  drop_mask = {drop_now & bd_begin_bank, drop_now & ~bd_begin_bank};
 
-    wire [1:0]  search_ready = bk_busy & ~bk_partial & bk_full & ~bk_req_done & bk_en_sampled & bk_sums_valid & bank_written & ~drop_mask;
+    wire [1:0]  search_ready = bk_busy & ~bk_partial & bk_full & ~bk_req_done & bk_en_sampled & bk_sums_valid & bank_written & ~drop_mask
+                             & (bk_line_after | {2{fa_iy[3]}});
     wire        issue = (search_ready != 2'b00) & ~search_busy & ~search_req;
     wire        issue_bank = ~search_ready[0];
     wire        result_kept = result_valid & ~a0_drop;
     wire        a0_dropped = drop_now & a0_valid & (a0_last == bk_last_line[bd_begin_bank]);
     wire        a1_dropped = drop_now & a1_valid & (a1_last == bk_last_line[bd_begin_bank]);
-    wire        issue_skip = bk_first_patch[issue_bank] | ~bk_enable[issue_bank];
+    wire        issue_skip = bk_first_patch[issue_bank] | ~bk_enable[issue_bank] | bk_fall[issue_bank];
 
     // enable sampled at swath line B - 3, the earliest start of a search
     wire [15:0] b0_after = ahead(sw_line, bk_last_line[0] - 16'd3);
@@ -614,6 +625,52 @@ module dss_stream_ctrl #(
             set_tag <= {plan_feather, plan_correct, plan_band_base, plan_fb_due, plan_emit};
             pf_band_base <= plan_band_base;
         end
+    end
+
+    // a search dropped at a fall of the row offset: after a fall of seven lines at one marker, or of
+    // eight over two markers 32 lines apart, the search of the last patch before the marker would
+    // hold its bank past the line that the new offset needs from it, since six lanes search a patch
+    // in about 14.4 lines. Only a fall from a row offset of zero or above drops a search, so under
+    // such an offset a search waits for the swath line after its patch, whose marker decides
+    wire [3:0]  marker_iy = plan_frame_dy[7:4];
+    wire [4:0]  fall_one = {frame_iy_last[3], frame_iy_last} - {marker_iy[3], marker_iy};
+    wire [4:0]  fall_two = {frame_iy_before[3], frame_iy_before} - {marker_iy[3], marker_iy};
+    wire        fall_wide = frame_count[0] & ~fall_one[4] & (fall_one >= 5'd7);
+    wire        fall_double = frame_count[1] & (frame_span <= 6'd32) & ~fall_one[4] & (fall_one >= 5'd4)
+                            & (fall_two == 5'd8);
+    wire [15:0] b0_after_last = ahead(sw_cur_line, bk_last_line[0] + 16'd1);
+    wire [15:0] b1_after_last = ahead(sw_cur_line, bk_last_line[1] + 16'd1);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_count <= 2'b00;
+            frame_span <= 6'd0;
+            frame_iy_last <= 4'd0;
+            frame_iy_before <= 4'd0;
+            fall_drop <= 1'b0;
+            fall_last <= 16'd0;
+            bk_fall <= 2'b00;
+            bk_line_after <= 2'b00;
+        end else begin
+            if (sw_frame_start) begin
+                frame_count <= {frame_count[0], 1'b1};
+                frame_span <= 6'd1;
+                frame_iy_last <= marker_iy;
+                frame_iy_before <= frame_iy_last;
+                fall_drop <= fall_wide | fall_double;
+                fall_last <= sw_line - 16'd1;
+            end else if (sw_new_line && frame_span != 6'd63) begin
+                frame_span <= frame_span + 6'd1;
+            end
+            bk_fall[0] <= fall_drop & (bk_last_line[0] == fall_last);
+            bk_fall[1] <= fall_drop & (bk_last_line[1] == fall_last);
+            bk_line_after <= {~b1_after_last[15], ~b0_after_last[15]};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (issue && fall_drop && bk_last_line[issue_bank] == fall_last)
+            assert (issue_skip);
     end
 
     // searches awaiting results and the column fit
