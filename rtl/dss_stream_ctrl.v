@@ -471,7 +471,8 @@ module dss_stream_ctrl #(
     wire        result_kept = result_valid & ~a0_drop;
     wire        a0_dropped = drop_now & a0_valid & (a0_last == bk_last_line[bd_begin_bank]);
     wire        a1_dropped = drop_now & a1_valid & (a1_last == bk_last_line[bd_begin_bank]);
-    wire        issue_skip = bk_first_patch[issue_bank] | ~bk_enable[issue_bank] | bk_fall[issue_bank];
+    wire        issue_skip = bk_first_patch[issue_bank] | ~bk_enable[issue_bank]
+                           | bk_fall[issue_bank];
 
     // enable sampled at swath line B - 3, the earliest start of a search
     wire [15:0] b0_after = ahead(sw_line, bk_last_line[0] - 16'd3);
@@ -627,19 +628,21 @@ module dss_stream_ctrl #(
         end
     end
 
-    // a search dropped at a fall of the row offset: after a fall of seven lines at one marker, or of
-    // eight over two markers 32 lines apart, the search of the last patch before the marker would
-    // hold its bank past the line that the new offset needs from it, since six lanes search a patch
-    // in about 14.4 lines. Only a fall from a row offset of zero or above drops a search, so under
-    // such an offset a search waits for the swath line after its patch, whose marker decides
+    // searches dropped at a fall of the row offset. After a fall of seven lines at one marker, or
+    // of eight over two markers 32 lines apart, six lanes (about 14.4 lines a search) cannot free
+    // the bank of the last patch before the marker by the time the new offset needs it, so that
+    // search is not run. Only a fall from a row offset of zero or above drops one, so under such
+    // an offset a search also waits for the swath line after its patch, which carries the marker
     wire [3:0]  marker_iy = plan_frame_dy[7:4];
     wire [4:0]  fall_one = {frame_iy_last[3], frame_iy_last} - {marker_iy[3], marker_iy};
     wire [4:0]  fall_two = {frame_iy_before[3], frame_iy_before} - {marker_iy[3], marker_iy};
     wire        fall_wide = frame_count[0] & ~fall_one[4] & (fall_one >= 5'd7);
-    wire        fall_double = frame_count[1] & (frame_span <= 6'd32) & ~fall_one[4] & (fall_one >= 5'd4)
-                            & (fall_two == 5'd8);
-    wire [15:0] b0_after_last = ahead(sw_cur_line, bk_last_line[0] + 16'd1);
-    wire [15:0] b1_after_last = ahead(sw_cur_line, bk_last_line[1] + 16'd1);
+    wire        fall_double = frame_count[1] & (frame_span <= 6'd32) & ~fall_one[4]
+                            & (fall_one >= 5'd4) & (fall_two == 5'd8);
+    wire [15:0] b0_past = ahead(sw_cur_line, bk_last_line[0]);
+    wire [15:0] b1_past = ahead(sw_cur_line, bk_last_line[1]);
+    wire        b0_line_after = ~b0_past[15] & (b0_past != 16'd0);
+    wire        b1_line_after = ~b1_past[15] & (b1_past != 16'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -658,13 +661,13 @@ module dss_stream_ctrl #(
                 frame_iy_last <= marker_iy;
                 frame_iy_before <= frame_iy_last;
                 fall_drop <= fall_wide | fall_double;
-                fall_last <= sw_line - 16'd1;
+                fall_last <= sw_cur_line;
             end else if (sw_new_line && frame_span != 6'd63) begin
                 frame_span <= frame_span + 6'd1;
             end
             bk_fall[0] <= fall_drop & (bk_last_line[0] == fall_last);
             bk_fall[1] <= fall_drop & (bk_last_line[1] == fall_last);
-            bk_line_after <= {~b1_after_last[15], ~b0_after_last[15]};
+            bk_line_after <= {b1_line_after, b0_line_after};
         end
     end
 
