@@ -225,11 +225,11 @@ mended RTL (runs/bench-flow-control-tests.rst).
        bank of the next patch but one.
      - high
      - Bank positions are freed as the last pass reads them, and band lines that the current
-       frame does not read follow the next frame's pace. Falls of up to six lines keep full rate.
-       A fall of seven or eight lines at one marker, or of eight over two frames, still holds the
-       swath once (Sizes and margins); seven lanes would remove it but do not fit the frozen
-       outline's utilization.
-     - ``rowstep`` (a fall of five lines, full-rate judge); the remaining falls: probes only
+       frame does not read follow the next frame's pace. At a fall of seven or eight lines at one
+       marker, or of eight over a 32-line frame, which six lanes cannot search through in time,
+       the search of the patch before the marker is dropped (Search, Sizes and margins); seven
+       lanes would keep it but do not fit the frozen outline's utilization.
+     - ``rowstep`` (cases ``rowstep``, ``rowfall`` and ``rowfalls``, full-rate judge)
    * - P5
      - An output line started as a control write landed took its column offset from the old set
        and its correct and feather bits from the new one.

@@ -126,8 +126,9 @@ Runs
 ----
 
 The twelve runs below are the bench's plusargs. The cycle counts are ``FIGURE cycles`` on the RTL,
-the ``clk`` cycle of the last stitched beat (of the second case, where a run has two), from the
-bench check of ``signoff run --only design,bench`` on this bench and the RTL of commit 40e0d6a. The
+the ``clk`` cycle of the last stitched beat (of the last case, where a run has more than one), from
+the bench check of ``signoff run --only lock,design,bench`` on this bench and the RTL of commit
+56ad22e. The
 ``ringregs`` case is the workload scene cut to three frames, with control writes, and also serves
 the stall and band-timing runs.
 
@@ -174,25 +175,33 @@ the stall and band-timing runs.
      - Peak unit (flat reference, zero variance term, largest products), Errors bit 0
    * - ``+test=extremes``
      - ``extremes``, ``ctrlsweep``
-     - 170,472
-     - Manual offsets at +64 and -64 on both axes and a value beyond the range, written mid-stream.
-       Then, after a core reset with both sources idle, one frame whose lines 6 to 29 each start
+     - 168,792
+     - Manual offsets at +64 and -64 on both axes and a value beyond the range, written mid-stream,
+       so the row offset falls from +4 to -4 lines at line 96 and the search of the patch before it
+       is dropped under manual registration. Then, after a core reset with both sources idle, one frame whose lines 6 to 29 each start
        under a timed write. Before each of these lines CONTROL is written with 0x08 (manual
        registration at a column offset of +40/16, feather on), and once that has landed with 0x02
        (automatic registration with the search off, so offset zero, and feather off), timed from
        8 ``clk`` cycles before the edge that takes byte 5 to 15 after it, one cycle later at each
        line. Correction is off in both sets.
      - Offset timing (manual clamp, column part per line, row part per frame, every setting of a
-       line taken in one cycle)
+       line taken in one cycle), Search (a dropped search is not counted)
    * - ``+test=rowstep``
-     - ``rowstep``
-     - 131,177
+     - ``rowstep``, ``rowfall``, ``rowfalls``
+     - 554,148
      - A registered row offset near -1/16 that crosses a whole line between frames, with band
        lines 16 to 31 showing the swath four lines further on. The third frame latches a row
-       offset of +4 lines and the fourth -1/16, a fall of five lines. Judged for full rate and
-       latency.
-     - Offset timing (row part latched at the frame marker), Sizes and margins (reference banks
-       at a change of row offset), interface Streams (full rate, latency)
+       offset of +4 lines and the fourth -1/16, a fall of five lines. Then, each after a core
+       reset with both sources idle, two cases of noise content in 32-line frames, each frame's
+       band lying a whole number of lines from the swath. In ``rowfall`` the band lies 0, 0, +4,
+       -4, 0 and 0 lines away, so the row offset falls from +4 to -4 at line 160. In
+       ``rowfalls`` it falls from +3 to -4 at line 160, and over +4, 0 and -4 at lines 224, 256
+       and 288. The search of the patch before each of these three falls is dropped, and in
+       ``rowfalls`` that patch shows the swath one column further on, so a search that ran would
+       move the column offset of 16 output lines. Every case is judged for full rate and latency.
+     - Offset timing (row part latched at the frame marker), Search (searches dropped at a
+       fall), Sizes and margins (reference banks at every change of row offset), interface
+       Streams (full rate, latency)
    * - ``+test=reset_core``
      - ``reset_core``
      - 98,841
@@ -281,11 +290,10 @@ judge those of the workload run. The cycle on which a search result becomes know
 either, nor, outside the ``rowstep`` run, is a stall that changes no stitched beat, so a result
 one cycle later, or a swath held at a line start longer than rule 4 of Flow control requires,
 passes those runs. Only a hold that never ends is caught there, by the progress watchdog.
-No run changes the row offset by a fall of seven or eight lines at one marker, or of eight over
-two frames, which holds the swath at six lanes (specification, Sizes and margins); ``rowstep``
-judges a fall of five. The full-rate judge of ``rowstep`` counts swath pixels only: a band line
+The full-rate judge of ``rowstep`` counts swath pixels only: a band line
 that two output lines read after the row offset grows leaves the second time up to about six lines
-after it was taken (6,116 cycles there), which is printed.
+after it was taken (6,116 cycles in ``rowstep``), and up to ten after the growth of eight lines in
+``rowfalls`` (10,210 cycles), which is printed.
 
 In the runs that release the core first, the control set that the ring side sends is the defaults,
 which the core also holds after its own reset. A core that processed its held beats before the set

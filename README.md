@@ -35,6 +35,13 @@ on the RTL before the flow-control mends (below).
   misframed or mixed two control sets on the RTL of 959b4e7. The band limit is built over three
   registered steps and the rule-3 check of a bank position over one, since the first layout
   attempt failed setup on them.
+- Searches dropped at a fall of the row offset (commits 88c4361, ac51b5f and 56ad22e,
+  runs/flow-control-falls.rst): six lanes search a patch in about 14.4 lines, so after a fall of
+  the row offset by seven or eight lines the search of the last patch before the frame marker could
+  not free its bank in time for the new offset, and the swath waited up to 1,901 cycles. That
+  search is now dropped, by a rule on line numbers and latched row offsets that the model follows
+  (specification, Search). `rowstep` now also runs the cases `rowfall` and `rowfalls`, which fail
+  on the RTL before the mend.
 - Testbench (runs/bench-flow-control-tests.rst): a test for each of those faults, folded into
   existing runs (`iydrop` with `rowgrow`, `oddframe`, `misalign`, `rowstep` with a full-rate
   judge, `extremes` with `ctrlsweep`); each fails on the RTL of 959b4e7. Each reset is asserted
@@ -65,9 +72,8 @@ on the RTL before the flow-control mends (below).
   discarded beats set no flag but frame skipped, and when a flag or frame reaches the status.
 
 Still open from this work (Status): the layout of this commit and its sign-off (the run of
-b519119 and d620638 had kept ECO round 1 and was in round 2, below); and a fall of the row offset by
-seven or eight lines at one marker, or by eight over two consecutive frames, which holds the
-swath once at six lanes (up to about 1,900 cycles).
+b519119 and d620638, on the RTL before the searches dropped at a fall, had kept ECO round 1 and was
+in round 2, below).
 
 ## Run of commits b519119 and d620638: detailed route and ECO round 1
 
@@ -277,7 +283,7 @@ mended RTL; gate-level simulation, equivalence and the RTL check ran only in the
 |---|---|---|---|
 | function | stitched output equals the reference model | bench passes (16 items, 12 runs) on the mended RTL; gate-level simulation, equivalence and RTL checks passed in the run of f999965 (24, 6 and 7 items) on the RTL before the mends | CI check of ff49795; signoff gatesim, equiv, rtl of f999965 |
 | coverage and mutants | 90% of lines and branches; mutants caught | both checks pass (98.76% of lines, 97.24% of branches); 29 of 30 mutants caught, 18 of 20 in control logic; three survivors listed (one of the whole draw, two in control logic; two shown equivalent and one that moves only the cycle of a search result, in the test plan) | CI check of ff49795 |
-| throughput | 1 pixel per cycle | 1.000 in `workload`; `rowstep` judges full rate across a fall of the row offset by five lines; a fall of seven or eight lines at one marker, or of eight over two frames, holds the swath once (Status) | CI check of ff49795; probes in runs/flow-control-mends.rst |
+| throughput | 1 pixel per cycle | 1.000 in `workload`; `rowstep` judges full rate and latency across falls of the row offset by five, seven and eight lines, at which the search of the patch before the marker is dropped (specification, Search) | CI check of ff49795; bench check of 56ad22e; probes in runs/flow-control-falls.rst |
 | latency | at most 2,100 cycles | 2,082 | CI check of ff49795, bench `workload` |
 | core clock | 13.333 ns, 0.4 ns setup uncertainty, extracted parasitics | setup slack +0.424 ns at ss, +3.830 tt, +4.744 ff in func; +1.404 ns at ss in shift (pass) | signoff slack |
 | hold | 0.05 ns uncertainty | +0.048 ns at ff, +0.103 tt, +0.240 ss (func and shift; pass; -0.05 ns on the ECO stage's extraction of the detailed-route database before its repair) | signoff slack |
@@ -343,15 +349,9 @@ the unit R and C of two layers. It is listed in signoff/pending with both runs' 
   is was not read.
 - Clock slew at tt is 145.2 ps in the run of f999965 (limit 150; 135.5 ps in the run of
   55c1475), at `u_ring/u_packet/in_valid_q`, a `ring_clk` register; its cause was not read.
-- Full rate at six lanes: a fall of the row offset by seven or eight lines at one frame marker,
-  or by eight over two consecutive 32-line frames, holds the swath once at a line start, by about
-  70 to 1,900 cycles (runs/flow-control-mends.rst, bench probes on the RTL of a4e8bc7). The
-  searches of the two patches before the marker run back to back behind the higher offset. Seven
-  lanes keep full rate in the same probes but need about 1.4 points more starting utilization
-  than the frozen outline's 45% (with its one-point tolerance) allows. No bench run covers these
-  falls.
 - Band pixels that a growth of the row offset makes two output lines read leave the second time
-  up to about six lines after they were taken (6,116 cycles in `rowstep`). The bench judges the
+  up to about six lines after they were taken (6,116 cycles in `rowstep`, 10,210 after a growth of
+  eight lines in `rowfalls`). The bench judges the
   latency of swath pixels, as the interface states it, and the `workload` figure counts band
   pixels too (2,082 cycles, no growth there).
 - Found by a review of the specification at commit 87bdf52 and not mended: a `band_sof` on column
