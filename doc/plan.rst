@@ -256,16 +256,16 @@ patch after alignment (its margin lines above were never accepted), when ``P`` i
 or when control bit ``enable`` was clear in the set taken for swath line ``B - 3``. A search never starts before that pixel is accepted, which is also the earliest start
 that its first pass allows at ``dy = -4``.
 
-The search of the last patch before a frame marker is also dropped when the row offset falls
-there by more than the array can follow at six lanes (see Sizes and margins). Let the marker be
-on swath line ``F`` and latch the row part ``iy``, and let ``iy1`` and ``iy2`` be the row parts
-latched at the two markers before it. The search of the patch whose last band line is ``F - 1``
-is dropped when ``iy1 - iy`` is at least 7, or when ``iy2 - iy`` is 8, ``iy1 - iy`` is at least
-4 and the marker of ``iy1`` lies at most 32 lines before ``F``. Both need ``iy1`` of zero or
-above, under which a search waits for the swath line after its patch (see Passes), so the marker
-is always taken first. A dropped search is not run, leaves the offset unchanged, sets no flag and
-is not counted in COUNTS. The rule reads only line numbers and latched row offsets, so the
-stitched output does not depend on when beats arrive, and it applies at every size.
+The search of the last patch before a frame marker is also dropped when the row offset falls there
+by more than the array can follow at six lanes (see Sizes and margins). Let the marker be on swath
+line ``F`` and latch the row part ``iy``, and let ``iy1`` and ``iy2`` be the row parts latched at
+the two markers before it. The search of the patch whose last band line is ``F - 1`` is dropped when
+``iy1 - iy`` is at least 7, or when ``iy2 - iy`` is 8, ``iy1 - iy`` is at least 4 and the marker of
+``iy1`` lies at most 32 lines before ``F``. Both need ``iy1`` of zero or above, under which a search
+waits for the swath line after its patch (see Passes), so the marker is always taken first. A search
+dropped at a fall is not run, leaves the offset unchanged, sets no flag and is not counted in
+COUNTS. The rule reads only line numbers and latched row offsets, so the stitched output does not
+depend on when beats arrive, and it applies at every size.
 
 Passes
 ~~~~~~
@@ -639,26 +639,27 @@ offset falls there by five lines or more, since no output line then reads it. Wi
 offset the search therefore starts at once, and the band never waits for a bank, with 4.6 lines of
 margin.
 
-A fall of the row offset at a frame marker brings the need forward by as many lines, and the
-search of ``P`` can start late behind that of ``P - 1``, which ran under the higher offset. A
-search that starts ``L`` lines late, relative to its patch, makes the next one start
-``L + n - 1.6`` lines late if its band line ``B`` comes ``n`` lines earlier relative to its own
-patch, and on time if that is not positive, so a lag comes only from a fall and shrinks by
-1.6 lines a patch. For the last patch before a marker at which the row offset falls by ``d``
-lines, the bank is free in time while ``d`` plus the lag of the patch before it stays below
-6.2 lines. A single fall of seven or eight lines exceeds this (7.0 and 8.0), and so does a fall of
-four or more lines that completes a fall of eight over a frame of 32 lines (6.4), and for exactly
-these the search of that patch is dropped (Search). The array is then free when the next patch
-arrives, and the bank waits only for the blend. Every other sequence of row offsets in frames of
-at least 32 lines stays within the bound, because the row offset can fall by at most eight lines
-and a 32-line frame recovers 3.2 lines of lag. The closest are a single fall of six lines (6.0)
-and a fall of seven over a 32-line frame (5.4), so the band never waits for a bank at full rate,
-and the block keeps one pixel a cycle and the latency bound for every change of the row offset.
-The bench probes at six lanes (the run record of the dropped searches in ``runs/``) find no hold
-for any pair of row offsets and any sequence of three over two 32-line frames, with at least
-152 cycles between the last read of a bank position and the swath line that needs its new line.
-Seven lanes keep full rate without dropping a search, but need about 1.4 points more starting
-utilization than the frozen outline allows.
+A fall of the row offset at a frame marker brings the need forward by as many lines, and the search
+of ``P`` can start late behind that of ``P - 1``, which ran under the higher offset. A search that
+starts ``L`` lines late, relative to its patch, makes the next one start ``L + n - 1.6`` lines late
+if its band line ``B`` comes ``n`` lines earlier relative to its own patch, and on time if that is
+not positive, so a lag comes only from a fall and shrinks by 1.6 lines a patch. For the last patch
+before a marker at which the row offset falls by ``d`` lines, the bank is free in time while ``d``
+plus the lag of the patch before it stays below 6.2 lines. A single fall of seven or eight lines
+exceeds this (7.0 and 8.0), and so does a fall of four or more lines that completes a fall of eight
+over a frame of 32 lines (6.4), and for exactly these the search of that patch is dropped (Search).
+The array is then free when the next patch arrives, and the bank waits only for the blend (rule 3).
+Every other sequence of row offsets in frames of at least 32 lines stays within the bound, because
+the row offset can fall by at most eight lines and a 32-line frame recovers 3.2 lines of lag. The
+closest are a single fall of six lines (6.0) and a fall of seven over a 32-line frame (5.4), so the
+band never waits for a bank at full rate, and the block keeps one pixel a cycle and the latency
+bound for every change of the row offset. The bench probes at six lanes (the run record of the
+dropped searches in ``runs/``) find no hold for any pair of row offsets or any falling sequence of
+three over two 32-line frames, with at least 152 cycles between the last read of a bank position and
+the swath line that needs its new line. A line-time model of the searches finds none for any
+sequence of five row offsets in 32-line frames or of four in frames of 32 and 48 lines. Seven lanes
+keep full rate without dropping a search, but need about 1.4 points more starting utilization than
+the frozen outline allows.
 
 Column fit. The update of one output line takes 640 accesses to port 0 plus 32 pair stores, and
 the solve of its 16 due columns runs beside the updates, 663 cycles in all (unit bench). At one

@@ -11,14 +11,14 @@ Stimulus and checks
 -------------------
 
 Each run reads a case folder, ``tests/cases/NAME``, in the format of the specification (Testbench
-cases), and some runs go on to a second case after a core reset with both sources idle.
-``model/make_cases.py`` writes every case but ``contrast``, which ``tb/make_bench_cases.py``
-writes with the same scene generator and model. That script also writes ``patches.hex``, the
-status after each search. Its first word is the number of checks, and each check has four words:
-the swath line index before which the status is read, the number of patches searched by then,
-and the OFFSET and SCORE values. ``clk`` has the period given by ``+period_ns`` (13.333 ns by
-default) and ``ring_clk`` a period of 40 ns, started 7.391 ns into the run so that its edges
-drift against ``clk``.
+cases), and some runs go on to one or two more cases, each after a core reset with both sources
+idle. ``model/make_cases.py`` writes every case but ``contrast``, which ``tb/make_bench_cases.py``
+writes with the same scene generator and model. That script also writes ``patches.hex``, the status
+after each search. Its first word is the number of checks, and each check has four words: the swath
+line index before which the status is read, the number of patches searched by then, and the OFFSET
+and SCORE values. ``clk`` has the period given by ``+period_ns`` (13.333 ns by default) and
+``ring_clk`` a period of 40 ns, started 7.391 ns into the run so that its edges drift against
+``clk``.
 
 Both resets are asserted at the start and released in either order. The ``workload``, ``flat``,
 ``extremes``, ``rowstep``, ``misalign`` and ``oddframe`` runs, whose first cases make no control
