@@ -457,3 +457,11 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 0 on every whole route
      - not run; 0 router violations after ECO round 1; 128 pins over the slew limit on its extraction
      - 2,526,833 with the macros (ECO round 1 log)
+   * - bench, coverage and mutant check of commit 56ad22e on the RTL, 2 threads (flow-control-falls)
+     - no flow stage; ``SIGNOFF PARTIAL``, all five checks passed, 29 of 30 and 18 of 20 mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -1,0 +1,156 @@
+Searches dropped at a fall of the row offset
+============================================
+
+At six lanes the block lost full rate and the 2,100-cycle latency once after a fall of the row
+offset by seven or eight lines at one frame marker, or by eight over two markers 32 lines apart.
+Commit 88c4361 adds the failing input to the bench, and commits ac51b5f and 56ad22e mend it by
+dropping the search of the last patch before such a marker.
+
+Cause
+-----
+
+The bench's ``rowstep`` run on the RTL of 56f5bbf, with the case ``rowfall`` (automatic
+registration, 32-line frames of noise content whose band lies 0, 0, +4, -4, 0 and 0 lines from the
+swath, so frame 4 latches +4 lines and frame 5, at line 160, -4):
+
+::
+
+   next case rowfall: 194560 swath beats, 12288 band beats, 188410 stitched beats
+   swath beat 178178 (line 174, column 2) of case rowfall was held at cycle 309870 with the
+   sources always valid and stitch_ready high
+   BENCH FAIL
+
+A probe copy of the same bench, which counts held cycles instead of failing and prints the search
+requests, shows the chain (cycles from the start of the case, swath line and column when each event
+came):
+
+::
+
+   151705 begin last 143 sw_line 148 col 75
+   166310 done bank 0 sw_line 162 col 344
+   166476 begin last 159 sw_line 162 col 510
+   180086 band line 176 sw_line 174 col 0
+   181081 done bank 1 sw_line 174 col 926
+   PROBE held 1901 first_at_line 174 late_beats 2056 swath_latency_max 3983
+
+The search of patch 143 (its last band line) started at line 148, paced by +4 lines, and its array
+was busy until line 162. Band line 159 arrived at line 160 under the next frame's pace, so the
+search of patch 159 waited 2.5 lines for the array. A search takes 14,605 cycles from its start to
+the end of its last pass at six lanes, and the peak unit's tail 165 more, so the last pass of patch
+159 began at line 174. Band line 176, position 0 of the next patch but one in the same bank, is read
+by output line 172 under -4 lines and had to be in before swath line 174 started. Rule 3 held the
+band until the last pass had read position 0, and rule 1 held the swath for 1,901 cycles.
+
+This is a limit of the array, not of the schedule. The two searches before the marker need 14.4
+lines and 13.3 lines (to the last read of position 0) after band line 143 arrives at line 148, and
+the new offset needs the bank at line 174, 26 lines later. Band line 143 cannot come earlier without
+holding band pixels longer than the latency bound. An earlier first pass and a pass beside the peak
+unit's tail would gain about 1.1 lines together by estimate, short of the 1.8 lines missing. Seven
+lanes keep full rate (the flow-control record) but do not fit the frozen outline.
+
+Fix
+---
+
+At the marker of line ``F``, the search of the patch whose last band line is ``F - 1`` is dropped
+when the row part latched there lies at least 7 lines below that of the marker before, or 8 lines
+below that of the marker two before and at least 4 below that of the marker before, which lies at
+most 32 lines before ``F``. Both need a row offset of zero or above before ``F``, and under such an
+offset a search now also waits for pixel 0 of swath line ``B + 1``, so the marker always decides
+before the search could start. At full rate that line has started before band line ``B`` is in, so
+the wait costs nothing there. The dropped search is requested as a skipped one: it gives no result,
+is not counted in COUNTS, and frees its bank as soon as the peak unit has finished the patch before.
+The rule uses line numbers and latched row parts only, so the model (``model/dss_model.py``,
+``latch_frame``) drops the same searches and the stitched output stays a function of the input
+pixels.
+
+In ``dss_stream_ctrl`` the rule adds the row parts of the last two markers, a six-bit count of the
+lines since the last marker, the dropped patch's last line, and two registered flags for each bank,
+37 flip-flops in the RTL. The specification states the rule in Search, the wait in Passes, and the
+bound in Sizes and margins: the bank is free in time while the fall at a marker plus the lag of the
+patch before it stays below 6.2 lines.
+
+The bench's ``rowstep`` run goes on to ``rowfall`` and to ``rowfalls``, which has a fall from +3 to
+-4 lines at line 96 and falls over +4, 0 and -4 lines at lines 128, 160 and 192. In ``rowfalls``
+the two dropped patches show the swath one column further on, so a search of either that ran would
+change the column offset of 16 output lines. The existing case ``extremes`` already had a manual
+fall from +4 to -4 lines at line 96, which was not judged for full rate. Its search of patch 95 is
+now dropped, and its expected COUNTS falls from 6 to 5 searched. No other case changed.
+
+Results
+-------
+
+Probes (``scripts/probes/row_offsets.py``): a copy of the bench built by Verilator at LANES 6, the
+built size, on cases that the model's case generator writes, 32-line frames of noise content whose
+band is shifted by whole lines per frame. The band of the first three frames lies ``a`` lines away,
+so frames 2 to 4 latch ``a``, and the later frames latch the next offsets in turn. The cases for
+56f5bbf come from its own model, without drops. Held cycles are the swath's cycles with
+``swath_valid`` high and ``swath_ready`` low after its first line, latency the largest of a swath
+pixel, and the margin the least time between the last read of a bank position 0 by a search and the
+start of the swath line that needs the band line written there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - 56f5bbf: held, latency
+     - 56ad22e: held, latency
+   * - ``rowfall`` (+4 to -4 lines, automatic)
+     - 1,901, 3,983 (2,056 beats over 2,100)
+     - 0, 2,082
+   * - +3 to -4 lines
+     - 872, 2,954
+     - 0, 2,082
+   * - +4 to -3 lines
+     - 877, 2,959
+     - 0, 2,082
+   * - +4 to -4 lines
+     - 1,896, 3,978
+     - 0, 2,082
+   * - +4, 0, -4 lines over two 32-line frames
+     - 282, 2,364
+     - 0, 2,082
+   * - ``rowfalls`` (+3 to -4, then +4, 0, -4)
+     - 1,154, 2,954
+     - 0, 2,082
+   * - the other 78 of the 81 pairs of row offsets
+     - 0, 2,082
+     - 0, 2,082 (least margin 152 cycles, falls of six lines)
+   * - sequences of three row offsets, each at most the one before, over two 32-line frames
+     - the 25 that fall by seven lines or more: 11 held, 278 to 1,896 cycles
+     - all 165: none held, 2,082, least margin 152 cycles; 11 drop a search
+
+The bench itself, on 56ad22e: ``signoff run signoff/dunkeld_sse.toml -j 2 --only lock,design,bench
+--out build/signoff/bench`` ends ``PASS bench 16 of 16 items passed``, with the run ``rowstep`` at
+554,148 cycles (131,177 before, since it now plays three cases) and ``extremes`` at 168,792
+(170,472). The other ten runs end on the same cycle as before, so the new wait of a search costs
+them nothing. The twelve runs took 28.6 s of simulation. The bench built with LANES 9 and 12 passes
+``rowstep``, ``workload``, ``flat``, ``extremes``, ``iydrop`` and ``oddframe``. On 56f5bbf the run
+``rowstep`` fails at line 174 of ``rowfall``, and with ``rowfalls`` alone at line 110, as the commit
+of the test records. The same pairs and sequences on ac51b5f, before the change of 56ad22e, gave the
+same figures. The model check passes. Generic synthesis of ``dss_stream_ctrl`` by Yosys gives 4,831
+cells against 4,383 before, with 33 more flip-flops.
+
+A line-time model of the searches (``scripts/probes/search_lag.py``), fitted to the probes (14,771
+cycles from one search start to the next, 13,629 to the release of position 0 with its new line
+written), reproduces the holds above and the least margin within 50 cycles. Over every sequence of
+five row offsets in 32-line frames (59,049), and of four in frames of 32 and 48 lines (104,976), it
+finds no hold with the drops, no drop that a sequence did without, and a least margin of 0.19 lines
+(a single fall of six).
+
+Coverage and mutants
+--------------------
+
+``signoff run signoff/dunkeld_sse.toml -j 2 --only lock,design,bench,coverage,mutants --out
+build/signoff/function`` on 56ad22e passes every check: lines 98.772% and branches 97.261%, with
+nothing of the new logic uncovered; 29 of 30 mutants caught and 18 of 20 in control logic, with
+the three survivors of the test plan (``dss_corr_fetch`` twice, ``dss_peak`` once). A mutant of the
+new marker count (``frame_count``) is caught by ``rowstep``.
+
+Not checked
+-----------
+
+Gate-level simulation was not run on this commit, nor synthesis by the flow, placement or timing
+of the added logic. The RTL probes covered 32-line frames only, the longer frames only the
+line-time model. No run was made to hold the swath at the start of line ``B + 1`` while band line
+``B`` is in, where the new wait delays a search; whether the random gaps of the ``stalls`` run
+reach it was not read. The rule was not given to an independent review.
