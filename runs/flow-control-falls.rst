@@ -150,9 +150,9 @@ fourstate``) passes.
 Not checked
 -----------
 
-Gate-level simulation was not run on this commit, nor synthesis by the flow, placement or timing
-of the added logic. Of frames longer than 32 lines the RTL probes ran six inputs only (falls from
-+4 to -4, -3 and -2 lines and over +4, 0 or +2 and -4 in 48-line frames, and +4 to -4 in 64-line
-frames, none held); the rest rests on the line-time model. No run was made to hold the swath at the start of line ``B + 1`` while band line
-``B`` is in, where the new wait delays a search; whether the random gaps of the ``stalls`` run
-reach it was not read. The rule was not given to an independent review.
+Gate-level simulation was not run on this commit, nor synthesis by the flow, placement or timing of
+the added logic. Of frames longer than 32 lines the RTL probes ran six inputs only (falls from +4 to
+-4, -3 and -2 lines and over +4, 0 or +2 and -4 in 48-line frames, and +4 to -4 in 64-line frames,
+none held); the rest rests on the line-time model. No run was made to hold the swath at the start of
+line ``B + 1`` while band line ``B`` is in, where the new wait delays a search; whether the random
+gaps of the ``stalls`` run reach it was not read. The rule was not given to an independent review.
