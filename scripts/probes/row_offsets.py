@@ -16,6 +16,7 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
+import dss_model as model
 import make_cases
 from dss_model import LINE, BAND
 
@@ -143,10 +144,13 @@ def main(lanes, sequences):
         outcome, _, _ = make_cases.build_case(name, noise_case(shifts, height))
         run = outcome["runs"][0]
         latched = " ".join("%d" % frame["iy"] for frame in run.frames)
-        dropped = " ".join("%d" % patch["last"] for patch in run.patches
-                           if patch.get("skip") == "dropped at a fall")
+        dropped = ""
+        if (81 + lanes - 1) // lanes >= model.FALL_DROP_PASSES:
+            dropped = " ".join("%d" % patch["last"] for patch in run.patches
+                               if patch.get("skip") == "dropped at a fall")
         result = subprocess.run([binary, "+test=rowstep", "+case=../../build/probes/cases/" + name,
-                                 "+period_ns=13.333"], cwd=ROOT, capture_output=True, text=True)
+                                 "+lanes=%d" % lanes, "+period_ns=13.333"], cwd=ROOT,
+                                capture_output=True, text=True)
         probe = [line for line in result.stdout.splitlines() if line.startswith("PROBE")]
         verdict = "BENCH PASS" if "BENCH PASS" in result.stdout else "BENCH FAIL"
         print("%s height %d latched %s dropped [%s] %s %s" % (text, height, latched, dropped,

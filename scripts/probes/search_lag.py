@@ -1,19 +1,30 @@
-"""Line-time model of the searches at six lanes and full rate, against the reference banks.
+"""Line-time model of the searches at full rate, against the reference banks.
 
-Usage: python3 scripts/probes/search_lag.py [IY,IY,... [HEIGHT,HEIGHT,...]]
-With a sequence of latched row offsets (and frame heights, 32 by default) it prints the least
-margin in lines between the last read of a bank position 0 by a search and the start of the swath
-line that needs its new band line, with and without the searches dropped at a fall. Without
+Usage: python3 scripts/probes/search_lag.py [--lanes N] [--passes N] [IY,IY,... [HEIGHT,...]]
+The lane count (6 by default) sets the passes of a search and their length, and --passes
+overrides the passes for a size between those of two lane counts. With a sequence of latched row
+offsets (and frame heights, 32 by default) it prints the least margin in lines between the last
+read of a bank position 0 by a search and the start of the swath line that needs its new band
+line, with and without the searches dropped at a fall. Without
 arguments it runs every sequence of five offsets in 32-line frames and of four in frames of 32 and
 48 lines, after two frames at zero, and prints the least margin with the drops and how many drops
-a sequence did without. The constants are those of the bench probes (runs/flow-control-falls.rst).
+a sequence did without, and the least margin without the drops. The constants are those of the
+bench probes at six lanes (runs/flow-control-falls.rst): a pass takes 1,025 cycles and the shift
+of three sums per lane, and a search ends 169 cycles after its last pass.
 """
 import itertools
 import sys
 
-SEARCH = 14771 / 1024.0
-RELEASE = 13629 / 1024.0
 ARRIVAL = 75 / 1024.0
+SEARCH = RELEASE = None
+
+
+def set_size(lanes, passes=None):
+    global SEARCH, RELEASE
+    passes = passes or (81 + lanes - 1) // lanes
+    cycles = 1025 + 3 * lanes
+    SEARCH = (passes * cycles + 169) / 1024.0
+    RELEASE = ((passes - 1) * cycles + 70) / 1024.0
 
 
 def drops_of(frames):
@@ -94,6 +105,7 @@ def least_margin(offsets, heights, drop=True):
 
 def sweep():
     least = None
+    bare = None
     spare = 0
     runs = 0
     cases = [((32,) * 5, 5)] + [(heights + (32,), 4)
@@ -105,18 +117,32 @@ def sweep():
             runs += 1
             if least is None or margin < least[0]:
                 least = (margin, offsets, heights)
-            if dropped and least_margin(offsets, [32, 32] + list(heights), drop=False)[0] > 0:
-                spare += 1
+            without = margin
+            if dropped:
+                without = least_margin(offsets, [32, 32] + list(heights), drop=False)[0]
+                if without > 0:
+                    spare += 1
+            if bare is None or without < bare[0]:
+                bare = (without, offsets, heights)
     print("%d sequences; least margin %.3f lines at offsets %s, heights %s; drops not needed: %d"
           % (runs, least[0], least[1], least[2], spare))
+    print("without the drops: least margin %.3f lines at offsets %s, heights %s"
+          % (bare[0], bare[1], bare[2]))
 
 
 if __name__ == "__main__":
-    if len(sys.argv) == 1:
+    arguments = sys.argv[1:]
+    size = {"--lanes": 6, "--passes": None}
+    while arguments and arguments[0] in size:
+        size[arguments[0]] = int(arguments[1])
+        arguments = arguments[2:]
+    set_size(size["--lanes"], size["--passes"])
+    print("%.3f lines a search, %.3f to the release of position 0" % (SEARCH, RELEASE))
+    if not arguments:
         sweep()
     else:
-        offsets = [int(value) for value in sys.argv[1].split(",")]
-        heights = [int(value) for value in sys.argv[2].split(",")] if len(sys.argv) > 2 else []
+        offsets = [int(value) for value in arguments[0].split(",")]
+        heights = [int(value) for value in arguments[1].split(",")] if len(arguments) > 1 else []
         heights += [32] * (len(offsets) - len(heights))
         for drop in (False, True):
             margin, dropped = least_margin(offsets, heights, drop)
