@@ -13,10 +13,11 @@ cases:
 model-check:
 	python3 model/check_model.py
 
-# the bench at the two ends of the lane range, against the model's cases
+# the bench at the two ends of the lane range, against the model's cases; rowstep and extremes
+# drop searches at a fall at six lanes and keep them at twelve
 lanes:
-	bash scripts/lanes.sh 6 workload flat
-	bash scripts/lanes.sh 12 workload flat
+	bash scripts/lanes.sh 6 rowstep extremes workload flat
+	bash scripts/lanes.sh 12 rowstep extremes workload flat
 
 bench:
 	signoff run signoff/dunkeld_sse.toml -j 8 --only lock,design,bench --out build/signoff/bench

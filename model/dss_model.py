@@ -6,6 +6,10 @@ PATCH = 16
 OVERLAP_FIRST = 4
 SEARCH_COLUMNS = 72
 
+# the built size; searches are dropped at a fall only where a search takes FALL_DROP_PASSES or more
+LANES = 6
+FALL_DROP_PASSES = 14
+
 COEFFICIENTS = (
     (0, 128, 0, 0),
     (-4, 127, 5, 0),
@@ -383,7 +387,8 @@ def next_marker(stream, start, held=None, period=1):
 
 class Core:
     # one run from a core reset, with the streams starting at file beats swath_base and band_base
-    def __init__(self, swath, band, control_at, swath_base=0, band_base=0):
+    def __init__(self, swath, band, control_at, swath_base=0, band_base=0, lanes=LANES):
+        self.drops_at_falls = (81 + lanes - 1) // lanes >= FALL_DROP_PASSES
         self.swath = swath
         self.band = band
         self.control_at = control_at
@@ -687,7 +692,7 @@ class Core:
 
         # the search of the last patch before a fall of seven lines, or of eight over two markers
         # 32 lines apart, is dropped
-        if self.frames:
+        if self.frames and self.drops_at_falls:
             last = self.frames[-1]
             fall = last["iy"] - iy
             if fall >= 7:
@@ -756,27 +761,29 @@ class Core:
         return True
 
 
-def run_core(swath, band, control_at, swath_base=0, band_base=0):
-    return Core(swath, band, control_at, swath_base, band_base).run()
+def run_core(swath, band, control_at, swath_base=0, band_base=0, lanes=LANES):
+    return Core(swath, band, control_at, swath_base, band_base, lanes).run()
 
 
-def run_case(swath, band, writes, reset_kind=NO_RESET, swath_at=None, band_marker=None):
+def run_case(swath, band, writes, reset_kind=NO_RESET, swath_at=None, band_marker=None,
+             lanes=LANES):
     # swath_at is the swath beat after which the reset is asserted. After a core reset both streams
     # realign on their next markers, the swath's after swath_at and the band's at band_marker, so
     # the result does not depend on where the reset falls before them.
     if reset_kind == NO_RESET:
-        whole = run_core(swath, band, control_schedule(writes))
+        whole = run_core(swath, band, control_schedule(writes), lanes=lanes)
         return {"segments": (whole.words, []), "lines": whole.lines, "runs": [whole], "final": whole}
     if reset_kind == RING_RESET:
-        whole = run_core(swath, band, control_schedule(writes, swath_at // LINE))
+        whole = run_core(swath, band, control_schedule(writes, swath_at // LINE), lanes=lanes)
         assert whole.swath_accepted > swath_at, "reset point not reachable"
         return {"segments": (whole.words, []), "lines": whole.lines, "runs": [whole], "final": whole}
     control_at = control_schedule(writes)
     swath_marker = next_marker(swath, swath_at + 1)
     assert swath_marker is not None and beat_sof(band[band_marker]), "no marker after the reset"
-    before = run_core(swath[:swath_marker], band[:band_marker], control_at)
+    before = run_core(swath[:swath_marker], band[:band_marker], control_at, lanes=lanes)
     assert before.swath_accepted > swath_at, "reset point not reachable"
-    after = run_core(swath[swath_marker:], band[band_marker:], control_at, swath_marker, band_marker)
+    after = run_core(swath[swath_marker:], band[band_marker:], control_at, swath_marker,
+                     band_marker, lanes)
     return {
         "segments": (before.words, after.words),
         "lines": before.lines + after.lines,

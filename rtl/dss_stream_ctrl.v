@@ -1,4 +1,5 @@
 module dss_stream_ctrl #(
+    parameter LANES = 6,
     parameter FIFO_DEPTH = 64,
     parameter LEVEL_BITS = 7,
     parameter PIPE_WINDOW = 48
@@ -164,15 +165,9 @@ module dss_stream_ctrl #(
     reg        a1_drop;
     reg [15:0] a1_last;
 
-    // row offsets of the last two markers, for searches dropped at a fall
-    reg [1:0]  frame_count;
-    reg [5:0]  frame_span;
-    reg [3:0]  frame_iy_last;
-    reg [3:0]  frame_iy_before;
-    reg        fall_drop;
-    reg [15:0] fall_last;
-    reg [1:0]  bk_fall;
-    reg [1:0]  bk_line_after;
+    // searches dropped at a fall of the row offset, by bank
+    wire [1:0] bk_fall;
+    wire [1:0] bk_line_after;
 
     // column fit lines owed
     reg [1:0]  fit_owed;
@@ -629,52 +624,75 @@ module dss_stream_ctrl #(
     end
 
     // searches dropped at a fall of the row offset. After a fall of seven lines at one marker, or
-    // of eight over two markers 32 lines apart, six lanes (about 14.4 lines a search) cannot free
-    // the bank of the last patch before the marker by the time the new offset needs it, so that
-    // search is not run. Only a fall from a row offset of zero or above drops one, so under such
-    // an offset a search also waits for the swath line after its patch, which carries the marker
-    wire [3:0]  marker_iy = plan_frame_dy[7:4];
-    wire [4:0]  fall_one = {frame_iy_last[3], frame_iy_last} - {marker_iy[3], marker_iy};
-    wire [4:0]  fall_two = {frame_iy_before[3], frame_iy_before} - {marker_iy[3], marker_iy};
-    wire        fall_wide = frame_count[0] & ~fall_one[4] & (fall_one >= 5'd7);
-    wire        fall_double = frame_count[1] & (frame_span <= 6'd32) & ~fall_one[4]
-                            & (fall_one >= 5'd4) & (fall_two == 5'd8);
-    wire [15:0] b0_past = ahead(sw_cur_line, bk_last_line[0]);
-    wire [15:0] b1_past = ahead(sw_cur_line, bk_last_line[1]);
-    wire        b0_line_after = ~b0_past[15] & (b0_past != 16'd0);
-    wire        b1_line_after = ~b1_past[15] & (b1_past != 16'd0);
+    // of eight over two markers 32 lines apart, a search of 14 passes or more cannot free the bank
+    // of the last patch before the marker by the time the new offset needs it, so that search is
+    // not run. Fewer passes keep every search, and the logic is left out. Only a fall from a row
+    // offset of zero or above drops one, so under such an offset a search also waits for the swath
+    // line after its patch, which carries the marker
+    localparam integer PASSES = (81 + LANES - 1) / LANES;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            frame_count <= 2'b00;
-            frame_span <= 6'd0;
-            frame_iy_last <= 4'd0;
-            frame_iy_before <= 4'd0;
-            fall_drop <= 1'b0;
-            fall_last <= 16'd0;
-            bk_fall <= 2'b00;
-            bk_line_after <= 2'b00;
-        end else begin
-            if (sw_frame_start) begin
-                frame_count <= {frame_count[0], 1'b1};
-                frame_span <= 6'd1;
-                frame_iy_last <= marker_iy;
-                frame_iy_before <= frame_iy_last;
-                fall_drop <= fall_wide | fall_double;
-                fall_last <= sw_cur_line;
-            end else if (sw_new_line && frame_span != 6'd63) begin
-                frame_span <= frame_span + 6'd1;
+    generate
+        if (PASSES >= 14) begin : g_fall
+            reg [1:0]  frame_count;
+            reg [5:0]  frame_span;
+            reg [3:0]  frame_iy_last;
+            reg [3:0]  frame_iy_before;
+            reg        fall_drop;
+            reg [15:0] fall_last;
+            reg [1:0]  fall_bank;
+            reg [1:0]  line_after;
+
+            wire [3:0]  marker_iy = plan_frame_dy[7:4];
+            wire [4:0]  fall_one = {frame_iy_last[3], frame_iy_last} - {marker_iy[3], marker_iy};
+            wire [4:0]  fall_two = {frame_iy_before[3], frame_iy_before}
+                                 - {marker_iy[3], marker_iy};
+            wire        fall_wide = frame_count[0] & ~fall_one[4] & (fall_one >= 5'd7);
+            wire        fall_double = frame_count[1] & (frame_span <= 6'd32) & ~fall_one[4]
+                                    & (fall_one >= 5'd4) & (fall_two == 5'd8);
+            wire [15:0] b0_past = ahead(sw_cur_line, bk_last_line[0]);
+            wire [15:0] b1_past = ahead(sw_cur_line, bk_last_line[1]);
+            wire        b0_line_after = ~b0_past[15] & (b0_past != 16'd0);
+            wire        b1_line_after = ~b1_past[15] & (b1_past != 16'd0);
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    frame_count <= 2'b00;
+                    frame_span <= 6'd0;
+                    frame_iy_last <= 4'd0;
+                    frame_iy_before <= 4'd0;
+                    fall_drop <= 1'b0;
+                    fall_last <= 16'd0;
+                    fall_bank <= 2'b00;
+                    line_after <= 2'b00;
+                end else begin
+                    if (sw_frame_start) begin
+                        frame_count <= {frame_count[0], 1'b1};
+                        frame_span <= 6'd1;
+                        frame_iy_last <= marker_iy;
+                        frame_iy_before <= frame_iy_last;
+                        fall_drop <= fall_wide | fall_double;
+                        fall_last <= sw_cur_line;
+                    end else if (sw_new_line && frame_span != 6'd63) begin
+                        frame_span <= frame_span + 6'd1;
+                    end
+                    fall_bank[0] <= fall_drop & (bk_last_line[0] == fall_last);
+                    fall_bank[1] <= fall_drop & (bk_last_line[1] == fall_last);
+                    line_after <= {b1_line_after, b0_line_after};
+                end
             end
-            bk_fall[0] <= fall_drop & (bk_last_line[0] == fall_last);
-            bk_fall[1] <= fall_drop & (bk_last_line[1] == fall_last);
-            bk_line_after <= {b1_line_after, b0_line_after};
-        end
-    end
 
-    always @(posedge clk) begin
-        if (issue && fall_drop && bk_last_line[issue_bank] == fall_last)
-            assert (issue_skip);
-    end
+            assign bk_fall = fall_bank;
+            assign bk_line_after = line_after;
+
+            always @(posedge clk) begin
+                if (issue && fall_drop && bk_last_line[issue_bank] == fall_last)
+                    assert (issue_skip);
+            end
+        end else begin : g_keep
+            assign bk_fall = 2'b00;
+            assign bk_line_after = 2'b11;
+        end
+    endgenerate
 
     // searches awaiting results and the column fit
     always @(posedge clk or negedge rst_n) begin

@@ -183,6 +183,7 @@ module dunkeld_sse #(
     wire [FIFO_BITS:0] fifo_level;
 
     dss_stream_ctrl #(
+        .LANES       (LANES),
         .FIFO_DEPTH  (1 << FIFO_BITS),
         .LEVEL_BITS  (FIFO_BITS + 1),
         .PIPE_WINDOW (PIPE_WINDOW)

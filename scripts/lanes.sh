@@ -18,13 +18,14 @@ sed "s/^\(\s*\)dunkeld_sse\s*dut\b/\1dunkeld_sse #(.LANES($lanes)) dut/; s/^\(\s
 grep -q "LANES($lanes)" "$work/bench.sv"
 
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert \
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert \
     --top-module dunkeld_sse_tb -Mdir "$work/obj" \
     tb/models/sky130_fd_sc_hd__sdlclkp_1.v "$work"/models/sky130_sram_*.v $files "$work/bench.sv" > "$work/build.log" 2>&1
 
 status=0
 for test in "$@"; do
-    if "$work/obj/Vdunkeld_sse_tb" "+test=$test" +period_ns=13.333 > "$work/$test.log" 2>&1 \
+    if "$work/obj/Vdunkeld_sse_tb" "+test=$test" "+lanes=$lanes" +period_ns=13.333 \
+        > "$work/$test.log" 2>&1 \
         && grep -qx "BENCH PASS" "$work/$test.log" && ! grep -q "BENCH FAIL" "$work/$test.log"; then
         echo "lanes $lanes $test: BENCH PASS"
     else

@@ -36,6 +36,9 @@ module dunkeld_sse_tb;
   localparam int STATUS_SETTLE = 200;
 
   localparam int LATENCY_LIMIT = 2100;
+
+  // searches are dropped at a fall of the row offset only where a search takes this many passes
+  localparam int FALL_DROP_PASSES = 14;
   localparam int HOLD_WORDS = 1 + 3 * 64;
 
   // clk cycles that the ring side stays in reset after the core when the core is released first
@@ -125,6 +128,9 @@ module dunkeld_sse_tb;
   string test_name;
   string case_name;
   string case_path;
+  string status_path;
+  string stream_path;
+  int lanes;
   int unsigned seed;
   int unsigned random_state;
 
@@ -800,9 +806,27 @@ module dunkeld_sse_tb;
 
   task automatic load_case();
     int words;
+    int file;
 
     case_path = {"tests/cases/", case_name, "/"};
-    $readmemh({case_path, "case.hex"}, case_memory);
+
+    // lane counts that keep every search read the status, and the stitched stream where it
+    // differs, from kept/ where the case has one
+    status_path = case_path;
+    stream_path = case_path;
+    if ((81 + lanes - 1) / lanes < FALL_DROP_PASSES) begin
+      file = $fopen({case_path, "kept/case.hex"}, "r");
+      if (file != 0) begin
+        $fclose(file);
+        status_path = {case_path, "kept/"};
+      end
+      file = $fopen({case_path, "kept/expect.hex"}, "r");
+      if (file != 0) begin
+        $fclose(file);
+        stream_path = {case_path, "kept/"};
+      end
+    end
+    $readmemh({status_path, "case.hex"}, case_memory);
     swath_count = case_memory[0];
     band_count = case_memory[1];
     before_count = case_memory[2];
@@ -832,9 +856,10 @@ module dunkeld_sse_tb;
 
     $readmemh({case_path, "swath.hex"}, swath_memory, 0, swath_count - 1);
     $readmemh({case_path, "band.hex"}, band_memory, 0, band_count - 1);
-    $readmemh({case_path, "expect.hex"}, expect_memory, 0, before_count + after_count - 1);
+    $readmemh({stream_path, "expect.hex"}, expect_memory, 0, before_count + after_count - 1);
     if (alternate_loaded) begin
-      $readmemh({case_path, "alternate.hex"}, alternate_memory, 0, before_count + after_count - 1);
+      $readmemh({stream_path, "alternate.hex"}, alternate_memory, 0,
+                before_count + after_count - 1);
     end
     line_expected = 1'b1;
     line_alternate = alternate_loaded;
@@ -1435,6 +1460,12 @@ module dunkeld_sse_tb;
     seed = 1;
     if ($value$plusargs("seed=%d", seed)) begin
     end
+
+    // the lane count of the design, the built size unless a copy of the bench sets another
+    lanes = 6;
+    if ($value$plusargs("lanes=%d", lanes)) begin
+    end
+    $display("bench at %0d lanes", lanes);
     random_state = 32'h9e37_79b9 ^ (seed * 32'h0001_0193);
     if (random_state == 0) begin
       random_state = 1;
