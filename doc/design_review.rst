@@ -227,9 +227,10 @@ mended RTL (runs/bench-flow-control-tests.rst).
      - Bank positions are freed as the last pass reads them, and band lines that the current
        frame does not read follow the next frame's pace. At a fall of seven or eight lines at one
        marker, or of eight over a 32-line frame, which six lanes cannot search through in time,
-       the search of the patch before the marker is dropped (Search, Sizes and margins); seven
-       lanes would keep it but do not fit the frozen outline's utilization.
-     - ``rowstep`` (cases ``rowstep``, ``rowfall`` and ``rowfalls``, full-rate judge)
+       the search of the patch before the marker is dropped (Search, Sizes and margins). Only
+       searches of 14 passes or more drop it, so 7 to 12 lanes keep every search.
+     - ``rowstep`` (cases ``rowstep``, ``rowfall`` and ``rowfalls``, full-rate judge), and
+       ``make lanes`` at 12 lanes
    * - P5
      - An output line started as a control write landed took its column offset from the old set
        and its correct and feather bits from the new one.

@@ -160,9 +160,10 @@ the first output marker after a core reset are not emitted.
 With the swath and band always valid and ``stitch_ready`` always high, the block takes one swath
 pixel every cycle and emits one stitched pixel every cycle, and a swath pixel leaves as the
 stitched pixel of the same position at most 2,100 cycles after it was taken. This holds for every
-sequence of row offsets, because at a fall of the row offset by seven or eight lines the search of
-the last patch before the frame marker is dropped. A dropped search gives no offset and is not
-counted in COUNTS, and the specification (Search) gives the rule.
+sequence of row offsets. At six lanes this needs the search of the last patch before a frame
+marker to be dropped when the row offset falls there by seven or eight lines, and larger sizes
+keep every search. A dropped search gives no offset and is not counted in COUNTS, and the
+specification (Search) gives the rule.
 
 Stalls
 ~~~~~~

@@ -256,16 +256,19 @@ patch after alignment (its margin lines above were never accepted), when ``P`` i
 or when control bit ``enable`` was clear in the set taken for swath line ``B - 3``. A search never starts before that pixel is accepted, which is also the earliest start
 that its first pass allows at ``dy = -4``.
 
-The search of the last patch before a frame marker is also dropped when the row offset falls there
-by more than the array can follow at six lanes (see Sizes and margins). Let the marker be on swath
-line ``F`` and latch the row part ``iy``, and let ``iy1`` and ``iy2`` be the row parts latched at
-the two markers before it. The search of the patch whose last band line is ``F - 1`` is dropped when
+At sizes whose search takes 14 passes or more, which within the accepted range is six lanes
+alone, the search of the last patch before a frame marker is also dropped when the row offset falls
+there by more than the array can follow (see Sizes and margins). Let the marker be on swath line
+``F`` and latch the row part ``iy``, and let ``iy1`` and ``iy2`` be the row parts latched at the two
+markers before it. The search of the patch whose last band line is ``F - 1`` is dropped when
 ``iy1 - iy`` is at least 7, or when ``iy2 - iy`` is 8, ``iy1 - iy`` is at least 4 and the marker of
 ``iy1`` lies at most 32 lines before ``F``. Both need ``iy1`` of zero or above, under which a search
 waits for the swath line after its patch (see Passes), so the marker is always taken first. A search
 dropped at a fall is not run, leaves the offset unchanged, sets no flag and is not counted in
 COUNTS. The rule reads only line numbers and latched row offsets, so the stitched output does not
-depend on when beats arrive, and it applies at every size.
+depend on when beats arrive. Searches of fewer passes (7 to 12 lanes) are never dropped at a fall,
+and the rule and its wait are left out of the logic. After such a fall the stitched output and
+COUNTS at six lanes therefore differ from those at larger sizes.
 
 Passes
 ~~~~~~
@@ -282,12 +285,12 @@ the windows with a select that is fixed for the pass.
 
 The search of patch ``P`` starts when band line ``B`` is in the reference RAM, pixel 0 of swath line
 ``B - 3`` has been accepted, the peak unit has finished patch ``P - 1``, and the swath lines of its
-first pass are in the band RAMs. While the row offset in force for the output lines is zero or above
-it also waits for pixel 0 of swath line ``B + 1``, which costs nothing at full rate because band
-line ``B`` is paced at that line or later. Passes run in order, and a pass starts when the swath
-lines it reads, up to ``B + dy`` of its last offset, are in. A pass is 1,024 cycles of lane work
-plus the shift of the lane sums to the partial-sum RAM (``3 * LANES`` cycles) and at most 32 cycles
-of window start-up.
+first pass are in the band RAMs. At sizes that drop searches at a fall (see Search), while the row
+offset in force for the output lines is zero or above, it also waits for pixel 0 of swath line
+``B + 1``, which costs nothing at full rate because band line ``B`` is paced at that line or
+later. Passes run in order, and a pass starts when the swath lines it reads, up to ``B + dy`` of its
+last offset, are in. A pass is 1,024 cycles of lane work plus the shift of the lane sums to the
+partial-sum RAM (``3 * LANES`` cycles) and at most 32 cycles of window start-up.
 
 The partial-sum RAM holds, for offset ``o``, ``SIR`` at word ``3 o``, ``SI`` at ``3 o + 1`` and
 ``SII`` at ``3 o + 2``. Once the peak unit has scored offset ``o`` it writes the score over word
@@ -630,36 +633,50 @@ ended.
 
 Reference banks. Patch ``P + 2`` starts at band line ``B + 17`` in the bank of patch ``P``, and
 rule 1 needs that line before swath line ``B + 19 + iy'`` starts, ``iy'`` being the row offset of
-the output lines that read it. At six lanes the search of ``P`` reads position 0 for the last time
-at the start of its last pass, 13.3 lines after it starts, and leaves the array to the next search
-14.4 lines after it starts (14 passes of about 1,043 cycles and a tail of about 165, in the bench
-probes). It starts once band line ``B`` is in and the peak unit has finished patch ``P - 1``. Band
-line ``B`` arrives during swath line ``B + 1 + iy``, or during swath line ``B + 1`` when the row
-offset falls there by five lines or more, since no output line then reads it. With a constant row
-offset the search therefore starts at once, and the band never waits for a bank, with 4.6 lines of
-margin.
+the output lines that read it. The search of ``P`` reads position 0 for the last time at the start
+of its last pass and leaves the array to the next search after the peak unit's tail. A pass takes
+about ``1,025 + 3 * LANES`` cycles and the tail about 165 (bench probes), so at six lanes (14
+passes) these come 13.3 and 14.4 lines after the search starts, at seven lanes (12 passes) 11.3 and
+12.4, and at twelve lanes (7 passes) 6.3 and 7.4. The search starts once band line ``B`` is in and
+the peak unit has finished patch ``P - 1``. Band line ``B`` arrives during swath line
+``B + 1 + iy``, or during swath line ``B + 1`` when the row offset falls there by five lines or
+more, since no output line then reads it. With a constant row offset the search therefore starts
+at once, and the band never waits for a bank, with 4.6 lines of margin at six lanes.
 
 A fall of the row offset at a frame marker brings the need forward by as many lines, and the search
 of ``P`` can start late behind that of ``P - 1``, which ran under the higher offset. A search that
-starts ``L`` lines late, relative to its patch, makes the next one start ``L + n - 1.6`` lines late
-if its band line ``B`` comes ``n`` lines earlier relative to its own patch, and on time if that is
-not positive, so a lag comes only from a fall and shrinks by 1.6 lines a patch. For the last patch
-before a marker at which the row offset falls by ``d`` lines, the bank is free in time while ``d``
-plus the lag of the patch before it stays below 6.2 lines. A single fall of seven or eight lines
-exceeds this (7.0 and 8.0), and so does a fall of four or more lines that completes a fall of eight
-over a frame of 32 lines (6.4), and for exactly these the search of that patch is dropped (Search).
-The array is then free when the next patch arrives, and the bank waits only for the blend (rule 3).
-Every other sequence of row offsets in frames of at least 32 lines stays within the bound, because
-the row offset can fall by at most eight lines and a 32-line frame recovers 3.2 lines of lag. The
-closest are a single fall of six lines (6.0) and a fall of seven over a 32-line frame (5.4), so the
-band never waits for a bank at full rate, and the block keeps one pixel a cycle and the latency
-bound for every change of the row offset. The bench probes at six lanes (the run record of the
-dropped searches in ``runs/``) find no hold for any pair of row offsets or any falling sequence of
-three over two 32-line frames, with at least 152 cycles between the last read of a bank position and
-the swath line that needs its new line. A line-time model of the searches finds none for any
-sequence of five row offsets in 32-line frames or of four in frames of 32 and 48 lines. Seven lanes
-keep full rate without dropping a search, but need about 1.4 points more starting utilization than
-the frozen outline allows.
+starts ``L`` lines late, relative to its patch, makes the next one start ``L + n - 16 + S`` lines
+late, ``S`` being its own time in lines, if its band line ``B`` comes ``n`` lines earlier relative
+to its own patch, and on time if that is not positive. A lag therefore comes only from a fall and
+shrinks by ``16 - S`` lines a patch (1.6 at six lanes). For the last patch before a marker at which
+the row offset falls by ``d`` lines, the bank is free in time while ``d`` plus the lag of the patch
+before it stays below a bound, 6.2 lines at 14 passes. Each pass fewer raises the bound by about two
+lines, since the last read of position 0 comes a pass earlier and the search of the patch before
+ends a pass earlier, which takes a line off the lag: 8.2 lines at 13 passes and 10.2 at 12. The row
+offset falls by at most eight lines, so only searches of 14 passes or more need the drop of Search,
+and the sizes from 7 to 12 lanes (12 passes or fewer) keep every search. No size in the accepted
+range has 13 passes.
+
+At six lanes a single fall of seven or eight lines exceeds the bound (7.0 and 8.0), and so does a
+fall of four or more lines that completes a fall of eight over a frame of 32 lines (6.4), and for
+exactly these the search of that patch is dropped. The array is then free when the next patch
+arrives, and the bank waits only for the blend (rule 3). Every other sequence of row offsets in
+frames of at least 32 lines stays within the bound, because the row offset can fall by at most
+eight lines and a 32-line frame recovers 3.2 lines of lag. The closest are a single fall of six
+lines (6.0) and a fall of seven over a 32-line frame (5.4), so the band never waits for a bank at
+full rate, and the block keeps one pixel a cycle and the latency bound for every change of the row
+offset at every size.
+
+The bench probes (the run record of the dropped searches in ``runs/``) find no hold at six lanes for
+any pair of row offsets or any falling sequence of three over two 32-line frames, with at least 152
+cycles between the last read of a bank position and the swath line that needs its new line. At 7,
+8, 9 and 12 lanes, with no search dropped, the falls that drop a search at six lanes keep full rate
+as well, with at least MARGIN_PROBES cycles of margin. A line-time model of the searches, over
+every sequence of five row offsets in 32-line frames and of four in frames of 32 and 48 lines,
+finds a least margin of 0.19 lines at six lanes with the drops (-1.8 without), and without any drop
+0.16 lines for a search of 13 passes, 2.2 at seven lanes, 3.6 at eight, 5.6 at nine and 7.6 at
+twelve. Seven lanes need about 1.4 points more starting utilization than the frozen outline
+allows, so the block is built with six.
 
 Column fit. The update of one output line takes 640 accesses to port 0 plus 32 pair stores, and
 the solve of its 16 due columns runs beside the updates, 663 cycles in all (unit bench). At one

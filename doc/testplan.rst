@@ -16,7 +16,13 @@ idle. ``model/make_cases.py`` writes every case but ``contrast``, which ``tb/mak
 writes with the same scene generator and model. That script also writes ``patches.hex``, the status
 after each search. Its first word is the number of checks, and each check has four words: the swath
 line index before which the status is read, the number of patches searched by then, and the OFFSET
-and SCORE values. ``clk`` has the period given by ``+period_ns`` (13.333 ns by default) and
+and SCORE values. The case files hold the outcome at the built size of six lanes. Where the model
+keeps a search at seven lanes or more that six lanes drop at a fall of the row offset
+(specification, Search), the case also has a folder ``kept`` with the final status
+(``case.hex``) and, where the stitched stream differs, ``expect.hex``. The bench reads the lane
+count from ``+lanes`` (6 when absent) and takes ``kept`` in place of the case's own files when a
+search at that count takes fewer than 14 passes. The cases ``extremes``, ``rowfall`` and
+``rowfalls`` have one. ``clk`` has the period given by ``+period_ns`` (13.333 ns by default) and
 ``ring_clk`` a period of 40 ns, started 7.391 ns into the run so that its edges drift against
 ``clk``.
 
@@ -177,9 +183,10 @@ the stall and band-timing runs.
      - ``extremes``, ``ctrlsweep``
      - 168,792
      - Manual offsets at +64 and -64 on both axes and a value beyond the range, written mid-stream,
-       so the row offset falls from +4 to -4 lines at line 96 and the search of the patch before it
-       is dropped under manual registration. Then, after a core reset with both sources idle, one frame whose lines 6 to 29 each start
-       under a timed write. Before each of these lines CONTROL is written with 0x08 (manual
+       so the row offset falls from +4 to -4 lines at line 96 and at six lanes the search of the
+       patch before it is dropped under manual registration (COUNTS 5 searched, 6 at seven lanes or
+       more). Then, after a core reset with both sources idle, one frame whose lines 6 to 29 each
+       start under a timed write. Before each of these lines CONTROL is written with 0x08 (manual
        registration at a column offset of +40/16, feather on), and once that has landed with 0x02
        (automatic registration with the search off, so offset zero, and feather off), timed from
        8 ``clk`` cycles before the edge that takes byte 5 to 15 after it, one cycle later at each
@@ -196,9 +203,10 @@ the stall and band-timing runs.
        band lying a whole number of lines from the swath. In ``rowfall`` the band lies 0, 0, +4,
        -4, 0 and 0 lines away, so the row offset falls from +4 to -4 at line 160. In
        ``rowfalls`` it falls from +3 to -4 at line 160, and over +4, 0 and -4 at lines 224, 256
-       and 288. The search of the patch before each of these three falls is dropped, and in
-       ``rowfalls`` that patch shows the swath one column further on, so a search that ran would
-       move the column offset of 16 output lines. Every case is judged for full rate and latency.
+       and 288. At six lanes the search of the patch before each of these three falls is dropped.
+       In ``rowfalls`` that patch shows the swath one column further on, so at seven lanes or more,
+       where the search runs, it moves the column offset of 16 output lines. Every case is judged
+       for full rate and latency.
      - Offset timing (row part latched at the frame marker), Search (searches dropped at a
        fall), Sizes and margins (reference banks at every change of row offset), interface
        Streams (full rate, latency)
@@ -278,7 +286,9 @@ the stall and band-timing runs.
 What is not covered
 -------------------
 
-The bench uses the LANES value of the RTL, since a bench may not override parameters. The scan
+The bench uses the LANES value of the RTL, since a bench may not override parameters. ``make
+lanes`` builds copies that set LANES to 6 and 12 and pass it in ``+lanes``, and runs ``rowstep``,
+``extremes``, ``workload`` and ``flat`` on each. Other lane counts are run only by hand. The scan
 chains and ``scan_en`` are held inactive, and ``test_mode`` is raised only for the ring reset at
 the end of ``ringregs``. A control write that
 meets a handshake in flight is reached only through the resend after a core reset, because a

@@ -41,7 +41,9 @@ on the RTL before the flow-control mends (below).
   not free its bank in time for the new offset, and the swath waited up to 1,901 cycles. That
   search is now dropped, by a rule on line numbers and latched row offsets that the model follows
   (specification, Search). `rowstep` now also runs the cases `rowfall` and `rowfalls`, which fail
-  on the RTL before the mend.
+  on the RTL before the mend. The drop and its logic are built only where a search takes 14 passes
+  or more, six lanes in the accepted range; 7 to 12 lanes keep every search at full rate, and the
+  cases give their outcome at those sizes in `kept/` (commit 0ce4c4d).
 - Testbench (runs/bench-flow-control-tests.rst): a test for each of those faults, folded into
   existing runs (`iydrop` with `rowgrow`, `oddframe`, `misalign`, `rowstep` with a full-rate
   judge, `extremes` with `ctrlsweep`); each fails on the RTL of 959b4e7. Each reset is asserted
@@ -283,7 +285,7 @@ mended RTL; gate-level simulation, equivalence and the RTL check ran only in the
 |---|---|---|---|
 | function | stitched output equals the reference model | bench passes (16 items, 12 runs) on the mended RTL; gate-level simulation, equivalence and RTL checks passed in the run of f999965 (24, 6 and 7 items) on the RTL before the mends | CI check of ff49795; signoff gatesim, equiv, rtl of f999965 |
 | coverage and mutants | 90% of lines and branches; mutants caught | both checks pass (98.76% of lines, 97.24% of branches); 29 of 30 mutants caught, 18 of 20 in control logic; three survivors listed (one of the whole draw, two in control logic; two shown equivalent and one that moves only the cycle of a search result, in the test plan) | CI check of ff49795 |
-| throughput | 1 pixel per cycle | 1.000 in `workload`; `rowstep` judges full rate and latency across falls of the row offset by five, seven and eight lines, at which the search of the patch before the marker is dropped (specification, Search) | CI check of ff49795; bench check of 56ad22e; probes in runs/flow-control-falls.rst |
+| throughput | 1 pixel per cycle | 1.000 in `workload`; `rowstep` judges full rate and latency across falls of the row offset by five, seven and eight lines, at which six lanes drop the search of the patch before the marker and 7 to 12 lanes keep it (specification, Search) | CI check of ff49795; bench check of 0ce4c4d; `make lanes` (6 and 12) and probes in runs/flow-control-falls.rst |
 | latency | at most 2,100 cycles | 2,082 | CI check of ff49795, bench `workload` |
 | core clock | 13.333 ns, 0.4 ns setup uncertainty, extracted parasitics | setup slack +0.424 ns at ss, +3.830 tt, +4.744 ff in func; +1.404 ns at ss in shift (pass) | signoff slack |
 | hold | 0.05 ns uncertainty | +0.048 ns at ff, +0.103 tt, +0.240 ss (func and shift; pass; -0.05 ns on the ECO stage's extraction of the detailed-route database before its repair) | signoff slack |
@@ -359,10 +361,10 @@ the unit R and C of two layers. It is listed in signoff/pending with both runs' 
   by the specification's deadlock argument two such markers within 10 lines could stop the
   streams, as frames of fewer than 10 lines can (specification, Flow control). No run has tried
   either; both are error inputs.
-- Mutant 94 (`dss_peak`, the end of the neighbour-score fetch) survives: it moves only the cycle
-  of a search result, which the specification leaves free (test plan, "Mutants that move only a
-  search result"). The `iydrop` hold that catches mutant 91 rests on the search and tail times at
-  six lanes.
+- The mutant of the end of the neighbour-score fetch in `dss_peak` (93 in the draw of commit
+  0ce4c4d, 94 before) survives: it moves only the cycle of a search result, which the
+  specification leaves free (test plan, "Mutants that move only a search result"). The `iydrop`
+  hold that catches mutant 91 rests on the search and tail times at six lanes.
 - Ties for macro pins on an edge that a macro shares with the core boundary are held inside the
   core along the macro's edge since commit ba8946e; no net breaks the antenna rule. Distances from
   tie to pin, read with an odb probe: at most 39.9 um (`u_ref_ram` `addr1[8]`) on the filled
@@ -467,6 +469,6 @@ without judging them, and ends `CORRELATION PASS` or `CORRELATION FAIL`.
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`,
 `make route` (the flow stages, each rerun only when the content of its inputs changes; `build/`
 holds every result), `make cases` (regenerates `tests/cases` from the model), `make lanes` (the
-bench at 6 and 12 lanes), `make fourstate` (four-state reset simulation), `make scan-shift`
+bench at 6 and 12 lanes, rowstep, extremes, workload and flat), `make fourstate` (four-state reset simulation), `make scan-shift`
 (scan shift through every chain of the placed netlist) and `make clocks` (clock arrival and skew
 on the clock-tree database).
