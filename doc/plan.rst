@@ -671,12 +671,12 @@ The bench probes (the run record of the dropped searches in ``runs/``) find no h
 any pair of row offsets or any falling sequence of three over two 32-line frames, with at least 152
 cycles between the last read of a bank position and the swath line that needs its new line. At 7,
 8, 9 and 12 lanes, with no search dropped, the falls that drop a search at six lanes keep full rate
-as well, with at least MARGIN_PROBES cycles of margin. A line-time model of the searches, over
-every sequence of five row offsets in 32-line frames and of four in frames of 32 and 48 lines,
-finds a least margin of 0.19 lines at six lanes with the drops (-1.8 without), and without any drop
-0.16 lines for a search of 13 passes, 2.2 at seven lanes, 3.6 at eight, 5.6 at nine and 7.6 at
-twelve. Seven lanes need about 1.4 points more starting utilization than the frozen outline
-allows, so the block is built with six.
+as well, with at least 2,166 cycles of margin at seven lanes and 7,510 at twelve. A line-time model
+of the searches, over every sequence of five row offsets in 32-line frames and of four in frames of
+32 and 48 lines, finds a least margin of 0.19 lines at six lanes with the drops (-1.8 without), and
+without any drop 0.16 lines for a search of 13 passes, 2.2 at seven lanes, 3.6 at eight, 5.6 at
+nine and 7.6 at twelve. Seven lanes need about 1.4 points more starting utilization than the
+frozen outline allows, so the block is built with six.
 
 Column fit. The update of one output line takes 640 accesses to port 0 plus 32 pair stores, and
 the solve of its 16 due columns runs beside the updates, 663 cycles in all (unit bench). At one

@@ -156,3 +156,154 @@ the added logic. Of frames longer than 32 lines the RTL probes ran six inputs on
 none held); the rest rests on the line-time model. No run was made to hold the swath at the start of
 line ``B + 1`` while band line ``B`` is in, where the new wait delays a search; whether the random
 gaps of the ``stalls`` run reach it was not read. The rule was not given to an independent review.
+
+Searches kept at seven lanes or more
+------------------------------------
+
+The drop above was built at every size, although only six lanes need it. At 9 or 12 lanes it
+dropped searches that the array had time for, so those sizes lost a registration at each such fall.
+Commit 0ce4c4d builds the drop, and the wait of a search for the swath line after its patch, only
+where a search takes 14 passes or more. Within the accepted range that is six lanes alone.
+
+The threshold comes from the line-time model (``scripts/probes/search_lag.py``, which now takes the
+lane count and sets a pass to 1,025 + 3 LANES cycles). Without any drop its least margin over the
+164,025 sequences of row offsets is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - search, to the release of position 0 (lines)
+     - least margin without drops (lines)
+   * - 6 lanes, 14 passes
+     - 14.43, 13.31
+     - -1.808 (+4 to -4); 0.192 with the drops
+   * - 13 passes (no lane count in the range)
+     - 13.44, 12.33
+     - 0.156
+   * - 7 lanes, 12 passes
+     - 12.42, 11.31
+     - 2.199
+   * - 8 lanes, 11 passes
+     - 11.43, 10.31
+     - 3.614
+   * - 9 lanes, 9 passes
+     - 9.41, 8.29
+     - 5.640
+   * - 12 lanes, 7 passes
+     - 7.42, 6.29
+     - 7.642
+
+Each pass fewer adds about two lines, one because the last read of position 0 comes earlier and
+one because the search of the patch before ends earlier. A search of 13 passes would keep full rate
+by 0.16 lines in the model, so the drop is built from 14 passes. ``dss_stream_ctrl`` takes
+``LANES`` and puts the rule in a generate block, so that from seven lanes on it and its 37
+flip-flops are absent. The model drops the same searches at the same sizes
+(``FALL_DROP_PASSES``).
+
+The expected outputs of the cases that drop a search now depend on the size. ``make cases``
+writes the outcome at six lanes as before and, where the model at seven lanes or more gives
+another status or stream, a folder ``kept`` with ``case.hex`` and, for a different stream,
+``expect.hex``. The bench reads the lane count from ``+lanes`` (6 when absent) and reads ``kept``
+below 14 passes. ``scripts/lanes.sh`` passes the count and ``make lanes`` runs ``rowstep`` and
+``extremes`` too. Three cases have ``kept``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - COUNTS searched, 6 lanes
+     - 7 to 12 lanes
+     - stitched stream
+   * - ``extremes``
+     - 5
+     - 6
+     - same
+   * - ``rowfall``
+     - 9
+     - 10
+     - same (the kept search finds the offset in force)
+   * - ``rowfalls``
+     - 10
+     - 12
+     - differs, since both kept searches find the swath a column further on
+
+Before commit 0ce4c4d every size gave the six-lane figures, and the bench at 9 and 12 lanes passed
+against them.
+
+Results at each size
+~~~~~~~~~~~~~~~~~~~~
+
+Bench probes (``scripts/probes/row_offsets.py``) on commit 0ce4c4d, on the four falls that drop a
+search at six lanes. Each cell gives the searches dropped, the swath's held cycles and the least
+margin between the last read of a bank position 0 and the start of the swath line that needs its
+new line. Every run held nothing, kept the latency at 2,082 cycles and ended ``BENCH PASS``
+against the model's outcome for its size, COUNTS included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - latched row offsets
+     - 6 lanes
+     - 7 lanes
+     - 8 lanes
+     - 9 lanes
+     - 12 lanes
+   * - +4 to -4
+     - patch 159, 0, 587
+     - none, 0, 2,166
+     - none, 0, 3,390
+     - none, 0, 5,462
+     - none, 0, 7,510
+   * - +3 to -4
+     - patch 159, 0, 1,611
+     - none, 0, 2,440
+     - none, 0, 3,455
+     - none, 0, 5,527
+     - none, 0, 7,575
+   * - +4 to -3
+     - patch 159, 0, 1,611
+     - none, 0, 2,440
+     - none, 0, 3,455
+     - none, 0, 5,527
+     - none, 0, 7,575
+   * - +4, 0, -4
+     - patch 191, 0, 587
+     - none, 0, 2,638
+     - none, 0, 3,653
+     - none, 0, 5,725
+     - none, 0, 7,773
+
+At six lanes the searches dropped are those of the table above (patches 159 and 191), and the
+bench on commit 0ce4c4d is unchanged: ``signoff run signoff/dunkeld_sse.toml -j 2 --only
+lock,design,bench --out build/signoff/bench`` ends ``PASS bench 16 of 16 items passed``, with
+``rowstep`` at 554,148 cycles and ``extremes`` at 168,792, as on 56ad22e. With coverage and mutants
+(``--out build/signoff/function``) every check passes: lines 98.772% and branches 97.261%, 29 of 30
+mutants caught and 18 of 20 in control logic, with the same three survivors (``dss_corr_fetch``
+twice, ``dss_peak`` once).
+
+``make lanes`` (``scripts/lanes.sh`` at 6 and at 12 lanes with ``rowstep``, ``extremes``,
+``workload`` and ``flat``) passes all eight runs, with ``rowstep`` at 554,148 cycles and
+``extremes`` at 168,792 at both sizes. The searches that 12 lanes keep show in the status: the
+12-lane copy run against the six-lane files (``+lanes=6``) fails on it,
+
+::
+
+   status at the end of the case: OFFSET 0x00004040 SCORE 0x03fb577f COUNTS 0x00040006
+   FLAGS 0x00000000, expected 0x00004040 0x03fb577f 0x00040005 0x00000000
+   status at the end of case rowfall: OFFSET 0x00000000 SCORE 0x0e1166c5 COUNTS 0x0006000a
+   FLAGS 0x00000000, expected 0x00000000 0x0e1166c5 0x00060009 0x00000000
+
+and the six-lane copy run against ``kept`` (``+lanes=12``) fails on ``extremes`` the other way
+(COUNTS 0x00040005, expected 0x00040006).
+
+Not checked
+~~~~~~~~~~~
+
+The threshold rests on the line-time model and on the probes of the table. No size in the range has
+13 passes, and the model's 0.16 lines for it was not probed. Only 6 and 12 lanes ran the whole
+of ``rowstep`` and ``extremes``; 7, 8 and 9 lanes ran the four probes alone, and no run at 10 or 11
+lanes was made. Synthesis of ``dss_stream_ctrl`` at 6 and 12 lanes was not run, so the absence of
+the rule's flip-flops at 12 lanes rests on the generate block and on a Verilator lint at 6 and 12
+lanes (no error, lint and style warnings off). Gate-level simulation, the flow and timing were not
+run on this commit, and the stall runs at 12 lanes (``stalls``, ``band_timing``) were not made.

@@ -469,6 +469,6 @@ without judging them, and ends `CORRELATION PASS` or `CORRELATION FAIL`.
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`,
 `make route` (the flow stages, each rerun only when the content of its inputs changes; `build/`
 holds every result), `make cases` (regenerates `tests/cases` from the model), `make lanes` (the
-bench at 6 and 12 lanes, rowstep, extremes, workload and flat), `make fourstate` (four-state reset simulation), `make scan-shift`
-(scan shift through every chain of the placed netlist) and `make clocks` (clock arrival and skew
-on the clock-tree database).
+bench at 6 and 12 lanes, rowstep, extremes, workload and flat), `make fourstate` (four-state
+reset simulation), `make scan-shift` (scan shift through every chain of the placed netlist) and
+`make clocks` (clock arrival and skew on the clock-tree database).
