@@ -589,6 +589,11 @@ for a timed write and its release, a signed count of ``clk`` cycles, in bits 23:
 value. Control writes before line 0 are made before the streams start. The last four words are the
 values that the OFFSET, SCORE, COUNTS and FLAGS registers must read at the end of the case.
 
+The files give the outcome at six lanes. A case in which a size of 7 to 12 lanes keeps a search that
+six lanes drop at a fall (Search) also has a folder ``kept`` with that outcome: its own ``case.hex``,
+and ``expect.hex`` (with ``alternate.hex`` where the case has timed writes) when the stitched stream
+differs. Every other file is the same at every size.
+
 Resets are asserted in mid-traffic, after the stated swath beat has been taken and while a swath
 beat, a band beat and a stitched beat are each offered with ready high. The sources keep offering
 throughout. A core reset must come

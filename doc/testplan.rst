@@ -16,15 +16,12 @@ idle. ``model/make_cases.py`` writes every case but ``contrast``, which ``tb/mak
 writes with the same scene generator and model. That script also writes ``patches.hex``, the status
 after each search. Its first word is the number of checks, and each check has four words: the swath
 line index before which the status is read, the number of patches searched by then, and the OFFSET
-and SCORE values. The case files hold the outcome at the built size of six lanes. Where the model
-keeps a search at seven lanes or more that six lanes drop at a fall of the row offset
-(specification, Search), the case also has a folder ``kept`` with the final status
-(``case.hex``) and, where the stitched stream differs, ``expect.hex``. The bench reads the lane
-count from ``+lanes`` (6 when absent) and takes ``kept`` in place of the case's own files when a
-search at that count takes fewer than 14 passes. The cases ``extremes``, ``rowfall`` and
-``rowfalls`` have one. ``clk`` has the period given by ``+period_ns`` (13.333 ns by default) and
-``ring_clk`` a period of 40 ns, started 7.391 ns into the run so that its edges drift against
-``clk``.
+and SCORE values. Where 7 to 12 lanes keep a search that six lanes drop, the case's folder ``kept``
+holds the outcome at those sizes (specification, Testbench cases), as in ``extremes``, ``rowfall``
+and ``rowfalls``. The bench reads the lane count from ``+lanes`` (6 when absent) and reads ``kept``
+when a search at that count takes fewer than 14 passes. ``clk`` has the period given by
+``+period_ns`` (13.333 ns by default) and ``ring_clk`` a period of 40 ns, started 7.391 ns into the
+run so that its edges drift against ``clk``.
 
 Both resets are asserted at the start and released in either order. The ``workload``, ``flat``,
 ``extremes``, ``rowstep``, ``misalign`` and ``oddframe`` runs, whose first cases make no control
