@@ -297,13 +297,16 @@ twice, ``dss_peak`` once).
 and the six-lane copy run against ``kept`` (``+lanes=12``) fails on ``extremes`` the other way
 (COUNTS 0x00040005, expected 0x00040006).
 
+Generic synthesis of ``dss_stream_ctrl`` by Yosys (``synth``, ``chparam -set LANES``) gives 4,826
+cells with 980 flip-flops at six lanes and 4,385 cells with 947 at twelve, so the rule's logic is
+absent there (4,383 cells before the drop was added). The model check (``make model-check``) and the
+four-state simulation (``make fourstate``) pass.
+
 Not checked
 ~~~~~~~~~~~
 
 The threshold rests on the line-time model and on the probes of the table. No size in the range has
 13 passes, and the model's 0.16 lines for it was not probed. Only 6 and 12 lanes ran the whole
 of ``rowstep`` and ``extremes``; 7, 8 and 9 lanes ran the four probes alone, and no run at 10 or 11
-lanes was made. Synthesis of ``dss_stream_ctrl`` at 6 and 12 lanes was not run, so the absence of
-the rule's flip-flops at 12 lanes rests on the generate block and on a Verilator lint at 6 and 12
-lanes (no error, lint and style warnings off). Gate-level simulation, the flow and timing were not
-run on this commit, and the stall runs at 12 lanes (``stalls``, ``band_timing``) were not made.
+lanes was made. Gate-level simulation, synthesis by the flow and timing were not run on this
+commit, and the stall runs at 12 lanes (``stalls``, ``band_timing``) were not made.
