@@ -527,9 +527,11 @@ proc destroy_wires {nets} {
 
 # the first route runs to 24 iterations (the route of the run of commit 96290db reached 0
 # violations at its 6th, the trial on the database of commit 7c54a8f at its 11th). What is
-# left then is ripped up: the named nets lose their wires, and a new or resized cell that the
-# report names or that lies under a violation is legalised again two sites clear of its
-# neighbours, with every net on it; then a new route.
+# left then is ripped up: the named nets lose their wires, and a placed cell that the report
+# names or that lies under a violation is legalised again two sites clear of its neighbours,
+# with every net on it; then a new route. Until commit 1177ae0 only new and resized cells moved,
+# and round 2 of the run of commit 56f5bbf kept its three met1 shorts (a signal and a clock
+# leaf in u_corr_seq/g_row[1], whose cells the round had not changed) through both rip-ups.
 # Two such rounds, then the antenna rounds of the detailed-route stage
 set route_options [list -verbose 1 -output_drc $flow_build/${eco_out}_violations.rpt -droute_end_iter 24]
 file delete -force $flow_build/${eco_out}_violations.rpt
@@ -548,6 +550,7 @@ proc violation_count {} {
     }
     return [llength [lsearch -all [read_file_lines $flow_build/${eco_out}_violations.rpt] "*violation type:*"]]
 }
+set ripped_cells {}
 if {$changed > 0} {
     set outcome [route_once]
     for {set round 1} {$outcome eq "routed" && $round <= 2 && [violation_count] > 0} {incr round} {
@@ -558,8 +561,9 @@ if {$changed > 0} {
         lassign [violation_sources $flow_build/${eco_out}_violations.rpt] bad_nets bad_insts
         set moved {}
         dict for {name inst} $bad_insts {
-            if {[lsearch -exact $new_cells $inst] >= 0} {
+            if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
                 lappend moved $inst
+                lappend ripped_cells $inst
                 dpl::set_padding_inst $inst 2 2
             }
         }
@@ -610,7 +614,7 @@ check_antennas -report_file $flow_build/${eco_out}_antennas.rpt
 # above the placement check stopped the stage after the route on the padding of one tie beside
 # a macro (macro_tie_52; what stood beside it was not read), so the check runs without it
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-foreach inst $new_cells {
+foreach inst [concat $new_cells $ripped_cells] {
     dpl::set_padding_inst $inst 0 0
 }
 check_placement -verbose
