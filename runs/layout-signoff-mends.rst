@@ -88,17 +88,87 @@ Those 128 pins, read in round 2's report of the same extraction: the worst are a
 0.10 and drives the hold buffer ``hold14957``), ``din0[14]`` (1.97 ns), ``din0[15]`` (1.68
 ns), the scan-enable pins (``SCE``) of ``u_band_ram1``'s and ``u_corr_seq``'s registers beside it
 (1.62 to 1.67 ns) and the output of the buffer ``place13089`` (1.62 ns, 0.38 pF against 0.35),
-then ``u_corr_seq/u_reference``
-(1.84 ns) and ``u_ring/u_packet`` (0.86 to 1.05 ns); 80 of the 128 are antenna diodes on such
-nets. Round 2's wire repair took them to 15 on its estimate; round 2 was routing when this record
-was written, so neither its outcome nor round 3, fill, GDS, the sign-off run or the own checks
-of this layout are in it.
+then ``u_corr_seq/u_reference`` (1.84 ns) and ``u_ring/u_packet`` (0.86 to 1.05 ns); 80 of the
+128 are antenna diodes on such nets.
 
-What it shows so far: the full route of every net from the guides, which the ECO needs
-(runs/eco-first-attempt.rst), recreates about as many slew misses as the repair removed (127
-before the repair, 128 after round 1's route), at the west end where the global-route stage
-had its overflow in the runs of 40e0d6a and 0dd890f. Whether rounds 2 and 3 bring them to 0 as
-in the run of f999965 (18, 5 and 0) is for the run to show.
+ECO rounds 2 and 3, fill and sign-off at commit d620638
+-------------------------------------------------------
 
-Time: from an empty build folder to the detailed route, 1 h 43 min at 14 threads; ECO round 1,
-79 minutes.
+The session of the run ended during round 2. In the next session the same command ran again in
+a new clone of 56f5bbf (flow as at d620638) on the same build folder, which the machine had
+kept, so every stage up to round 1 was reused by content hash; round 2 started again at 14:23
+UTC.
+
+Round 2's wire repair took the 128 pins to 15 on its estimate and left 15 after every later
+pass (8 slew and 1 capacitance misses that ``repair_design`` worked on and did not change); 39
+hold buffers; 56 cells new, resized or moved on 119 nets, every net routed again. The route
+left 3 violations after its 24 iterations, met1 shorts of ``u_corr_seq/g_row[1].u_row/net8580``
+with the clock leaf ``clknet_2_0__leaf_u_corr_seq/g_row[1].u_row/g_ahead[1].word_clk`` at
+(181.9, 466.6) um and of ``u_corr_seq/g_row[0].u_row/_0082_`` with
+``u_corr_seq/g_row[1].u_row/net8583`` at (200.7, 490.4) um. Both rip-up rounds left them (4
+violations after the second, a met2 short of ``chain[46]`` with ``net13109`` added), so the
+round was not kept; round 3 copied its input and ended, and the round choice took round 1's
+database (all three rounds read 132 pins over a slew or capacitance limit, setup +1.044 ns, hold
+-0.002 ns). Round 2 took 4,757 s; the make log's stage times are in build/signoff.
+
+``make signoff`` then ran fill and GDS, and the sign-off run beside the own checks, the first
+full run of that arrangement (commit a6d967f): flow 4,900 s from the restart, sign-off 1,220 s,
+``make signoff`` 6,347 s in all; the background sign-off step left its status and output as
+designed.
+
+Sign-off, ``signoff run signoff/dunkeld_sse.toml -j 14`` on the ECO round-1 database, filled:
+``SIGNOFF FAIL dunkeld_sse (not signed off): 26 passed; failed: slack, clocks, electrical``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - item
+     - reading
+   * - slack
+     - hold, func and shift, ff
+     - -0.002484 ns, ``u_corr_seq/g_row[1].u_row/chain[55]`` to
+       ``u_band_ram1/p0_wdata_q[15]`` SCD; 1 of 16,053 endpoints
+   * - clocks
+     - clock-pin slew, func and shift, tt
+     - 297 ps (at most 150) at ``u_band_ram1/p0_wdata_q[17]`` CLK; 13 of 7,893 pins
+   * - electrical
+     - slew, ss
+     - 128 pins; ``u_band_ram1/u_macro/din0[12]`` 3.329 ns, ``hold14957/A`` 2.504 ns (at
+       most 0.75)
+   * - electrical
+     - slew, tt and ff
+     - 47 and 4 pins, the same two worst
+   * - electrical
+     - capacitance, ss
+     - 3 pins; ``u_band_ram1/p0_wdata_q[12]`` Q 171.3 fF (at most 102.5),
+       ``u_corr_seq/u_reference/_1183_/Y`` 107.2 fF (at most 86.07)
+   * - electrical
+     - capacitance, tt
+     - 1 pin, ``u_band_ram1/u_macro/dout0[2]`` 30.38 fF (at most 27.56)
+
+Every other check passed, DRC, LVS, antenna, equivalence, gate-level simulation, power (115.06
+mW) and IR drop among them; setup +0.9965 ns. The own checks: floorplan, four-state, scan shift
+and views pass; the clock report fails at ss on the port registers' skew (0.518 ns from their
+mean at ``u_line_ram1/g_read1.rdata_q[0]``, limit 0.300; 2 of 96); the flow correlation fails
+on met1's capacitance (set-up 7.6% below the extraction; met2 to met4 within 5%), and every
+stage margin holds.
+
+Cause, read on the databases of the detailed route and of round 1 and on their extractions. The
+misses sit on nets that round 1 changed and routed far round, not on nets that the detailed
+route left long: ``clknet_leaf_2_clk_regs`` went from 34 to 227 fF, the scan enable
+``net13089`` from 43 to 330 fF, ``u_band_ram1/p0_wdata_q[12]`` from 9 to 163 fF, ``[14]`` to
+``[16]`` by 44 to 63 fF, ``net14428`` from 101 to 202 fF. Two causes:
+
+- Legalisation with every unchanged cell held. The repair sized
+  ``u_band_ram1/g_read0.rdata_q[2]`` up, and legalisation put it 106 um north of its place, out
+  of the full rows above ``u_band_ram1``; every net on it changed, the clock leaf and the scan
+  enable among them. Of the 298 new or resized cells, 101 were legalised over 20 um from where
+  the repair had put them (``hold14957`` 94 um from its sink).
+- Guides of changed nets. A changed clock net, and a changed signal net whose box of pin gcells
+  overlaps a macro, kept the incremental global route's guides, which went far round the full
+  region (``u_band_ram1/p0_wdata_q[16]``: pins 12 x 99 um, guides 200 x 407 um; the clock leaf,
+  pins 65 x 106 um, guides 242 x 297 um). 23 nets kept such guides beside macros.
+
+Rounds 2 and 3 cannot mend this: each routes every net again and recreates misses of the same
+kind (round 2's own route failed on met1 shorts in the same region).
