@@ -18,7 +18,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 The picture is the routed block of the run of commit f999965 (the ECO's round-3 database,
 filled), signal layers met1 to met4 (north up, pixel flow west to east).
 
-## At this commit: flow-control mends, global-route and ECO mends, layout past ECO round 1
+## At this commit: flow-control mends, global-route and ECO mends, layout in progress
 
 The RTL, constraints and flow at this commit differ from those of every signed-off layout, so
 nothing at this commit is signed off yet. The latest signed-off run is that of commit f999965,
@@ -69,41 +69,59 @@ on the RTL before the flow-control mends (below).
   its database (setup +0.31 ns, hold -0.06 ns, 125 pins over the slew limit on its estimate). The
   run of b519119 repeated that stage from an empty build folder and completed its detailed route
   (below).
-- ECO (commit d620638, runs/layout-signoff-mends.rst): a changed net whose box of pin gcells
-  overlaps a macro keeps the global route's guides, since guides over that box led the router
-  across `u_line_ram0` (98 violations left by round 1 of the run of b519119); a round after one
-  that was not kept copies its input and ends, since it would repeat that round.
+- ECO (commits d620638, 749c719 and 50e7bc6, runs/layout-signoff-mends.rst): a changed net whose
+  pins all stay on its guides at pins gets the detailed route's guides back, clock nets too; a
+  changed signal net whose box of pin gcells overlaps one macro is guided over the parts of the
+  box beside the macro, one gcell into it (two macros, or a box across one, keep the incremental
+  route's guides); the cells within about 15 to 30 um and 3 to 6 rows of a new or resized cell
+  may move aside when it is legalised; a rip-up round moves any placed cell under a violation;
+  and a round after one that was not kept copies its input and ends. Read on the run of b519119
+  (below), whose sign-off misses all sit on nets that ECO round 1 changed and routed far round.
+  TRIAL_PLACEHOLDER
 - `make signoff` (commit a6d967f): the own checks that do not read the sign-off run's results
-  run beside it; not yet run in a full `make signoff`.
+  run beside it, first in full in the run of b519119 (below).
 - Documents: the specification and interface state the rules as built, the core's two buffered
   beats before the control set, the band weight with feather clear, what COUNTS counts, that
   discarded beats set no flag but frame skipped, and when a flag or frame reaches the status.
 
-Still open from this work (Status): the layout of this commit and its sign-off (the run of
-b519119 and d620638, on the RTL before the searches dropped at a fall, had kept ECO round 1 and was
-in round 2, below).
+Still open from this work (Status): the layout of this commit and its sign-off (RUN32_PLACEHOLDER);
+the lost output marker of a frame of fewer than `6 + iy` lines followed by another, and the
+stop of the streams at a growth of the row offset by three lines or more at the marker of a frame
+shorter than a patch, both found with the short-frame probes.
 
-## Run of commits b519119 and d620638: detailed route and ECO round 1
+## Run of commits b519119, d620638 and 56f5bbf: SIGNOFF FAIL (RTL before the searches dropped at a fall)
 
-`THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14` in a clean clone of commit b519119 (the
-RTL, constraints and flow of 2637d9a) beside the locked limits, from an empty build folder on a
-new machine, started 2026-12-25 08:58 UTC (runs/layout-signoff-mends.rst). Synthesis to the
-detailed route took 1 h 43 min. The clock tree repeated the figures of the run of 40e0d6a and the
-global route those of trial H1 (no overflow in any whole route, setup +0.31 ns, hold -0.06 ns,
-125 pins over the slew limit). The detailed route, the first of the mended RTL, reached no
-violations at its 14th iteration and, after three antenna rounds, left one net over the antenna
-rule in its report; on its extraction setup +0.98 ns and hold -0.08 ns.
+`THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14`, started in a clean clone of commit b519119
+from an empty build folder on 2026-12-25 08:58 UTC, pulled to d620638 for the ECO stage, and
+completed in a clean clone of 56f5bbf on the same build folder (the flow of d620638), every
+stage up to ECO round 1 reused by content hash (runs/layout-signoff-mends.rst). Its RTL has the
+flow-control mends up to 40e0d6a, not the rule-3 release or the searches dropped at a fall.
 
-ECO round 1 at b519119 ended its route with 98 violations, 97 of them on three nets whose pins
-lie on both sides of `u_line_ram0` and whose guides the round had laid over the box of their
-pins, across the macro; the run was stopped in the rip-up round. With the clone pulled to
-d620638 (ECO guides, above) the run went on from the ECO stage, every stage before it reused by
-content hash: round 1 reached no violations at its 16th iteration and no antenna net after two
-antenna rounds, and was kept (79 minutes). On its extraction: setup +1.04 ns, hold -0.00 ns,
-and 128 pins over the slew limit at ss (127 before its repair), the worst at `u_band_ram1`
-`din0[12]` (3.33 ns) and the registers beside that macro at the west end. Round 2 was running
-when this was written, so the layout has no fill, GDS, sign-off run or own check yet, and
-nothing of the mended RTL is signed off.
+Synthesis to the detailed route took 1 h 43 min; the detailed route reached no violations at its
+14th iteration (setup +0.98 ns, hold -0.08 ns on its extraction). ECO round 1 was kept (128
+pins over the slew limit on its extraction, 127 before its repair); round 2's route kept three
+met1 shorts through both rip-up rounds and was not kept, round 3 copied its input, and the round
+choice took round 1 to fill and GDS. The sign-off run, beside the own checks for the first time
+(commit a6d967f), ended `SIGNOFF FAIL dunkeld_sse (not signed off): 26 passed; failed: slack,
+clocks, electrical`:
+
+| check | reading |
+|---|---|
+| slack, hold at ff (func and shift) | -0.002484 ns, one endpoint, `u_band_ram1/p0_wdata_q[15]` SCD |
+| clocks, clock-pin slew at tt | 297 ps against 150, 13 pins, `u_band_ram1/p0_wdata_q[17]` CLK |
+| electrical, slew at ss | 128 pins, `u_band_ram1/u_macro/din0[12]` 3.329 ns against 0.75 |
+| electrical, capacitance at ss | 3 pins, `u_band_ram1/p0_wdata_q[12]` Q 171.3 fF against 102.5 |
+| setup at ss, power, wire | +0.9965 ns, 115.06 mW, 2,365,335 um |
+
+DRC, LVS, antenna, equivalence, gate-level simulation, IR drop and the other 20 checks passed.
+Own checks: floorplan, four-state, scan shift and views pass; the clock report fails on the port
+registers' skew at ss (0.518 ns against 0.300, 2 of 96 pins); the flow correlation fails on the
+met1 unit capacitance (7.6% under the extraction) with every stage margin held. Every miss
+traces to nets that ECO round 1 changed and routed far round: its legalisation, with every other
+cell held, moved a sized-up register of `u_band_ram1` 106 um out of the full rows above that
+macro, and changed clock nets and nets beside a macro kept the incremental global route's guides
+(a clock leaf 34 to 227 fF, the scan enable `net13089` 43 to 330 fF). The ECO mends at this
+commit follow from that reading.
 
 ## Runs of commits 40e0d6a and 0dd890f: failed in their global-route stages
 
@@ -314,9 +332,9 @@ RTL freeze is declared at commit a3b5de8, with the outline above. An RTL change 
 needs a reason from a report, a review or a failing test. The changes since then: a register in
 `dss_stream_ctrl` moved below the declarations it reads, since Icarus rejected the order (the
 four-state check failed; the synthesized netlist is unchanged by it but for source-line
-attributes), and the flow-control mends of commits a4e8bc7, 40e0d6a, b84a640 and de1b2e5, each
-from a test that fails on the RTL before them (runs/flow-control-mends.rst,
-runs/flow-control-short-frames.rst).
+attributes), and the flow-control mends of commits a4e8bc7, 40e0d6a, b84a640, de1b2e5, ac51b5f
+and 0ce4c4d, each from a test that fails on the RTL before them (runs/flow-control-mends.rst,
+runs/flow-control-short-frames.rst, runs/flow-control-falls.rst).
 
 Closed, each in a run recorded under runs/ (the history up to the run of f999965 is in
 runs/earlier-runs.md): the trial netlist, the first full pass to GDS, the closure changes of the
@@ -327,7 +345,9 @@ PASS` on the run of f999965, which ends `SIGNOFF PASS`).
 Open: the flow-correlation record fails. On the run of commit f999965 (the latest complete run)
 it failed in `make signoff` on the floorplan, placement and clock-tree margins; on the detailed
 route of the run of commit fb98bf2 (stopped, above) every stage margin holds and it fails on
-the unit R and C of two layers. It is listed in signoff/pending with both runs' figures.
+the unit R and C of two layers; on the run of b519119 (SIGNOFF FAIL, above) every stage margin
+holds and it fails on the met1 capacitance alone (the set-up 7.6% under the extraction). It is
+listed in signoff/pending with these runs' figures.
 - Margins (run of f999965): 7.613, 5.251 and 5.090 ns against 7.5, 2.0 and 1.0 at
   `u_blend/z_6[14]`, whose cone had two nets inside the channel between `u_line_ram0` and
   `u_fit_ram` routed globally round the whole of `u_line_ram0` with 12 and 5 wire-repair
@@ -389,23 +409,21 @@ the unit R and C of two layers. It is listed in signoff/pending with both runs' 
   ECO and fill stages rename those nets (207 in the ECO's first round of the run of f999965) before anything reads a SPEF or a
   netlist of them.
 - Capture mode (`test_mode` high, `scan_en` low) is not a sign-off mode.
-- The layout of the mended RTL: the runs of 40e0d6a and 0dd890f failed in their global-route stages
-  (above). Commit 9352461 repairs hold at global route without a margin, which on trial H1 removed
-  the overflow from every whole route of the stage (runs/layout-global-route-met1.rst); the run of
-  b519119 and d620638 completed the detailed route and kept ECO round 1 (above), but has no
-  sign-off run or own checks yet. The next step is a complete `make signoff` of this commit,
-  which from an empty build folder takes about 1 h 45 min to the detailed route and 80 minutes
-  for each ECO round that routes, at 14 threads. Round 1 left 128 pins over the slew limit on its
-  extraction, as many as before its repair, since its route of every net from the guides
-  recreates them at the west end. If the ECO rounds do not clear them, the leads, none run yet: stitch the scan chains so that neighbours share a clock branch
-  (2,262 of 7,861 scan hops cross branches), or bring the gated branches of `u_corr_seq/g_row[*]`
-  closer in skew; fewer or smaller leaf buffers on those branches; a placement density limit along
-  the south row's pin faces that the legaliser and the repairs keep; the band RAMs turned as in
-  trial F1 together with one of these. Each is to be judged through the whole stage, since one route
-  with no overflow proved nothing in these runs. Also: read why ECO round 2 of the run of fb98bf2
-  left a met1 short to VGND on a changed net; take the met3 unit resistance from the extraction's
-  bias (5 to 6% over the rules' first RESOVER entry on every net class) and give the met2
-  capacitance a neighbour density read from the routed block, each judged by a full run.
+- The layout of the mended RTL: the runs of 40e0d6a and 0dd890f failed in their global-route
+  stages, and the run of b519119, completed at 56f5bbf, ended `SIGNOFF FAIL` on hold (-0.0025
+  ns), clock-pin slew and 128 slew pins, all on nets that ECO round 1 had changed and routed far
+  round (above). The ECO mends at this commit answer that reading; TRIAL_STATUS_PLACEHOLDER The
+  layout of this commit's RTL and its sign-off are the next step: from an empty build folder about
+  1 h 45 min to the detailed route and 80 minutes for each ECO round that routes, at 14 threads
+  (RUN32_STATUS_PLACEHOLDER). Leads not yet run, if the ECO still leaves misses: stitch the scan
+  chains so that neighbours share a clock branch (2,262 of 7,861 scan hops cross branches); fewer
+  or smaller leaf buffers on the gated branches of `u_corr_seq/g_row[*]`; a placement density
+  limit along the south row's pin faces, where ECO round 1 found no free sites near the registers
+  of `u_band_ram1`; the band RAMs turned as in trial F1 together with one of these. Also: take the
+  met3 unit resistance from the extraction's bias (5 to 6% over the rules' first RESOVER entry on
+  every net class) and give the met1 and met2 capacitance a neighbour density read from the
+  routed block, each judged by a full run; and read why ECO round 2 of the run of fb98bf2 left a
+  met1 short to VGND on a changed net.
 - Next steps read from the traces (runs/closure-traces.rst), none of them run yet: the strip
   leaves at the south edge (the reset synchroniser's, among others) are clocked from the tree's
   branches above the south row over about 1,000 um of wire round `u_line_ram1`, although the
