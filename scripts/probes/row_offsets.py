@@ -3,7 +3,9 @@
 Usage: python3 scripts/probes/row_offsets.py LANES SHIFTS [SHIFTS ...]
 SHIFTS gives, for each 32-line frame, the whole lines by which its band lies from the swath, such
 as 0,0,4,-4,0,0 (append :48 for 48-line frames). Automatic registration latches each shift two
-frames later. The copy of the bench counts held swath cycles and late beats instead of failing,
+frames later. IY,IY,.../HEIGHT,HEIGHT,... instead gives the row offset that each frame should latch, from
+zero, and the frame heights. The band of the patch whose registration a marker latches is
+shifted by that offset. The copy of the bench counts held swath cycles and late beats instead of failing,
 and prints the least time between the last read of a bank position 0 by a search and the start
 of the swath line that needs the band line written there. Cases go to build/probes/cases.
 """
@@ -134,14 +136,53 @@ def noise_case(shifts, height, seed=5):
             "gain": 1.0, "level": 0.0, "edits": [edit]}
 
 
+def latched_case(offsets, heights, seed=5):
+    # the marker of line F latches the registration of the patch of band lines F - 48 to F - 33,
+    # the last whose offset is in force at output line F
+    assert offsets[0] == 0
+    shifts = {}
+    first = 0
+    for iy, height in zip(offsets, heights):
+        if first >= 48:
+            shifts[(first - 48) // 16] = iy
+        first += height
+
+    def shift_of(line):
+        later = [patch for patch in sorted(shifts) if patch >= line // 16]
+        return shifts[later[0]] if later else offsets[-1]
+
+    def edit(swath_pixels, band_pixels):
+        rng = random.Random(seed)
+        for line in range(len(swath_pixels)):
+            swath_pixels[line] = [rng.randrange(16, 240) for _ in range(LINE)]
+        for line in range(len(band_pixels)):
+            source = line + shift_of(line)
+            if 0 <= source < len(swath_pixels):
+                band_pixels[line] = [swath_pixels[source][column + 4] for column in range(BAND)]
+            else:
+                band_pixels[line] = [rng.randrange(16, 240) for _ in range(BAND)]
+    return {"seed": seed, "frames": len(offsets), "height": list(heights), "true_offset": (0, 0),
+            "gain": 1.0, "level": 0.0, "edits": [edit]}
+
+
 def main(lanes, sequences):
     binary = build(lanes)
     for sequence in sequences:
-        text, _, height = sequence.partition(":")
-        shifts = [int(value) for value in text.split(",")]
-        height = int(height or 32)
-        name = "shifts_" + text.replace(",", "_").replace("-", "m") + "_%d" % height
-        outcome, _, _ = make_cases.build_case(name, noise_case(shifts, height))
+        if "/" in sequence:
+            text, _, height = sequence.partition("/")
+            offsets = [int(value) for value in text.split(",")]
+            heights = [int(value) for value in height.split(",")]
+            heights += [heights[-1]] * (len(offsets) - len(heights))
+            name = "latched_" + sequence.replace(",", "_").replace("-", "m").replace("/", "_h")
+            spec = latched_case(offsets, heights)
+            height = heights[0]
+        else:
+            text, _, height = sequence.partition(":")
+            shifts = [int(value) for value in text.split(",")]
+            height = int(height or 32)
+            name = "shifts_" + text.replace(",", "_").replace("-", "m") + "_%d" % height
+            spec = noise_case(shifts, height)
+        outcome, _, _ = make_cases.build_case(name, spec)
         run = outcome["runs"][0]
         latched = " ".join("%d" % frame["iy"] for frame in run.frames)
         dropped = ""
@@ -153,7 +194,8 @@ def main(lanes, sequences):
                                 capture_output=True, text=True)
         probe = [line for line in result.stdout.splitlines() if line.startswith("PROBE")]
         verdict = "BENCH PASS" if "BENCH PASS" in result.stdout else "BENCH FAIL"
-        print("%s height %d latched %s dropped [%s] %s %s" % (text, height, latched, dropped,
+        heights = sequence.partition("/")[2] or height
+        print("%s height %s latched %s dropped [%s] %s %s" % (text, heights, latched, dropped,
               probe[0] if probe else "no figures", verdict))
         sys.stdout.flush()
 
