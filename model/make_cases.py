@@ -345,6 +345,18 @@ CASES = {
         "band_shifts": [(0, 31, 3), (32, 63, -4), (64, 95, 4), (128, 159, -4)],
         "band_column_shifts": [(80, 95, 1), (176, 191, 1)],
     },
+    # automatic registration of frames of 32, 32, 16, 16, 16, 16, 16 and 32 lines that latch row
+    # offsets of 0, 0, -4, -4, +3, -1, -4 and -4 lines, a fall of seven over two 16-line frames
+    "shortfalls": {
+        "seed": 89,
+        "noise": True,
+        "frames": 8,
+        "height": [32, 32, 16, 16, 16, 16, 16, 32],
+        "true_offset": (0, 0),
+        "gain": 1.0,
+        "level": 0.0,
+        "band_shifts": [(16, 47, -4), (48, 63, 3), (64, 79, -1), (80, 175, -4)],
+    },
     "reset_core": {
         "seed": 53,
         "frames": 3,

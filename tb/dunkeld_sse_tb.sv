@@ -1321,6 +1321,8 @@ module dunkeld_sse_tb;
     next_case = "";
     if (case_name == "rowfall") begin
       next_case = "rowfalls";
+    end else if (case_name == "rowfalls") begin
+      next_case = "shortfalls";
     end
     load_case();
     swath_index = 0;
