@@ -10,6 +10,19 @@ SEARCH_COLUMNS = 72
 LANES = 6
 FALL_DROP_PASSES = 14
 
+# full-rate search timing of the drop rule, in 1/16 line (ESTIMATE_UNIT): a pass of 1,025 + 3 LANES cycles, the
+# peak unit's tail 169 cycles after the last pass, the last read of position 0 70 cycles into the
+# last pass, band line B in 75 cycles after it is admitted, and a guard of 1/8 line
+ESTIMATE_UNIT = 16
+ESTIMATE_ARRIVAL = 2
+ESTIMATE_GUARD = 2
+
+
+def search_estimate(lanes):
+    passes = (81 + lanes - 1) // lanes
+    cycles = 1025 + 3 * lanes
+    return (-(-(passes * cycles + 169) // 64), -(-((passes - 1) * cycles + 70) // 64))
+
 COEFFICIENTS = (
     (0, 128, 0, 0),
     (-4, 127, 5, 0),
@@ -389,6 +402,7 @@ class Core:
     # one run from a core reset, with the streams starting at file beats swath_base and band_base
     def __init__(self, swath, band, control_at, swath_base=0, band_base=0, lanes=LANES):
         self.drops_at_falls = (81 + lanes - 1) // lanes >= FALL_DROP_PASSES
+        self.search_time, self.release_time = search_estimate(lanes)
         self.swath = swath
         self.band = band
         self.control_at = control_at
@@ -619,12 +633,17 @@ class Core:
         self.waiting_for = None
         self.limit = None
         self.fall_drops = set()
+        self.estimate_last = 2 * PATCH - 1
+        self.estimate_start = None
+        self.estimate_free = None
         self.fit = ColumnFit()
         emitted_lines = 0
         swath_pixels_total = 0
         line = 0
         while True:
             self.accept_band(line, 0)
+            if self.drops_at_falls and self.frames:
+                self.estimate_searches(line, line - 1)
             start = self.s0 + LINE * line
             available = max(0, min(LINE, len(self.swath) - start))
             if available == 0:
@@ -648,6 +667,8 @@ class Core:
             if beat_sof(self.swath[start]):
                 self.latch_frame(line, control)
             self.accept_band(line, available)
+            if self.drops_at_falls:
+                self.estimate_searches(line, line)
             self.resolve_searches()
             if line >= 2:
                 if self.output(output_line, control, available, emitted_lines):
@@ -699,20 +720,46 @@ class Core:
             assert marker_line > self.frames[-1]["marker_line"]
         else:
             self.first_marker = marker_line
-
-        # the search of the last patch before a fall of seven lines, or of eight over two markers
-        # 32 lines apart, is dropped
-        if self.frames and self.drops_at_falls:
-            last = self.frames[-1]
-            fall = last["iy"] - iy
-            if fall >= 7:
-                self.fall_drops.add(line - 1)
-            elif len(self.frames) >= 2 and line - last["line"] <= 32 and fall >= 4:
-                if self.frames[-2]["iy"] - iy >= 8:
-                    self.fall_drops.add(line - 1)
         self.frames.append(frame)
         self.marker_lines.add(marker_line)
         result.frame_count += 1
+
+    # searches dropped at a fall of the row offset
+
+    def admits(self, swath_line, band_line):
+        # rule 2 on line numbers alone
+        iy, _ = self.row_offset(swath_line - 1)
+        if band_line <= swath_line - 1 - iy:
+            return True
+        following = self.frames[-1]
+        return (following["marker_line"] > swath_line - 1
+                and following["marker_line"] - iy <= band_line <= swath_line - 1 - following["iy"])
+
+    def estimate_searches(self, line, started):
+        # the patches of lines 16 n to 16 n + 15 in turn, as if every search ran at full rate;
+        # line is the swath line that rule 2 paces the band by, and started the last one begun
+        while True:
+            last = self.estimate_last
+            if self.estimate_start is None:
+                if not self.admits(line, last):
+                    return
+                start = ESTIMATE_UNIT * line + ESTIMATE_ARRIVAL
+                if self.estimate_free is not None:
+                    start = max(start, self.estimate_free)
+                if start < ESTIMATE_UNIT * (last + 1):
+                    self.estimate_free = start + self.search_time
+                    self.estimate_last += PATCH
+                    continue
+                self.estimate_start = start
+            if started <= last:
+                return
+            need = last + 19 + min(self.frames[-1]["iy"], 0)
+            if self.estimate_start + self.release_time + ESTIMATE_GUARD > ESTIMATE_UNIT * need:
+                self.fall_drops.add(last)
+            else:
+                self.estimate_free = self.estimate_start + self.search_time
+            self.estimate_start = None
+            self.estimate_last += PATCH
 
     def output(self, output_line, control, available, emitted_lines):
         result = self.result

@@ -166,7 +166,7 @@ module dss_stream_ctrl #(
 
     // searches dropped at a fall of the row offset, by bank
     wire [1:0] bk_fall;
-    wire [1:0] bk_line_after;
+    wire [1:0] bk_cleared;
 
     // column fit lines owed
     reg [1:0]  fit_owed;
@@ -479,7 +479,7 @@ module dss_stream_ctrl #(
     wire [1:0]  drop_mask = {drop_now & bd_begin_bank, drop_now & ~bd_begin_bank};
 
     wire [1:0]  search_ready = bk_busy & ~bk_partial & bk_full & ~bk_req_done & bk_en_sampled & bk_sums_valid & bank_written & ~drop_mask
-                             & (bk_line_after | {2{fa_iy[3]}});
+                             & bk_cleared;
     wire        issue = (search_ready != 2'b00) & ~search_busy & ~search_req;
     wire        issue_bank = ~search_ready[0];
     wire        result_kept = result_valid & ~a0_drop;
@@ -642,66 +642,139 @@ module dss_stream_ctrl #(
         end
     end
 
-    // searches dropped at a fall of the row offset. After a fall of seven lines at one marker, or
-    // of eight over two markers 32 lines apart, a search of 14 passes or more cannot free the bank
-    // of the last patch before the marker by the time the new offset needs it, so that search is
-    // not run. Fewer passes keep every search, and the logic is left out. Only a fall from a row
-    // offset of zero or above drops one, so under such an offset a search also waits for the swath
-    // line after its patch, which carries the marker
+    // searches dropped at a fall of the row offset. Each patch of lines 16 n to 16 n + 15 gets a
+    // line-time estimate of its search at full rate, made from line numbers and latched row
+    // offsets only, so that the drops never depend on when beats arrive. The search starts when
+    // rule 2 admits band line B, or when the array is free, and frees bank position 0 a fixed
+    // time later. A search that the estimate starts after line B + 1 waits for that line, whose
+    // marker is known then, and is dropped when position 0 would come free less than 1/8 line
+    // before the swath line that needs band line B + 17 at the earliest, whatever row offset a
+    // marker there latches. Searches of fewer than 14 passes are never late, and the logic is
+    // left out
     localparam integer PASSES = (81 + LANES - 1) / LANES;
 
     generate
         if (PASSES >= 14) begin : g_fall
-            reg [1:0]  frame_count;
-            reg [5:0]  frame_span;
-            reg [3:0]  frame_iy_last;
-            reg [3:0]  frame_iy_before;
-            reg        fall_drop;
-            reg [15:0] fall_last;
-            reg [1:0]  fall_bank;
-            reg [1:0]  line_after;
+            // times in 1/16 line over eight bits of line number
+            localparam integer PASS_CYCLES = 1025 + 3 * LANES;
+            localparam [31:0] SEARCH_WIDE = (PASSES * PASS_CYCLES + 169 + 63) / 64;
+            localparam [31:0] RELEASE_WIDE = ((PASSES - 1) * PASS_CYCLES + 70 + 63) / 64 + 2;
+            localparam [11:0] SEARCH_TIME = SEARCH_WIDE[11:0];
+            localparam [11:0] RELEASE_TIME = RELEASE_WIDE[11:0];
+            localparam [11:0] ARRIVAL_TIME = 12'd2;
 
-            wire [3:0]  marker_iy = plan_frame_dy[7:4];
-            wire [4:0]  fall_one = {frame_iy_last[3], frame_iy_last} - {marker_iy[3], marker_iy};
-            wire [4:0]  fall_two = {frame_iy_before[3], frame_iy_before}
-                                 - {marker_iy[3], marker_iy};
-            wire        fall_wide = frame_count[0] & ~fall_one[4] & (fall_one >= 5'd7);
-            wire        fall_double = frame_count[1] & (frame_span <= 6'd32) & ~fall_one[4]
-                                    & (fall_one >= 5'd4) & (fall_two == 5'd8);
-            wire [15:0] b0_past = ahead(sw_cur_line, bk_last_line[0]);
-            wire [15:0] b1_past = ahead(sw_cur_line, bk_last_line[1]);
-            wire        b0_line_after = ~b0_past[15] & (b0_past != 16'd0);
-            wire        b1_line_after = ~b1_past[15] & (b1_past != 16'd0);
+            localparam [1:0] SETTLE = 2'd0;
+            localparam [1:0] ARRIVE = 2'd1;
+            localparam [1:0] EARLY = 2'd2;
+            localparam [1:0] DECIDE = 2'd3;
+
+            reg  [1:0]  state;
+            reg  [11:0] patch;
+            reg  [11:0] start;
+            reg  [11:0] free;
+            reg         free_valid;
+            reg  [3:0]  frame_iy_last;
+            reg  [7:0]  pace_line;
+            reg  [7:0]  next_line;
+            reg  [7:0]  unused_line;
+            reg         next_pending;
+            reg  [7:0]  paced_line;
+            reg         admitted;
+            reg  [7:0]  admitted_line;
+            reg         fall_drop;
+            reg  [15:0] fall_last;
+            reg  [1:0]  fall_bank;
+            reg  [1:0]  cleared;
+
+            wire [15:0] last = {patch, 4'hf};
+            wire [7:0]  last_next = last[7:0] + 8'd1;
+
+            // rule 2 on line numbers alone, two cycles old
+            wire [7:0]  pace_room = pace_line - last[7:0];
+            wire [7:0]  next_room = next_line - last[7:0];
+            wire [7:0]  unused_room = last[7:0] - unused_line;
+            wire        admits = ~pace_room[7]
+                               | (next_pending & ~unused_room[7] & ~next_room[7]);
+
+            wire [11:0] arrival = {admitted_line, 4'd0} + ARRIVAL_TIME;
+            wire [11:0] free_lead = free - arrival;
+            wire [11:0] early_gap = start - {last_next, 4'd0};
+            wire [15:0] started_gap = ahead(sw_cur_line, last);
+            wire [3:0]  need_fall = frame_iy_last & {4{frame_iy_last[3]}};
+            wire [7:0]  need_line = last[7:0] + 8'd19 + {{4{need_fall[3]}}, need_fall};
+            wire [11:0] need_slack = {need_line, 4'd0} - start - RELEASE_TIME;
+            wire        drop = need_slack[11];
+            wire [15:0] b0_cleared = ahead(last, bk_last_line[0]);
+            wire [15:0] b1_cleared = ahead(last, bk_last_line[1]);
+
+            always @(posedge clk) begin
+                pace_line <= pace_limit[7:0];
+                next_line <= next_limit[7:0];
+                unused_line <= unused_from[7:0];
+                next_pending <= fb_valid & ~fb_due_s1;
+                paced_line <= sw_line[7:0];
+                admitted <= admits;
+                admitted_line <= paced_line;
+            end
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    frame_count <= 2'b00;
-                    frame_span <= 6'd0;
+                    state <= SETTLE;
+                    patch <= 12'd1;
+                    start <= 12'd0;
+                    free <= 12'd0;
+                    free_valid <= 1'b0;
                     frame_iy_last <= 4'd0;
-                    frame_iy_before <= 4'd0;
                     fall_drop <= 1'b0;
                     fall_last <= 16'd0;
                     fall_bank <= 2'b00;
-                    line_after <= 2'b00;
+                    cleared <= 2'b00;
                 end else begin
-                    if (sw_frame_start) begin
-                        frame_count <= {frame_count[0], 1'b1};
-                        frame_span <= 6'd1;
-                        frame_iy_last <= marker_iy;
-                        frame_iy_before <= frame_iy_last;
-                        fall_drop <= fall_wide | fall_double;
-                        fall_last <= sw_cur_line;
-                    end else if (sw_new_line && frame_span != 6'd63) begin
-                        frame_span <= frame_span + 6'd1;
-                    end
+                    if (sw_frame_start)
+                        frame_iy_last <= plan_frame_dy[7:4];
+
+                    case (state)
+                        SETTLE: state <= ARRIVE;
+                        ARRIVE: begin
+                            if (admitted && frame_seen) begin
+                                start <= (free_valid && !free_lead[11]) ? free : arrival;
+                                state <= EARLY;
+                            end
+                        end
+                        EARLY: begin
+                            if (early_gap[11]) begin
+                                free <= start + SEARCH_TIME;
+                                free_valid <= 1'b1;
+                                patch <= patch + 12'd1;
+                                state <= SETTLE;
+                            end else begin
+                                state <= DECIDE;
+                            end
+                        end
+                        default: begin
+                            // the line after the patch has started and its marker is latched
+                            if (!started_gap[15] && started_gap != 16'd0) begin
+                                fall_drop <= drop;
+                                fall_last <= last;
+                                if (!drop) begin
+                                    free <= start + SEARCH_TIME;
+                                    free_valid <= 1'b1;
+                                end
+                                patch <= patch + 12'd1;
+                                state <= SETTLE;
+                            end
+                        end
+                    endcase
+
                     fall_bank[0] <= fall_drop & (bk_last_line[0] == fall_last);
                     fall_bank[1] <= fall_drop & (bk_last_line[1] == fall_last);
-                    line_after <= {b1_line_after, b0_line_after};
+                    cleared <= {~b1_cleared[15] & (b1_cleared != 16'd0),
+                                ~b0_cleared[15] & (b0_cleared != 16'd0)};
                 end
             end
 
             assign bk_fall = fall_bank;
-            assign bk_line_after = line_after;
+            assign bk_cleared = cleared;
 
             always @(posedge clk) begin
                 if (issue && fall_drop && bk_last_line[issue_bank] == fall_last)
@@ -709,7 +782,7 @@ module dss_stream_ctrl #(
             end
         end else begin : g_keep
             assign bk_fall = 2'b00;
-            assign bk_line_after = 2'b11;
+            assign bk_cleared = 2'b11;
         end
     endgenerate
 
