@@ -10,9 +10,10 @@ SEARCH_COLUMNS = 72
 LANES = 6
 FALL_DROP_PASSES = 14
 
-# full-rate search timing of the drop rule, in 1/16 line (ESTIMATE_UNIT): a pass of 1,025 + 3 LANES cycles, the
-# peak unit's tail 169 cycles after the last pass, the last read of position 0 70 cycles into the
-# last pass, band line B in 75 cycles after it is admitted, and a guard of 1/8 line
+# full-rate search timing of the drop rule, in 1/16 line (ESTIMATE_UNIT): a pass of
+# 1,025 + 3 LANES cycles, the peak unit's tail 169 cycles after the last pass, the last read of
+# position 0 70 cycles into the last pass, band line B in 75 cycles after it is admitted, and a
+# guard of 1/8 line
 ESTIMATE_UNIT = 16
 ESTIMATE_ARRIVAL = 2
 ESTIMATE_GUARD = 2

@@ -642,20 +642,16 @@ module dss_stream_ctrl #(
         end
     end
 
-    // searches dropped at a fall of the row offset. Each patch of lines 16 n to 16 n + 15 gets a
-    // line-time estimate of its search at full rate, made from line numbers and latched row
-    // offsets only, so that the drops never depend on when beats arrive. The search starts when
-    // rule 2 admits band line B, or when the array is free, and frees bank position 0 a fixed
-    // time later. A search that the estimate starts after line B + 1 waits for that line, whose
-    // marker is known then, and is dropped when position 0 would come free less than 1/8 line
-    // before the swath line that needs band line B + 17 at the earliest, whatever row offset a
-    // marker there latches. Searches of fewer than 14 passes are never late, and the logic is
-    // left out
+    // searches dropped at a fall of the row offset, by a full-rate estimate of each search made on
+    // line numbers and latched row offsets alone, so that no drop depends on when beats arrive. A
+    // search estimated to start after line B + 1 waits for that line and is dropped there when
+    // position 0 would come free less than 1/8 line before the earliest line that can need band
+    // line B + 17. Searches of fewer than 14 passes are never that late, and the logic is left out
     localparam integer PASSES = (81 + LANES - 1) / LANES;
 
     generate
         if (PASSES >= 14) begin : g_fall
-            // times in 1/16 line over eight bits of line number
+            // times in 1/16 line over eight bits of line number, guard included in the release
             localparam integer PASS_CYCLES = 1025 + 3 * LANES;
             localparam [31:0] SEARCH_WIDE = (PASSES * PASS_CYCLES + 169 + 63) / 64;
             localparam [31:0] RELEASE_WIDE = ((PASSES - 1) * PASS_CYCLES + 70 + 63) / 64 + 2;
@@ -674,8 +670,6 @@ module dss_stream_ctrl #(
             reg  [11:0] free;
             reg         free_valid;
             reg  [3:0]  frame_iy_last;
-            reg  [7:0]  pace_line;
-            reg  [7:0]  next_line;
             reg  [7:0]  unused_line;
             reg         next_pending;
             reg  [7:0]  paced_line;
@@ -689,9 +683,10 @@ module dss_stream_ctrl #(
             wire [15:0] last = {patch, 4'hf};
             wire [7:0]  last_next = last[7:0] + 8'd1;
 
-            // rule 2 on line numbers alone, two cycles old
-            wire [7:0]  pace_room = pace_line - last[7:0];
-            wire [7:0]  next_room = next_line - last[7:0];
+            // rule 2 without the band's own progress, which the band limit reads, so that the
+            // arrival is a line number; two cycles old
+            wire [7:0]  pace_room = pace_q[7:0] - last[7:0];
+            wire [7:0]  next_room = next_q[7:0] - last[7:0];
             wire [7:0]  unused_room = last[7:0] - unused_line;
             wire        admits = ~pace_room[7]
                                | (next_pending & ~unused_room[7] & ~next_room[7]);
@@ -708,8 +703,6 @@ module dss_stream_ctrl #(
             wire [15:0] b1_cleared = ahead(last, bk_last_line[1]);
 
             always @(posedge clk) begin
-                pace_line <= pace_limit[7:0];
-                next_line <= next_limit[7:0];
                 unused_line <= unused_from[7:0];
                 next_pending <= fb_valid & ~fb_due_s1;
                 paced_line <= sw_line[7:0];
@@ -751,7 +744,7 @@ module dss_stream_ctrl #(
                                 state <= DECIDE;
                             end
                         end
-                        default: begin
+                        DECIDE: begin
                             // the line after the patch has started and its marker is latched
                             if (!started_gap[15] && started_gap != 16'd0) begin
                                 fall_drop <= drop;
@@ -768,6 +761,7 @@ module dss_stream_ctrl #(
 
                     fall_bank[0] <= fall_drop & (bk_last_line[0] == fall_last);
                     fall_bank[1] <= fall_drop & (bk_last_line[1] == fall_last);
+                    // a bank's search goes once the estimate has passed its patch
                     cleared <= {~b1_cleared[15] & (b1_cleared != 16'd0),
                                 ~b0_cleared[15] & (b0_cleared != 16'd0)};
                 end

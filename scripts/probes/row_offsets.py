@@ -3,11 +3,12 @@
 Usage: python3 scripts/probes/row_offsets.py LANES SHIFTS [SHIFTS ...]
 SHIFTS gives, for each 32-line frame, the whole lines by which its band lies from the swath, such
 as 0,0,4,-4,0,0 (append :48 for 48-line frames). Automatic registration latches each shift two
-frames later. IY,IY,.../HEIGHT,HEIGHT,... instead gives the row offset that each frame should latch, from
-zero, and the frame heights. The band of the patch whose registration a marker latches is
-shifted by that offset. The copy of the bench counts held swath cycles and late beats instead of failing,
-and prints the least time between the last read of a bank position 0 by a search and the start
-of the swath line that needs the band line written there. Cases go to build/probes/cases.
+frames later. IY,IY,.../HEIGHT,HEIGHT,... instead gives the row offset that each frame should
+latch, from zero, and the frame heights. The band of the patch whose registration a marker
+latches is shifted by that offset. The copy of the bench counts held swath cycles and late beats
+instead of failing, and prints the least time between the last read of a bank position 0 by a
+search and the start of the swath line that needs the band line written there. Cases go to
+build/probes/cases.
 """
 import json
 import os
