@@ -148,8 +148,8 @@ effect of a stall one cycle late, and the block keeps a two-beat skid buffer at 
 
 A swath line is 1,024 beats and a band line 64. The block counts columns itself: ``*_eol`` and a
 ``*_sof`` away from column 0 only set error flags. A frame is a whole number of 16-line patches,
-at least 32 lines, and frames follow each other without gaps. ``*_frame`` counts frames modulo 4 and
-is read only with ``*_sof``.
+and frames follow each other without gaps. ``*_frame`` counts frames modulo 4 and is read only
+with ``*_sof``.
 
 The stitched stream carries one beat for every swath pixel, two lines and six columns later, from
 the first output frame marker after a core reset. The output marker is placed ``4 + iy`` lines after
@@ -160,10 +160,9 @@ the first output marker after a core reset are not emitted.
 With the swath and band always valid and ``stitch_ready`` always high, the block takes one swath
 pixel every cycle and emits one stitched pixel every cycle, and a swath pixel leaves as the
 stitched pixel of the same position at most 2,100 cycles after it was taken. This holds for every
-sequence of row offsets. At six lanes this needs the search of the last patch before a frame
-marker to be dropped when the row offset falls there by seven or eight lines, and larger sizes
-keep every search. A dropped search gives no offset and is not counted in COUNTS, and the
-specification (Search) gives the rule.
+sequence of row offsets and every frame height. At six lanes it needs some searches to be dropped
+after a fall of the row offset, and larger sizes keep every search. A dropped search gives no
+offset and is not counted in COUNTS, and the specification (Search) gives the rule.
 
 Stalls
 ~~~~~~

@@ -48,7 +48,7 @@ Stream geometry
 ---------------
 
 Swath lines are 1,024 pixels (columns 0 to 1023) and band lines 64 pixels. Frames are a whole
-number of 16-line patches high, at least 32 lines, and follow each other without blanking. The
+number of 16-line patches high and follow each other without blanking. The
 band covers swath columns 4 to 67 at zero offset, so band column ``c`` lies over swath column
 ``c + 4``. Columns 4 to 67 are the overlap columns, and ``c`` (0 to 63) is the overlap column
 number.
@@ -269,18 +269,34 @@ or when control bit ``enable`` was clear in the set taken for swath line ``B - 3
 that its first pass allows at ``dy = -4``.
 
 At sizes whose search takes 14 passes or more, which within the accepted range is six lanes
-alone, the search of the last patch before a frame marker is also dropped when the row offset falls
-there by more than the array can follow (see Sizes and margins). Let the marker be on swath line
-``F`` and latch the row part ``iy``, and let ``iy1`` and ``iy2`` be the row parts latched at the two
-markers before it. The search of the patch whose last band line is ``F - 1`` is dropped when
-``iy1 - iy`` is at least 7, or when ``iy2 - iy`` is 8, ``iy1 - iy`` is at least 4 and the marker of
-``iy1`` lies at most 32 lines before ``F``. Both need ``iy1`` of zero or above, under which a search
-waits for the swath line after its patch (see Passes), so the marker is always taken first. A search
-dropped at a fall is not run, leaves the offset unchanged, sets no flag and is not counted in
-COUNTS. The rule reads only line numbers and latched row offsets, so the stitched output does not
-depend on when beats arrive. Searches of fewer passes (7 to 12 lanes) are never dropped at a fall,
-and the rule and its wait are left out of the logic. After such a fall the stitched output and
-COUNTS at six lanes therefore differ from those at larger sizes.
+alone, a search is also dropped when at full rate it would still hold bank position 0 when the
+band line that replaces it is needed (see Sizes and margins). Only a fall of the row offset makes
+a search that late, so these are called searches dropped at a fall. The decision rests on an
+estimate of every search as if the streams ran at full rate, made from line numbers and latched
+row offsets only. It is kept in 1/16 line, a line being 1,024 cycles, and visits the patches of
+band lines ``16 n`` to ``16 n + 15`` in turn from ``n = 1``, with ``B = 16 n + 15``:
+
+1. The arrival is ``S + 2/16``, where ``S`` is the first swath line at which rule 2 of Flow
+   control admits band line ``B``, judged on line numbers as the rule states it.
+2. The start ``T`` is the later of the arrival and the end ``E`` of the last search that the
+   estimate kept (there is none at first).
+3. If ``T < B + 1`` the search is kept and ``E`` becomes ``T + Ts``.
+4. Otherwise the search waits for swath line ``B + 1`` (see Passes). Once pixel 0 of that line has
+   been accepted, and with ``iy`` the row part latched at the last frame marker up to then, the
+   search is dropped when ``T + Tr + 2/16 > B + 19 + min(iy, 0)``, and otherwise kept with ``E``
+   becoming ``T + Ts``.
+
+``Ts`` and ``Tr`` are a search's time from its start to its end and to its last read of position
+0 at full rate, ``ceil((P C + 169) / 64)`` and ``ceil(((P - 1) C + 70) / 64)`` sixteenths for
+``P`` passes of ``C = 1,025 + 3 * LANES`` cycles, so 231 and 213 at six lanes. ``B + 19 + min(iy,
+0)`` is the earliest swath line at which rule 1 can need band line ``B + 17``, whatever row offset
+a marker on line ``B + 17`` latches, and 2/16 line is kept as a guard for the estimate.
+
+A search dropped at a fall is not run, leaves the offset unchanged, sets no flag and is not counted
+in COUNTS. The estimate reads only line numbers and latched row offsets, so the stitched output
+does not depend on when beats arrive. Searches of fewer passes (7 to 12 lanes) are never dropped
+at a fall, and the estimate and its wait are left out of the logic. After such a fall the stitched
+output and COUNTS at six lanes therefore differ from those at larger sizes.
 
 Passes
 ~~~~~~
@@ -297,12 +313,13 @@ the windows with a select that is fixed for the pass.
 
 The search of patch ``P`` starts when band line ``B`` is in the reference RAM, pixel 0 of swath line
 ``B - 3`` has been accepted, the peak unit has finished patch ``P - 1``, and the swath lines of its
-first pass are in the band RAMs. At sizes that drop searches at a fall (see Search), while the row
-offset in force for the output lines is zero or above, it also waits for pixel 0 of swath line
-``B + 1``, which costs nothing at full rate because band line ``B`` is paced at that line or
-later. Passes run in order, and a pass starts when the swath lines it reads, up to ``B + dy`` of its
-last offset, are in. A pass is 1,024 cycles of lane work plus the shift of the lane sums to the
-partial-sum RAM (``3 * LANES`` cycles) and at most 32 cycles of window start-up.
+first pass are in the band RAMs. At sizes that drop searches at a fall, a search that the estimate
+of Search starts at ``B + 1`` or later also waits for pixel 0 of swath line ``B + 1`` and for the
+decision taken there. At full rate this costs at most the rounding of the estimate, since band
+line ``B`` or the end of the search before comes no earlier. Passes run in order, and a pass
+starts when the swath lines it reads, up to ``B + dy`` of its last offset, are in. A pass is 1,024
+cycles of lane work plus the shift of the lane sums to the partial-sum RAM (``3 * LANES`` cycles)
+and at most 32 cycles of window start-up.
 
 The partial-sum RAM holds, for offset ``o``, ``SIR`` at word ``3 o``, ``SI`` at ``3 o + 1`` and
 ``SII`` at ``3 o + 2``. Once the peak unit has scored offset ``o`` it writes the score over word
@@ -665,35 +682,37 @@ of ``P`` can start late behind that of ``P - 1``, which ran under the higher off
 starts ``L`` lines late, relative to its patch, makes the next one start ``L + n - 16 + S`` lines
 late, ``S`` being its own time in lines, if its band line ``B`` comes ``n`` lines earlier relative
 to its own patch, and on time if that is not positive. A lag therefore comes only from a fall and
-shrinks by ``16 - S`` lines a patch (1.6 at six lanes). For the last patch before a marker at which
-the row offset falls by ``d`` lines, the bank is free in time while ``d`` plus the lag of the patch
-before it stays below a bound, 6.2 lines at 14 passes. Each pass fewer raises the bound by about two
-lines, since the last read of position 0 comes a pass earlier and the search of the patch before
-ends a pass earlier, which takes a line off the lag: 8.2 lines at 13 passes and 10.2 at 12. The row
-offset falls by at most eight lines, so only searches of 14 passes or more need the drop of Search,
-and the sizes from 7 to 12 lanes (12 passes or fewer) keep every search. No size in the accepted
-range has 13 passes.
+shrinks by ``16 - S`` lines a patch (1.6 at six lanes). For the patch before a marker at which the
+row offset falls by ``d`` lines, position 0 is free in time while ``d`` plus the lag of that patch
+stays below a bound, 6.2 lines at 14 passes. Each pass fewer raises the bound by about two lines,
+since the last read of position 0 comes a pass earlier and the search of the patch before ends a
+pass earlier, which takes a line off the lag: 8.2 lines at 13 passes and 10.2 at 12. At six lanes
+a fall of seven or eight lines at one marker exceeds the bound, and so can falls that add up to
+seven or eight over markers 16 or 32 lines apart. The sizes from 7 to 12 lanes (12 passes or
+fewer) stay within it for every sequence of row offsets. No size in the accepted range has 13
+passes.
 
-At six lanes a single fall of seven or eight lines exceeds the bound (7.0 and 8.0), and so does a
-fall of four or more lines that completes a fall of eight over a frame of 32 lines (6.4), and for
-exactly these the search of that patch is dropped. The array is then free when the next patch
-arrives, and the bank waits only for the blend (rule 3). Every other sequence of row offsets in
-frames of at least 32 lines stays within the bound, because the row offset can fall by at most
-eight lines and a 32-line frame recovers 3.2 lines of lag. The closest are a single fall of six
-lines (6.0) and a fall of seven over a 32-line frame (5.4), so the band never waits for a bank at
-full rate, and the block keeps one pixel a cycle and the latency bound for every change of the row
-offset at every size.
+The estimate of Search follows this recurrence on line numbers at six lanes, and drops a search
+that it finds late. The array is then free for the next patch earlier, and the dropped patch's
+bank waits only for the blend (rule 3). The estimate rounds every time up, and it assumes that a
+marker on line ``B + 17``, which comes after the search has started, may latch -4 lines.
 
-The bench probes (the run record of the dropped searches in ``runs/``) find no hold at six lanes for
-any pair of row offsets or any falling sequence of three over two 32-line frames, with at least 152
-cycles between the last read of a bank position and the swath line that needs its new line. At 7,
-8, 9 and 12 lanes, with no search dropped, the falls that drop a search at six lanes keep full rate
-as well, with at least 2,166 cycles of margin at seven lanes and 7,510 at twelve. A line-time model
-of the searches, over every sequence of five row offsets in 32-line frames and of four in frames of
-32 and 48 lines, finds a least margin of 0.19 lines at six lanes with the drops (-1.8 without), and
-without any drop 0.16 lines for a search of 13 passes, 2.2 at seven lanes, 3.6 at eight, 5.6 at
-nine and 7.6 at twelve. Seven lanes need about 1.4 points more starting utilization than the
-frozen outline allows, so the block is built with six.
+At full rate, at every size, for every sequence of row offsets and every frame height, each bank
+position 0 comes free before the start of the swath line that needs the band line written there,
+so the band never waits for a bank, and the block keeps one pixel a cycle and the latency bound.
+At six lanes the margin is at least the estimate's guard of 1/8 line less the error of its full-rate
+times, and at seven lanes or more, where no search is dropped, it is at least 2.2 lines.
+
+A line-time model of the searches (the run record of the dropped searches in ``runs/``) makes the
+same estimate. Over every sequence of five row offsets in 32-line frames and in 16-line frames and
+of four in frames of 32 and 48 lines and in frames of 16, 32, 48 and 64 lines, each after two
+frames at zero, it finds a least margin of 0.19 lines at six lanes with the drops (-1.8 without),
+and without any drop 2.2 lines at seven lanes and 7.6 at twelve. The bench probes find no hold at
+six lanes on the falls listed there, 16-line frames included, with at least 157 cycles between the
+last read of a bank position 0 and the swath line that needs its new line, and no hold at 7, 8, 9
+and 12 lanes on the falls in 32-line frames that drop a search at six lanes, nor at 12 lanes on
+those in 16-line frames. Seven lanes need about 1.4 points more
+starting utilization than the frozen outline allows, so the block is built with six.
 
 Column fit. The update of one output line takes 640 accesses to port 0 plus 32 pair stores, and
 the solve of its 16 due columns runs beside the updates, 663 cycles in all (unit bench). At one

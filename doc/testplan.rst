@@ -17,11 +17,11 @@ writes with the same scene generator and model. That script also writes ``patche
 after each search. Its first word is the number of checks, and each check has four words: the swath
 line index before which the status is read, the number of patches searched by then, and the OFFSET
 and SCORE values. Where 7 to 12 lanes keep a search that six lanes drop, the case's folder ``kept``
-holds the outcome at those sizes (specification, Testbench cases), as in ``extremes``, ``rowfall``
-and ``rowfalls``. The bench reads the lane count from ``+lanes`` (6 when absent) and reads ``kept``
-when a search at that count takes fewer than 14 passes. ``clk`` has the period given by
-``+period_ns`` (13.333 ns by default) and ``ring_clk`` a period of 40 ns, started 7.391 ns into the
-run so that its edges drift against ``clk``.
+holds the outcome at those sizes (specification, Testbench cases), as in ``extremes``, ``rowfall``,
+``rowfalls`` and ``shortfalls``. The bench reads the lane count from ``+lanes`` (6 when absent)
+and reads ``kept`` when a search at that count takes fewer than 14 passes. ``clk`` has the period
+given by ``+period_ns`` (13.333 ns by default) and ``ring_clk`` a period of 40 ns, started 7.391 ns
+into the run so that its edges drift against ``clk``.
 
 Both resets are asserted at the start and released in either order. The ``workload``, ``flat``,
 ``extremes``, ``rowstep``, ``misalign`` and ``oddframe`` runs, whose first cases make no control
@@ -191,16 +191,18 @@ the stall and band-timing runs.
      - Offset timing (manual clamp, column part per line, row part per frame, every setting of a
        line taken in one cycle), Search (a dropped search is not counted)
    * - ``+test=rowstep``
-     - ``rowstep``, ``rowfall``, ``rowfalls``
-     - 554,148
+     - ``rowstep``, ``rowfall``, ``rowfalls``, ``shortfalls``
+     - 732,866
      - A registered row offset near -1/16 that crosses a whole line between frames, with band
        lines 16 to 31 showing the swath four lines further on. The third frame latches a row
        offset of +4 lines and the fourth -1/16, a fall of five lines. Then, each after a core
-       reset with both sources idle, two cases of noise content in 32-line frames, each frame's
-       band lying a whole number of lines from the swath. In ``rowfall`` the band lies 0, 0, +4,
-       -4, 0 and 0 lines away, so the row offset falls from +4 to -4 at line 160. In
+       reset with both sources idle, three cases of noise content, each patch's band lying a
+       whole number of lines from the swath. In ``rowfall`` (32-line frames) the band lies 0, 0,
+       +4, -4, 0 and 0 lines away, so the row offset falls from +4 to -4 at line 160. In
        ``rowfalls`` it falls from +3 to -4 at line 160, and over +4, 0 and -4 at lines 224, 256
-       and 288. At six lanes the search of the patch before each of these three falls is dropped.
+       and 288. In ``shortfalls`` frames of 32, 32, 16, 16, 16, 16, 16 and 32 lines latch 0, 0,
+       -4, -4, +3, -1, -4 and -4 lines, a fall of seven over two 16-line frames at lines 112 and
+       128. At six lanes the search of the patch before each of these four falls is dropped.
        In ``rowfalls`` that patch shows the swath one column further on, so at seven lanes or more,
        where the search runs, it moves the column offset of 16 output lines. Every case is judged
        for full rate and latency.

@@ -310,3 +310,224 @@ The threshold rests on the line-time model and on the probes of the table. No si
 of ``rowstep`` and ``extremes``; 7, 8 and 9 lanes ran the four probes alone, and no run at 10 or 11
 lanes was made. Gate-level simulation, synthesis by the flow and timing were not run on this
 commit, and the stall runs at 12 lanes (``stalls``, ``band_timing``) were not made.
+
+Falls over 16-line frames
+-------------------------
+
+The rule above was derived for frames of 32 lines or more. Frames of 16 lines are legal, and
+there two falls at markers 16 lines apart add up to seven or eight lines without a fall of eight
+over two markers 32 lines apart. Over every sequence of five row offsets in 16-line frames (the
+last frame 16 or 32 lines) after two 32-line frames at zero, the line-time model found a negative
+margin in 3,726 of 118,098 sequences, the least -0.81 lines at offsets 0, 0, -4, -4, +3, -1, -4
+and -4 in frames of 32, 32, 16, 16, 16, 16, 16 and 32 lines, where the rule dropped nothing.
+Commit a7c68dd adds that input to the bench as the case ``shortfalls``, which ``rowstep`` plays
+after ``rowfalls``. On the RTL of cf6ba3e:
+
+::
+
+   next case shortfalls: 178176 swath beats, 11264 band beats, 172026 stitched beats
+   swath beat 145410 (line 142, column 2) of case shortfalls was held at cycle 700073 with the
+   sources always valid and stitch_ready high
+   BENCH FAIL
+
+The probe gives 872 held cycles from line 142 and a largest swath latency of 2,954 cycles. The
+search of patch 111 starts at line 115 under +3 lines, and that of patch 127 waits for the array
+until line 129.5 (line-time model). Its last read of position 0 then comes 0.8 lines after swath
+line 142 has to start for band line 144 under -4 lines.
+
+Fix
+~~~
+
+Commit a6a4b39 replaces the rule by an estimate of every search at full rate, on line numbers and
+latched row offsets in 1/16 line (specification, Search). It follows the recurrence of the
+line-time model. For each patch of lines ``16 n`` to ``16 n + 15`` it takes the swath line at which
+rule 2 admits band line ``B``, the end of the last search that it kept, and the search and
+release times at the built size, rounded up. A search that it starts after line ``B + 1`` waits
+for that line and is dropped there when position 0 would come free less than 1/8 line before the
+earliest line that can need band line ``B + 17``. That line assumes that a marker on line
+``B + 17``, which comes after the search has started, latches -4, so the estimate needs no case
+analysis of frame heights. The model (``estimate_searches``) and ``scripts/probes/search_lag.py``
+make the same estimate.
+
+In ``dss_stream_ctrl`` the estimate replaces the rule in the generate block built from 14 passes:
+a two-bit state, the patch number, start and end times of 12 bits (eight bits of line number and
+four of fraction), registered rule-2 bounds of eight bits, the latched row part, and the drop flag
+and line as before. Every comparison is a difference of eight, twelve or sixteen bits between
+registers. The rule-2 bounds leave out the band's own progress, which the band limit reads, so
+that the arrival is a line number. A bank's search now waits until the estimate has passed its
+patch, which replaces the wait for line ``B + 1`` under a row offset of zero or above. Commit
+e077789 reuses the registered pace limits of rule 2, with no change of function.
+
+Generic synthesis of ``dss_stream_ctrl`` by Yosys (``synth``, ``chparam -set LANES``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - 6 lanes: cells, flip-flops
+     - 12 lanes: cells, flip-flops
+   * - cf6ba3e (rule on falls)
+     - 4,840, 973
+     - 4,373, 924
+   * - a6a4b39 (estimate)
+     - 5,065, 1,021
+     - 4,374, 924
+   * - e077789
+     - 5,071, 1,021
+     - 4,369, 924
+
+At twelve lanes ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` in Yosys prove the stream
+control of a6a4b39, and again of e077789, equivalent to that of cf6ba3e (1,617 of 1,617 points),
+so nothing changes there.
+
+Results
+~~~~~~~
+
+The line-time model, at six lanes with the estimate and without any drop, and at 7 and 12 lanes
+and 13 passes, where nothing is dropped (least margin in lines, after two 32-line frames at zero):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sequences
+     - 6 lanes
+     - 6 lanes, no drop
+     - 13 passes
+     - 7 lanes
+     - 12 lanes
+   * - five offsets in 32-line frames (59,049)
+     - 0.192; 9,216 drop 9,477 searches
+     - -1.808
+     - 0.229
+     - 2.199
+     - 7.642
+   * - four offsets in frames of 32 and 48 lines (104,976)
+     - 0.192; 11,952 drop 12,096
+     - -1.808
+     - 0.229
+     - 2.199
+     - 7.642
+   * - five offsets in 16-line frames, the last 16 or 32 lines (118,098)
+     - 0.192; 8,640 drop 8,640
+     - -1.808
+     - 0.229
+     - 2.199
+     - 7.642
+   * - four offsets in frames of 16, 32, 48 and 64 lines, three frames of any of these
+       heights then two of 32 (419,904)
+     - 0.192; 40,668 drop 40,992
+     - -1.808
+     - 0.229
+     - 2.199
+     - 7.642
+
+No sequence holds at any size. A drop that could have run is one whose search, kept alone, leaves
+the sequence's margin at zero or above. There are none in the sets with a 32-line last frame. In
+the 16-line set there are 1,512, all the search of patch 127 where the sequence ends at line 144,
+so that the need of band line 144 is not measured. With one more frame at the last offset each of
+them is needed. The margin at 13 passes is higher than the 0.16 lines of the run above, since
+without the estimate no search waits for line ``B + 1``.
+
+Probes (``scripts/probes/row_offsets.py``, which now takes the row offset that each frame latches
+and the frame heights and shifts the band of the patch that each marker latches) at six lanes, on
+the failing input, four more that the earlier rule held, the closest inputs of the sweeps and the
+falls of the table above. Each cell gives the searches dropped, the held cycles, the largest swath
+latency and the margin in cycles. The figures for cf6ba3e come with the cases of its own model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - latched row offsets
+     - frame heights
+     - cf6ba3e: dropped, held, latency
+     - e077789: dropped, held, latency, margin
+   * - 0, 0, -4, -4, +3, -1, -4, -4 (``shortfalls``)
+     - 32, 32, 16, 16, 16, 16, 16, 32
+     - none, 872, 2,954
+     - 127, 0, 2,082, 587
+   * - 0, 0, -4, +1, +3, -1, -4
+     - 32, 32, 16, 16, 16, 16, 32
+     - none, 872, 2,954
+     - 127, 0, 2,082, 587
+   * - 0, 0, -4, +3, 0, -4, -1
+     - 32, 32, 16, 16, 16, 16, 16
+     - none, 877, 2,959
+     - 111, 0, 2,082, 587
+   * - 0, 0, -4, +4, +1, -3, -1
+     - 32, 32, 16, 16, 16, 16, 16
+     - none, 877, 2,959
+     - 111, 0, 2,082, 587
+   * - 0, 0, -3, +3, -1, -4, 0
+     - 32, 32, 16, 16, 16, 16, 16
+     - none, 877, 2,959
+     - 111, 0, 2,082, 587
+   * - 0, 0, -4, +4, 0, -4, -4
+     - 32, 32, 16, 16, 16, 16, 16
+     - 111, 0, 2,082
+     - 111, 0, 2,082, 587
+   * - 0, 0, -4, +4, 0, -4, -4
+     - 32, 32, 16, 16, 16, 32, 32
+     - 111, 0, 2,082
+     - 111, 0, 2,082, 587
+   * - 0, 0, -4, +2, -2, -4, -4
+     - 32, 32, 16, 16, 16, 16, 16
+     - none, 0, 2,082
+     - none, 0, 2,082, 157
+   * - 0, 0, -4, -4, +2, -2, -4
+     - 32, 32, 16, 16, 16, 16, 32
+     - none, 0, 2,082
+     - none, 0, 2,082, 157
+   * - 0, 0, -4, +2, -1, -4, -4
+     - 32, 32, 16, 16, 16, 32, 32
+     - none, 0, 2,082
+     - none, 0, 2,082, 157
+   * - 0, 0, -4, -4, -2, +2, -4
+     - 32
+     - none, 0, 2,082
+     - none, 0, 2,082, 157
+   * - 0, 0, 0, +4, -4, 0
+     - 32
+     - 127, 0, 2,082
+     - 127, 0, 2,082, 587
+   * - 0, 0, 0, +3, -4, 0
+     - 32
+     - 127, 0, 2,082
+     - 127, 0, 2,082, 1,611
+   * - 0, 0, 0, +4, 0, -4, 0
+     - 32
+     - 159, 0, 2,082
+     - 159, 0, 2,082, 587
+   * - 0, 0, +4, +4, -4, -4
+     - 32, 32, 48, 48, 48, 48
+     - 159, 0, 2,082
+     - 159, 0, 2,082, 587
+   * - 0, 0, +4, +4, -4, -4
+     - 32, 32, 64, 64, 64, 64
+     - 191, 0, 2,082
+     - 191, 0, 2,082, 587
+
+At twelve lanes the same inputs but the four that the earlier rule held keep every search, hold
+nothing and keep the latency at 2,082 cycles, with a least margin of 7,510 cycles.
+
+The bench on the tree of e077789 before its comments were wrapped to 100 columns: ``signoff run
+signoff/dunkeld_sse.toml -j 3 --only lock,design,bench,coverage,mutants --out
+build/signoff/function`` passes every check, ``PASS bench 16 of 16 items passed``, with ``rowstep``
+at 732,866 cycles (554,148 before, as it now plays ``shortfalls``) and every other run on the same
+cycle as before. Lines are at 98.788% and branches at 97.297%, with nothing of the estimate
+uncovered, and 29 of 30 mutants are caught and 18 of 20 in control logic, with the same three
+survivors (``dss_corr_fetch`` twice, ``dss_peak`` once). No mutant fell in the estimate. On
+e077789 itself ``make lanes`` passes its eight runs, with ``rowstep`` at 732,866 cycles at 6 and
+12 lanes, and ``make model-check`` and ``make fourstate`` pass. On a6a4b39 the same checks gave
+the same results, with lines at 98.789%. ``make cases`` changes no case but ``shortfalls``, whose
+``kept`` folder holds the outcome at 7 to 12 lanes (COUNTS 9 searched against 8).
+
+Not checked
+~~~~~~~~~~~
+
+The estimate's margin rests on the line-time model, whose constants were fitted to the probes at
+six lanes. The sweeps cover sequences of four or five offsets after two frames at zero, not every
+sequence of heights. Probes at 7, 8 and 9 lanes were not rerun, nor any at 10 or 11 lanes; at 12
+lanes the stream control is proven unchanged. No run held the swath or the band at a line start
+where the estimate's wait for line ``B + 1`` delays a search, and whether the random gaps of the
+``stalls`` run reach it was not read. Gate-level simulation, synthesis by the flow, placement and
+timing of the added logic were not run. The rule was not given to an independent review.
