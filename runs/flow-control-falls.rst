@@ -527,7 +527,10 @@ Not checked
 The estimate's margin rests on the line-time model, whose constants were fitted to the probes at
 six lanes. The sweeps cover sequences of four or five offsets after two frames at zero, not every
 sequence of heights. Probes at 7, 8 and 9 lanes were not rerun, nor any at 10 or 11 lanes; at 12
-lanes the stream control is proven unchanged. No run held the swath or the band at a line start
-where the estimate's wait for line ``B + 1`` delays a search, and whether the random gaps of the
-``stalls`` run reach it was not read. Gate-level simulation, synthesis by the flow, placement and
+lanes the stream control is proven unchanged. The bench of e077789 at six lanes, run by hand
+with ``+test=stalls`` (seeds 1 and 2) and ``+test=band_timing`` on the cases ``shortfalls``,
+``rowfalls`` and ``rowfall`` (``+case=``), passes all nine runs, so the drops and the stitched
+stream did not move under random stalls of either stream there. These runs are not in the bench's
+list, and no run was read for a stall that falls where the estimate's wait for line ``B + 1``
+delays a search. Gate-level simulation, synthesis by the flow, placement and
 timing of the added logic were not run. The rule was not given to an independent review.
