@@ -684,7 +684,7 @@ module dss_stream_ctrl #(
             wire [7:0]  last_next = last[7:0] + 8'd1;
 
             // rule 2 without the band's own progress, which the band limit reads, so that the
-            // arrival is a line number; two cycles old
+            // arrival is a line number, two cycles old
             wire [7:0]  pace_room = pace_q[7:0] - last[7:0];
             wire [7:0]  next_room = next_q[7:0] - last[7:0];
             wire [7:0]  unused_room = last[7:0] - unused_line;
@@ -735,7 +735,10 @@ module dss_stream_ctrl #(
                             end
                         end
                         EARLY: begin
+                            // a drop is cleared at the next patch, long after its skip was issued,
+                            // so that it never matches a bank once the line numbers wrap
                             if (early_gap[11]) begin
+                                fall_drop <= 1'b0;
                                 free <= start + SEARCH_TIME;
                                 free_valid <= 1'b1;
                                 patch <= patch + 12'd1;
