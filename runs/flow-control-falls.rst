@@ -356,7 +356,10 @@ and line as before. Every comparison is a difference of eight, twelve or sixteen
 registers. The rule-2 bounds leave out the band's own progress, which the band limit reads, so
 that the arrival is a line number. A bank's search now waits until the estimate has passed its
 patch, which replaces the wait for line ``B + 1`` under a row offset of zero or above. Commit
-e077789 reuses the registered pace limits of rule 2, with no change of function.
+e077789 reuses the registered pace limits of rule 2, with no change of function. Commit 6f4cf61
+clears the drop flag also when the estimate keeps a patch early. Before it, a drop could stay set
+under a negative row offset, where every search is kept early, until the 16-bit line numbers
+wrapped and a later patch with the same last line matched it.
 
 Generic synthesis of ``dss_stream_ctrl`` by Yosys (``synth``, ``chparam -set LANES``):
 
@@ -375,9 +378,12 @@ Generic synthesis of ``dss_stream_ctrl`` by Yosys (``synth``, ``chparam -set LAN
    * - e077789
      - 5,071, 1,021
      - 4,369, 924
+   * - 6f4cf61
+     - 5,106, 1,021
+     - 4,369, 924
 
 At twelve lanes ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` in Yosys prove the stream
-control of a6a4b39, and again of e077789, equivalent to that of cf6ba3e (1,617 of 1,617 points),
+control of a6a4b39, e077789 and 6f4cf61 equivalent to that of cf6ba3e (1,617 of 1,617 points),
 so nothing changes there.
 
 Results
@@ -440,7 +446,7 @@ latency and the margin in cycles. The figures for cf6ba3e come with the cases of
    * - latched row offsets
      - frame heights
      - cf6ba3e: dropped, held, latency
-     - e077789: dropped, held, latency, margin
+     - 6f4cf61: dropped, held, latency, margin
    * - 0, 0, -4, -4, +3, -1, -4, -4 (``shortfalls``)
      - 32, 32, 16, 16, 16, 16, 16, 32
      - none, 872, 2,954
@@ -506,20 +512,21 @@ latency and the margin in cycles. The figures for cf6ba3e come with the cases of
      - 191, 0, 2,082
      - 191, 0, 2,082, 587
 
-At twelve lanes the same inputs but the four that the earlier rule held keep every search, hold
-nothing and keep the latency at 2,082 cycles, with a least margin of 7,510 cycles.
+At twelve lanes (on e077789, whose stream control there is the same) the same inputs but the four
+that the earlier rule held keep every search, hold nothing and keep the latency at 2,082 cycles,
+with a least margin of 7,510 cycles.
 
-The bench on the tree of e077789 before its comments were wrapped to 100 columns: ``signoff run
-signoff/dunkeld_sse.toml -j 3 --only lock,design,bench,coverage,mutants --out
-build/signoff/function`` passes every check, ``PASS bench 16 of 16 items passed``, with ``rowstep``
-at 732,866 cycles (554,148 before, as it now plays ``shortfalls``) and every other run on the same
-cycle as before. Lines are at 98.788% and branches at 97.297%, with nothing of the estimate
-uncovered, and 29 of 30 mutants are caught and 18 of 20 in control logic, with the same three
-survivors (``dss_corr_fetch`` twice, ``dss_peak`` once). No mutant fell in the estimate. On
-e077789 itself ``make lanes`` passes its eight runs, with ``rowstep`` at 732,866 cycles at 6 and
-12 lanes, and ``make model-check`` and ``make fourstate`` pass. On a6a4b39 the same checks gave
-the same results, with lines at 98.789%. ``make cases`` changes no case but ``shortfalls``, whose
-``kept`` folder holds the outcome at 7 to 12 lanes (COUNTS 9 searched against 8).
+The bench on 6f4cf61: ``signoff run signoff/dunkeld_sse.toml -j 3 --only
+lock,design,bench,coverage,mutants --out build/signoff/function`` passes every check, ``PASS
+bench 16 of 16 items passed``, with ``rowstep`` at 732,866 cycles (554,148 before, as it now
+plays ``shortfalls``) and every other run on the same cycle as before. Lines are at 98.789% and
+branches at 97.297%, with nothing of the estimate uncovered, and 29 of 30 mutants are caught and
+18 of 20 in control logic, with the same three survivors (``dss_corr_fetch`` twice, ``dss_peak``
+once). No mutant fell in the estimate. ``make lanes`` passes its eight runs, with ``rowstep`` at
+732,866 cycles at 6 and 12 lanes, and ``make model-check`` and ``make fourstate`` pass. The same
+checks gave the same results on a6a4b39 and on the tree of e077789 before its comments were
+wrapped. ``make cases`` changes no case but ``shortfalls``, whose ``kept`` folder holds the outcome
+at 7 to 12 lanes (COUNTS 9 searched against 8).
 
 Not checked
 ~~~~~~~~~~~
@@ -527,7 +534,7 @@ Not checked
 The estimate's margin rests on the line-time model, whose constants were fitted to the probes at
 six lanes. The sweeps cover sequences of four or five offsets after two frames at zero, not every
 sequence of heights. Probes at 7, 8 and 9 lanes were not rerun, nor any at 10 or 11 lanes; at 12
-lanes the stream control is proven unchanged. The bench of e077789 at six lanes, run by hand
+lanes the stream control is proven unchanged. The bench of 6f4cf61 at six lanes, run by hand
 with ``+test=stalls`` (seeds 1 and 2) and ``+test=band_timing`` on the cases ``shortfalls``,
 ``rowfalls`` and ``rowfall`` (``+case=``), passes all nine runs, so the drops and the stitched
 stream did not move under random stalls of either stream there. These runs are not in the bench's

@@ -473,7 +473,7 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - not run
      - not run
      - not run
-   * - bench, coverage and mutant check of commit e077789 on the RTL, 3 threads (flow-control-falls)
+   * - bench, coverage and mutant check of commit 6f4cf61 on the RTL, 3 threads (flow-control-falls)
      - no flow stage; ``SIGNOFF PARTIAL``, all five checks passed, 29 of 30 and 18 of 20 mutants
      - not run
      - not run

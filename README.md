@@ -41,16 +41,16 @@ on the RTL before the flow-control mends (below).
   consecutive frames shorter than a patch stopped the streams for good (frames of 32, 4, 4, 32 and
   32 lines at `iy = -4`); the `oddframe` run goes on to a `shortframes` case that hangs on the RTL
   before and passes with it, at 6 and 12 lanes.
-- Searches dropped at a fall of the row offset (commits 88c4361, ac51b5f, 56ad22e, a7c68dd and
-  a6a4b39, runs/flow-control-falls.rst): six lanes search a patch in about 14.4 lines, so after a
-  fall of the row offset by seven or eight lines, at one marker or over markers 16 or 32 lines
-  apart, a search could still hold its bank when the new offset needed it, and the swath waited up
-  to 1,901 cycles. Such a search is now dropped by an estimate of every search at full rate, made
-  from line numbers and latched row offsets, that the model makes too (specification, Search).
-  `rowstep` also runs the cases `rowfall`, `rowfalls` and `shortfalls` (16-line frames), which
-  fail on the RTL before the mends. The estimate and its logic are built only where a search takes
-  14 passes or more, six lanes in the accepted range; 7 to 12 lanes keep every search at full rate,
-  and the cases give their outcome at those sizes in `kept/` (commit 0ce4c4d).
+- Searches dropped at a fall of the row offset (commits 88c4361, ac51b5f, 56ad22e, a7c68dd,
+  a6a4b39 and 6f4cf61, runs/flow-control-falls.rst): six lanes search a patch in about 14.4 lines,
+  so after a fall of the row offset by seven or eight lines, at one marker or over markers 16 or
+  32 lines apart, a search could still hold its bank when the new offset needed it, and the swath
+  waited up to 1,901 cycles. Such a search is now dropped by an estimate of every search at full
+  rate, made from line numbers and latched row offsets, that the model makes too (specification,
+  Search). `rowstep` also runs the cases `rowfall`, `rowfalls` and `shortfalls` (16-line frames),
+  which fail on the RTL before the mends. The estimate and its logic are built only where a search
+  takes 14 passes or more, six lanes in the accepted range; 7 to 12 lanes keep every search at full
+  rate, and the cases give their outcome at those sizes in `kept/` (commit 0ce4c4d).
 - Testbench (runs/bench-flow-control-tests.rst): a test for each of those faults, folded into
   existing runs (`iydrop` with `rowgrow`, `oddframe`, `misalign`, `rowstep` with a full-rate
   judge, `extremes` with `ctrlsweep`); each fails on the RTL of 959b4e7. Each reset is asserted
@@ -291,8 +291,8 @@ mended RTL; gate-level simulation, equivalence and the RTL check ran only in the
 | target | requirement | measured | run |
 |---|---|---|---|
 | function | stitched output equals the reference model | bench passes (16 items, 12 runs) on the mended RTL; gate-level simulation, equivalence and RTL checks passed in the run of f999965 (24, 6 and 7 items) on the RTL before the mends | CI check of ff49795; signoff gatesim, equiv, rtl of f999965 |
-| coverage and mutants | 90% of lines and branches; mutants caught | both checks pass (98.79% of lines, 97.30% of branches); 29 of 30 mutants caught, 18 of 20 in control logic; three survivors listed (one of the whole draw, two in control logic; two shown equivalent and one that moves only the cycle of a search result, in the test plan) | signoff coverage and mutants of a6a4b39 and e077789 (runs/flow-control-falls.rst) |
-| throughput | 1 pixel per cycle | 1.000 in `workload`; `rowstep` judges full rate and latency across falls of the row offset by five, seven and eight lines in 32-line frames and by seven over two 16-line frames, after which six lanes drop a search and 7 to 12 lanes keep it (specification, Search) | CI check of ff49795; bench check of e077789; `make lanes` (6 and 12) and probes in runs/flow-control-falls.rst |
+| coverage and mutants | 90% of lines and branches; mutants caught | both checks pass (98.79% of lines, 97.30% of branches); 29 of 30 mutants caught, 18 of 20 in control logic; three survivors listed (one of the whole draw, two in control logic; two shown equivalent and one that moves only the cycle of a search result, in the test plan) | signoff coverage and mutants of 6f4cf61 (runs/flow-control-falls.rst) |
+| throughput | 1 pixel per cycle | 1.000 in `workload`; `rowstep` judges full rate and latency across falls of the row offset by five, seven and eight lines in 32-line frames and by seven over two 16-line frames, after which six lanes drop a search and 7 to 12 lanes keep it (specification, Search) | CI check of ff49795; bench check of 6f4cf61; `make lanes` (6 and 12) and probes in runs/flow-control-falls.rst |
 | latency | at most 2,100 cycles | 2,082 | CI check of ff49795, bench `workload` |
 | core clock | 13.333 ns, 0.4 ns setup uncertainty, extracted parasitics | setup slack +0.424 ns at ss, +3.830 tt, +4.744 ff in func; +1.404 ns at ss in shift (pass) | signoff slack |
 | hold | 0.05 ns uncertainty | +0.048 ns at ff, +0.103 tt, +0.240 ss (func and shift; pass; -0.05 ns on the ECO stage's extraction of the detailed-route database before its repair) | signoff slack |
