@@ -196,41 +196,58 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $new_cells] new or resized cells to legalise"
 
-# the cells near a new or resized cell may move aside for it. With every other cell held, the
-# trial on the routed database of commit b519119 legalised 101 of 298 cells over 20 um from where
-# the repair had put them, up to 108 um in the full rows above u_band_ram1, and their nets came
-# out long (u_band_ram1/g_read0.rdata_q[2], sized up, went 106 um north and took its clock leaf
-# from 34 to 227 fF). Every wire is routed again below, so a neighbour that moves costs no more
+# a cell that legalisation puts far from where the repair left it is legalised again with the
+# cells near that place free to move aside. With every other cell held, the trial on the routed
+# database of commit b519119 legalised 101 of 298 cells over 20 um away, up to 108 um in the full
+# rows above u_band_ram1, and their nets came out long (u_band_ram1/g_read0.rdata_q[2], sized
+# up, went 106 um north and took its clock leaf from 34 to 227 fF). Freeing the cells near every
+# new or resized cell instead moved 1,437 cells there, and the route of that trial stood at about
+# 5,000 violations from its 7th iteration on (runs/layout-signoff-mends.rst)
+set intended [dict create]
+foreach inst $new_cells {
+    dict set intended [$inst getName] [$inst getLocation]
+}
+detailed_placement
+set far_limit [expr {int(10.0 * [$block getDbUnitsPerMicron])}]
+set far_cells {}
+foreach inst $new_cells {
+    lassign [dict get $intended [$inst getName]] x0 y0
+    lassign [$inst getLocation] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) > $far_limit} {
+        lappend far_cells $inst
+    }
+}
 set near_x [expr {int(15.0 * [$block getDbUnitsPerMicron])}]
 set near_y [expr {3 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set near_bins [dict create]
-foreach inst $new_cells {
-    lassign [$inst getLocation] x y
+foreach inst $far_cells {
+    lassign [dict get $intended [$inst getName]] x y
+    $inst setLocation $x $y
     dict set near_bins [expr {$x / $near_x}],[expr {$y / $near_y}] 1
 }
 set freed 0
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "LOCKED" || [[$inst getMaster] getType] ne "CORE"} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    set bin_x [expr {$x / $near_x}]
-    set bin_y [expr {$y / $near_y}]
-    set near 0
-    foreach dx {-1 0 1} {
-        foreach dy {-1 0 1} {
-            if {[dict exists $near_bins [expr {$bin_x + $dx}],[expr {$bin_y + $dy}]]} {
-                set near 1
+if {[llength $far_cells] > 0} {
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "LOCKED" || [[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set bin_x [expr {$x / $near_x}]
+        set bin_y [expr {$y / $near_y}]
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                if {[$inst getPlacementStatus] eq "LOCKED"
+                        && [dict exists $near_bins [expr {$bin_x + $dx}],[expr {$bin_y + $dy}]]} {
+                    $inst setPlacementStatus PLACED
+                    incr freed
+                }
             }
         }
     }
-    if {$near} {
-        $inst setPlacementStatus PLACED
-        incr freed
-    }
+    detailed_placement
 }
-puts "eco: $freed cells near them free to move aside"
-detailed_placement
+puts "eco: [llength $far_cells] cells legalised over 10 um away placed again with $freed cells near\
+    them free to move aside"
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $masters [$inst getName]]} {
         $inst setPlacementStatus PLACED

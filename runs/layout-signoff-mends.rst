@@ -172,3 +172,51 @@ route left long: ``clknet_leaf_2_clk_regs`` went from 34 to 227 fF, the scan ena
 
 Rounds 2 and 3 cannot mend this: each routes every net again and recreates misses of the same
 kind (round 2's own route failed on met1 shorts in the same region).
+
+ECO mends and their trials on the detailed-route database of b519119
+--------------------------------------------------------------------
+
+Each trial runs ``flow/eco.tcl`` as round 1 (``ECO_ROUND=1``, 14 threads) on the detailed-route
+database of the run above, in a build folder of its own, beside other runs on the same machine.
+
+A probe of the legalisation alone, on the same repairs (298 new or resized cells), compared the
+distance from where the repair left each cell to where legalisation put it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells free to move aside
+     - cells over 20 um away
+     - farthest
+     - all distances
+     - unchanged cells moved
+   * - none (the ECO of d620638)
+     - 101
+     - 107.9 um
+     - 6,349 um
+     - 0
+   * - within 15 um and 3 rows of each new or resized cell
+     - 12
+     - 65.4 um
+     - 2,023 um
+     - 1,131
+   * - within 30 um and 6 rows, or 50 um and 10 rows
+     - 11
+     - 68.1 um
+     - 1,933 um
+     - 1,592 and 1,744
+
+The farthest are the three tie cells placed at macro pins, which have no row within the macro.
+
+Trial 1 (commit 749c719): the cells in the bins of 15 um by 3 rows round every new or resized
+cell free to move (10,094 freed, 1,437 moved), changed nets whose pins stay on their routed
+guides at pins given those guides back (918 of 3,305 changed nets), and changed signal nets
+whose box overlaps one macro guided beside it (134; 3 kept the incremental guides). The route
+stood at 61,692, 42,752, 39,664, 15,724, 8,016, 6,451, 5,813, 5,464 and 5,073 violations after
+iterations 0 to 8, where round 1 of d620638 had 364 after its 8th iteration, and it was stopped
+there: freeing every neighbour made 1,735 changed cells of 298 and left about 1,870 changed nets
+on the incremental route's guides. Its violations were not read.
+
+Trial 2 (the flow at this record's commit): legalisation as in the ECO of d620638 first, then
+only the cells put over 10 um from where the repair left them go back there and are legalised
+again with the cells near that place free to move; the guides as in trial 1.
