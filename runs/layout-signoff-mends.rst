@@ -220,3 +220,28 @@ on the incremental route's guides. Its violations were not read.
 Trial 2 (the flow at this record's commit): legalisation as in the ECO of d620638 first, then
 only the cells put over 10 um from where the repair left them go back there and are legalised
 again with the cells near that place free to move; the guides as in trial 1.
+
+Run of commit 1177ae0: stopped in its detailed route
+----------------------------------------------------
+
+``THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14`` in a clean clone of 1177ae0 (the rule-3
+release and the first rule for searches dropped at a fall) from an empty build folder, started
+16:24 UTC. Synthesis 67 s, global placement 522 s, clock tree 207 s (setup +1.32 ns, hold +0.02
+ns after its repair), global route 1,322 s with no overflow in any whole route. The global-route
+stage ended with setup -5.61 ns and hold -4.63 ns (total -278.76) and 399 pins over the slew
+limit after its last wire repair, where the run of b519119 had +0.31 and -0.06 ns:
+
+.. code-block:: text
+
+        2    0.144    2.256    2.109    4.535 ^ u_blend/u_slot3_gate/clock_delay13788/X (sky130_fd_sc_hd__clkdlybuf4s25_1)
+        1    0.420    3.459    2.409    8.094 ^ u_blend/u_slot3_gate/clock_delay13953/X (sky130_fd_sc_hd__clkbuf_2)
+        1    0.406    7.440    5.419   18.487 ^ u_blend/place9038/X (sky130_fd_sc_hd__buf_1)
+                                       -5.613   slack (VIOLATED)
+
+``clock_delay13953`` at (1616.9, 519.5) um drives ``clock_delay14128`` at (1541.9, 497.8) um, and
+``place9038`` at (1640.8, 497.8) um drives ``_7666_`` at (1558.5, 514.1) um: about 100 um
+apart, with 0.42 and 0.41 pF on their nets, so the stage's incremental global route took both far
+round. The cells of the clock gate ``u_blend/u_slot3_gate`` with its delay cells (the stage's
+balancing) lie in the same region. The run was stopped at the 4th iteration of its detailed route
+(35,857, 12,628, 2,871, 2,281 and 1,903 violations) to give its cores to the ECO trials, since its
+RTL was superseded by commit 6f4cf61.

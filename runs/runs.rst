@@ -449,14 +449,30 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 0 on every whole route
      - not run
      - 2,521,872 with the macros (global-route stage log)
-   * - mended RTL from an empty build folder, commit b519119, then d620638 (ECO guides beside macros) from its ECO stage on, 14 threads, ``make signoff`` (layout-signoff-mends)
-     - detailed route completed (0 violations, 1 antenna net in its report); ECO round 1 stopped at b519119 (98 violations round ``u_line_ram0``), kept at d620638 (0 violations, 0 antenna nets); round 2 running when recorded
-     - +0.98 on the detailed route's extraction, +1.04 on ECO round 1's
+   * - mended RTL from an empty build folder, commit b519119, then d620638 (ECO guides beside macros) from its ECO stage on, completed in a clone of 56f5bbf on the same build folder, 14 threads, ``make signoff`` (layout-signoff-mends)
+     - sign-off run complete: ``SIGNOFF FAIL`` (slack, clocks, electrical; 26 passed); ECO round 1 kept, round 2 not kept (3 met1 shorts through both rip-ups), round 3 a copy
+     - +0.9965 at sign-off (ss)
      - 0
-     - -0.08 on the detailed route's extraction, -0.00 on ECO round 1's
+     - -0.002484 at sign-off (ff, one endpoint)
      - 0 on every whole route
-     - not run; 0 router violations after ECO round 1; 128 pins over the slew limit on its extraction
+     - sign-off DRC passed; 128 pins over the slew limit at ss, 13 clock pins over the clock slew limit at tt
      - 2,526,833 with the macros (ECO round 1 log)
+   * - stream-control mends (rule-3 release, first fall drop), commit 1177ae0, from an empty build folder, 14 threads, ``make signoff`` (layout-signoff-mends)
+     - stopped at the 4th iteration of the detailed route (1,903 violations), its RTL superseded by 6f4cf61
+     - -5.61 at the global-route stage's end
+     - -13.43
+     - -4.63 at the global-route stage's end (total -278.76)
+     - 0 on every whole route
+     - not run; 399 pins over the slew limit after the stage's last wire repair
+     - not recorded
+   * - ECO trial 1 on the detailed route of b519119, commit 749c719, 14 threads (layout-signoff-mends)
+     - ECO round 1 stopped at its route's 8th iteration (5,073 violations)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
    * - bench, coverage and mutant check of commit 56ad22e on the RTL, 2 threads (flow-control-falls)
      - no flow stage; ``SIGNOFF PARTIAL``, all five checks passed, 29 of 30 and 18 of 20 mutants
      - not run
