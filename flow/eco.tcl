@@ -97,21 +97,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# the guides that the detailed route followed, for the changed nets whose pins stay on them
-set routed_guides [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-        continue
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
-            [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    dict set routed_guides [$net getName] $guides
-}
-
 # the guides of the changed nets may keep some overflow, which the detailed route takes out:
 # with the overflow forbidden, the run of commit 96290db stopped on GRT-0232 at the end of this
 # incremental route. global_route sets the router's allowance from its own flag at every call,
@@ -195,59 +180,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [llength $new_cells] new or resized cells to legalise"
-
-# a cell that legalisation puts far from where the repair left it is legalised again with the
-# cells near that place free to move aside. With every other cell held, the trial on the routed
-# database of commit b519119 legalised 101 of 298 cells over 20 um away, up to 108 um in the full
-# rows above u_band_ram1, and their nets came out long (u_band_ram1/g_read0.rdata_q[2], sized
-# up, went 106 um north and took its clock leaf from 34 to 227 fF). Freeing the cells near every
-# new or resized cell instead moved 1,437 cells there, and the route of that trial stood at about
-# 5,000 violations from its 7th iteration on (runs/layout-signoff-mends.rst)
-set intended [dict create]
-foreach inst $new_cells {
-    dict set intended [$inst getName] [$inst getLocation]
-}
 detailed_placement
-set far_limit [expr {int(10.0 * [$block getDbUnitsPerMicron])}]
-set far_cells {}
-foreach inst $new_cells {
-    lassign [dict get $intended [$inst getName]] x0 y0
-    lassign [$inst getLocation] x1 y1
-    if {abs($x1 - $x0) + abs($y1 - $y0) > $far_limit} {
-        lappend far_cells $inst
-    }
-}
-set near_x [expr {int(15.0 * [$block getDbUnitsPerMicron])}]
-set near_y [expr {3 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set near_bins [dict create]
-foreach inst $far_cells {
-    lassign [dict get $intended [$inst getName]] x y
-    $inst setLocation $x $y
-    dict set near_bins [expr {$x / $near_x}],[expr {$y / $near_y}] 1
-}
-set freed 0
-if {[llength $far_cells] > 0} {
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "LOCKED" || [[$inst getMaster] getType] ne "CORE"} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        set bin_x [expr {$x / $near_x}]
-        set bin_y [expr {$y / $near_y}]
-        foreach dx {-1 0 1} {
-            foreach dy {-1 0 1} {
-                if {[$inst getPlacementStatus] eq "LOCKED"
-                        && [dict exists $near_bins [expr {$bin_x + $dx}],[expr {$bin_y + $dy}]]} {
-                    $inst setPlacementStatus PLACED
-                    incr freed
-                }
-            }
-        }
-    }
-    detailed_placement
-}
-puts "eco: [llength $far_cells] cells legalised over 10 um away placed again with $freed cells near\
-    them free to move aside"
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $masters [$inst getName]]} {
         $inst setPlacementStatus PLACED
@@ -315,58 +248,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# the parts of a net's box of gcells beside the one macro that it overlaps, each reaching one
-# gcell into the macro, where its pins are. Empty when the box overlaps more than one macro or
-# the parts do not join (a box across the whole macro from side to side)
-proc boxes_round_macro {box macros grid} {
-    if {[llength $macros] != 1} {
-        return {}
-    }
-    lassign $box x0 y0 x1 y1
-    lassign [lindex $macros 0] mx0 my0 mx1 my1
-    set lines_x [$grid getGridX]
-    set lines_y [$grid getGridY]
-    set boxes {}
-    set sides {}
-    if {$y1 > $my1} {
-        set from [lindex $lines_y [expr {max(0, [gcell_index $lines_y $my1] - 1)}]]
-        lappend boxes [list $x0 [expr {max($y0, $from)}] $x1 $y1]
-        lappend sides above
-    }
-    if {$y0 < $my0} {
-        set index [expr {min([llength $lines_y] - 1, [gcell_index $lines_y $my0] + 2)}]
-        lappend boxes [list $x0 $y0 $x1 [expr {min($y1, [lindex $lines_y $index])}]]
-        lappend sides below
-    }
-    if {$x0 < $mx0} {
-        set index [expr {min([llength $lines_x] - 1, [gcell_index $lines_x $mx0] + 2)}]
-        lappend boxes [list $x0 $y0 [expr {min($x1, [lindex $lines_x $index])}] $y1]
-        lappend sides left
-    }
-    if {$x1 > $mx1} {
-        set from [lindex $lines_x [expr {max(0, [gcell_index $lines_x $mx1] - 1)}]]
-        lappend boxes [list [expr {max($x0, $from)}] $y0 $x1 $y1]
-        lappend sides right
-    }
-    set across_y [expr {"above" in $sides && "below" in $sides}]
-    set across_x [expr {"left" in $sides && "right" in $sides}]
-    set sideways [expr {"left" in $sides || "right" in $sides}]
-    set vertical [expr {"above" in $sides || "below" in $sides}]
-    if {($across_y && !$sideways) || ($across_x && !$vertical)} {
-        return {}
-    }
-    return $boxes
-}
-
 # a signal net's guides against the gcells of its pins, one more on every side: a net whose
 # guides leave that box gets the box on met1 to met4 as its guides, with the guides at its pins
-# (li1 to met1) kept. Returns 1 when the guides were replaced. Where the box overlaps a macro,
-# only its parts beside the macro are guides: the whole box led the router across the macro's
-# obstructions (round 1 of the run of commit b519119 ended its route with 98 violations, all but
-# one on three nets beside u_line_ram0, shorts to the macro and to VPWR at its south face), and
-# the incremental route's guides went far round (u_band_ram1/p0_wdata_q[16], pins 12 x 99 um,
-# guides 200 x 407 um, in round 1 of the run of commit d620638; runs/layout-signoff-mends.rst).
-# A net whose box overlaps two macros or lies across one keeps the incremental route's guides
+# (li1 to met1) kept. Returns 1 when the guides were replaced. A net whose box overlaps a macro
+# keeps the global route's guides, which go round the macro: guides over the box led the router
+# across the macro's obstructions, and in the run of commit b519119 round 1 ended its route with
+# 98 violations, all but one on three such nets beside u_line_ram0 (shorts to the macro and to
+# VPWR at its south face; runs/layout-signoff-mends.rst)
 proc guide_over_pin_box {net} {
     global macro_boxes
     set block [ord::get_db_block]
@@ -386,21 +274,12 @@ proc guide_over_pin_box {net} {
     if {!$outside} {
         return 0
     }
-    set overlapped {}
     foreach macro $macro_boxes {
         lassign $macro mx0 my0 mx1 my1
         if {$x0 < $mx1 && $mx0 < $x1 && $y0 < $my1 && $my0 < $y1} {
-            lappend overlapped $macro
-        }
-    }
-    set boxes [list [list $x0 $y0 $x1 $y1]]
-    if {[llength $overlapped] > 0} {
-        set boxes [boxes_round_macro [list $x0 $y0 $x1 $y1] $overlapped $grid]
-        if {[llength $boxes] == 0} {
             lappend ::kept_round_macro [$net getName]
             return 0
         }
-        lappend ::round_macro [$net getName]
     }
     set tech [[ord::get_db] getTech]
     foreach guide [$net getGuides] {
@@ -409,14 +288,11 @@ proc guide_over_pin_box {net} {
         }
     }
     set layers [lmap name {met1 met2 met3 met4} {$tech findLayer $name}]
-    foreach part $boxes {
-        lassign $part bx0 by0 bx1 by1
-        foreach layer $layers upper [lrange $layers 1 end] {
-            set box [odb::Rect x $bx0 $by0 $bx1 $by1]
-            odb::dbGuide_create $net $layer $layer $box 0
-            if {$upper ne ""} {
-                odb::dbGuide_create $net $layer $upper $box 0
-            }
+    foreach layer $layers upper [lrange $layers 1 end] {
+        set box [odb::Rect x $x0 $y0 $x1 $y1]
+        odb::dbGuide_create $net $layer $layer $box 0
+        if {$upper ne ""} {
+            odb::dbGuide_create $net $layer $upper $box 0
         }
     }
     return 1
@@ -429,65 +305,15 @@ proc guide_over_pin_box {net} {
 # sees the tracks and moves other wires aside, so a changed signal net whose guides leave the
 # gcells of its pins by more than one gcell is guided on met1 to met4 over those gcells and one
 # more on every side. Clock nets keep their guides, which hold them to met3 and met4
-# a changed net whose every pin lies in one of its routed guides at a pin gets those guides
-# back, clock nets too. In round 1 of the run of commit d620638, nets that only had a cell
-# resized or moved by a few sites came out of the incremental route with guides far round
-# (clknet_leaf_2_clk_regs 34 to 227 fF, the scan enable net13089 43 to 330 fF)
-proc restore_routed_guides {net} {
-    global routed_guides
-    set name [$net getName]
-    if {![dict exists $routed_guides $name] || [llength [dict get $routed_guides $name]] == 0} {
-        return 0
-    }
-    set guides [dict get $routed_guides $name]
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [$iterm getBBox]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getBBox]
-    }
-    foreach pin $pins {
-        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        set covered 0
-        foreach guide $guides {
-            lassign $guide layer via x0 y0 x1 y1 congested at_pin
-            if {$at_pin && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-                set covered 1
-                break
-            }
-        }
-        if {!$covered} {
-            return 0
-        }
-    }
-    foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
-    }
-    foreach guide $guides {
-        lassign $guide layer via x0 y0 x1 y1 congested at_pin jumper
-        set copy [odb::dbGuide_create $net $layer $via [odb::Rect x $x0 $y0 $x1 $y1] $congested]
-        $copy setIsConnectedToTerm $at_pin
-        $copy setIsJumper $jumper
-    }
-    return 1
-}
-set restored {}
 set reguided {}
-set round_macro {}
 set kept_round_macro {}
 dict for {name net} $nets {
-    if {[restore_routed_guides $net]} {
-        lappend restored $name
-    } elseif {[$net getSigType] eq "SIGNAL" && [guide_over_pin_box $net]} {
+    if {[$net getSigType] eq "SIGNAL" && [guide_over_pin_box $net]} {
         lappend reguided $name
     }
 }
-puts "eco: [llength $restored] of [dict size $nets] changed nets keep the guides of the detailed route"
 puts "eco: [llength $reguided] of [dict size $nets] changed nets guided over their pins' gcells, one more on every side"
-puts "eco: [llength $round_macro] of them guided beside a macro that their box overlaps"
-puts "eco: [llength $kept_round_macro] changed nets whose box overlaps two macros or lies across one keep their guides"
+puts "eco: [llength $kept_round_macro] changed nets whose box overlaps a macro keep their guides"
 foreach name [lrange $reguided 0 39] {
     puts "eco:   $name"
 }
@@ -544,11 +370,9 @@ proc destroy_wires {nets} {
 
 # the first route runs to 24 iterations (the route of the run of commit 96290db reached 0
 # violations at its 6th, the trial on the database of commit 7c54a8f at its 11th). What is
-# left then is ripped up: the named nets lose their wires, and a placed cell that the report
-# names or that lies under a violation is legalised again two sites clear of its neighbours,
-# with every net on it; then a new route. Until commit 1177ae0 only new and resized cells moved,
-# and round 2 of the run of commit 56f5bbf kept its three met1 shorts (a signal and a clock
-# leaf in u_corr_seq/g_row[1], whose cells the round had not changed) through both rip-ups.
+# left then is ripped up: the named nets lose their wires, and a new or resized cell that the
+# report names or that lies under a violation is legalised again two sites clear of its
+# neighbours, with every net on it; then a new route.
 # Two such rounds, then the antenna rounds of the detailed-route stage
 set route_options [list -verbose 1 -output_drc $flow_build/${eco_out}_violations.rpt -droute_end_iter 24]
 file delete -force $flow_build/${eco_out}_violations.rpt
@@ -567,7 +391,6 @@ proc violation_count {} {
     }
     return [llength [lsearch -all [read_file_lines $flow_build/${eco_out}_violations.rpt] "*violation type:*"]]
 }
-set ripped_cells {}
 if {$changed > 0} {
     set outcome [route_once]
     for {set round 1} {$outcome eq "routed" && $round <= 2 && [violation_count] > 0} {incr round} {
@@ -578,9 +401,8 @@ if {$changed > 0} {
         lassign [violation_sources $flow_build/${eco_out}_violations.rpt] bad_nets bad_insts
         set moved {}
         dict for {name inst} $bad_insts {
-            if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
+            if {[lsearch -exact $new_cells $inst] >= 0} {
                 lappend moved $inst
-                lappend ripped_cells $inst
                 dpl::set_padding_inst $inst 2 2
             }
         }
@@ -631,7 +453,7 @@ check_antennas -report_file $flow_build/${eco_out}_antennas.rpt
 # above the placement check stopped the stage after the route on the padding of one tie beside
 # a macro (macro_tie_52; what stood beside it was not read), so the check runs without it
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-foreach inst [concat $new_cells $ripped_cells] {
+foreach inst $new_cells {
     dpl::set_padding_inst $inst 0 0
 }
 check_placement -verbose

@@ -1,12 +1,14 @@
-Layout of the mended RTL from an empty build folder: detailed route complete, ECO round 1 mended
-================================================================================================
+Layout of the mended RTL: SIGNOFF FAIL of b519119, ECO trials, runs of 1177ae0 and 4e8e664
+==========================================================================================
 
 ``THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14`` in a clean clone of commit b519119 (the
 RTL, constraints and flow of 2637d9a and 9352461) beside the locked limits, from an empty build
 folder on a new machine, started 2026-12-25 08:58 UTC. Its ECO round 1 failed in its route and
 the run was stopped there (below); after commit d620638 mended the ECO's guides, the same
 command ran on in the same clone pulled to d620638, with every stage up to the detailed route
-reused by content hash.
+reused by content hash, and it was completed in a clone of 56f5bbf on the same build folder.
+The sections after it record three trials of ECO mends on its detailed route and two runs of the
+later RTL, both stopped.
 
 Stages up to the detailed route
 -------------------------------
@@ -176,7 +178,7 @@ kind (round 2's own route failed on met1 shorts in the same region).
 ECO mends and their trials on the detailed-route database of b519119
 --------------------------------------------------------------------
 
-Each trial runs ``flow/eco.tcl`` as round 1 (``ECO_ROUND=1``, 14 threads) on the detailed-route
+Each trial ran ``flow/eco.tcl`` as round 1 (``ECO_ROUND=1``, 14 threads) on the detailed-route
 database of the run above, in a build folder of its own, beside other runs on the same machine.
 
 A probe of the legalisation alone, on the same repairs (298 new or resized cells), compared the
@@ -217,9 +219,48 @@ iterations 0 to 8, where round 1 of d620638 had 364 after its 8th iteration, and
 there: freeing every neighbour made 1,735 changed cells of 298 and left about 1,870 changed nets
 on the incremental route's guides. Its violations were not read.
 
-Trial 2 (the flow at this record's commit): legalisation as in the ECO of d620638 first, then
-only the cells put over 10 um from where the repair left them go back there and are legalised
-again with the cells near that place free to move; the guides as in trial 1.
+Trial 2 (commit a0372ea): legalisation as in the ECO of d620638 first, then only the cells put
+over 10 um from where the repair left them (184) went back there and were legalised again with
+the cells near that place free to move; the guides as in trial 1. That freed 5,740 cells and
+changed 1,503 cells on 2,842 nets, as much churn as trial 1, and it was stopped before its route
+had reported.
+
+Trial 3 (a0372ea without the second legalisation, so the placement of d620638): 298 cells on
+600 nets as in d620638's round 1; 47 changed nets given their routed guides back, 81 guided over
+their pins' gcells (22 of them beside a macro), 1 keeping the incremental guides. The route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iterations
+     - round 1 of d620638
+     - trial 3
+   * - 0 to 4
+     - 54,311, 37,826, 34,895, 10,691, 2,893
+     - 54,905, 38,354, 35,324, 11,102, 3,559
+   * - 5 to 9
+     - 1,272, 816, 517, 364, 240
+     - 1,639, 964, 778, 635, 514
+   * - 10 to 16
+     - 162, 124, 29, 20, 20, 20, 0
+     - 249, 185, 156, 150, 150, 114, 100
+   * - 17 to 24
+     - (ended at 16)
+     - 683, 101, 86, 28, 22, 22, 22, 22
+
+The 22 left are 18 met1 shorts and 4 metal spacing violations between neighbouring nets, all but
+two at the west end of the central band (x 182 to 241 um, y 496 to 523 um: nets of
+``u_corr_array/g_lane[5]`` and ``u_corr_seq/g_row[1]``, ``window[74]``, ``window[98]``,
+``pass_column[3]``), and two ``u_stream`` nets shorted to VPWR at (1285, 470) um. The first
+rip-up round, which since commit 50e7bc6 also moves unchanged cells under a violation (13 cells,
+51 nets), stood at 893, 718, 602, 474 and 422 violations after its first five iterations, and the
+trial was stopped at 19:07 UTC. Which of the restored guides, the guides beside macros or the
+rip-up led there was not isolated.
+
+Outcome: no ECO variant here routed as cleanly as d620638's, so ``flow/eco.tcl`` is back at its
+d620638 form, which routes round 1 clean and leaves the misses that the sign-off run found. The
+reading of those misses stands (legalisation far from the repair's place, incremental guides of
+changed clock nets and of nets beside macros); a mend that routes has still to be found.
 
 Run of commit 1177ae0: stopped in its detailed route
 ----------------------------------------------------
@@ -245,3 +286,16 @@ round. The cells of the clock gate ``u_blend/u_slot3_gate`` with its delay cells
 balancing) lie in the same region. The run was stopped at the 4th iteration of its detailed route
 (35,857, 12,628, 2,871, 2,281 and 1,903 violations) to give its cores to the ECO trials, since its
 RTL was superseded by commit 6f4cf61.
+
+Run of commit 4e8e664: stopped after its global route
+-----------------------------------------------------
+
+``THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14`` in a clean clone of 4e8e664 (the RTL with
+the rule-3 release and the estimate-based drop) from an empty build folder, started 17:46 UTC.
+Synthesis: 2,379,065 um2 with the macros, 7,967 scan flops; starting utilization 46.2% (the CI
+flow check of the same commit read 46.24% and failed the tolerance of 1.0 then in force). Global
+placement 383 s, detailed placement 62 s, clock tree 184 s (setup +1.70 ns, hold +0.02 ns after
+its repair), global route 905 s: no overflow in any whole route (44.13% and 44.21% of the
+resources), 143 delay buffers for the gate lags, 216, 144 and 39 pins over the slew limit after
+its three wire repairs, and setup +0.51 ns, hold -0.10 ns (total -0.16) at its end. It was stopped
+at the first iteration of its detailed route at 18:25 UTC to give its cores to ECO trial 3.

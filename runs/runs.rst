@@ -473,6 +473,22 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - not run
      - not run
      - not recorded
+   * - ECO trials 2 and 3 on the detailed route of b519119, commit a0372ea, 14 threads (layout-signoff-mends)
+     - trial 2 stopped before its route reported; trial 3 ended its route with 22 violations after 24 iterations, stopped in the first rip-up round (422 violations)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 22 router violations (18 met1 shorts, 4 spacing)
+     - not recorded
+   * - stream-control mends with the estimate-based drop, commit 4e8e664, from an empty build folder, 14 threads, ``make signoff`` (layout-signoff-mends)
+     - global route completed (905 s); stopped at the start of the detailed route
+     - +0.51 at the global-route stage's end
+     - 0
+     - -0.10 at the global-route stage's end (total -0.16)
+     - 0 on every whole route
+     - not run; 39 pins over the slew limit after the stage's last wire repair
+     - not recorded
    * - bench, coverage and mutant check of commit 56ad22e on the RTL, 2 threads (flow-control-falls)
      - no flow stage; ``SIGNOFF PARTIAL``, all five checks passed, 29 of 30 and 18 of 20 mutants
      - not run

@@ -70,15 +70,15 @@ on the RTL before the flow-control mends (below).
   its database (setup +0.31 ns, hold -0.06 ns, 125 pins over the slew limit on its estimate). The
   run of b519119 repeated that stage from an empty build folder and completed its detailed route
   (below).
-- ECO (commits d620638, 749c719, 50e7bc6 and a0372ea, runs/layout-signoff-mends.rst): a changed
-  net whose pins all stay on its guides at pins gets the detailed route's guides back, clock nets
-  too; a changed signal net whose box of pin gcells overlaps one macro is guided over the parts of
-  the box beside the macro, one gcell into it (two macros, or a box across one, keep the
-  incremental route's guides); a cell that legalisation puts over 10 um from where the repair left
-  it is legalised again with the cells near that place free to move aside; a rip-up round moves
-  any placed cell under a violation; and a round after one that was not kept copies its input and
-  ends. They answer the reading of the run of b519119 (below), whose sign-off misses all sit on
-  nets that ECO round 1 changed and routed far round. TRIAL_PLACEHOLDER
+- ECO (commit d620638, runs/layout-signoff-mends.rst): a changed net whose box of pin gcells
+  overlaps a macro keeps the global route's guides, since guides over that box led the router
+  across `u_line_ram0` (98 violations left by round 1 of the run of b519119); a round after one
+  that was not kept copies its input and ends. Three trials of further mends on the detailed route
+  of b519119 (the routed guides given back to changed nets, guides beside macros, neighbours
+  freed to move aside for far-legalised cells, rip-ups that move unchanged cells) routed worse than
+  this form (22 violations left after 24 iterations in the best, against 0 after 16), so the ECO
+  stage is in its d620638 form (the changes of commits 749c719, 50e7bc6 and a0372ea to
+  `flow/eco.tcl` undone, kept in the history).
 - Floorplan check (commit a0372ea): the starting-utilization tolerance is 1.5 points about the
   plan's 45%. The outline is fixed at RTL freeze, and the stream-control mends after it took the
   starting utilization to 46.24% (the CI run of commit 4e8e664 failed the tolerance of 1.0); the
@@ -89,10 +89,25 @@ on the RTL before the flow-control mends (below).
   beats before the control set, the band weight with feather clear, what COUNTS counts, that
   discarded beats set no flag but frame skipped, and when a flag or frame reaches the status.
 
-Still open from this work (Status): the layout of this commit and its sign-off (RUN32_PLACEHOLDER);
-the lost output marker of a frame of fewer than `6 + iy` lines followed by another, and the
-stop of the streams at a growth of the row offset by three lines or more at the marker of a frame
-shorter than a patch, both found with the short-frame probes.
+Still open from this work (Status): the layout of this commit and its sign-off (the run of this
+commit's RTL had completed its global route when this was written, below); an ECO that routes
+clean and does not recreate the slew misses of the run of b519119; the lost output marker of a
+frame of fewer than `6 + iy` lines followed by another, and the stop of the streams at a growth of
+the row offset by three lines or more at the marker of a frame shorter than a patch, both found
+with the short-frame probes.
+
+## Run of commit 4e8e664: stopped after its global route
+
+`THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14` in a clean clone of commit 4e8e664 (the RTL
+of this commit) from an empty build folder, started 17:46 UTC on 2026-12-25
+(runs/layout-signoff-mends.rst). Starting utilization 46.2%; clock tree setup +1.70 ns, hold
++0.02 ns after its repair; global route in 905 s with no overflow in any whole route, setup +0.51
+ns and hold -0.10 ns (total -0.16) at the stage's end and 39 pins over the slew limit after its
+last wire repair (125 in the run of b519119). It was stopped early in its detailed route to give
+the cores to the ECO trials; the stages up to the global route are saved in its build folder, and
+`make signoff` goes on from there when the folder is kept. The run of commit 1177ae0 (the RTL
+before the estimate-based drop) had ended its global route at setup -5.61 ns, with two nets of
+`u_blend` routed far round by the stage's incremental global route; this one did not.
 
 ## Run of commits b519119, d620638 and 56f5bbf: SIGNOFF FAIL (RTL before the searches dropped at a fall)
 
@@ -416,21 +431,22 @@ listed in signoff/pending with these runs' figures.
   ECO and fill stages rename those nets (207 in the ECO's first round of the run of f999965) before anything reads a SPEF or a
   netlist of them.
 - Capture mode (`test_mode` high, `scan_en` low) is not a sign-off mode.
-- The layout of the mended RTL: the runs of 40e0d6a and 0dd890f failed in their global-route
-  stages, and the run of b519119, completed at 56f5bbf, ended `SIGNOFF FAIL` on hold (-0.0025
-  ns), clock-pin slew and 128 slew pins, all on nets that ECO round 1 had changed and routed far
-  round (above). The ECO mends at this commit answer that reading; TRIAL_STATUS_PLACEHOLDER The
-  layout of this commit's RTL and its sign-off are the next step: from an empty build folder about
-  1 h 45 min to the detailed route and 80 minutes for each ECO round that routes, at 14 threads
-  (RUN32_STATUS_PLACEHOLDER). Leads not yet run, if the ECO still leaves misses: stitch the scan
-  chains so that neighbours share a clock branch (2,262 of 7,861 scan hops cross branches); fewer
-  or smaller leaf buffers on the gated branches of `u_corr_seq/g_row[*]`; a placement density
-  limit along the south row's pin faces, where ECO round 1 found no free sites near the registers
-  of `u_band_ram1`; the band RAMs turned as in trial F1 together with one of these. Also: take the
-  met3 unit resistance from the extraction's bias (5 to 6% over the rules' first RESOVER entry on
-  every net class) and give the met1 and met2 capacitance a neighbour density read from the
-  routed block, each judged by a full run; and read why ECO round 2 of the run of fb98bf2 left a
-  met1 short to VGND on a changed net.
+- The layout of the mended RTL: the runs of 40e0d6a and 0dd890f failed in their global-route stages,
+  and the run of b519119, completed at 56f5bbf, ended `SIGNOFF FAIL` on hold (-0.0025 ns), clock-pin
+  slew and 128 slew pins, all on nets that ECO round 1 had changed and routed far round (above).
+  Trials of ECO mends for that reading (routed guides given back to changed nets, guides beside
+  macros, neighbours freed for far-legalised cells) routed worse than the ECO of d620638 and are not
+  in the flow. The layout of this commit's RTL and its sign-off are the next step: the run of
+  4e8e664 saved its stages up to the global route (above); from an empty build folder about 1 h 45
+  min to the detailed route and 80 minutes for each ECO round that routes, at 14 threads. Leads not
+  yet run, if the ECO still leaves misses: stitch the scan chains so that neighbours share a clock
+  branch (2,262 of 7,861 scan hops cross branches); fewer or smaller leaf buffers on the gated
+  branches of `u_corr_seq/g_row[*]`; a placement density limit along the south row's pin faces,
+  where ECO round 1 found no free sites near the registers of `u_band_ram1`; the band RAMs turned as
+  in trial F1 together with one of these. Also: take the met3 unit resistance from the extraction's
+  bias (5 to 6% over the rules' first RESOVER entry on every net class) and give the met1 and met2
+  capacitance a neighbour density read from the routed block, each judged by a full run; and read
+  why ECO round 2 of the run of fb98bf2 left a met1 short to VGND on a changed net.
 - Next steps read from the traces (runs/closure-traces.rst), none of them run yet: the strip
   leaves at the south edge (the reset synchroniser's, among others) are clocked from the tree's
   branches above the south row over about 1,000 um of wire round `u_line_ram1`, although the
