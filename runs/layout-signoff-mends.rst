@@ -299,3 +299,6 @@ its repair), global route 905 s: no overflow in any whole route (44.13% and 44.2
 resources), 143 delay buffers for the gate lags, 216, 144 and 39 pins over the slew limit after
 its three wire repairs, and setup +0.51 ns, hold -0.10 ns (total -0.16) at its end. It was stopped
 at the first iteration of its detailed route at 18:25 UTC to give its cores to ECO trial 3.
+At 19:08 UTC the same command started again in the same clone pulled to commit fb54c56 (the ECO
+back in its d620638 form; RTL unchanged), from the saved global route; it was in its detailed
+route when this record was written.
