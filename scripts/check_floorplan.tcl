@@ -60,7 +60,7 @@ set core [$block getCoreArea]
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization \
-    [format "%.2f%% at the start of placement (%.0f um2 over %.0f um2), target %.0f%% +- %.0f" \
+    [format "%.2f%% at the start of placement (%.0f um2 over %.0f um2), target %.0f%% +- %.1f" \
     $utilization $cell_area $free_area $utilization_target $utilization_tolerance]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 result [expr {abs($aspect - 2.0) < 0.01}] outline [format "core %.2f x %.2f um, aspect %.3f" \
