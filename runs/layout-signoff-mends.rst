@@ -302,3 +302,10 @@ at the first iteration of its detailed route at 18:25 UTC to give its cores to E
 At 19:08 UTC the same command started again in the same clone pulled to commit fb54c56 (the ECO
 back in its d620638 form; RTL unchanged), from the saved global route; it was in its detailed
 route when this record was written.
+
+The detailed route (2,864 s) reached no violations at its 14th iteration (52,703, 35,865, 33,446,
+10,794, 2,774, 899, 427, 326, 278, 180, 65, 32, 25, 25, 0); the antenna check found 222
+violations, route again to 0; 31, route again to 0; 9, route again to 0; two clock nets remain in
+the stage's antenna report (``clknet_leaf_122_clk_regs`` and a macro clock leaf of
+``u_psum_ram``). 2,355,945 um of wire, 538,739 vias; on the stage's extraction setup +1.28 ns,
+hold -0.14 ns (total -0.78). ECO round 1 was starting when this record was written.

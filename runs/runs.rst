@@ -481,13 +481,13 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - not run
      - 22 router violations (18 met1 shorts, 4 spacing)
      - not recorded
-   * - stream-control mends with the estimate-based drop, commit 4e8e664, from an empty build folder, 14 threads, ``make signoff`` (layout-signoff-mends)
-     - global route completed (905 s); stopped at the start of the detailed route
-     - +0.51 at the global-route stage's end
+   * - stream-control mends with the estimate-based drop, commit 4e8e664, from an empty build folder, 14 threads, ``make signoff``; stopped in the detailed route, started again from the global route with the flow of fb54c56 (layout-signoff-mends)
+     - detailed route completed (0 violations at iteration 14, two clock nets in its antenna report); ECO round 1 starting when recorded
+     - +0.51 at the global-route stage's end, +1.28 on the detailed route's extraction
      - 0
-     - -0.10 at the global-route stage's end (total -0.16)
+     - -0.10 at the global-route stage's end, -0.14 on the detailed route's extraction (total -0.78)
      - 0 on every whole route
-     - not run; 39 pins over the slew limit after the stage's last wire repair
+     - not run; 0 router violations after the detailed route
      - not recorded
    * - bench, coverage and mutant check of commit 56ad22e on the RTL, 2 threads (flow-control-falls)
      - no flow stage; ``SIGNOFF PARTIAL``, all five checks passed, 29 of 30 and 18 of 20 mutants

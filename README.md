@@ -90,13 +90,13 @@ on the RTL before the flow-control mends (below).
   discarded beats set no flag but frame skipped, and when a flag or frame reaches the status.
 
 Still open from this work (Status): the layout of this commit and its sign-off (the run of this
-commit's RTL had completed its global route when this was written, below); an ECO that routes
+commit's RTL had completed its detailed route when this was written, below); an ECO that routes
 clean and does not recreate the slew misses of the run of b519119; the lost output marker of a
 frame of fewer than `6 + iy` lines followed by another, and the stop of the streams at a growth of
 the row offset by three lines or more at the marker of a frame shorter than a patch, both found
 with the short-frame probes.
 
-## Run of commit 4e8e664: past its global route
+## Run of commit 4e8e664: detailed route complete
 
 `THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14` in a clean clone of commit 4e8e664 (the RTL of
 this commit) from an empty build folder, started 17:46 UTC on 2026-12-25
@@ -105,10 +105,14 @@ ns after its repair; global route in 905 s with no overflow in any whole route, 
 hold -0.10 ns (total -0.16) at the stage's end and 39 pins over the slew limit after its last wire
 repair (125 in the run of b519119). It was stopped at 18:25 UTC, early in its detailed route, to
 give the cores to the ECO trials, and started again at 19:08 UTC in the same clone pulled to this
-commit's flow, from its saved global route; it was in its detailed route when this was written, and
-`make signoff` goes on from the last saved stage when the build folder is kept. The run of commit
-1177ae0 (the RTL before the estimate-based drop) had ended its global route at setup -5.61 ns, with
-two nets of `u_blend` routed far round by the stage's incremental global route; this one did not.
+commit's flow, from its saved global route. The detailed route reached no violations at its 14th
+iteration; three antenna rounds (222, 31 and 9 violations, each routed again to none) left two clock
+nets in its antenna report; 2,355,945 um of wire, 538,739 vias; setup +1.28 ns and hold -0.14 ns
+(total -0.78) on its extraction (2,864 s, beside the CI check). ECO round 1 was starting when this
+was written, and `make signoff` goes on from the last saved stage when the build folder is kept. The
+run of commit 1177ae0 (the RTL before the estimate-based drop) had ended its global route at setup
+-5.61 ns, with two nets of `u_blend` routed far round by the stage's incremental global route; this
+one did not.
 
 ## Run of commits b519119, d620638 and 56f5bbf: SIGNOFF FAIL (RTL before the searches dropped at a fall)
 
@@ -438,7 +442,7 @@ listed in signoff/pending with these runs' figures.
   Trials of ECO mends for that reading (routed guides given back to changed nets, guides beside
   macros, neighbours freed for far-legalised cells) routed worse than the ECO of d620638 and are not
   in the flow. The layout of this commit's RTL and its sign-off are the next step: the run of
-  4e8e664 saved its stages up to the global route (above); from an empty build folder about 1 h 45
+  4e8e664 saved its stages up to the detailed route (above); from an empty build folder about 1 h 45
   min to the detailed route and 80 minutes for each ECO round that routes, at 14 threads. Leads not
   yet run, if the ECO still leaves misses: stitch the scan chains so that neighbours share a clock
   branch (2,262 of 7,861 scan hops cross branches); fewer or smaller leaf buffers on the gated
