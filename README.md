@@ -98,21 +98,21 @@ with the short-frame probes.
 
 ## Run of commit 4e8e664: detailed route complete
 
-`THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14` in a clean clone of commit 4e8e664 (the RTL of
-this commit) from an empty build folder, started 17:46 UTC on 2026-12-25
+`THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14` in a clean clone of commit 4e8e664 (the RTL
+of this commit) from an empty build folder, started 17:46 UTC on 2026-12-25
 (runs/layout-signoff-mends.rst). Starting utilization 46.2%; clock tree setup +1.70 ns, hold +0.02
 ns after its repair; global route in 905 s with no overflow in any whole route, setup +0.51 ns and
 hold -0.10 ns (total -0.16) at the stage's end and 39 pins over the slew limit after its last wire
 repair (125 in the run of b519119). It was stopped at 18:25 UTC, early in its detailed route, to
 give the cores to the ECO trials, and started again at 19:08 UTC in the same clone pulled to this
 commit's flow, from its saved global route. The detailed route reached no violations at its 14th
-iteration; three antenna rounds (222, 31 and 9 violations, each routed again to none) left two clock
-nets in its antenna report; 2,355,945 um of wire, 538,739 vias; setup +1.28 ns and hold -0.14 ns
-(total -0.78) on its extraction (2,864 s, beside the CI check). ECO round 1 was starting when this
-was written, and `make signoff` goes on from the last saved stage when the build folder is kept. The
-run of commit 1177ae0 (the RTL before the estimate-based drop) had ended its global route at setup
--5.61 ns, with two nets of `u_blend` routed far round by the stage's incremental global route; this
-one did not.
+iteration; three antenna rounds (222, 31 and 9 violations, each routed again to none) left two
+clock nets in its antenna report; 2,355,945 um of wire, 538,739 vias; setup +1.28 ns and hold
+-0.14 ns (total -0.78) on its extraction (2,864 s, beside the CI check). ECO round 1 was starting
+when this was written, and `make signoff` goes on from the last saved stage when the build folder
+is kept. The run of commit 1177ae0 (the RTL before the estimate-based drop) had ended its global
+route at setup -5.61 ns, with two nets of `u_blend` routed far round by the stage's incremental
+global route; this one did not.
 
 ## Run of commits b519119, d620638 and 56f5bbf: SIGNOFF FAIL (RTL before the searches dropped at a fall)
 
