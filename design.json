@@ -84,6 +84,7 @@
       "+test=misalign",
       "+test=iydrop",
       "+test=oddframe",
+      "+test=shortgrow",
       "+test=ringregs"
     ]
   },

@@ -196,8 +196,10 @@ stream is the same for every pattern of stalls.
 
 A band that arrives late stalls the swath at the next line start, and a swath that stops holds the
 band back once it is a line ahead. Neither can hold the other for ever, for every row offset
-from -4 to 4 and every frame height, except where the row offset grows by three lines or more at
-the marker of a frame shorter than a patch (the specification, Flow control).
+from -4 to 4 and every frame height. Where the row offset grows by three lines or more at the
+marker of a frame shorter than a patch (a frame-height error), a band line that the swath waits for
+takes the reference bank position of a line that a later output line still reads, and that output
+line reads it in its place (the specification, Flow control).
 
 Alignment after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

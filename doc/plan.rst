@@ -92,8 +92,11 @@ frame (see Offset timing). Output lines before the first marker after a core res
 and discarded, and every output line from that marker on is emitted. ``stitch_sof`` is high on
 column 0 of each marker line and ``stitch_eol`` on column 1023 of every line.
 
-The row offset in force for output line ``G`` is that of the frame with the latest marker line
-``M <= G``. Output lines before the first marker use the first frame's row offset.
+A frame is superseded when a later frame's output marker line is at or before its own. It then
+has no output lines and no output marker; only a frame of at most eight lines, at a fall of the
+row offset, can be superseded. The row offset in force for output line ``G`` is that of the last
+frame, not superseded, whose marker line is ``M <= G``. Output lines before the first marker use
+the first frame's row offset.
 
 Alignment and frame numbers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -137,22 +140,23 @@ and never depend on cycle counts, so the stitched output is a function of the in
    started. ``S`` is the swath line being accepted (the next line, at a line boundary) and ``iy``
    is the row offset in force for output line ``S - 1``. A band line therefore arrives during the
    swath line before the one that needs it, and a band line once admitted stays admitted, so it
-   is taken whole. Once the marker of the next frame has been accepted and its output marker line
-   ``M`` is later than ``S - 1``, band line ``k`` is also accepted while
-   ``M - iy <= k <= S - 1 - iy'``, ``iy'`` being that frame's row offset. No output line before
-   ``M`` reads these lines, so they follow the next frame's pace.
+   is taken whole. Once the marker of a frame whose output marker line ``M`` is later than ``S - 1``
+   has been accepted, band line ``k`` is also accepted while ``M - iy <= k <= S - 1 - iy'``, for
+   the first such frame that is not superseded, ``iy'`` being its row offset. No output line before
+   ``M`` reads these lines, so they follow that frame's pace.
 3. Band line ``k`` at position ``j`` of patch ``P`` replaces line ``L``, position ``j`` of patch
    ``P - 2`` in bank ``P mod 2`` (where a partial patch ``P - 2`` ends before position ``j``,
    ``L`` is still its first line plus ``j``). It is accepted only when no output line can read
-   line ``L`` any more, and the search of ``P - 2`` has ended, was skipped or was dropped, or is in
-   its last pass and has read position ``j``. Output line ``G`` reads its band line in the overlap
+   line ``L`` any more, or when rule 1 holds swath line ``S`` for band line ``k`` or a later one,
+   and the search of ``P - 2`` has ended, was skipped or was dropped, or is in its last pass and
+   has read position ``j``. Output line ``G`` reads its band line in the overlap
    columns of swath line ``G + 2``, so once swath lines up to ``C - 1`` are complete (their last
    pixels accepted), only output lines from ``C - 2`` on read band lines. Under the row offset
    ``iy`` in force for output line ``C - 2`` they read lines from ``C - 2 - iy`` on, and the output
    lines of a frame whose marker the swath carried on line ``F`` read lines from ``F + 4`` on,
    whatever its row offset. Line ``L`` is therefore free when ``L < C - 2 - iy`` and, once the
-   marker of the next frame has been accepted on line ``F`` and its output marker line is later
-   than ``C - 2``, also ``L < F + 4``.
+   marker of a frame whose output marker line is later than ``C - 2`` has been accepted, also
+   ``L < F + 4``, ``F`` being the marker line of the first such frame that is not superseded.
 4. Swath line ``B + 28`` of a searched patch ``P`` is not started until the search result of
    ``P`` is known, so that the offset applied at that line (see Offset timing) never depends on
    how fast the search ran. The budgets below keep this stall from happening at the planned
@@ -171,15 +175,16 @@ Rule 1 waits for a band line that rule 2 admitted during the swath line before, 
 line stays admitted. When rule 1 holds swath line ``S`` for band line ``k`` or a later one, swath
 lines up to ``S - 1`` are complete and ``k <= S - 2 - iy``, and ``L <= k - 2``, because patches
 ``P - 2`` and ``P - 1`` hold at least one line each. So ``L < C - 2 - iy`` holds with ``C = S``,
-and rule 3 can hold ``k`` only for a next frame whose output marker line ``M`` is later than
-``S - 2``, with ``L >= F + 4``. The output lines before ``M`` read band lines up to
+and only for a frame whose output marker line ``M`` is later than ``S - 2`` can line ``L`` still
+be read, with ``L >= F + 4``. The output lines before ``M`` read band lines up to
 ``M - 1 - iy = F + 3 + g``, where ``g`` is the growth of the row offset at ``M``, so this needs
 ``F + 4 <= L <= k - 2 <= F + 1 + g``. It takes a growth of three lines or more at the marker of a
 frame shorter than a patch (an error, see below), with patches ``P - 2`` and ``P - 1`` of at most
-``g - 1`` lines together, and only there can the streams stop for good, since the output lines
-that read ``L`` come after the one that needs ``k``. Rule 3 also waits for the search of ``P - 2``,
-which needs swath lines up to ``B + 4`` only, and a search that waits for a band line of ``P`` is
-dropped. Rule 4 waits for a search that needs no swath line beyond ``B + 4``. Rule 6 waits for work
+``g - 1`` lines together. There the output lines that read ``L`` come after the one that needs
+``k``, so rule 3 admits ``k`` for rule 1, and the output lines from ``M`` on that pair with line
+``L`` read band line ``k`` in its place, the line at the bank position of ``L`` when they are
+computed. Rule 3 also waits for the search of ``P - 2``, which needs swath lines up to ``B + 4``
+only, and a search that waits for a band line of ``P`` is dropped. Rule 4 waits for a search that needs no swath line beyond ``B + 4``. Rule 6 waits for work
 that needs no further input.
 
 Errors
@@ -237,8 +242,9 @@ line ``G``.
 
 Row part. ``iy`` and ``fy`` are latched once for each frame, when the swath marker of line ``F`` is
 accepted, from the offset in force for output line ``F`` as the set taken for swath line ``F``
-gives it: the registered offset when its ``auto`` bit is set, and its manual offset otherwise. They apply to output lines from that frame's marker line ``M = F + 4 + iy``
-until the next frame's marker line. Rule 4 of Flow control makes the registered offset for output
+gives it: the registered offset when its ``auto`` bit is set, and its manual offset otherwise. They
+apply to output lines from that frame's marker line ``M = F + 4 + iy`` until the marker line of the
+next frame that is not superseded (see Output lines). Rule 4 of Flow control makes the registered offset for output
 line ``F`` known by then.
 
 

@@ -450,10 +450,17 @@ class Core:
 
     def row_offset(self, output_line):
         chosen = self.frames[0]
-        for frame in self.frames:
+        for frame in self.live:
             if frame["marker_line"] <= output_line:
                 chosen = frame
         return chosen["iy"], chosen["fy"]
+
+    def following(self, output_line):
+        # the first frame whose output marker line comes after output_line
+        for frame in self.live:
+            if frame["marker_line"] > output_line:
+                return frame
+        return None
 
     def registered_for(self, output_line):
         for patch in self.patches:
@@ -479,8 +486,8 @@ class Core:
         # lines that the current frame does not read, and a limit that never falls
         iy, _ = self.row_offset(swath_line - 1)
         limit = swath_line - 1 - iy
-        following = self.frames[-1]
-        if following["marker_line"] > swath_line - 1 and self.band_complete >= following["marker_line"] - iy:
+        following = self.following(swath_line - 1)
+        if following is not None and self.band_complete >= following["marker_line"] - iy:
             limit = max(limit, swath_line - 1 - following["iy"])
         self.limit = limit if self.limit is None else max(self.limit, limit)
         return self.limit
@@ -507,7 +514,8 @@ class Core:
                     return
                 position = line - (line if begins else current["first"])
                 complete = swath_line + 1 if swath_pixels == LINE else swath_line
-                if not self.position_free(earlier, position, complete):
+                if not self.position_free(earlier, position, complete) and not (
+                        swath_pixels == 0 and self.rule_one_needs(swath_line, line)):
                     return
             if begins:
                 if current is not None and current["last"] is None:
@@ -533,6 +541,7 @@ class Core:
                     self.result.flags |= FLAG_FRAME_HEIGHT
                 row.append(beat_pixel(word))
             self.band_rows.append(row)
+            self.slots[(current["number"] % 2, line - current["first"])] = line
             if available < BAND:
                 self.band_partial = available
                 return
@@ -546,10 +555,27 @@ class Core:
         held = earlier["first"] + position
         first_unread = complete - 2
         iy, _ = self.row_offset(first_unread)
-        following = [frame for frame in self.frames if frame["marker_line"] > first_unread]
-        if following and held >= following[0]["line"] + 4:
+        following = self.following(first_unread)
+        if following is not None and held >= following["line"] + 4:
             return False
         return held < first_unread - iy
+
+    def rule_one_needs(self, swath_line, band_line):
+        # band line band_line is one that rule 1 holds swath line swath_line for, or an earlier one
+        output_line = swath_line - 2
+        if swath_line < 2 or output_line < self.first_marker:
+            return False
+        iy, _ = self.row_offset(output_line)
+        return band_line <= output_line - iy
+
+    def band_content(self, band_line):
+        # the line that the bank position of band_line holds: band_line itself, or the line that
+        # replaced it under rule 1's precedence
+        patch = None
+        for candidate in self.patches:
+            if candidate["first"] <= band_line:
+                patch = candidate
+        return self.slots[(patch["number"] % 2, band_line - patch["first"])]
 
     def band_line_ready(self, swath_line, band_line):
         # rule 1, dropping the search that a swath line it reads waits for
@@ -629,7 +655,8 @@ class Core:
         self.band_partial = 0
         self.patches = []
         self.frames = []
-        self.marker_lines = set()
+        self.live = []
+        self.slots = {}
         self.first_marker = None
         self.waiting_for = None
         self.limit = None
@@ -709,6 +736,12 @@ class Core:
             offset = control.manual_offset()
         iy, fy = split_offset(offset[1])
         marker_line = line + 4 + iy
+        # a frame whose output marker line is not before this one's is superseded: it has no
+        # output lines and no output marker
+        while self.live and self.live[-1]["marker_line"] >= marker_line:
+            self.live.pop()
+        if not self.live:
+            self.first_marker = marker_line
         frame = {
             "line": line,
             "iy": iy,
@@ -717,12 +750,8 @@ class Core:
             "marker_line": marker_line,
             "auto": control.auto,
         }
-        if self.frames:
-            assert marker_line > self.frames[-1]["marker_line"]
-        else:
-            self.first_marker = marker_line
         self.frames.append(frame)
-        self.marker_lines.add(marker_line)
+        self.live.append(frame)
         result.frame_count += 1
 
     # searches dropped at a fall of the row offset
@@ -732,8 +761,8 @@ class Core:
         iy, _ = self.row_offset(swath_line - 1)
         if band_line <= swath_line - 1 - iy:
             return True
-        following = self.frames[-1]
-        return (following["marker_line"] > swath_line - 1
+        following = self.following(swath_line - 1)
+        return (following is not None
                 and following["marker_line"] - iy <= band_line <= swath_line - 1 - following["iy"])
 
     def estimate_searches(self, line, started):
@@ -781,10 +810,10 @@ class Core:
             return False
         band_line = output_line - iy
         assert 0 <= band_line < self.band_complete
-        band_row = self.band_rows[band_line]
+        band_row = self.band_rows[self.band_content(band_line)]
         gains = self.fit.active
         out = blend_line(resampled, band_row, gains, control.correct, control.feather)
-        sof = 1 if output_line in self.marker_lines else 0
+        sof = 1 if any(frame["marker_line"] == output_line for frame in self.live) else 0
         first_beat = len(result.words)
         for column in range(LINE):
             eol = 1 if column == LINE - 1 else 0

@@ -431,6 +431,25 @@ CASES = {
             (124, MANUAL_OFFSET, manual_word(0, -64)),
         ],
     },
+    # frames shorter than a patch at a growth of the row offset: 32-line frames at iy -4 (iy 0 in
+    # the third group) followed by frames of 5 and 2, 6 and 1, and 1 and 1 lines at iy +4 (+3)
+    "shortgrow": {
+        "seed": 173,
+        "frames": 13,
+        "height": [32, 5, 2, 32, 32, 6, 1, 32, 32, 1, 1, 32, 32],
+        "true_offset": (0.6, -0.4),
+        "gain": 1.05,
+        "level": -2.0,
+        "writes": [
+            (0, CONTROL, DEFAULT & ~AUTO),
+            (0, MANUAL_OFFSET, manual_word(0, -64)),
+            (12, MANUAL_OFFSET, manual_word(0, 64)),
+            (50, MANUAL_OFFSET, manual_word(0, -64)),
+            (80, MANUAL_OFFSET, manual_word(0, 64)),
+            (120, MANUAL_OFFSET, manual_word(0, 0)),
+            (150, MANUAL_OFFSET, manual_word(0, 48)),
+        ],
+    },
     "rowgrow": {
         "seed": 109,
         "frames": 3,

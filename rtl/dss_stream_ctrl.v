@@ -135,14 +135,31 @@ module dss_stream_ctrl #(
     reg [3:0]  frame_lines;
     reg        frame_seen;
 
-    // row offsets by frame
+    // row offsets by frame: fa is the frame in force, and the queue holds the frames whose output
+    // marker line is still to come, in order, their marker lines rising. A frame's marker line is
+    // at most eight lines after its swath marker line, and a frame stays queued until the output
+    // line before its marker line has been computed, so the queue holds at most ten frames
+    localparam integer FRAMES_QUEUED = 10;
+
     reg [3:0]  fa_iy;
     reg [3:0]  fa_fy;
-    reg        fb_valid;
-    reg [3:0]  fb_iy;
-    reg [3:0]  fb_fy;
-    reg [15:0] fb_marker;
+    reg        fq_valid [0:FRAMES_QUEUED-1];
+    reg [3:0]  fq_iy [0:FRAMES_QUEUED-1];
+    reg [3:0]  fq_fy [0:FRAMES_QUEUED-1];
+    reg [15:0] fq_marker [0:FRAMES_QUEUED-1];
     reg        emit_on;
+
+    // the first frame of the queue, fb, and the one after it, fc
+    wire       fb_valid = fq_valid[0];
+    wire [3:0] fb_iy = fq_iy[0];
+    wire [3:0] fb_fy = fq_fy[0];
+    wire [15:0] fb_marker = fq_marker[0];
+    wire       fc_valid = fq_valid[1];
+    wire [3:0] fc_iy = fq_iy[1];
+    wire [15:0] fc_marker = fq_marker[1];
+    wire       fd_valid = fq_valid[2];
+    wire [3:0] fd_iy = fq_iy[2];
+    wire [15:0] fd_marker = fq_marker[2];
 
     // registered offset in force and its queue
     reg [7:0]  cur_dx;
@@ -281,12 +298,10 @@ module dss_stream_ctrl #(
     wire [7:0]  frame_dy = ctrl_auto ? frame_auto_dy : manual_dy;
     wire [15:0] frame_marker = step_line + 16'd4 + {{12{frame_dy[7]}}, frame_dy[7:4]};
 
-    // bank that holds the paired band line
-    wire [15:0] b0_offset = ahead(step_band_line, bk_first_line[0]);
-    wire [15:0] b0_room = ahead(bk_last_line[0], step_band_line);
-    wire        pair_bank = ~(bk_busy[0] & ~b0_offset[15] & ~b0_room[15]);
-    wire [15:0] pair_offset = ahead(step_band_line, bk_first_line[pair_bank]);
-    wire [8:0]  band_base = {pair_bank, pair_offset[3:0], 4'd0};
+    // bank position of the paired band line, from the positions of the last 16 band lines taken:
+    // an output line reads band lines at most nine lines before the newest
+    reg  [4:0]  line_position [0:15];
+    wire [8:0]  band_base = {line_position[step_band_line[3:0]], 4'd0};
 
     // rule 1: the paired band line is complete
     wire [15:0] band_short = ahead(band_done, step_band_line + 16'd1);
@@ -368,17 +383,24 @@ module dss_stream_ctrl #(
     wire        sw_last = sw_col == 10'd1023;
 
     // band acceptance rule 2
+    // at a line boundary the queue moves on only as the next line starts, so the first two
+    // queued frames can both have their marker lines at or before output line S - 1
     wire [15:0] s1_line = sw_line - 16'd1;
     wire [15:0] fb_gap_s1 = ahead(s1_line, fb_marker);
+    wire [15:0] fc_gap_s1 = ahead(s1_line, fc_marker);
     wire        fb_due_s1 = fb_valid & ~fb_gap_s1[15];
-    wire [3:0]  iy_s1 = fb_due_s1 ? fb_iy : fa_iy;
+    wire        fc_due_s1 = fb_due_s1 & fc_valid & ~fc_gap_s1[15];
+    wire [3:0]  iy_s1 = fc_due_s1 ? fc_iy : (fb_due_s1 ? fb_iy : fa_iy);
     wire [15:0] pace_limit = s1_line - {{12{iy_s1[3]}}, iy_s1};
 
     // band lines that no output line of the current frame reads go at the next frame's pace
-    wire [15:0] unused_from = fb_marker - {{12{fa_iy[3]}}, fa_iy};
+    wire        next_valid = fc_due_s1 ? fd_valid : (fb_due_s1 ? fc_valid : fb_valid);
+    wire [3:0]  next_iy = fc_due_s1 ? fd_iy : (fb_due_s1 ? fc_iy : fb_iy);
+    wire [15:0] next_marker = fc_due_s1 ? fd_marker : (fb_due_s1 ? fc_marker : fb_marker);
+    wire [15:0] unused_from = next_marker - {{12{iy_s1[3]}}, iy_s1};
     wire [15:0] unused_gap = ahead(bd_line, unused_from);
-    wire [15:0] next_limit = s1_line - {{12{fb_iy[3]}}, fb_iy};
-    wire        next_open = fb_valid & ~fb_due_s1 & ~unused_gap[15];
+    wire [15:0] next_limit = s1_line - {{12{next_iy[3]}}, next_iy};
+    wire        next_open = next_valid & ~unused_gap[15];
 
     // the limit never falls once the first line has started, so a band line that rule 1 waits
     // for stays admitted when the row offset grows at a marker. It is built over three cycles:
@@ -415,8 +437,9 @@ module dss_stream_ctrl #(
 
     always @(posedge clk) begin
         read_from_q <= read_line - {{4{read_iy[3]}}, read_iy};
-        next_from_q <= fb_marker[7:0] - {{4{fb_iy[3]}}, fb_iy};
-        next_known_q <= fb_valid & ~read_next_due;
+        next_from_q <= read_next_due ? fc_marker[7:0] - {{4{fc_iy[3]}}, fc_iy}
+                                     : fb_marker[7:0] - {{4{fb_iy[3]}}, fb_iy};
+        next_known_q <= read_next_due ? fc_valid : fb_valid;
     end
 
     // rule 3: no output line reads the line that the bank position holds any more, and its
@@ -431,8 +454,13 @@ module dss_stream_ctrl #(
                                            : bk_old_first[slot_bank] + {4'd0, bd_lip};
     wire [7:0]  slot_read_gap = slot_line - read_from_q;
     wire [7:0]  slot_next_gap = slot_line - next_from_q;
+    // a band line that rule 1 holds the next swath line for, or an earlier one, takes its position
+    // whoever still reads the line there
+    wire [15:0] wait_need = ahead(step_band_line, bd_line);
+    wire        rule1_needs = run & sw_at_start & step_emit & ~wait_need[15];
     wire        slot_free = ~slot_used
-                          | (frame_seen & slot_read_gap[7] & (~next_known_q | slot_next_gap[7]));
+                          | (frame_seen & slot_read_gap[7] & (~next_known_q | slot_next_gap[7]))
+                          | (frame_seen & rule1_needs);
     wire [3:0]  slot_position = bd_patch_begin ? 4'd0 : bd_lip;
     wire        slot_read = tail_valid & (tail_bank == slot_bank) & ({1'b0, slot_position} < tail_lines);
     wire        bank_ended = ~bk_busy[bd_begin_bank] | bk_search_done[bd_begin_bank] | slot_read;
@@ -527,10 +555,6 @@ module dss_stream_ctrl #(
             frame_seen <= 1'b0;
             fa_iy <= 4'd0;
             fa_fy <= 4'd0;
-            fb_valid <= 1'b0;
-            fb_iy <= 4'd0;
-            fb_fy <= 4'd0;
-            fb_marker <= 16'd0;
             emit_on <= 1'b0;
             cur_dx <= 8'd0;
             cur_dy <= 8'd0;
@@ -579,17 +603,9 @@ module dss_stream_ctrl #(
                     fa_fy <= fb_fy;
                     emit_on <= 1'b1;
                 end
-                if (sw_sof) begin
-                    fb_valid <= 1'b1;
-                    fb_iy <= plan_frame_dy[7:4];
-                    fb_fy <= plan_frame_dy[3:0];
-                    fb_marker <= plan_frame_marker;
-                    if (!frame_seen) begin
-                        fa_iy <= plan_frame_dy[7:4];
-                        fa_fy <= plan_frame_dy[3:0];
-                    end
-                end else if (plan_fb_due) begin
-                    fb_valid <= 1'b0;
+                if (sw_sof && !frame_seen) begin
+                    fa_iy <= plan_frame_dy[7:4];
+                    fa_fy <= plan_frame_dy[3:0];
                 end
             end
 
@@ -618,6 +634,72 @@ module dss_stream_ctrl #(
                 end
             end
         end
+    end
+
+    // frame queue: at a line start the first frame leaves when its marker line is due, and a new
+    // frame goes in after the frames whose marker lines come before its own; the frames whose
+    // marker lines do not are superseded and leave
+    integer fq_index;
+    reg     fq_kept [0:FRAMES_QUEUED];
+    reg     fq_src_valid [0:FRAMES_QUEUED-1];
+    reg [3:0]  fq_src_iy [0:FRAMES_QUEUED-1];
+    reg [3:0]  fq_src_fy [0:FRAMES_QUEUED-1];
+    reg [15:0] fq_src_marker [0:FRAMES_QUEUED-1];
+    reg [15:0] fq_src_gap;
+    wire    fq_insert = sw_new_line & sw_sof;
+    wire    fq_shift = sw_new_line & plan_fb_due;
+
+    always @(*) begin
+        fq_kept[0] = 1'b1;
+        for (fq_index = 0; fq_index < FRAMES_QUEUED; fq_index = fq_index + 1) begin
+            if (fq_shift) begin
+                fq_src_valid[fq_index] = fq_index + 1 < FRAMES_QUEUED ? fq_valid[fq_index + 1] : 1'b0;
+                fq_src_iy[fq_index] = fq_index + 1 < FRAMES_QUEUED ? fq_iy[fq_index + 1] : 4'd0;
+                fq_src_fy[fq_index] = fq_index + 1 < FRAMES_QUEUED ? fq_fy[fq_index + 1] : 4'd0;
+                fq_src_marker[fq_index] = fq_index + 1 < FRAMES_QUEUED ? fq_marker[fq_index + 1] : 16'd0;
+            end else begin
+                fq_src_valid[fq_index] = fq_valid[fq_index];
+                fq_src_iy[fq_index] = fq_iy[fq_index];
+                fq_src_fy[fq_index] = fq_fy[fq_index];
+                fq_src_marker[fq_index] = fq_marker[fq_index];
+            end
+            fq_src_gap = ahead(plan_frame_marker, fq_src_marker[fq_index]);
+            fq_kept[fq_index + 1] = fq_src_valid[fq_index]
+                                  & (~fq_insert | (~fq_src_gap[15] & fq_src_gap != 16'd0));
+        end
+    end
+
+    genvar fq_entry;
+
+    generate
+        for (fq_entry = 0; fq_entry < FRAMES_QUEUED; fq_entry = fq_entry + 1) begin : g_frame
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    fq_valid[fq_entry] <= 1'b0;
+                    fq_iy[fq_entry] <= 4'd0;
+                    fq_fy[fq_entry] <= 4'd0;
+                    fq_marker[fq_entry] <= 16'd0;
+                end else if (fq_kept[fq_entry + 1]) begin
+                    fq_valid[fq_entry] <= 1'b1;
+                    fq_iy[fq_entry] <= fq_src_iy[fq_entry];
+                    fq_fy[fq_entry] <= fq_src_fy[fq_entry];
+                    fq_marker[fq_entry] <= fq_src_marker[fq_entry];
+                end else if (fq_insert && fq_kept[fq_entry]) begin
+                    fq_valid[fq_entry] <= 1'b1;
+                    fq_iy[fq_entry] <= plan_frame_dy[7:4];
+                    fq_fy[fq_entry] <= plan_frame_dy[3:0];
+                    fq_marker[fq_entry] <= plan_frame_marker;
+                end else begin
+                    fq_valid[fq_entry] <= 1'b0;
+                end
+            end
+        end
+    endgenerate
+
+    // a new frame always finds a place in the queue
+    always @(posedge clk) begin
+        if (fq_insert)
+            assert (!fq_kept[FRAMES_QUEUED]);
     end
 
     // two results are never pending beyond the queue
@@ -704,7 +786,7 @@ module dss_stream_ctrl #(
 
             always @(posedge clk) begin
                 unused_line <= unused_from[7:0];
-                next_pending <= fb_valid & ~fb_due_s1;
+                next_pending <= next_valid;
                 paced_line <= sw_line[7:0];
                 admitted <= admits;
                 admitted_line <= paced_line;
@@ -862,6 +944,20 @@ module dss_stream_ctrl #(
             end
         end
     end
+
+    // bank position of each band line taken, by its line number modulo 16
+    genvar lp_entry;
+
+    generate
+        for (lp_entry = 0; lp_entry < 16; lp_entry = lp_entry + 1) begin : g_line_position
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    line_position[lp_entry] <= 5'd0;
+                else if (bd_accept && bd_at_start && bd_line[3:0] == lp_entry)
+                    line_position[lp_entry] <= {bd_bank_now, slot_position};
+            end
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (bd_accept) begin

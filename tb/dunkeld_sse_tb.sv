@@ -1520,6 +1520,9 @@ module dunkeld_sse_tb;
         next_case = "shortframes";
         core_first = 1'b1;
       end
+      "shortgrow": begin
+        case_name = "shortgrow";
+      end
       "reset_core", "reset_ring": begin
         case_name = test_name;
       end
