@@ -285,4 +285,16 @@ margins sections in view.
        Flow control these markers no longer stop the streams. The flag is still not set, an error
        input listed as open.
      - not run
+   * - V5
+     - Frames shorter than a patch at a growth of the row offset by three lines or more stopped
+       both streams for good: the stream control held one frame whose output marker was to come,
+       which the next swath marker overwrote (its marker and row offset lost), and under the rules
+       themselves the band line that the next swath line needs takes the bank position of a line
+       that a later output line still reads.
+     - high
+     - The frames whose output markers are to come are queued, a frame whose marker line is not
+       before a later frame's is superseded (Output lines), and rule 3 admits the band line that
+       rule 1 holds the swath for; the output lines that pair with the line it replaced read it in
+       its place (Flow control).
+     - ``shortgrow``
 

@@ -128,10 +128,11 @@ Resets).
 Runs
 ----
 
-The twelve runs below are the bench's plusargs. The cycle counts are ``FIGURE cycles`` on the RTL,
-the ``clk`` cycle of the last stitched beat (of the last case, where a run has more than one), from
-the bench check of ``signoff run --only lock,design,bench`` on this bench and the RTL of commit
-56ad22e, and for ``oddframe`` of commit de1b2e5. The
+The thirteen runs below are the bench's plusargs. The cycle counts are ``FIGURE cycles`` on the
+RTL, the ``clk`` cycle of the last stitched beat (of the last case, where a run has more than one),
+from the bench check of ``signoff run --only lock,design,bench`` on this bench and the RTL of commit
+56ad22e, for ``oddframe`` of commit de1b2e5, and for ``shortgrow`` from ``scripts/lanes.sh 6`` on
+the RTL of commit c9a305f. The
 ``ringregs`` case is the workload scene cut to three frames, with control writes, and also serves
 the stall and band-timing runs.
 
@@ -275,6 +276,19 @@ the stall and band-timing runs.
        pair's first line, whose output line comes before the one that needs it.
      - Patches and banks, Flow control rule 3 (release by position, the band line's last reader)
        and the dropped search, Errors bit 4
+   * - ``+test=shortgrow``
+     - ``shortgrow``
+     - 256,279
+     - CONTROL 0xD and a row offset of -4 lines before the streams start, both sources always
+       valid, frames of 32, 5, 2, 32, 32, 6, 1, 32, 32, 1, 1, 32 and 32 lines. Row offsets written
+       at lines 12, 50, 80, 120 and 150 give the frames -4, then +4 for the next three, -4, +4 for
+       the next three, 0, and +3 for the last four, so the row offset grows by eight lines at the
+       markers of the frames of 5 and 6 lines and by three at that of the first 1-line frame. The
+       output markers of the short frames come after the swath markers of the frames behind
+       them, and the band lines that output lines 39 and 110 need take the bank positions of band
+       lines 36 and 107, which output lines 40 and 111 then read in their place.
+     - Output lines (a marker for every frame, the row offset of each), Row part, Flow control
+       rule 3 (rule 1's band line first) and the content of the replaced position, Errors bit 4
    * - ``+test=ringregs``
      - ``ringregs``
      - 99,067

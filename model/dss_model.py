@@ -694,6 +694,12 @@ class Core:
             swath_pixels_total = LINE * line + available
             if beat_sof(self.swath[start]):
                 self.latch_frame(line, control)
+            # the output line reads its band line in the first columns of the swath line, before
+            # any band line taken during the rest of it
+            self.read_content = None
+            if line >= 2 and output_line >= self.first_marker:
+                iy, _ = self.row_offset(output_line)
+                self.read_content = self.band_content(output_line - iy)
             self.accept_band(line, available)
             if self.drops_at_falls:
                 self.estimate_searches(line, line)
@@ -810,7 +816,7 @@ class Core:
             return False
         band_line = output_line - iy
         assert 0 <= band_line < self.band_complete
-        band_row = self.band_rows[self.band_content(band_line)]
+        band_row = self.band_rows[self.read_content]
         gains = self.fit.active
         out = blend_line(resampled, band_row, gains, control.correct, control.feather)
         sof = 1 if any(frame["marker_line"] == output_line for frame in self.live) else 0

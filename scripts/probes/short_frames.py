@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 """Run frames of 32, h1, h2 and 32 lines at a manual row offset through the top-level bench.
 
-Usage: python3 scripts/probes/short_frames.py BENCH h1,h2,iy[,iy0] ...
+Usage: python3 scripts/probes/short_frames.py BENCH h1,h2,iy[,iy0[,iy2]] ...
        python3 scripts/probes/short_frames.py BENCH sweep FIRST LAST
-The row offset is iy lines, or iy0 in the first frame and iy from the second on; a sweep takes
-every h1 and h2 from FIRST to LAST and iy from -4 to 4. The model's case generator writes the
+       python3 scripts/probes/short_frames.py BENCH offsets FIRST LAST [SHARD/SHARDS]
+The row offset is iy lines, or iy0 in the first frame and iy from the second on, or iy2 from the
+third on; a sweep takes every h1 and h2 from FIRST to LAST and iy from -4 to 4, and an offsets
+sweep every h1 and h2 from FIRST to LAST with iy0, iy and iy2 each from -4, -2, 0, 2 and 4 (the
+cases whose index is SHARD modulo SHARDS). The model's case generator writes the
 cases under build/probe/cases (or PROBE_CASES), and BENCH comes from bench_build.sh. Each case
 prints HANG (progress watchdog), FAIL, MARKERS (every beat right but stitch_sof, from a bench
 built with MARKERS=report), MODEL (the model's flow control stops) or PASS, for the run
@@ -22,7 +25,7 @@ from make_cases import CONTROL, MANUAL_OFFSET, DEFAULT, AUTO, manual_word  # noq
 CASES = os.environ.get("PROBE_CASES", os.path.join(HERE, "..", "..", "build", "probe", "cases"))
 
 
-def spec(h1, h2, iy, iy0, tail=(32,)):
+def spec(h1, h2, iy, iy0, iy2, tail=(32,)):
     return {
         "seed": 151,
         "frames": 3 + len(tail),
@@ -34,15 +37,18 @@ def spec(h1, h2, iy, iy0, tail=(32,)):
             (0, CONTROL, DEFAULT & ~AUTO),
             (0, MANUAL_OFFSET, manual_word(0, 16 * iy0)),
             (16, MANUAL_OFFSET, manual_word(0, 16 * iy)),
+            (33, MANUAL_OFFSET, manual_word(0, 16 * iy2)),
         ],
     }
 
 
-def run(bench, h1, h2, iy, iy0=None):
+def run(bench, h1, h2, iy, iy0=None, iy2=None):
     iy0 = iy if iy0 is None else iy0
-    name = "short_%d_%d_%+d" % (h1, h2, iy) + ("" if iy0 == iy else "_from_%+d" % iy0)
+    iy2 = iy if iy2 is None else iy2
+    name = "short_%d_%d_%+d" % (h1, h2, iy) + ("" if iy0 == iy else "_from_%+d" % iy0) \
+        + ("" if iy2 == iy else "_then_%+d" % iy2)
     make_cases.ROOT = CASES
-    _, swath, _ = make_cases.build_case(name, spec(h1, h2, iy, iy0))
+    _, swath, _ = make_cases.build_case(name, spec(h1, h2, iy, iy0, iy2))
 
     # the model's flow control stops for good where the case ends early; at iy = -4 the last two
     # swath lines lack their band lines
@@ -79,6 +85,13 @@ def main():
         first, last = int(sys.argv[3]), int(sys.argv[4])
         triples = [(h1, h2, iy) for h1 in range(first, last + 1) for h2 in range(first, last + 1)
                    for iy in range(-4, 5)]
+    elif sys.argv[2] == "offsets":
+        first, last = int(sys.argv[3]), int(sys.argv[4])
+        shard, shards = (int(v) for v in (sys.argv[5] if len(sys.argv) > 5 else "0/1").split("/"))
+        steps = range(-4, 5, 2)
+        triples = [(h1, h2, iy, iy0, iy2) for h1 in range(first, last + 1)
+                   for h2 in range(first, last + 1) for iy0 in steps for iy in steps for iy2 in steps]
+        triples = triples[shard::shards]
     else:
         triples = [tuple(int(v) for v in arg.split(",")) for arg in sys.argv[2:]]
     verdicts = [run(bench, *triple) for triple in triples]
