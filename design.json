@@ -84,7 +84,6 @@
       "+test=misalign",
       "+test=iydrop",
       "+test=oddframe",
-      "+test=shortgrow",
       "+test=ringregs"
     ]
   },

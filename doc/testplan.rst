@@ -128,11 +128,10 @@ Resets).
 Runs
 ----
 
-The thirteen runs below are the bench's plusargs. The cycle counts are ``FIGURE cycles`` on the
-RTL, the ``clk`` cycle of the last stitched beat (of the last case, where a run has more than one),
-from the bench check of ``signoff run --only lock,design,bench`` on this bench and the RTL of commit
-56ad22e, for ``oddframe`` of commit de1b2e5, and for ``shortgrow`` from ``scripts/lanes.sh 6`` on
-the RTL of commit c9a305f. The
+The twelve runs below are the bench's plusargs. The cycle counts are ``FIGURE cycles`` on the RTL,
+the ``clk`` cycle of the last stitched beat (of the last case, where a run has more than one), from
+the bench check of ``signoff run --only lock,design,bench`` on this bench and the RTL of commit
+56ad22e, and for ``oddframe`` of commit c9a305f (``scripts/lanes.sh 6``). The
 ``ringregs`` case is the workload scene cut to three frames, with control writes, and also serves
 the stall and band-timing runs.
 
@@ -261,8 +260,8 @@ the stall and band-timing runs.
      - Output lines, Offset timing (row part latched at the marker), Flow control rules 1 to 4
        (a band line admitted once stays admitted)
    * - ``+test=oddframe``
-     - ``oddframe``, ``shortframes``
-     - 391,082
+     - ``oddframe``, ``shortframes``, ``shortgrow``
+     - 647,732
      - Frames of 40, 36 and 37 lines and a last one of 8, with both sources always valid.
        CONTROL 0xD and a manual row offset of -1 line are written at line 20 and -4 lines at line
        60, so the frames latch row offsets of 0, -1, -4 and -4 lines. Each frame ends in a
@@ -273,22 +272,18 @@ the stall and band-timing runs.
        before the streams start and frames of 32, 4, 4, 32 and 32 lines, then 3 and 4 lines at
        -3, 4 and 5 at -4 and 2 and 2 at -4, each pair followed by frames of 32 lines, with both
        sources always valid. The first band line after each pair takes the bank position of the
-       pair's first line, whose output line comes before the one that needs it.
-     - Patches and banks, Flow control rule 3 (release by position, the band line's last reader)
-       and the dropped search, Errors bit 4
-   * - ``+test=shortgrow``
-     - ``shortgrow``
-     - 256,279
-     - CONTROL 0xD and a row offset of -4 lines before the streams start, both sources always
-       valid, frames of 32, 5, 2, 32, 32, 6, 1, 32, 32, 1, 1, 32 and 32 lines. Row offsets written
-       at lines 12, 50, 80, 120 and 150 give the frames -4, then +4 for the next three, -4, +4 for
-       the next three, 0, and +3 for the last four, so the row offset grows by eight lines at the
-       markers of the frames of 5 and 6 lines and by three at that of the first 1-line frame. The
-       output markers of the short frames come after the swath markers of the frames behind
-       them, and the band lines that output lines 39 and 110 need take the bank positions of band
-       lines 36 and 107, which output lines 40 and 111 then read in their place.
-     - Output lines (a marker for every frame, the row offset of each), Row part, Flow control
-       rule 3 (rule 1's band line first) and the content of the replaced position, Errors bit 4
+       pair's first line, whose output line comes before the one that needs it. Then, after
+       another core reset, the same control with frames of 32, 5, 2, 32, 32, 6, 1, 32, 32, 1, 1, 32
+       and 32 lines. Row offsets written at lines 12, 50, 80, 120 and 150 give the frames -4, then
+       +4 for the next three, -4, +4 for the next three, 0, and +3 for the last four, so the row
+       offset grows by eight lines at the markers of the frames of 5 and 6 lines and by three at
+       that of the first 1-line frame. The output markers of the short frames come after the swath
+       markers of the frames behind them, and the band lines that output lines 39 and 110 need
+       take the bank positions of band lines 36 and 107, which output lines 40 and 111 then read in
+       their place.
+     - Patches and banks, Flow control rule 3 (release by position, the band line's last reader,
+       rule 1's band line first) and the dropped search, Output lines (a marker for every frame),
+       Row part, Errors bit 4
    * - ``+test=ringregs``
      - ``ringregs``
      - 99,067

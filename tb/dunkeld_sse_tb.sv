@@ -1323,6 +1323,8 @@ module dunkeld_sse_tb;
       next_case = "rowfalls";
     end else if (case_name == "rowfalls") begin
       next_case = "shortfalls";
+    end else if (case_name == "shortframes") begin
+      next_case = "shortgrow";
     end
     load_case();
     swath_index = 0;
