@@ -432,11 +432,15 @@ CASES = {
         ],
     },
     # frames shorter than a patch at a growth of the row offset: 32-line frames at iy -4 (iy 0 in
-    # the third group) followed by frames of 5 and 2, 6 and 1, and 1 and 1 lines at iy +4 (+3)
+    # the third group) followed by frames of 5 and 2, 6 and 1, and 1 and 1 lines at iy +4 (+3).
+    # Then runs of 1-line frames whose output markers wait in the stream control's frame queue,
+    # eight to ten at a time, with row offsets that differ in phase and in whole lines, and 1-line
+    # frames at a fall of the row offset, which supersede the frames before them
     "shortgrow": {
         "seed": 173,
-        "frames": 13,
-        "height": [32, 5, 2, 32, 32, 6, 1, 32, 32, 1, 1, 32, 32],
+        "frames": 13 + 12 + 1 + 11 + 1 + 5 + 2,
+        "height": [32, 5, 2, 32, 32, 6, 1, 32, 32, 1, 1, 32, 32] + [1] * 12 + [32] + [1] * 11
+                  + [32] + [1] * 5 + [32, 32],
         "true_offset": (0.6, -0.4),
         "gain": 1.05,
         "level": -2.0,
@@ -448,7 +452,16 @@ CASES = {
             (80, MANUAL_OFFSET, manual_word(0, 64)),
             (120, MANUAL_OFFSET, manual_word(0, 0)),
             (150, MANUAL_OFFSET, manual_word(0, 48)),
-        ],
+        ] + [
+            (line, MANUAL_OFFSET, manual_word(0, dy)) for line, dy in zip(
+                range(240, 253), [33, 35, 37, 39, 41, 43, 50, 52, 64, 64, 64, 64, 64])
+        ] + [
+            (line, MANUAL_OFFSET, manual_word(0, dy)) for line, dy in zip(
+                range(284, 296), [49, 51, 53, 55, 57, 59, 61, 63, 64, 64, 64, 64])
+        ] + [
+            (line, MANUAL_OFFSET, manual_word(0, dy)) for line, dy in zip(
+                range(327, 333), [64, 64, 64, -64, -32, -64])
+        ] + [(340, MANUAL_OFFSET, manual_word(0, 0))],
     },
     "rowgrow": {
         "seed": 109,
