@@ -8,10 +8,11 @@ The row offset is iy lines, or iy0 in the first frame and iy from the second on,
 third on; a sweep takes every h1 and h2 from FIRST to LAST and iy from -4 to 4, and an offsets
 sweep every h1 and h2 from FIRST to LAST with iy0, iy and iy2 each from -4, -2, 0, 2 and 4 (the
 cases whose index is SHARD modulo SHARDS). The model's case generator writes the
-cases under build/probe/cases (or PROBE_CASES), and BENCH comes from bench_build.sh. Each case
-prints HANG (progress watchdog), FAIL, MARKERS (every beat right but stitch_sof, from a bench
-built with MARKERS=report), MODEL (the model's flow control stops) or PASS, for the run
-records.
+cases under build/probe/cases (or PROBE_CASES), and BENCH comes from bench_build.sh, run at the
+lane count in PROBE_LANES (6 unless set), which must be the count it was built at. Each case
+prints HANG (progress watchdog), STATUS (every beat right, the status read at the end of the
+case differs), FAIL, MARKERS (every beat right but stitch_sof, from a bench built with
+MARKERS=report), MODEL (the model's flow control stops) or PASS, for the run records.
 """
 import os
 import subprocess
@@ -57,7 +58,7 @@ def run(bench, h1, h2, iy, iy0=None, iy2=None):
         print("%s MODEL cycles - the model stops at swath line %d" % (name, lines), flush=True)
         return "MODEL"
     folder = os.path.relpath(os.path.join(CASES, name), os.path.join(os.getcwd(), "tests", "cases"))
-    done = subprocess.run([bench, "+test=reset_core", "+case=" + folder, "+period_ns=13.333"],
+    done = subprocess.run([bench, "+test=reset_core", "+lanes=" + os.environ.get("PROBE_LANES", "6"), "+case=" + folder, "+period_ns=13.333"],
                           capture_output=True, text=True)
     lines = done.stdout.splitlines()
     markers = sum(1 for line in lines if line.startswith("sof differs"))
@@ -66,6 +67,8 @@ def run(bench, h1, h2, iy, iy0=None, iy2=None):
     cycles = [line.split()[-1] for line in lines if line.startswith("FIGURE cycles")]
     if any("watchdog" in line for line in lines):
         verdict = "HANG"
+    elif failure and all("status at the end of the case" in line for line in failure):
+        verdict = "STATUS"
     elif failure or "BENCH PASS" not in lines:
         verdict = "FAIL"
     elif markers:
@@ -96,7 +99,8 @@ def main():
         triples = [tuple(int(v) for v in arg.split(",")) for arg in sys.argv[2:]]
     verdicts = [run(bench, *triple) for triple in triples]
     print("%d cases: %s" % (len(triples), ", ".join(
-        "%d %s" % (verdicts.count(v), v) for v in ("PASS", "MARKERS", "HANG", "FAIL", "MODEL"))))
+        "%d %s" % (verdicts.count(v), v)
+        for v in ("PASS", "MARKERS", "STATUS", "HANG", "FAIL", "MODEL"))))
 
 
 if __name__ == "__main__":
