@@ -313,9 +313,9 @@ judge those of the workload run. The cycle on which a search result becomes know
 either, nor, outside the ``rowstep`` run, is a stall that changes no stitched beat, so a result
 one cycle later, or a swath held at a line start longer than rule 4 of Flow control requires,
 passes those runs. Only a hold that never ends is caught there, by the progress watchdog.
-No run has a frame of fewer than ``6 + iy`` lines followed by another, whose output marker the
-block loses (README, Status), or a growth of the row offset at the marker of a frame shorter
-than a patch. The full-rate judge of ``rowstep`` counts swath pixels only: a band line
+Frames shorter than a patch after a frame whose height is not a multiple of 16 are run with both
+sources always valid only, and at six lanes the searches after such a frame start late (README,
+Status), which only the status read at the end of a case could show. The full-rate judge of ``rowstep`` counts swath pixels only: a band line
 that two output lines read after the row offset grows leaves the second time up to about six lines
 after it was taken (6,116 cycles in ``rowstep``), and up to ten after the growth of eight lines in
 ``rowfalls`` (10,210 cycles), which is printed.

@@ -1,8 +1,9 @@
 # Earlier runs, as the README gave them
 
 The accounts below stood in the README until commit 0dd890f (the last, of the run of
-2637d9a, until the README named the run of b519119) and are kept here in Markdown as they
-were written. Each names its run and its record under runs/; runs/runs.rst
+2637d9a, until the README named the run of b519119), and those of the runs of 40e0d6a, 0dd890f,
+7c178b3, e5ca199 and fb98bf2 until commit 1670756; they are kept here in Markdown as they were
+written. Each names its run and its record under runs/; runs/runs.rst
 holds the table of every run. "Above" and "below" refer to the README of that time.
 
 ## Earlier complete run: commit 55c1475
@@ -456,3 +457,98 @@ it. A trial detailed route of H1's database (the same database) reached no viola
 iterations (50,777 after the first, against 39,461 in the 8-thread repeat of the run of fb98bf2);
 its antenna check then found 134 nets over the rule, and its first antenna round had not ended
 when this was written.
+
+## Runs of commits 40e0d6a and 0dd890f: failed in their global-route stages
+
+Both runs are `THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14` in a clean clone beside the
+locked limits: 40e0d6a from an empty build folder (2026-12-24 22:29 UTC,
+runs/layout-flow-control-mends.rst), 0dd890f with the stages up to the clock tree reused from it
+by content hash (2026-12-25 02:05 UTC, runs/layout-global-route-met1.rst). Placement and the
+clock tree closed setup (+2.01 ns after detailed placement, +1.54 ns after the clock tree). In
+both, the global-route stage failed when the legalisation after a wire repair could not place
+wire-repair buffers (DPL-0036; 9 in 40e0d6a, 22 in 0dd890f), after whole routes that left
+overflow at the west end of the central band, above `u_band_ram1`:
+
+| global-route stage | run of 40e0d6a (met1 at 0.45) | run of 0dd890f (met1 at 0.35) |
+|---|---|---|
+| first whole route | 44.22% of the resources, no overflow | 41.54%, no overflow |
+| setup after the first repairs | +0.293 ns against the 0.3 ns margin | +0.302 ns |
+| first antenna rounds (five) | 630 violations before the first, 37 before the fifth; 2,458 diodes | 574 and 9; 2,157 diodes |
+| whole route after them | overflow 969 | no overflow; 570 pins over the slew limit |
+| whole route after the second setup and hold repair | stage failed before it | overflow 742 |
+| whole route after the second antenna rounds | not reached | overflow 4,855; 1,231 pins over the slew limit |
+| failure | second wire repair, 9 buffers not legalised | last wire repair, 22 of 442 buffers not legalised |
+
+What the runs and the probes on their databases show (runs/layout-placement-density.rst,
+runs/layout-global-route-met1.rst): the cells cover 0.81 to 0.98 of the area above `u_band_ram1`
+between x = 50 and 350 um after the clock tree, where the read rows `u_corr_seq/g_row[0]` and
+`g_row[1]` sit beside the correlator array; their nets are most of the overflow. About 100 clock
+buffers stand there, most of them leaves of those rows' gated branches, and the hold repairs put
+delay cells on scan-data pins (424 of 544 hold cells drive an `SCD` pin in one probe, 422 of them on
+a scan hop between flops of different clock branches; 2,262 of the 7,861 hops cross branches, since
+the chains are stitched by location). The whole route there is at the router's limit: the same
+placement routes with no overflow or with several hundred units after a change of a few cells.
+Neither met1 at 0.35, met2 at 0.25 as well (trial, 799 after the antenna rounds), nor a cap on the
+placer's routability density (commit e5ca199, overflow one route earlier) routes it with margin.
+Where trials relieved the west end, by that cap with met1 at 0.35 or by turning the band RAMs so
+that their port-0 pins lie at the east end of their faces, the overflow came along the south row's
+pin faces further east (89 and 275 units). No sign-off run or own check ran on either layout.
+
+## Other layouts of the mends that did not complete
+
+- Commit 7c178b3 (14 threads, from an empty build folder): stopped at the start of the
+  global-route repair, at -1.345 ns against the 0.3 ns margin, all 43 failing endpoints at
+  `u_stream/band_limit_q` (runs/flow-control-mends.rst).
+- Commit e5ca199 (14 threads, the build folder of 40e0d6a copied, synthesis to the power grid
+  reused): the placer's routability density capped at 0.68; the whole route after the first
+  wire repair of the global-route stage overflowed (88 after 50 extra iterations), and the run
+  was stopped there (runs/layout-placement-density.rst).
+
+## Run of commit fb98bf2 (RTL before the mends): stopped after its ECO rounds
+
+What changed since the run of f999965 (runs/flow-channel-rows.rst):
+
+- The channels between macros keep rows only in a 10 um strip beside each face that has pins,
+  over those pins' spans (d2fa412), in place of soft blockages across the whole width. The
+  legaliser, the clock tree and the repairs had filled the channels' open spans with the block's
+  own logic (92 cells without a macro pin in the `u_line_ram0`-`u_fit_ram` channel after the
+  clock tree), whose nets filled the vertical tracks at the channel's mouth: the global router
+  took 22 nets more than 1,000 um out of their way, among them the nets behind the correlation
+  record's worst loss. The floorplan check has the item `channel rows`, seen to fail on the
+  f999965 placement (897 rows).
+- Rows that tapcell leaves without a tap (the 10 um strips among them) get taps every 14 um from
+  their west end (fb98bf2); without them sign-off's placement check found 60 cells over 15 um from
+  a tap in CI.
+- The clock-tree setup margin is 1.5 ns (7f39960), from the 1.29 ns that the record of f999965
+  measured at `u_stream/status_frames` beside the detoured endpoints.
+
+The run: `THREADS=8 SIGNOFF_RECORD=1 make signoff THREADS=8` in a clean clone of commit fb98bf2
+beside the locked limits, from an empty build folder, 8 threads, started 2026-12-24 05:31 UTC.
+Its three ECO rounds ended (round 1 kept). Fill, GDS, the sign-off run and the own checks never
+ran, because the machine of that run was replaced; a repeat in a clean clone at 8 threads was
+stopped in its detailed route when the flow-control mends above took its place. The flow of
+fb98bf2 is therefore not signed off. Figures:
+
+| item | run of f999965 | run of fb98bf2 |
+|---|---|---|
+| first whole global route (probe on the clock-tree database of the trial of d2fa412): nets over 1,000 / 500 / 200 um out of their way | 22 / 46 / 97 | 0 / 8 / 59 |
+| global-route stage: worst setup slack at ss, pins over the slew limit at its end | +0.12 ns, 73 | +0.34 ns, 178 |
+| detailed route | 0 violations | 0 violations; antenna rounds from 209, 12, 3 nets, 1 net over the rule left in its report |
+| worst setup slack at ss on the detailed route's extraction (stage log) | not recorded here | +1.07 ns; hold -0.26 ns before the ECO |
+| flow-correlation margins (largest loss against margin, ns) | floorplan 7.613 / 7.5, place 5.251 / 2.0, cts 5.090 / 1.0: fail | floorplan 4.471 / 7.5, place 0.887 / 2.0, cts 0.750 / 1.5, grt -0.078 / 0.3, route 0.000 / 0.1: all pass |
+| flow-correlation unit R and C (set-up over fit) | met1 to met4 within 5% | met1 and met4 within 5%; met2 C +5.5%, met3 R -5.2%: fail |
+| ECO round 1 (on its own extraction after its route) | kept; 18 pins over the slew limit | kept; 35 pins over the slew limit (worst 1.10 ns at `u_corr_seq/u_reference/_0885_`), setup +1.33 ns at ss, hold +0.04 ns, 0 antenna nets |
+| ECO round 2 | kept; 5 pins | not kept: 3 routing violations left after its rip-up rounds, a met1 short of `u_resampler/u_window/_0067_` to VGND at (2013.2, 505.7) um |
+| ECO round 3 | kept; 0 pins | not kept: 3 routing violations left, as round 2 (it started from the same database); round 1 is the one kept |
+
+The correlation figures come from `CORRELATION_DIR=/var/cache/corr3 make correlation THREADS=4`
+on the run's detailed-route database, which is the database that the record reads; the record
+inside `make signoff` repeats it on the same databases. It ends `CORRELATION FAIL`, now on the
+unit R and C of met2 and met3 alone (Status). The worst endpoint of the record's sign-off
+reference has +1.302 ns (0.468 in the run of f999965).
+
+What this run already shows against closure: the global-route stage ends with 178 pins over the
+slew limit (73 in the run of f999965), and the ECO's first round leaves 35 on its own extraction;
+with rounds 2 and 3 not kept, the electrical check of this run's sign-off may well not pass. That is an
+expectation from the ECO logs, not a sign-off result. The cause of round 2's short (a changed
+net's pin access beside a met1 rail) was not read.
