@@ -102,6 +102,17 @@ module dss_stream_ctrl #(
         end
     endfunction
 
+    // a queued marker line lies within 16 lines of the swath line, so five bits give it
+    function [15:0] marker_line;
+        input [15:0] line;
+        input [4:0]  low;
+        reg   [4:0]  lead;
+        begin
+            lead = low - line[4:0];
+            marker_line = line + {{11{lead[4]}}, lead};
+        end
+    endfunction
+
     // manual offsets are clamped to plus or minus four pixels
     function [7:0] clamp64;
         input [7:0] value;
@@ -138,7 +149,8 @@ module dss_stream_ctrl #(
     // row offsets by frame: fa is the frame in force, and the queue holds the frames whose output
     // marker line is still to come, in order, their marker lines rising. A frame's marker line is
     // at most eight lines after its swath marker line, and a frame stays queued until the output
-    // line before its marker line has been computed, so the queue holds at most ten frames
+    // line before its marker line has been computed, so the queue holds at most ten frames, each
+    // marker line within 16 lines of the swath line
     localparam integer FRAMES_QUEUED = 10;
 
     reg [3:0]  fa_iy;
@@ -146,20 +158,20 @@ module dss_stream_ctrl #(
     reg        fq_valid [0:FRAMES_QUEUED-1];
     reg [3:0]  fq_iy [0:FRAMES_QUEUED-1];
     reg [3:0]  fq_fy [0:FRAMES_QUEUED-1];
-    reg [15:0] fq_marker [0:FRAMES_QUEUED-1];
+    reg [4:0]  fq_marker [0:FRAMES_QUEUED-1];
     reg        emit_on;
 
-    // the first frame of the queue, fb, and the one after it, fc
+    // the first three frames of the queue, fb, fc and fd, with their marker lines in full
     wire       fb_valid = fq_valid[0];
     wire [3:0] fb_iy = fq_iy[0];
     wire [3:0] fb_fy = fq_fy[0];
-    wire [15:0] fb_marker = fq_marker[0];
+    wire [15:0] fb_marker = marker_line(sw_line, fq_marker[0]);
     wire       fc_valid = fq_valid[1];
     wire [3:0] fc_iy = fq_iy[1];
-    wire [15:0] fc_marker = fq_marker[1];
+    wire [15:0] fc_marker = marker_line(sw_line, fq_marker[1]);
     wire       fd_valid = fq_valid[2];
     wire [3:0] fd_iy = fq_iy[2];
-    wire [15:0] fd_marker = fq_marker[2];
+    wire [15:0] fd_marker = marker_line(sw_line, fq_marker[2]);
 
     // registered offset in force and its queue
     reg [7:0]  cur_dx;
@@ -644,8 +656,8 @@ module dss_stream_ctrl #(
     reg     fq_src_valid [0:FRAMES_QUEUED-1];
     reg [3:0]  fq_src_iy [0:FRAMES_QUEUED-1];
     reg [3:0]  fq_src_fy [0:FRAMES_QUEUED-1];
-    reg [15:0] fq_src_marker [0:FRAMES_QUEUED-1];
-    reg [15:0] fq_src_gap;
+    reg [4:0]  fq_src_marker [0:FRAMES_QUEUED-1];
+    reg [4:0]  fq_src_gap;
     wire    fq_insert = sw_new_line & sw_sof;
     wire    fq_shift = sw_new_line & plan_fb_due;
 
@@ -656,16 +668,16 @@ module dss_stream_ctrl #(
                 fq_src_valid[fq_index] = fq_index + 1 < FRAMES_QUEUED ? fq_valid[fq_index + 1] : 1'b0;
                 fq_src_iy[fq_index] = fq_index + 1 < FRAMES_QUEUED ? fq_iy[fq_index + 1] : 4'd0;
                 fq_src_fy[fq_index] = fq_index + 1 < FRAMES_QUEUED ? fq_fy[fq_index + 1] : 4'd0;
-                fq_src_marker[fq_index] = fq_index + 1 < FRAMES_QUEUED ? fq_marker[fq_index + 1] : 16'd0;
+                fq_src_marker[fq_index] = fq_index + 1 < FRAMES_QUEUED ? fq_marker[fq_index + 1] : 5'd0;
             end else begin
                 fq_src_valid[fq_index] = fq_valid[fq_index];
                 fq_src_iy[fq_index] = fq_iy[fq_index];
                 fq_src_fy[fq_index] = fq_fy[fq_index];
                 fq_src_marker[fq_index] = fq_marker[fq_index];
             end
-            fq_src_gap = ahead(plan_frame_marker, fq_src_marker[fq_index]);
+            fq_src_gap = plan_frame_marker[4:0] - fq_src_marker[fq_index];
             fq_kept[fq_index + 1] = fq_src_valid[fq_index]
-                                  & (~fq_insert | (~fq_src_gap[15] & fq_src_gap != 16'd0));
+                                  & (~fq_insert | (~fq_src_gap[4] & fq_src_gap != 5'd0));
         end
     end
 
@@ -678,7 +690,7 @@ module dss_stream_ctrl #(
                     fq_valid[fq_entry] <= 1'b0;
                     fq_iy[fq_entry] <= 4'd0;
                     fq_fy[fq_entry] <= 4'd0;
-                    fq_marker[fq_entry] <= 16'd0;
+                    fq_marker[fq_entry] <= 5'd0;
                 end else if (fq_kept[fq_entry + 1]) begin
                     fq_valid[fq_entry] <= 1'b1;
                     fq_iy[fq_entry] <= fq_src_iy[fq_entry];
@@ -688,7 +700,7 @@ module dss_stream_ctrl #(
                     fq_valid[fq_entry] <= 1'b1;
                     fq_iy[fq_entry] <= plan_frame_dy[7:4];
                     fq_fy[fq_entry] <= plan_frame_dy[3:0];
-                    fq_marker[fq_entry] <= plan_frame_marker;
+                    fq_marker[fq_entry] <= plan_frame_marker[4:0];
                 end else begin
                     fq_valid[fq_entry] <= 1'b0;
                 end
