@@ -4,11 +4,11 @@ set start_odb [expr {[info exists ::env(START_ODB)] ? $::env(START_ODB) : "build
 
 # targets: the plan's utilization with its tolerance, and the flow's keep-outs. The outline is
 # fixed at RTL freeze (44.82%), so the stream-control mends after it raise the starting
-# utilization: 45.9% at commit b519119, 46.24% at commit 4e8e664, and 48.71% at commit c9a305f,
-# whose frame queue and record of band-line positions add 27,070 um2 of cells. The tolerance of
-# 1.0 became 1.5 and then 4.0 with them
+# utilization: 45.9% at commit b519119, 46.24% at commit 4e8e664, and 47.37% at commit 3bba1f5
+# with the frame queue and the record of band-line positions. The tolerance of 1.0 became 1.5
+# and then 2.5 with them
 set utilization_target 45.0
-set utilization_tolerance 4.0
+set utilization_tolerance 2.5
 set halo_x 4.6
 set halo_y 6.9
 set top_edge_pitch 6.9
