@@ -67,7 +67,8 @@ def run(bench, h1, h2, iy, iy0=None, iy2=None):
     cycles = [line.split()[-1] for line in lines if line.startswith("FIGURE cycles")]
     if any("watchdog" in line for line in lines):
         verdict = "HANG"
-    elif failure and all("status at the end of the case" in line for line in failure):
+    elif failure and all("status at the end of the case" in line or "BENCH FAIL" in line
+                         for line in failure):
         verdict = "STATUS"
     elif failure or "BENCH PASS" not in lines:
         verdict = "FAIL"
