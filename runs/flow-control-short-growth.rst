@@ -47,9 +47,12 @@ Commit c9a305f, with the model's timing of the replaced position in 679cdfa:
   each band line took, so a replaced line is read at its own position. An output line reads band
   lines at most nine lines before the newest.
 
-The frame queue and the position record add 27,070 um2 of cells to the block (2,379,065 um2 at
-commit 4e8e664, 2,404,238 um2 at c9a305f, synthesis of the layout runs), and the starting
-utilization of the frozen outline rises from 46.24% to 48.71%.
+The frame queue and the position record added 25,173 um2 to synthesis (2,379,065 um2 at commit
+4e8e664, 2,404,238 um2 at c9a305f, the layout runs' synthesis), and the starting utilization of
+the frozen outline rose from 46.24% to 48.71%, at which the layout's global-route stage
+overflowed (runs/layout-short-growth.rst). Since commit 3bba1f5 the queue keeps the five low bits
+of each marker line, which lies within 16 lines of the swath line, and rebuilds the first three
+in full: 2,390,333 um2 and 47.37%. All twelve runs pass on that RTL at 6 and 12 lanes.
 
 Tests
 -----
@@ -68,8 +71,10 @@ other runs of the bench. No other case's expectation changed (``make cases``).
 The short-frame probe (``scripts/probes/short_frames.py``, ``offsets`` sweep) plays frames of 32,
 ``h1``, ``h2`` and 32 lines at row offsets ``iy0``, ``iy`` and ``iy2`` (the second frame on and the
 third frame on) of -4, -2, 0, 2 and 4 lines. For frames of 1 to 6 lines (4,500 cases, LANES 6, RTL
-of commit c9a305f, model of 679cdfa) it gave 4,440 PASS and 60 STATUS, and no HANG, FAIL, MARKERS
-or MODEL. The sweep of the model and RTL before the mend (runs/flow-control-short-frames.rst) could
+of commit c9a305f, model of 679cdfa) it gave 4,440 PASS and 60 FAIL, each of the 60 on the status
+read at the end of the case alone (the script calls these STATUS since commit 44e1795), and no
+HANG, MARKERS or MODEL. For frames of 1 to 4 lines on the RTL of commit 3bba1f5 (2,000 cases) it
+gave 1,960 PASS and 40 such cases. The sweep of the model and RTL before the mend (runs/flow-control-short-frames.rst) could
 not be repeated on these cases, since that model stops or refuses a superseded frame.
 
 A STATUS case has every stitched beat right, and the status read at the end of the case counts
@@ -95,6 +100,8 @@ shift of the queue's seventh row offset held; ``shortgrow`` then gained the runs
 On commit 9dff4ed all five checks pass: bench 16 of 16 items, lines 98.89%, branches 97.54%, 29 of
 30 mutants caught (1 proved equivalent), 18 of 20 in control logic. The survivors are 0, 94 and 99,
 which the test plan answers (two equivalent, one that moves only the cycle of a search result).
+On commit 3bba1f5 (five-bit marker lines in the queue) the same five checks pass with the same
+figures but lines at 98.89%, and the same survivors.
 
 What was not checked
 --------------------

@@ -482,7 +482,7 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 22 router violations (18 met1 shorts, 4 spacing)
      - not recorded
    * - stream-control mends with the estimate-based drop, commit 4e8e664, from an empty build folder, 14 threads, ``make signoff``; stopped in the detailed route, started again from the global route with the flow of fb54c56 (layout-signoff-mends)
-     - detailed route completed (0 violations at iteration 14, two clock nets in its antenna report); ECO round 1 starting when recorded
+     - detailed route completed (0 violations at iteration 14, two clock nets in its antenna report); build folder lost with the machine before the ECO stage
      - +0.51 at the global-route stage's end, +1.28 on the detailed route's extraction
      - 0
      - -0.10 at the global-route stage's end, -0.14 on the detailed route's extraction (total -0.78)
@@ -513,3 +513,43 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - not run
      - not run
      - not run
+   * - bench, coverage and mutant check of commit c9a305f on the RTL, 2 threads (flow-control-short-growth)
+     - no flow stage; ``SIGNOFF FAIL`` on the design check (13 bench runs, at most 12); bench, coverage and mutants passed (29 of 30 and 17 of 20 mutants), survivor 109 in the frame queue
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - bench, coverage and mutant check of commit 9dff4ed on the RTL, 2 threads (flow-control-short-growth)
+     - no flow stage; ``SIGNOFF PARTIAL``, all five checks passed, 29 of 30 and 18 of 20 mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - bench, coverage and mutant check of commit 3bba1f5 on the RTL, 2 threads (flow-control-short-growth)
+     - no flow stage; ``SIGNOFF PARTIAL``, all five checks passed, 29 of 30 and 18 of 20 mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - short-growth mend, commit c9a305f, from an empty build folder, 12 threads, ``make signoff`` (layout-short-growth)
+     - global-route stage, stopped in its last wire repair with 1,620 pins over the slew limit
+     - +0.34 at the stage's first whole route
+     - 0
+     - -0.08 at the first whole route, -2.067 before the second hold repair
+     - 168, 1,901 and 4,524 on the stage's later whole routes
+     - not run
+     - 2,404,238 (synthesis)
+   * - frame queue of five-bit marker lines, commit 3bba1f5, from an empty build folder, 12 threads, ``make signoff`` (layout-short-growth)
+     - detailed route running when recorded
+     - +0.32 at the global-route stage's end
+     - 0
+     - -0.03 at the global-route stage's end (total -0.60)
+     - 0 on every whole route
+     - not run
+     - 2,390,333 (synthesis)

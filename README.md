@@ -18,12 +18,29 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 The picture is the routed block of the run of commit f999965 (the ECO's round-3 database,
 filled), signal layers met1 to met4 (north up, pixel flow west to east).
 
-## At this commit: flow-control mends, global-route and ECO mends, layout in progress
+## At this commit: short-frame growth mend, layout in progress
 
 The RTL, constraints and flow at this commit differ from those of every signed-off layout, so
-nothing at this commit is signed off yet. The latest signed-off run is that of commit f999965,
-on the RTL before the flow-control mends (below).
+nothing at this commit is signed off yet. The latest signed-off run is that of commit f999965, on
+the RTL before the flow-control mends (below), and the latest layout that finished is that of
+commit b519119, completed at 56f5bbf, which ended `SIGNOFF FAIL` (below).
 
+- Stream control, frames shorter than a patch at a growth of the row offset (commits c9a305f,
+  679cdfa and 3bba1f5, runs/flow-control-short-growth.rst): where the row offset grew by three lines or more
+  at the marker of a frame shorter than a patch, both streams stopped for good (frames of 32, 5,
+  2, 32 and 32 lines at a row offset of -4 then +4). The stream control held one frame whose
+  output marker was to come, which the next swath marker overwrote, and the rules themselves
+  deadlocked there. The frames whose output markers are to come now wait in a queue of up to ten
+  (a frame whose marker line is not before a later frame's is superseded), rule 3 admits the band
+  line that rule 1 holds the swath for, and the output lines that pair with the line it replaced
+  read it in its place; the bank position of a paired band line comes from a record of the
+  position that each band line took. The `oddframe` run plays a new case, `shortgrow`, which fails
+  on the RTL before (no output marker at line 40) and passes at 6 and 12 lanes; a sweep of 4,500
+  short-frame cases at six lanes found no hang and no wrong beat. The specification (Output lines,
+  Row part, Flow control) and interface (Stalls) state the rules as built. The queue and the record
+  took the starting utilization of the frozen outline to 48.71%, and the layout of c9a305f
+  overflowed in its global-route stage (runs/layout-short-growth.rst), so the queue keeps five
+  bits of each marker line since 3bba1f5: 47.37% (Status).
 - Stream control (`dss_stream_ctrl`, commits a4e8bc7 and 40e0d6a, runs/flow-control-mends.rst):
   rule 2's band limit never falls, so a late band line that the swath waits for stays admitted
   when the row offset grows at a marker; band lines that the current frame does not read follow
@@ -89,30 +106,32 @@ on the RTL before the flow-control mends (below).
   beats before the control set, the band weight with feather clear, what COUNTS counts, that
   discarded beats set no flag but frame skipped, and when a flag or frame reaches the status.
 
-Still open from this work (Status): the layout of this commit and its sign-off (the run of this
-commit's RTL had completed its detailed route when this was written, below); an ECO that routes
-clean and does not recreate the slew misses of the run of b519119; the lost output marker of a
-frame of fewer than `6 + iy` lines followed by another, and the stop of the streams at a growth of
-the row offset by three lines or more at the marker of a frame shorter than a patch, both found
-with the short-frame probes.
+Still open from this work (Status): the layout of this commit's RTL and its sign-off (its detailed route was running when this was
+written, below);
+an ECO that routes clean and does not recreate the slew misses of the run of b519119 (the ECO of
+commit 021d969, which frees the cells beside a new or resized cell to move aside and routes the
+whole design globally again before the detailed route, has not run; the flow keeps the ECO form
+of d620638); the late searches at six lanes after a frame whose height is not a multiple of 16.
 
-## Run of commit 4e8e664: detailed route complete
+## Layouts since the run of b519119
 
-`THREADS=14 SIGNOFF_RECORD=1 make signoff THREADS=14` in a clean clone of commit 4e8e664 (the RTL
-of this commit) from an empty build folder, started 17:46 UTC on 2026-12-25
-(runs/layout-signoff-mends.rst). Starting utilization 46.2%; clock tree setup +1.70 ns, hold +0.02
-ns after its repair; global route in 905 s with no overflow in any whole route, setup +0.51 ns and
-hold -0.10 ns (total -0.16) at the stage's end and 39 pins over the slew limit after its last wire
-repair (125 in the run of b519119). It was stopped at 18:25 UTC, early in its detailed route, to
-give the cores to the ECO trials, and started again at 19:08 UTC in the same clone pulled to this
-commit's flow, from its saved global route. The detailed route reached no violations at its 14th
-iteration; three antenna rounds (222, 31 and 9 violations, each routed again to none) left two
-clock nets in its antenna report; 2,355,945 um of wire, 538,739 vias; setup +1.28 ns and hold
--0.14 ns (total -0.78) on its extraction (2,864 s, beside the CI check). ECO round 1 was starting
-when this was written, and `make signoff` goes on from the last saved stage when the build folder
-is kept. The run of commit 1177ae0 (the RTL before the estimate-based drop) had ended its global
-route at setup -5.61 ns, with two nets of `u_blend` routed far round by the stage's incremental
-global route; this one did not.
+- Commit 4e8e664 (the RTL before the short-growth mend), 14 threads from an empty build folder on
+  2026-12-25 (runs/layout-signoff-mends.rst): global route with no overflow (setup +0.51 ns, hold
+  -0.10 ns), detailed route with no violations at its 14th iteration (setup +1.28 ns, hold -0.14
+  ns on its extraction). Its build folder was lost with the machine before its ECO stage ran.
+- Commit c9a305f (the short-growth mend, frame queue of 16-bit marker lines), 12 threads from an
+  empty build folder (runs/layout-short-growth.rst): starting utilization 48.71%; the placer's
+  routability mode ended at a target density of 0.84; the global-route stage's whole routes
+  overflowed by 168, 1,901 and 4,524 after its second wire repair, its second timing repair and
+  its second antenna rounds, at the west end of the central band, as in the run of 0dd890f whose
+  stage failed. Stopped in the stage's last wire repair.
+- Commit 3bba1f5 (this commit's RTL), 12 threads from an empty build folder, started 02:46 UTC on
+  2026-12-26 (runs/layout-short-growth.rst): starting utilization 47.37%; the placer's routability
+  mode ended at a target density of 0.77; clock tree setup +1.65 ns, hold +0.04 ns after its
+  repair; the global-route stage (2,089 s) had no overflow in any whole route (43.75% of the
+  resources at the first, 46.10% at the last), 186 pins over the slew limit after its last wire
+  repair, setup +0.32 ns and hold -0.03 ns (total -0.60) at its end. Its detailed route started
+  at 03:42 UTC.
 
 ## Run of commits b519119, d620638 and 56f5bbf: SIGNOFF FAIL (RTL before the searches dropped at a fall)
 
@@ -232,15 +251,15 @@ holds those of the latest run above.
 
 Figures come from the run of commit f999965 (the latest run that ended `SIGNOFF PASS`, on the RTL
 before the flow-control mends) unless the last column names another run. The layout of the
-mended RTL of b519119 ended `SIGNOFF FAIL` (above). The function rows come from CI checks (`make
-ci` in a clean clone with an empty HOME) on the mended RTL; gate-level simulation, equivalence
+mended RTL of b519119 ended `SIGNOFF FAIL` (above). The function rows come from the checks of
+`signoff run --only lock,design,bench,coverage,mutants` on this commit's RTL; gate-level simulation, equivalence
 and the RTL check last passed in full on the layout of b519119 (24, 6 and 7 items), whose RTL lacks
 the rule-3 release and the searches dropped at a fall.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| function | stitched output equals the reference model | bench passes (16 items, 12 runs) on the mended RTL; gate-level simulation, equivalence and RTL checks passed in the run of b519119 (24, 6 and 7 items) on the RTL before the rule-3 release and the searches dropped at a fall | bench check of 6f4cf61 (runs/flow-control-falls.rst); signoff gatesim, equiv, rtl of the run of b519119 |
-| coverage and mutants | 90% of lines and branches; mutants caught | both checks pass (98.79% of lines, 97.30% of branches); 29 of 30 mutants caught, 18 of 20 in control logic; three survivors listed (one of the whole draw, two in control logic; two shown equivalent and one that moves only the cycle of a search result, in the test plan) | signoff coverage and mutants of 6f4cf61 (runs/flow-control-falls.rst) |
+| function | stitched output equals the reference model | bench passes (16 items, 12 runs) on this commit's RTL, and `make lanes`-style runs of all twelve at 6 and 12 lanes; gate-level simulation, equivalence and RTL checks passed in the run of b519119 (24, 6 and 7 items) on the RTL before the rule-3 release, the searches dropped at a fall and the short-growth mend | bench check of 3bba1f5 (runs/flow-control-short-growth.rst); signoff gatesim, equiv, rtl of the run of b519119 |
+| coverage and mutants | 90% of lines and branches; mutants caught | both checks pass (98.89% of lines, 97.54% of branches); 29 of 30 mutants caught, 18 of 20 in control logic; three survivors listed (one of the whole draw, two in control logic; two shown equivalent and one that moves only the cycle of a search result, in the test plan) | signoff coverage and mutants of 3bba1f5 (runs/flow-control-short-growth.rst) |
 | throughput | 1 pixel per cycle | 1.000 in `workload`; `rowstep` judges full rate and latency across falls of the row offset by five, seven and eight lines in 32-line frames and by seven over two 16-line frames, after which six lanes drop a search and 7 to 12 lanes keep it (specification, Search) | bench check of 6f4cf61; `make lanes` (6 and 12) and probes in runs/flow-control-falls.rst |
 | latency | at most 2,100 cycles | 2,082 | bench check of 6f4cf61, `workload` |
 | core clock | 13.333 ns, 0.4 ns setup uncertainty, extracted parasitics | setup slack +0.424 ns at ss, +3.830 tt, +4.744 ff in func; +1.404 ns at ss in shift (pass) | signoff slack |
@@ -264,9 +283,10 @@ RTL freeze is declared at commit a3b5de8, with the outline above. An RTL change 
 needs a reason from a report, a review or a failing test. The changes since then: a register in
 `dss_stream_ctrl` moved below the declarations it reads, since Icarus rejected the order (the
 four-state check failed; the synthesized netlist is unchanged by it but for source-line
-attributes), and the flow-control mends of commits a4e8bc7, 40e0d6a, b84a640, de1b2e5, ac51b5f
-and 0ce4c4d, each from a test that fails on the RTL before them (runs/flow-control-mends.rst,
-runs/flow-control-short-frames.rst, runs/flow-control-falls.rst).
+attributes), and the flow-control mends of commits a4e8bc7, 40e0d6a, b84a640, de1b2e5, ac51b5f,
+0ce4c4d and c9a305f, each from a test that fails on the RTL before them (runs/flow-control-mends.rst,
+runs/flow-control-short-frames.rst, runs/flow-control-falls.rst,
+runs/flow-control-short-growth.rst).
 
 Closed, each in a run recorded under runs/ (the history up to the run of f999965 is in
 runs/earlier-runs.md): the trial netlist, the first full pass to GDS, the closure changes of the
@@ -319,13 +339,18 @@ listed in signoff/pending with these runs' figures.
   0 with no swath marker on the same line starts a patch (read in the RTL) and sets no flag. By
   the deadlock argument of Flow control such markers can no longer stop the streams; no run has
   tried them.
-- Found with the short-frame probes of runs/flow-control-short-frames.rst and not mended: the
-  stream control holds one frame whose output marker is still to come, so a frame of fewer than
-  `6 + iy` lines followed by another loses its output marker, and its row offset where that
-  differs (frames of 2 and 2 lines at `iy = 0`: every pixel right, `stitch_sof` missing on both
-  marker lines). A growth of the row offset by three lines or more at the marker of a frame
-  shorter than a patch can stop the streams under the specification's rules (Flow control); the
-  probes of such growths fail on that lost marker first.
+- Found with the short-frame probes of runs/flow-control-short-growth.rst and not mended: at
+  six lanes, after a frame whose height is not a multiple of 16, each search starts up to 15
+  lines late, since a bank's search waits until the estimate of the searches dropped at a fall,
+  which visits only the patches of band lines `16 n` to `16 n + 15`, has passed its last line
+  (built with the estimate, commit a6a4b39). The stitched beats do not depend on it; the status
+  read at the end of a short case counts one search fewer than the model (60 of 4,500 sweep cases,
+  all passing at 12 lanes), and rule 4 can stall the swath for such a result.
+- The starting utilization of the frozen outline is 47.37% (plan: 45%), since the frame queue
+  and band-line position record of commits c9a305f and 3bba1f5 add about 11,300 um2 of cells to
+  synthesis (2,390,333 um2 with the macros, 2,379,065 at commit 4e8e664); the floorplan check's
+  tolerance is 2.5 points to take it (the die stays at the locked limit). At c9a305f (48.71%) the
+  global-route stage overflowed (runs/layout-short-growth.rst).
 - The mutant of the end of the neighbour-score fetch in `dss_peak` (93 in the draw of commit
   0ce4c4d, 94 before) survives: it moves only the cycle of a search result, which the
   specification leaves free (test plan, "Mutants that move only a search result"). The `iydrop`
