@@ -106,12 +106,14 @@ commit b519119, completed at 56f5bbf, which ended `SIGNOFF FAIL` (below).
   beats before the control set, the band weight with feather clear, what COUNTS counts, that
   discarded beats set no flag but frame skipped, and when a flag or frame reaches the status.
 
-Still open from this work (Status): the layout of this commit's RTL and its sign-off (its detailed route was running when this was
-written, below);
-an ECO that routes clean and does not recreate the slew misses of the run of b519119 (the ECO of
-commit 021d969, which frees the cells beside a new or resized cell to move aside and routes the
-whole design globally again before the detailed route, has not run; the flow keeps the ECO form
-of d620638); the late searches at six lanes after a frame whose height is not a multiple of 16.
+Still open from this work (Status): the layout of this commit's RTL and its sign-off (its
+detailed route was running when this was written, below); an ECO that routes clean and does not
+recreate the slew misses of the run of b519119. `flow/eco.tcl` is the form of commit 021d969,
+which frees the cells beside a new or resized cell to move aside and routes the whole design
+globally again before the detailed route, from the reading of those misses
+(runs/layout-signoff-mends.rst); it has not run yet, and the form of d620638 (the file at commit
+845ebe9) is the one that last routed clean. Also open: the late searches at six lanes after a
+frame whose height is not a multiple of 16.
 
 ## Layouts since the run of b519119
 
