@@ -269,7 +269,7 @@ the rule-3 release and the searches dropped at a fall.
 | clock tree | port registers near their mean; clock slew 150 ps | port skew 0.281 ns at ss (at most 0.5, pass); clock slew 145.2 ps at tt (pass; 135.5 ps in the run of 55c1475); clocks PASS 16 of 16. Project clock report (extraction of the filled database): `CLOCKS PASS`, `clk` port registers 0.287 ns from their mean at ss at `u_out_fifo/read_ptr[0]` (limit 0.3; 0.307 in the run of 55c1475), macros 0.345 ns at `u_line_ram1` `clk0` (limit 0.5; `u_line_ram0` `clk1` 0.762 in the run of 55c1475) | signoff clocks; clock report step |
 | slew and capacitance | 0.75 ns; Liberty limits | 0 pins over 0.75 ns at ss, tt and ff in func and shift (worst 0.581 ns at ss, `u_fit_ram` `addr1[7]`; pass; 2 pins at 0.833 ns in the run of 7c1c60f, runs/signoff-eco-guides.rst); no pin over its capacitance limit (worst 17.3 fF at `u_fit_ram` `dout0[3]`, limit 27.56; pass) | signoff electrical |
 | routing | met1 to met4, DRC and LVS clean | routing (0 router violations), DRC (KLayout deck, 0), LVS and antenna (0 nets) checks pass | signoff routing, drc, lvs, antenna |
-| outline | 2:1, 45% starting utilization | die 2,484.46 x 1,253.92 um (3,115,314 um2, goal at most 3,115,400), core 2,464.22 x 1,232.16 um (3,036,313 um2), 44.82%; 46.24% at the start of placement at commit 4e8e664, within the floorplan check's 1.5 points | frozen outline; floorplan check (CI flow check of 4e8e664); signoff goals |
+| outline | 2:1, 45% starting utilization | die 2,484.46 x 1,253.92 um (3,115,314 um2, goal at most 3,115,400), core 2,464.22 x 1,232.16 um (3,036,313 um2), 44.82% at RTL freeze; 47.37% at the start of placement at commit 3bba1f5 (the short-growth mend), within the floorplan check's 2.5 points | frozen outline; floorplan check (CI flow check of 9243725); signoff goals |
 | size | about 37,000 placed cells, LANES 6 to 12 | LANES 6 (smallest count); 64,502 synthesized cells, 74,464 placed (fill, decap, taps and macros aside; odb count on the filled database) | signoff size, placement |
 | static IR drop | 3% per rail | 0.046% on VGND (0.821 mV), fed over the met5 supply pins (see Status) | signoff ir |
 | power | at the workload | 114.13 mW | signoff power |
