@@ -106,4 +106,22 @@ its repair), global route 2,089 s. The global-route stage:
 The stage ended with setup +0.32 ns and hold -0.03 ns (total -0.60 ns) at ss and ff on its
 estimate.
 
-The detailed route started at 03:42 UTC and was running when this was recorded.
+The detailed route started at 03:42 UTC (12 threads). Violations after each iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iterations
+     - violations
+   * - 0 to 4
+     - 56,274, 38,908, 37,338, 13,511, 4,361
+   * - 5 to 9
+     - 2,130, 1,192, 712, 572, 491
+   * - 10 to 15
+     - 296, 178, 147, 141, 133, 84
+   * - 16 to 26
+     - 29, 29, 29, 5, 5, 3, 3, 3, 3, 3, 3
+
+It was still running at 05:37 UTC, when this was recorded, and the session's time ran out before
+its antenna rounds, extraction, ECO (``flow/eco.tcl`` of commit 021d969, with ``ECO_ROUNDS=1``),
+fill, sign-off run and own checks. The 3 violations left were not read.
