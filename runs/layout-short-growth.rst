@@ -122,6 +122,6 @@ The detailed route started at 03:42 UTC (12 threads). Violations after each iter
    * - 16 to 26
      - 29, 29, 29, 5, 5, 3, 3, 3, 3, 3, 3
 
-It was still running at 05:37 UTC, when this was recorded, and the session's time ran out before
-its antenna rounds, extraction, ECO (``flow/eco.tcl`` of commit 021d969, with ``ECO_ROUNDS=1``),
-fill, sign-off run and own checks. The 3 violations left were not read.
+It was still running at 05:37 UTC, when this was recorded. Its antenna rounds and extraction, the
+ECO (``flow/eco.tcl`` of commit 021d969), fill, the sign-off run and the own checks had not run
+then. The 3 violations left were not read.
