@@ -119,9 +119,9 @@ The detailed route started at 03:42 UTC (12 threads). Violations after each iter
      - 2,130, 1,192, 712, 572, 491
    * - 10 to 15
      - 296, 178, 147, 141, 133, 84
-   * - 16 to 26
-     - 29, 29, 29, 5, 5, 3, 3, 3, 3, 3, 3
+   * - 16 to 29
+     - 29, 29, 29, 5, 5, 3, 3, 3, 3, 3, 3, 1, 1, 0
 
-It was still running at 05:37 UTC, when this was recorded. Its antenna rounds and extraction, the
-ECO (``flow/eco.tcl`` of commit 021d969), fill, the sign-off run and the own checks had not run
-then. The 3 violations left were not read.
+The first antenna round (274 violations, diodes then a new route) was running at 05:48 UTC, when
+this was recorded. The stage's extraction, the ECO (``flow/eco.tcl`` of commit 021d969), fill, the
+sign-off run and the own checks had not run then.

@@ -546,10 +546,10 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - not run
      - 2,404,238 (synthesis)
    * - frame queue of five-bit marker lines, commit 3bba1f5, from an empty build folder, 12 threads, ``make signoff`` (layout-short-growth)
-     - detailed route, 3 violations after its 26th iteration and still running when recorded
+     - detailed route, 0 violations after its 29th iteration, antenna rounds running when recorded
      - +0.32 at the global-route stage's end
      - 0
      - -0.03 at the global-route stage's end (total -0.60)
      - 0 on every whole route
-     - not run
+     - not run; 0 router violations after the 29th iteration
      - 2,390,333 (synthesis)

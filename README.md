@@ -107,7 +107,8 @@ commit b519119, completed at 56f5bbf, which ended `SIGNOFF FAIL` (below).
   discarded beats set no flag but frame skipped, and when a flag or frame reaches the status.
 
 Still open from this work (Status): the layout of this commit's RTL and its sign-off (its
-detailed route was at 3 violations and still running when this was written, below); an ECO that routes clean and does not
+detailed route had reached no violations and was in its antenna rounds when this was written,
+below); an ECO that routes clean and does not
 recreate the slew misses of the run of b519119. `flow/eco.tcl` is the form of commit 021d969,
 which frees the cells beside a new or resized cell to move aside and routes the whole design
 globally again before the detailed route, from the reading of those misses
@@ -134,8 +135,9 @@ frame whose height is not a multiple of 16.
   resources at the first, 46.10% at the last), 186 pins over the slew limit after its last wire
   repair, setup +0.32 ns and hold -0.03 ns (total -0.60) at its end. Its detailed route, started
   at 03:42 UTC, stood at 56,274, 38,908, 37,338, 13,511 and 4,361 violations after iterations 0
-  to 4, 29 after the 16th to 18th and 3 after the 21st to 26th, and was still running at 05:37
-  UTC, when this was written; no ECO, sign-off run or own check has run on this layout.
+  to 4, 29 after the 16th to 18th, 3 after the 21st to 26th and none after the 29th; its first
+  antenna round (274 violations) was running at 05:48 UTC, when this was written. No extraction,
+  ECO, sign-off run or own check has run on this layout.
 
 ## Run of commits b519119, d620638 and 56f5bbf: SIGNOFF FAIL (RTL before the searches dropped at a fall)
 
