@@ -1325,6 +1325,10 @@ module dunkeld_sse_tb;
       next_case = "shortfalls";
     end else if (case_name == "shortframes") begin
       next_case = "shortgrow";
+    end else if (case_name == "contrast") begin
+      next_case = "halfpixel";
+    end else if (case_name == "ctrlsweep") begin
+      next_case = "fitlimits";
     end
     load_case();
     swath_index = 0;
