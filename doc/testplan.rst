@@ -131,7 +131,8 @@ Runs
 The twelve runs below are the bench's plusargs. The cycle counts are ``FIGURE cycles`` on the RTL,
 the ``clk`` cycle of the last stitched beat (of the last case, where a run has more than one), from
 the bench check of ``signoff run --only lock,design,bench`` on this bench and the RTL of commit
-56ad22e, and for ``oddframe`` of commit c9a305f (``scripts/lanes.sh 6``). The
+56ad22e, for ``oddframe`` of commit c9a305f, and for ``flat`` and ``extremes`` of commit
+ec4abcf (``scripts/lanes.sh 6``). The
 ``ringregs`` case is the workload scene cut to three frames, with control writes, and also serves
 the stall and band-timing runs.
 
@@ -169,16 +170,21 @@ the stall and band-timing runs.
      - Flow control rules 1 and 2, Correlation (a search uses the reference sums of its own
        patch)
    * - ``+test=flat``
-     - ``flat``, ``contrast``
-     - 164,566
+     - ``flat``, ``contrast``, ``halfpixel``
+     - 230,643
      - A flat reference patch and a partly flat search window. Then, after a core reset with both
        sources idle, two frames of near full-scale contrast with the peak at offset (-1, 0), so
        that the peak unit squares numerators above 2^20 and the peak is scored by lane 3, with
-       the status checked after each search.
-     - Peak unit (flat reference, zero variance term, largest products), Errors bit 0
+       the status checked after each search. Then, after another core reset, two frames whose
+       band holds one-pixel dots and whose swath holds two-by-two dots half a pixel further on
+       both axes, away from the edges of every search window. The peaks of patches 1 and 2 tie
+       with their neighbours at ``dx + 1`` and ``dy + 1``, so each parabola reaches its limit and
+       the registered offset is (+8/16, +8/16), in force from output line 59.
+     - Peak unit (flat reference, zero variance term, largest products, parabola limit, ties),
+       Errors bit 0
    * - ``+test=extremes``
-     - ``extremes``, ``ctrlsweep``
-     - 168,792
+     - ``extremes``, ``ctrlsweep``, ``fitlimits``
+     - 235,083
      - Manual offsets at +64 and -64 on both axes and a value beyond the range, written mid-stream,
        so the row offset falls from +4 to -4 lines at line 96 and at six lanes the search of the
        patch before it is dropped under manual registration (COUNTS 5 searched, 6 at seven lanes or
@@ -187,9 +193,16 @@ the stall and band-timing runs.
        registration at a column offset of +40/16, feather on), and once that has landed with 0x02
        (automatic registration with the search off, so offset zero, and feather off), timed from
        8 ``clk`` cycles before the edge that takes byte 5 to 15 after it, one cycle later at each
-       line. Correction is off in both sets.
+       line. Correction is off in both sets. Then, after another core reset, CONTROL back to its
+       default and one frame of 64 lines. In swath lines 0 to 51 each group of 16 overlap columns
+       holds one limit of the column fit's gain: dark flat columns at levels 0 to 15 (``den <=
+       0`` up to level 5), a faint swath under a strong band (gain 1023), full-scale line pairs
+       in reversed contrast (``gnum < 0``, gain 0) and a band contrast about four times the
+       swath's (gains 924 to 1023). Later lines give the overlap varied content, so the gains
+       solved at emitted lines 44 to 47 show in output lines 52 to 61.
      - Offset timing (manual clamp, column part per line, row part per frame, every setting of a
-       line taken in one cycle), Search (a dropped search is not counted)
+       line taken in one cycle), Search (a dropped search is not counted), Column fit (every
+       case of the gain)
    * - ``+test=rowstep``
      - ``rowstep``, ``rowfall``, ``rowfalls``, ``shortfalls``
      - 732,866
@@ -327,11 +340,23 @@ ring side is in reset is judged. Likewise the cycle on which the set lands in th
 ring reset is not seen. The bench checks only that the next line starts after the bound within
 which it must land.
 
+The column fit is compared with the model only, and no run judges a gain for its accuracy. Its
+sums start from zero after a core reset, and until they settle their truncation gives a flat
+column a positive ``den``: the model's column fit, fed a constant level of 120, gives ``den``
+79,656 at emitted line 28 (as for a level that varies by about 18 around its mean), 2,559 at
+line 124, and -512 to 0 from line 140 on. Gains solved in that time fall short where the swath
+has little contrast, as the specification's arithmetic gives them: a swath at 120 plus or minus 1
+under a band at 128 plus or minus 100 in alternate lines gives a gain of 331 at emitted line 29,
+not the limit of 1023. The content of ``fitlimits`` therefore lasts 52 lines, so that its
+reversed-contrast columns reach a ``den`` and a ``gnum`` near their largest, about 2^22 in
+magnitude.
+
 Answered survivors
 ------------------
 
-A survivor of the sign-off mutant check is answered with stimulus that makes it visible at a port.
-The table names the run that catches each one and the mutant check that showed it.
+A survivor of the sign-off mutant check, or a one-line fault that passed every run when applied by
+hand to a copy of the RTL, is answered with stimulus that makes it visible at a port. The table
+names the run that catches each one and the check that showed it.
 
 .. list-table::
    :header-rows: 1
@@ -347,6 +372,29 @@ The table names the run that catches each one and the mutant check that showed i
      - ``+test=iydrop``. The request for patch 3 meets the result of patch 2. The entry of patch
        3 then stays after its result and holds the swath at line 91 until the watchdog fails the
        run. Caught by the mutant check on commit d2f9a23 (mutant 91, run ``test=iydrop``).
+   * - ``dss_peak_divider``, the first step after a load, which finds a quotient that needs more
+       bits than the steps give
+     - The load no longer starts the first step, so such a quotient is not saturated and keeps
+       the low bits of its steps.
+     - ``+test=flat``, case ``halfpixel``. A score's quotient never needs more than 31 bits:
+       ``N * N <= V * VR`` (Cauchy-Schwarz) and ``VR < 16,257 * 2^20`` keep ``A * A / Vh`` below
+       2.14 * 10^9 with rounding, so only a parabola can show the fault. The peaks of patches 1
+       and 2 tie with their neighbours at ``dx + 1`` and ``dy + 1``, so the parabola divides
+       ``|sr - sl|`` by itself on each axis and must give 8. With the fault the offset is (+7/16,
+       +7/16), and stitched beat 56,391 (line 55, column 71) fails at 6 and 12 lanes. Shown by
+       ``scripts/lanes.sh`` on a copy of the RTL of commit ec4abcf with the fault applied.
+   * - ``dss_fit_solver``, the choice to divide for a column's gain
+     - The choice is ``den_positive & gnum_positive | ~saturate`` in place of
+       ``den_positive & gnum_positive & ~saturate``, so a gain that saturates is divided, and so
+       is a column whose ``den`` or ``gnum`` is not positive unless its saturation term holds.
+     - ``+test=extremes``, case ``fitlimits``. Stitched beat 49,157 (line 48, column 5), in the
+       dark flat column at level 1 (``den < 0``), fails at 6 and 12 lanes with assertions off;
+       with them on, the divider's assertion that its remainder starts below the divisor stops
+       the run first. Shown by ``scripts/lanes.sh`` on a copy of the RTL of commit ec4abcf with
+       the fault applied. In copies of the case that keep one group of columns each, the dark
+       flat columns fail at beat 49,157 and the reversed-contrast columns at beat 49,188 (column
+       36), while the faint-swath columns and those about the gain limit pass, so there a
+       saturated gain that is divided changes no stitched beat.
 
 The hold in ``iydrop`` rests on the search and tail time measured at six lanes. A change of either
 parts the result from the request, and the run then passes without catching the mutant, which
@@ -354,6 +402,12 @@ the mutant check shows as a survivor again. After the stream-control mends of co
 request and the result parted, and the mutant, applied by hand to a copy of the RTL, passed all
 twelve runs. The hold of patch 3's last line brings them together again: with it the hand-applied
 mutant stops ``iydrop`` (watchdog) and the RTL passes. Mutant 91 is not in the current draw.
+
+With ``halfpixel`` and ``fitlimits`` in, ``signoff run --only lock,design,bench,coverage,mutants``
+on commit ec4abcf passes every run (31.9 s of simulation in all) with 99.056% of lines and 97.883%
+of branches covered, and catches 29 of 30 drawn mutants and 18 of 20 in control logic. Its
+survivors are mutants 0 and 99 (the two rows of ``dss_corr_fetch`` under Equivalent mutants) and
+94 (Mutants that move only a search result), as before.
 
 Equivalent mutants
 ------------------
