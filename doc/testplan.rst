@@ -11,7 +11,7 @@ Stimulus and checks
 -------------------
 
 Each run reads a case folder, ``tests/cases/NAME``, in the format of the specification (Testbench
-cases), and some runs go on to one or two more cases, each after a core reset with both sources
+cases), and some runs go on to one to three more cases, each after a core reset with both sources
 idle. ``model/make_cases.py`` writes every case but ``contrast``, which ``tb/make_bench_cases.py``
 writes with the same scene generator and model. That script also writes ``patches.hex``, the status
 after each search. Its first word is the number of checks, and each check has four words: the swath
