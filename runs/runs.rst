@@ -553,3 +553,11 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - 0 on every whole route
      - not run; 0 router violations after the 29th iteration
      - 2,390,333 (synthesis)
+   * - bench, coverage and mutant check of commit ec4abcf on the RTL, 2 threads, against 59e77da (bench-parabola-and-gain-limits)
+     - no flow stage; ``SIGNOFF PARTIAL``, all five checks passed, 29 of 30 and 18 of 20 mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
