@@ -135,6 +135,88 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $new_ties macro pins tied beside the macro"
 
+set dont_use_cells [read_file_lines $setup_dir/dont_use.txt]
+set hold_cells [read_file_lines $setup_dir/hold_cells.txt]
+
+proc report_text {command} {
+    sta::redirect_string_begin
+    uplevel #0 $command
+    return [sta::redirect_string_end]
+}
+
+# pins over their slew, capacitance or fanout limit, from the timer's own report
+proc electrical_pins {} {
+    set pins [dict create]
+    set text [report_text {report_check_types -max_slew -max_capacitance -max_fanout -violators}]
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            dict set pins $pin 1
+        }
+    }
+    return [dict keys $pins]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# the strongest cell of the same function up to drive 8, outside the held-back lists
+proc stronger_cell {master} {
+    global dont_use_cells hold_cells
+    if {![regexp {^(.*)_(\d+)$} $master -> family drive]} {
+        return ""
+    }
+    set best ""
+    set best_drive $drive
+    set cells [lmap lib_cell [get_lib_cells -quiet ${family}_*] {get_name $lib_cell}]
+    foreach cell [lsort -unique $cells] {
+        if {[regexp {_(\d+)$} $cell -> size] && $size > $best_drive && $size <= 8
+                && $cell ni $dont_use_cells && $cell ni $hold_cells} {
+            set best $cell
+            set best_drive $size
+        }
+    }
+    return $best
+}
+
+# the wire repair sizes a driver by its own estimate of the wire, which can fall far short of the
+# routed one: at the end of the global-route stage of the layout of commit 59e77da, fanout14906
+# (buf_1) drove 1.62 ns at ss into a net that runs 152 um to eight antenna diodes, and a probe of
+# the repair on that database sized it to buf_2 only. The drivers of pins left over a limit on
+# the extracted wires are sized up to the strongest cell of their function, up to drive 8
+proc size_up_drivers {label} {
+    set drivers [dict create]
+    foreach pin_name [electrical_pins] {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver ne "" && ![[[$driver getInst] getMaster] isBlock]} {
+            dict set drivers [[$driver getInst] getName] [[[$driver getInst] getMaster] getName]
+        }
+    }
+    set sized 0
+    dict for {name master} $drivers {
+        set stronger [stronger_cell $master]
+        if {$stronger ne ""} {
+            replace_cell $name $stronger
+            incr sized
+        }
+    }
+    puts "eco: $label: $sized drivers sized up for pins left over their limits"
+    return $sized
+}
+
 # wires first, then hold and setup on the extracted parasitics. A cell that the wire repair
 # sizes up loads the cell that drives it, which that pass does not look at again: in the run of
 # commit 25612b7 it sized u_ring/u_packet/_633_ from nand2_1 to nand2_4, and the o21ai_1 ahead
@@ -149,6 +231,10 @@ proc wire_repair {label} {
         }
         repair_design -match_cell_footprint
         puts "eco: wire repair $label pass $pass: $before pins over the slew limit before, [sta::max_slew_violation_count] after"
+    }
+    if {[size_up_drivers "wire repair $label"] > 0} {
+        repair_design -match_cell_footprint
+        puts "eco: wire repair $label after the drivers: [sta::max_slew_violation_count] pins over the slew limit"
     }
 }
 wire_repair "before the timing repair"
@@ -433,3 +519,262 @@ save_stage $eco_out
 read_extraction $eco_out
 eco_figures "repaired"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# touch-up passes on the route's own extraction
+# The whole route above moves every wire, so the repairs ahead of it, made on the detailed
+# route's wires, cannot see what it leaves over a limit. Each pass repairs what the extraction
+# of the route shows, moves only the cells that it changes and their neighbours, and routes
+# their nets again with every other wire kept. A pass is kept when its own extraction shows
+# fewer misses and no worse setup; otherwise the database before it stands and the passes end.
+# Register clock pins are held to 0.22 ns at ss, sign-off's 150 ps at tt times the 1.53 of
+# clkbuf_16's slews at ss and tt
+set touch_passes 2
+set touch_clock_slew 0.22
+
+proc clock_pins_over {target} {
+    set over [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![$iterm isInputSignal] || [string match *__clk* $master]
+                    || [string match *dlclkp* $master] || [string match *__diode_* $master]} {
+                continue
+            }
+            set pin [get_pins -quiet [$iterm getName]]
+            if {$pin ne "" && [get_property $pin slew_max] > $target} {
+                dict lappend over [$net getName] $iterm
+            }
+        }
+    }
+    return $over
+}
+
+proc touch_figures {} {
+    global touch_clock_slew
+    set clock_pins 0
+    foreach {net iterms} [clock_pins_over $touch_clock_slew] {
+        incr clock_pins [llength $iterms]
+    }
+    return [dict create \
+        electrical [llength [electrical_pins]] \
+        hold [sta::endpoint_violation_count min] \
+        clock $clock_pins \
+        setup [sta::worst_slack_cmd max] \
+        worst_hold [sta::worst_slack_cmd min]]
+}
+
+proc touch_misses {figures} {
+    return [expr {[dict get $figures electrical] + [dict get $figures hold]
+        + [dict get $figures clock]}]
+}
+
+proc touch_repairs {} {
+    global touch_clock_slew
+    set block [ord::get_db_block]
+
+    # clock leaves: a stronger driver, or a buffer of their own at the loads over the target
+    set clock_fixes 0
+    foreach {name iterms} [clock_pins_over $touch_clock_slew] {
+        set net [$block findNet $name]
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[regexp {__clkbuf_(\d+)$} $master -> drive] && $drive < 16} {
+            replace_cell [[$driver getInst] getName] sky130_fd_sc_hd__clkbuf_16
+        } else {
+            set x 0
+            set y 0
+            foreach iterm $iterms {
+                lassign [centre_of [$iterm getInst]] ix iy
+                incr x $ix
+                incr y $iy
+            }
+            set count [llength $iterms]
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+                -load_pins [lmap iterm $iterms {get_pins [$iterm getName]}] \
+                -location [list [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]] \
+                -buffer_name touch_clock -net_name touch_clock
+        }
+        incr clock_fixes
+    }
+    foreach net [$block getNets] {
+        if {[string match touch_clock* [$net getName]]} {
+            $net setSigType CLOCK
+        }
+    }
+    puts "eco: touch-up: $clock_fixes clock nets with register pins over $touch_clock_slew ns"
+
+    repair_design -match_cell_footprint
+
+    size_up_drivers touch-up
+
+    repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+    delay_hold_endpoints
+}
+
+# hold endpoints that the repair left get a delay cell at the pin where setup has room
+proc delay_hold_endpoints {} {
+    # the pins are taken from the path ends before anything else asks the timer, which frees them
+    set pins [lmap path_end [find_timing_paths -path_delay min -group_path_count 200 \
+        -endpoint_path_count 1 -slack_max 0.0] {[$path_end vertex] pin}]
+    set endpoints {}
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]
+                && [get_property $pin slack_max] >= 2.0} {
+            lappend endpoints [$iterm getName]
+        }
+    }
+    set block [ord::get_db_block]
+    foreach name $endpoints {
+        set inst [$block findInst [string range $name 0 [string last / $name]-1]]
+        lassign [centre_of $inst] x y
+        insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [get_pins $name] \
+            -location [list [microns $x] [microns $y]] -buffer_name touch_hold -net_name touch_hold
+    }
+    puts "eco: touch-up: [llength $endpoints] hold endpoints given a delay cell"
+}
+
+proc touch_pass {pass} {
+    global flow_build eco_out
+    set block [ord::get_db_block]
+    set masters [dict create]
+    set places [dict create]
+    set locked {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set places [$inst getName] [$inst getLocation]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked [$inst getName]
+        }
+    }
+    grt::set_allow_congestion 1
+    global_route -start_incremental
+    touch_repairs
+
+    # new and resized cells are legalised with the cells beside them free to move aside, and
+    # without the padding of the first repair, as in the repairs of the global-route stage
+    set new_cells {}
+    set near_bins [dict create]
+    set near_x [dbu 15.0]
+    set near_y [expr {3 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne $master} {
+            $inst setPlacementStatus PLACED
+            lappend new_cells $inst
+            lassign [$inst getLocation] x y
+            dict set near_bins [expr {$x / $near_x}],[expr {$y / $near_y}] 1
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "LOCKED" || [[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set bin_x [expr {$x / $near_x}]
+        set bin_y [expr {$y / $near_y}]
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                if {[dict exists $near_bins [expr {$bin_x + $dx}],[expr {$bin_y + $dy}]]} {
+                    $inst setPlacementStatus PLACED
+                }
+            }
+        }
+    }
+    detailed_placement
+    foreach name $locked {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    # only the nets on changed or moved cells lose their wires
+    set changed 0
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+                && [dict get $places $name] eq [$inst getLocation]} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    destroy_wires [dict values $nets]
+    puts "eco: touch-up pass $pass: $changed cells new, resized or moved on [dict size $nets] nets\
+        routed again"
+    if {$changed == 0} {
+        return nothing
+    }
+    global_route -end_incremental
+
+    set report $flow_build/${eco_out}_touch${pass}_violations.rpt
+    file delete -force $report
+    set options [list -verbose 1 -output_drc $report -droute_end_iter 24]
+    detailed_route {*}$options
+    set violations [touch_violations $report]
+    for {set round 1} {$violations == 0 && $round <= 3 && [check_antennas] > 0} {incr round} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
+        detailed_route {*}$options
+        set violations [touch_violations $report]
+    }
+    if {$violations > 0 || ![design_is_routed]} {
+        return "$violations routing violations left"
+    }
+    check_placement -verbose
+    global_connect
+    return routed
+}
+
+proc touch_violations {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    return [llength [lsearch -all [read_file_lines $report] "*violation type:*"]]
+}
+
+set touch_before [touch_figures]
+puts "eco: touch-up: before the passes $touch_before"
+for {set pass 1} {$pass <= $touch_passes && [touch_misses $touch_before] > 0} {incr pass} {
+    set stage ${eco_out}_touch$pass
+    if {[catch {touch_pass $pass} outcome]} {
+        set outcome "stopped: $outcome"
+    }
+    if {$outcome ne "routed"} {
+        puts "eco: touch-up pass $pass NOT KEPT, $outcome; the database before it stands"
+        break
+    }
+    puts "eco: [rename_nets_apart_from_instances] nets renamed apart from instances"
+    save_stage $stage
+    read_extraction $stage
+    set touch_after [touch_figures]
+    puts "eco: touch-up pass $pass: $touch_after"
+    eco_figures "touch-up pass $pass"
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set setup_floor [expr {min(0.0, [dict get $touch_before setup])}]
+    if {[touch_misses $touch_after] >= [touch_misses $touch_before]
+            || [dict get $touch_after setup] < $setup_floor} {
+        puts "eco: touch-up pass $pass NOT KEPT, no fewer misses; the database before it stands"
+        break
+    }
+    file copy -force $flow_build/$stage.odb $flow_build/$eco_out.odb
+    foreach corner {ss ff} {
+        file copy -force $flow_build/$stage.$corner.spef $flow_build/$eco_out.$corner.spef
+    }
+    puts "eco: touch-up pass $pass kept"
+    set touch_before $touch_after
+}
