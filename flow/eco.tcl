@@ -25,6 +25,7 @@ proc eco_stage_name {round} {
 set eco_in [expr {$eco_round == 1 ? "7_drt" : [eco_stage_name [expr {$eco_round - 1}]]}]
 set eco_out [eco_stage_name $eco_round]
 set tie_prefix [expr {$eco_round == 1 ? "eco_tie_" : "eco${eco_round}_tie_"}]
+set cell_prefix [expr {$eco_round == 1 ? "eco_" : "eco${eco_round}_"}]
 puts "eco: round $eco_round, $eco_in to $eco_out"
 # a round that was not kept passed its input on unchanged, so this round would repeat it step
 # for step (the run of commit fb98bf2: rounds 2 and 3 ended with the same three violations)
@@ -217,6 +218,90 @@ proc size_up_drivers {label} {
     return $sized
 }
 
+proc clock_pins_over {target} {
+    set over [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![$iterm isInputSignal] || [string match *__clk* $master]
+                    || [string match *dlclkp* $master] || [string match *__diode_* $master]} {
+                continue
+            }
+            set pin [get_pins -quiet [$iterm getName]]
+            if {$pin ne "" && [get_property $pin slew_max] > $target} {
+                dict lappend over [$net getName] $iterm
+            }
+        }
+    }
+    return $over
+}
+
+# register clock pins are held to 0.22 ns at ss, sign-off's 150 ps at tt times the 1.53 of
+# clkbuf_16's slews at ss and tt. The global-route stage holds them to 0.3 ns on its estimate,
+# and the whole route of this stage moves the clock wires again. A leaf with pins over gets a
+# stronger driver, or, behind a clkbuf_16 or a clock gate, a buffer of its own at those pins
+set clock_pin_slew 0.22
+proc repair_clock_leaves {label name} {
+    global clock_pin_slew
+    set block [ord::get_db_block]
+    set repaired 0
+    foreach {net_name iterms} [clock_pins_over $clock_pin_slew] {
+        set driver [driver_of [$block findNet $net_name]]
+        if {$driver eq ""} {
+            continue
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[regexp {__clkbuf_(\d+)$} $master -> drive] && $drive < 16} {
+            replace_cell [[$driver getInst] getName] sky130_fd_sc_hd__clkbuf_16
+        } else {
+            set x 0
+            set y 0
+            foreach iterm $iterms {
+                lassign [centre_of [$iterm getInst]] ix iy
+                incr x $ix
+                incr y $iy
+            }
+            set count [llength $iterms]
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+                -load_pins [lmap iterm $iterms {get_pins [$iterm getName]}] \
+                -location [list [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]] \
+                -buffer_name $name -net_name $name
+        }
+        incr repaired
+    }
+    foreach net [$block getNets] {
+        if {[string match $name* [$net getName]]} {
+            $net setSigType CLOCK
+        }
+    }
+    puts "eco: $label: $repaired clock nets with register pins over $clock_pin_slew ns"
+}
+
+# hold endpoints that the repair left get a delay cell at the pin where setup has room
+proc delay_hold_endpoints {name} {
+    # the pins are taken from the path ends before anything else asks the timer, which frees them
+    set pins [lmap path_end [find_timing_paths -path_delay min -group_path_count 200 \
+        -endpoint_path_count 1 -slack_max 0.0] {[$path_end vertex] pin}]
+    set endpoints {}
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]
+                && [get_property $pin slack_max] >= 2.0} {
+            lappend endpoints $iterm
+        }
+    }
+    foreach iterm $endpoints {
+        lassign [centre_of [$iterm getInst]] x y
+        insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
+            -load_pins [get_pins [$iterm getName]] -location [list [microns $x] [microns $y]] \
+            -buffer_name $name -net_name $name
+    }
+    puts "eco: $name: [llength $endpoints] hold endpoints given a delay cell"
+}
+
 # wires first, then hold and setup on the extracted parasitics. A cell that the wire repair
 # sizes up loads the cell that drives it, which that pass does not look at again: in the run of
 # commit 25612b7 it sized u_ring/u_packet/_633_ from nand2_1 to nand2_4, and the o21ai_1 ahead
@@ -234,10 +319,12 @@ proc wire_repair {label} {
     }
     if {[size_up_drivers "wire repair $label"] > 0} {
         repair_design -match_cell_footprint
-        puts "eco: wire repair $label after the drivers: [sta::max_slew_violation_count] pins over the slew limit"
+        puts "eco: wire repair $label after the drivers:\
+            [sta::max_slew_violation_count] pins over the slew limit"
     }
 }
 wire_repair "before the timing repair"
+repair_clock_leaves "clock repair" ${cell_prefix}clock
 unset_dont_use [read_file_lines $setup_dir/hold_cells.txt]
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 repair_timing -setup -setup_margin $setup_margin(eco) -match_cell_footprint
@@ -245,6 +332,7 @@ if {[sta::max_slew_violation_count] > 0} {
     wire_repair "after the timing repair"
     repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 }
+delay_hold_endpoints ${cell_prefix}hold
 
 # a resized cell may be wider than the one it replaces, so it is legalised too, not held where
 # it stood: held, u_corr_seq/g_row[1].u_row/_0736_ (a22oi_1, resized by the wire repair)
@@ -525,37 +613,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # route's wires, cannot see what it leaves over a limit. Each pass repairs what the extraction
 # of the route shows, moves only the cells that it changes and their neighbours, and routes
 # their nets again with every other wire kept. A pass is kept when its own extraction shows
-# fewer misses and no worse setup; otherwise the database before it stands and the passes end.
-# Register clock pins are held to 0.22 ns at ss, sign-off's 150 ps at tt times the 1.53 of
-# clkbuf_16's slews at ss and tt
+# fewer misses and no worse setup; otherwise the database before it stands and the passes end
 set touch_passes 2
-set touch_clock_slew 0.22
-
-proc clock_pins_over {target} {
-    set over [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            set master [[[$iterm getInst] getMaster] getName]
-            if {![$iterm isInputSignal] || [string match *__clk* $master]
-                    || [string match *dlclkp* $master] || [string match *__diode_* $master]} {
-                continue
-            }
-            set pin [get_pins -quiet [$iterm getName]]
-            if {$pin ne "" && [get_property $pin slew_max] > $target} {
-                dict lappend over [$net getName] $iterm
-            }
-        }
-    }
-    return $over
-}
 
 proc touch_figures {} {
-    global touch_clock_slew
+    global clock_pin_slew
     set clock_pins 0
-    foreach {net iterms} [clock_pins_over $touch_clock_slew] {
+    foreach {net iterms} [clock_pins_over $clock_pin_slew] {
         incr clock_pins [llength $iterms]
     }
     return [dict create \
@@ -571,77 +635,18 @@ proc touch_misses {figures} {
         + [dict get $figures clock]}]
 }
 
-proc touch_repairs {} {
-    global touch_clock_slew
-    set block [ord::get_db_block]
-
-    # clock leaves: a stronger driver, or a buffer of their own at the loads over the target
-    set clock_fixes 0
-    foreach {name iterms} [clock_pins_over $touch_clock_slew] {
-        set net [$block findNet $name]
-        set driver [driver_of $net]
-        if {$driver eq ""} {
-            continue
-        }
-        set master [[[$driver getInst] getMaster] getName]
-        if {[regexp {__clkbuf_(\d+)$} $master -> drive] && $drive < 16} {
-            replace_cell [[$driver getInst] getName] sky130_fd_sc_hd__clkbuf_16
-        } else {
-            set x 0
-            set y 0
-            foreach iterm $iterms {
-                lassign [centre_of [$iterm getInst]] ix iy
-                incr x $ix
-                incr y $iy
-            }
-            set count [llength $iterms]
-            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-                -load_pins [lmap iterm $iterms {get_pins [$iterm getName]}] \
-                -location [list [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]] \
-                -buffer_name touch_clock -net_name touch_clock
-        }
-        incr clock_fixes
-    }
-    foreach net [$block getNets] {
-        if {[string match touch_clock* [$net getName]]} {
-            $net setSigType CLOCK
-        }
-    }
-    puts "eco: touch-up: $clock_fixes clock nets with register pins over $touch_clock_slew ns"
-
+proc touch_repairs {name} {
+    repair_clock_leaves touch-up ${name}_clock
     repair_design -match_cell_footprint
 
     size_up_drivers touch-up
 
     repair_timing -hold -hold_margin 0.05 -match_cell_footprint
-    delay_hold_endpoints
-}
-
-# hold endpoints that the repair left get a delay cell at the pin where setup has room
-proc delay_hold_endpoints {} {
-    # the pins are taken from the path ends before anything else asks the timer, which frees them
-    set pins [lmap path_end [find_timing_paths -path_delay min -group_path_count 200 \
-        -endpoint_path_count 1 -slack_max 0.0] {[$path_end vertex] pin}]
-    set endpoints {}
-    foreach pin $pins {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]
-                && [get_property $pin slack_max] >= 2.0} {
-            lappend endpoints [$iterm getName]
-        }
-    }
-    set block [ord::get_db_block]
-    foreach name $endpoints {
-        set inst [$block findInst [string range $name 0 [string last / $name]-1]]
-        lassign [centre_of $inst] x y
-        insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [get_pins $name] \
-            -location [list [microns $x] [microns $y]] -buffer_name touch_hold -net_name touch_hold
-    }
-    puts "eco: touch-up: [llength $endpoints] hold endpoints given a delay cell"
+    delay_hold_endpoints ${name}_hold
 }
 
 proc touch_pass {pass} {
-    global flow_build eco_out
+    global flow_build eco_out cell_prefix
     set block [ord::get_db_block]
     set masters [dict create]
     set places [dict create]
@@ -656,7 +661,7 @@ proc touch_pass {pass} {
     }
     grt::set_allow_congestion 1
     global_route -start_incremental
-    touch_repairs
+    touch_repairs ${cell_prefix}touch$pass
 
     # new and resized cells are legalised with the cells beside them free to move aside, and
     # without the padding of the first repair, as in the repairs of the global-route stage
