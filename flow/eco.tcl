@@ -317,14 +317,18 @@ proc wire_repair {label} {
         repair_design -match_cell_footprint
         puts "eco: wire repair $label pass $pass: $before pins over the slew limit before, [sta::max_slew_violation_count] after"
     }
-    if {[size_up_drivers "wire repair $label"] > 0} {
+    if {[catch {size_up_drivers "wire repair $label"} sized]} {
+        puts "eco: wire repair $label: sizing up drivers stopped: $sized"
+    } elseif {$sized > 0} {
         repair_design -match_cell_footprint
         puts "eco: wire repair $label after the drivers:\
             [sta::max_slew_violation_count] pins over the slew limit"
     }
 }
 wire_repair "before the timing repair"
-repair_clock_leaves "clock repair" ${cell_prefix}clock
+if {[catch {repair_clock_leaves "clock repair" ${cell_prefix}clock} message]} {
+    puts "eco: clock repair stopped: $message"
+}
 unset_dont_use [read_file_lines $setup_dir/hold_cells.txt]
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 repair_timing -setup -setup_margin $setup_margin(eco) -match_cell_footprint
@@ -332,7 +336,9 @@ if {[sta::max_slew_violation_count] > 0} {
     wire_repair "after the timing repair"
     repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 }
-delay_hold_endpoints ${cell_prefix}hold
+if {[catch {delay_hold_endpoints ${cell_prefix}hold} message]} {
+    puts "eco: hold delay cells stopped: $message"
+}
 
 # a resized cell may be wider than the one it replaces, so it is legalised too, not held where
 # it stood: held, u_corr_seq/g_row[1].u_row/_0736_ (a22oi_1, resized by the wire repair)
