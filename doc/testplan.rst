@@ -131,9 +131,8 @@ Runs
 The twelve runs below are the bench's plusargs. The cycle counts are ``FIGURE cycles`` on the RTL,
 the ``clk`` cycle of the last stitched beat (of the last case, where a run has more than one), from
 the bench check of ``signoff run --only lock,design,bench`` on this bench and the RTL of commit
-56ad22e, for ``oddframe`` of commit c9a305f, and for ``flat`` and ``extremes`` of commit
-ec4abcf (``scripts/lanes.sh 6``). The
-``ringregs`` case is the workload scene cut to three frames, with control writes, and also serves
+56ad22e, and for ``oddframe``, ``flat`` and ``extremes`` from that of ``signoff run --only
+lock,design,bench,coverage,mutants`` on commit ec4abcf. The ``ringregs`` case is the workload scene cut to three frames, with control writes, and also serves
 the stall and band-timing runs.
 
 .. list-table::
@@ -274,7 +273,7 @@ the stall and band-timing runs.
        (a band line admitted once stays admitted)
    * - ``+test=oddframe``
      - ``oddframe``, ``shortframes``, ``shortgrow``
-     - 647,732
+     - 845,601
      - Frames of 40, 36 and 37 lines and a last one of 8, with both sources always valid.
        CONTROL 0xD and a manual row offset of -1 line are written at line 20 and -4 lines at line
        60, so the frames latch row offsets of 0, -1, -4 and -4 lines. Each frame ends in a
