@@ -15,12 +15,12 @@ detail-route: global-route
 	grep -E "^(drt:|worst slack|tns)|Number of violations|antenna" $(FLOW_BUILD)/7_drt.log | tail -12
 
 # repair on the routed block with extracted parasitics: tie cells beside far-tied macro pins,
-# wire, hold and setup repair, then the changed nets routed again. Round 1 repairs the detailed
-# route; each later round repairs, on its extraction, what the route of the round before it left
-# (flow/eco.tcl). The round choice (eco_pick.tcl) keeps the round that leaves least. In the
-# trial of the far-macro-pin clock leaves at 8 threads, rounds 1 and 2 left 18 and 5 pins over
-# the slew limit and a third round, run as a probe, 0 (runs/signoff-eco-guides.rst)
-ECO_ROUNDS := 3
+# wire, clock-leaf, hold and setup repair, the whole design routed again, then touch-up passes
+# that repair what that route left and route only their own changes (flow/eco.tcl). Each later
+# round repairs, on its extraction, what the round before it left, and routes every net again;
+# the round choice (eco_pick.tcl) keeps the round that leaves least. One round by default,
+# since its touch-up passes follow its own route
+ECO_ROUNDS := 1
 ECO_ROUND_LIST := $(shell seq 1 $(ECO_ROUNDS))
 eco_stage = 7_eco$(if $(filter 1,$(1)),,$(1))
 
