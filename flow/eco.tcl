@@ -670,8 +670,7 @@ proc touch_pass {pass} {
     touch_repairs ${cell_prefix}touch$pass
 
     # new and resized cells are legalised with the cells beside them free to move aside, and
-    # without the padding of the first repair, as in the repairs of the global-route stage
-    set new_cells {}
+    # without the padding of the repair before the whole route, as in the global-route stage
     set near_bins [dict create]
     set near_x [dbu 15.0]
     set near_y [expr {3 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
@@ -680,7 +679,6 @@ proc touch_pass {pass} {
         set master [[$inst getMaster] getName]
         if {![dict exists $masters $name] || [dict get $masters $name] ne $master} {
             $inst setPlacementStatus PLACED
-            lappend new_cells $inst
             lassign [$inst getLocation] x y
             dict set near_bins [expr {$x / $near_x}],[expr {$y / $near_y}] 1
         }
@@ -700,7 +698,9 @@ proc touch_pass {pass} {
             }
         }
     }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
     foreach name $locked {
         set inst [$block findInst $name]
         if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
