@@ -98,7 +98,12 @@ foreach inst [$block getInsts] {
     }
 }
 
+# the guides of the changed nets may keep some overflow, which the detailed route takes out:
+# with the overflow forbidden, the run of commit 96290db stopped on GRT-0232 at the end of this
+# incremental route. global_route sets the router's allowance from its own flag at every call,
+# the incremental ones too (its Tcl body in OpenROAD 26Q2), so both calls carry it
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -start_incremental -allow_congestion
 
 # a macro pin tied from further than the placement rule leaves it gets a tie cell beside it
 set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
@@ -355,66 +360,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [llength $new_cells] new or resized cells to legalise"
-
-# the cells near a new or resized cell may move aside for it. With every other cell held, round 1
-# of the run of commit b519119 legalised 101 of 298 cells over 20 um from where the repair had
-# put them, up to 108 um in the full rows above u_band_ram1, and their nets came out long
-# (u_band_ram1/g_read0.rdata_q[2], sized up, went 106 um north and took its clock leaf from 34 to
-# 227 fF); with the cells within these bins free, a probe of the same repairs put 12 over 20 um
-# (runs/layout-signoff-mends.rst). Every net is routed again below, globally as well
-set near_x [expr {int(15.0 * [$block getDbUnitsPerMicron])}]
-set near_y [expr {3 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set near_bins [dict create]
-set intended [dict create]
-foreach inst $new_cells {
-    lassign [$inst getLocation] x y
-    dict set intended [$inst getName] [list $x $y]
-    dict set near_bins [expr {$x / $near_x}],[expr {$y / $near_y}] 1
-}
-set freed 0
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "LOCKED" || [[$inst getMaster] getType] ne "CORE"} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    set bin_x [expr {$x / $near_x}]
-    set bin_y [expr {$y / $near_y}]
-    set near 0
-    foreach dx {-1 0 1} {
-        foreach dy {-1 0 1} {
-            if {[dict exists $near_bins [expr {$bin_x + $dx}],[expr {$bin_y + $dy}]]} {
-                set near 1
-            }
-        }
-    }
-    if {$near} {
-        $inst setPlacementStatus PLACED
-        incr freed
-    }
-}
-puts "eco: $freed cells near them free to move aside"
 detailed_placement
-set far 0
-set farthest 0.0
-foreach {name point} $intended {
-    lassign $point x y
-    lassign [[$block findInst $name] getLocation] nx ny
-    set distance [microns [expr {abs($nx - $x) + abs($ny - $y)}]]
-    if {$distance > 20.0} {
-        incr far
-    }
-    set farthest [expr {max($farthest, $distance)}]
-}
-set moved_aside 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name] && ![dict exists $intended $name]
-            && [dict get $places $name] ne [$inst getLocation]} {
-        incr moved_aside
-    }
-}
-puts "eco: legalised: $far of [dict size $intended] new or resized cells over 20 um from where the\
-    repair put them, farthest [format %.1f $farthest] um; $moved_aside unchanged cells moved aside"
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $masters [$inst getName]]} {
         $inst setPlacementStatus PLACED
@@ -451,20 +397,106 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $changed cells new, resized or moved on [dict size $nets] nets; the wires of all $destroyed routed nets routed again"
+global_route -end_incremental -allow_congestion
 
-# the whole design is routed globally again, with the capacities of the global-route stage, as
-# that stage does after each of its repairs. The incremental route of only the changed nets laid
-# their guides round regions that were full in its view, since it routes no other net again: in
-# round 1 of the run of commit b519119 a clock leaf (pins 65 x 106 um) got guides 242 x 297 um
-# and u_band_ram1/p0_wdata_q[16] (pins 12 x 99 um) guides 200 x 407 um, and the sign-off run
-# found the slew, clock-slew and hold misses on such nets (runs/layout-signoff-mends.rst). The
-# overflow that the route may leave is for the detailed route to take out
-set_global_routing_layer_adjustment met1 0.35
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
-global_route -congestion_iterations 50 -verbose -allow_congestion \
-    -congestion_report_file $flow_build/${eco_out}_congestion.rpt
+# the index of the gcell line at or below a coordinate
+proc gcell_index {lines value} {
+    set index 0
+    for {set i 0} {$i < [llength $lines]} {incr i} {
+        if {[lindex $lines $i] <= $value} {
+            set index $i
+        }
+    }
+    return $index
+}
+
+# the gcells of a span, one more on either side, within the die
+proc gcell_span {lines low high die_low die_high} {
+    set first [expr {[gcell_index $lines $low] - 1}]
+    set last [expr {[gcell_index $lines $high] + 2}]
+    set from [expr {$first < 0 ? $die_low : [lindex $lines $first]}]
+    set to [expr {$last >= [llength $lines] ? $die_high : [lindex $lines $last]}]
+    return [list $from $to]
+}
+
+# the macros' outlines, which a box of guides must not cross
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# a signal net's guides against the gcells of its pins, one more on every side: a net whose
+# guides leave that box gets the box on met1 to met4 as its guides, with the guides at its pins
+# (li1 to met1) kept. Returns 1 when the guides were replaced. A net whose box overlaps a macro
+# keeps the global route's guides, which go round the macro: guides over the box led the router
+# across the macro's obstructions, and in the run of commit b519119 round 1 ended its route with
+# 98 violations, all but one on three such nets beside u_line_ram0 (shorts to the macro and to
+# VPWR at its south face; runs/layout-signoff-mends.rst)
+proc guide_over_pin_box {net} {
+    global macro_boxes
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set die [$block getDieArea]
+    set pins [$net getTermBBox]
+    lassign [gcell_span [$grid getGridX] [$pins xMin] [$pins xMax] [$die xMin] [$die xMax]] x0 x1
+    lassign [gcell_span [$grid getGridY] [$pins yMin] [$pins yMax] [$die yMin] [$die yMax]] y0 y1
+    set outside 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[$box xMin] < $x0 || [$box yMin] < $y0 || [$box xMax] > $x1 || [$box yMax] > $y1} {
+            set outside 1
+            break
+        }
+    }
+    if {!$outside} {
+        return 0
+    }
+    foreach macro $macro_boxes {
+        lassign $macro mx0 my0 mx1 my1
+        if {$x0 < $mx1 && $mx0 < $x1 && $y0 < $my1 && $my0 < $y1} {
+            lappend ::kept_round_macro [$net getName]
+            return 0
+        }
+    }
+    set tech [[ord::get_db] getTech]
+    foreach guide [$net getGuides] {
+        if {![$guide isConnectedToTerm] && [[$guide getLayer] getName] ne "li1"} {
+            odb::dbGuide_destroy $guide
+        }
+    }
+    set layers [lmap name {met1 met2 met3 met4} {$tech findLayer $name}]
+    foreach layer $layers upper [lrange $layers 1 end] {
+        set box [odb::Rect x $x0 $y0 $x1 $y1]
+        odb::dbGuide_create $net $layer $layer $box 0
+        if {$upper ne ""} {
+            odb::dbGuide_create $net $layer $upper $box 0
+        }
+    }
+    return 1
+}
+# the incremental global route lays a changed net's guides round a region that is full in its
+# view, since it routes no other net again: in the run of commit 7c1c60f round 2 sized
+# u_ring/u_packet/_632_ up, and the guides of the net from _631_ to it, whose pins lie three
+# gcells apart, went 17 gcells south and back; the detailed route followed them (410.9 um for
+# 23.8 um between the pins, 2.45 ns of slew; runs/signoff-eco-rounds.rst). The detailed router
+# sees the tracks and moves other wires aside, so a changed signal net whose guides leave the
+# gcells of its pins by more than one gcell is guided on met1 to met4 over those gcells and one
+# more on every side. Clock nets keep their guides, which hold them to met3 and met4
+set reguided {}
+set kept_round_macro {}
+dict for {name net} $nets {
+    if {[$net getSigType] eq "SIGNAL" && [guide_over_pin_box $net]} {
+        lappend reguided $name
+    }
+}
+puts "eco: [llength $reguided] of [dict size $nets] changed nets guided over their pins' gcells, one more on every side"
+puts "eco: [llength $kept_round_macro] changed nets whose box overlaps a macro keep their guides"
+foreach name [lrange $reguided 0 39] {
+    puts "eco:   $name"
+}
 
 # the nets and cells that the router's violation report names
 proc violation_sources {report} {
@@ -615,7 +647,7 @@ eco_figures "repaired"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # touch-up passes on the route's own extraction
-# The whole route above moves every wire, so the repairs ahead of it, made on the detailed
+# The route above lays every wire again, so the repairs ahead of it, made on the detailed
 # route's wires, cannot see what it leaves over a limit. Each pass repairs what the extraction
 # of the route shows, moves only the cells that it changes and their neighbours, and routes
 # their nets again with every other wire kept. A pass is kept when its own extraction shows
@@ -670,7 +702,7 @@ proc touch_pass {pass} {
     touch_repairs ${cell_prefix}touch$pass
 
     # new and resized cells are legalised with the cells beside them free to move aside, and
-    # without the padding of the repair before the whole route, as in the global-route stage
+    # without the padding of the repair before the route, as in the global-route stage
     set near_bins [dict create]
     set near_x [dbu 15.0]
     set near_y [expr {3 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
