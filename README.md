@@ -18,12 +18,52 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 The picture is the routed block of the run of commit f999965 (the ECO's round-3 database,
 filled), signal layers met1 to met4 (north up, pixel flow west to east).
 
-## At this commit: short-frame growth mend, layout in progress
+## At this commit: bench tests for two faults, ECO repairs on the extracted wires
 
-The RTL, constraints and flow at this commit differ from those of every signed-off layout, so
-nothing at this commit is signed off yet. The latest signed-off run is that of commit f999965, on
-the RTL before the flow-control mends (below), and the latest layout that finished is that of
-commit b519119, completed at 56f5bbf, which ended `SIGNOFF FAIL` (below).
+The RTL is that of commit 3bba1f5 (the short-growth mend below). Nothing at this commit is
+signed off yet. The latest signed-off run is that of commit f999965, on the RTL before the
+flow-control mends, and no layout of this RTL has completed an ECO: the layout run of 2026-12-27
+(runs/layout-eco-touch-up.rst) was still in its ECO stage, with route violations left, when this
+was written. The misses of a sign-off run of 59e77da are listed in signoff/pending.
+
+- Bench (commits ec4abcf to 8fb6bf0, runs/bench-parabola-and-gain-limits.rst): two one-line
+  faults passed every run, the load of `dss_peak_divider` no longer starting the step that
+  saturates a quotient too large for its steps, and `dss_fit_solver` dividing for a column's gain
+  when `den` or `gnum` is not positive (`| ~saturate` for `& ~saturate`). A score's quotient
+  cannot saturate with 8-bit pixels, so the first shows only in a parabola at its limit: the
+  `flat` run goes on to a case, `halfpixel`, whose peaks tie with their neighbours at `dx + 1`
+  and `dy + 1`. The `extremes` run goes on to `fitlimits`, whose overlap columns hold every limit
+  of the gain (dark flat columns, a faint swath, reversed contrast, a band four times the swath's
+  contrast). Each fault fails its case at 6 and 12 lanes, and the RTL passes; coverage rose to
+  99.06% of lines and 97.88% of branches, and the mutant draw and its three survivors are as
+  before (`signoff run --only lock,design,bench,coverage,mutants` on ec4abcf).
+- ECO (commits fefffef to bbc1977, runs/layout-eco-touch-up.rst): a sign-off run of 59e77da
+  failed on 148 pins over the slew limit at ss (the worst the antenna diodes on the net of
+  `fanout14906`, and that buffer over its capacitance limit), 19 hold misses at ff on scan hops of
+  `u_resampler` and 6 register clock pins of `u_ref_ram` at 167.54 ps at tt. This layout shows
+  them at the end of its global-route stage, before any ECO: a chain of `buf_1` fanout buffers
+  from the input `ring_in_data[6]` drives nets of up to 152 um whose only other loads are 8 to 15
+  antenna diodes (1.62 ns at ss on `fanout14906`). The ECO of 021d969, whose whole global route
+  was to mend the misses of the run of b519119, left 31 violations after its 24 iterations here,
+  and its rip-up round stood at 112, so it would not have been kept and the detailed route's
+  misses would have gone to sign-off. The ECO is now the form of d620638 (guides of unchanged nets
+  kept) with three additions: the driver of every pin left over a limit on the extracted wires is
+  sized up, register clock leaves over 0.22 ns at ss (sign-off's 150 ps at tt; the global-route
+  stage holds 0.3 ns) get a stronger driver or a buffer of their own, and each hold endpoint that
+  the repair leaves gets a delay cell. After its route, up to two touch-up passes in the same
+  session repair what that route's own extraction shows and route only their own changes; a pass
+  is kept only when it leaves fewer misses. `ECO_ROUNDS` is 1 by default.
+- Record: runs/signoff.csv holds the figures of the run of f999965, whose RTL predates the
+  flow-control mends; the new registers add reset pins under the reset inputs' exceptions (the
+  synthesized netlist has 1,798 registers with an asynchronous reset against 1,484 at f999965),
+  so the excepted endpoints, cell area and slack move with the RTL. No full sign-off run of this
+  RTL has been recorded, so the record item is listed in signoff/pending.
+
+## Flow-control mends since the run of f999965 (RTL of commit 3bba1f5)
+
+These changes came between the run of commit f999965, the latest signed-off run, on the RTL
+before them, and commit 59e77da. The layout of b519119, completed at 56f5bbf, ended `SIGNOFF
+FAIL` (below).
 
 - Stream control, frames shorter than a patch at a growth of the row offset (commits c9a305f,
   679cdfa and 3bba1f5, runs/flow-control-short-growth.rst): where the row offset grew by three lines or more
@@ -106,15 +146,8 @@ commit b519119, completed at 56f5bbf, which ended `SIGNOFF FAIL` (below).
   beats before the control set, the band weight with feather clear, what COUNTS counts, that
   discarded beats set no flag but frame skipped, and when a flag or frame reaches the status.
 
-Still open from this work (Status): the layout of this commit's RTL and its sign-off (its
-detailed route had reached no violations and was in its antenna rounds when this was written,
-below); an ECO that routes clean and does not
-recreate the slew misses of the run of b519119. `flow/eco.tcl` is the form of commit 021d969,
-which frees the cells beside a new or resized cell to move aside and routes the whole design
-globally again before the detailed route, from the reading of those misses
-(runs/layout-signoff-mends.rst); it has not run yet, and the form of d620638 (the file at commit
-845ebe9) is the one that last routed clean. Also open: the late searches at six lanes after a
-frame whose height is not a multiple of 16.
+Still open from this work (Status): the late searches at six lanes after a frame whose height is
+not a multiple of 16.
 
 ## Layouts since the run of b519119
 
@@ -135,9 +168,20 @@ frame whose height is not a multiple of 16.
   resources at the first, 46.10% at the last), 186 pins over the slew limit after its last wire
   repair, setup +0.32 ns and hold -0.03 ns (total -0.60) at its end. Its detailed route, started
   at 03:42 UTC, stood at 56,274, 38,908, 37,338, 13,511 and 4,361 violations after iterations 0
-  to 4, 29 after the 16th to 18th, 3 after the 21st to 26th and none after the 29th; its first
-  antenna round (274 violations) was running at 05:48 UTC, when this was written. No extraction,
-  ECO, sign-off run or own check has run on this layout.
+  to 4, 29 after the 16th to 18th, 3 after the 21st to 26th and none after the 29th. Its build
+  folder was lost with the machine in its antenna rounds.
+- Commits 59e77da, 9664424 and bbc1977 (this commit's RTL and flow up to the detailed route, the
+  ECO of bbc1977), 12 threads from an empty build folder on 2026-12-27
+  (runs/layout-eco-touch-up.rst): every stage up to the detailed route repeated the figures of
+  the run of 3bba1f5 (detailed route: none after the 29th iteration, two antenna rounds to none,
+  setup +1.16 ns and hold -0.06 ns on its extraction, 148 pins over the slew limit on the ECO's).
+  The whole-route ECO of 9664424 left 31 violations after 24 iterations and was stopped in its
+  rip-up round. The ECO of bbc1977 (guides of unchanged nets kept) legalised its 202 new or
+  resized cells with the others held and routed every wire again from the guides: 59,063
+  violations after the first iteration, 124 after the 14th to 17th and 88 after the 21st to 24th;
+  its first rip-up round (44 nets) stood at 383 and 274 after its first two iterations when this
+  was written, so neither form of the ECO has routed clean on this layout, and no fill, sign-off
+  run or own check ran on it.
 
 ## Run of commits b519119, d620638 and 56f5bbf: SIGNOFF FAIL (RTL before the searches dropped at a fall)
 
@@ -264,8 +308,8 @@ the rule-3 release and the searches dropped at a fall.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| function | stitched output equals the reference model | bench passes (16 items, 12 runs) on this commit's RTL, and `make lanes`-style runs of all twelve at 6 and 12 lanes; gate-level simulation, equivalence and RTL checks passed in the run of b519119 (24, 6 and 7 items) on the RTL before the rule-3 release, the searches dropped at a fall and the short-growth mend | bench check of 3bba1f5 (runs/flow-control-short-growth.rst); signoff gatesim, equiv, rtl of the run of b519119 |
-| coverage and mutants | 90% of lines and branches; mutants caught | both checks pass (98.89% of lines, 97.54% of branches); 29 of 30 mutants caught, 18 of 20 in control logic; three survivors listed (one of the whole draw, two in control logic; two shown equivalent and one that moves only the cycle of a search result, in the test plan) | signoff coverage and mutants of 3bba1f5 (runs/flow-control-short-growth.rst) |
+| function | stitched output equals the reference model | bench passes (16 items, 12 runs) on this commit's RTL and bench (ec4abcf), and `make lanes`-style runs of all twelve at 6 and 12 lanes; gate-level simulation, equivalence and RTL checks passed in the run of b519119 (24, 6 and 7 items) on the RTL before the rule-3 release, the searches dropped at a fall and the short-growth mend | bench check of 3bba1f5 (runs/flow-control-short-growth.rst); signoff gatesim, equiv, rtl of the run of b519119 |
+| coverage and mutants | 90% of lines and branches; mutants caught | both checks pass (99.06% of lines, 97.88% of branches); 29 of 30 mutants caught, 18 of 20 in control logic; three survivors listed (one of the whole draw, two in control logic; two shown equivalent and one that moves only the cycle of a search result, in the test plan); two one-line faults that passed every run are caught by `halfpixel` and `fitlimits` | signoff coverage and mutants of ec4abcf (runs/bench-parabola-and-gain-limits.rst) |
 | throughput | 1 pixel per cycle | 1.000 in `workload`; `rowstep` judges full rate and latency across falls of the row offset by five, seven and eight lines in 32-line frames and by seven over two 16-line frames, after which six lanes drop a search and 7 to 12 lanes keep it (specification, Search) | bench check of 6f4cf61; `make lanes` (6 and 12) and probes in runs/flow-control-falls.rst |
 | latency | at most 2,100 cycles | 2,082 | bench check of 6f4cf61, `workload` |
 | core clock | 13.333 ns, 0.4 ns setup uncertainty, extracted parasitics | setup slack +0.424 ns at ss, +3.830 tt, +4.744 ff in func; +1.404 ns at ss in shift (pass) | signoff slack |
@@ -372,22 +416,29 @@ listed in signoff/pending with these runs' figures.
   ECO and fill stages rename those nets (207 in the ECO's first round of the run of f999965) before anything reads a SPEF or a
   netlist of them.
 - Capture mode (`test_mode` high, `scan_en` low) is not a sign-off mode.
+- The fault of the divider's first step is answered through the parabola only: that a score's
+  quotient cannot saturate with 8-bit pixels rests on a written bound (test plan, Answered
+  survivors), not on a proof. No run judges a column gain for its accuracy, and the gains solved
+  in the first lines after a core reset fall short on low-contrast columns, as the specification's
+  arithmetic gives them (test plan, What is not covered). The column fit's offset clamp and the
+  peak unit's limit of `A` are never reached by any run.
 - The layout of the mended RTL: the runs of 40e0d6a and 0dd890f failed in their global-route stages,
   and the run of b519119, completed at 56f5bbf, ended `SIGNOFF FAIL` on hold (-0.0025 ns), clock-pin
-  slew and 128 slew pins, all on nets that ECO round 1 had changed and routed far round (above).
-  Trials of ECO mends for that reading (routed guides given back to changed nets, guides beside
-  macros, neighbours freed for far-legalised cells) routed worse than the ECO of d620638 and are not
-  in the flow. The layout of this commit's RTL and its sign-off are the next step: the run of
-  4e8e664 saved its stages up to the detailed route (above); from an empty build folder about 1 h 45
-  min to the detailed route and 80 minutes for each ECO round that routes, at 14 threads. Leads not
-  yet run, if the ECO still leaves misses: stitch the scan chains so that neighbours share a clock
-  branch (2,262 of 7,861 scan hops cross branches); fewer or smaller leaf buffers on the gated
-  branches of `u_corr_seq/g_row[*]`; a placement density limit along the south row's pin faces,
-  where ECO round 1 found no free sites near the registers of `u_band_ram1`; the band RAMs turned as
-  in trial F1 together with one of these. Also: take the met3 unit resistance from the extraction's
-  bias (5 to 6% over the rules' first RESOVER entry on every net class) and give the met1 and met2
-  capacitance a neighbour density read from the routed block, each judged by a full run; and read
-  why ECO round 2 of the run of fb98bf2 left a met1 short to VGND on a changed net.
+  slew and 128 slew pins, all on nets that ECO round 1 had changed and routed far round (above). A
+  sign-off run of 59e77da failed on the misses of its detailed route (148 slew pins at ss, one
+  capacitance pin, hold -0.018 ns at 19 scan endpoints, clock-pin slew 167.54 ps at 6 pins), which
+  were still there after its ECO (the whole-route form of 021d969); they are listed in
+  signoff/pending with those figures. On the layout run of 2026-12-27 the ECO's route did not end
+  clean in either form (runs/layout-eco-touch-up.rst): the whole route left 31 violations after 24
+  iterations, and the route from the guides 88; the touch-up passes have not run on this design.
+  Leads not yet run:
+  keep the antenna diodes out of the fanout repair's groups at the global-route stage (the
+  `ring_in_data[6]` chain of `buf_1` fanout buffers, each driving 8 to 15 diodes); hold register
+  clock pins to 0.22 ns at ss at the global-route stage; stitch the scan chains so that neighbours
+  share a clock branch (2,262 of 7,861 scan hops cross branches); a placement density limit along
+  the south row's pin faces. Also: take the met3 unit resistance from the extraction's bias (5 to
+  6% over the rules' first RESOVER entry on every net class) and give the met1 and met2
+  capacitance a neighbour density read from the routed block, each judged by a full run.
 - Next steps read from the traces (runs/closure-traces.rst), none of them run yet: the strip
   leaves at the south edge (the reset synchroniser's, among others) are clocked from the tree's
   branches above the south row over about 1,000 um of wire round `u_line_ram1`, although the
@@ -444,9 +495,10 @@ the detailed route took 1 h 43 min and ECO round 1, at d620638, 79 min. It runs 
 database and the timing that the sign-off run left under build/signoff/dunkeld_sse, so a
 sign-off run of the same database must come first. `make read-paths` runs the read-path report of
 each SRAM, and `make views` and `make check-views` the hand-off views (doc/integration.rst). `make route` includes the ECO stage
-(`flow/eco.tcl`): repair on the extracted routed block, kept only when its route ends clean, in
-`ECO_ROUNDS` rounds (3, set in route.mk), each repairing what the route of the round before it
-left (a round after one that was not kept copies its input and ends); `flow/eco_pick.tcl` takes the rounds in order, and a round replaces the one kept so far when
+(`flow/eco.tcl`): repair on the extracted routed block, kept only when its route ends clean, then
+up to two touch-up passes that repair what that route left and route only their own changes, each
+kept only when it leaves fewer misses, in `ECO_ROUNDS` rounds (1, set in route.mk), each repairing
+what the round before it left (a round after one that was not kept copies its input and ends); `flow/eco_pick.tcl` takes the rounds in order, and a round replaces the one kept so far when
 it leaves fewer electrical misses (or as many, none worse) with no worse slack; the kept round
 goes on to fill.
 
