@@ -40,18 +40,18 @@ was written. The misses of a sign-off run of 59e77da are listed in signoff/pendi
 - ECO (commits fefffef to bbc1977, runs/layout-eco-touch-up.rst): a sign-off run of 59e77da
   failed on 148 pins over the slew limit at ss (the worst the antenna diodes on the net of
   `fanout14906`, and that buffer over its capacitance limit), 19 hold misses at ff on scan hops of
-  `u_resampler` and 6 register clock pins of `u_ref_ram` at 167.54 ps at tt. This layout shows
-  them at the end of its global-route stage, before any ECO: a chain of `buf_1` fanout buffers
-  from the input `ring_in_data[6]` drives nets of up to 152 um whose only other loads are 8 to 15
-  antenna diodes (1.62 ns at ss on `fanout14906`). The ECO of 021d969, whose whole global route
-  was to mend the misses of the run of b519119, left 31 violations after its 24 iterations here,
-  and its rip-up round stood at 112, so it would not have been kept and the detailed route's
-  misses would have gone to sign-off. The ECO is now the form of d620638 (guides of unchanged nets
-  kept) with three additions: the driver of every pin left over a limit on the extracted wires is
+  `u_resampler` and 6 register clock pins of `u_ref_ram` at 167.54 ps at tt. The layout run of
+  2026-12-27 shows them at the end of its global-route stage, before any ECO: a chain of `buf_1`
+  fanout buffers from the input `ring_in_data[6]` drives nets of up to 152 um whose only other
+  loads are 8 to 15 antenna diodes (1.62 ns at ss on `fanout14906`). There the whole-route ECO
+  (the form of 021d969, with the additions below) left 31 violations after its 24 iterations, and
+  its rip-up round stood at 112, so it would not have been kept and the detailed route's misses
+  would have gone to sign-off. The ECO is now the form of d620638 (guides of unchanged nets kept),
+  which left 88 violations after 24 iterations in the same run, with three additions: the driver of every pin left over a limit on the extracted wires is
   sized up, register clock leaves over 0.22 ns at ss (sign-off's 150 ps at tt; the global-route
   stage holds 0.3 ns) get a stronger driver or a buffer of their own, and each hold endpoint that
   the repair leaves gets a delay cell. After its route, up to two touch-up passes in the same
-  session repair what that route's own extraction shows and route only their own changes; a pass
+  OpenROAD session repair what that route's own extraction shows and route only their own changes; a pass
   is kept only when it leaves fewer misses. `ECO_ROUNDS` is 1 by default.
 - Record: runs/signoff.csv holds the figures of the run of f999965, whose RTL predates the
   flow-control mends; the new registers add reset pins under the reset inputs' exceptions (the
