@@ -152,16 +152,61 @@ The 88 left (69 shorts, 19 spacing) lie at x 1,554 to 1,588 um, y 750 to 758 um,
 ``u_blend`` (131 of the named sources) and ``u_ring/u_packet`` (27), a few um south of
 ``u_line_ram0``; the shorts of the whole-route form after its 24th iteration were in the same
 place (``u_blend/_1807_`` with ``_1814_`` at (1568.3, 757.3) um). The first rip-up round took 44
-nets again and stood at 383, 274 and 291 violations after its first three iterations when this
-record was written (07:56 UTC). The stage had not ended then: no touch-up pass, fill, GDS,
-sign-off run or own check ran on this layout, and runs/signoff.csv is not rewritten.
+nets again: 383, 274, 291 violations after its first iterations, 100 after its 22nd to 24th. The
+second took 51 nets: 462, 322, 362 and 360 after its first iterations, 170 after its 16th. The
+stage ended at 08:31 UTC (5,872 s) with ``eco: NOT KEPT, 105 routing violations left; the routed
+database before the ECO stands``, so no touch-up pass ran. The round choice read that database
+(``7_eco``, the detailed route's): 149 pins over their slew or capacitance limits, worst slew
+1.220 ns over its limit and capacitance 0.116 pF over, setup +1.157 ns, hold -0.018 ns, the
+figures of the sign-off run of 59e77da. Fill (19 s) and GDS (14 s) followed.
+
+Sign-off and own checks of that database
+----------------------------------------
+
+``signoff run signoff/dunkeld_sse.toml -j 12 --record`` (the sign-off step of ``make signoff``,
+1,210 s) on the filled detailed-route database ended ``SIGNOFF FAIL dunkeld_sse (not signed off):
+26 passed; failed: slack, clocks, electrical``, item for item the misses of the sign-off run of
+59e77da:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - item
+     - reading
+   * - electrical
+     - slew, ss and tt, func and shift
+     - 148 pins at ss, 27 at tt; ``ANTENNA_1224/DIODE`` and ``ANTENNA_2515/DIODE`` 1.665 ns at ss,
+       0.9554 ns at tt (at most 0.75)
+   * - electrical
+     - capacitance, ss, func and shift
+     - ``fanout14906/X`` 90.91 fF (at most 81.49)
+   * - slack
+     - hold, ff, func and shift
+     - -0.018205 ns, ``u_resampler/accept_read[2]`` to ``u_resampler/read_col[1]`` SCD; 19 of
+       16,561 endpoints
+   * - clocks
+     - clock-pin slew, tt, func and shift
+     - 167.54 ps (at most 150) at ``u_ref_ram/p0_wdata_q[26]``; 6 of 8,147 pins
+
+Setup +1.045 ns, power 115.97 mW, 2,447,862 um of wire, cell area 582,537 um2, 68,143 synthesized
+cells, 4,230 excepted endpoints; DRC, LVS, antenna, equivalence, gate-level simulation, IR drop
+and the other checks passed. ``--record`` wrote these figures to runs/signoff.csv, which held
+those of the run of f999965 (RTL before the flow-control mends). The clone stood at bbc1977, so
+its signoff/pending had none of the rows that list these misses now.
+
+The own clock report on the filled database fails at ss: the ``clk`` port registers lie 0.312 ns
+from the mean of all registers (limit 0.300; 7 of 96, the worst ``u_out_fifo/read_ptr[0]``),
+while their own skew (0.214 ns, limit 0.3) and the macros' (0.247 ns, limit 0.5) pass and every
+``ff`` and ``ring_clk`` item passes.
 
 What was not run or is open
 ---------------------------
 
-- Neither ECO form routed clean on this layout within 24 iterations. Where the route of the
-  guides form converges, the touch-up passes and the sign-off run are the next step; the place
-  of the violations (``u_blend`` south of ``u_line_ram0``) was not read further.
+- Neither ECO form routed clean on this layout: 31 and 88 violations after 24 iterations, and the
+  rip-up rounds of the guides form left 105. Where the ECO's route converges, the touch-up passes
+  and a sign-off run of their database are the next step; the place of the violations
+  (``u_blend`` south of ``u_line_ram0``) was not read further.
 - The touch-up passes and the driver sizing have run only on the trial block. On this layout the
   driver sizing found no pin left over a limit by the timer after the wire repair, which resized
   14 cells on the extracted wires (which ones was not read); whether the route keeps those nets

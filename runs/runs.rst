@@ -562,10 +562,10 @@ router's total where it was run. Area includes the eight macros (1,938,686 um2).
      - not run
      - not run
    * - short-growth RTL, commits 59e77da to bbc1977, from an empty build folder, 12 threads, ``make signoff`` (layout-eco-touch-up)
-     - ECO stage of bbc1977, first rip-up round of its route (88 violations after 24 iterations); the ECO of 9664424 before it stopped at 31 after 24 iterations
-     - +1.16 on the detailed route's extraction
+     - sign-off, ``SIGNOFF FAIL`` (slack, clocks, electrical) on the detailed route's database: the ECO of bbc1977 was not kept (105 route violations), that of 9664424 before it was stopped at 31 after 24 iterations
+     - +1.045 at sign-off
      - 0
-     - -0.06 on the detailed route's extraction (-0.02 on the ECO's, total -0.13)
+     - -0.018 at sign-off (19 endpoints)
      - 0 on every whole route of the global-route stage; 0 at the ECO's whole global route
-     - not run; 0 router violations after the detailed route's 29th iteration and antenna rounds
+     - 0 (sign-off DRC, LVS and antenna pass)
      - 2,390,333 (synthesis)

@@ -22,9 +22,11 @@ filled), signal layers met1 to met4 (north up, pixel flow west to east).
 
 The RTL is that of commit 3bba1f5 (the short-growth mend below). Nothing at this commit is
 signed off yet. The latest signed-off run is that of commit f999965, on the RTL before the
-flow-control mends, and no layout of this RTL has completed an ECO: the layout run of 2026-12-27
-(runs/layout-eco-touch-up.rst) was still in its ECO stage, with route violations left, when this
-was written. The misses of a sign-off run of 59e77da are listed in signoff/pending.
+flow-control mends. The layout run of 2026-12-27 (runs/layout-eco-touch-up.rst; flow of bbc1977)
+ended `SIGNOFF FAIL` on slack (hold), clocks (clock-pin slew) and electrical (slew and
+capacitance), item for item the misses of a sign-off run of 59e77da, because its ECO's route did
+not end clean and the detailed route's database went to sign-off. Those misses are listed in
+signoff/pending with their figures, so a run of this commit ends `SIGNOFF OPEN` at best.
 
 - Bench (commits ec4abcf to 8fb6bf0, runs/bench-parabola-and-gain-limits.rst): two one-line
   faults passed every run, the load of `dss_peak_divider` no longer starting the step that
@@ -56,8 +58,8 @@ was written. The misses of a sign-off run of 59e77da are listed in signoff/pendi
 - Record: runs/signoff.csv holds the figures of the run of f999965, whose RTL predates the
   flow-control mends; the new registers add reset pins under the reset inputs' exceptions (the
   synthesized netlist has 1,798 registers with an asynchronous reset against 1,484 at f999965),
-  so the excepted endpoints, cell area and slack move with the RTL. No full sign-off run of this
-  RTL has been recorded, so the record item is listed in signoff/pending.
+  so the excepted endpoints, cell area and slack move with the RTL. runs/signoff.csv now holds
+  the figures of the layout run of 2026-12-27 (`--record`), in place of those of f999965.
 
 ## Flow-control mends since the run of f999965 (RTL of commit 3bba1f5)
 
@@ -179,9 +181,11 @@ not a multiple of 16.
   rip-up round. The ECO of bbc1977 (guides of unchanged nets kept) legalised its 202 new or
   resized cells with the others held and routed every wire again from the guides: 59,063
   violations after the first iteration, 124 after the 14th to 17th and 88 after the 21st to 24th;
-  its first rip-up round (44 nets) stood at 383 and 274 after its first two iterations when this
-  was written, so neither form of the ECO has routed clean on this layout, and no fill, sign-off
-  run or own check ran on it.
+  its two rip-up rounds left 100 and 105, and it was not kept. The detailed route's database went
+  on to fill, GDS and `SIGNOFF FAIL` (slack, clocks, electrical, as in the run of 59e77da; setup
+  +1.045 ns, hold -0.018 ns, 115.97 mW; DRC, LVS, antenna, equivalence, gate-level simulation and
+  IR drop pass). Own checks: floorplan, four-state and scan shift pass; the clock report fails at
+  ss on the `clk` port registers against the mean of all registers (0.312 ns, limit 0.300).
 
 ## Run of commits b519119, d620638 and 56f5bbf: SIGNOFF FAIL (RTL before the searches dropped at a fall)
 
@@ -308,7 +312,7 @@ the rule-3 release and the searches dropped at a fall.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| function | stitched output equals the reference model | bench passes (16 items, 12 runs) on this commit's RTL and bench (ec4abcf), and `make lanes`-style runs of all twelve at 6 and 12 lanes; gate-level simulation, equivalence and RTL checks passed in the run of b519119 (24, 6 and 7 items) on the RTL before the rule-3 release, the searches dropped at a fall and the short-growth mend | bench check of 3bba1f5 (runs/flow-control-short-growth.rst); signoff gatesim, equiv, rtl of the run of b519119 |
+| function | stitched output equals the reference model | bench passes (16 items, 12 runs) on this commit's RTL and bench (ec4abcf); gate-level simulation (24 items), equivalence (6) and the RTL check (7) pass on this RTL in the layout run of 2026-12-27; and `make lanes`-style runs of all twelve at 6 and 12 lanes; gate-level simulation, equivalence and RTL checks passed in the run of b519119 (24, 6 and 7 items) on the RTL before the rule-3 release, the searches dropped at a fall and the short-growth mend | bench check of 3bba1f5 (runs/flow-control-short-growth.rst); signoff gatesim, equiv, rtl of the run of b519119 |
 | coverage and mutants | 90% of lines and branches; mutants caught | both checks pass (99.06% of lines, 97.88% of branches); 29 of 30 mutants caught, 18 of 20 in control logic; three survivors listed (one of the whole draw, two in control logic; two shown equivalent and one that moves only the cycle of a search result, in the test plan); two one-line faults that passed every run are caught by `halfpixel` and `fitlimits` | signoff coverage and mutants of ec4abcf (runs/bench-parabola-and-gain-limits.rst) |
 | throughput | 1 pixel per cycle | 1.000 in `workload`; `rowstep` judges full rate and latency across falls of the row offset by five, seven and eight lines in 32-line frames and by seven over two 16-line frames, after which six lanes drop a search and 7 to 12 lanes keep it (specification, Search) | bench check of 6f4cf61; `make lanes` (6 and 12) and probes in runs/flow-control-falls.rst |
 | latency | at most 2,100 cycles | 2,082 | bench check of 6f4cf61, `workload` |
@@ -428,9 +432,10 @@ listed in signoff/pending with these runs' figures.
   sign-off run of 59e77da failed on the misses of its detailed route (148 slew pins at ss, one
   capacitance pin, hold -0.018 ns at 19 scan endpoints, clock-pin slew 167.54 ps at 6 pins), which
   were still there after its ECO (the whole-route form of 021d969); they are listed in
-  signoff/pending with those figures. On the layout run of 2026-12-27 the ECO's route did not end
-  clean in either form (runs/layout-eco-touch-up.rst): the whole route left 31 violations after 24
-  iterations, and the route from the guides 88; the touch-up passes have not run on this design.
+  signoff/pending with those figures. The layout run of 2026-12-27 ended `SIGNOFF FAIL` on the
+  same items, since the ECO's route did not end clean in either form (runs/layout-eco-touch-up.rst):
+  the whole route left 31 violations after 24 iterations, and the route from the guides 88, and
+  105 after its rip-up rounds; the touch-up passes have not run on this design.
   Leads not yet run:
   keep the antenna diodes out of the fanout repair's groups at the global-route stage (the
   `ring_in_data[6]` chain of `buf_1` fanout buffers, each driving 8 to 15 diodes); hold register
