@@ -198,7 +198,12 @@ its signoff/pending had none of the rows that list these misses now.
 The own clock report on the filled database fails at ss: the ``clk`` port registers lie 0.312 ns
 from the mean of all registers (limit 0.300; 7 of 96, the worst ``u_out_fifo/read_ptr[0]``),
 while their own skew (0.214 ns, limit 0.3) and the macros' (0.247 ns, limit 0.5) pass and every
-``ff`` and ``ring_clk`` item passes.
+``ff`` and ``ring_clk`` item passes. The floorplan check, four-state simulation, scan shift and
+the views (529 s) pass. The flow correlation fails on the unit capacitance of met1 (-8.2%) and
+the unit capacitance and resistance of met3 (-5.7%, -5.1%) against the extraction, the cause
+listed in signoff/pending, and every stage margin holds (placement 1.050, clock tree 0.893,
+global route -0.141, ECO 0.000 ns against 2.0, 1.5, 0.3 and 0.1). ``make signoff``: 7,429 s from
+the restart, 5 steps passed, 3 failed (clocks, signoff, correlation).
 
 What was not run or is open
 ---------------------------

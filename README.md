@@ -185,7 +185,9 @@ not a multiple of 16.
   on to fill, GDS and `SIGNOFF FAIL` (slack, clocks, electrical, as in the run of 59e77da; setup
   +1.045 ns, hold -0.018 ns, 115.97 mW; DRC, LVS, antenna, equivalence, gate-level simulation and
   IR drop pass). Own checks: floorplan, four-state and scan shift pass; the clock report fails at
-  ss on the `clk` port registers against the mean of all registers (0.312 ns, limit 0.300).
+  ss on the `clk` port registers against the mean of all registers (0.312 ns, limit 0.300); the
+  views pass; the flow correlation fails on the met1 and met3 unit R and C (as in the pending
+  row) with every stage margin held.
 
 ## Run of commits b519119, d620638 and 56f5bbf: SIGNOFF FAIL (RTL before the searches dropped at a fall)
 
